@@ -1,0 +1,995 @@
+Fossano-KVA interface specification
+===================================
+
+Fossano-KVA adds parameter-server gradient updates inside the switch. Four
+match-action pipes send updates of a 48-bit key, an 8-bit job tag and four
+signed 32-bit lanes. The top, ``kva_top``, hashes each key and job to one of
+eight slices, ``kva_slice``, and every slice sums the lanes of one record in a
+two-way cuckoo table until the job's number of contributors is reached. Every
+request is answered by exactly one result on the pipe that sent it.
+
+This document gives what is seen at the ports and registers of both levels.
+All widths are for ``LANES`` = 4, the value of this design.
+
+Clocks and conventions
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 851 ps (1.175 GHz)
+     - every port except the TAP and scan ports
+   * - ``tck``
+     - 40 ns, asynchronous to ``clk``
+     - TAP
+   * - ``scan_clk``
+     - 10 ns
+     - scan shift, selected in scan mode
+
+A transfer takes place at a rising edge of the interface's clock at which
+both valid and ready are high. A sender that raises valid keeps it and the
+payload unchanged until the transfer. The block follows this rule on its
+result streams. Bits are numbered from 0, and lane ``l`` of a lane vector is
+bits ``32l+31`` to ``32l``.
+
+Top ports
+---------
+
+Each request and result bus is four pipes wide. Pipe ``p`` occupies the
+``p``-th field of every bus, for example ``pipe_op[2p+1:2p]``,
+``pipe_key[48p+47:48p]`` and ``res_lanes[128p+127:128p]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``pipe_valid``
+     - in
+     - 4
+     - clk
+     - request valid, one bit a pipe
+   * - ``pipe_ready``
+     - out
+     - 4
+     - clk
+     - request ready, from a register
+   * - ``pipe_op``
+     - in
+     - 8
+     - clk
+     - opcode, 2 bits a pipe
+   * - ``pipe_key``
+     - in
+     - 192
+     - clk
+     - key, 48 bits a pipe
+   * - ``pipe_job``
+     - in
+     - 32
+     - clk
+     - job tag, 8 bits a pipe
+   * - ``pipe_lanes``
+     - in
+     - 512
+     - clk
+     - gradients, 128 bits a pipe
+   * - ``res_valid``
+     - out
+     - 4
+     - clk
+     - result valid
+   * - ``res_ready``
+     - in
+     - 4
+     - clk
+     - result ready
+   * - ``res_status``
+     - out
+     - 12
+     - clk
+     - status, 3 bits a pipe
+   * - ``res_count``
+     - out
+     - 28
+     - clk
+     - contributor count, 7 bits a pipe
+   * - ``res_key``
+     - out
+     - 192
+     - clk
+     - key echo
+   * - ``res_job``
+     - out
+     - 32
+     - clk
+     - job echo
+   * - ``res_lanes``
+     - out
+     - 512
+     - clk
+     - sums, echoed lanes or register data
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``tck``, ``tms``, ``tdi``
+     - in
+     - 1 each
+     - tck
+     - TAP clock, mode select, data in
+   * - ``tdo``
+     - out
+     - 1
+     - tck
+     - TAP data out, changes on the falling edge of ``tck``
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan clock
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 136
+     - scan_clk
+     - chain inputs, bits ``16s`` to ``16s+15`` slice ``s``, bits 128 to 135 the top
+   * - ``scan_out``
+     - out
+     - 136
+     - scan_clk
+     - chain outputs, numbered as ``scan_in``
+
+The block has no ``test_mode`` pin. The TAP's MODE register selects the test
+mode. Every output of the pipe and result interfaces comes from a register.
+
+Requests
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - update
+     - configuration write or read
+   * - op
+     - 2
+     - 0
+     - 1 write, 2 read
+   * - key
+     - 48
+     - the key
+     - ``key[11:8]`` target, ``key[7:0]`` register offset, ``key[47:12]`` ignored
+   * - job
+     - 8
+     - job tag
+     - ignored
+   * - lanes
+     - 128
+     - four signed INT32 gradients
+     - write data in ``lanes[31:0]``, other bits ignored
+
+Opcode 3 is reserved and is answered REJECTED by the top.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - status
+     - 3
+     - see the status table
+   * - count
+     - 7
+     - ACCUMULATED and COMPLETE: the record's contributor count after this update. Otherwise 0
+   * - key
+     - 48
+     - the request's key. Configuration answers: ``{36'b0, target[3:0], offset[7:0]}``
+   * - job
+     - 8
+     - the request's job tag. Configuration answers: 0
+   * - lanes
+     - 128
+     - see the status table
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - status
+     - made by
+     - lanes
+   * - 0
+     - ACCUMULATED
+     - slice
+     - the record's saturated sums after this update
+   * - 1
+     - COMPLETE
+     - slice
+     - the record's final saturated sums. The record is freed
+   * - 2
+     - OVERFLOW
+     - slice
+     - the request's own lanes, so that the sender can resend
+   * - 3
+     - REJECTED
+     - top or slice
+     - an update's own lanes. Configuration and reserved opcodes: 0
+   * - 4
+     - CONFIG_DONE
+     - top or slice
+     - ``lanes[31:0]`` the register value (for a write, the value now held). Other bits 0
+
+Codes 5 to 7 are never produced. OVERFLOW changes nothing in the table and
+does not count as an applied update.
+
+Aggregation
+-----------
+
+A record is identified by its key and job tag together. Its fan-in (1 to 127)
+comes from the job table entry that the update matched when it entered the
+top. Each slice holds up to 1,024 records in its table, eight in its stash and
+four in its kick queue.
+
+* Hit: each lane is added with saturation to the INT32 range
+  [-2\ :sup:`31`, 2\ :sup:`31`-1] and the count rises by one. When the new
+  count reaches or passes the update's fan-in the result is COMPLETE and the
+  record is freed. Otherwise it is ACCUMULATED.
+* Miss with fan-in 1: COMPLETE with count 1 and the request's own lanes. The
+  table is not changed, even when both candidates are full.
+* Miss with fan-in above 1: a new record is made with count 1 and the
+  request's lanes, and the result is ACCUMULATED with count 1.
+* OVERFLOW is returned only for a miss with fan-in above 1 when the slice has
+  no room to start a kick chain (see Table rules). A hit never overflows.
+* The next update of a key after its COMPLETE starts a new record.
+
+Because the lane sums saturate, the final sums depend on the order of the
+updates. Each ACCUMULATED or COMPLETE result carries the count after its own
+update, so the counts of one record's results give the order in which the
+slice applied them, and the sums of each result must equal the saturated sums
+in that order.
+
+Table rules
+-----------
+
+These rules decide where a record is kept. They are needed for a model that
+predicts OVERFLOW exactly. A testbench that does not model them accepts an
+OVERFLOW for any miss with fan-in above 1 and checks that the table did not
+change.
+
+* Way 0 is banks 0 and 1, way 1 is banks 2 and 3. Each way's hash gives a
+  bank and an index (see Hash function).
+* A lookup compares both candidate slots, the stash and the kick queue.
+* A miss inserts into a free candidate, way 0 first.
+* A miss with both candidates full starts a kick chain if a kick queue entry
+  is free and a stash entry can be reserved. The new record takes the
+  candidate of the way given by a per-slice toggle, which flips at every
+  chain start and is 0 after reset. The resident moves to the kick queue.
+* A chain moves its homeless record into the record's other way, evicting the
+  resident there, up to the kick limit that held when the chain started.
+  After the last eviction the homeless record goes to the stash entry that the
+  chain reserved. With kick limit 0 the first evicted resident goes straight
+  to the stash.
+* An update that hits a homeless record or a stash record is applied there. A
+  homeless record that completes is dropped when its chain next acts.
+* In a cycle with no request waiting, and ``quiesce`` low, the slice tries to
+  move its oldest stash record back to a free candidate.
+
+Hash function
+-------------
+
+The hash ``h(key, job, seed, r)`` gives 9 bits from the 48-bit key, the 8-bit
+job tag, a 32-bit seed and a rotation ``r``. All additions are modulo 256 and
+``rotl8(a, r)`` rotates the byte ``a`` left by ``r`` bits.
+
+.. code-block:: text
+
+   x   = {job, key}                                   56 bits
+   b_i = x[8i+7:8i]                   for i = 0 .. 6
+   s_j = seed[8j+7:8j]                for j = 0 .. 3
+   a_i = b_i + s_(i mod 4)
+   t_i = a_i XOR rotl8(a_((i+1) mod 7), r)
+   u_i = t_i + t_((i+3) mod 7)
+   U   = {u_6, u_5, ..., u_0}, zero-extended to 63 bits
+   h   = U[8:0] ^ U[17:9] ^ U[26:18] ^ U[35:27] ^ U[44:36] ^ U[53:45] ^ U[62:54]
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - seed
+     - r
+     - result
+   * - way 0 candidate
+     - SEED0 of the slice
+     - 3
+     - bank ``h[8]``, index ``h[7:0]``
+   * - way 1 candidate
+     - SEED1 of the slice
+     - 5
+     - bank ``2 + h[8]``, index ``h[7:0]``
+   * - slice select
+     - SELECT_SEED of the top
+     - 1
+     - slice ``h[2:0] ^ h[5:3] ^ h[8:6]``
+
+Check values with the reset seeds (hexadecimal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - job
+     - way 0 h
+     - way 1 h
+     - select h
+     - slice
+   * - 000000000000
+     - 00
+     - 155
+     - 134
+     - 137
+     - 5
+   * - 000000000001
+     - 01
+     - 124
+     - 002
+     - 063
+     - 6
+   * - 0123456789AB
+     - 5A
+     - 007
+     - 089
+     - 1A8
+     - 3
+   * - FFFFFFFFFFFF
+     - FF
+     - 010
+     - 0FC
+     - 1AB
+     - 0
+
+Configuration
+-------------
+
+A configuration request names a target in ``key[11:8]`` (0 to 7 a slice, 8 the
+top) and a register offset in ``key[7:0]``. Every register is 32 bits. The
+answer is CONFIG_DONE, or REJECTED with lanes 0 for an unknown target, a read
+of an unknown offset, a write to a read-only or unknown offset, or a write
+that breaks the rule in the register table. Counters count up from 0 after
+``rst_n`` and wrap.
+
+Slice registers (target 0 to 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - SEED0
+     - RW
+     - 0x9E3779B9
+     - way 0 seed. A write is REJECTED while the slice holds a record
+   * - 0x01
+     - SEED1
+     - RW
+     - 0x7F4A7C15
+     - way 1 seed, same rule
+   * - 0x02
+     - KICK_LIMIT
+     - RW
+     - 16
+     - bits 4:0, evictions a chain may make (0 to 31). Bits 31:5 read 0
+   * - 0x10
+     - RECORDS
+     - RO
+     - 0
+     - records held in slots, stash and kick queue. Completed homeless records are not counted
+   * - 0x11
+     - UPDATES
+     - RO
+     - 0
+     - ACCUMULATED and COMPLETE results
+   * - 0x12
+     - COMPLETES
+     - RO
+     - 0
+     - COMPLETE results
+   * - 0x13
+     - OVERFLOWS
+     - RO
+     - 0
+     - OVERFLOW results
+   * - 0x14
+     - KICKS
+     - RO
+     - 0
+     - evictions, the one that starts a chain included
+   * - 0x15
+     - SPILLS
+     - RO
+     - 0
+     - records put into the stash at the end of a chain
+   * - 0x16
+     - STASH_USED
+     - RO
+     - 0
+     - stash entries holding a record or reserved by a chain
+
+Top registers (target 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - SELECT_SEED
+     - RW
+     - 0x85EBCA6B
+     - slice select seed. A write is REJECTED unless every slice holds no record
+   * - 0x10 to 0x1F
+     - JOB[0] to JOB[15]
+     - RW
+     - 0
+     - job table entry, see below
+   * - 0x20
+     - REQUESTS
+     - RO
+     - 0
+     - requests accepted on all pipes, of every opcode
+   * - 0x21
+     - REJECTS
+     - RO
+     - 0
+     - REJECTED results made by the top
+   * - 0x30
+     - BLOCK_ID
+     - RO
+     - 0x4B564101
+     - constant
+
+A read of REQUESTS counts the read request itself. RECORDS and STASH_USED
+describe the table as it is, so they read 0 after every clearing sweep. The
+other counters keep their values through MBIST and are cleared only by
+``rst_n``.
+
+Job table
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - tag
+   * - 14:8
+     - fan-in, 1 to 127
+   * - 30:15
+     - read as 0
+   * - 31
+     - enable
+
+An update uses the lowest-numbered enabled entry whose tag equals its job
+tag. With no such entry the top answers REJECTED with the update's own lanes.
+A write with enable 1 and fan-in 0 is REJECTED and leaves the entry as it was.
+After ``rst_n`` every entry is disabled.
+
+Seed writes
+-----------
+
+A seed must never change while a record or an operation that was hashed with
+the old seed remains, or the record could no longer be found. The top therefore
+writes a slice seed as follows.
+
+#. Stop granting new requests to the target slice and raise its ``quiesce``.
+#. Wait until the slice's port queue is empty and its ``idle`` output has been
+   high for the cycle that follows the last request sent to it plus two more.
+#. Send the write. The slice answers REJECTED if ``empty`` is low, else it
+   applies the seed and answers CONFIG_DONE.
+#. Lower ``quiesce`` and grant requests again.
+
+A SELECT_SEED write does the same for every slice at once and also waits until
+no request is left between the ingress registers and the slices. It is
+REJECTED unless every slice reports ``empty``.
+
+``quiesce`` stops the stash drain. Without it a stash record whose candidates
+are both full would be retried in every free cycle and the slice would never
+become idle. Records left in the stash still count as records, so such a seed
+write is REJECTED rather than held.
+
+Ordering
+--------
+
+Every request gets exactly one result, on its own pipe. Results of one record
+(one key and job tag) sent on one pipe return in request order, except that a
+REJECTED made by the top can overtake results still inside a slice. Results
+of different records, and configuration answers, return in any order.
+
+The table below gives the outcome wherever two requests meet on one key,
+slot, bank, queue or resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - updates of one record from several pipes
+     - The slice applies them in its port arbitration order, which is free. The counts of the results number that order, and each result's sums are the saturated sums in it
+   * - updates of one record in consecutive cycles
+     - No stall. Each sees the sums and count of the one before, as if they were applied one at a time
+   * - a second update of a key that the first one is inserting, evicting or spilling
+     - The second hits the record made by the first. A key is never inserted twice
+   * - an update that follows a COMPLETE of the same record in the pipeline
+     - It starts a new record with count 1
+   * - lookups of a record while its kick chain moves it
+     - The record is found in its slot, in the kick queue or in the stash, and the update is applied where it is. A chain only ever moves its own record, and a record that completes while homeless is not stored again
+   * - stash drain and new requests
+     - A drain uses only a cycle in which no request waits, so it never delays one. A lookup finds the record before and after the move
+   * - two operations on one bank and index
+     - The later one sees the earlier one's write, whether that write is still queued or already in the SRAM
+   * - update and a slice seed write
+     - Updates accepted before the write are finished first. Updates after the answer use the new seed. With records held the write is REJECTED and nothing changes
+   * - update and a KICK_LIMIT write
+     - Chains that start after the write is applied use the new limit. Running chains keep theirs
+   * - update and a JOB write
+     - An update uses the entry as it stood when it entered the top. An update sent on a pipe after that pipe's write was answered sees the write. A record whose count already reaches a lowered fan-in completes on its next update
+   * - counter read and updates
+     - The value lies between the number of counted results delivered before the read was accepted and the number of updates accepted before the read's answer
+   * - configuration requests from several pipes
+     - Executed one at a time in the order the top accepts them, which is free between pipes and in request order on one pipe. A configuration request waits at its pipe's ingress for the one before it, and the pipe's later requests wait behind it
+   * - configuration answer and update results of one pipe
+     - Any order
+   * - traffic and MBIST entry
+     - ``pipe_ready`` falls. Every accepted request is answered before the memories are handed to the test. Nothing is accepted until the exit is complete. Records held at entry are lost without a result, RECORDS reads 0 afterwards, and seeds, kick limit, job table and counters are kept
+   * - result backpressure
+     - No result is dropped or reordered. A slice whose next result waits for a pipe with ``res_ready`` low stops, once its result FIFO is full, and then holds back its requests from every pipe. The throughput figures assume ``res_ready`` high
+   * - stash records that cannot move, at MBIST entry or a seed write
+     - ``quiesce`` stops the drain, so the slice becomes idle. MBIST entry proceeds, and a seed write is REJECTED
+
+Slice ports
+-----------
+
+The slice is hardened once and placed eight times. Its ports all stand on the
+spine edge, and every output except ``scan_out`` comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, synchronous
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - request handshake. ``req_ready`` is low in reset, in the clearing sweep and while ``bist_en`` is high
+   * - ``req_key``
+     - in
+     - 48
+     - key
+   * - ``req_job``
+     - in
+     - 8
+     - job tag
+   * - ``req_lanes``
+     - in
+     - 128
+     - gradients
+   * - ``req_fanin``
+     - in
+     - 7
+     - fan-in from the job table, 1 to 127
+   * - ``req_pipe``
+     - in
+     - 2
+     - sending pipe, returned as ``res_pipe``
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - result handshake
+   * - ``res_status``
+     - out
+     - 3
+     - status code
+   * - ``res_count``
+     - out
+     - 7
+     - count
+   * - ``res_key``
+     - out
+     - 48
+     - key echo
+   * - ``res_job``
+     - out
+     - 8
+     - job echo
+   * - ``res_lanes``
+     - out
+     - 128
+     - lanes
+   * - ``res_pipe``
+     - out
+     - 2
+     - pipe of the request or configuration command
+   * - ``cfg_valid``
+     - in
+     - 1
+     - one-cycle configuration command to this slice, without ready
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 write, 0 read (shared by all slices)
+   * - ``cfg_addr``
+     - in
+     - 8
+     - register offset (shared)
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data (shared)
+   * - ``cfg_pipe``
+     - in
+     - 2
+     - pipe of the command, returned as ``res_pipe`` (shared)
+   * - ``slice_id``
+     - in
+     - 3
+     - tied at the top, returned in ``res_key[11:8]`` of configuration answers
+   * - ``quiesce``
+     - in
+     - 1
+     - stops the stash drain
+   * - ``idle``
+     - out
+     - 1
+     - no operation in the pipeline, no kick chain, write queue and result FIFO empty, no sweep, MBIST engine stopped
+   * - ``empty``
+     - out
+     - 1
+     - the slice holds no record
+   * - ``bist_en``
+     - in
+     - 1
+     - memories to the MBIST engine, level
+   * - ``bist_start``
+     - in
+     - 1
+     - with ``bist_en`` high the engine runs while it is high. With ``bist_en`` low its rise starts a clearing sweep
+   * - ``bist_done``
+     - out
+     - 1
+     - the engine finished a full March C-, held until ``bist_start`` falls
+   * - ``bist_fail``
+     - out
+     - 8
+     - one flag a memory, cleared at the start of a run
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - scan mode. Selects ``scan_clk`` upstream and holds the reset inactive
+
+At the slice, ``res_pipe`` carries the pipe and the result fields are those of
+one pipe in the top's result table. A configuration answer has ``res_key`` =
+``{36'b0, 1'b0, slice_id, cfg_addr}``, job 0 and count 0, and uses one result
+FIFO entry that the slice always keeps free for it. The sender keeps at most one
+configuration command outstanding across all slices and waits for its answer.
+A slice seed write is sent only as described in Seed writes.
+
+The outputs ``idle`` and ``empty`` are registered and lag the state by one
+cycle. The top reads ``idle`` as settled from the third cycle after the last
+request it sent.
+
+MBIST
+-----
+
+Each slice has one engine that tests its eight memories together at speed.
+Memory ``m`` of a slice is the key SRAM of bank ``m/2`` for even ``m`` and the
+value SRAM of bank ``(m-1)/2`` for odd ``m``.
+
+The engine runs March C- over addresses 0 to 255. The data bit is replicated to
+every bit of the word, so each memory is tested with all-zero and all-one words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - address order
+     - operations at each address
+   * - 1
+     - up
+     - write 0
+   * - 2
+     - up
+     - read 0, write 1
+   * - 3
+     - up
+     - read 1, write 0
+   * - 4
+     - down
+     - read 0, write 1
+   * - 5
+     - down
+     - read 1, write 0
+   * - 6
+     - up
+     - read 0
+
+That is 10 operations an address and 2,560 a run, about 2.2 us at 851 ps. A
+read that differs from the expected word in any bit sets the memory's fail
+flag, which stays set until the next start. ``bist_done`` rises only after the
+last compare has updated the flags.
+
+The top sequencer runs the test in the ``clk`` domain.
+
+#. Entry, when the TAP's request rises: hold every pipe (``pipe_ready`` low),
+   raise ``quiesce`` to every slice, and wait until ingress, crossbar queues
+   and the top result queue are empty and every slice's ``idle`` is settled
+   high. Clear done and the fail flags. Raise ``bist_en``, wait 8 cycles,
+   raise ``bist_start``.
+#. Done: when every slice's ``bist_done`` is high, the sequencer raises done
+   and holds the 64 fail flags. Both stay until the next entry or ``rst_n``.
+#. Exit, when the request falls, whether done or not: drop ``bist_start``,
+   wait 8 cycles, drop ``bist_en``, wait 8 cycles, raise ``bist_start`` for
+   one cycle to start the clearing sweep in every slice, wait until every
+   slice is idle, then lower ``quiesce`` and release the pipes.
+
+``bist_en`` therefore changes only with every slice idle and ``bist_start``
+low for the 8 cycles before and after the change. The sweep starts only after
+those 8 cycles so that the memory multiplexers have settled under their
+multicycle timing. A request that rises again during an exit is taken once
+the exit is complete.
+
+The clearing sweep writes a zero key word to addresses 0 to 255 of the four
+key SRAMs together (256 cycles) and empties the stash, kick queue,
+reservations, write queue and result FIFO. ``req_ready`` and ``idle`` stay low
+during it.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It is clocked by
+``tck``, cleared only by ``trst_n`` and not on a scan chain, so it holds the
+test mode while the chains shift. The block has no pads, and the chip keeps its
+own boundary scan. ``tdo`` is low outside Shift-IR and Shift-DR. Every register
+shifts least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0x1
+     - IDCODE, selected after reset
+     - 32 bits, 0x1F05A001
+   * - 0x2
+     - MODE
+     - 2 bits
+   * - 0x3
+     - MBIST_CTRL
+     - 1 bit, run
+   * - 0x4
+     - MBIST_STATUS
+     - 65 bits, read only
+   * - 0xF
+     - BYPASS
+     - 1 bit, captures 0
+   * - other
+     - BYPASS
+     - 1 bit, captures 0
+
+The instruction register captures 0001. MODE and MBIST_CTRL capture their
+current value and take the shifted value at Update-DR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MODE
+     - mode
+     - effect
+   * - 0, 3
+     - functional
+     - normal operation
+   * - 1
+     - MBIST
+     - with run = 1, requests MBIST
+   * - 2
+     - scan
+     - ``test_mode`` high: the core runs on ``scan_clk`` with its reset held inactive, and ``scan_en`` selects shift
+
+The MBIST request to the ``clk`` domain is the single level
+(MODE = MBIST and run = 1), passed through a two-flop synchronizer. Changing
+MODE away from MBIST or writing run = 0 ends the test.
+
+MBIST_STATUS bit 0 is done, synchronized into ``tck``. Bit ``1 + 8s + m`` is the
+fail flag of memory ``m`` of slice ``s``. The status is captured at Capture-DR.
+The fail flags are valid only in a capture whose done bit is 1.
+
+A test is run by loading MODE = 1 and run = 1, reading MBIST_STATUS until done
+is 1 (at least 2,560 ``clk`` cycles plus the entry's drain), reading the fail
+flags from that capture and then loading run = 0.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - selected by
+     - clocks
+     - pipes
+   * - functional
+     - MODE 0 or 3
+     - ``clk``, ``tck``
+     - running
+   * - MBIST
+     - MODE 1 and run 1
+     - ``clk``, ``tck``
+     - held from entry to the end of the exit
+   * - scan shift and capture
+     - MODE 2
+     - ``scan_clk`` on every scanned register, ``tck`` on the TAP
+     - not used
+   * - TAP access
+     - any
+     - ``tck``, with ``clk`` running
+     - running or held as above
+
+Leaving scan mode leaves the core in an undefined state, so ``rst_n`` must be
+asserted before functional use.
+
+Resets
+------
+
+Each reset acts on its own domain. Neither one needs the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - minimum length
+   * - ``rst_n`` at the top
+     - every ``clk`` register of the top and the slices: seeds, kick limits and SELECT_SEED to their reset values, the job table disabled, counters 0, MBIST done and fail flags 0, queues and pipelines empty. Then every slice sweeps its table
+     - the TAP (instruction, MODE, run) and the SRAM words other than the valid bits
+     - 16 ``clk`` cycles with ``clk`` running
+   * - ``rst_n`` at the slice
+     - every register of the slice. Then the slice sweeps its table
+     - SRAM words other than the valid bits
+     - 4 ``clk`` cycles with ``clk`` running
+   * - ``trst_n``
+     - the TAP: state Test-Logic-Reset, instruction IDCODE, MODE functional, run 0
+     - the whole ``clk`` domain
+     - 2 ``tck`` cycles
+
+``rst_n`` at the top is asserted asynchronously and released through a
+two-flop synchronizer. It then passes a two-stage register pipeline to the
+slices, where it acts synchronously. In scan mode ``test_mode`` holds the
+internal reset inactive.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+* ``pipe_ready`` and ``res_valid`` fall as soon as ``rst_n`` is asserted,
+  because their registers are reset asynchronously. ``pipe_ready`` rises only
+  after every slice has finished its sweep and is idle, at least 256 cycles
+  after release.
+* At the slice, ``req_ready`` and ``res_valid`` are low from the first edge at
+  which ``rst_n`` is low until the sweep ends, and ``cfg_valid`` is ignored in
+  reset. Between the top and its slices both sides hold their valid and ready
+  low, so no transfer is half done across the release, which reaches the slices
+  two cycles after the top.
+* While ``trst_n`` is low the TAP is in Test-Logic-Reset and ``tdo`` is low.
+
+Effects of one reset alone:
+
+* ``rst_n`` in mid-traffic drops every accepted request that has not been
+  answered, without a result, and loses every record. A result that was being
+  offered is withdrawn.
+* ``rst_n`` leaves the TAP as it was. If MODE = MBIST and run = 1 are still
+  loaded when ``rst_n`` ends, the sequencer sees the request two cycles after
+  release, long before the 256-cycle sweep ends. It enters MBIST without
+  raising ``pipe_ready`` and runs the whole test again.
+* ``trst_n`` alone makes the MBIST request fall. The ``clk`` domain treats that
+  as an exit and aborts a running test, and the fail flags of an aborted run
+  keep done at 0. If MODE was scan, ``test_mode`` falls and the core returns to
+  ``clk``, and ``rst_n`` is then needed before functional use. Traffic in
+  functional mode is not affected.
+
+Minimum lengths. The lengths below count the clock edges each reset must cover
+while asserted, with margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what must clear
+     - edges
+   * - top registers (asynchronous reset)
+     - 0
+   * - the two-stage pipeline that carries ``rst_n`` to the slices
+     - 2
+   * - the slice's own reset register, which spreads ``rst_n`` inside the slice
+     - 1
+   * - clock gates, whose enables the reset forces open
+     - 1
+   * - every slice register, SRAM chip enables among them
+     - 1
+   * - an SRAM write launched in the cycle before reset reaches its enable
+     - 1
+
+The slice needs 4 edges of its own and the top 6, as its pipeline adds 2. We
+specify 4 cycles at the slice and 16 at the top, which leaves 10 cycles for a
+later register stage on the reset path. The handshakes between the levels need
+no extra edges because both sides hold valid and ready low from their first
+reset edge.
+
+``trst_n`` clears every TAP register at once. The done bit's synchronizer in
+``tck`` needs 2 edges to flush what it held, which sets 2 ``tck`` cycles. The
+``clk`` side's synchronizer of the MBIST request settles within 2 ``clk``
+cycles, far inside that time.
+
+Latency and throughput
+----------------------
+
+Latency is counted from the cycle in which ``pipe_valid`` and ``pipe_ready``
+are both high to the first cycle in which its ``res_valid`` is high. Without
+contention it is at most 16 cycles and in this design 13. An update that meets
+a stall (a kick chain step, a full write queue, a full result FIFO, the
+crossbar or result arbitration) takes longer.
+
+A slice takes one request a cycle and sustains at least 0.85 applied updates a
+cycle (ACCUMULATED or COMPLETE results) with one update offered every cycle,
+fan-in 8 and the table about 45% occupied.
