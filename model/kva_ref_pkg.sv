@@ -383,10 +383,14 @@ package kva_ref_pkg;
     function void mark_candidates(kva_ref_chain chain, int delta);
       logic [47:0] key;
       logic [7:0] job;
+      int slot0;
+      int slot1;
       key = chain.id[47:0];
       job = chain.id[55:48];
-      candidate_use[chain.slice][way0_slot(key, job, seed0[chain.slice])] += delta;
-      candidate_use[chain.slice][way1_slot(key, job, seed1[chain.slice])] += delta;
+      slot0 = way0_slot(key, job, seed0[chain.slice]);
+      slot1 = way1_slot(key, job, seed1[chain.slice]);
+      candidate_use[chain.slice][slot0] += delta;
+      candidate_use[chain.slice][slot1] += delta;
       live_records[chain.slice] += delta;
     endfunction
 
