@@ -1,0 +1,140 @@
+// Centre ingress of one pipe: opcode decode, job look-up and slice select.
+module kva_top_ingress
+  import kva_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // from the south input register
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  input  logic [1:0]            in_op,
+  input  logic [KEY_BITS-1:0]   in_key,
+  input  logic [JOB_BITS-1:0]   in_job,
+  input  logic [VALUE_BITS-1:0] in_lanes,
+  input  logic                  hold,          // take no request
+
+  // configuration state
+  input  logic [31:0]           select_seed,
+  input  logic [15:0]           job_enable,
+  input  logic [16*JOB_BITS-1:0] job_tag,
+  input  logic [16*COUNT_BITS-1:0] job_fanin,
+
+  // head entry
+  output logic                  head_update,
+  output logic                  head_config,
+  output logic                  head_reject,
+  input  logic                  head_ready,
+  output logic                  head_write,
+  output logic [2:0]            head_slice,
+  output logic [COUNT_BITS-1:0] head_fanin,
+  output logic [KEY_BITS-1:0]   head_key,
+  output logic [JOB_BITS-1:0]   head_job,
+  output logic [VALUE_BITS-1:0] head_lanes,
+
+  // status
+  output logic                  accepted,      // a request entered this cycle
+  output logic                  settled,       // nothing here will reach a slice
+  output logic                  empty
+);
+
+  localparam int JOBS = 16;
+  localparam logic [1:0] KIND_UPDATE = 2'd0;
+  localparam logic [1:0] KIND_CONFIG = 2'd1;
+  localparam logic [1:0] KIND_REJECT = 2'd2;
+  localparam int ENTRY_BITS = 2 + 1 + 3 + COUNT_BITS + KEY_BITS + JOB_BITS + VALUE_BITS;
+
+  logic                  is_update;
+  logic                  is_config;
+  logic                  target_known;
+  logic [JOBS-1:0]       job_match;
+  logic [JOBS-1:0]       job_first;
+  logic [COUNT_BITS-1:0] fanin;
+  logic [8:0]            select_hash;
+  logic [2:0]            slice;
+  logic [1:0]            kind;
+  logic [KEY_BITS-1:0]   key;
+  logic [JOB_BITS-1:0]   job;
+  logic [VALUE_BITS-1:0] lanes;
+  logic [ENTRY_BITS-1:0] entry;
+  logic                  queue_in_ready;
+  logic                  take;
+  logic                  head_valid;
+  logic [ENTRY_BITS-1:0] head;
+  logic [1:0]            head_kind;
+
+  // OPCODE AND TARGET
+  assign is_update = in_op == OP_UPDATE;
+  assign is_config = (in_op == OP_CONFIG_WRITE) || (in_op == OP_CONFIG_READ);
+  assign target_known = in_key[11:8] <= TARGET_TOP;
+
+  // JOB LOOK-UP
+  always_comb begin
+    for (int j = 0; j < JOBS; j++) begin
+      job_match[j] = job_enable[j] && (job_tag[JOB_BITS*j +: JOB_BITS] == in_job);
+    end
+  end
+
+  assign job_first = job_match & (~job_match + JOBS'(1));
+
+  always_comb begin
+    fanin = '0;
+    for (int j = 0; j < JOBS; j++) begin
+      fanin = fanin | (job_first[j] ? job_fanin[COUNT_BITS*j +: COUNT_BITS] : '0);
+    end
+  end
+
+  // SLICE SELECT
+  assign select_hash = hash_second(hash_first(in_key, in_job, select_seed, ROTATE_SELECT));
+  assign slice = select_fold(select_hash);
+
+  // ENTRY
+  // Configuration packets keep only target and offset of the key, which is also their answer's key.
+  always_comb begin
+    if (is_update && (|job_match)) begin
+      kind = KIND_UPDATE;
+    end else if (is_config && target_known) begin
+      kind = KIND_CONFIG;
+    end else begin
+      kind = KIND_REJECT;
+    end
+  end
+
+  assign key = is_config ? {{(KEY_BITS-12){1'b0}}, in_key[11:0]} : in_key;
+  assign job = is_config ? '0 : in_job;
+  assign lanes = (is_config && !target_known) ? '0 : in_lanes;
+  assign entry = {kind, in_op == OP_CONFIG_WRITE, slice, fanin, key, job, lanes};
+
+  // QUEUE
+  // A request behind a configuration packet waits until that packet is done, so that it is
+  // decoded with the job table and seed the packet leaves.
+  assign take = !hold && !(head_valid && head_kind == KIND_CONFIG);
+  assign in_ready = queue_in_ready && take;
+
+  kva_top_queue #(
+    .WIDTH(ENTRY_BITS)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .in_valid(in_valid && take),
+    .in_ready(queue_in_ready),
+    .in_data(entry),
+    .out_valid(head_valid),
+    .out_ready(head_ready),
+    .out_data(head)
+  );
+
+  // HEAD
+  assign {head_kind, head_write, head_slice, head_fanin, head_key, head_job, head_lanes} = head;
+  assign head_update = head_valid && head_kind == KIND_UPDATE;
+  assign head_config = head_valid && head_kind == KIND_CONFIG;
+  assign head_reject = head_valid && head_kind == KIND_REJECT;
+
+  // STATUS
+  // Nothing ever stands behind a configuration packet, so a configuration head means no update is held.
+  assign accepted = in_valid && in_ready;
+  assign settled = !head_valid || head_kind == KIND_CONFIG;
+  assign empty = !head_valid;
+
+endmodule

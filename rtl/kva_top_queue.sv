@@ -1,0 +1,66 @@
+// Two-entry queue whose ready, valid and head data come straight from registers.
+module kva_top_queue #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             enable,     // ready follows it one cycle later
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             head_valid_q;
+  logic             tail_valid_q;
+  logic             ready_q;
+  logic [WIDTH-1:0] head_q;
+  logic [WIDTH-1:0] tail_q;
+  logic             push;
+  logic             pop;
+  logic             head_valid_next;
+  logic             tail_valid_next;
+  logic             head_load;
+  logic             tail_load;
+
+  // HANDSHAKES
+  // A push needs ready, and ready is only high with the tail empty.
+  assign push = in_valid && ready_q;
+  assign pop = head_valid_q && out_ready;
+
+  // OCCUPANCY
+  assign head_valid_next = tail_valid_q || push || (head_valid_q && !pop);
+  assign tail_valid_next = (tail_valid_q && !pop) || (push && head_valid_q && !pop);
+  assign head_load = (pop || !head_valid_q) && (tail_valid_q || push);
+  assign tail_load = push && head_valid_q && !pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      tail_valid_q <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      head_valid_q <= head_valid_next;
+      tail_valid_q <= tail_valid_next;
+      ready_q <= enable && !tail_valid_next;
+    end
+  end
+
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_q <= tail_valid_q ? tail_q : in_data;
+    end
+    if (tail_load) begin
+      tail_q <= in_data;
+    end
+  end
+
+  // OUTPUTS
+  assign in_ready = ready_q;
+  assign out_valid = head_valid_q;
+  assign out_data = head_q;
+
+endmodule

@@ -1,0 +1,141 @@
+// Result crossbar port of one pipe: queue of top results, slice arbiter and south output register.
+module kva_top_result_port
+  import kva_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  // slice result heads
+  input  logic [SLICES-1:0]              request,       // slices whose head result is for this pipe
+  input  logic [SLICES*STATUS_BITS-1:0]  slice_status,
+  input  logic [SLICES*COUNT_BITS-1:0]   slice_count,
+  input  logic [SLICES*KEY_BITS-1:0]     slice_key,
+  input  logic [SLICES*JOB_BITS-1:0]     slice_job,
+  input  logic [SLICES*VALUE_BITS-1:0]   slice_lanes,
+  output logic [SLICES-1:0]              grant,
+  output logic                           answer_passed, // a slice's configuration answer went out
+
+  // rejected requests of this pipe
+  input  logic                           reject_valid,
+  output logic                           reject_ready,
+  input  logic [KEY_BITS-1:0]            reject_key,
+  input  logic [JOB_BITS-1:0]            reject_job,
+  input  logic [VALUE_BITS-1:0]          reject_lanes,
+
+  // configuration answers of the top
+  input  logic                           answer_valid,
+  output logic                           answer_ready,
+  input  logic [STATUS_BITS-1:0]         answer_status,
+  input  logic [KEY_BITS-1:0]            answer_key,
+  input  logic [31:0]                    answer_data,
+
+  // status
+  output logic                           rejected,      // a REJECTED result entered the queue
+  output logic                           empty,
+
+  // result stream
+  output logic                           res_valid,
+  input  logic                           res_ready,
+  output logic [STATUS_BITS-1:0]         res_status,
+  output logic [COUNT_BITS-1:0]          res_count,
+  output logic [KEY_BITS-1:0]            res_key,
+  output logic [JOB_BITS-1:0]            res_job,
+  output logic [VALUE_BITS-1:0]          res_lanes
+);
+
+  localparam int REPLY_BITS = STATUS_BITS + KEY_BITS + JOB_BITS + VALUE_BITS;
+  localparam int RESULT_BITS = STATUS_BITS + COUNT_BITS + KEY_BITS + JOB_BITS + VALUE_BITS;
+
+  logic [REPLY_BITS-1:0]  reply_in;
+  logic                   reply_in_ready;
+  logic                   reply_valid;
+  logic [REPLY_BITS-1:0]  reply;
+  logic [SLICES:0]        grant_all;
+  logic                   output_ready;
+  logic [RESULT_BITS-1:0] chosen;
+  logic [RESULT_BITS-1:0] result;
+  logic [SLICES-1:0]      slice_answer;
+
+  // TOP RESULT QUEUE
+  // A configuration answer goes first, since the configuration unit waits on it.
+  assign answer_ready = reply_in_ready;
+  assign reject_ready = reply_in_ready && !answer_valid;
+  assign reply_in = answer_valid ? {answer_status, answer_key, {JOB_BITS{1'b0}}, {(VALUE_BITS-32){1'b0}}, answer_data}
+                                 : {STATUS_REJECTED, reject_key, reject_job, reject_lanes};
+  assign rejected = reply_in_ready && (answer_valid ? (answer_status == STATUS_REJECTED) : reject_valid);
+
+  kva_top_queue #(
+    .WIDTH(REPLY_BITS)
+  ) u_reply_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .in_valid(answer_valid || reject_valid),
+    .in_ready(reply_in_ready),
+    .in_data(reply_in),
+    .out_valid(reply_valid),
+    .out_ready(grant_all[SLICES]),
+    .out_data(reply)
+  );
+
+  assign empty = !reply_valid;
+
+  // ARBITER
+  kva_top_arbiter #(
+    .WIDTH(SLICES + 1)
+  ) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request({reply_valid, request}),
+    .enable(output_ready),
+    .grant(grant_all)
+  );
+
+  assign grant = grant_all[SLICES-1:0];
+
+  // CROSSBAR MULTIPLEXER
+  always_comb begin
+    chosen = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (grant_all[s]) begin
+        chosen = chosen | {slice_status[STATUS_BITS*s +: STATUS_BITS],
+                           slice_count[COUNT_BITS*s +: COUNT_BITS],
+                           slice_key[KEY_BITS*s +: KEY_BITS],
+                           slice_job[JOB_BITS*s +: JOB_BITS],
+                           slice_lanes[VALUE_BITS*s +: VALUE_BITS]};
+      end
+    end
+    if (grant_all[SLICES]) begin
+      chosen = chosen | {reply[REPLY_BITS-1 -: STATUS_BITS], {COUNT_BITS{1'b0}}, reply[REPLY_BITS-STATUS_BITS-1:0]};
+    end
+  end
+
+  // CONFIGURATION ANSWERS
+  // A slice gives CONFIG_DONE and REJECTED only to configuration commands.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_answer[s] = (slice_status[STATUS_BITS*s +: STATUS_BITS] == STATUS_CONFIG_DONE)
+                     || (slice_status[STATUS_BITS*s +: STATUS_BITS] == STATUS_REJECTED);
+    end
+  end
+
+  assign answer_passed = |(grant & slice_answer);
+
+  // SOUTH OUTPUT REGISTER
+  kva_top_queue #(
+    .WIDTH(RESULT_BITS)
+  ) u_output (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(1'b1),
+    .in_valid(|grant_all),
+    .in_ready(output_ready),
+    .in_data(chosen),
+    .out_valid(res_valid),
+    .out_ready(res_ready),
+    .out_data(result)
+  );
+
+  assign {res_status, res_count, res_key, res_job, res_lanes} = result;
+
+endmodule
