@@ -236,7 +236,10 @@ module kva_top
     .signal_out(bist_en)
   );
 
-  assign drained = (&ingress_empty) && (&port_empty) && (&reply_empty) && config_idle;
+  // Every request accepted before the hold is answered before the memories go to the test, so
+  // the south registers drain too and no pipe may still be ready.
+  assign drained = !(|pipe_ready) && !(|south_valid) && (&ingress_empty) && (&port_empty)
+                && (&reply_empty) && config_idle;
 
   // PIPE INGRESS
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
@@ -260,7 +263,7 @@ module kva_top
     );
 
     // centre ingress register
-    assign ingress_hold[p] = sequencer_hold || config_ingress_hold || config_pipe_busy[p];
+    assign ingress_hold[p] = config_ingress_hold || config_pipe_busy[p];
 
     kva_top_ingress u_ingress (
       .clk(core_clk),

@@ -102,7 +102,7 @@ module kva_top_ingress
 
   assign key = is_config ? {{(KEY_BITS-12){1'b0}}, in_key[11:0]} : in_key;
   assign job = is_config ? '0 : in_job;
-  assign lanes = (is_config && !target_known) ? '0 : in_lanes;
+  assign lanes = (is_update || (is_config && target_known)) ? in_lanes : '0;
   assign entry = {kind, in_op == OP_CONFIG_WRITE, slice, fanin, key, job, lanes};
 
   // QUEUE
