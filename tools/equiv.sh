@@ -1,0 +1,68 @@
+#!/bin/bash
+# Usage: tools/equiv.sh LEVEL NETLIST STAGES "CLOCKS" "BLACKBOXES" "LIBRARIES" RTL...
+set -euo pipefail
+
+level=$1
+netlist=$2
+stages=$3
+clocks=($4)
+boxes=($5)
+libraries=($6)
+shift 6
+sources=("$@")
+
+# The checker refuses a path through a link, so the job runs in the resolved build folder.
+root=$(pwd)
+work=$(realpath -m "$(dirname "$netlist")")/equiv
+rm -rf "$work"
+mkdir -p "$work/inputs"
+
+# INPUTS
+cp "$netlist" "$work/inputs/net.v"
+cp -r "$stages" "$work/inputs/stages"
+box_words=()
+for box in "${boxes[@]}"; do
+  box_words+=(--blackbox "$box")
+done
+lib_words=()
+for library in "${libraries[@]}"; do
+  lib_words+=(--lib "$(realpath "$library")")
+done
+gatesyn ref --top "$level" "${lib_words[@]}" "${box_words[@]}" \
+  --findings "$work/inputs/ref.findings" -o "$work/inputs/ref.v" "${sources[@]/#/$root/}" \
+  > "$work/ref.log" 2>&1
+
+# JOB
+# The glitch and crossing rule is off: the top has three clocks, and at both levels the rule
+# takes the SRAMs' chip enables for clocks. Scan enable is held low so that the stitched
+# netlist of the flow compares in functional mode.
+quoted() {
+  local words=()
+  for word in "$@"; do
+    words+=("'$word'")
+  done
+  local IFS=,
+  echo "[${words[*]}]"
+}
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['inputs/ref.v', 'inputs/ref.v.boxes']
+  - ['inputs/net.v', 'inputs/ref.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: $(quoted $(for library in "${libraries[@]}"; do realpath "$library"; done))
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: $(quoted "${clocks[@]}")
+control_rule: off
+constants: {scan_en: 0}
+hints: ['inputs/stages']
+threads: 4
+budget_wall_s: 3000
+report_json: 'report.json'
+log_file: 'equiv.log'
+JOB
+
+cd "$work"
+eqcheck --config job.yaml

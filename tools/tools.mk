@@ -1,0 +1,74 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+TOOL_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# LIBRARIES
+# The flop library comes first and sets the units. Flops and the hand-placed clock and test
+# cells are RVT, logic is LVT, and the SRAMs come last since their Liberty is in ns and pF.
+SYNTH_LIBS := \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/fakeram_256x64.lib \
+  $(ASAP7_LIB)/fakeram_256x128.lib
+
+# SOURCES
+# Both file lists come from the design descriptions, so synthesis reads what the sign-off reads.
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call design_files,designs/kva_slice.json)
+TOP_RTL := $(call design_files,design.json)
+
+# The top takes the hardened slice's slow view once the slice has been laid out.
+SLICE_VIEW := $(wildcard $(BUILD)/kva_slice/views/kva_slice_slow.lib)
+
+# SYNTHESIS
+synth_run = mkdir -p $(BUILD)/$(1) && \
+  SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=$(2) SYNTH_BLACKBOX="$(3)" \
+  SYNTH_LIBS="$(SYNTH_LIBS) $(4)" SYNTH_FILES="$(5)" SYNTH_THREADS=$(TOOL_THREADS) \
+  $(SYNTH) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/synth.log; exit 1; }
+
+$(BUILD)/kva_slice/synth.v: $(SLICE_RTL) designs/kva_slice.json tools/synth.tcl constraints/kva_slice_func.sdc constraints/kva_slice_common.sdc
+	$(call synth_run,kva_slice,constraints/kva_slice_func.sdc,,,$(SLICE_RTL))
+
+$(BUILD)/kva_top/synth.v: $(TOP_RTL) design.json tools/synth.tcl constraints/kva_top_func.sdc constraints/kva_top_common.sdc $(SLICE_VIEW)
+	$(call synth_run,kva_top,constraints/kva_top_func.sdc,kva_slice,$(SLICE_VIEW),$(TOP_RTL))
+
+.PHONY: synth synth-kva_slice synth-kva_top
+synth-kva_slice: $(BUILD)/kva_slice/synth.v
+synth-kva_top: $(BUILD)/kva_top/synth.v
+synth: synth-kva_slice synth-kva_top
+
+# EQUIVALENCE
+# The checker refuses paths through a link and inputs in its working folder, so each job runs
+# in the resolved build folder with its inputs one folder below.
+EQUIV_NETLIST_kva_slice ?= $(BUILD)/kva_slice/synth.v
+EQUIV_NETLIST_kva_top ?= $(BUILD)/kva_top/synth.v
+EQUIV_CLOCKS_kva_slice := clk
+EQUIV_CLOCKS_kva_top := clk tck scan_clk
+EQUIV_BLACKBOX_kva_top := kva_slice
+
+.PHONY: equiv-kva_slice equiv-kva_top
+equiv-kva_slice: $(EQUIV_NETLIST_kva_slice)
+	tools/equiv.sh kva_slice $(EQUIV_NETLIST_kva_slice) $(BUILD)/kva_slice/stages "$(EQUIV_CLOCKS_kva_slice)" "" "$(SYNTH_LIBS)" $(SLICE_RTL)
+
+equiv-kva_top: $(EQUIV_NETLIST_kva_top)
+	tools/equiv.sh kva_top $(EQUIV_NETLIST_kva_top) $(BUILD)/kva_top/stages "$(EQUIV_CLOCKS_kva_top)" "$(EQUIV_BLACKBOX_kva_top)" "$(SYNTH_LIBS)" $(TOP_RTL)
+
+# VERSIONS
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  $$tool --version | head -n 1; \
+	done
