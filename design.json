@@ -1,0 +1,56 @@
+{
+  "top": "kva_top",
+  "files": [
+    "rtl/kva_pkg.sv",
+    "rtl/kva_clock_gate.sv",
+    "rtl/kva_clock_mux.sv",
+    "rtl/kva_sync.sv",
+    "rtl/kva_reset_sync.sv",
+    "rtl/kva_test_buf.sv",
+    "rtl/kva_sram_key.sv",
+    "rtl/kva_sram_value.sv",
+    "rtl/kva_mbist_engine.sv",
+    "rtl/kva_slice.sv",
+    "rtl/kva_tap.sv",
+    "rtl/kva_mbist_seq.sv",
+    "rtl/kva_top_queue.sv",
+    "rtl/kva_top_arbiter.sv",
+    "rtl/kva_top_ingress.sv",
+    "rtl/kva_top_request_port.sv",
+    "rtl/kva_top_result_port.sv",
+    "rtl/kva_top_config.sv",
+    "rtl/kva_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.851, "target_ns": 0.851},
+    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "kva_top_tb",
+    "files": [
+      "tb/models/fakeram_256x64.v",
+      "tb/models/fakeram_256x128.v",
+      "model/kva_ref_pkg.sv",
+      "tb/top/kva_top_bench_pkg.sv",
+      "tb/top/kva_tap_driver.sv",
+      "tb/kva_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload", "+test=latency", "+test=hot_slice"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/kva_ref_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": ["constraints/kva_top_func.sdc", "constraints/kva_top_common.sdc"]
+  },
+  "goal": {"figure": "bench_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
