@@ -1,7 +1,7 @@
 // Two-flop synchronizer for levels from another clock domain.
 module kva_sync #(
   parameter int               WIDTH = 1,
-  parameter bit               ASYNC_RESET = 1'b1,   // 0: rst_n is not used
+  parameter bit               ASYNC_RESET = 1'b1,   // 0: synchronous reset
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
@@ -14,7 +14,7 @@ module kva_sync #(
   logic [WIDTH-1:0] second_stage;
 
   // STAGES
-  if (ASYNC_RESET) begin : g_reset
+  if (ASYNC_RESET) begin : g_async_reset
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         first_stage <= RESET_VALUE;
@@ -24,10 +24,15 @@ module kva_sync #(
         second_stage <= first_stage;
       end
     end
-  end else begin : g_plain
+  end else begin : g_sync_reset
     always_ff @(posedge clk) begin
-      first_stage <= d;
-      second_stage <= first_stage;
+      if (!rst_n) begin
+        first_stage <= RESET_VALUE;
+        second_stage <= RESET_VALUE;
+      end else begin
+        first_stage <= d;
+        second_stage <= first_stage;
+      end
     end
   end
 

@@ -1,0 +1,150 @@
+// Memory test sequencer: drains the block, runs every slice engine and restores traffic.
+module kva_mbist_seq
+  import kva_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,           // synchronous
+  input  logic                      mbist_request,   // tck domain
+  output logic                      hold,
+  output logic                      quiesce,
+  input  logic                      drained,
+  input  logic [SLICES-1:0]         slice_idle,
+  output logic                      bist_en,
+  output logic                      bist_start,
+  input  logic [SLICES-1:0]         slice_done,
+  input  logic [SLICES*2*BANKS-1:0] slice_fail,
+  output logic                      done,
+  output logic [SLICES*2*BANKS-1:0] fail,
+  output logic                      active
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    DRAIN,      // pipes held, waiting for every queue and slice to empty
+    ENABLE,     // bist_en high, engines not started
+    RUN,
+    CAPTURE,
+    DONE,
+    STOP,       // engines stopped, waiting for the slices to go idle
+    DISABLE,    // bist_en low, sweep not started
+    SWEEP,
+    SETTLE      // waiting for the clearing sweep to finish
+  } seq_state_t;
+
+  // Every wait lasts 8 cycles. A slice reports idle from a register a few cycles after
+  // its last operation arrives, so idle must also hold for 8 cycles in a row to count.
+  localparam logic [2:0] WAIT_LAST = 3'd7;
+
+  seq_state_t state;
+  seq_state_t state_next;
+  logic [2:0] count;
+  logic       request;
+  logic       quiet;
+  logic       waited;
+
+  // REQUEST SYNCHRONIZER
+  kva_sync #(
+    .WIDTH       (1),
+    .ASYNC_RESET (1'b0)
+  ) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (mbist_request),
+    .q     (request)
+  );
+
+  // CONDITIONS
+  assign quiet = drained && (&slice_idle);
+  assign waited = count == WAIT_LAST;
+
+  // STATE MACHINE
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE:    if (request) state_next = DRAIN;
+      DRAIN:   if (!request) state_next = IDLE;
+               else if (quiet && waited) state_next = ENABLE;
+      ENABLE:  if (waited) state_next = request ? RUN : STOP;
+      RUN:     if (!request) state_next = STOP;
+               else if (&slice_done) state_next = CAPTURE;
+      CAPTURE: state_next = DONE;
+      DONE:    if (!request) state_next = STOP;
+      STOP:    if (quiet && waited) state_next = DISABLE;
+      DISABLE: if (waited) state_next = SWEEP;
+      SWEEP:   state_next = SETTLE;
+      SETTLE:  if (quiet && waited) state_next = IDLE;
+      default: state_next = IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // WAIT COUNTER
+  // Counts cycles in the state, and in the idle waits only cycles with everything quiet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (state_next != state) begin
+      count <= '0;
+    end else if ((state == DRAIN || state == STOP || state == SETTLE) && !quiet) begin
+      count <= '0;
+    end else if (!waited) begin
+      count <= count + 1'b1;
+    end
+  end
+
+  // CONTROLS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      bist_en <= 1'b0;
+      bist_start <= 1'b0;
+    end else begin
+      active <= state_next != IDLE;
+      bist_en <= state_next inside {ENABLE, RUN, CAPTURE, DONE, STOP};
+      bist_start <= state_next inside {RUN, CAPTURE, DONE, SWEEP};
+    end
+  end
+
+  assign hold = active;
+  assign quiesce = active;
+
+  // RESULTS
+  // Done and the fail flags stay until the next entry, so they can be read after an exit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      fail <= '0;
+    end else if (state == IDLE && state_next == DRAIN) begin
+      done <= 1'b0;
+      fail <= '0;
+    end else if (state == CAPTURE) begin
+      done <= 1'b1;
+      fail <= slice_fail;
+    end
+  end
+
+  // RULES
+  // bist_en changes only with the engines stopped for 8 cycles before and after, which
+  // the multicycle constraint on its paths relies on.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $changed(bist_en) |-> !bist_start && !$past(bist_start, 1) && !$past(bist_start, 2)
+      && !$past(bist_start, 3) && !$past(bist_start, 4) && !$past(bist_start, 5)
+      && !$past(bist_start, 6) && !$past(bist_start, 7) && !$past(bist_start, 8));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    bist_start |-> $stable(bist_en) && $past(bist_en, 1) == $past(bist_en, 2)
+      && $past(bist_en, 2) == $past(bist_en, 3) && $past(bist_en, 3) == $past(bist_en, 4)
+      && $past(bist_en, 4) == $past(bist_en, 5) && $past(bist_en, 5) == $past(bist_en, 6)
+      && $past(bist_en, 6) == $past(bist_en, 7) && $past(bist_en, 7) == $past(bist_en, 8));
+  assert property (@(posedge clk) disable iff (!rst_n) $changed(bist_en) |-> &slice_idle);
+
+  // The clearing sweep is a single-cycle pulse of bist_start with bist_en low.
+  assert property (@(posedge clk) disable iff (!rst_n) bist_start && !bist_en |=> !bist_start);
+
+endmodule
