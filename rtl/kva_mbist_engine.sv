@@ -63,8 +63,7 @@ module kva_mbist_engine
     end
   end
 
-  // Every element but the first starts with a read, and the second operation writes.
-  // Element 1 and 3 read 0 and write 1, element 2 and 4 read 1 and write 0.
+  // NEXT KIND AND DATA
   always_comb begin
     write_next = (element_next == 3'd0) || second_op_next;
     case (element_next)
