@@ -160,6 +160,7 @@ package kva_ref_pkg;
     int count;
     lanes_t sums;
     int outstanding;
+    int fanin;                               // of the last update sent
     kva_ref_update sent [REF_PIPES][$];      // accepted, no result yet
     kva_ref_update waiting [REF_PIPES][$];   // answered, not yet placed in the order
 
@@ -170,6 +171,7 @@ package kva_ref_pkg;
       count = 0;
       sums = '0;
       outstanding = 0;
+      fanin = 0;
     endfunction
 
     function int waiting_total();
@@ -413,6 +415,7 @@ package kva_ref_pkg;
       chain = chain_of(key, job, slice);
       chain.sent[pipe].push_back(update);
       chain.outstanding++;
+      chain.fanin = fanin;
       return update;
     endfunction
 
@@ -514,8 +517,8 @@ package kva_ref_pkg;
       apply(chain, update);
     endfunction
 
-    // A result of an update, from the design
-    function void result(int pipe, logic [2:0] status, int count, logic [47:0] key, logic [7:0] job, lanes_t lanes);
+    // A result of an update, from the design; gives the update it answers
+    function kva_ref_update result(int pipe, logic [2:0] status, int count, logic [47:0] key, logic [7:0] job, lanes_t lanes);
       record_id_t id;
       kva_ref_chain chain;
       kva_ref_update update;
@@ -524,7 +527,7 @@ package kva_ref_pkg;
       if (!chains.exists(id) || pipe < 0 || pipe >= REF_PIPES || chains[id].sent[pipe].size() == 0) begin
         error($sformatf("result %s count %0d for key %h job %h on pipe %0d matches no update in flight",
                         status_name(status), count, key, job, pipe));
-        return;
+        return null;
       end
       chain = chains[id];
       update = chain.sent[pipe].pop_front();
@@ -541,12 +544,12 @@ package kva_ref_pkg;
                           status_name(status), count, lanes, update.expect_rejected));
         end
         place(chain);
-        return;
+        return update;
       end
 
       if (status != REF_ACCUMULATED && status != REF_COMPLETE && status != REF_OVERFLOW) begin
         error($sformatf("%s: status %s is not an update result", describe(update), status_name(status)));
-        return;
+        return update;
       end
 
       // Counters of the slice
@@ -581,13 +584,14 @@ package kva_ref_pkg;
 
       if (in_order) begin
         check_in_order(chain, update);
-        return;
+        return update;
       end
       chain.waiting[pipe].push_back(update);
       place(chain);
       if (chain.outstanding == 0 && chain.waiting_total() > 0) begin
         resolve(chain);
       end
+      return update;
     endfunction
 
     // Updates still without a result, or results that never found their place
@@ -611,6 +615,19 @@ package kva_ref_pkg;
 
     function int records_of(int slice);
       return live_records[slice];
+    endfunction
+
+    // Live records of a slice, to finish them
+    function void live_chains(int slice, ref kva_ref_chain list [$]);
+      record_id_t id;
+      list.delete();
+      if (chains.first(id)) begin
+        do begin
+          if (chains[id].slice == slice && chains[id].live) begin
+            list.push_back(chains[id]);
+          end
+        end while (chains.next(id));
+      end
     endfunction
   endclass
 

@@ -1,0 +1,1536 @@
+// Request and command records of the slice testbench.
+package kva_slice_bench_pkg;
+  import kva_ref_pkg::*;
+
+  // LIMITS
+  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int RESET_CYCLES = 4;
+
+  // ONE UPDATE TO SEND
+  class slice_item;
+    logic [47:0] key;
+    logic [7:0] job;
+    lanes_t lanes;
+    int fanin;
+    int pipe;
+    bit resend;              // sent again after OVERFLOW
+    kva_ref_update update;   // set when the slice accepts it
+
+    function new(logic [47:0] key, logic [7:0] job, lanes_t lanes, int fanin, int pipe);
+      this.key = key;
+      this.job = job;
+      this.lanes = lanes;
+      this.fanin = fanin;
+      this.pipe = pipe;
+      resend = 0;
+      update = null;
+    endfunction
+
+    function bit answered();
+      return update != null && update.answered;
+    endfunction
+  endclass
+
+  // ONE CONFIGURATION COMMAND
+  class slice_command;
+    bit write;
+    logic [7:0] offset;
+    logic [31:0] wdata;
+    int pipe;
+    bit quiet;               // sent with the slice idle, so every modelled register is exact
+    bit in_reset;            // sent while rst_n is low, so no answer may come
+    bit sent;
+    longint sent_cycle;
+    longint delivered_at_send [3];
+    bit answered;
+    logic [2:0] status;
+    logic [31:0] data;
+
+    function new(bit write, logic [7:0] offset, logic [31:0] wdata, int pipe);
+      this.write = write;
+      this.offset = offset;
+      this.wdata = wdata;
+      this.pipe = pipe;
+      quiet = 0;
+      in_reset = 0;
+      sent = 0;
+      answered = 0;
+    endfunction
+  endclass
+
+  // LANES
+  function automatic lanes_t random_lanes(int style);
+    lanes_t lanes;
+    for (int l = 0; l < REF_LANES; l++) begin
+      case (style)
+        0: lanes[32*l +: 32] = 32'($signed($urandom_range(2000)) - 1000);
+        1: lanes[32*l +: 32] = $urandom;
+        default: begin
+          case ($urandom_range(3))
+            0: lanes[32*l +: 32] = 32'h7FFF_FF00 + 32'($urandom_range(255));
+            1: lanes[32*l +: 32] = 32'h8000_0000 + 32'($urandom_range(255));
+            2: lanes[32*l +: 32] = $urandom;
+            default: lanes[32*l +: 32] = 32'($signed($urandom_range(2000)) - 1000);
+          endcase
+        end
+      endcase
+    end
+    return lanes;
+  endfunction
+
+  function automatic lanes_t same_lanes(logic [31:0] value);
+    lanes_t lanes;
+    for (int l = 0; l < REF_LANES; l++) begin
+      lanes[32*l +: 32] = value;
+    end
+    return lanes;
+  endfunction
+
+  // THE BENCH
+  // Every input of the slice changes at the falling edge, where each transfer is decided from
+  // values that hold until the next rising edge. Tests step on rising edges and only set wishes.
+  class slice_bench;
+    virtual kva_slice_if vif;
+
+    // BENCH STATE
+    kva_ref_scoreboard board;
+    kva_ref_config registers;
+    string test_name;
+    int slice;                       // scoreboard index, equal to slice_id
+    int bench_errors;
+    longint cycle;
+
+    // Wishes of the test, applied by the driver at the next falling edge
+    bit want_reset;
+    bit want_quiesce;
+    bit want_bist_en;
+    bit want_bist_start;
+    bit hold_requests;
+    bit generator_on;
+    int ready_percent;               // result ready probability
+    int stall_left;                  // forced result stall cycles
+
+    slice_item request_queue [$];
+    slice_item resend_queue [$];
+    slice_item presented;
+    slice_command command_queue [$];
+    slice_command command_open;
+    bit resend_map [longint];        // serials of workload updates that are sent again on OVERFLOW
+
+    // Samples of the outputs, taken at each falling edge
+    bit seen_req_ready;
+    bit seen_idle;
+    bit seen_empty;
+    bit seen_bist_done;
+    logic [7:0] seen_bist_fail;
+
+    // Reset and sweep tracking
+    int reset_edges;                 // edges with rst_n low, since the last release
+    bit sweep_expected;
+    longint sweep_start_cycle;
+
+    // Counts
+    longint accepted_updates;
+    longint applied_total;
+    longint overflow_total;
+    longint last_request_cycle;
+
+    // Result stability
+    bit offered_last;
+    logic [2:0] last_status;
+    logic [6:0] last_count;
+    logic [47:0] last_key;
+    logic [7:0] last_job;
+    logic [127:0] last_lanes;
+    logic [1:0] last_pipe;
+
+    // Workload pool
+    int pool_size;
+    logic [47:0] pool_key [$];
+    int pool_left [$];
+    logic [7:0] pool_job;
+    int pool_fanin;
+    int pool_lane_style;
+    int pool_bank_filter;            // 1: keys whose candidates are in banks 0 and 2 only
+
+    function void fail(string text);
+      bench_errors++;
+      if (bench_errors <= 40) begin
+        $display("ERROR [%0d] %s: %s", cycle, test_name, text);
+      end
+    endfunction
+
+    // KEYS
+    function logic [47:0] random_key();
+      return {16'($urandom), $urandom};
+    endfunction
+
+    // A key of the given job whose candidates are the given slots (-1 for any)
+    function logic [47:0] find_key(logic [7:0] job, int slot0, int slot1);
+      logic [47:0] key;
+      for (int tries = 0; tries < 4000000; tries++) begin
+        key = random_key();
+        if (slot0 >= 0 && way0_slot(key, job, board.seed0[slice]) != slot0) begin
+          continue;
+        end
+        if (slot1 >= 0 && way1_slot(key, job, board.seed1[slice]) != slot1) begin
+          continue;
+        end
+        return key;
+      end
+      fail($sformatf("no key found for slots %0d and %0d", slot0, slot1));
+      return key;
+    endfunction
+
+    function int slot0_of(logic [47:0] key, logic [7:0] job);
+      return way0_slot(key, job, board.seed0[slice]);
+    endfunction
+
+    function int slot1_of(logic [47:0] key, logic [7:0] job);
+      return way1_slot(key, job, board.seed1[slice]);
+    endfunction
+
+    // WORKLOAD GENERATOR
+    function logic [47:0] pool_new_key();
+      logic [47:0] key;
+      key = random_key();
+      if (pool_bank_filter) begin
+        while (slot0_of(key, pool_job) / 256 != 0 || slot1_of(key, pool_job) / 256 != 2) begin
+          key = random_key();
+        end
+      end
+      return key;
+    endfunction
+
+    function void pool_fill(int size, logic [7:0] job, int fanin, int lane_style, int bank_filter);
+      pool_size = size;
+      pool_job = job;
+      pool_fanin = fanin;
+      pool_lane_style = lane_style;
+      pool_bank_filter = bank_filter;
+      pool_key.delete();
+      pool_left.delete();
+      for (int i = 0; i < size; i++) begin
+        pool_key.push_back(pool_new_key());
+        pool_left.push_back(fanin);
+      end
+    endfunction
+
+    function slice_item pool_next();
+      slice_item item;
+      int index;
+      if (resend_queue.size() > 0) begin
+        return resend_queue.pop_front();
+      end
+      index = $urandom_range(pool_size - 1);
+      item = new(pool_key[index], pool_job, random_lanes(pool_lane_style), pool_fanin, $urandom_range(3));
+      item.resend = 1;
+      pool_left[index]--;
+      if (pool_left[index] == 0) begin
+        pool_key[index] = pool_new_key();
+        pool_left[index] = pool_fanin;
+      end
+      return item;
+    endfunction
+
+    // RESULTS
+    function void take_result();
+      if (vif.res_status == REF_CONFIG_DONE || vif.res_status == REF_REJECTED) begin
+        take_answer();
+        return;
+      end
+      begin
+        kva_ref_update update;
+        update = board.result(int'(vif.res_pipe), vif.res_status, int'(vif.res_count), vif.res_key, vif.res_job, vif.res_lanes);
+        if (vif.res_status == REF_OVERFLOW) begin
+          overflow_total++;
+        end else begin
+          applied_total++;
+        end
+        if (update != null && vif.res_status == REF_OVERFLOW && update.serial >= 0) begin
+          if (resend_map.exists(update.serial)) begin
+            slice_item again;
+            again = new(update.key, update.job, update.lanes, update.fanin, update.pipe);
+            again.resend = 1;
+            resend_queue.push_back(again);
+          end
+        end
+        if (update != null && resend_map.exists(update.serial)) begin
+          resend_map.delete(update.serial);
+        end
+      end
+    endfunction
+
+    function void take_answer();
+      logic [2:0] want_status;
+      logic [31:0] want_data;
+      bit known;
+      if (command_open == null) begin
+        fail($sformatf("configuration answer %s key %h with no command open", status_name(vif.res_status), vif.res_key));
+        return;
+      end
+      if (command_open.in_reset) begin
+        fail("a command sent in reset was answered");
+      end
+      command_open.answered = 1;
+      command_open.status = vif.res_status;
+      command_open.data = vif.res_lanes[31:0];
+      if (vif.res_key !== kva_ref_config::answer_key({1'b0, vif.slice_id}, command_open.offset) || vif.res_job !== 8'd0 ||
+          vif.res_count !== 7'd0 || vif.res_pipe !== 2'(command_open.pipe) || vif.res_lanes[127:32] !== '0) begin
+        fail($sformatf("answer fields: key %h job %h count %0d pipe %0d lanes %h for offset %h pipe %0d",
+                       vif.res_key, vif.res_job, vif.res_count, vif.res_pipe, vif.res_lanes, command_open.offset, command_open.pipe));
+      end
+      registers.slice_answer(slice, command_open.write, command_open.offset, command_open.wdata, board,
+                             want_status, want_data, known);
+      if (vif.res_status != want_status) begin
+        fail($sformatf("%s offset %h data %h: status %s, expected %s", command_open.write ? "write" : "read",
+                       command_open.offset, command_open.wdata, status_name(vif.res_status), status_name(want_status)));
+      end else if (vif.res_status == REF_REJECTED && vif.res_lanes !== '0) begin
+        fail("REJECTED answer with lanes not 0");
+      end else if (known) begin
+        bit counter;
+        counter = !command_open.write && (command_open.offset == REF_REG_UPDATES ||
+                                          command_open.offset == REF_REG_COMPLETES ||
+                                          command_open.offset == REF_REG_OVERFLOWS);
+        if (counter && !command_open.quiet) begin
+          // The value lies between the results delivered before the read and the updates accepted before its answer
+          longint lower;
+          int which;
+          which = command_open.offset == REF_REG_UPDATES ? 0 : command_open.offset == REF_REG_COMPLETES ? 1 : 2;
+          lower = command_open.delivered_at_send[which];
+          if (vif.res_lanes[31:0] < 32'(lower) || vif.res_lanes[31:0] > 32'(accepted_updates)) begin
+            fail($sformatf("counter %h reads %0d, outside %0d to %0d", command_open.offset, vif.res_lanes[31:0],
+                           lower, accepted_updates));
+          end
+        end else if (command_open.offset == REF_REG_RECORDS && !command_open.write && !command_open.quiet) begin
+          if (vif.res_lanes[31:0] > 32'd1036) begin
+            fail($sformatf("RECORDS reads %0d", vif.res_lanes[31:0]));
+          end
+        end else if (vif.res_lanes[31:0] !== want_data) begin
+          fail($sformatf("%s offset %h: data %h, expected %h", command_open.write ? "write" : "read",
+                         command_open.offset, vif.res_lanes[31:0], want_data));
+        end
+      end
+      command_open = null;
+    endfunction
+
+    // DRIVER
+    // Everything the design sees changes at the falling edge, and every transfer is decided there
+    // from values that hold until the next rising edge.
+    task drive_cycle();
+      bit reset_now;
+      cycle++;
+      if (cycle > WATCHDOG_CYCLES) begin
+        $display("ERROR watchdog: %s still running after %0d cycles", test_name, cycle);
+        $display("BENCH FAIL");
+        $finish;
+      end
+
+      // Samples
+      seen_req_ready = vif.req_ready;
+      seen_idle = vif.idle;
+      seen_empty = vif.empty;
+      seen_bist_done = vif.bist_done;
+      seen_bist_fail = vif.bist_fail;
+
+      // Reset: ready and valid stay low from the first reset edge until the sweep ends
+      if (vif.rst_n == 1'b0) begin
+        reset_edges++;
+      end
+      if (reset_edges > 0 && (vif.req_ready !== 1'b0 || vif.res_valid !== 1'b0)) begin
+        fail($sformatf("req_ready %b res_valid %b after a reset edge", vif.req_ready, vif.res_valid));
+      end
+      if (vif.rst_n == 1'b1 && reset_edges > 0) begin
+        sweep_expected = 1;
+        sweep_start_cycle = cycle;
+        reset_edges = 0;
+      end
+      if (sweep_expected) begin
+        if (vif.req_ready === 1'b1 || vif.idle === 1'b1) begin
+          if (cycle - sweep_start_cycle < SWEEP_CYCLES - 2) begin
+            fail($sformatf("req_ready or idle high %0d cycles into a clearing sweep", cycle - sweep_start_cycle));
+          end
+          sweep_expected = 0;
+        end else if (cycle - sweep_start_cycle > SWEEP_CYCLES + 200) begin
+          fail("the clearing sweep did not end");
+          sweep_expected = 0;
+        end
+      end
+      if (vif.bist_en && vif.req_ready === 1'b1) begin
+        fail("req_ready high with bist_en high");
+      end
+
+      reset_now = want_reset;
+      vif.rst_n = !reset_now;
+
+      // Result port: an offered result holds until taken
+      if (offered_last && !reset_now && vif.res_valid !== 1'b1 && reset_edges == 0) begin
+        fail("a result was withdrawn before it was taken");
+      end else if (offered_last && vif.res_valid === 1'b1 && {vif.res_status, vif.res_count, vif.res_key, vif.res_job, vif.res_lanes, vif.res_pipe} !==
+                   {last_status, last_count, last_key, last_job, last_lanes, last_pipe}) begin
+        fail("a result changed while it waited for res_ready");
+      end
+      if (stall_left > 0) begin
+        stall_left--;
+        vif.res_ready = 1'b0;
+      end else begin
+        vif.res_ready = $urandom_range(99) < ready_percent;
+      end
+      offered_last = 0;
+      if (vif.res_valid === 1'b1 && !reset_now) begin
+        if (vif.res_ready) begin
+          take_result();
+        end else begin
+          offered_last = 1;
+          last_status = vif.res_status;
+          last_count = vif.res_count;
+          last_key = vif.res_key;
+          last_job = vif.res_job;
+          last_lanes = vif.res_lanes;
+          last_pipe = vif.res_pipe;
+        end
+      end
+
+      // Request port: a presented request holds until it transfers
+      if (presented == null && !hold_requests) begin
+        if (request_queue.size() > 0) begin
+          presented = request_queue.pop_front();
+        end else if (generator_on) begin
+          presented = pool_next();
+        end
+      end
+      if (presented != null) begin
+        vif.req_valid = 1'b1;
+        vif.req_key = presented.key;
+        vif.req_job = presented.job;
+        vif.req_lanes = presented.lanes;
+        vif.req_fanin = 7'(presented.fanin);
+        vif.req_pipe = 2'(presented.pipe);
+        if (vif.req_ready === 1'b1 && !reset_now) begin
+          presented.update = board.sent(slice, presented.pipe, presented.key, presented.job, presented.lanes,
+                                        presented.fanin);
+          if (presented.resend) begin
+            resend_map[presented.update.serial] = 1;
+          end
+          accepted_updates++;
+          last_request_cycle = cycle;
+          presented = null;
+        end
+      end else begin
+        vif.req_valid = 1'b0;
+        vif.req_key = random_key();
+        vif.req_job = 8'($urandom);
+        vif.req_lanes = random_lanes(1);
+        vif.req_fanin = 7'($urandom);
+        vif.req_pipe = 2'($urandom);
+      end
+
+      // Configuration: one command at a time
+      vif.cfg_valid = 1'b0;
+      if (command_open == null && command_queue.size() > 0 && (!reset_now || command_queue[0].in_reset)) begin
+        command_open = command_queue.pop_front();
+        vif.cfg_valid = 1'b1;
+        vif.cfg_write = command_open.write;
+        vif.cfg_addr = command_open.offset;
+        vif.cfg_wdata = command_open.wdata;
+        vif.cfg_pipe = 2'(command_open.pipe);
+        command_open.sent = 1;
+        command_open.sent_cycle = cycle;
+        command_open.delivered_at_send[0] = board.updates[slice];
+        command_open.delivered_at_send[1] = board.completes[slice];
+        command_open.delivered_at_send[2] = board.overflows[slice];
+        if (command_open.in_reset) begin
+          command_open = null;
+        end
+      end else begin
+        vif.cfg_write = 1'($urandom);
+        vif.cfg_addr = 8'($urandom);
+        vif.cfg_wdata = $urandom;
+        vif.cfg_pipe = 2'($urandom);
+      end
+
+      vif.quiesce = want_quiesce;
+      vif.bist_en = want_bist_en;
+      vif.bist_start = want_bist_start;
+    endtask
+
+    task drive();
+      forever begin
+        @(negedge vif.clk);
+        drive_cycle();
+      end
+    endtask
+
+    // STEPS
+    task step(int cycles = 1);
+        repeat (cycles) begin
+        @(posedge vif.clk);
+      end
+    endtask
+
+    task wait_answered(slice_item item, int limit = 3000);
+        int waited;
+      waited = 0;
+      while (!item.answered()) begin
+        step();
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("no result for key %h after %0d cycles", item.key, limit));
+          return;
+        end
+      end
+    endtask
+
+    task wait_all_answered(int limit = 20000);
+        int waited;
+      waited = 0;
+      while (request_queue.size() > 0 || resend_queue.size() > 0 || presented != null ||
+             board.loose_ends(0) > 0 || command_open != null || command_queue.size() > 0) begin
+        step();
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("results still missing after %0d cycles", limit));
+          void'(board.loose_ends(1));
+          return;
+        end
+      end
+    endtask
+
+    // Idle settles in the third cycle after the last request
+    task wait_idle(int limit = 2000);
+        int waited;
+      waited = 0;
+      while (!(seen_idle && cycle >= last_request_cycle + 3)) begin
+        step();
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("idle did not rise within %0d cycles", limit));
+          return;
+        end
+      end
+    endtask
+
+    task wait_ready(int limit = 2000);
+        int waited;
+      waited = 0;
+      while (!seen_req_ready) begin
+        step();
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("req_ready did not rise within %0d cycles", limit));
+          return;
+        end
+      end
+    endtask
+
+    function slice_item send(logic [47:0] key, logic [7:0] job, lanes_t lanes, int fanin, int pipe = 0);
+      slice_item item;
+      item = new(key, job, lanes, fanin, pipe);
+      request_queue.push_back(item);
+      return item;
+    endfunction
+
+    // Send one update, wait for its result and check the status and count
+    task update_expect(logic [47:0] key, logic [7:0] job, lanes_t lanes, int fanin,
+                                 logic [2:0] status, int count, string what);
+        slice_item item;
+      item = send(key, job, lanes, fanin, $urandom_range(3));
+      wait_answered(item);
+      if (item.answered() && (item.update.status != status || item.update.count != count)) begin
+        fail($sformatf("%s: key %h got %s count %0d, expected %s count %0d", what, key,
+                       status_name(item.update.status), item.update.count, status_name(status), count));
+      end
+    endtask
+
+    function slice_command command(bit write, logic [7:0] offset, logic [31:0] wdata, bit quiet = 0);
+      slice_command entry;
+      entry = new(write, offset, wdata, $urandom_range(3));
+      entry.quiet = quiet;
+      command_queue.push_back(entry);
+      return entry;
+    endfunction
+
+    task wait_command(slice_command entry, int limit = 2000);
+        int waited;
+      waited = 0;
+      while (!entry.answered) begin
+        step();
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("no answer for offset %h after %0d cycles", entry.offset, limit));
+          return;
+        end
+      end
+    endtask
+
+    // A register read with the slice vif.idle; the model checks what it can predict
+    task read_register(logic [7:0] offset, output logic [31:0] data);
+        slice_command entry;
+      entry = command(0, offset, 32'($urandom), 1);
+      wait_command(entry);
+      data = entry.data;
+    endtask
+
+    task write_register(logic [7:0] offset, logic [31:0] wdata, output logic [2:0] status);
+        slice_command entry;
+      entry = command(1, offset, wdata, 1);
+      wait_command(entry);
+      status = entry.status;
+    endtask
+
+    // Quiet the slice the way the top does before a seed write or MBIST
+    task quiet_slice();
+        hold_requests = 1;
+      want_quiesce = 1;
+      while (presented != null) begin
+        step();
+      end
+      wait_idle();
+    endtask
+
+    task release_slice();
+        want_quiesce = 0;
+      hold_requests = 0;
+    endtask
+
+    // Read back the registers that the bench can't predict
+    task read_statistics(output logic [31:0] kicks, output logic [31:0] spills, output logic [31:0] stash);
+        read_register(REF_REG_KICKS, kicks);
+      read_register(REF_REG_SPILLS, spills);
+      read_register(REF_REG_STASH_USED, stash);
+    endtask
+
+    task check_statistics(int kicks, int spills, int stash, string what);
+        logic [31:0] kicks_now;
+      logic [31:0] spills_now;
+      logic [31:0] stash_now;
+      read_statistics(kicks_now, spills_now, stash_now);
+      if ((kicks >= 0 && kicks_now != 32'(kicks)) || (spills >= 0 && spills_now != 32'(spills)) ||
+          (stash >= 0 && stash_now != 32'(stash))) begin
+        fail($sformatf("%s: KICKS %0d SPILLS %0d STASH_USED %0d, expected %0d %0d %0d", what, kicks_now,
+                       spills_now, stash_now, kicks, spills, stash));
+      end
+    endtask
+
+    // Complete every live record, then the table must be vif.empty
+    task finish_records();
+        kva_ref_chain live [$];
+      logic [31:0] value;
+      generator_on = 0;
+      resend_queue.delete();
+      wait_all_answered();
+      board.live_chains(slice, live);
+      foreach (live[i]) begin
+        for (int n = live[i].count; n < live[i].fanin; n++) begin
+          void'(send(live[i].id[47:0], live[i].id[55:48], random_lanes(0), live[i].fanin, $urandom_range(3)));
+        end
+      end
+      wait_all_answered();
+      if (board.records_of(slice) != 0) begin
+        fail($sformatf("%0d records still live after finishing", board.records_of(slice)));
+      end
+      wait_idle();
+      read_register(REF_REG_RECORDS, value);
+      read_register(REF_REG_UPDATES, value);
+      read_register(REF_REG_COMPLETES, value);
+      read_register(REF_REG_OVERFLOWS, value);
+      read_register(REF_REG_STASH_USED, value);
+      if (value != 0) begin
+        fail($sformatf("STASH_USED %0d with no record", value));
+      end
+      step(2);
+      if (!seen_empty) begin
+        fail("empty low with no record");
+      end
+    endtask
+
+    // Reset of the slice for the given number of cycles; the model forgets everything
+    task reset_slice(int cycles);
+        want_reset = 1;
+      request_queue.delete();
+      resend_queue.delete();
+      presented = null;
+      step(1);
+      board.reset_slice(slice);
+      registers.reset_slice(slice);
+      resend_map.delete();
+      command_open = null;
+      step(cycles);
+      want_reset = 0;
+      step(1);
+    endtask
+
+    // The first reset, from whatever state the design starts in
+    task power_on();
+        want_reset = 1;
+      step(RESET_CYCLES);
+      want_reset = 0;
+      step(1);
+      wait_ready(SWEEP_CYCLES + 200);
+      step(1);
+    endtask
+
+    task set_kick_limit(int limit);
+        logic [2:0] status;
+      write_register(REF_REG_KICK_LIMIT, 32'(limit), status);
+    endtask
+
+    // RUNS
+    // Sustained workload: one update offered a cycle, fan-in 8, about 460 live records
+    task run_workload();
+        longint window_start;
+      longint window_cycles;
+      longint applied_start;
+      longint overflow_start;
+      longint record_samples;
+      longint record_sum;
+      longint stash_sum;
+      int stash_samples;
+      logic [31:0] kicks_start;
+      logic [31:0] spills_start;
+      logic [31:0] stash_value;
+      logic [31:0] kicks_end;
+      logic [31:0] spills_end;
+      int warmup;
+      warmup = 9000;
+      window_cycles = 20000;
+      pool_fill(526, 8'h21, 8, 0, 0);
+      generator_on = 1;
+      step(warmup);
+
+      // Window
+      begin
+        slice_command entry;
+        entry = command(0, REF_REG_KICKS, 0);
+        wait_command(entry);
+        kicks_start = entry.data;
+        entry = command(0, REF_REG_SPILLS, 0);
+        wait_command(entry);
+        spills_start = entry.data;
+      end
+      window_start = cycle;
+      applied_start = applied_total;
+      overflow_start = overflow_total;
+      record_samples = 0;
+      record_sum = 0;
+      stash_sum = 0;
+      stash_samples = 0;
+      while (cycle < window_start + window_cycles) begin
+        slice_command entry;
+        entry = command(0, REF_REG_STASH_USED, 0);
+        for (int i = 0; i < 500; i++) begin
+          step();
+          record_sum += board.records_of(slice);
+          record_samples++;
+        end
+        if (entry.answered) begin
+          stash_sum += entry.data;
+          stash_samples++;
+        end
+      end
+      begin
+        longint applied;
+        longint window;
+        slice_command entry;
+        applied = applied_total - applied_start;
+        window = cycle - window_start;
+        entry = command(0, REF_REG_KICKS, 0);
+        wait_command(entry);
+        kicks_end = entry.data;
+        entry = command(0, REF_REG_SPILLS, 0);
+        wait_command(entry);
+        spills_end = entry.data;
+        $display("FIGURE updates_per_kcycle %0d", applied * 1000 / window);
+        $display("FIGURE workload_records_average %0d", record_sum / record_samples);
+        $display("FIGURE workload_overflows_per_kcycle %0d", (overflow_total - overflow_start) * 1000 / window);
+        $display("FIGURE workload_stash_used_average_x10 %0d", stash_samples > 0 ? stash_sum * 10 / stash_samples : -1);
+        $display("FIGURE workload_kicks_per_kcycle %0d", longint'(kicks_end - kicks_start) * 1000 / window);
+        $display("FIGURE workload_spills %0d", spills_end - spills_start);
+        if (applied * 1000 / window < 850) begin
+          fail($sformatf("sustained rate %0d applied updates a kcycle, below 850", applied * 1000 / window));
+        end
+        if (record_sum / record_samples < 420 || record_sum / record_samples > 500) begin
+          fail($sformatf("occupancy %0d records, not about 460", record_sum / record_samples));
+        end
+      end
+      finish_records();
+    endtask
+
+    // Repeats of one key in consecutive cycles, saturation, completion in the pipeline, fan-in 1
+    task run_repeat();
+        logic [47:0] key;
+      logic [47:0] other;
+      slice_item item;
+      logic [31:0] value;
+
+      // One key every cycle, up and down through the limits
+      key = random_key();
+      for (int i = 0; i < 40; i++) begin
+        void'(send(key, 8'h11, random_lanes(2), 127, i % 4));
+      end
+      wait_all_answered();
+      if (board.live_count(key, 8'h11) != 40) begin
+        fail($sformatf("40 back-to-back updates gave count %0d", board.live_count(key, 8'h11)));
+      end
+
+      // Saturation in both directions, then back inside the range
+      other = random_key();
+      for (int i = 0; i < 6; i++) begin
+        void'(send(other, 8'h12, same_lanes(32'h7000_0000), 127, 1));
+      end
+      for (int i = 0; i < 3; i++) begin
+        void'(send(other, 8'h12, same_lanes(32'h9000_0000), 127, 2));
+      end
+      for (int i = 0; i < 12; i++) begin
+        void'(send(other, 8'h12, same_lanes(32'h8000_0000), 127, 3));
+      end
+      item = send(other, 8'h12, same_lanes(32'h0000_0005), 127, 0);
+      wait_answered(item);
+      if (item.answered() && item.update.result_lanes !== same_lanes(32'h8000_0005)) begin
+        fail($sformatf("saturated sums %h, expected every lane 80000005", item.update.result_lanes));
+      end
+
+      // Completion inside the pipeline: fan-in 3, seven updates back to back
+      key = random_key();
+      for (int i = 0; i < 7; i++) begin
+        item = send(key, 8'h13, random_lanes(0), 3, 0);
+      end
+      wait_all_answered();
+      if (board.live_count(key, 8'h13) != 1) begin
+        fail($sformatf("seven updates with fan-in 3 left count %0d, expected 1", board.live_count(key, 8'h13)));
+      end
+
+      // Two keys interleaved, and one key alternating with a fan-in 2 key
+      key = random_key();
+      other = random_key();
+      for (int i = 0; i < 24; i++) begin
+        void'(send((i % 3 == 1) ? other : key, 8'h14, random_lanes(2), (i % 3 == 1) ? 2 : 9, i % 4));
+      end
+      wait_all_answered();
+
+      // Fan-in 1: a miss completes with its own lanes and changes nothing
+      key = random_key();
+      for (int i = 0; i < 5; i++) begin
+        update_expect(key, 8'h15, random_lanes(1), 1, REF_COMPLETE, 1, "fan-in 1 miss");
+      end
+      for (int i = 0; i < 6; i++) begin
+        void'(send(key, 8'h15, random_lanes(1), 1, i % 4));
+      end
+      wait_all_answered();
+      if (board.is_live(key, 8'h15)) begin
+        fail("a fan-in 1 miss left a record");
+      end
+
+      // A live record whose fan-in is lowered to 1 completes on its next update
+      key = random_key();
+      update_expect(key, 8'h16, random_lanes(0), 8, REF_ACCUMULATED, 1, "fan-in 8 insert");
+      update_expect(key, 8'h16, random_lanes(0), 8, REF_ACCUMULATED, 2, "fan-in 8 hit");
+      update_expect(key, 8'h16, random_lanes(0), 1, REF_COMPLETE, 3, "lowered fan-in hit");
+      update_expect(key, 8'h16, random_lanes(0), 8, REF_ACCUMULATED, 1, "new record after COMPLETE");
+
+      // Same key, different jobs are different records
+      update_expect(key, 8'h17, random_lanes(0), 8, REF_ACCUMULATED, 1, "other job");
+      update_expect(key, 8'h16, random_lanes(0), 8, REF_ACCUMULATED, 2, "first job again");
+
+      // Fan-in 127 reaches its count
+      key = random_key();
+      for (int i = 0; i < 127; i++) begin
+        item = send(key, 8'h18, random_lanes(0), 127, i % 4);
+      end
+      wait_answered(item);
+      if (item.answered() && (item.update.status != REF_COMPLETE || item.update.count != 127)) begin
+        fail("fan-in 127 did not complete at count 127");
+      end
+      finish_records();
+    endtask
+
+    // Fill both candidates of a pair of slots with two records; returns them
+    task occupy_pair(logic [7:0] job, int slot0, int slot1, int fanin,
+                               output logic [47:0] first, output logic [47:0] second);
+        logic [47:0] filler;
+      first = find_key(job, slot0, -1);
+      update_expect(first, job, random_lanes(0), fanin, REF_ACCUMULATED, 1, "occupy way 0");
+      second = find_key(job, -1, slot1);
+      if (slot0_of(second, job) != slot0) begin
+        filler = find_key(job, slot0_of(second, job), -1);
+        update_expect(filler, job, random_lanes(0), 2, REF_ACCUMULATED, 1, "filler");
+      end
+      update_expect(second, job, random_lanes(0), fanin, REF_ACCUMULATED, 1, "occupy way 1");
+    endtask
+
+    // Kick limits 0 and 31, stash full, OVERFLOW and resend, fan-in 1 with both candidates full
+    task run_kicks();
+        logic [47:0] keys [12];
+      logic [47:0] spare;
+      logic [47:0] cycle_keys [3];
+      int slot0;
+      int slot1;
+      int kicks;
+      int spills;
+      slice_item item;
+      logic [31:0] value;
+
+      // Kick limit 0: eight chains fill the stash, the ninth key overflows
+      set_kick_limit(0);
+      keys[0] = random_key();
+      slot0 = slot0_of(keys[0], 8'h31);
+      slot1 = slot1_of(keys[0], 8'h31);
+      for (int i = 1; i < 11; i++) begin
+        keys[i] = find_key(8'h31, slot0, slot1);
+      end
+      update_expect(keys[0], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "first of the pair");
+      update_expect(keys[1], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "second of the pair");
+      check_statistics(0, 0, 0, "pair held");
+      for (int i = 2; i < 10; i++) begin
+        update_expect(keys[i], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "limit 0 chain");
+        step(4);
+      end
+      check_statistics(8, 8, 8, "stash filled by limit 0 chains");
+      item = send(keys[10], 8'h31, random_lanes(0), 8, 2);
+      wait_answered(item);
+      if (item.answered() && item.update.status != REF_OVERFLOW) begin
+        fail($sformatf("eleventh key of one pair got %s, expected OVERFLOW", status_name(item.update.status)));
+      end
+
+      // Fan-in 1 with both candidates full and the stash full completes and changes nothing
+      update_expect(find_key(8'h31, slot0, slot1), 8'h31, random_lanes(1), 1, REF_COMPLETE, 1, "fan-in 1, both full");
+      check_statistics(8, 8, 8, "after fan-in 1 miss");
+
+      // Every record is found where it is: slots and stash
+      for (int i = 0; i < 10; i++) begin
+        update_expect(keys[i], 8'h31, random_lanes(2), 8, REF_ACCUMULATED, 2, "hit in slot or stash");
+      end
+
+      // Free one stash record, then the resend starts a chain again
+      for (int n = 3; n <= 8; n++) begin
+        update_expect(keys[2], 8'h31, random_lanes(0), 8, n == 8 ? REF_COMPLETE : REF_ACCUMULATED, n, "complete one");
+      end
+      step(20);
+      check_statistics(8, 8, 7, "one stash record completed");
+      update_expect(keys[10], 8'h31, item.lanes, 8, REF_ACCUMULATED, 1, "resend after OVERFLOW");
+      step(10);
+      check_statistics(9, 9, 8, "resend spilled");
+
+      // A slot frees, and the stash drain moves a record into it
+      for (int n = 2; n <= 8; n++) begin
+        update_expect(keys[10], 8'h31, random_lanes(0), 8, n == 8 ? REF_COMPLETE : REF_ACCUMULATED, n, "complete a slot record");
+      end
+      step(40);
+      read_register(REF_REG_RECORDS, value);
+      check_statistics(9, 9, 7, "a slot freed and the stash drain moved one record into it");
+
+      // Updates to the key that a chain is inserting, and to the resident it evicts, right behind it
+      spare = find_key(8'h31, slot0, slot1);
+      void'(send(spare, 8'h31, random_lanes(0), 8, 0));
+      void'(send(spare, 8'h31, random_lanes(0), 8, 1));
+      for (int i = 1; i < 10; i++) begin
+        if (board.is_live(keys[i], 8'h31)) begin
+          void'(send(keys[i], 8'h31, random_lanes(0), 8, 2));
+        end
+      end
+      void'(send(spare, 8'h31, random_lanes(0), 8, 3));
+      wait_all_answered();
+      finish_records();
+
+      // Kick limit 31: three keys on one pair bounce until the limit, then one spills
+      set_kick_limit(31);
+      read_statistics(value, value, value);
+      begin
+        logic [31:0] kicks_before;
+        logic [31:0] spills_before;
+        logic [31:0] stash_before;
+        read_statistics(kicks_before, spills_before, stash_before);
+        cycle_keys[0] = random_key();
+        slot0 = slot0_of(cycle_keys[0], 8'h32);
+        slot1 = slot1_of(cycle_keys[0], 8'h32);
+        cycle_keys[1] = find_key(8'h32, slot0, slot1);
+        cycle_keys[2] = find_key(8'h32, slot0, slot1);
+        update_expect(cycle_keys[0], 8'h32, random_lanes(0), 4, REF_ACCUMULATED, 1, "cycle first");
+        update_expect(cycle_keys[1], 8'h32, random_lanes(0), 4, REF_ACCUMULATED, 1, "cycle second");
+        update_expect(cycle_keys[2], 8'h32, random_lanes(0), 4, REF_ACCUMULATED, 1, "cycle third");
+        step(400);
+        check_statistics(int'(kicks_before) + 32, int'(spills_before) + 1, int'(stash_before) + 1,
+                         "limit 31 chain on a full pair: the starting eviction and 31 more, then one spill");
+        for (int i = 0; i < 3; i++) begin
+          update_expect(cycle_keys[i], 8'h32, random_lanes(0), 4, REF_ACCUMULATED, 2, "cycle member found");
+        end
+
+        // A chain that finds a free slot ends there
+        read_statistics(kicks_before, spills_before, stash_before);
+        begin
+          logic [47:0] first;
+          logic [47:0] second;
+          logic [47:0] newcomer;
+          newcomer = random_key();
+          occupy_pair(8'h33, slot0_of(newcomer, 8'h33), slot1_of(newcomer, 8'h33), 4, first, second);
+          read_statistics(kicks_before, spills_before, stash_before);
+          update_expect(newcomer, 8'h33, random_lanes(0), 4, REF_ACCUMULATED, 1, "chain start");
+          step(100);
+          read_statistics(value, spills_before, stash_before);
+          if (value < kicks_before + 1) begin
+            fail("a chain made no eviction");
+          end
+          update_expect(first, 8'h33, random_lanes(0), 4, REF_ACCUMULATED, 2, "moved resident found");
+          update_expect(second, 8'h33, random_lanes(0), 4, REF_ACCUMULATED, 2, "moved resident found");
+        end
+      end
+      finish_records();
+      set_kick_limit(16);
+    endtask
+
+    // R3 and R15: homeless records that complete before their reinsert, at every gap, and chains side by side
+    task run_chains();
+        logic [47:0] newcomer;
+      logic [47:0] first;
+      logic [47:0] second;
+      logic [47:0] other_new;
+      logic [47:0] other_first;
+      logic [47:0] other_second;
+      logic [31:0] value;
+
+      for (int limit = 0; limit < 3; limit++) begin
+        set_kick_limit(limit == 2 ? 5 : limit);
+        for (int gap = 0; gap < 10; gap++) begin
+          // Two residents one update from completion, then a key that evicts one of them
+          newcomer = random_key();
+          occupy_pair(8'h41, slot0_of(newcomer, 8'h41), slot1_of(newcomer, 8'h41), 2, first, second);
+          other_new = random_key();
+          occupy_pair(8'h42, slot0_of(other_new, 8'h42), slot1_of(other_new, 8'h42), 6, other_first, other_second);
+          step(4);
+          void'(send(newcomer, 8'h41, random_lanes(0), 6, 0));
+          for (int i = 0; i < gap; i++) begin
+            void'(send(random_key(), 8'h43, random_lanes(0), 2, 1));
+          end
+          void'(send(first, 8'h41, random_lanes(0), 2, 2));
+          void'(send(second, 8'h41, random_lanes(0), 2, 3));
+
+          // A second chain right behind, which may take the entry the first one frees
+          void'(send(other_new, 8'h42, random_lanes(0), 6, 0));
+          void'(send(newcomer, 8'h41, random_lanes(0), 6, 1));
+          void'(send(other_first, 8'h42, random_lanes(0), 6, 2));
+          void'(send(other_second, 8'h42, random_lanes(0), 6, 3));
+          wait_all_answered();
+          step(60);
+
+          // The completed pair is gone, the rest is found once
+          if (board.is_live(first, 8'h41) || board.is_live(second, 8'h41)) begin
+            fail("a fan-in 2 resident did not complete");
+          end
+          update_expect(first, 8'h41, random_lanes(0), 2, REF_ACCUMULATED, 1, "completed resident starts again");
+          update_expect(newcomer, 8'h41, random_lanes(0), 6, REF_ACCUMULATED, 3, "newcomer found");
+          update_expect(other_first, 8'h42, random_lanes(0), 6, REF_ACCUMULATED, 3, "second chain resident found");
+          read_register(REF_REG_RECORDS, value);
+        end
+        finish_records();
+      end
+
+      // Chains started back to back on many pairs
+      set_kick_limit(3);
+      for (int round = 0; round < 4; round++) begin
+        logic [47:0] newcomers [6];
+        for (int i = 0; i < 6; i++) begin
+          newcomers[i] = random_key();
+          occupy_pair(8'h44, slot0_of(newcomers[i], 8'h44), slot1_of(newcomers[i], 8'h44), 5, first, second);
+        end
+        for (int i = 0; i < 6; i++) begin
+          void'(send(newcomers[i], 8'h44, random_lanes(2), 5, i % 4));
+        end
+        for (int i = 0; i < 6; i++) begin
+          void'(send(newcomers[i], 8'h44, random_lanes(2), 5, (i + 1) % 4));
+        end
+        wait_all_answered();
+        read_register(REF_REG_RECORDS, value);
+      end
+      finish_records();
+      set_kick_limit(16);
+    endtask
+
+    // Registers, seed writes and vif.quiesce
+    task run_config();
+        logic [31:0] value;
+      logic [2:0] status;
+      logic [47:0] key;
+      logic [47:0] keys [12];
+      slice_item item;
+      int slot0;
+      int slot1;
+
+      // Reset values and unknown offsets
+      read_register(REF_REG_SEED0, value);
+      read_register(REF_REG_SEED1, value);
+      read_register(REF_REG_KICK_LIMIT, value);
+      for (int offset = 8'h10; offset <= 8'h16; offset++) begin
+        read_register(8'(offset), value);
+      end
+      for (int i = 0; i < 6; i++) begin
+        logic [7:0] offsets [6];
+        offsets = '{8'h03, 8'h0F, 8'h17, 8'h20, 8'h80, 8'hFF};
+        read_register(offsets[i], value);
+        write_register(offsets[i], $urandom, status);
+      end
+      for (int offset = 8'h10; offset <= 8'h16; offset++) begin
+        write_register(8'(offset), $urandom, status);
+      end
+
+      // Kick limit keeps bits 4:0
+      write_register(REF_REG_KICK_LIMIT, 32'hFFFF_FFE5, status);
+      read_register(REF_REG_KICK_LIMIT, value);
+      write_register(REF_REG_KICK_LIMIT, 32'd31, status);
+      read_register(REF_REG_KICK_LIMIT, value);
+
+      // Seed writes while vif.empty are applied
+      write_register(REF_REG_SEED0, 32'h1234_5678, status);
+      write_register(REF_REG_SEED1, 32'hCAFE_F00D, status);
+      read_register(REF_REG_SEED0, value);
+      read_register(REF_REG_SEED1, value);
+
+      // With a record held a seed write is REJECTED and the record stays
+      key = random_key();
+      update_expect(key, 8'h51, random_lanes(0), 4, REF_ACCUMULATED, 1, "record before seed write");
+      quiet_slice();
+      write_register(REF_REG_SEED0, 32'h0BAD_5EED, status);
+      write_register(REF_REG_SEED1, 32'h0BAD_5EED, status);
+      read_register(REF_REG_SEED0, value);
+      release_slice();
+      update_expect(key, 8'h51, random_lanes(0), 4, REF_ACCUMULATED, 2, "record kept after rejected seed write");
+      finish_records();
+
+      // Seed write with an update in flight: vif.quiesce, wait for vif.idle, then write
+      for (int trial = 0; trial < 4; trial++) begin
+        key = random_key();
+        item = send(key, 8'h52, random_lanes(0), trial < 2 ? 1 : 3, trial);
+        for (int i = 0; i < trial; i++) begin
+          void'(send(random_key(), 8'h52, random_lanes(0), 1, i));
+        end
+        step(trial);
+        quiet_slice();
+        write_register(REF_REG_SEED0, $urandom, status);
+        write_register(REF_REG_SEED1, $urandom, status);
+        release_slice();
+        if (trial >= 2) begin
+          update_expect(key, 8'h52, random_lanes(0), 3, REF_ACCUMULATED, 2, "record kept over a rejected seed write");
+          update_expect(key, 8'h52, random_lanes(0), 3, REF_COMPLETE, 3, "record completed");
+        end
+        wait_all_answered();
+      end
+
+      // The new seeds are used: three keys on one pair under them make one chain
+      set_kick_limit(0);
+      keys[0] = random_key();
+      slot0 = slot0_of(keys[0], 8'h53);
+      slot1 = slot1_of(keys[0], 8'h53);
+      for (int i = 1; i < 3; i++) begin
+        keys[i] = find_key(8'h53, slot0, slot1);
+      end
+      begin
+        logic [31:0] kicks_before;
+        logic [31:0] spills_before;
+        logic [31:0] stash_before;
+        read_statistics(kicks_before, spills_before, stash_before);
+        for (int i = 0; i < 3; i++) begin
+          update_expect(keys[i], 8'h53, random_lanes(0), 4, REF_ACCUMULATED, 1, "key under the new seeds");
+        end
+        step(20);
+        check_statistics(int'(kicks_before) + 1, int'(spills_before) + 1, 1, "one chain under the new seeds");
+      end
+
+      // Quiesce with a stash record that cannot move: vif.idle must rise, and a seed write is REJECTED
+      for (int i = 3; i < 6; i++) begin
+        keys[i] = find_key(8'h53, slot0, slot1);
+        update_expect(keys[i], 8'h53, random_lanes(0), 4, REF_ACCUMULATED, 1, "more stash records");
+      end
+      step(5);
+      quiet_slice();
+      write_register(REF_REG_SEED0, 32'h5555_AAAA, status);
+      read_register(REF_REG_STASH_USED, value);
+      if (value != 4) begin
+        fail($sformatf("STASH_USED %0d, expected 4", value));
+      end
+      read_register(REF_REG_RECORDS, value);
+      if (seen_empty) begin
+        fail("empty high with records in the stash");
+      end
+      release_slice();
+      step(50);
+      for (int i = 0; i < 6; i++) begin
+        update_expect(keys[i], 8'h53, random_lanes(0), 4, REF_ACCUMULATED, 2, "stash and slot records after quiesce");
+      end
+
+      // Counter reads under traffic lie between the delivered and the accepted counts
+      pool_fill(60, 8'h54, 3, 0, 0);
+      generator_on = 1;
+      for (int i = 0; i < 40; i++) begin
+        slice_command entry;
+        entry = command(0, 8'h11 + 8'($urandom_range(2)), 0);
+        wait_command(entry);
+        step($urandom_range(5));
+      end
+      generator_on = 0;
+      finish_records();
+      set_kick_limit(16);
+    endtask
+
+    // R1: every key in banks 0 and 2 at full rate, so the write queue can drain only in held cycles
+    task run_one_bank();
+        longint start_cycle;
+      longint start_applied;
+      logic [31:0] value;
+      pool_fill(48, 8'h61, 2, 1, 1);
+      generator_on = 1;
+      step(200);
+      start_cycle = cycle;
+      start_applied = applied_total;
+      step(4000);
+      $display("FIGURE one_bank_updates_per_kcycle %0d", (applied_total - start_applied) * 1000 / (cycle - start_cycle));
+      finish_records();
+
+      // A pool large enough to make chains, all in the same two banks
+      set_kick_limit(4);
+      pool_fill(300, 8'h62, 4, 2, 1);
+      generator_on = 1;
+      step(4000);
+      finish_records();
+      set_kick_limit(16);
+    endtask
+
+    // Result backpressure: random ready, long stalls with requests offered
+    task run_backpressure();
+        logic [31:0] value;
+      pool_fill(80, 8'h71, 4, 2, 0);
+      generator_on = 1;
+      ready_percent = 50;
+      step(3000);
+      ready_percent = 10;
+      step(2000);
+      ready_percent = 100;
+      for (int stall = 0; stall < 6; stall++) begin
+        longint held_since;
+        stall_left = 300 + stall * 50;
+        step(60);
+        // With results held the FIFO fills and requests are held back
+        held_since = accepted_updates;
+        step(200);
+        if (accepted_updates != held_since) begin
+          fail($sformatf("%0d requests accepted while results were stalled with the FIFO full",
+                         accepted_updates - held_since));
+        end
+        step(stall_left + 100);
+      end
+      ready_percent = 70;
+      pool_fill(30, 8'h72, 6, 2, 0);
+      step(3000);
+      ready_percent = 100;
+      finish_records();
+    endtask
+
+    // MBIST at the slice ports, the clearing sweep, and traffic in the first cycle after it
+    task run_mbist(bit aborted);
+        logic [31:0] value;
+      longint updates_before;
+      int waited;
+
+      // Traffic, then quiet
+      pool_fill(120, 8'h81, 6, 0, 0);
+      generator_on = 1;
+      step(1500);
+      generator_on = 0;
+      hold_requests = 1;
+      wait_all_answered();
+      quiet_slice();
+      updates_before = board.updates[slice];
+
+      // Entry
+      step(2);
+      want_bist_en = 1;
+      step(8);
+      want_bist_start = 1;
+      waited = 0;
+      while (!seen_bist_done && waited < (aborted ? 700 : 6000)) begin
+        step();
+        waited++;
+        if (seen_idle) begin
+          fail("idle high while the engine runs");
+        end
+      end
+      if (!aborted) begin
+        if (!seen_bist_done) begin
+          fail("bist_done did not rise");
+        end else if (waited < 2560) begin
+          fail($sformatf("bist_done after %0d cycles, fewer than the 2,560 operations", waited));
+        end
+        if (seen_bist_fail !== 8'd0) begin
+          fail($sformatf("bist_fail %b on good memories", seen_bist_fail));
+        end
+        step(20);
+        if (!seen_bist_done) begin
+          fail("bist_done fell while bist_start was high");
+        end
+      end else if (seen_bist_done) begin
+        fail("bist_done high after a partial run");
+      end
+
+      // Exit
+      want_bist_start = 0;
+      step(3);
+      if (seen_bist_done) begin
+        fail("bist_done held after bist_start fell");
+      end
+      step(5);
+      want_bist_en = 0;
+      step(8);
+      want_bist_start = 1;
+      step(1);
+      want_bist_start = 0;
+      board.clear_slice(slice);
+      sweep_expected = 1;
+      sweep_start_cycle = cycle + 1;
+
+      // A request waits from the first cycle of the sweep and goes in the first cycle it can
+      want_quiesce = 0;
+      hold_requests = 0;
+      begin
+        slice_item first;
+        longint ready_cycle;
+        first = send(random_key(), 8'h82, random_lanes(0), 3, 1);
+        waited = 0;
+        while (!seen_req_ready && waited < SWEEP_CYCLES + 100) begin
+          step();
+          waited++;
+        end
+        ready_cycle = cycle;
+        if (first.update == null) begin
+          fail("the request waiting at the end of the sweep was not taken in the first ready cycle");
+        end
+        wait_answered(first);
+      end
+      read_register(REF_REG_RECORDS, value);
+      read_register(REF_REG_UPDATES, value);
+      read_register(REF_REG_STASH_USED, value);
+      if (value != 0) begin
+        fail("STASH_USED not 0 after the sweep");
+      end
+
+      // Traffic after
+      pool_fill(200, 8'h83, 8, 2, 0);
+      generator_on = 1;
+      step(2000);
+      finish_records();
+    endtask
+
+    // vif.rst_n alone in mid-traffic at its minimum length, with accesses at the first possible cycle
+    task run_reset();
+        logic [31:0] value;
+      slice_item waiting;
+      for (int round = 0; round < 4; round++) begin
+        pool_fill(150, 8'h91, 5, 2, 0);
+        set_kick_limit(round * 7);
+        generator_on = 1;
+        ready_percent = round == 2 ? 60 : 100;
+        step(800 + $urandom_range(400));
+
+        // A command sent in reset is ignored
+        begin
+          slice_command ignored;
+          want_reset = 1;
+          generator_on = 0;
+          request_queue.delete();
+          resend_queue.delete();
+          presented = null;
+          step(1);
+          board.reset_slice(slice);
+          registers.reset_slice(slice);
+          resend_map.delete();
+          command_open = null;
+          ignored = new(1, REF_REG_KICK_LIMIT, 32'd3, 0);
+          ignored.in_reset = 1;
+          command_queue.push_back(ignored);
+          waiting = send(random_key(), 8'h92, random_lanes(0), 4, 2);
+          step(RESET_CYCLES - 1);
+          want_reset = 0;
+        end
+        ready_percent = 100;
+
+        // The request waits through the sweep and goes in its first ready cycle
+        wait_ready(SWEEP_CYCLES + 200);
+        if (waiting.update == null) begin
+          fail("the request waiting through the sweep was not taken in the first ready cycle");
+        end
+        wait_answered(waiting);
+        read_register(REF_REG_KICK_LIMIT, value);
+        read_register(REF_REG_SEED0, value);
+        read_register(REF_REG_UPDATES, value);
+        read_register(REF_REG_RECORDS, value);
+      end
+
+      // Reset in the middle of a sweep
+      reset_slice(RESET_CYCLES);
+      step(100);
+      reset_slice(RESET_CYCLES);
+      wait_ready(SWEEP_CYCLES + 200);
+
+      // Reset while the MBIST engine runs
+      want_quiesce = 1;
+      hold_requests = 1;
+      wait_idle();
+      want_bist_en = 1;
+      step(8);
+      want_bist_start = 1;
+      step(700);
+      want_reset = 1;
+      step(2);
+      want_bist_start = 0;
+      want_bist_en = 0;
+      want_quiesce = 0;
+      hold_requests = 0;
+      reset_slice(RESET_CYCLES);
+      waiting = send(random_key(), 8'h93, random_lanes(0), 4, 3);
+      wait_ready(SWEEP_CYCLES + 200);
+      if (waiting.update == null) begin
+        fail("the request waiting through the sweep after MBIST was not taken in the first ready cycle");
+      end
+      wait_answered(waiting);
+      read_register(REF_REG_RECORDS, value);
+      read_register(REF_REG_SEED1, value);
+
+      // Traffic after
+      pool_fill(100, 8'h94, 4, 2, 0);
+      generator_on = 1;
+      step(1500);
+      finish_records();
+    endtask
+
+    // Random mix: small key set with crafted collisions, every fan-in kind, backpressure, commands
+    task run_random();
+        logic [47:0] keys [$];
+      logic [7:0] jobs [4];
+      int fanins [4];
+      logic [31:0] value;
+      int slot0;
+      int slot1;
+      jobs = '{8'hA1, 8'hA2, 8'hA3, 8'hA4};
+      fanins = '{1, 2, 3, 8};
+      for (int group = 0; group < 6; group++) begin
+        logic [47:0] seed_key;
+        seed_key = random_key();
+        slot0 = slot0_of(seed_key, jobs[group % 4]);
+        slot1 = slot1_of(seed_key, jobs[group % 4]);
+        keys.push_back(seed_key);
+        for (int i = 0; i < 3; i++) begin
+          keys.push_back(find_key(jobs[group % 4], slot0, slot1));
+        end
+      end
+      for (int i = 0; i < 16; i++) begin
+        keys.push_back(random_key());
+      end
+      for (int phase = 0; phase < 8; phase++) begin
+        set_kick_limit($urandom_range(31) % ($urandom_range(1) ? 32 : 3));
+        ready_percent = $urandom_range(1) ? 100 : 40 + $urandom_range(60);
+        for (int i = 0; i < 600; i++) begin
+          int pick;
+          int job;
+          pick = $urandom_range(keys.size() - 1);
+          job = pick < 24 ? (pick / 4) % 4 : $urandom_range(3);
+          void'(send(keys[pick], jobs[job], random_lanes(2), fanins[job], $urandom_range(3)));
+          if ($urandom_range(9) == 0) begin
+            step($urandom_range(6));
+          end
+          if ($urandom_range(99) == 0) begin
+            void'(command(0, 8'h10 + 8'($urandom_range(6)), 0));
+          end
+          if ($urandom_range(199) == 0) begin
+            stall_left = $urandom_range(80);
+          end
+          if (request_queue.size() > 8) begin
+            step(request_queue.size() - 4);
+          end
+        end
+        if (phase == 4) begin
+          want_quiesce = 1;
+          step(100);
+          want_quiesce = 0;
+        end
+        wait_all_answered();
+      end
+      ready_percent = 100;
+      finish_records();
+    endtask
+
+    function new(virtual kva_slice_if vif);
+      this.vif = vif;
+      bench_errors = 0;
+      cycle = 0;
+      want_reset = 1;
+      want_quiesce = 0;
+      want_bist_en = 0;
+      want_bist_start = 0;
+      hold_requests = 0;
+      generator_on = 0;
+      ready_percent = 100;
+      stall_left = 0;
+      presented = null;
+      command_open = null;
+      reset_edges = 0;
+      sweep_expected = 0;
+      accepted_updates = 0;
+      applied_total = 0;
+      overflow_total = 0;
+      last_request_cycle = 0;
+      offered_last = 0;
+      pool_size = 0;
+      board = new(1);
+      registers = new();
+    endfunction
+
+    // MAIN
+    task run(string test_name);
+      this.test_name = test_name;
+
+      // Ties and the quiet state of every input before the first edge
+      vif.rst_n = 1'b0;
+      vif.req_valid = 1'b0;
+      vif.res_ready = 1'b0;
+      vif.cfg_valid = 1'b0;
+      vif.quiesce = 1'b0;
+      vif.bist_en = 1'b0;
+      vif.bist_start = 1'b0;
+      vif.scan_in = '0;
+      vif.scan_en = 1'b0;
+      vif.test_mode = 1'b0;
+      vif.slice_id = 3'($urandom_range(7));
+      slice = int'(vif.slice_id);
+      fork
+        drive();
+      join_none
+
+      power_on();
+      case (test_name)
+        "workload": run_workload();
+        "repeat": run_repeat();
+        "kicks": run_kicks();
+        "chains": run_chains();
+        "config": run_config();
+        "onebank": run_one_bank();
+        "backpressure": run_backpressure();
+        "mbist": begin
+          run_mbist(0);
+          run_mbist(1);
+        end
+        "reset": run_reset();
+        "random": run_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      void'(board.loose_ends(1));
+      $display("checked %0d results, %0d updates accepted, %0d cycles", board.results_total, accepted_updates, cycle);
+      if (bench_errors == 0 && board.errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("bench errors %0d, scoreboard errors %0d", bench_errors, board.errors);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
+  endclass
+
+endpackage

@@ -1,0 +1,36 @@
+// Signals between the slice testbench and the slice.
+interface kva_slice_if (input logic clk);
+  logic rst_n;
+  logic req_valid;
+  logic req_ready;
+  logic [47:0] req_key;
+  logic [7:0] req_job;
+  logic [127:0] req_lanes;
+  logic [6:0] req_fanin;
+  logic [1:0] req_pipe;
+  logic res_valid;
+  logic res_ready;
+  logic [2:0] res_status;
+  logic [6:0] res_count;
+  logic [47:0] res_key;
+  logic [7:0] res_job;
+  logic [127:0] res_lanes;
+  logic [1:0] res_pipe;
+  logic cfg_valid;
+  logic cfg_write;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic [1:0] cfg_pipe;
+  logic [2:0] slice_id;
+  logic quiesce;
+  logic idle;
+  logic empty;
+  logic bist_en;
+  logic bist_start;
+  logic bist_done;
+  logic [7:0] bist_fail;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic scan_en;
+  logic test_mode;
+endinterface
