@@ -564,7 +564,7 @@ package kva_slice_bench_pkg;
       end
     endtask
 
-    // A register read with the slice vif.idle; the model checks what it can predict
+    // A register read with the slice idle; the model checks what it can predict
     task read_register(logic [7:0] offset, output logic [31:0] data);
         slice_command entry;
       entry = command(0, offset, 32'($urandom), 1);
@@ -613,7 +613,7 @@ package kva_slice_bench_pkg;
       end
     endtask
 
-    // Complete every live record, then the table must be vif.empty
+    // Complete every live record, then the table must be empty
     task finish_records();
         kva_ref_chain live [$];
       logic [31:0] value;
@@ -677,7 +677,7 @@ package kva_slice_bench_pkg;
     endtask
 
     // RUNS
-    // Sustained workload: one update offered a cycle, fan-in 8, about 460 live records
+    // Sustained workload: one update offered a cycle, fan-in 8, about 460 live records (case slice_workload)
     task run_workload();
         longint window_start;
       longint window_cycles;
@@ -757,7 +757,7 @@ package kva_slice_bench_pkg;
       finish_records();
     endtask
 
-    // Repeats of one key in consecutive cycles, saturation, completion in the pipeline, fan-in 1
+    // Repeats of one key in consecutive cycles, saturation, completion in the pipeline, fan-in 1 (case slice_repeat)
     task run_repeat();
         logic [47:0] key;
       logic [47:0] other;
@@ -859,7 +859,7 @@ package kva_slice_bench_pkg;
       update_expect(second, job, random_lanes(0), fanin, REF_ACCUMULATED, 1, "occupy way 1");
     endtask
 
-    // Kick limits 0 and 31, stash full, OVERFLOW and resend, fan-in 1 with both candidates full
+    // Kick limits 0 and 31, stash full, OVERFLOW and resend (cases slice_kick_limit_0 and slice_kick_limit_31)
     task run_kicks();
         logic [47:0] keys [12];
       logic [47:0] spare;
@@ -979,7 +979,8 @@ package kva_slice_bench_pkg;
       set_kick_limit(16);
     endtask
 
-    // R3 and R15: homeless records that complete before their reinsert, at every gap, and chains side by side
+    // Homeless records that complete before their reinsert, and chains side by side
+    // (cases slice_homeless_complete and slice_two_chains)
     task run_chains();
         logic [47:0] newcomer;
       logic [47:0] first;
@@ -1046,7 +1047,7 @@ package kva_slice_bench_pkg;
       set_kick_limit(16);
     endtask
 
-    // Registers, seed writes and vif.quiesce
+    // Registers, seed writes and quiesce (cases slice_config, slice_seed_write and slice_quiesce_stash)
     task run_config();
         logic [31:0] value;
       logic [2:0] status;
@@ -1079,7 +1080,7 @@ package kva_slice_bench_pkg;
       write_register(REF_REG_KICK_LIMIT, 32'd31, status);
       read_register(REF_REG_KICK_LIMIT, value);
 
-      // Seed writes while vif.empty are applied
+      // Seed writes while empty are applied
       write_register(REF_REG_SEED0, 32'h1234_5678, status);
       write_register(REF_REG_SEED1, 32'hCAFE_F00D, status);
       read_register(REF_REG_SEED0, value);
@@ -1096,7 +1097,7 @@ package kva_slice_bench_pkg;
       update_expect(key, 8'h51, random_lanes(0), 4, REF_ACCUMULATED, 2, "record kept after rejected seed write");
       finish_records();
 
-      // Seed write with an update in flight: vif.quiesce, wait for vif.idle, then write
+      // Seed write with an update in flight: quiesce, wait for idle, then write
       for (int trial = 0; trial < 4; trial++) begin
         key = random_key();
         item = send(key, 8'h52, random_lanes(0), trial < 2 ? 1 : 3, trial);
@@ -1135,7 +1136,7 @@ package kva_slice_bench_pkg;
         check_statistics(int'(kicks_before) + 1, int'(spills_before) + 1, 1, "one chain under the new seeds");
       end
 
-      // Quiesce with a stash record that cannot move: vif.idle must rise, and a seed write is REJECTED
+      // Quiesce with a stash record that cannot move: idle must rise, and a seed write is REJECTED
       for (int i = 3; i < 6; i++) begin
         keys[i] = find_key(8'h53, slot0, slot1);
         update_expect(keys[i], 8'h53, random_lanes(0), 4, REF_ACCUMULATED, 1, "more stash records");
@@ -1171,7 +1172,7 @@ package kva_slice_bench_pkg;
       set_kick_limit(16);
     endtask
 
-    // R1: every key in banks 0 and 2 at full rate, so the write queue can drain only in held cycles
+    // Every key in banks 0 and 2 at full rate, so the write queue drains only in held cycles (case slice_one_bank)
     task run_one_bank();
         longint start_cycle;
       longint start_applied;
@@ -1194,7 +1195,7 @@ package kva_slice_bench_pkg;
       set_kick_limit(16);
     endtask
 
-    // Result backpressure: random ready, long stalls with requests offered
+    // Result backpressure: random ready, long stalls with requests offered (case slice_backpressure)
     task run_backpressure();
         logic [31:0] value;
       pool_fill(80, 8'h71, 4, 2, 0);
@@ -1224,7 +1225,7 @@ package kva_slice_bench_pkg;
       finish_records();
     endtask
 
-    // MBIST at the slice ports, the clearing sweep, and traffic in the first cycle after it
+    // MBIST at the slice ports, the clearing sweep, and traffic in the first cycle after it (case slice_mbist)
     task run_mbist(bit aborted);
         logic [31:0] value;
       longint updates_before;
@@ -1318,7 +1319,7 @@ package kva_slice_bench_pkg;
       finish_records();
     endtask
 
-    // vif.rst_n alone in mid-traffic at its minimum length, with accesses at the first possible cycle
+    // rst_n alone in mid-traffic at its minimum length, with accesses at the first possible cycle (case slice_reset)
     task run_reset();
         logic [31:0] value;
       slice_item waiting;
@@ -1400,7 +1401,7 @@ package kva_slice_bench_pkg;
       finish_records();
     endtask
 
-    // Random mix: small key set with crafted collisions, every fan-in kind, backpressure, commands
+    // Random mix: small key set with crafted collisions, every fan-in kind, backpressure, commands (case slice_random)
     task run_random();
         logic [47:0] keys [$];
       logic [7:0] jobs [4];
