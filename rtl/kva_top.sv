@@ -120,7 +120,6 @@ module kva_top
   logic [PIPES-1:0]              answer_passed;
   logic [PIPES-1:0]              reject_ready;
   logic [PIPES-1:0]              rejected;
-  logic [PIPES-1:0]              reply_empty;
 
   // configuration unit
   logic [PIPES-1:0]              config_take;
@@ -238,8 +237,7 @@ module kva_top
 
   // Every request accepted before the hold is answered before the memories go to the test, so
   // the south registers drain too and no pipe may still be ready.
-  assign drained = !(|pipe_ready) && !(|south_valid) && (&ingress_empty) && (&port_empty)
-                && (&reply_empty) && config_idle;
+  assign drained = !(|pipe_ready) && !(|south_valid) && (&ingress_empty) && (&port_empty) && config_idle;
 
   // PIPE INGRESS
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
@@ -250,6 +248,7 @@ module kva_top
     ) u_south (
       .clk(core_clk),
       .rst_n(reset_n),
+      .scan_en(scan_en),
       .enable(open_q && !sequencer_hold),
       .in_valid(pipe_valid[p]),
       .in_ready(pipe_ready[p]),
@@ -268,6 +267,7 @@ module kva_top
     kva_top_ingress u_ingress (
       .clk(core_clk),
       .rst_n(reset_n),
+      .scan_en(scan_en),
       .in_valid(south_valid[p]),
       .in_ready(south_ready[p]),
       .in_op(south_request[p][REQUEST_BITS-1 -: 2]),
@@ -319,6 +319,7 @@ module kva_top
     kva_top_request_port u_port (
       .clk(core_clk),
       .rst_n(reset_n),
+      .scan_en(scan_en),
       .request(slice_request[s]),
       .hold(config_slice_hold[s]),
       .pipe_key(head_key),
@@ -422,6 +423,7 @@ module kva_top
     ) u_capture (
       .clk(core_clk),
       .rst_n(reset_n),
+      .scan_en(scan_en),
       .enable(1'b1),
       .in_valid(slice_res_valid[s]),
       .in_ready(slice_res_ready[s]),
@@ -467,6 +469,7 @@ module kva_top
     kva_top_result_port u_port (
       .clk(core_clk),
       .rst_n(reset_n),
+      .scan_en(scan_en),
       .request(result_request[p]),
       .slice_status(capture_status),
       .slice_count(capture_count),
@@ -486,7 +489,6 @@ module kva_top
       .answer_key(answer_key),
       .answer_data(answer_data),
       .rejected(rejected[p]),
-      .empty(reply_empty[p]),
       .res_valid(res_valid[p]),
       .res_ready(res_ready[p]),
       .res_status(res_status[STATUS_BITS*p +: STATUS_BITS]),

@@ -77,6 +77,8 @@ module kva_top_config
   logic [COUNT_BITS-1:0] job_fanin_q [JOBS];
   logic [31:0]           requests_q;
   logic [31:0]           rejects_q;
+  logic [PIPES-1:0]      accepted_q;
+  logic [PIPES-1:0]      rejected_q;
 
   logic [PIPES-1:0]      grant;
   logic [1:0]            grant_pipe;
@@ -285,20 +287,26 @@ module kva_top_config
   end
 
   // COUNTERS
+  // The events are registered first to keep the adders off the arbitration paths. A configuration
+  // packet takes longer than that to reach EXECUTE, so a read of REQUESTS still counts itself.
   always_comb begin
     accepted_count = '0;
     rejected_count = '0;
     for (int p = 0; p < PIPES; p++) begin
-      accepted_count = accepted_count + 3'(accepted[p]);
-      rejected_count = rejected_count + 3'(rejected[p]);
+      accepted_count = accepted_count + 3'(accepted_q[p]);
+      rejected_count = rejected_count + 3'(rejected_q[p]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      accepted_q <= '0;
+      rejected_q <= '0;
       requests_q <= '0;
       rejects_q <= '0;
     end else begin
+      accepted_q <= accepted;
+      rejected_q <= rejected;
       requests_q <= requests_q + 32'(accepted_count);
       rejects_q <= rejects_q + 32'(rejected_count);
     end

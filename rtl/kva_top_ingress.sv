@@ -4,6 +4,7 @@ module kva_top_ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // from the south input register
   input  logic                  in_valid,
@@ -57,11 +58,12 @@ module kva_top_ingress
   logic [JOB_BITS-1:0]   job;
   logic [VALUE_BITS-1:0] lanes;
   logic [ENTRY_BITS-1:0] entry;
-  logic                  queue_in_ready;
   logic                  take;
-  logic                  head_valid;
-  logic [ENTRY_BITS-1:0] head;
+  logic                  load;
+  logic                  head_valid_q;
+  logic [ENTRY_BITS-1:0] head_q;
   logic [1:0]            head_kind;
+  logic                  head_clk;
 
   // OPCODE AND TARGET
   assign is_update = in_op == OP_UPDATE;
@@ -105,36 +107,41 @@ module kva_top_ingress
   assign lanes = (is_update || (is_config && target_known)) ? in_lanes : '0;
   assign entry = {kind, in_op == OP_CONFIG_WRITE, slice, fanin, key, job, lanes};
 
-  // QUEUE
+  // INGRESS REGISTER
   // A request behind a configuration packet waits until that packet is done, so that it is
   // decoded with the job table and seed the packet leaves.
-  assign take = !hold && !(head_valid && head_kind == KIND_CONFIG);
-  assign in_ready = queue_in_ready && take;
+  assign take = !hold && !(head_valid_q && head_kind == KIND_CONFIG);
+  assign in_ready = (!head_valid_q || head_ready) && take;
+  assign load = in_valid && in_ready;
 
-  kva_top_queue #(
-    .WIDTH(ENTRY_BITS)
-  ) u_queue (
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= load || (head_valid_q && !head_ready);
+    end
+  end
+
+  kva_clock_gate u_head_gate (
     .clk(clk),
-    .rst_n(rst_n),
-    .enable(1'b1),
-    .in_valid(in_valid && take),
-    .in_ready(queue_in_ready),
-    .in_data(entry),
-    .out_valid(head_valid),
-    .out_ready(head_ready),
-    .out_data(head)
+    .enable(load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
   );
 
+  always_ff @(posedge head_clk) begin
+    head_q <= entry;
+  end
+
   // HEAD
-  assign {head_kind, head_write, head_slice, head_fanin, head_key, head_job, head_lanes} = head;
-  assign head_update = head_valid && head_kind == KIND_UPDATE;
-  assign head_config = head_valid && head_kind == KIND_CONFIG;
-  assign head_reject = head_valid && head_kind == KIND_REJECT;
+  assign {head_kind, head_write, head_slice, head_fanin, head_key, head_job, head_lanes} = head_q;
+  assign head_update = head_valid_q && head_kind == KIND_UPDATE;
+  assign head_config = head_valid_q && head_kind == KIND_CONFIG;
+  assign head_reject = head_valid_q && head_kind == KIND_REJECT;
 
   // STATUS
-  // Nothing ever stands behind a configuration packet, so a configuration head means no update is held.
-  assign accepted = in_valid && in_ready;
-  assign settled = !head_valid || head_kind == KIND_CONFIG;
-  assign empty = !head_valid;
+  assign accepted = load;
+  assign settled = !head_valid_q || head_kind == KIND_CONFIG;
+  assign empty = !head_valid_q;
 
 endmodule

@@ -4,6 +4,7 @@ module kva_top_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,     // ready follows it one cycle later
   input  logic             in_valid,
   output logic             in_ready,
@@ -24,6 +25,8 @@ module kva_top_queue #(
   logic             tail_valid_next;
   logic             head_load;
   logic             tail_load;
+  logic             head_clk;
+  logic             tail_clk;
 
   // HANDSHAKES
   // A push needs ready, and ready is only high with the tail empty.
@@ -49,13 +52,27 @@ module kva_top_queue #(
   end
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_q <= tail_valid_q ? tail_q : in_data;
-    end
-    if (tail_load) begin
-      tail_q <= in_data;
-    end
+  // Each entry sits behind its own clock gate in place of an enable multiplexer on every bit.
+  kva_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  kva_clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(tail_load),
+    .scan_en(scan_en),
+    .gated_clk(tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= tail_valid_q ? tail_q : in_data;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_q <= in_data;
   end
 
   // OUTPUTS

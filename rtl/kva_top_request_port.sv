@@ -4,6 +4,7 @@ module kva_top_request_port
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // pipe heads
   input  logic [PIPES-1:0]              request,       // pipes whose head update is for this slice
@@ -67,6 +68,7 @@ module kva_top_request_port
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(1'b1),
     .in_valid(|grant),
     .in_ready(queue_in_ready),

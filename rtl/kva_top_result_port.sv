@@ -1,9 +1,10 @@
-// Result crossbar port of one pipe: queue of top results, slice arbiter and south output register.
+// Result crossbar port of one pipe: arbiter over slices and top results, and the south output register.
 module kva_top_result_port
   import kva_pkg::*;
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // slice result heads
   input  logic [SLICES-1:0]              request,       // slices whose head result is for this pipe
@@ -15,7 +16,7 @@ module kva_top_result_port
   output logic [SLICES-1:0]              grant,
   output logic                           answer_passed, // a slice's configuration answer went out
 
-  // rejected requests of this pipe
+  // rejected request at this pipe's ingress head
   input  logic                           reject_valid,
   output logic                           reject_ready,
   input  logic [KEY_BITS-1:0]            reject_key,
@@ -30,8 +31,7 @@ module kva_top_result_port
   input  logic [31:0]                    answer_data,
 
   // status
-  output logic                           rejected,      // a REJECTED result entered the queue
-  output logic                           empty,
+  output logic                           rejected,      // a REJECTED result made by the top went out
 
   // result stream
   output logic                           res_valid,
@@ -46,8 +46,6 @@ module kva_top_result_port
   localparam int REPLY_BITS = STATUS_BITS + KEY_BITS + JOB_BITS + VALUE_BITS;
   localparam int RESULT_BITS = STATUS_BITS + COUNT_BITS + KEY_BITS + JOB_BITS + VALUE_BITS;
 
-  logic [REPLY_BITS-1:0]  reply_in;
-  logic                   reply_in_ready;
   logic                   reply_valid;
   logic [REPLY_BITS-1:0]  reply;
   logic [SLICES:0]        grant_all;
@@ -56,29 +54,15 @@ module kva_top_result_port
   logic [RESULT_BITS-1:0] result;
   logic [SLICES-1:0]      slice_answer;
 
-  // TOP RESULT QUEUE
+  // TOP RESULTS
+  // The ingress head and the configuration answer register hold these results until they win.
   // A configuration answer goes first, since the configuration unit waits on it.
-  assign answer_ready = reply_in_ready;
-  assign reject_ready = reply_in_ready && !answer_valid;
-  assign reply_in = answer_valid ? {answer_status, answer_key, {JOB_BITS{1'b0}}, {(VALUE_BITS-32){1'b0}}, answer_data}
-                                 : {STATUS_REJECTED, reject_key, reject_job, reject_lanes};
-  assign rejected = reply_in_ready && (answer_valid ? (answer_status == STATUS_REJECTED) : reject_valid);
-
-  kva_top_queue #(
-    .WIDTH(REPLY_BITS)
-  ) u_reply_queue (
-    .clk(clk),
-    .rst_n(rst_n),
-    .enable(1'b1),
-    .in_valid(answer_valid || reject_valid),
-    .in_ready(reply_in_ready),
-    .in_data(reply_in),
-    .out_valid(reply_valid),
-    .out_ready(grant_all[SLICES]),
-    .out_data(reply)
-  );
-
-  assign empty = !reply_valid;
+  assign reply_valid = answer_valid || reject_valid;
+  assign reply = answer_valid ? {answer_status, answer_key, {JOB_BITS{1'b0}}, {(VALUE_BITS-32){1'b0}}, answer_data}
+                              : {STATUS_REJECTED, reject_key, reject_job, reject_lanes};
+  assign answer_ready = grant_all[SLICES];
+  assign reject_ready = grant_all[SLICES] && !answer_valid;
+  assign rejected = grant_all[SLICES] && (answer_valid ? (answer_status == STATUS_REJECTED) : 1'b1);
 
   // ARBITER
   kva_top_arbiter #(
@@ -127,6 +111,7 @@ module kva_top_result_port
   ) u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(1'b1),
     .in_valid(|grant_all),
     .in_ready(output_ready),
