@@ -1,0 +1,1702 @@
+// Self-checking testbench of kva_top, written from the interface specification.
+`timescale 1ns/1ps
+
+module kva_top_tb;
+  import kva_ref_pkg::*;
+  import kva_top_bench_pkg::*;
+
+  localparam int PIPES = 4;
+  localparam int SLICES = 8;
+  localparam int JOBS = 16;
+  localparam realtime TCK_NS = 40.0;
+  localparam realtime SCAN_CLK_NS = 10.0;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int ERROR_LIMIT = 30;
+
+  // GENERATORS
+  localparam int GEN_NONE = 0;
+  localparam int GEN_PLAN = 1;
+  localparam int GEN_MIX = 2;
+
+  // RUN CONTROL
+  string test_name;
+  int seed;
+  int errors;
+  longint cycle;
+  longint cycle_limit;
+  realtime period_ns;
+  realtime clk_high_ns;
+  realtime clk_low_ns;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic [3:0] pipe_valid;
+  logic [3:0] pipe_ready;
+  logic [7:0] pipe_op;
+  logic [191:0] pipe_key;
+  logic [31:0] pipe_job;
+  logic [511:0] pipe_lanes;
+  logic [3:0] res_valid;
+  logic [3:0] res_ready;
+  logic [11:0] res_status;
+  logic [27:0] res_count;
+  logic [191:0] res_key;
+  logic [31:0] res_job;
+  logic [511:0] res_lanes;
+  logic tck;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic trst_n;
+  logic scan_clk;
+  logic scan_en;
+  logic [135:0] scan_in;
+  logic [135:0] scan_out;
+
+  kva_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pipe_valid(pipe_valid),
+    .pipe_ready(pipe_ready),
+    .pipe_op(pipe_op),
+    .pipe_key(pipe_key),
+    .pipe_job(pipe_job),
+    .pipe_lanes(pipe_lanes),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_status(res_status),
+    .res_count(res_count),
+    .res_key(res_key),
+    .res_job(res_job),
+    .res_lanes(res_lanes),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  kva_tap_driver tap (
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n)
+  );
+
+  // REFERENCE MODEL
+  kva_ref_scoreboard board;
+  kva_ref_config registers;
+
+  // ERRORS
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, text);
+    end
+  endfunction
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    period_ns = 0.851;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  bit scan_clk_run;
+  initial begin
+    scan_clk = 1'b0;
+    scan_clk_run = 1'b0;
+    forever begin
+      #(SCAN_CLK_NS / 2.0);
+      scan_clk = scan_clk_run ? ~scan_clk : 1'b0;
+    end
+  end
+
+  // BENCH STATE
+  request_c current [PIPES];
+  request_c waiting [PIPES][$];
+  request_c pending [bit [63:0]][$];
+  int generator;
+  bit [PIPES-1:0] generator_pipes;
+  bit manual_ports;
+  int next_id;
+  int outstanding;
+  bit [55:0] used_keys [bit [55:0]];
+
+  // counters of the bench
+  longint accepted_requests;
+  longint applied_results;
+  longint complete_results;
+
+  // resets and holds
+  bit core_in_reset;
+  longint core_release_cycle;
+  bit mbist_hold;
+  bit scan_mode;
+  bit [1:0] tap_mode_loaded;
+  bit tap_run_loaded;
+
+  // key plans
+  plan_c plans [$];
+  bit [7:0] plan_jobs [$];
+  int plan_target;
+  int plan_slice;
+  longint plans_started;
+
+  // result stream backpressure
+  int ready_policy;
+  int stall_left [PIPES];
+
+  // previous cycle of each result stream, for the hold rule
+  bit offered [PIPES];
+  bit [2:0] offered_status [PIPES];
+  bit [6:0] offered_count [PIPES];
+  bit [47:0] offered_key [PIPES];
+  bit [7:0] offered_job [PIPES];
+  bit [127:0] offered_lanes [PIPES];
+
+  // RANDOM VALUES
+  function automatic bit [127:0] random_lanes();
+    bit [127:0] lanes;
+    for (int lane = 0; lane < 4; lane++) begin
+      int pick;
+      pick = $urandom_range(15);
+      if (pick == 0) begin
+        lanes[32*lane +: 32] = 32'h7FFF_FFF0 + 32'($urandom_range(15));
+      end else if (pick == 1) begin
+        lanes[32*lane +: 32] = 32'h8000_0000 + 32'($urandom_range(15));
+      end else if (pick < 4) begin
+        lanes[32*lane +: 32] = $urandom();
+      end else begin
+        lanes[32*lane +: 32] = 32'($signed($urandom_range(131071)) - 65536);
+      end
+    end
+    return lanes;
+  endfunction
+
+  // A key not used before in this run, with key[47:12] never zero
+  function automatic bit [47:0] fresh_key(bit [7:0] job, int slice);
+    bit [47:0] key;
+    forever begin
+      key = {$urandom(), 16'($urandom())};
+      if (key[47:12] == 0 || used_keys.exists({job, key})) begin
+        continue;
+      end
+      if (slice >= 0 && select_slice(key, job, registers.select_seed) != slice) begin
+        continue;
+      end
+      used_keys[{job, key}] = '1;
+      return key;
+    end
+  endfunction
+
+  // REQUESTS
+  function automatic request_c make_request(int pipe, bit [1:0] op, bit [47:0] key, bit [7:0] job,
+                                            bit [127:0] lanes);
+    request_c request;
+    request = new();
+    request.id = next_id;
+    next_id++;
+    request.pipe = pipe;
+    request.op = op;
+    request.key = key;
+    request.job = job;
+    request.lanes = lanes;
+    return request;
+  endfunction
+
+  function automatic request_c make_config(int pipe, bit write, int target, bit [7:0] offset,
+                                           bit [31:0] data);
+    bit [47:0] key;
+    key = {36'd0, target[3:0], offset};
+    return make_request(pipe, write ? REF_OP_CONFIG_WRITE : REF_OP_CONFIG_READ, key, 8'h00,
+                        {96'd0, data});
+  endfunction
+
+  function automatic bit every_slice_empty();
+    for (int s = 0; s < SLICES; s++) begin
+      if (board.records_of(s) != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // ACCEPTANCE
+  // The expectation is fixed when the top accepts a request, since the job table it matches is
+  // the one standing then.
+  function automatic void accept(request_c request);
+    bit [3:0] target;
+    int fanin;
+    request.accepted = 1;
+    request.accept_cycle = cycle;
+    accepted_requests++;
+    registers.requests++;
+    if (request.op == REF_OP_UPDATE) begin
+      fanin = registers.fanin_of(request.job);
+      request.slice = select_slice(request.key, request.job, registers.select_seed);
+      request.expect_kind = EXPECT_UPDATE;
+      request.echo_key = request.key;
+      request.echo_job = request.job;
+      if (fanin == 0) begin
+        request.top_made_reject = 1;
+        void'(board.sent(request.slice, request.pipe, request.key, request.job, request.lanes, 1, 1));
+      end else begin
+        void'(board.sent(request.slice, request.pipe, request.key, request.job, request.lanes, fanin, 0));
+      end
+    end else if (request.op == OP_RESERVED) begin
+      request.expect_kind = EXPECT_RESERVED;
+      request.echo_key = request.key;
+      request.echo_job = request.job;
+      request.top_made_reject = 1;
+    end else begin
+      target = request.key[11:8];
+      request.expect_kind = EXPECT_CONFIG;
+      request.echo_key = {36'd0, target, request.key[7:0]};
+      request.echo_job = 8'h00;
+      if (target > 4'd8) begin
+        request.config_check = 1;
+        request.config_status = REF_REJECTED;
+        request.config_data = '0;
+      end
+      if (request.job_entry_check >= 0) begin
+        request.config_check = 1;
+        request.config_status = REF_CONFIG_DONE;
+        request.config_data = registers.job_entry[request.job_entry_check];
+      end
+    end
+    pending[match_key(request.pipe, request.echo_job, request.echo_key)].push_back(request);
+    outstanding++;
+  endfunction
+
+  // RESULT CHECKS
+  function automatic void take_result(int pipe, bit [2:0] status, bit [6:0] count, bit [47:0] key,
+                                      bit [7:0] job, bit [127:0] lanes);
+    bit [63:0] match;
+    request_c request;
+    match = match_key(pipe, job, key);
+    if (!pending.exists(match) || pending[match].size() == 0) begin
+      fail($sformatf("pipe %0d: result %s count %0d key %h job %h with no request in flight", pipe,
+                     status_name(status), count, key, job));
+      return;
+    end
+    request = pending[match].pop_front();
+    if (pending[match].size() == 0) begin
+      pending.delete(match);
+    end
+    outstanding--;
+    request.done = 1;
+    request.result_cycle = cycle;
+    request.result_status = status;
+    request.result_count = count;
+    request.result_lanes = lanes;
+    if (status > REF_CONFIG_DONE) begin
+      fail($sformatf("pipe %0d: status code %0d", pipe, status));
+    end
+    case (request.expect_kind)
+      EXPECT_UPDATE: begin
+        board.result(pipe, status, int'(count), key, job, lanes);
+        if (status == REF_REJECTED) begin
+          registers.rejects++;
+        end
+        if (status == REF_ACCUMULATED || status == REF_COMPLETE) begin
+          applied_results++;
+        end
+        if (status == REF_COMPLETE) begin
+          complete_results++;
+        end
+        if (status == REF_OVERFLOW) begin
+          waiting[pipe].push_front(make_request(pipe, REF_OP_UPDATE, request.key, request.job, request.lanes));
+        end
+      end
+      EXPECT_RESERVED: begin
+        registers.rejects++;
+        if (status != REF_REJECTED || count != 0 || lanes != 0) begin
+          fail($sformatf("pipe %0d: reserved opcode key %h answered %s count %0d lanes %h, expected REJECTED with 0",
+                         pipe, key, status_name(status), count, lanes));
+        end
+      end
+      EXPECT_CONFIG: begin
+        if (status == REF_REJECTED && (key[11:8] >= 4'd8)) begin
+          registers.rejects++;
+        end
+        if (status != REF_CONFIG_DONE && status != REF_REJECTED) begin
+          fail($sformatf("pipe %0d: configuration %h answered %s", pipe, key, status_name(status)));
+        end else if (count != 0 || lanes[127:32] != 0 || (status == REF_REJECTED && lanes != 0)) begin
+          fail($sformatf("pipe %0d: configuration %h answer %s has count %0d lanes %h", pipe, key,
+                         status_name(status), count, lanes));
+        end else if (request.config_check) begin
+          if (status != request.config_status
+              || (status == REF_CONFIG_DONE && lanes[31:0] != request.config_data)) begin
+            fail($sformatf("pipe %0d: configuration %s %h data %h answered %s %h, expected %s %h", pipe,
+                           request.op == REF_OP_CONFIG_WRITE ? "write" : "read", key, request.lanes[31:0],
+                           status_name(status), lanes[31:0], status_name(request.config_status),
+                           request.config_data));
+          end
+        end
+      end
+      default: fail("request without an expectation");
+    endcase
+  endfunction
+
+  // KEY PLANS
+  function automatic request_c plan_update(int pipe);
+    plan_c plan;
+    int index;
+    if (plans_started - complete_results < plan_target || plans.size() == 0) begin
+      bit [7:0] job;
+      int fanin;
+      job = plan_jobs[$urandom_range(plan_jobs.size() - 1)];
+      fanin = registers.fanin_of(job);
+      plan = new(fresh_key(job, plan_slice), job, fanin);
+      plans_started++;
+      if (fanin > 1) begin
+        plans.push_back(plan);
+      end
+    end else begin
+      index = $urandom_range(plans.size() - 1);
+      plan = plans[index];
+      if (plan.issued + 1 >= plan.fanin) begin
+        plans[index] = plans[plans.size() - 1];
+        void'(plans.pop_back());
+      end
+    end
+    plan.issued++;
+    return make_request(pipe, REF_OP_UPDATE, plan.key, plan.job, random_lanes());
+  endfunction
+
+  // A job tag that no enabled entry holds
+  function automatic bit [7:0] unknown_tag();
+    bit [7:0] tag;
+    do begin
+      tag = 8'($urandom());
+    end while (registers.fanin_of(tag) != 0);
+    return tag;
+  endfunction
+
+  // Mixed traffic: updates of a few keys from every pipe, rejections and configuration reads
+  function automatic request_c mix_request(int pipe);
+    int pick;
+    request_c request;
+    pick = $urandom_range(99);
+    if (pick < 5) begin
+      return make_request(pipe, REF_OP_UPDATE, fresh_key(8'h00, -1), unknown_tag(), random_lanes());
+    end
+    if (pick < 8) begin
+      return make_request(pipe, OP_RESERVED, fresh_key(8'h00, -1), 8'($urandom()), random_lanes());
+    end
+    if (pick < 10) begin
+      request = make_config(pipe, 0, 8, REF_REG_BLOCK_ID, 32'($urandom()));
+      request.config_check = 1;
+      request.config_status = REF_CONFIG_DONE;
+      request.config_data = REF_BLOCK_ID;
+      return request;
+    end
+    if (pick < 11) begin
+      int entry;
+      entry = $urandom_range(JOBS - 1);
+      request = make_config(pipe, 0, 8, REF_REG_JOB_BASE + 8'(entry), 32'($urandom()));
+      request.job_entry_check = entry;
+      return request;
+    end
+    if (pick < 12) begin
+      return make_config(pipe, $urandom_range(1), 9 + $urandom_range(6), 8'($urandom()), $urandom());
+    end
+    return plan_update(pipe);
+  endfunction
+
+  // RESULT STREAM READY
+  function automatic bit next_ready(int pipe);
+    case (ready_policy)
+      0: return 1'b1;
+      1: return $urandom_range(99) < 60;
+      default: begin
+        if (stall_left[pipe] > 0) begin
+          stall_left[pipe]--;
+          return 1'b0;
+        end
+        if ($urandom_range(99) < 2) begin
+          stall_left[pipe] = 40 + $urandom_range(260);
+          return 1'b0;
+        end
+        return $urandom_range(99) < 85;
+      end
+    endcase
+  endfunction
+
+  // PORTS AT EVERY CLOCK EDGE
+  // One process checks, takes results and drives requests, so that every check of an edge sees the
+  // same cycle number.
+  always @(posedge clk) begin
+    bit [3:0] valid_next;
+    bit [7:0] op_next;
+    bit [191:0] key_next;
+    bit [31:0] job_next;
+    bit [511:0] lanes_next;
+    bit [3:0] ready_next;
+    cycle++;
+    if (cycle > cycle_limit) begin
+      $display("BENCH FAIL: watchdog after %0d cycles in test %s", cycle, test_name);
+      $finish;
+    end
+
+    // reset and MBIST rules
+    if (!manual_ports && !scan_mode) begin
+      if (rst_n === 1'b0 && (pipe_ready !== 4'b0 || res_valid !== 4'b0)) begin
+        fail($sformatf("rst_n low: pipe_ready %b res_valid %b", pipe_ready, res_valid));
+      end
+      if (rst_n === 1'b1 && cycle - core_release_cycle <= SWEEP_CYCLES && pipe_ready !== 4'b0) begin
+        fail($sformatf("pipe_ready %b only %0d cycles after rst_n ends, inside the sweep", pipe_ready,
+                       cycle - core_release_cycle));
+      end
+      if (mbist_hold && (pipe_ready !== 4'b0 || res_valid !== 4'b0)) begin
+        fail($sformatf("MBIST: pipe_ready %b res_valid %b while the memories are tested", pipe_ready,
+                       res_valid));
+      end
+    end
+
+    if (!manual_ports) begin
+      // results
+      for (int p = 0; p < PIPES; p++) begin
+        bit [2:0] status;
+        bit [6:0] count;
+        bit [47:0] key;
+        bit [7:0] job;
+        bit [127:0] lanes;
+        status = res_status[3*p +: 3];
+        count = res_count[7*p +: 7];
+        key = res_key[48*p +: 48];
+        job = res_job[8*p +: 8];
+        lanes = res_lanes[128*p +: 128];
+
+        // valid and payload hold until the transfer
+        if (offered[p] && rst_n && !core_in_reset) begin
+          if (res_valid[p] !== 1'b1 || status != offered_status[p] || count != offered_count[p]
+              || key != offered_key[p] || job != offered_job[p] || lanes != offered_lanes[p]) begin
+            fail($sformatf("pipe %0d: result withdrawn or changed before its transfer", p));
+          end
+        end
+        offered[p] = res_valid[p] === 1'b1 && res_ready[p] !== 1'b1;
+        offered_status[p] = status;
+        offered_count[p] = count;
+        offered_key[p] = key;
+        offered_job[p] = job;
+        offered_lanes[p] = lanes;
+
+        if (res_valid[p] === 1'b1 && res_ready[p] === 1'b1) begin
+          take_result(p, status, count, key, job, lanes);
+        end
+        ready_next[p] = next_ready(p);
+      end
+      res_ready <= ready_next;
+
+      // requests
+      for (int p = 0; p < PIPES; p++) begin
+        if (pipe_valid[p] && pipe_ready[p] === 1'b1 && current[p] != null) begin
+          accept(current[p]);
+          current[p] = null;
+        end
+        if (current[p] == null) begin
+          if (waiting[p].size() > 0) begin
+            current[p] = waiting[p].pop_front();
+          end else if (generator == GEN_PLAN && generator_pipes[p]) begin
+            current[p] = plan_update(p);
+          end else if (generator == GEN_MIX && generator_pipes[p]) begin
+            current[p] = mix_request(p);
+          end
+        end
+        valid_next[p] = current[p] != null;
+        if (current[p] != null) begin
+          op_next[2*p +: 2] = current[p].op;
+          key_next[48*p +: 48] = current[p].key;
+          job_next[8*p +: 8] = current[p].job;
+          lanes_next[128*p +: 128] = current[p].lanes;
+        end else begin
+          op_next[2*p +: 2] = 2'($urandom());
+          key_next[48*p +: 48] = {$urandom(), 16'($urandom())};
+          job_next[8*p +: 8] = 8'($urandom());
+          lanes_next[128*p +: 128] = {$urandom(), $urandom(), $urandom(), $urandom()};
+        end
+      end
+      pipe_valid <= valid_next;
+      pipe_op <= op_next;
+      pipe_key <= key_next;
+      pipe_job <= job_next;
+      pipe_lanes <= lanes_next;
+    end
+  end
+
+  // TAP PIN RULES
+  // tdo changes only on a falling edge of tck, and is low while trst_n is low.
+  always @(tdo) begin
+    if (trst_n === 1'b1 && tck !== 1'b0) begin
+      fail($sformatf("tdo changed to %b with tck high", tdo));
+    end
+  end
+
+  always @(posedge tck) begin
+    if (trst_n === 1'b0 && tdo !== 1'b0) begin
+      fail("tdo not low while trst_n is low");
+    end
+  end
+
+  // WAITS
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_done(request_c request, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!request.done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!request.done) begin
+      fail($sformatf("no result for request %0d (op %0d key %h) after %0d cycles", request.id, request.op,
+                     request.key, limit));
+    end
+  endtask
+
+  function automatic bit sending();
+    for (int p = 0; p < PIPES; p++) begin
+      if (current[p] != null || waiting[p].size() > 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Every request sent and answered
+  task automatic wait_quiet(int limit = 30000);
+    int waited;
+    waited = 0;
+    while ((sending() || outstanding != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sending() || outstanding != 0) begin
+      fail($sformatf("not quiet after %0d cycles: %0d results missing", limit, outstanding));
+    end
+  endtask
+
+  task automatic wait_pipes_ready(int limit);
+    int waited;
+    waited = 0;
+    while (pipe_ready !== 4'hF && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pipe_ready !== 4'hF) begin
+      fail($sformatf("pipe_ready %b after %0d cycles", pipe_ready, limit));
+    end
+  endtask
+
+  task automatic stop_traffic();
+    generator = GEN_NONE;
+    wait_quiet();
+  endtask
+
+  // CONFIGURATION ACCESS
+  task automatic config_access(int pipe, bit write, int target, bit [7:0] offset, bit [31:0] data,
+                               output bit [2:0] status, output bit [31:0] value);
+    request_c request;
+    request = make_config(pipe, write, target, offset, data);
+    waiting[pipe].push_back(request);
+    wait_done(request);
+    status = request.result_status;
+    value = request.result_lanes[31:0];
+  endtask
+
+  // An access whose answer the model predicts, with the traffic quiet
+  task automatic config_model(int pipe, bit write, int target, bit [7:0] offset, bit [31:0] data);
+    bit [2:0] want_status;
+    bit [31:0] want_data;
+    bit known;
+    bit [2:0] status;
+    bit [31:0] value;
+    bit [31:0] held;
+    held = data;
+    if (target == 8 && offset >= REF_REG_JOB_BASE && offset < REF_REG_JOB_BASE + 16) begin
+      held = data & 32'h8000_7FFF;
+    end
+    if (target < 8) begin
+      registers.slice_answer(target, write, offset, held, board, want_status, want_data, known);
+    end else if (target == 8) begin
+      registers.top_answer(write, offset, held, every_slice_empty(), want_status, want_data, known);
+    end else begin
+      want_status = REF_REJECTED;
+      want_data = '0;
+      known = 1;
+    end
+    if (target == 8 && !write && offset == REF_REG_REQUESTS) begin
+      want_data++;
+    end
+    config_access(pipe, write, target, offset, data, status, value);
+    if (status != want_status || (known && status == REF_CONFIG_DONE && value != want_data)) begin
+      fail($sformatf("configuration %s target %0d offset %h data %h: got %s %h, expected %s %h",
+                     write ? "write" : "read", target, offset, data, status_name(status), value,
+                     status_name(want_status), want_data));
+    end
+  endtask
+
+  task automatic config_expect(int pipe, bit write, int target, bit [7:0] offset, bit [31:0] data,
+                               bit [2:0] want_status, bit [31:0] want_data, string what);
+    bit [2:0] status;
+    bit [31:0] value;
+    config_access(pipe, write, target, offset, data, status, value);
+    if (status != want_status || (status == REF_CONFIG_DONE && value != want_data)) begin
+      fail($sformatf("%s: got %s %h, expected %s %h", what, status_name(status), value,
+                     status_name(want_status), want_data));
+    end
+  endtask
+
+  task automatic job_write(int entry, bit [7:0] tag, int fanin, bit enable);
+    config_model($urandom_range(3), 1, 8, REF_REG_JOB_BASE + 8'(entry), {enable, 16'd0, 7'(fanin), tag});
+  endtask
+
+  // Counters of every slice and of the top against the model, with the traffic quiet
+  task automatic check_counters();
+    bit [2:0] status;
+    bit [31:0] value;
+    for (int s = 0; s < SLICES; s++) begin
+      config_model(s % PIPES, 0, s, REF_REG_RECORDS, 0);
+      config_model(s % PIPES, 0, s, REF_REG_UPDATES, 0);
+      config_model(s % PIPES, 0, s, REF_REG_COMPLETES, 0);
+      config_model(s % PIPES, 0, s, REF_REG_OVERFLOWS, 0);
+      config_access(s % PIPES, 0, s, REF_REG_STASH_USED, 0, status, value);
+      if (status != REF_CONFIG_DONE || value > 8 || (board.records_of(s) == 0 && value != 0)) begin
+        fail($sformatf("slice %0d STASH_USED %s %0d with %0d records", s, status_name(status), value,
+                       board.records_of(s)));
+      end
+    end
+    config_model(0, 0, 8, REF_REG_REQUESTS, 0);
+    config_model(1, 0, 8, REF_REG_REJECTS, 0);
+  endtask
+
+  // STANDARD SET-UP
+  // Entries: 0x11 and 0x22 fan-in 8, 0x33 fan-in 1, 0x44 fan-in 3, 0x55 disabled,
+  // 0x66 fan-in 127, and a second 0x11 entry that the first one hides.
+  task automatic setup_jobs();
+    job_write(0, 8'h11, 8, 1);
+    job_write(1, 8'h22, 8, 1);
+    job_write(2, 8'h33, 1, 1);
+    job_write(3, 8'h44, 3, 1);
+    job_write(4, 8'h55, 5, 0);
+    job_write(5, 8'h66, 127, 1);
+    job_write(6, 8'h11, 2, 1);
+  endtask
+
+  // RESETS
+  function automatic void lose_records();
+    for (int s = 0; s < SLICES; s++) begin
+      board.clear_slice(s);
+    end
+    plans.delete();
+    plans_started = complete_results;
+  endfunction
+
+  // Everything in flight is dropped at the assertion of rst_n
+  function automatic void core_reset_model();
+    pending.delete();
+    outstanding = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      board.reset_slice(s);
+      registers.reset_slice(s);
+    end
+    registers.reset_top();
+    plans.delete();
+    plans_started = complete_results;
+    accepted_requests = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      offered[p] = 0;
+    end
+  endfunction
+
+  // rst_n for its minimum length, asserted and released at a random point of a cycle
+  task automatic core_reset();
+    #(period_ns * (real'($urandom_range(997)) + 1.5) / 1000.0);
+    core_reset_now();
+  endtask
+
+  task automatic core_reset_now();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_model();
+    #(period_ns * real'(CORE_RESET_CYCLES));
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    core_in_reset = 1'b0;
+  endtask
+
+  // trst_n for exactly its minimum length
+  // TMS is 0 from the assertion on, so the first rising edge of tck after the release moves the TAP
+  // to Run-Test/Idle. A scan that trst_n cuts ends without driving the pins; clear_abort = 0 leaves
+  // that to the caller, who waits for the scan first.
+  task automatic tap_reset(bit random_phase = 1, bit clear_abort = 1);
+    if (random_phase) begin
+      #(TCK_NS * (real'($urandom_range(997)) + 1.5) / 1000.0);
+    end
+    tap.abort_scan = 1'b1;
+    trst_n = 1'b0;
+    tap.tms = 1'b0;
+    tap.tdi = 1'b0;
+    tap_mode_loaded = MODE_FUNCTIONAL;
+    tap_run_loaded = 1'b0;
+    #(2.0 * TCK_NS);
+    trst_n = 1'b1;
+    @(posedge tck);
+    if (clear_abort) begin
+      tap.abort_scan = 1'b0;
+    end
+  endtask
+
+  task automatic tap_reset_done();
+    tap.abort_scan = 1'b0;
+    tap_mode_loaded = MODE_FUNCTIONAL;
+    tap_run_loaded = 1'b0;
+  endtask
+
+  // TAP ACCESS
+  task automatic tap_ir(bit [3:0] code);
+    bit [3:0] captured;
+    tap.shift_ir(code, captured);
+    if (captured != IR_CAPTURE && !tap.abort_scan) begin
+      fail($sformatf("instruction register captured %b, expected 0001", captured));
+    end
+  endtask
+
+  task automatic tap_dr(int width, bit [127:0] data_in, output bit [127:0] data_out);
+    tap.shift_dr(width, data_in, data_out);
+  endtask
+
+  task automatic read_idcode(string when);
+    bit [127:0] out;
+    tap_dr(32, 0, out);
+    if (out[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE %h", when, out[31:0]));
+    end
+  endtask
+
+  task automatic set_mode(bit [1:0] mode);
+    bit [127:0] out;
+    tap_ir(IR_MODE);
+    tap_dr(2, {126'd0, mode}, out);
+    if (out[1:0] != tap_mode_loaded) begin
+      fail($sformatf("MODE captured %0d, expected %0d", out[1:0], tap_mode_loaded));
+    end
+    tap_mode_loaded = mode;
+  endtask
+
+  task automatic set_run(bit run);
+    bit [127:0] out;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(1, {127'd0, run}, out);
+    if (out[0] != tap_run_loaded) begin
+      fail($sformatf("MBIST_CTRL captured %0d, expected %0d", out[0], tap_run_loaded));
+    end
+    tap_run_loaded = run;
+  endtask
+
+  task automatic read_status(output bit done, output bit [63:0] fails);
+    bit [127:0] out;
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(65, 0, out);
+    done = out[0];
+    fails = out[64:1];
+  endtask
+
+  // MBIST
+  // Records are lost once every accepted request is answered with the pipes held
+  task automatic wait_mbist_entry(int limit = 20000);
+    int held;
+    int waited;
+    held = 0;
+    waited = 0;
+    while (held < 24 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (pipe_ready === 4'b0 && outstanding == 0) begin
+        held++;
+      end else begin
+        held = 0;
+      end
+    end
+    if (held < 24) begin
+      fail($sformatf("MBIST entry: pipes not held and drained after %0d cycles (%0d results missing)",
+                     limit, outstanding));
+    end
+    lose_records();
+    mbist_hold = 1'b1;
+  endtask
+
+  task automatic wait_mbist_done(int polls, output bit done, output bit [63:0] fails);
+    done = 1'b0;
+    fails = '0;
+    for (int i = 0; i < polls && !done; i++) begin
+      read_status(done, fails);
+    end
+  endtask
+
+  // A whole test from the TAP; the pipes come back after the exit
+  task automatic mbist_run(string when);
+    bit done;
+    bit [63:0] fails;
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    wait_mbist_entry();
+    wait_mbist_done(8, done, fails);
+    if (!done || fails != 0) begin
+      fail($sformatf("%s: MBIST done %0d fail flags %h", when, done, fails));
+    end
+    mbist_hold = 1'b0;
+    set_run(1'b0);
+    wait_pipes_ready(4000);
+    read_status(done, fails);
+    if (!done || fails != 0) begin
+      fail($sformatf("%s: after the exit MBIST_STATUS done %0d fail flags %h", when, done, fails));
+    end
+    set_mode(MODE_FUNCTIONAL);
+  endtask
+
+  // TESTS
+  task automatic start_plan(int target, int slice, int pipes_mask);
+    plan_target = target;
+    plan_slice = slice;
+    generator_pipes = 4'(pipes_mask);
+    generator = GEN_PLAN;
+  endtask
+
+  task automatic start_mix(int target);
+    plan_target = target;
+    plan_slice = -1;
+    generator_pipes = 4'hF;
+    generator = GEN_MIX;
+  endtask
+
+  // Sustained workload: every pipe at full rate, fan-in 8, 460 records a slice
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_accepted;
+    longint start_applied;
+    longint window;
+    realtime start_ns;
+    plan_jobs = '{8'h11, 8'h22};
+    start_plan(460 * SLICES, -1, 4'hF);
+    wait_cycles(1400);
+    start_cycle = cycle;
+    start_ns = $realtime;
+    start_accepted = accepted_requests;
+    start_applied = applied_results;
+    $display("FIGURE workload_start_ns %0d", $rtoi(start_ns));
+    wait_cycles(2500);
+    window = cycle - start_cycle;
+    $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
+    $display("FIGURE workload_requests_per_kcycle %0d", (accepted_requests - start_accepted) * 1000 / window);
+    $display("FIGURE workload_applied_per_kcycle %0d", (applied_results - start_applied) * 1000 / window);
+    $display("workload: %0d records live at the end of the window", plans_started - complete_results);
+    if ((accepted_requests - start_accepted) * 1000 / window < 3400) begin
+      fail("workload: the pipes took fewer than 3.4 requests a cycle at 4 offered");
+    end
+    stop_traffic();
+    check_counters();
+  endtask
+
+  // Uncontended latency on every pipe to every slice, for a miss and a hit
+  task automatic test_latency();
+    request_c request;
+    longint worst;
+    worst = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        bit [47:0] key;
+        key = fresh_key(8'h22, s);
+        for (int hit = 0; hit < 2; hit++) begin
+          request = make_request(p, REF_OP_UPDATE, key, 8'h22, random_lanes());
+          waiting[p].push_back(request);
+          wait_done(request);
+          if (request.result_cycle - request.accept_cycle > worst) begin
+            worst = request.result_cycle - request.accept_cycle;
+          end
+          wait_cycles(4);
+        end
+      end
+    end
+    request = make_config(2, 0, 8, REF_REG_BLOCK_ID, 0);
+    waiting[2].push_back(request);
+    wait_done(request);
+    $display("latency: configuration read %0d cycles", request.result_cycle - request.accept_cycle);
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 16) begin
+      fail($sformatf("uncontended latency %0d cycles, more than 16", worst));
+    end
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // Every pipe sends keys of one slice
+  task automatic test_hot_slice();
+    int hot;
+    longint start_cycle;
+    longint start_applied;
+    longint start_slice;
+    longint applied;
+    hot = $urandom_range(SLICES - 1);
+    plan_jobs = '{8'h11, 8'h22};
+    start_plan(460, hot, 4'hF);
+    wait_cycles(1500);
+    start_cycle = cycle;
+    start_applied = applied_results;
+    start_slice = board.updates[hot];
+    wait_cycles(2500);
+    applied = board.updates[hot] - start_slice;
+    $display("hot slice %0d: %0d applied updates in %0d cycles, %0d overflows so far", hot, applied,
+             cycle - start_cycle, board.overflows[hot]);
+    $display("FIGURE hot_slice_updates_per_kcycle %0d", applied * 1000 / (cycle - start_cycle));
+    if (applied_results - start_applied != applied) begin
+      fail("hot slice: updates applied at other slices");
+    end
+    stop_traffic();
+    check_counters();
+  endtask
+
+  // REJECTED answers of the top and of the slices
+  task automatic test_reject();
+    request_c request;
+    bit [47:0] key;
+    bit [2:0] status;
+    bit [31:0] value;
+
+    // unknown and disabled tags, reserved opcode
+    for (int p = 0; p < PIPES; p++) begin
+      waiting[p].push_back(make_request(p, REF_OP_UPDATE, fresh_key(8'h00, -1), unknown_tag(), random_lanes()));
+      waiting[p].push_back(make_request(p, REF_OP_UPDATE, fresh_key(8'h55, -1), 8'h55, random_lanes()));
+      waiting[p].push_back(make_request(p, OP_RESERVED, fresh_key(8'h00, -1), 8'h11, random_lanes()));
+    end
+    wait_quiet();
+
+    // a tag that is disabled, enabled, then disabled again
+    key = fresh_key(8'h77, -1);
+    waiting[0].push_back(make_request(0, REF_OP_UPDATE, key, 8'h77, random_lanes()));
+    wait_quiet();
+    job_write(7, 8'h77, 2, 1);
+    waiting[1].push_back(make_request(1, REF_OP_UPDATE, key, 8'h77, random_lanes()));
+    waiting[1].push_back(make_request(1, REF_OP_UPDATE, key, 8'h77, random_lanes()));
+    wait_quiet();
+    job_write(7, 8'h77, 2, 0);
+    waiting[2].push_back(make_request(2, REF_OP_UPDATE, key, 8'h77, random_lanes()));
+    wait_quiet();
+
+    // bad targets, unknown offsets, writes to read-only registers, fan-in 0
+    for (int target = 9; target < 16; target++) begin
+      config_model(target % PIPES, target % 2, target, 8'($urandom()), $urandom());
+    end
+    config_model(0, 1, 8, REF_REG_REQUESTS, 32'h1234);
+    config_model(1, 1, 8, REF_REG_REJECTS, 32'h1234);
+    config_model(2, 1, 8, REF_REG_BLOCK_ID, 32'h1234);
+    config_model(3, 0, 8, 8'h31, 0);
+    config_model(0, 1, 8, 8'h40, 32'h1);
+    config_model(1, 0, 8, 8'hFF, 0);
+    config_model(2, 1, 8, REF_REG_JOB_BASE + 8'd9, 32'h8000_0042);
+    config_model(3, 0, 8, REF_REG_JOB_BASE + 8'd9, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      config_model(s % PIPES, 1, s, REF_REG_RECORDS + 8'($urandom_range(6)), $urandom());
+      config_model(s % PIPES, 0, s, 8'h03 + 8'($urandom_range(12)), 0);
+      config_model(s % PIPES, 1, s, 8'h20 + 8'($urandom_range(200)), $urandom());
+    end
+
+    // key[47:12] of a configuration request is ignored
+    request = make_request(3, REF_OP_CONFIG_READ, {36'hABCDE1234, 4'd8, REF_REG_BLOCK_ID}, 8'h5A, 0);
+    request.config_check = 1;
+    request.config_status = REF_CONFIG_DONE;
+    request.config_data = REF_BLOCK_ID;
+    waiting[3].push_back(request);
+    wait_quiet();
+
+    // mixed with traffic on every pipe
+    setup_mix_jobs();
+    start_mix(24);
+    wait_cycles(3000);
+    stop_traffic();
+    check_counters();
+  endtask
+
+  task automatic setup_mix_jobs();
+    plan_jobs = '{8'h11, 8'h22, 8'h33, 8'h44, 8'h66};
+  endtask
+
+  // Registers of the top and the slices
+  task automatic test_config();
+    bit [2:0] status;
+    bit [31:0] value;
+    bit [47:0] key;
+    request_c request;
+    int s;
+
+    // reset values
+    config_model(0, 0, 8, REF_REG_SELECT_SEED, 0);
+    config_model(1, 0, 8, REF_REG_BLOCK_ID, 0);
+    for (int j = 7; j < JOBS; j++) begin
+      config_model(j % PIPES, 0, 8, REF_REG_JOB_BASE + 8'(j), 0);
+    end
+    for (int t = 0; t < SLICES; t++) begin
+      config_model(t % PIPES, 0, t, REF_REG_SEED0, 0);
+      config_model(t % PIPES, 0, t, REF_REG_SEED1, 0);
+      config_model(t % PIPES, 0, t, REF_REG_KICK_LIMIT, 0);
+      config_model(t % PIPES, 0, t, REF_REG_KICKS, 0);
+      config_model(t % PIPES, 0, t, REF_REG_SPILLS, 0);
+    end
+
+    // job table entries: read-as-zero bits, the lowest matching entry wins
+    job_write(9, 8'h99, 4, 1);
+    config_model(1, 1, 8, REF_REG_JOB_BASE + 8'd10, 32'h7FFF_FFFF);
+    config_model(2, 0, 8, REF_REG_JOB_BASE + 8'd10, 0);
+    key = fresh_key(8'h11, -1);
+    for (int i = 0; i < 8; i++) begin
+      waiting[i % PIPES].push_back(make_request(i % PIPES, REF_OP_UPDATE, key, 8'h11, random_lanes()));
+    end
+    wait_quiet();
+
+    // SELECT_SEED written with every slice empty, then REJECTED with a record held
+    config_model(3, 1, 8, REF_REG_SELECT_SEED, 32'h1357_9BDF);
+    config_model(0, 0, 8, REF_REG_SELECT_SEED, 0);
+    key = fresh_key(8'h44, -1);
+    waiting[1].push_back(make_request(1, REF_OP_UPDATE, key, 8'h44, random_lanes()));
+    wait_quiet();
+    config_model(2, 1, 8, REF_REG_SELECT_SEED, 32'h2468_ACE0);
+    config_model(0, 0, 8, REF_REG_SELECT_SEED, 0);
+    waiting[2].push_back(make_request(2, REF_OP_UPDATE, key, 8'h44, random_lanes()));
+    waiting[3].push_back(make_request(3, REF_OP_UPDATE, key, 8'h44, random_lanes()));
+    wait_quiet();
+
+    // slice seeds and kick limit: accepted empty, REJECTED with a record, read back
+    s = select_slice(key, 8'h44, registers.select_seed);
+    config_model(0, 1, s, REF_REG_SEED0, 32'hC001_D00D);
+    config_model(1, 1, s, REF_REG_SEED1, 32'h0BAD_F00D);
+    config_model(2, 0, s, REF_REG_SEED0, 0);
+    config_model(3, 0, s, REF_REG_SEED1, 0);
+    config_model(0, 1, s, REF_REG_KICK_LIMIT, 32'hFFFF_FFE3);
+    config_model(1, 0, s, REF_REG_KICK_LIMIT, 0);
+    key = fresh_key(8'h11, s);
+    waiting[1].push_back(make_request(1, REF_OP_UPDATE, key, 8'h11, random_lanes()));
+    wait_quiet();
+    config_model(2, 1, s, REF_REG_SEED0, 32'h1111_2222);
+    config_model(3, 1, s, REF_REG_SEED1, 32'h3333_4444);
+    config_model(0, 0, s, REF_REG_RECORDS, 0);
+    for (int i = 0; i < 7; i++) begin
+      waiting[i % PIPES].push_back(make_request(i % PIPES, REF_OP_UPDATE, key, 8'h11, random_lanes()));
+    end
+    wait_quiet();
+    config_model(0, 0, s, REF_REG_RECORDS, 0);
+
+    // seed writes with an update in flight: either order is allowed, and the key stays whole
+    for (int round = 0; round < 6; round++) begin
+      seed_write_in_flight(round);
+    end
+
+    // counters, delivered and read back
+    setup_mix_jobs();
+    start_mix(16);
+    wait_cycles(2500);
+    stop_traffic();
+    check_counters();
+  endtask
+
+  // One update to an empty slice and a seed write of that slice, close together on two pipes
+  task automatic seed_write_in_flight(int round);
+    bit [47:0] key;
+    bit [7:0] job;
+    int s;
+    int gap;
+    request_c update;
+    request_c write;
+    bit [31:0] old_seed;
+    bit [31:0] new_seed;
+    bit [7:0] offset;
+    bit [2:0] status;
+    bit [31:0] value;
+    job = (round % 2 == 0) ? 8'h22 : 8'h44;
+    s = $urandom_range(SLICES - 1);
+    key = fresh_key(job, s);
+    offset = (round % 3 == 2) ? REF_REG_SEED1 : REF_REG_SEED0;
+    old_seed = offset == REF_REG_SEED0 ? registers.seed0[s] : registers.seed1[s];
+    new_seed = $urandom();
+    gap = $urandom_range(5);
+
+    // with round 1 and 3 the update completes the slice's only record
+    if (round % 2 == 1) begin
+      waiting[0].push_back(make_request(0, REF_OP_UPDATE, key, job, random_lanes()));
+      waiting[0].push_back(make_request(0, REF_OP_UPDATE, key, job, random_lanes()));
+      wait_quiet();
+    end
+    update = make_request(0, REF_OP_UPDATE, key, job, random_lanes());
+    write = make_config(1, 1, s, offset, new_seed);
+    waiting[0].push_back(update);
+    wait_cycles(gap);
+    waiting[1].push_back(write);
+    wait_done(write);
+    wait_quiet();
+    // an update accepted before the write is finished first, so the slice's state after it decides
+    if (update.accept_cycle < write.accept_cycle
+        && write.result_status != (board.records_of(s) == 0 ? REF_CONFIG_DONE : REF_REJECTED)) begin
+      fail($sformatf("seed write answered %s after an update accepted %0d cycles before it, with %0d records left",
+                     status_name(write.result_status), write.accept_cycle - update.accept_cycle,
+                     board.records_of(s)));
+    end
+    if (write.result_status == REF_CONFIG_DONE) begin
+      if (write.result_lanes[31:0] != new_seed) begin
+        fail($sformatf("seed write answered %h, written %h", write.result_lanes[31:0], new_seed));
+      end
+      if (offset == REF_REG_SEED0) begin
+        registers.seed0[s] = new_seed;
+      end else begin
+        registers.seed1[s] = new_seed;
+      end
+      board.set_seeds(s, registers.seed0[s], registers.seed1[s]);
+    end else if (write.result_status != REF_REJECTED) begin
+      fail($sformatf("seed write answered %s", status_name(write.result_status)));
+    end
+    config_model(2, 0, s, offset, 0);
+
+    // the rest of the key's updates find it
+    if (round % 2 == 0) begin
+      for (int i = 1; i < registers.fanin_of(job); i++) begin
+        waiting[i % PIPES].push_back(make_request(i % PIPES, REF_OP_UPDATE, key, job, random_lanes()));
+      end
+      wait_quiet();
+    end
+    config_model(3, 0, s, REF_REG_RECORDS, 0);
+  endtask
+
+  // Random and long stalls on every result stream
+  task automatic test_backpressure();
+    setup_mix_jobs();
+    ready_policy = 1;
+    start_mix(20);
+    wait_cycles(2500);
+    ready_policy = 2;
+    wait_cycles(3500);
+    plan_jobs = '{8'h11, 8'h22};
+    generator = GEN_PLAN;
+    plan_target = 400;
+    wait_cycles(2500);
+    stop_traffic();
+    ready_policy = 0;
+    check_counters();
+  endtask
+
+  // MBIST started in mid-traffic, a run behind a long result stall, an abort and a rerun after rst_n
+  task automatic test_mbist();
+    bit done;
+    bit [63:0] fails;
+    setup_mix_jobs();
+    ready_policy = 1;
+    start_mix(20);
+    wait_cycles(300);
+    mbist_run("in mid-traffic");
+    wait_cycles(400);
+
+    // a long stall on one result stream holds the entry
+    ready_policy = 0;
+    force_stall(2);
+    mbist_run("behind a result stall");
+    wait_cycles(400);
+
+    // trst_n while the engines run: an abort, done stays 0, traffic goes on
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    wait_mbist_entry();
+    wait_cycles(800);
+    mbist_hold = 1'b0;
+    tap_reset();
+    read_idcode("first access after trst_n");
+    wait_pipes_ready(4000);
+    read_status(done, fails);
+    if (done) begin
+      fail("MBIST_STATUS done after an aborted run");
+    end
+    wait_cycles(600);
+
+    // rst_n during a run: the request is still loaded, so the test runs again without the pipes
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    wait_mbist_entry();
+    wait_cycles(500);
+    generator = GEN_NONE;
+    core_reset();
+    mbist_hold = 1'b1;
+    wait_mbist_done(8, done, fails);
+    if (!done || fails != 0) begin
+      fail($sformatf("MBIST after rst_n: done %0d fail flags %h", done, fails));
+    end
+    mbist_hold = 1'b0;
+    set_run(1'b0);
+    wait_pipes_ready(4000);
+    set_mode(MODE_FUNCTIONAL);
+
+    // rst_n clears done
+    core_reset();
+    wait_pipes_ready(4000);
+    read_status(done, fails);
+    if (done || fails != 0) begin
+      fail($sformatf("MBIST_STATUS done %0d fail flags %h after rst_n", done, fails));
+    end
+    setup_jobs();
+    start_mix(20);
+    wait_cycles(1500);
+    stop_traffic();
+    check_counters();
+  endtask
+
+  // A stall of one result stream long enough to hold an MBIST entry
+  task automatic force_stall(int pipe);
+    ready_policy = 2;
+    stall_left[pipe] = 3000;
+    for (int p = 0; p < PIPES; p++) begin
+      if (p != pipe) begin
+        stall_left[p] = 0;
+      end
+    end
+  endtask
+
+  // TAP instructions and the scan mode
+  task automatic test_tap();
+    bit [127:0] out;
+    bit [127:0] pattern;
+    bit [2:0] status;
+    bit [31:0] value;
+
+    // IDCODE after trst_n, BYPASS and unused codes
+    read_idcode("after power-up");
+    tap_ir(IR_BYPASS);
+    pattern = {$urandom(), $urandom(), $urandom(), $urandom()};
+    tap_dr(40, pattern, out);
+    if (out[0] != 1'b0 || out[39:1] != pattern[38:0]) begin
+      fail($sformatf("BYPASS shifted %h for %h", out[39:0], pattern[39:0]));
+    end
+    for (int code = 5; code < 15; code++) begin
+      tap_ir(4'(code));
+      tap_dr(8, 8'hA5, out);
+      if (out[7:0] != 8'h4A) begin
+        fail($sformatf("instruction %h does not act as BYPASS: %h", code, out[7:0]));
+      end
+    end
+    tap_ir(IR_IDCODE);
+    read_idcode("IDCODE selected again");
+    tap.reset_by_tms();
+    read_idcode("after Test-Logic-Reset by TMS");
+
+    // MODE 3 is functional and MBIST_CTRL alone requests nothing
+    set_mode(2'd3);
+    set_run(1'b1);
+    setup_mix_jobs();
+    start_mix(16);
+    wait_cycles(800);
+    set_run(1'b0);
+    set_mode(MODE_FUNCTIONAL);
+    stop_traffic();
+
+    // scan mode: the core runs on scan_clk and rst_n is held inactive
+    test_scan_mode();
+
+    // trst_n in scan mode returns the core to clk; rst_n comes before functional use
+    set_mode(MODE_SCAN);
+    scan_mode = 1'b1;
+    manual_ports = 1'b1;
+    wait_cycles(50);
+    tap_reset();
+    scan_mode = 1'b0;
+    manual_ports = 1'b0;
+    core_reset();
+    wait_pipes_ready(4000);
+    setup_jobs();
+    setup_mix_jobs();
+    start_mix(16);
+    wait_cycles(1500);
+    stop_traffic();
+    check_counters();
+  endtask
+
+  // The ports as seen in scan mode, driven by hand
+  task automatic test_scan_mode();
+    bit [3:0] ready_before;
+    int cycles;
+    bit seen;
+    wait_quiet();
+    res_ready <= 4'h0;
+    manual_ports = 1'b1;
+    @(posedge clk);
+    pipe_valid <= 4'h0;
+    wait_cycles(4);
+    set_mode(MODE_SCAN);
+    scan_mode = 1'b1;
+    ready_before = pipe_ready;
+    if (ready_before != 4'hF) begin
+      fail($sformatf("scan mode: pipe_ready %b before the test", ready_before));
+    end
+
+    // clk alone moves nothing, and rst_n does not reset the core
+    @(posedge clk);
+    pipe_valid <= 4'h1;
+    pipe_op[1:0] <= REF_OP_CONFIG_READ;
+    pipe_key[47:0] <= {36'd0, 4'd8, REF_REG_BLOCK_ID};
+    pipe_job[7:0] <= 8'h00;
+    pipe_lanes[127:0] <= '0;
+    res_ready <= 4'hF;
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk);
+      if (pipe_ready !== ready_before || res_valid !== 4'h0 || tdo !== 1'b0) begin
+        fail($sformatf("scan mode without scan_clk: pipe_ready %b res_valid %b tdo %b", pipe_ready,
+                       res_valid, tdo));
+        break;
+      end
+    end
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+
+    // scan_clk in capture runs the request through the core
+    scan_en = 1'b0;
+    @(negedge scan_clk);
+    scan_clk_run = 1'b1;
+    @(posedge scan_clk);
+    @(negedge scan_clk);
+    pipe_valid <= 4'h0;
+    seen = 0;
+    cycles = 0;
+    while (!seen && cycles < 40) begin
+      @(posedge scan_clk);
+      cycles++;
+      if (res_valid[0] === 1'b1) begin
+        seen = 1;
+        if (res_status[2:0] != REF_CONFIG_DONE || res_lanes[31:0] != REF_BLOCK_ID
+            || res_key[47:0] != {36'd0, 4'd8, REF_REG_BLOCK_ID}) begin
+          fail($sformatf("scan mode capture: answer %s %h key %h", status_name(res_status[2:0]),
+                         res_lanes[31:0], res_key[47:0]));
+        end
+      end
+    end
+    if (!seen) begin
+      fail("scan mode: no answer after 40 scan_clk cycles");
+    end
+    $display("scan mode: answer after %0d scan_clk cycles", cycles);
+    @(negedge scan_clk);
+    scan_clk_run = 1'b0;
+    res_ready <= 4'h0;
+
+    // back to functional, then rst_n before use
+    set_mode(MODE_FUNCTIONAL);
+    scan_mode = 1'b0;
+    core_reset();
+    manual_ports = 1'b0;
+    for (int p = 0; p < PIPES; p++) begin
+      current[p] = null;
+    end
+    wait_pipes_ready(4000);
+    setup_jobs();
+  endtask
+
+  // rst_n alone in mid-traffic, from random states, with the TAP left as it was
+  task automatic test_reset_core();
+    bit [1:0] mode;
+    for (int round = 0; round < 5; round++) begin
+      setup_mix_jobs();
+      ready_policy = round % 3;
+      mode = (round % 2 == 0) ? 2'd3 : MODE_FUNCTIONAL;
+      set_mode(mode);
+      tap_ir(IR_BYPASS);
+      start_mix(20);
+      wait_cycles(200 + $urandom_range(600));
+
+      // the pipes stay valid through the reset, so the first cycle after it offers a request
+      core_reset();
+      wait_pipes_ready(4000);
+      if (round == 0) begin
+        $display("reset: pipes ready %0d cycles after rst_n ends", cycle - core_release_cycle);
+      end
+      stop_traffic();
+      check_tap_kept(mode);
+      check_counters();
+      setup_jobs();
+      start_mix(20);
+      wait_cycles(300);
+      stop_traffic();
+      check_counters();
+    end
+  endtask
+
+  // BYPASS still selected and MODE as loaded
+  task automatic check_tap_kept(bit [1:0] mode);
+    bit [127:0] out;
+    tap_dr(8, 8'h3C, out);
+    if (out[7:0] != 8'h78) begin
+      fail($sformatf("rst_n changed the instruction: BYPASS shifted %h", out[7:0]));
+    end
+    set_mode(mode);
+  endtask
+
+  // trst_n alone in mid-traffic and in mid-scan; then trst_n over the MBIST request crossing
+  task automatic test_reset_tap();
+    bit [127:0] out;
+    bit done;
+    bit [63:0] fails;
+    realtime crossing_ns;
+    setup_mix_jobs();
+    ready_policy = 1;
+    start_mix(20);
+    for (int round = 0; round < 4; round++) begin
+      fork
+        begin
+          tap_ir(IR_MBIST_STATUS);
+          tap_dr(65, 0, out);
+        end
+        begin
+          wait_cycles(100 + $urandom_range(1500));
+          tap_reset(1, 0);
+        end
+      join
+      tap_reset_done();
+      read_idcode("first access after trst_n in mid-traffic");
+      set_mode(MODE_FUNCTIONAL);
+    end
+    stop_traffic();
+    ready_policy = 0;
+    check_counters();
+
+    // time from the Update-DR edge of run = 1 to the edge at which pipe_ready is seen low
+    set_mode(MODE_MBIST);
+    crossing_ns = 0;
+    fork
+      set_run(1'b1);
+      begin
+        realtime start_ns;
+        @(tap.updated);
+        start_ns = $realtime;
+        while (pipe_ready === 4'hF && $realtime - start_ns < 4000.0) begin
+          @(posedge clk);
+        end
+        crossing_ns = $realtime - start_ns;
+      end
+    join
+    $display("reset_tap: pipe_ready seen low %0d ps after the Update-DR edge", $rtoi(crossing_ns * 1000.0));
+    wait_mbist_entry();
+    mbist_hold = 1'b0;
+    set_run(1'b0);
+    wait_pipes_ready(4000);
+
+    // trst_n asserted in each clk cycle of the crossing, up to the fall of pipe_ready
+    for (int offset = -9; offset <= 1; offset++) begin
+      set_mode(MODE_MBIST);
+      fork
+        set_run(1'b1);
+        begin
+          realtime delay_ns;
+          @(tap.updated);
+          delay_ns = crossing_ns + (real'(offset) - 0.5) * period_ns;
+          if (delay_ns > 0) begin
+            #(delay_ns);
+          end
+          tap_reset(0, 0);
+        end
+      join
+      tap_reset_done();
+      wait_pipes_ready(4000);
+      one_update_round();
+    end
+    read_status(done, fails);
+    if (done) begin
+      fail("MBIST_STATUS done after runs aborted by trst_n");
+    end
+    mbist_run("after the trst_n sweep");
+    one_update_round();
+    check_counters();
+  endtask
+
+  // A key of fan-in 3 sent whole, and a configuration read
+  task automatic one_update_round();
+    bit [47:0] key;
+    key = fresh_key(8'h44, -1);
+    for (int p = 0; p < 3; p++) begin
+      waiting[p].push_back(make_request(p, REF_OP_UPDATE, key, 8'h44, random_lanes()));
+    end
+    config_model(3, 0, 8, REF_REG_BLOCK_ID, 0);
+    wait_quiet();
+  endtask
+
+  // Both resets together at their minimum lengths, from random states of traffic, TAP, MBIST and scan
+  task automatic test_reset_both();
+    bit [127:0] out;
+    for (int round = 0; round < 4; round++) begin
+      setup_mix_jobs();
+      ready_policy = round % 3;
+      start_mix(20);
+      if (round == 1) begin
+        set_mode(MODE_MBIST);
+        set_run(1'b1);
+        wait_mbist_entry();
+        wait_cycles($urandom_range(2000));
+        mbist_hold = 1'b0;
+      end else if (round == 2) begin
+        generator = GEN_NONE;
+        wait_quiet();
+        manual_ports = 1'b1;
+        pipe_valid <= 4'h0;
+        set_mode(MODE_SCAN);
+        scan_mode = 1'b1;
+        scan_clk_run = 1'b1;
+        scan_en = $urandom_range(1);
+        wait_cycles($urandom_range(400));
+      end else begin
+        wait_cycles(200 + $urandom_range(800));
+      end
+      fork
+        begin
+          if (round != 2) begin
+            tap_ir(IR_MBIST_STATUS);
+            tap_dr(65, 0, out);
+          end
+        end
+        begin
+          wait_cycles($urandom_range(400));
+          both_resets();
+        end
+      join
+      tap_reset_done();
+      scan_clk_run = 1'b0;
+      scan_en = 1'b0;
+      scan_mode = 1'b0;
+      if (manual_ports) begin
+        for (int p = 0; p < PIPES; p++) begin
+          current[p] = null;
+        end
+        manual_ports = 1'b0;
+      end
+      read_idcode("first access after both resets");
+      wait_pipes_ready(4000);
+      stop_traffic();
+      check_counters();
+      setup_jobs();
+    end
+    start_mix(20);
+    wait_cycles(500);
+    stop_traffic();
+    check_counters();
+  endtask
+
+  // rst_n for 16 clk cycles and trst_n for 2 tck cycles, asserted at the same instant
+  task automatic both_resets();
+    #(period_ns * real'($urandom_range(999)) / 1000.0);
+    fork
+      core_reset_now();
+      tap_reset(0, 0);
+    join
+  endtask
+
+
+  // END OF RUN
+  task automatic finish_run();
+    generator = GEN_NONE;
+    wait_quiet();
+    void'(board.loose_ends(1));
+    if (tap.tdo_faults != 0) begin
+      fail($sformatf("tdo high outside a shift state %0d times", tap.tdo_faults));
+    end
+    errors += board.errors;
+    $display("FIGURE cycles %0d", cycle);
+    $display("test %s: %0d requests, %0d results applied, %0d errors", test_name, next_id, applied_results,
+             errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    cycle = 0;
+    next_id = 0;
+    outstanding = 0;
+    generator = GEN_NONE;
+    generator_pipes = 4'h0;
+    manual_ports = 1'b0;
+    ready_policy = 0;
+    mbist_hold = 1'b0;
+    scan_mode = 1'b0;
+    plans_started = 0;
+    applied_results = 0;
+    complete_results = 0;
+    core_release_cycle = 0;
+    plan_slice = -1;
+    for (int p = 0; p < PIPES; p++) begin
+      current[p] = null;
+      stall_left[p] = 0;
+      offered[p] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    cycle_limit = 400000;
+    board = new(0);
+    registers = new();
+
+    // both resets from power-up, for their minimum lengths
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    core_in_reset = 1'b1;
+    tap_mode_loaded = MODE_FUNCTIONAL;
+    tap_run_loaded = 1'b0;
+    pipe_valid = 4'h0;
+    pipe_op = '0;
+    pipe_key = '0;
+    pipe_job = '0;
+    pipe_lanes = '0;
+    res_ready = 4'h0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    fork
+      core_reset_now();
+      tap_reset(0);
+    join
+    wait_pipes_ready(4000);
+    setup_jobs();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "hot_slice": test_hot_slice();
+      "reject": test_reject();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "mbist": test_mbist();
+      "tap": test_tap();
+      "reset_core": test_reset_core();
+      "reset_tap": test_reset_tap();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

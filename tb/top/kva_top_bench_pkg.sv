@@ -1,0 +1,83 @@
+// Requests, key plans and TAP codes of the top-level testbench.
+package kva_top_bench_pkg;
+
+  // TAP CODES
+  localparam bit [3:0] IR_CAPTURE = 4'b0001;
+  localparam bit [3:0] IR_IDCODE = 4'h1;
+  localparam bit [3:0] IR_MODE = 4'h2;
+  localparam bit [3:0] IR_MBIST_CTRL = 4'h3;
+  localparam bit [3:0] IR_MBIST_STATUS = 4'h4;
+  localparam bit [3:0] IR_BYPASS = 4'hF;
+  localparam bit [31:0] IDCODE_VALUE = 32'h1F05_A001;
+  localparam bit [1:0] MODE_FUNCTIONAL = 2'd0;
+  localparam bit [1:0] MODE_MBIST = 2'd1;
+  localparam bit [1:0] MODE_SCAN = 2'd2;
+
+  // RESERVED OPCODE
+  localparam bit [1:0] OP_RESERVED = 2'd3;
+
+  // WHAT A REQUEST EXPECTS
+  typedef enum int {
+    EXPECT_UPDATE,
+    EXPECT_RESERVED,
+    EXPECT_CONFIG
+  } expect_t;
+
+  // PLAN OF ONE KEY
+  // The bench sends exactly fanin updates of a key (OVERFLOW answers are resent), so the key
+  // completes once and is then retired.
+  class plan_c;
+    bit [47:0] key;
+    bit [7:0] job;
+    int fanin;
+    int issued;
+
+    function new(bit [47:0] key_in, bit [7:0] job_in, int fanin_in);
+      key = key_in;
+      job = job_in;
+      fanin = fanin_in;
+      issued = 0;
+    endfunction
+  endclass
+
+  // ONE REQUEST FROM SEND TO RESULT
+  class request_c;
+    int id;
+    int pipe;
+    bit [1:0] op;
+    bit [47:0] key;
+    bit [7:0] job;
+    bit [127:0] lanes;
+    expect_t expect_kind;
+    bit [47:0] echo_key;
+    bit [7:0] echo_job;
+    bit config_check;
+    bit [2:0] config_status;
+    bit [31:0] config_data;
+    bit top_made_reject;
+    int job_entry_check;
+    int slice;
+    longint accept_cycle;
+    longint result_cycle;
+    bit accepted;
+    bit done;
+    bit [2:0] result_status;
+    bit [6:0] result_count;
+    bit [127:0] result_lanes;
+
+    function new();
+      accepted = 0;
+      done = 0;
+      config_check = 0;
+      top_made_reject = 0;
+      job_entry_check = -1;
+      slice = -1;
+    endfunction
+  endclass
+
+  // MATCHING KEY OF A RESULT
+  function automatic bit [63:0] match_key(int pipe, bit [7:0] job, bit [47:0] key);
+    return {pipe[7:0], job, key};
+  endfunction
+
+endpackage
