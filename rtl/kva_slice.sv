@@ -49,6 +49,7 @@ module kva_slice
   input  logic                          test_mode
 );
 
+  logic                                       reset_n;
   logic                                       quiesce_held;
   logic                                       sweeping;
   logic [INDEX_BITS-1:0]                      sweep_index;
@@ -129,9 +130,16 @@ module kva_slice
   // Chains are stitched after placement, so the chain outputs are tied low here.
   assign scan_out = '0;
 
+  // RESET
+  // One register spreads the reset inside the slice. Only req_ready and res_valid take the
+  // port directly, so that no handshake is accepted from the first reset edge on.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // QUIESCE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       quiesce_held <= 1'b0;
     end else begin
       quiesce_held <= quiesce;
@@ -141,7 +149,7 @@ module kva_slice
   // CONTROL
   kva_slice_control u_control (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .bist_en         (bist_en),
     .bist_start      (bist_start),
     .sweeping        (sweeping),
@@ -173,7 +181,8 @@ module kva_slice
   // S0 IN
   kva_slice_input_queue u_input (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
+    .port_rst_n (rst_n),
     .blocked    (blocked),
     .scan_en    (scan_en),
     .req_valid  (req_valid),
@@ -191,7 +200,7 @@ module kva_slice
   // S1 SEL, S2 HASH1, S3 HASH2
   kva_slice_front u_front (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .clear         (sweeping),
     .blocked       (blocked),
     .scan_en       (scan_en),
@@ -221,7 +230,7 @@ module kva_slice
   // WRITE QUEUE
   kva_slice_write_queue u_queue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .clear          (sweeping),
     .scan_en        (scan_en),
     .read_waiting   (read_op.valid),
@@ -242,7 +251,7 @@ module kva_slice
   // S4 READ: BANKS
   kva_slice_banks u_banks (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .read         (reading && (read_op.kind != KIND_CONFIG_READ) && (read_op.kind != KIND_CONFIG_WRITE)),
     .read_place   (read_place),
@@ -262,7 +271,7 @@ module kva_slice
   // S5 DATA, S6 CMP
   kva_slice_lookup u_lookup (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .clear          (sweeping),
     .reading        (reading),
     .read_op        (read_op),
@@ -290,7 +299,7 @@ module kva_slice
   // STASH
   kva_slice_stash u_stash (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .clear            (sweeping),
     .scan_en          (scan_en),
     .commit_valid     (commit.op.valid),
@@ -314,7 +323,7 @@ module kva_slice
   // KICK QUEUE
   kva_slice_kick u_kick (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .clear          (sweeping),
     .scan_en        (scan_en),
     .commit_valid   (commit.op.valid),
@@ -357,7 +366,7 @@ module kva_slice
 
   kva_slice_registers u_registers (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .clear         (sweeping),
     .commit        (commit),
     .stash_used    (stash_used),
@@ -371,17 +380,18 @@ module kva_slice
 
   // S8 OUT
   kva_slice_result_fifo u_results (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (sweeping),
-    .scan_en   (scan_en),
-    .push      (result_valid),
-    .data      (result),
-    .res_valid (res_valid),
-    .res_ready (res_ready),
-    .res       (res),
-    .pop       (result_pop),
-    .empty     (results_empty)
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .port_rst_n (rst_n),
+    .clear      (sweeping),
+    .scan_en    (scan_en),
+    .push       (result_valid),
+    .data       (result),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res        (res),
+    .pop        (result_pop),
+    .empty      (results_empty)
   );
 
   assign res_status = res.status;

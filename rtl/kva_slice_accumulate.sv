@@ -34,12 +34,14 @@ module kva_slice_accumulate
   assign slot_lanes = commit.slot_from_ahead ? history.lanes : commit.slot_lanes;
 
   always_comb begin
-    case (commit.base)
-      BASE_SLOT:  base = slot_lanes;
-      BASE_STASH: base = stash_lanes[commit.base_entry];
-      BASE_KICK:  base = kick_lanes[commit.base_entry[KICK_BITS-1:0]];
-      default:    base = '0;
-    endcase
+    base = ({VALUE_BITS{commit.base.captured}} & commit.slot_lanes)
+         | ({VALUE_BITS{commit.base.history}} & history.lanes);
+    for (int e = 0; e < STASH_ENTRIES; e++) begin
+      base = base | ({VALUE_BITS{commit.base.stash[e]}} & stash_lanes[e]);
+    end
+    for (int k = 0; k < KICK_ENTRIES; k++) begin
+      base = base | ({VALUE_BITS{commit.base.kick[k]}} & kick_lanes[k]);
+    end
   end
 
   assign summed = commit.add_request ? add_lanes(base, commit.op.lanes) : base;

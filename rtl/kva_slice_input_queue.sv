@@ -5,6 +5,7 @@ module kva_slice_input_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,  // req_ready falls at the first reset edge
   input  logic                  blocked,     // sweep or MBIST
   input  logic                  scan_en,
   input  logic                  req_valid,
@@ -46,7 +47,6 @@ module kva_slice_input_queue
       count <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      req_ready <= 1'b0;
     end else begin
       count <= count_next;
       if (push) begin
@@ -55,6 +55,13 @@ module kva_slice_input_queue
       if (pop) begin
         read_pointer <= !read_pointer;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
       req_ready <= !blocked && (count_next < 2'd2);
     end
   end

@@ -85,6 +85,8 @@ module kva_slice_lookup
   logic                            drain_still;
   key_word_t                       drained;
   commit_t                         decided;
+  base_t                           base;
+  logic [ENTRY_BITS-1:0]           base_entry;
 
   // FORWARD FROM THE COMMIT IN ACC
   // The slot write of the operation in ACC reaches the history register one cycle later.
@@ -255,7 +257,8 @@ module kva_slice_lookup
     decided = '0;
     decided.op = cmp_op;
     decided.place = cmp_place;
-    decided.base = BASE_ZERO;
+    base = BASE_ZERO;
+    base_entry = '0;
     decided.stash_action = STASH_NONE;
     decided.kick_action = KICK_NONE;
 
@@ -270,19 +273,19 @@ module kva_slice_lookup
           decided.count_complete = complete;
           decided.record_remove = complete;
           if (slot_match != '0) begin
-            decided.base = BASE_SLOT;
+            base = BASE_SLOT;
             decided.slot_write = 1'b1;
             decided.slot_way = slot_match[1];
             decided.slot_word = '{valid: !complete, count: next_count, job: cmp_op.job, key: cmp_op.key};
           end else if (stash_match != '0) begin
-            decided.base = BASE_STASH;
-            decided.base_entry = stash_hit_entry;
+            base = BASE_STASH;
+            base_entry = stash_hit_entry;
             decided.stash_action = complete ? STASH_FREE : STASH_UPDATE;
             decided.stash_entry = stash_hit_entry;
             decided.stash_word = '{valid: 1'b1, count: next_count, job: cmp_op.job, key: cmp_op.key};
           end else begin
-            decided.base = BASE_KICK;
-            decided.base_entry = ENTRY_BITS'(kick_hit_entry);
+            base = BASE_KICK;
+            base_entry = ENTRY_BITS'(kick_hit_entry);
             decided.kick_action = KICK_UPDATE;
             decided.kick_entry = kick_hit_entry;
             decided.kick_word = '{valid: !complete, count: next_count, job: cmp_op.job, key: cmp_op.key};
@@ -337,8 +340,8 @@ module kva_slice_lookup
           decided.kick_action = KICK_FREE;
           decided.stash_action = STASH_RELEASE;
         end else begin
-          decided.base = BASE_KICK;
-          decided.base_entry = ENTRY_BITS'(chain);
+          base = BASE_KICK;
+          base_entry = ENTRY_BITS'(chain);
           decided.slot_write = 1'b1;
           decided.slot_way = alternate;
           decided.slot_word = homeless;
@@ -363,8 +366,8 @@ module kva_slice_lookup
 
       KIND_DRAIN: begin
         decided.stash_entry = cmp_op.entry;
-        decided.base = BASE_STASH;
-        decided.base_entry = cmp_op.entry;
+        base = BASE_STASH;
+        base_entry = cmp_op.entry;
         if (drain_still) begin
           if (!view_word[0].valid || !view_word[1].valid) begin
             decided.slot_write = 1'b1;
@@ -384,6 +387,15 @@ module kva_slice_lookup
 
     decided.slot_lanes = view_lanes[decided.slot_way];
     decided.slot_from_ahead = from_ahead[decided.slot_way];
+
+    decided.base.captured = (base == BASE_SLOT) && !decided.slot_from_ahead;
+    decided.base.history = (base == BASE_SLOT) && decided.slot_from_ahead;
+    for (int e = 0; e < STASH_ENTRIES; e++) begin
+      decided.base.stash[e] = (base == BASE_STASH) && (base_entry == ENTRY_BITS'(e));
+    end
+    for (int k = 0; k < KICK_ENTRIES; k++) begin
+      decided.base.kick[k] = (base == BASE_KICK) && (base_entry[KICK_BITS-1:0] == KICK_BITS'(k));
+    end
   end
 
   // ACC REGISTER
@@ -408,7 +420,6 @@ module kva_slice_lookup
     commit.status <= decided.status;
     commit.count <= decided.count;
     commit.base <= decided.base;
-    commit.base_entry <= decided.base_entry;
     commit.add_request <= decided.add_request;
     commit.slot_lanes <= decided.slot_lanes;
     commit.slot_from_ahead <= decided.slot_from_ahead;

@@ -93,6 +93,14 @@ package kva_slice_pkg;
     BASE_KICK  = 2'd3
   } base_t;
 
+  // One-hot lane source, decoded at CMP so that ACC starts its sum at once.
+  typedef struct packed {
+    logic [KICK_ENTRIES-1:0]  kick;
+    logic [STASH_ENTRIES-1:0] stash;
+    logic                     history;
+    logic                     captured;
+  } base_select_t;
+
   // COMMIT
   // Decided at CMP. The lanes are summed at ACC, and every change lands at the end of ACC.
   typedef struct packed {
@@ -101,8 +109,7 @@ package kva_slice_pkg;
     logic                   respond;
     logic [STATUS_BITS-1:0] status;
     logic [COUNT_BITS-1:0]  count;
-    base_t                  base;
-    logic [ENTRY_BITS-1:0]  base_entry;
+    base_select_t           base;
     logic                   add_request;
     logic [VALUE_BITS-1:0]  slot_lanes;        // lanes of the candidate in slot_way
     logic                   slot_from_ahead;   // the operation ahead wrote that candidate

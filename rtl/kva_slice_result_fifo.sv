@@ -5,6 +5,7 @@ module kva_slice_result_fifo
 (
   input  logic     clk,
   input  logic     rst_n,
+  input  logic     port_rst_n,    // res_valid falls at the first reset edge
   input  logic     clear,
   input  logic     scan_en,
   input  logic     push,
@@ -42,13 +43,19 @@ module kva_slice_result_fifo
   assign empty = buffer_empty && !res_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!port_rst_n || !rst_n || clear) begin
       res_valid <= 1'b0;
+    end else begin
+      res_valid <= load_direct || load_buffer || !output_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
       count <= '0;
       write_pointer <= BUFFER_ENTRIES'(1);
       read_pointer <= BUFFER_ENTRIES'(1);
     end else begin
-      res_valid <= load_direct || load_buffer || !output_free;
       count <= count + {3'd0, store} - {3'd0, load_buffer};
       if (store) begin
         write_pointer <= {write_pointer[BUFFER_ENTRIES-2:0], write_pointer[BUFFER_ENTRIES-1]};
@@ -87,6 +94,7 @@ module kva_slice_result_fifo
   end
 
   // OUTPUT REGISTER
+  // The data choice depends on the buffer alone, so res_ready drives only the gate.
   // Reset opens the gate so that status, count and pipe start from zero.
   kva_clock_gate u_output_gate (
     .clk       (clk),
@@ -101,13 +109,13 @@ module kva_slice_result_fifo
       res.count <= '0;
       res.pipe <= '0;
     end else begin
-      res.status <= load_buffer ? head.status : data.status;
-      res.count <= load_buffer ? head.count : data.count;
-      res.pipe <= load_buffer ? head.pipe : data.pipe;
+      res.status <= buffer_empty ? data.status : head.status;
+      res.count <= buffer_empty ? data.count : head.count;
+      res.pipe <= buffer_empty ? data.pipe : head.pipe;
     end
-    res.key <= load_buffer ? head.key : data.key;
-    res.job <= load_buffer ? head.job : data.job;
-    res.lanes <= load_buffer ? head.lanes : data.lanes;
+    res.key <= buffer_empty ? data.key : head.key;
+    res.job <= buffer_empty ? data.job : head.job;
+    res.lanes <= buffer_empty ? data.lanes : head.lanes;
   end
 
 endmodule
