@@ -127,7 +127,7 @@ module kva_slice
   logic                                       results_empty;
 
   // SCAN
-  // Chains are stitched after placement, so the chain outputs are tied low here.
+  // Chains are stitched after placement. Until then the chain outputs are tied low.
   assign scan_out = '0;
 
   // RESET

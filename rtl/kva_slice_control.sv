@@ -71,7 +71,7 @@ module kva_slice_control
   assign blocked = sweeping || bist_en;
 
   // CONFIGURATION COMMAND
-  // The command has no ready, so it waits here until SEL takes it.
+  // The command has no ready and waits here until SEL takes it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_valid <= 1'b0;

@@ -60,7 +60,8 @@ module kva_slice_front
   logic                      stage_clk;
 
   // SELECT
-  // A pending reinsert goes first, then a request, then a stash drain in a free cycle.
+  // A configuration command goes first, then a pending reinsert, then a request, then a
+  // stash drain in a cycle with no request waiting.
   assign advance = !hold;
   assign any_kick = |kick_pending;
 

@@ -84,7 +84,8 @@ module kva_slice_kick
   end
 
   // CHAIN STATE
-  // A reinsert is issued once for each write of an entry, so an update of the record leaves pending alone.
+  // A reinsert is issued once for each write of an entry. An update of the homeless record
+  // leaves pending alone.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       busy <= '0;

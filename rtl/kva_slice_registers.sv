@@ -16,7 +16,7 @@ module kva_slice_registers
   output logic                   no_records
 );
 
-  // The table holds at most 1,036 records, so eleven bits count them exactly.
+  // The table holds at most 1,036 records, which eleven bits count exactly.
   localparam int RECORD_BITS = 11;
 
   logic [RECORD_BITS-1:0] records;
@@ -62,7 +62,8 @@ module kva_slice_registers
     endcase
   end
 
-  // Seeds change only in an empty slice, so no record is left under the old hash.
+  // A seed is written only in an empty slice, because a record stored under the old hash
+  // could no longer be found.
   always_comb begin
     case (offset)
       REG_SEED0,
@@ -92,7 +93,7 @@ module kva_slice_registers
   end
 
   // COUNTERS
-  // The sweep empties the table, so it clears the record count and keeps the event counters.
+  // The sweep empties the table and clears the record count. The event counters keep their values.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       records <= '0;

@@ -94,7 +94,7 @@ module kva_slice_result_fifo
   end
 
   // OUTPUT REGISTER
-  // The data choice depends on the buffer alone, so res_ready drives only the gate.
+  // The data choice depends on the buffer alone and res_ready drives only the gate.
   // Reset opens the gate so that status, count and pipe start from zero.
   kva_clock_gate u_output_gate (
     .clk       (clk),

@@ -77,7 +77,7 @@ module kva_slice_write_queue
   assign write = commit_valid ? ((coalesce != '0) ? coalesce : allocate) : '0;
 
   // DRAIN
-  // A way's port writes its oldest-indexed entry whose bank is not read in this cycle.
+  // A way's port writes its lowest entry whose bank is not read in this cycle.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       for (int i = 0; i < QUEUE_ENTRIES; i++) begin
