@@ -1,0 +1,94 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+
+# SETTINGS BY LEVEL
+# Cell growth from the synthesized netlist to the routed slice (tree, repair and taps) sizes
+# the slice outline for 63% routed utilization.
+FLOW_SETTINGS_kva_slice := FLOW_CELL_GROWTH=0.18 FLOW_ROUTING_LAYERS=M2-M6 FLOW_PLACE_DENSITY=0.68 \
+  FLOW_CHAINS=16 FLOW_CHAIN_FIRST=0 FLOW_LOCKUP_AT_END=1 FLOW_CHAIN_ORDER=columns
+FLOW_SETTINGS_kva_top := FLOW_ROUTING_LAYERS=M2-M7 FLOW_PLACE_DENSITY=0.60 \
+  FLOW_CHAINS=8 FLOW_CHAIN_FIRST=128 FLOW_LOCKUP_AT_END=0 FLOW_CHAIN_ORDER=nearest \
+  SLICE_LEF=$(BUILD)/kva_slice/views/kva_slice.lef SLICE_LIB=$(BUILD)/kva_slice/views/kva_slice_slow.lib
+
+FLOW_SDC_kva_slice := constraints/kva_slice_func.sdc
+FLOW_SDC_kva_top := constraints/kva_top_func.sdc
+FLOW_KIT := flow/kit.tcl flow/lef.tcl
+
+# CONTENT STAMPS
+# A stage runs again when the content of one of its inputs changes, not its time: each input
+# has a checksum under stamps/, rewritten only when it differs.
+stamp = $(BUILD)/$(1)/stamps/$(2).md5
+stamps = $(foreach file,$(2),$(call stamp,$(1),$(file)))
+
+$(BUILD)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@src=$$(echo $* | sed 's|^[^/]*/stamps/||'); \
+	  md5sum $$src > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: FORCE
+FORCE:
+
+# The router reads the stage script with the level's settings in its environment.
+flow_run = @mkdir -p $(BUILD)/$(1)/logs && \
+  env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_BUILD=$(BUILD)/$(1) \
+  FLOW_NETLIST=$(BUILD)/$(1)/synth.v FLOW_SDC=$(FLOW_SDC_$(1)) $(FLOW_SETTINGS_$(1)) \
+  $(PNR) -exit -no_init flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+
+# STAGES
+define flow_level
+$(BUILD)/$(1)/stamps/$(BUILD)/$(1)/synth.v.md5: $(BUILD)/$(1)/synth.v
+
+$(BUILD)/$(1)/1_floorplan.odb: $(call stamps,$(1),$(BUILD)/$(1)/synth.v constraints/$(1)_func.sdc constraints/$(1)_common.sdc flow/floorplan_$(2).tcl $(FLOW_KIT)) $(3)
+	$$(call flow_run,$(1),floorplan_$(2))
+
+$(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/1_floorplan.odb $(call stamps,$(1),flow/pdn_$(2).tcl $(FLOW_KIT))
+	$$(call flow_run,$(1),pdn_$(2))
+
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_pdn.odb $(call stamps,$(1),flow/scan_swap.tcl $(FLOW_KIT))
+	$$(call flow_run,$(1),scan_swap)
+
+$(BUILD)/$(1)/4_gplace.odb: $(BUILD)/$(1)/3_scan.odb $(call stamps,$(1),flow/place_global.tcl $(FLOW_KIT))
+	$$(call flow_run,$(1),place_global)
+
+$(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/4_gplace.odb $(call stamps,$(1),flow/scan_stitch.tcl $(FLOW_KIT))
+	$$(call flow_run,$(1),scan_stitch)
+
+$(BUILD)/$(1)/6_dplace.odb: $(BUILD)/$(1)/5_stitch.odb $(call stamps,$(1),flow/place_detail.tcl $(FLOW_KIT)) $(4)
+	$$(call flow_run,$(1),place_detail)
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/6_dplace.odb
+
+# The router draws no picture, so the open tool draws it from the DEF.
+$(BUILD)/$(1)/reports/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$$< FLOW_IMAGE=$$@ \
+	  FLOW_IMAGE_RESOLUTION=$(5) FLOW_IMAGE_DENSITY=$(6) $(FLOW_SETTINGS_$(1)) \
+	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+.PHONY: floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
+floorplan-$(1): $(BUILD)/$(1)/2_pdn.odb
+place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/reports/placed.png check-floorplan-$(1)
+picture-$(1): $(BUILD)/$(1)/reports/placed.png
+
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_LEVEL=$(1) FLOW_DEF=$$< \
+	  FLOW_CHAIN_REPORT=$(BUILD)/$(1)/reports/chains.txt $(FLOW_SETTINGS_$(1)) \
+	  $(PNR) -exit -no_init scripts/check_floorplan.tcl
+endef
+
+$(eval $(call flow_level,kva_slice,slice,,,0.12,0))
+$(eval $(call flow_level,kva_top,top,$(call stamp,kva_top,$(BUILD)/kva_slice/views/kva_slice.lef),$(BUILD)/kva_slice/views/kva_slice_slow.lib,0.6,1))
+
+# SLICE VIEWS
+$(BUILD)/kva_slice/views/kva_slice.lef: $(BUILD)/kva_slice/6_dplace.odb $(call stamps,kva_slice,flow/abstract_slice.tcl $(FLOW_KIT))
+	$(call flow_run,kva_slice,abstract_slice)
+
+$(BUILD)/kva_slice/views/kva_slice_slow.lib: $(BUILD)/kva_slice/views/kva_slice.lef
+
+$(BUILD)/kva_top/stamps/$(BUILD)/kva_slice/views/kva_slice.lef.md5: $(BUILD)/kva_slice/views/kva_slice.lef
+
+.PHONY: floorplan place abstract-kva_slice
+abstract-kva_slice: $(BUILD)/kva_slice/views/kva_slice.lef
+floorplan: floorplan-kva_slice floorplan-kva_top
+place: place-kva_slice place-kva_top

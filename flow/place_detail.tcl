@@ -1,0 +1,47 @@
+source [file dirname [info script]]/kit.tcl
+set build $::env(FLOW_BUILD)
+read_db $build/5_stitch.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_ROUTING_LAYERS)
+
+# REPAIR AND LEGALIZATION
+# Slew, capacitance and fanout are mended first, which also gives scan_en its buffer tree, then
+# setup at the slow corner with ideal clocks, before legalization.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+
+write_db $build/6_dplace.odb
+write_def $build/placed.def
+
+# TIMING AT THE SLOW CORNER
+# Clocks are still ideal here, so the uncertainty of the constraints stands in for skew.
+estimate_parasitics -placement
+set report $build/reports/timing_placed.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $master] && ![string match TAPCELL* $master]} {
+    incr cells
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+}
+set file [open $report a]
+puts $file [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $file

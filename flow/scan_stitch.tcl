@@ -1,0 +1,351 @@
+source [file dirname [info script]]/kit.tcl
+set build $::env(FLOW_BUILD)
+read_db $build/4_gplace.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(FLOW_CHAINS)
+set first_port $::env(FLOW_CHAIN_FIRST)
+set lockup_at_end $::env(FLOW_LOCKUP_AT_END)
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# CLOCK BRANCHES
+# A cell's branch is the clock gate, port or other cell found by tracing its clock pin back
+# through buffers and inverters.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc clock_branch {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "none"}]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return none
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set cells {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [centre $inst] x y
+    lappend cells [list $inst $x $y [clock_branch [[$inst findITerm CLK] getNet]]]
+  }
+}
+set total [llength $cells]
+if {$total < $chains} {
+  error "$total scan cells for $chains chains"
+}
+
+# ORDER BY LOCATION
+# A way through a group of cells is taken in steps of 5 um along one axis. Within a step the
+# cells are grouped by clock branch, starting with the branch that the step before ended on,
+# so that registers of different gates standing side by side need few lockup latches.
+proc by_steps {cells axis decreasing} {
+  set across [expr {3 - $axis}]
+  set steps {}
+  foreach cell $cells {
+    dict lappend steps [expr {int([lindex $cell $axis] / (5 * $::dbu))}] $cell
+  }
+  set keys [lsort -integer [dict keys $steps]]
+  if {$decreasing} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set branch {}
+  foreach key $keys {
+    set groups {}
+    foreach cell [lsort -integer -index $across [dict get $steps $key]] {
+      dict lappend groups [lindex $cell 3] $cell
+    }
+    if {[dict exists $groups $branch]} {
+      lappend order {*}[dict get $groups $branch]
+      dict unset groups $branch
+    }
+    dict for {name group} $groups {
+      lappend order {*}$group
+      set branch $name
+    }
+  }
+  return $order
+}
+
+# Where a sparse slab leaves long hops, reversing a stretch of the chain (two-opt, within a
+# window of 60 cells) shortens them, with the chain's ports held as its ends. The square of
+# each hop is counted, so that one long hop costs more than several short ones, and a change of
+# clock branch costs as much as a hop of 15 um, since it takes a lockup latch.
+proc pin_centre {name} {
+  set box [[ord::get_db_block] findBTerm $name]
+  set box [$box getBBox]
+  return [list NULL [$box xCenter] [$box yCenter] port]
+}
+proc distance {a b} {
+  set hop [expr {(abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])) / 1000.0}]
+  return [expr {$hop * $hop + ([lindex $a 3] ne [lindex $b 3] ? 225.0 : 0.0)}]
+}
+proc untangle {cells start end} {
+  set path [concat [list $start] $cells [list $end]]
+  set last [expr {[llength $path] - 2}]
+  set better 1
+  while {$better} {
+    set better 0
+    for {set i 1} {$i < $last} {incr i} {
+      set before [lindex $path [expr {$i - 1}]]
+      set first [lindex $path $i]
+      for {set j [expr {$i + 1}]} {$j <= min($last, $i + 60)} {incr j} {
+        set final [lindex $path $j]
+        set after [lindex $path [expr {$j + 1}]]
+        set gain [expr {[distance $before $first] + [distance $final $after] - [distance $before $final] - [distance $first $after]}]
+        if {$gain > 0} {
+          set path [concat [lrange $path 0 [expr {$i - 1}]] [lreverse [lrange $path $i $j]] [lrange $path [expr {$j + 1}] end]]
+          set first [lindex $path $i]
+          set better 1
+        }
+      }
+    }
+  }
+  return [lrange $path 1 end-1]
+}
+
+# The slice cuts its cells into one slab a chain from west to east, with counts that differ
+# by one at most. Each chain climbs its slab and comes back down, so that it starts and ends at
+# the spine edge where its ports are. Taking the cells of a slab in pairs by height, the
+# western cell of each pair goes on the way up and the eastern on the way down, so the turn at
+# the top is short wherever the slab ends.
+set base [expr {$total / $chains}]
+set extra [expr {$total % $chains}]
+set sizes {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend sizes [expr {$base + ($chain < $extra ? 1 : 0)}]
+}
+set order {}
+if {$::env(FLOW_CHAIN_ORDER) eq "columns"} {
+  set cells [lsort -integer -index 1 $cells]
+  set start 0
+  foreach size $sizes {
+    set slab [lsort -integer -index 2 [lrange $cells $start [expr {$start + $size - 1}]]]
+    set up {}
+    set down {}
+    for {set i 0} {$i < $size} {incr i 2} {
+      set pair [lsort -integer -index 1 [lrange $slab $i [expr {$i + 1}]]]
+      lappend up [lindex $pair 0]
+      if {[llength $pair] > 1} {
+        set down [linsert $down 0 [lindex $pair 1]]
+      }
+    }
+    lappend order [concat [by_steps $up 2 0] [by_steps $down 2 1]]
+    incr start $size
+  }
+
+# The top's registers lie in the south margin, the channels and the spine, apart by up to a
+# slice. One way runs through all of them from the first chain's input, always to the nearest
+# cell left (a cell on the same clock branch counts 5 um nearer), and is cut into chains.
+} else {
+  set bucket [expr {10 * $dbu}]
+  set grid {}
+  foreach cell $cells {
+    dict lappend grid "[expr {[lindex $cell 1] / $bucket}] [expr {[lindex $cell 2] / $bucket}]" $cell
+  }
+  set here [pin_centre "scan_in\[$first_port\]"]
+  set way {}
+  set left $total
+  while {$left > 0} {
+    set cx [expr {[lindex $here 1] / $bucket}]
+    set cy [expr {[lindex $here 2] / $bucket}]
+    set best {}
+    set best_cost 0
+    for {set ring 0} {[llength $best] == 0 || ($ring - 1) * $bucket <= $best_cost + 5 * $dbu} {incr ring} {
+      for {set bx [expr {$cx - $ring}]} {$bx <= $cx + $ring} {incr bx} {
+        for {set by [expr {$cy - $ring}]} {$by <= $cy + $ring} {incr by} {
+          set key "$bx $by"
+          if {max(abs($bx - $cx), abs($by - $cy)) != $ring || ![dict exists $grid $key]} {
+            continue
+          }
+          foreach cell [dict get $grid $key] {
+            set cost [expr {abs([lindex $cell 1] - [lindex $here 1]) + abs([lindex $cell 2] - [lindex $here 2])}]
+            if {[lindex $cell 3] eq [lindex $here 3]} {
+              set cost [expr {$cost - 5 * $dbu}]
+            }
+            if {[llength $best] == 0 || $cost < $best_cost} {
+              set best $cell
+              set best_cost $cost
+              set best_key $key
+            }
+          }
+        }
+      }
+    }
+    lappend way $best
+    set members [dict get $grid $best_key]
+    set members [lreplace $members [lsearch -exact $members $best] [lsearch -exact $members $best]]
+    if {[llength $members]} {
+      dict set grid $best_key $members
+    } else {
+      dict unset grid $best_key
+    }
+    set here $best
+    incr left -1
+  }
+  set start 0
+  foreach size $sizes {
+    lappend order [lrange $way $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [expr {$first_port + $chain}]
+  lset order $chain [untangle [lindex $order $chain] [pin_centre "scan_in\[$port\]"] [pin_centre "scan_out\[$port\]"]]
+}
+
+# STITCHING
+proc output_net {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+proc lockup {after name data {out NULL}} {
+  global latch_master
+  set latch [odb::dbInst_create [ord::get_db_block] $latch_master $name]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect [[$after findITerm CLK] getNet]
+  set box [$after getBBox]
+  $latch setLocation [$box xMin] [$box yMin]
+  $latch setPlacementStatus PLACED
+  if {$out eq "NULL"} {
+    return [output_net $latch Q ${name}_q]
+  }
+  [$latch findITerm Q] connect $out
+  return $out
+}
+
+# The scan outputs are tied low until now: their ties and buffers go.
+proc free_port {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+      set feeds {}
+      foreach input [$inst getITerms] {
+        if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+          lappend feeds [$input getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach feed $feeds {
+        if {[llength [$feed getITerms]] == 0 || ([llength [$feed getITerms]] == 1 && [driver_of $feed] ne "NULL")} {
+          free_port $feed
+          odb::dbNet_destroy $feed
+        }
+      }
+    }
+  }
+}
+
+file mkdir $build/reports
+set report [open $build/reports/chains.txt w]
+set lockups 0
+set worst_hop 0
+set sizes {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [expr {$first_port + $chain}]
+  set data [port_net "scan_in\[$port\]"]
+  set previous {}
+  set lines {}
+  set hop_max 0
+  set length 0
+  set latches 0
+  foreach cell [lindex $order $chain] {
+    lassign $cell inst x y branch
+    if {[llength $previous]} {
+      lassign $previous last last_x last_y last_branch
+      set hop [expr {(abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
+      set hop_max [expr {max($hop_max, $hop)}]
+      set length [expr {$length + $hop}]
+      if {$branch ne $last_branch} {
+        set data [lockup $last "scan_lockup_${port}_$latches" $data]
+        lappend lines "  scan_lockup_${port}_$latches DLLx1 (from $last_branch to $branch)"
+        incr latches
+      }
+    }
+    [$inst findITerm SI] connect $data
+    set data [output_net $inst QN "scan_${port}_[llength $lines]"]
+    lappend lines [format "  %s %.2f %.2f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set previous $cell
+  }
+  set out [port_net "scan_out\[$port\]"]
+  free_port $out
+  if {$lockup_at_end} {
+    lockup [lindex $previous 0] "scan_lockup_${port}_$latches" $data $out
+    lappend lines "  scan_lockup_${port}_$latches DLLx1 (chain end)"
+    incr latches
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
+    [$buffer findITerm A] connect $data
+    [$buffer findITerm Y] connect $out
+    set box [[lindex $previous 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+
+  set flops [expr {[llength [lindex $order $chain]]}]
+  lappend sizes $flops
+  incr lockups $latches
+  set worst_hop [expr {max($worst_hop, $hop_max)}]
+  puts $report [format "chain %d scan_in\[%d\] scan_out\[%d\] flops %d lockups %d max_hop_um %.2f length_um %.0f" \
+    $chain $port $port $flops $latches $hop_max $length]
+  puts $report [join $lines "\n"]
+}
+close $report
+
+# The temporary tie of the scan inputs has no load left.
+set tie_net [$block findNet scan_tie]
+if {[llength [$tie_net getITerms]] != 1} {
+  error "scan_tie still drives [expr {[llength [$tie_net getITerms]] - 1}] pins"
+}
+odb::dbInst_destroy [$block findInst scan_tie]
+odb::dbNet_destroy $tie_net
+
+set summary [open $build/reports/chains_summary.rpt w]
+puts $summary [format "chains %d flops %d per chain %d to %d lockups %d max_hop_um %.2f" \
+  $chains $total [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] $lockups $worst_hop]
+close $summary
+
+write_db $build/5_stitch.odb

@@ -1,0 +1,77 @@
+source [file dirname [info script]]/kit.tcl
+set build $::env(FLOW_BUILD)
+read_db $build/2_pdn.odb
+read_sdc $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The TAP stays on tck and out of the chains, so that it holds the mode while they shift.
+set kept {}
+if {[llength [get_clocks -quiet tck]]} {
+  foreach register [all_registers -clock tck -cells] {
+    dict set kept [get_full_name $register] 1
+  }
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+set tie [odb::dbInst_create $block $tie_master scan_tie]
+set tie_net [odb::dbNet_create $block scan_tie]
+[$tie findITerm L] connect $tie_net
+
+# FLOP SWAP
+# A D flop with QN becomes the scan flop of the same drive and threshold voltage. SDFH has
+# QN only, so every chain inverts at each cell.
+set swapped 0
+set asynchronous {}
+set other {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[dict exists $kept [$inst getName]]} {
+    lappend other "[$inst getName] $name (TAP, on tck)"
+    continue
+  }
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+    # The scan flop has two more pins, so it replaces the flop under the same name.
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set flop [$inst getName]
+    set group [$inst getGroup]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $flop]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$inst findITerm $pin] connect $net
+      }
+    }
+    [$inst findITerm SE] connect $scan_enable
+    [$inst findITerm SI] connect $tie_net
+    incr swapped
+  } elseif {[string match DFFASRHQN* $name]} {
+    lappend asynchronous "[$inst getName] $name"
+  } else {
+    lappend other "[$inst getName] $name"
+  }
+}
+
+set report [open $build/reports/scan_swap.rpt w]
+puts $report "swapped to scan flops          $swapped"
+puts $report "asynchronous reset, no twin    [llength $asynchronous]"
+puts $report "other sequential cells         [llength $other]"
+puts $report ""
+foreach line [concat $asynchronous $other] {
+  puts $report $line
+}
+close $report
+
+write_db $build/3_scan.odb
