@@ -1,7 +1,6 @@
 # BOUNDARY
-# The top drives the slice's pins from buffers and loads its outputs with spine wires. The clock
-# pin is left to the top's tree.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The top drives the slice's pins from buffers and loads its outputs with spine wires.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # UNCERTAINTY

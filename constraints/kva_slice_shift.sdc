@@ -17,8 +17,12 @@ set_input_delay {*}$clk_ports -min 0 $scan_inputs
 set_output_delay {*}$clk_ports -max 4000 $scan_outputs
 set_output_delay {*}$clk_ports -min 0 $scan_outputs
 
+# MEMORY TEST ENABLE
+set_input_delay {*}$clk_ports -max 340 [get_ports bist_en]
+set_input_delay {*}$clk_ports -min 0 [get_ports bist_en]
+
 # FUNCTIONAL PORTS
-set functional_inputs [concat $request_inputs $result_inputs $control_inputs [get_ports bist_en]]
+set functional_inputs [concat $request_inputs $result_inputs $control_inputs]
 set functional_outputs [concat $request_outputs $result_outputs $control_outputs]
 set_input_delay {*}$clk_ports -max 340 $functional_inputs
 set_input_delay {*}$clk_ports -min 0 $functional_inputs
