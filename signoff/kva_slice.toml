@@ -6,6 +6,19 @@ synth = "build/kva_slice/synth.v"
 def = "build/kva_slice/final.def"
 gds = "build/kva_slice/final.gds"
 
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kva_slice_func.sdc"]
