@@ -38,6 +38,10 @@ if {[llength $placed]} {
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Port budgets count from the mean clock arrival at the registers, as the sign-off times them,
+# so the estimated tree depth must not shift the ports.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $out/stages
 
 # REPORTS
