@@ -4,6 +4,7 @@ LEVELS := kva_slice kva_top
 BUILD := build
 
 include tools/tools.mk
+-include tools/sim.mk
 include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
