@@ -164,9 +164,7 @@ package kva_ref_pkg;
     kva_ref_update sent [REF_PIPES][$];      // accepted, no result yet
     kva_ref_update waiting [REF_PIPES][$];   // answered, not yet placed in the order
 
-    function new(record_id_t id, int slice);
-      this.id = id;
-      this.slice = slice;
+    function new();
       live = 0;
       count = 0;
       sums = '0;
@@ -344,7 +342,11 @@ package kva_ref_pkg;
       record_id_t id;
       id = {job, key};
       if (!chains.exists(id)) begin
-        chains[id] = new(id, slice);
+        kva_ref_chain chain;
+        chain = new();
+        chain.id = id;
+        chain.slice = slice;
+        chains[id] = chain;
       end
       return chains[id];
     endfunction
