@@ -914,8 +914,31 @@ package kva_slice_bench_pkg;
       slice_item item;
       logic [31:0] value;
 
-      // Kick limit 0: eight chains fill the stash, the ninth key overflows
+      // The way a chain takes follows a toggle that is 0 after reset and flips at every chain start.
+      // With the drain stopped, a completed record leaves the stash only if it was the one evicted.
       set_kick_limit(0);
+      begin
+        logic [47:0] pair [4];
+        pair[0] = random_key();
+        for (int i = 1; i < 4; i++) begin
+          pair[i] = find_key(8'h30, slot0_of(pair[0], 8'h30), slot1_of(pair[0], 8'h30));
+        end
+        update_expect(pair[0], 8'h30, random_lanes(0), 2, REF_ACCUMULATED, 1, "toggle pair way 0");
+        update_expect(pair[1], 8'h30, random_lanes(0), 2, REF_ACCUMULATED, 1, "toggle pair way 1");
+        want_quiesce = 1;
+        update_expect(pair[2], 8'h30, random_lanes(0), 4, REF_ACCUMULATED, 1, "first chain");
+        step(10);
+        update_expect(pair[0], 8'h30, random_lanes(0), 2, REF_COMPLETE, 2, "way-0 resident evicted by the first chain");
+        check_statistics(1, 1, 0, "the first chain after reset takes way 0");
+        update_expect(pair[3], 8'h30, random_lanes(0), 4, REF_ACCUMULATED, 1, "second chain");
+        step(10);
+        update_expect(pair[1], 8'h30, random_lanes(0), 2, REF_COMPLETE, 2, "way-1 resident evicted by the second chain");
+        check_statistics(2, 2, 0, "the second chain takes way 1");
+        want_quiesce = 0;
+        finish_records();
+      end
+
+      // Kick limit 0: eight chains fill the stash, the ninth key overflows
       keys[0] = random_key();
       slot0 = slot0_of(keys[0], 8'h31);
       slot1 = slot1_of(keys[0], 8'h31);
@@ -924,12 +947,12 @@ package kva_slice_bench_pkg;
       end
       update_expect(keys[0], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "first of the pair");
       update_expect(keys[1], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "second of the pair");
-      check_statistics(0, 0, 0, "pair held");
+      check_statistics(2, 2, 0, "pair held");
       for (int i = 2; i < 10; i++) begin
         update_expect(keys[i], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "limit 0 chain");
         step(4);
       end
-      check_statistics(8, 8, 8, "stash filled by limit 0 chains");
+      check_statistics(10, 10, 8, "stash filled by limit 0 chains");
       item = send(keys[10], 8'h31, random_lanes(0), 8, 2);
       wait_answered(item);
       if (item.answered() && item.update.status != REF_OVERFLOW) begin
@@ -938,7 +961,7 @@ package kva_slice_bench_pkg;
 
       // Fan-in 1 with both candidates full and the stash full completes and changes nothing
       update_expect(find_key(8'h31, slot0, slot1), 8'h31, random_lanes(1), 1, REF_COMPLETE, 1, "fan-in 1, both full");
-      check_statistics(8, 8, 8, "after fan-in 1 miss");
+      check_statistics(10, 10, 8, "after fan-in 1 miss");
 
       // Every record is found where it is: slots and stash
       for (int i = 0; i < 10; i++) begin
@@ -950,10 +973,10 @@ package kva_slice_bench_pkg;
         update_expect(keys[2], 8'h31, random_lanes(0), 8, n == 8 ? REF_COMPLETE : REF_ACCUMULATED, n, "complete one");
       end
       step(20);
-      check_statistics(8, 8, 7, "one stash record completed");
+      check_statistics(10, 10, 7, "one stash record completed");
       update_expect(keys[10], 8'h31, item.lanes, 8, REF_ACCUMULATED, 1, "resend after OVERFLOW");
       step(10);
-      check_statistics(9, 9, 8, "resend spilled");
+      check_statistics(11, 11, 8, "resend spilled");
 
       // A slot frees, and the stash drain moves a record into it
       for (int n = 2; n <= 8; n++) begin
@@ -961,7 +984,7 @@ package kva_slice_bench_pkg;
       end
       step(40);
       read_register(REF_REG_RECORDS, value);
-      check_statistics(9, 9, 7, "a slot freed and the stash drain moved one record into it");
+      check_statistics(11, 11, 7, "a slot freed and the stash drain moved one record into it");
 
       // Updates to the key that a chain is inserting, and to the resident it evicts, right behind it
       spare = find_key(8'h31, slot0, slot1);
