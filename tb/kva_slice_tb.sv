@@ -6,7 +6,7 @@ module kva_slice_tb;
 
   // CLOCK
   real period_ns;
-  logic clk;
+  logic clk = 1'b0;                 // no edge at time 0, whatever the start state
 
   initial begin
     period_ns = 0.851;
