@@ -1092,6 +1092,12 @@ package kva_slice_bench_pkg;
         end
       end
 
+      // Every gap made two chains
+      read_register(REF_REG_KICKS, value);
+      if (value < 60) begin
+        fail($sformatf("KICKS %0d after 30 rounds of two chains", value));
+      end
+
       // Chains started back to back on many pairs
       set_kick_limit(3);
       for (int round = 0; round < 4; round++) begin
@@ -1258,6 +1264,10 @@ package kva_slice_bench_pkg;
       generator_on = 1;
       step(4000);
       finish_records();
+      read_register(REF_REG_KICKS, value);
+      if (value == 0) begin
+        fail("no chain started in one bank at 44% occupancy");
+      end
       set_kick_limit(16);
     endtask
 
