@@ -292,15 +292,18 @@ change.
   is free and a stash entry can be reserved. The new record takes the
   candidate of the way given by a per-slice toggle, which flips at every
   chain start and is 0 after reset. The resident moves to the kick queue.
-* A chain moves its homeless record into the record's other way, evicting the
-  resident there, up to the kick limit that held when the chain started.
-  After the last eviction the homeless record goes to the stash entry that the
-  chain reserved. With kick limit 0 the first evicted resident goes straight
-  to the stash.
+* Each step of a chain moves its homeless record into the record's other way.
+  If that slot is free the chain ends. Otherwise the resident there becomes
+  the homeless record. The kick limit that held when the chain started counts
+  these evicting steps, and the record made homeless by the last one goes to
+  the stash entry that the chain reserved. With kick limit 0 the resident
+  evicted by the new key goes straight to that stash entry.
 * An update that hits a homeless record or a stash record is applied there. A
-  homeless record that completes is dropped when its chain next acts.
-* In a cycle with no request waiting, and ``quiesce`` low, the slice tries to
-  move its oldest stash record back to a free candidate.
+  homeless record that completes is dropped when its chain next acts, which
+  also frees the chain's kick queue entry and stash reservation.
+* In a cycle with no request or chain step waiting, and ``quiesce`` low, the
+  slice tries to move its oldest stash record back to a free candidate, way 0
+  first. Only one such move is in flight at a time.
 
 Hash function
 -------------
@@ -410,7 +413,7 @@ Slice registers (target 0 to 7):
      - KICK_LIMIT
      - RW
      - 16
-     - bits 4:0, evictions a chain may make (0 to 31). Bits 31:5 read 0
+     - bits 4:0, evicting steps a chain may make after its start (0 to 31). Bits 31:5 read 0
    * - 0x10
      - RECORDS
      - RO

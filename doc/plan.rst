@@ -1,0 +1,442 @@
+Fossano-KVA design plan
+=======================
+
+Fossano-KVA sums parameter-server updates inside the switch. Four pipes send
+updates of a 48-bit key, an 8-bit job tag and four INT32 lanes. The top,
+``kva_top``, hashes each key and job to one of eight identical slices,
+``kva_slice``, which add the lanes into a two-way cuckoo table in SRAM with
+saturation. Every request gets exactly one result on its own pipe.
+
+The target is ASAP7 at 851 ps (1.175 GHz) at SS, 0.63 V and 100 C, with about
+36,000 cells a slice, 28,000 at the top and 64 SRAMs. We harden the slice once
+and place it eight times. What is seen at the ports and registers is given in
+the interface specification. This document covers how the design meets it.
+
+Data flow
+---------
+
+* Each pipe's request enters an input register with a skid buffer in the south
+  margin beside its pins.
+* At the spine centre the ingress register decodes the opcode, looks up the job
+  table and selects the slice from the select hash. Configuration requests go
+  to the configuration unit, which owns the job table, the top counters and the
+  slice configuration bus.
+* The request crossbar gives each slice a 4:1 round-robin arbiter and a
+  two-entry queue at its port. The queue passes a request straight through
+  when it is empty.
+* The slice pipeline handles one operation a cycle in order and writes its
+  result into a 16-entry result FIFO.
+* The result crossbar gives each pipe a 9:1 round-robin arbiter over the eight
+  slices and the top's own result queue (REJECTED and configuration answers).
+  Its output register stands in the south margin beside the pins, so the
+  crossing over the south row is a register-to-register path.
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0 IN
+     - request register
+   * - S1 SEL
+     - pick a pending reinsert, else the request, else a stash drain. Reserve a result FIFO entry for an update
+   * - S2 HASH1, S3 HASH2
+     - both way hashes of key and job, giving a bank bit and an index for each way
+   * - S4 READ
+     - read the way 0 candidate (bank 0 or 1) and the way 1 candidate (bank 2 or 3). Reserve a write queue entry and take the write queue snapshot
+   * - S5 DATA
+     - SRAM data into registers after the way multiplexers
+   * - S6 CMP
+     - compare key and tag against both candidates, the stash and the kick queue, with forwarding. Decide hit, insert, chain start, spill or overflow
+   * - S7 ACC
+     - saturating add, count and completion test. Commit every change of state
+   * - S8 OUT
+     - result into the result FIFO
+
+Every change of state is made at the end of ACC. A slot write goes into a write
+queue of eight entries shared by the four banks, which coalesces by bank and
+index and drains up to two entries a cycle into banks not read in that cycle.
+
+Only these stalls exist:
+
+* SEL: a pending reinsert (the request waits), no free result FIFO entry for an
+  update, the clearing sweep, MBIST.
+* READ: the write queue reservation. An operation passes READ only when the
+  queue has a free entry for it and for every operation in DATA, CMP and ACC.
+  Otherwise READ and the stages before it hold for a cycle, the banks are not
+  read, and the queue drains.
+
+No stage after READ ever stalls. Operations at CMP see the state left by every
+older operation through four sources, the youngest winning: the operation in
+ACC by the one-cycle accumulate loop, the two commits made after this
+operation's read (a two-entry commit history), the write queue snapshot taken
+at READ, then the SRAM data.
+
+Table rules
+-----------
+
+The table rules that the benches check are in the interface specification,
+Table rules. The following were decided while writing the models.
+
+* The kick limit counts reinserts that evict. The eviction that starts a chain
+  is not counted, so with limit 0 the resident goes straight to the chain's
+  reserved stash entry at the start, and with limit ``L`` the record left
+  homeless by the ``L``-th reinsert goes to the stash at that commit.
+* A reinsert tries only the homeless record's other way. If that slot is free
+  the chain ends there.
+* A chain owns its kick queue entry and its stash reservation from the commit
+  that starts it until its last reinsert commits. A reinsert of a completed
+  (dead) record frees both and does nothing else.
+* At most one stash drain is in flight. A drain carries the key it was issued
+  for and does nothing if the stash entry no longer holds that key at CMP,
+  because the entry can be freed and reused between SEL and CMP.
+* A miss with fan-in 1 answers COMPLETE and stores nothing.
+
+Throughput
+----------
+
+At one offered update a cycle, fan-in 8 and 45% occupancy, both candidates are
+full for about a fifth of inserts. With one insert every eight updates that is
+0.022 chain starts a cycle. Each chain makes about 2.5 reinserts, and each
+reinsert takes an issue slot, so about 0.055 slots are lost an update. A step
+takes 7 cycles from SEL to commit, so about 0.022 x 2.5 x 8 = 0.44 chains are in
+flight on average and four kick queue entries rarely run out. READ holds in a
+few per cent of cycles. That gives about 1 / 1.06 x 0.96 = 0.9 a cycle against
+the 0.85 required, which is close. The slice bench measures it in the first
+trial. If it falls short, the kick queue will carry both hashes so that a
+reinsert skips the hash stages.
+
+Memories and wrappers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - contents
+   * - ``kva_sram_key``
+     - fakeram_256x64 (16.72 x 42 um), key 48, tag 8, count 7, valid 1
+   * - ``kva_sram_value``
+     - fakeram_256x128 (16.72 x 84 um), four lanes
+   * - ``kva_clock_gate``
+     - ICGx1, SE from ``scan_en``
+   * - ``kva_clock_mux``
+     - scan clock multiplexer, selected by ``test_mode``
+   * - ``kva_sync``, ``kva_reset_sync``
+     - two-flop synchronizers
+   * - ``kva_test_buf``
+     - named buffers for ``test_mode`` and ``bist_en`` at the top, so that constraints can name their pins
+
+The SRAM wrappers contain the MBIST multiplexer and hold chip enable low in
+shift. The kit gives only a typical Liberty model for the SRAMs, so we derate it
+by 10%. Clock to output is 218 ps (240 ps derated) and setup and hold are 50 ps.
+Every figure below that uses these numbers is an estimate. The RTL uses read
+data only in the cycle after a read.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` enters at the south edge in the centre channel, passes
+``kva_clock_mux`` and is spread from the spine centre along the spine to the
+eight slice clock pins and the top's registers. SRAM clock pins join the
+register tree. ``tck`` has its own small tree for the TAP. Skew is at most 60 ps
+in a slice and 120 ps across levels, measured flat.
+
+Only levels cross between ``tck`` and ``clk``, through two-flop synchronizers:
+the MBIST request from the TAP, and done back. The 64 fail flags are held stable
+while done is high and are read only with done. So a reset of either side alone
+needs no handshake recovery. Each reset's effect and minimum length are in the
+interface specification, Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+     - port budgets
+   * - func
+     - ``clk`` 851 ps, ``tck`` 40 ns asynchronous
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_en`` 0
+     - pipe 380 ps in, result 425 ps out, TAP 16 ns
+   * - mbist
+     - ``clk``, ``tck``
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_en`` 1
+     - the same
+   * - tap
+     - ``clk``, ``tck``
+     - ``test_mode`` 0, ``scan_en`` 0. ``bist_en`` switches under its multicycle exception
+     - the same
+   * - shift
+     - ``scan_clk`` 10 ns on every scanned register, ``tck`` on the TAP
+     - ``test_mode`` 1, ``scan_en`` 1
+     - scan ports 4 ns (40% of the period), TAP 16 ns
+
+``bist_en`` changes only with every slice idle and ``bist_start`` low for 8
+cycles on each side of the change, so its paths get an 8-cycle multicycle
+exception, which a testbench assertion backs. Functional ports are not timed in
+shift, because the pipes are idle while the chains shift. Port budgets count
+from the mean clock arrival at the registers, and port registers stay within
+30 ps of it.
+
+Test
+----
+
+* Scan: 16 chains a slice and 8 at the top, balanced to one flop at each level,
+  no hop over 40 um. Flops are swapped to scan flops after the floorplan and
+  stitched by location after global placement. A lockup latch ends every chain
+  at the slice boundary and sits wherever consecutive cells hang on different
+  clock-tree branches. At about 8,850 flops a slice a chain holds about 553
+  flops, which shifts in 5.5 us at 100 MHz.
+* The TAP is not on a chain and stays on ``tck``. Its MODE register drives
+  ``test_mode``, so a scanned MODE bit would take chain data on the first shift
+  edge and switch the clocks back in mid-shift. The TAP is tested through its
+  own IDCODE and BYPASS access and is cleared only by ``trst_n``.
+* Synchronizer flops with an asynchronous reset get a scan multiplexer, and
+  ``test_mode`` holds the reset inactive.
+* MBIST: one March C- engine a slice runs its eight SRAMs together at speed,
+  2,560 operations (2.2 us). The top sequencer starts every engine and gathers
+  done and 64 fail flags. The sequence is in the interface specification,
+  MBIST.
+
+Floorplan of the slice
+----------------------
+
+The slice is about 187 x 134 um, drawn with the spine edge at the bottom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - aspect ratio
+     - 1.40
+     - 187 / 134
+   * - area
+     - 25,058 um2
+     - 187 x 134
+   * - macros
+     - 8,427 um2
+     - 4 x 702.2 + 4 x 1,404.5
+   * - cells at 63% routed
+     - about 7,360 um2
+     - 0.63 x 25,058 - 8,427
+   * - cells at synthesis (about 56%)
+     - about 5,600 um2
+     - 0.56 x 25,058 - 8,427. Scan flops (about 8,850 at 0.36 um2, 3,190 um2), taps, tree and repair add the rest
+   * - SRAM column width
+     - 50.2 um a side
+     - 3 x 16.72
+   * - pin-edge channel
+     - about 6 um
+     - SRAM registers, multiplexers and hold buffers
+   * - centre width
+     - about 75 um
+     - 187 - 2 x (50.2 + 6)
+   * - M6 band
+     - about 45 um tall
+     - a third of the height, along the spine edge
+   * - band tracks
+     - about 620 free
+     - 44.7 / 0.064 = 698 M6 tracks less about 80 under the power straps
+
+We fix the outline at RTL freeze from the trial, so that the routed slice, with
+taps, clock tree and repair, sits at 63% including the macros.
+
+* The SRAMs stand in three columns on each side against the back edge, 84 um
+  tall. Way 0's two value macros and its stacked pair of key macros are on the
+  west, mirrored so that their pins face east. Way 1's are on the east.
+* Compare, forwarding and accumulate logic sits in the centre between the
+  columns.
+* The band along the spine edge holds the port registers, the result FIFO, the
+  configuration registers and the chain ends. The slice routes no M6 signal
+  there, and its M6 power straps cross the band at about 10 um pitch so that
+  the band's cells stay inside the drop budget.
+* Over the SRAM columns the slice keeps all of M6 except its power straps for
+  the bank crossbar, which moves 192-bit records among the four banks.
+* Pins: about 490 on the spine edge (request 195, result 198, configuration
+  44, MBIST 11, scan 32, and 10 of control, clock and reset), about 0.38 um of
+  edge a pin.
+
+Floorplan of the top
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - width
+     - about 810 um
+     - 4 x 187 + 5 x 12 (three channels and two margins)
+   * - height
+     - about 330 um
+     - 2 x 134 + 35 spine + about 15 south margin + 12 north margin
+   * - spine
+     - 35 um
+     - see below
+   * - signal pins
+     - about 1,817
+     - pipes 752, results 784, scan 272, TAP 5, clocks, reset and scan enable 4
+
+* Two rows of four slices with 12 um channels and margins. North-row copies
+  stand R0 above the spine, south-row copies are mirrored (MX) below it, so
+  every port edge and band faces the spine.
+* Pipe input and output registers stand in the south margin beside the pipe
+  pins. Ingress decode and both crossbars sit at the spine centre. Buses between
+  them cross slices 1 and 2 of the south row on M7.
+* The TAP and MBIST sequencer sit at the west end, beside the TAP pins.
+* The spine carries the request buses: 4 slices x 195 wires = 780 each side of
+  the centre, plus about 15 MBIST and control wires a slice. On M4 and M6 it has
+  35 / 0.048 + 35 / 0.064 = 729 + 547 = 1,276 tracks, so about 840 wires use
+  about 66%.
+* Result buses (198 wires a slice) and the configuration bus (44) run on the
+  slices' ceded M6 bands. The band of an inner slice carries its own result bus,
+  its outer neighbour's and the configuration bus, about 440 wires on about 620
+  free tracks (71%). The top's first global route must confirm this.
+* The top routes M1 to M7 and the slice M1 to M6.
+
+Power grid and IR drop
+----------------------
+
+* The slice has M1 and M2 rails, M5 straps across the SRAMs' M4 pins, and M6
+  straps outside the band (about 10 um pitch inside it) as its pins.
+* The top adds M7 straps down to the slices' M6, and M8 and M9 straps fed by
+  bumps on a 50 um array with VDD and VSS in a checkerboard, same-rail bumps
+  70.7 um apart. Each bump is a set of source points on the M9 straps under its
+  16 um pad. M8 and M9 carry no signals, so each rail takes about 40% of each
+  layer.
+* The array gives about 16 x 6 = 96 bumps, 48 a rail. At 0.8 W and 0.63 V that
+  is 1.27 A, about 26 mA a bump.
+
+Static drop is linear in power, so the 3% allowed at 1.25 times the workload
+power is 3 / 1.25 = 2.4% at the workload power. We give the top 1.9% and the
+slice 0.5%, since the drops of the two levels add. The SRAMs count 32 x 3.5 mW
++ 32 x 6 mW = 304 mW of an estimated 0.8 W, about 3.0 W/mm2 over 810 x 330 um.
+A disc estimate with an effective 0.9 ohm a square gives about 0.6% across M8
+and M9. The first IR run on the trial grid replaces these estimates.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - pipe input to the south input register
+     - 851 - 380 - 25 = 446 ps, less OCV and the register's offset from the mean clock arrival, for a few um of wire
+   * - south output register to result output
+     - 851 - 425 - 25 = 401 ps, less clock to output, OCV and the offset
+   * - SRAM output to the channel register
+     - 851 - 25 - 240 = 586 ps, about 500 ps after setup and OCV for the way multiplexer (estimate)
+   * - channel register to SRAM input
+     - 851 - 25 - 55 = 771 ps less clock to output (estimate)
+   * - accumulate loop
+     - one cycle, 826 ps: register, multiplexer, 32-bit saturating add, register
+   * - top to slice and slice to top
+     - register to register on both sides, up to about 420 um (centre to the far slice's pins). The partition budgets follow from trial placement
+
+Cells use RVT flops and clock buffers, LVT logic and SLVT only where repair
+needs it (at most 28% of cells). Hold buffers stay under 7% of cell area.
+
+Latency
+-------
+
+The uncontended latency is 13 cycles: the south input register and the centre
+ingress register (2), the slice stages S0 to S8 (9), the centre result capture
+and the south output register (2). The crossbar queue adds none when empty. The
+limit is 16 and neither the accumulate loop nor the latency may be pipelined
+away.
+
+Cell budget
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops (estimate)
+   * - slice
+     - 36,000
+     - about 8,850: result FIFO 16 x 198 = 3,170, pipeline 9 x about 200 = 1,800, write queue 8 x 202 = 1,620, stash 8 x 192 = 1,540, kick queue 4 x 200 = 800
+   * - top
+     - 28,000
+     - pipe and result registers, crossbar queues, job table, sequencer
+   * - block
+     - 316,000
+     - 8 x 36,000 + 28,000
+
+The sizing parameter ``LANES`` (2 to 6, planned 4) sets the value SRAM width at
+32 x ``LANES`` and moves the payload rate and the FIFO sizes with it.
+
+Models
+------
+
+The table protocol is model-checked in Murphi before the RTL. ``make model``
+builds and runs both models outside CI, with four threads each. Each must finish
+within five minutes, so both are cut down as described.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - checks
+     - size
+   * - messages
+     - every request gets one result on its pipe, results of one key from one pipe in order, a record is held by one slice only, nothing reaches a slice under test, one configuration command at a time, no result FIFO overflow, and every request can still be answered from every state
+     - 2 pipes, 2 slices, 2 keys, 2 requests outstanding a pipe, port queues of 2, result FIFOs of 3 (one kept for configuration answers). Update, counter read, slice seed write and select seed write. MBIST entry and sweep
+   * - pipeline
+     - every held record is stored exactly once with the reference sums, a fan-in 1 key is never stored, a reinsert acts only on its own chain's entry and record, one stash reservation a chain, one chain step in flight, write queue and result FIFO never overflow, and from every state a quiesced slice becomes idle within 64 cycles
+     - 4 banks of one slot, every key hashing to banks 0 and 2. Keys 1 to 3 with fan-in 3, 2 and 2 and key 4 with fan-in 1. Stash 2, kick queue 2, write queue 4, result FIFO 2. Kick limit 0 and 2. Lane sums saturate in [-2, 1]
+
+The pipeline model is a cycle model. Each cycle it drains the write queue
+(oldest first, never into a bank read that cycle), moves a result into the
+FIFO, commits the operation in ACC, advances the stages with the READ hold and
+loads SEL with the priority of the plan. What it leaves out:
+
+* The two hash stages are one stage, so a chain step takes 6 cycles from SEL to
+  commit instead of 7.
+* CMP sees the table as left by every older operation, which is what the four
+  forwarding sources deliver together. The sources themselves are RTL and are
+  checked by the slice bench.
+* At most two updates are in flight from S0 to ACC, and a key's lane sign is
+  fixed (key 1 adds -1, the others +1).
+* The quiesce check runs with every result taken at once. The top's backpressure
+  is covered by the message model.
+* The message model treats a slice as one step from port queue to result FIFO
+  and lets any miss answer OVERFLOW.
+
+Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - messages
+     - 5,615,488
+     - 21,721,344
+     - 187 s
+     - no error
+   * - pipeline
+     - 3,062,170
+     - 16,465,054
+     - 137 s
+     - no error
+
+What the models made us decide, now in the interface specification and the
+table rules above: how the kick limit counts, one drain in flight with its key
+checked at CMP, that the stash drain stops under ``quiesce``, and that
+``idle`` ignores stash records. Without the last two, a stash record whose
+candidates are both full is retried in every free cycle and the slice never
+becomes idle.
