@@ -14,6 +14,7 @@ const
   STAGES: 6;
   UPDATES_IN_FLIGHT: 2;
   QUIESCE_CYCLES: 64;
+  IDLE_CYCLES: 8;           -- bist_en waits this long after idle
 
 type
   Key: 1..KEYS;
@@ -674,8 +675,8 @@ endruleset;
 
 -- From every state the top may raise quiesce, hold new requests and take
 -- every result. That run is deterministic, so it is played out here and the
--- state restored. This checks that MBIST entry and seed writes cannot hang,
--- without a liveness search.
+-- state restored. The slice must become idle and stay idle, so that MBIST
+-- entry and seed writes can neither hang nor meet a late operation.
 rule "quiesce reaches idle"
   true
 ==>
@@ -713,6 +714,10 @@ begin
     cycles := cycles + 1;
   end;
   assert Idle() "quiesced slice does not become idle";
+  for t: 1..IDLE_CYCLES do
+    Cycle(0, true, 0);
+    assert Idle() "quiesced slice leaves idle";
+  end;
   quiesce := false;
 
   sram := saved_sram;
