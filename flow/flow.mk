@@ -6,9 +6,9 @@ OPENROAD ?= openroad
 # Cell growth from the synthesized netlist to the routed slice (tree, repair and taps) sizes
 # the slice outline for 63% routed utilization.
 FLOW_SETTINGS_kva_slice := FLOW_CELL_GROWTH=0.18 FLOW_ROUTING_LAYERS=M2-M6 FLOW_PLACE_DENSITY=0.68 \
-  FLOW_CHAINS=16 FLOW_CHAIN_FIRST=0 FLOW_LOCKUP_AT_END=1 FLOW_CHAIN_ORDER=columns
+  FLOW_CHAINS=16 FLOW_CHAIN_FIRST=0 FLOW_LOCKUP_AT_END=1
 FLOW_SETTINGS_kva_top := FLOW_ROUTING_LAYERS=M2-M7 FLOW_PLACE_DENSITY=0.60 \
-  FLOW_CHAINS=8 FLOW_CHAIN_FIRST=128 FLOW_LOCKUP_AT_END=0 FLOW_CHAIN_ORDER=nearest \
+  FLOW_CHAINS=8 FLOW_CHAIN_FIRST=128 FLOW_LOCKUP_AT_END=0 \
   SLICE_LEF=$(BUILD)/kva_slice/views/kva_slice.lef SLICE_LIB=$(BUILD)/kva_slice/views/kva_slice_slow.lib
 
 FLOW_SDC_kva_slice := constraints/kva_slice_func.sdc
@@ -73,7 +73,7 @@ picture-$(1): $(BUILD)/$(1)/reports/placed.png
 
 check-floorplan-$(1): $(BUILD)/$(1)/placed.def
 	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_LEVEL=$(1) FLOW_DEF=$$< \
-	  FLOW_CHAIN_REPORT=$(BUILD)/$(1)/reports/chains.txt $(FLOW_SETTINGS_$(1)) \
+	  $(FLOW_SETTINGS_$(1)) \
 	  $(PNR) -exit -no_init scripts/check_floorplan.tcl
 endef
 

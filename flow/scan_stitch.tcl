@@ -60,40 +60,7 @@ if {$total < $chains} {
 }
 
 # ORDER BY LOCATION
-# A way through a group of cells is taken in steps of 5 um along one axis. Within a step the
-# cells are grouped by clock branch, starting with the branch that the step before ended on,
-# so that registers of different gates standing side by side need few lockup latches.
-proc by_steps {cells axis decreasing} {
-  set across [expr {3 - $axis}]
-  set steps {}
-  foreach cell $cells {
-    dict lappend steps [expr {int([lindex $cell $axis] / (5 * $::dbu))}] $cell
-  }
-  set keys [lsort -integer [dict keys $steps]]
-  if {$decreasing} {
-    set keys [lreverse $keys]
-  }
-  set order {}
-  set branch {}
-  foreach key $keys {
-    set groups {}
-    foreach cell [lsort -integer -index $across [dict get $steps $key]] {
-      dict lappend groups [lindex $cell 3] $cell
-    }
-    if {[dict exists $groups $branch]} {
-      lappend order {*}[dict get $groups $branch]
-      dict unset groups $branch
-    }
-    dict for {name group} $groups {
-      lappend order {*}$group
-      set branch $name
-    }
-  }
-  return $order
-}
-
-# Where a sparse slab leaves long hops, reversing a stretch of the chain (two-opt, within a
-# window of 60 cells) shortens them, with the chain's ports held as its ends. The square of
+# Reversing a stretch of a chain (two-opt, within a window of 60 cells) shortens its hops, with the chain's ports held as its ends. The square of
 # each hop is counted, so that one long hop costs more than several short ones, and a change of
 # clock branch costs as much as a hop of 15 um, since it takes a lockup latch.
 proc pin_centre {name} {
@@ -129,91 +96,144 @@ proc untangle {cells start end} {
   return [lrange $path 1 end-1]
 }
 
-# The slice cuts its cells into one slab a chain from west to east, with counts that differ
-# by one at most. Each chain climbs its slab and comes back down, so that it starts and ends at
-# the spine edge where its ports are. Taking the cells of a slab in pairs by height, the
-# western cell of each pair goes on the way up and the eastern on the way down, so the turn at
-# the top is short wherever the slab ends.
+# One way runs through every scan cell from the first chain's input, always to the nearest cell
+# left, where a cell on the same clock branch counts 5 um nearer, and is then cut into chains
+# whose counts differ by one at most. The registers lie in separate groups (channels between
+# SRAMs, the band, the top's margin and spine), so the cells that the way leaves behind are
+# moved afterwards into the gap between two cells where they lengthen it least.
+proc hop {a b} {
+  return [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+}
+proc excess {way i j limit} {
+  if {$i < 0 || $j >= [llength $way]} {
+    return 0
+  }
+  return [expr {max(0, [hop [lindex $way $i] [lindex $way $j]] - $limit)}]
+}
+# A run of up to 40 cells on one side of a long hop, with short hops inside it, is moved into
+# the gap where it adds least, either way round. A run is moved only where the length of hops
+# beyond the limit falls, so the search ends. It works from the end of the way, where the
+# cells left behind gather.
+proc relocate {way limit} {
+  for {set i [expr {[llength $way] - 1}]} {$i > 0} {incr i -1} {
+    if {[excess $way [expr {$i - 1}] $i $limit] == 0} {
+      continue
+    }
+    set done 0
+    foreach side {after before} {
+      for {set length 1} {$length <= 40 && !$done} {incr length} {
+        if {$side eq "after"} {
+          set first $i
+          set last [expr {$i + $length - 1}]
+        } else {
+          set first [expr {$i - $length}]
+          set last [expr {$i - 1}]
+        }
+        if {$first < 0 || $last >= [llength $way]} {
+          break
+        }
+        if {$length > 1 && [excess $way [expr {$side eq "after" ? $last - 1 : $first}] [expr {$side eq "after" ? $last : $first + 1}] $limit] > 0} {
+          break
+        }
+        set run [lrange $way $first $last]
+        set rest [lreplace $way $first $last]
+        set freed [expr {[excess $way [expr {$first - 1}] $first $limit] + [excess $way $last [expr {$last + 1}] $limit] - [excess $rest [expr {$first - 1}] $first $limit]}]
+        if {$freed <= 0} {
+          continue
+        }
+        set best -1
+        set best_cost 0
+        for {set j 0} {$j <= [llength $rest]} {incr j} {
+          foreach turned {0 1} {
+            set piece [expr {$turned ? [lreverse $run] : $run}]
+            set in [expr {$j > 0 ? [hop [lindex $rest [expr {$j - 1}]] [lindex $piece 0]] : 0}]
+            set out [expr {$j < [llength $rest] ? [hop [lindex $piece end] [lindex $rest $j]] : 0}]
+            if {$in > $limit || $out > $limit || $freed + [excess $rest [expr {$j - 1}] $j $limit] <= 0} {
+              continue
+            }
+            set cost [expr {$in + $out - ($j > 0 && $j < [llength $rest] ? [hop [lindex $rest [expr {$j - 1}]] [lindex $rest $j]] : 0)}]
+            if {$best < 0 || $cost < $best_cost} {
+              set best $j
+              set best_cost $cost
+              set best_piece $piece
+            }
+          }
+        }
+        if {$best >= 0} {
+          set way [linsert $rest $best {*}$best_piece]
+          set done 1
+        }
+      }
+      if {$done} {
+        break
+      }
+    }
+    if {$done} {
+      set i [llength $way]
+    }
+  }
+  return $way
+}
+
 set base [expr {$total / $chains}]
 set extra [expr {$total % $chains}]
 set sizes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   lappend sizes [expr {$base + ($chain < $extra ? 1 : 0)}]
 }
-set order {}
-if {$::env(FLOW_CHAIN_ORDER) eq "columns"} {
-  set cells [lsort -integer -index 1 $cells]
-  set start 0
-  foreach size $sizes {
-    set slab [lsort -integer -index 2 [lrange $cells $start [expr {$start + $size - 1}]]]
-    set up {}
-    set down {}
-    for {set i 0} {$i < $size} {incr i 2} {
-      set pair [lsort -integer -index 1 [lrange $slab $i [expr {$i + 1}]]]
-      lappend up [lindex $pair 0]
-      if {[llength $pair] > 1} {
-        set down [linsert $down 0 [lindex $pair 1]]
-      }
-    }
-    lappend order [concat [by_steps $up 2 0] [by_steps $down 2 1]]
-    incr start $size
-  }
-
-# The top's registers lie in the south margin, the channels and the spine, apart by up to a
-# slice. One way runs through all of them from the first chain's input, always to the nearest
-# cell left (a cell on the same clock branch counts 5 um nearer), and is cut into chains.
-} else {
-  set bucket [expr {10 * $dbu}]
-  set grid {}
-  foreach cell $cells {
-    dict lappend grid "[expr {[lindex $cell 1] / $bucket}] [expr {[lindex $cell 2] / $bucket}]" $cell
-  }
-  set here [pin_centre "scan_in\[$first_port\]"]
-  set way {}
-  set left $total
-  while {$left > 0} {
-    set cx [expr {[lindex $here 1] / $bucket}]
-    set cy [expr {[lindex $here 2] / $bucket}]
-    set best {}
-    set best_cost 0
-    for {set ring 0} {[llength $best] == 0 || ($ring - 1) * $bucket <= $best_cost + 5 * $dbu} {incr ring} {
-      for {set bx [expr {$cx - $ring}]} {$bx <= $cx + $ring} {incr bx} {
-        for {set by [expr {$cy - $ring}]} {$by <= $cy + $ring} {incr by} {
-          set key "$bx $by"
-          if {max(abs($bx - $cx), abs($by - $cy)) != $ring || ![dict exists $grid $key]} {
-            continue
+set bucket [expr {10 * $dbu}]
+set grid {}
+foreach cell $cells {
+  dict lappend grid "[expr {[lindex $cell 1] / $bucket}] [expr {[lindex $cell 2] / $bucket}]" $cell
+}
+set here [pin_centre "scan_in\[$first_port\]"]
+set way {}
+set left $total
+while {$left > 0} {
+  set cx [expr {[lindex $here 1] / $bucket}]
+  set cy [expr {[lindex $here 2] / $bucket}]
+  set best {}
+  set best_cost 0
+  for {set ring 0} {[llength $best] == 0 || ($ring - 1) * $bucket <= $best_cost + 5 * $dbu} {incr ring} {
+    for {set bx [expr {$cx - $ring}]} {$bx <= $cx + $ring} {incr bx} {
+      for {set by [expr {$cy - $ring}]} {$by <= $cy + $ring} {incr by} {
+        set key "$bx $by"
+        if {max(abs($bx - $cx), abs($by - $cy)) != $ring || ![dict exists $grid $key]} {
+          continue
+        }
+        foreach cell [dict get $grid $key] {
+          set cost [expr {abs([lindex $cell 1] - [lindex $here 1]) + abs([lindex $cell 2] - [lindex $here 2])}]
+          if {[lindex $cell 3] eq [lindex $here 3]} {
+            set cost [expr {$cost - 5 * $dbu}]
           }
-          foreach cell [dict get $grid $key] {
-            set cost [expr {abs([lindex $cell 1] - [lindex $here 1]) + abs([lindex $cell 2] - [lindex $here 2])}]
-            if {[lindex $cell 3] eq [lindex $here 3]} {
-              set cost [expr {$cost - 5 * $dbu}]
-            }
-            if {[llength $best] == 0 || $cost < $best_cost} {
-              set best $cell
-              set best_cost $cost
-              set best_key $key
-            }
+          if {[llength $best] == 0 || $cost < $best_cost} {
+            set best $cell
+            set best_cost $cost
+            set best_key $key
           }
         }
       }
     }
-    lappend way $best
-    set members [dict get $grid $best_key]
-    set members [lreplace $members [lsearch -exact $members $best] [lsearch -exact $members $best]]
-    if {[llength $members]} {
-      dict set grid $best_key $members
-    } else {
-      dict unset grid $best_key
-    }
-    set here $best
-    incr left -1
   }
-  set start 0
-  foreach size $sizes {
-    lappend order [lrange $way $start [expr {$start + $size - 1}]]
-    incr start $size
+  lappend way $best
+  set members [dict get $grid $best_key]
+  set members [lreplace $members [lsearch -exact $members $best] [lsearch -exact $members $best]]
+  if {[llength $members]} {
+    dict set grid $best_key $members
+  } else {
+    dict unset grid $best_key
   }
+  set here $best
+  incr left -1
 }
+set way [relocate $way [expr {30 * $dbu}]]
+set order {}
+set start 0
+foreach size $sizes {
+  lappend order [lrange $way $start [expr {$start + $size - 1}]]
+  incr start $size
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [expr {$first_port + $chain}]
   lset order $chain [untangle [lindex $order $chain] [pin_centre "scan_in\[$port\]"] [pin_centre "scan_out\[$port\]"]]
@@ -238,13 +258,14 @@ proc port_net {name} {
   }
   return $net
 }
-proc lockup {after name data {out NULL}} {
+# A lockup latch is clocked with the cell before it and stands at the cell after it, or at the
+# scan output, so that its short half cycle has a short wire.
+proc lockup {after name data location {out NULL}} {
   global latch_master
   set latch [odb::dbInst_create [ord::get_db_block] $latch_master $name]
   [$latch findITerm D] connect $data
   [$latch findITerm CLK] connect [[$after findITerm CLK] getNet]
-  set box [$after getBBox]
-  $latch setLocation [$box xMin] [$box yMin]
+  $latch setLocation {*}$location
   $latch setPlacementStatus PLACED
   if {$out eq "NULL"} {
     return [output_net $latch Q ${name}_q]
@@ -300,7 +321,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set hop_max [expr {max($hop_max, $hop)}]
       set length [expr {$length + $hop}]
       if {$branch ne $last_branch} {
-        set data [lockup $last "scan_lockup_${port}_$latches" $data]
+        set data [lockup $last "scan_lockup_${port}_$latches" $data [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]]
         lappend lines "  scan_lockup_${port}_$latches DLLx1 (from $last_branch to $branch)"
         incr latches
       }
@@ -313,7 +334,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set out [port_net "scan_out\[$port\]"]
   free_port $out
   if {$lockup_at_end} {
-    lockup [lindex $previous 0] "scan_lockup_${port}_$latches" $data $out
+    set pin [[[$block findBTerm "scan_out\[$port\]"] getBBox] xMin]
+    lockup [lindex $previous 0] "scan_lockup_${port}_$latches" $data [list $pin [[$block getCoreArea] yMin]] $out
     lappend lines "  scan_lockup_${port}_$latches DLLx1 (chain end)"
     incr latches
   } else {

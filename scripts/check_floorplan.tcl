@@ -229,7 +229,7 @@ proc centre {inst} {
 proc next_load {net} {
   set loads {}
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[string match scan_out* [$bterm getName]]} {
       lappend loads "port [$bterm getName]"
     }
   }
@@ -238,14 +238,14 @@ proc next_load {net} {
     set master [[[$iterm getInst] getMaster] getName]
     if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
       lappend loads $iterm
-    } elseif {[regexp {^(BUF|HB)} $master] && [$iterm getIoType] eq "INPUT"} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master] && [$iterm getIoType] eq "INPUT"} {
       set output [[[$iterm getInst] findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend loads {*}[next_load $output]
       }
     }
   }
-  return $loads
+  return [lsort -unique $loads]
 }
 proc clock_root {net} {
   while {$net ne "NULL"} {
