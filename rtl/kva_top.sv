@@ -64,6 +64,11 @@ module kva_top
   logic [PIPES-1:0]              south_ready;
   logic [REQUEST_BITS-1:0]       south_request [PIPES];
 
+  // centre arrival registers
+  logic [PIPES-1:0]              arrival_valid;
+  logic [PIPES-1:0]              arrival_ready;
+  logic [REQUEST_BITS-1:0]       arrival_request [PIPES];
+
   // ingress
   logic [PIPES-1:0]              ingress_hold;
   logic [PIPES-1:0]              head_update;
@@ -237,9 +242,12 @@ module kva_top
 
   // Every request accepted before the hold is answered before the memories go to the test, so
   // the south registers drain too and no pipe may still be ready.
-  assign drained = !(|pipe_ready) && !(|south_valid) && (&ingress_empty) && (&port_empty) && config_idle;
+  assign drained = !(|pipe_ready) && !(|south_valid) && !(|arrival_valid) && (&ingress_empty) && (&port_empty) && config_idle;
 
   // PIPE INGRESS
+  // Without contention a result leaves 14 cycles after its request is accepted. Six of them are
+  // the top's: south input register, centre arrival register, ingress register, crossbar port
+  // queue, centre result capture and south output register. The slice takes the rest.
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
 
     // south input register
@@ -261,6 +269,25 @@ module kva_top
       .out_data(south_request[p])
     );
 
+    // centre arrival register
+    // The request crosses from the south margin to the spine centre between two registers with
+    // nothing but the queue's own multiplexer at this end, and this queue's ready goes back from
+    // a register too, so the crossing carries no decode or handshake logic.
+    kva_top_queue #(
+      .WIDTH(REQUEST_BITS)
+    ) u_arrival (
+      .clk(core_clk),
+      .rst_n(reset_n),
+      .scan_en(scan_en),
+      .enable(1'b1),
+      .in_valid(south_valid[p]),
+      .in_ready(south_ready[p]),
+      .in_data(south_request[p]),
+      .out_valid(arrival_valid[p]),
+      .out_ready(arrival_ready[p]),
+      .out_data(arrival_request[p])
+    );
+
     // centre ingress register
     assign ingress_hold[p] = config_ingress_hold || config_pipe_busy[p];
 
@@ -268,12 +295,12 @@ module kva_top
       .clk(core_clk),
       .rst_n(reset_n),
       .scan_en(scan_en),
-      .in_valid(south_valid[p]),
-      .in_ready(south_ready[p]),
-      .in_op(south_request[p][REQUEST_BITS-1 -: 2]),
-      .in_key(south_request[p][JOB_BITS+VALUE_BITS +: KEY_BITS]),
-      .in_job(south_request[p][VALUE_BITS +: JOB_BITS]),
-      .in_lanes(south_request[p][VALUE_BITS-1:0]),
+      .in_valid(arrival_valid[p]),
+      .in_ready(arrival_ready[p]),
+      .in_op(arrival_request[p][REQUEST_BITS-1 -: 2]),
+      .in_key(arrival_request[p][JOB_BITS+VALUE_BITS +: KEY_BITS]),
+      .in_job(arrival_request[p][VALUE_BITS +: JOB_BITS]),
+      .in_lanes(arrival_request[p][VALUE_BITS-1:0]),
       .hold(ingress_hold[p]),
       .select_seed(select_seed),
       .job_enable(job_enable),

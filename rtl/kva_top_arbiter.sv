@@ -6,6 +6,7 @@ module kva_top_arbiter #(
   input  logic             rst_n,
   input  logic [WIDTH-1:0] request,
   input  logic             enable,    // the winner is taken this cycle
+  output logic [WIDTH-1:0] winner,    // the request that wins if taken
   output logic [WIDTH-1:0] grant
 );
 
@@ -18,6 +19,7 @@ module kva_top_arbiter #(
   assign masked = request & above_last_q;
   assign candidates = (|masked) ? masked : request;
   assign first = candidates & (~candidates + WIDTH'(1));
+  assign winner = first;
   assign grant = enable ? first : '0;
 
   // POINTER

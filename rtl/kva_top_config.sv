@@ -71,6 +71,7 @@ module kva_top_config
   logic [STATUS_BITS-1:0] status_q;
   logic [31:0]           answer_data_q;
   logic [SLICES-1:0]     cfg_valid_q;
+  logic [PIPES-1:0]      answer_valid_q;
   logic [31:0]           select_seed_q;
   logic [JOBS-1:0]       job_enable_q;
   logic [JOB_BITS-1:0]   job_tag_q [JOBS];
@@ -107,6 +108,7 @@ module kva_top_config
     .rst_n(rst_n),
     .request(request),
     .enable(state_q == STATE_IDLE),
+    .winner(),
     .grant(grant)
   );
 
@@ -229,9 +231,11 @@ module kva_top_config
     if (!rst_n) begin
       state_q <= STATE_IDLE;
       cfg_valid_q <= '0;
+      answer_valid_q <= '0;
     end else begin
       state_q <= state_next;
       cfg_valid_q <= send ? SLICES'(1) << slice : '0;
+      answer_valid_q <= (state_next == STATE_ANSWER) ? PIPES'(1) << pipe_q : '0;
     end
   end
 
@@ -255,12 +259,9 @@ module kva_top_config
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < PIPES; p++) begin
-      answer_valid[p] = (state_q == STATE_ANSWER) && (pipe_q == 2'(p));
-    end
-  end
-
+  // The answer's valid is decoded into its own register, since it starts the result arbitration
+  // whose choice crosses to the south output registers.
+  assign answer_valid = answer_valid_q;
   assign answer_status = status_q;
   assign answer_key = {{(KEY_BITS-12){1'b0}}, target_q, offset_q};
   assign answer_data = answer_data_q;

@@ -6,7 +6,7 @@ module kva_top_ingress
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  // from the south input register
+  // from the centre arrival register
   input  logic                  in_valid,
   output logic                  in_ready,
   input  logic [1:0]            in_op,

@@ -45,6 +45,7 @@ module kva_top_request_port
     .rst_n(rst_n),
     .request(request),
     .enable(queue_in_ready && !hold),
+    .winner(),
     .grant(grant)
   );
 

@@ -48,6 +48,7 @@ module kva_top_result_port
 
   logic                   reply_valid;
   logic [REPLY_BITS-1:0]  reply;
+  logic [SLICES:0]        winner;
   logic [SLICES:0]        grant_all;
   logic                   output_ready;
   logic [RESULT_BITS-1:0] chosen;
@@ -72,16 +73,20 @@ module kva_top_result_port
     .rst_n(rst_n),
     .request({reply_valid, request}),
     .enable(output_ready),
+    .winner(winner),
     .grant(grant_all)
   );
 
   assign grant = grant_all[SLICES-1:0];
 
   // CROSSBAR MULTIPLEXER
+  // The output register lies across the south slices from here. Its data and valid are chosen
+  // without its ready, which comes back over the same distance, so that no path makes the round
+  // trip. The register pushes only with ready high, exactly when the arbiter grants.
   always_comb begin
     chosen = '0;
     for (int s = 0; s < SLICES; s++) begin
-      if (grant_all[s]) begin
+      if (winner[s]) begin
         chosen = chosen | {slice_status[STATUS_BITS*s +: STATUS_BITS],
                            slice_count[COUNT_BITS*s +: COUNT_BITS],
                            slice_key[KEY_BITS*s +: KEY_BITS],
@@ -89,7 +94,7 @@ module kva_top_result_port
                            slice_lanes[VALUE_BITS*s +: VALUE_BITS]};
       end
     end
-    if (grant_all[SLICES]) begin
+    if (winner[SLICES]) begin
       chosen = chosen | {reply[REPLY_BITS-1 -: STATUS_BITS], {COUNT_BITS{1'b0}}, reply[REPLY_BITS-STATUS_BITS-1:0]};
     end
   end
@@ -113,7 +118,7 @@ module kva_top_result_port
     .rst_n(rst_n),
     .scan_en(scan_en),
     .enable(1'b1),
-    .in_valid(|grant_all),
+    .in_valid(reply_valid || (|request)),
     .in_ready(output_ready),
     .in_data(chosen),
     .out_valid(res_valid),
