@@ -163,6 +163,10 @@ package kva_ref_pkg;
     int fanin;                               // of the last update sent
     kva_ref_update sent [REF_PIPES][$];      // accepted, no result yet
     kva_ref_update waiting [REF_PIPES][$];   // answered, not yet placed in the order
+    kva_ref_update history [REF_PIPES][$];   // placed since the last settled point
+    bit settled_live;
+    int settled_count;
+    lanes_t settled_sums;
 
     function new();
       live = 0;
@@ -170,6 +174,17 @@ package kva_ref_pkg;
       sums = '0;
       outstanding = 0;
       fanin = 0;
+      settle();
+    endfunction
+
+    // Nothing of the key is in flight or unplaced: the state is certain
+    function void settle();
+      settled_live = live;
+      settled_count = count;
+      settled_sums = sums;
+      for (int p = 0; p < REF_PIPES; p++) begin
+        history[p].delete();
+      end
     endfunction
 
     function int waiting_total();
@@ -211,11 +226,19 @@ package kva_ref_pkg;
       live = update.status == REF_ACCUMULATED;
     endfunction
 
-    // Exhaustive search for one order of the given queues from a given state
+    // Exhaustive search for one order of the given queues from a given state. States already
+    // seen to fail are remembered, so a wrong answer among many saturated sums ends quickly.
+    static bit failed [string];
+
     static function bit search(ref kva_ref_update queues [REF_PIPES][$], input int position [REF_PIPES],
                                input bit live, input int count, input lanes_t sums, input int depth_left,
                                ref bit final_live, ref int final_count, ref lanes_t final_sums);
       bit any_left;
+      string state;
+      state = $sformatf("%0d %0d %0d %0d %0d %0d %h", position[0], position[1], position[2], position[3], live, count, sums);
+      if (failed.exists(state)) begin
+        return 0;
+      end
       any_left = 0;
       for (int p = 0; p < REF_PIPES; p++) begin
         if (position[p] < queues[p].size()) begin
@@ -253,6 +276,7 @@ package kva_ref_pkg;
           end
         end
       end
+      failed[state] = 1;
       return 0;
     endfunction
   endclass
@@ -421,29 +445,58 @@ package kva_ref_pkg;
       return update;
     endfunction
 
-    // Place answered updates of a chain while exactly one can stand next
+    // Place answered updates of a chain while the next one is certain. A result that continues
+    // the open record (count 2 or more), an OVERFLOW and a fan-in 1 miss are placed as soon as
+    // they fit, since any choice among them leaves the same state. A result that starts a record
+    // waits while another pipe still has an update of the key without a result, because that
+    // update may have started the record first.
     function void place(kva_ref_chain chain);
       bit progress;
       progress = 1;
       while (progress) begin
-        int fitting;
+        int starting;
         int chosen;
-        fitting = 0;
+        int safe;
+        starting = 0;
         chosen = -1;
+        safe = -1;
         progress = 0;
         for (int p = 0; p < REF_PIPES; p++) begin
           if (chain.waiting[p].size() > 0 && kva_ref_chain::fits(chain.waiting[p][0], chain.live, chain.count, chain.sums)) begin
-            fitting++;
-            if (chosen < 0) begin
-              chosen = p;
+            kva_ref_update head;
+            head = chain.waiting[p][0];
+            if (chain.live || head.status == REF_OVERFLOW || head.status == REF_COMPLETE) begin
+              if (safe < 0) begin
+                safe = p;
+              end
+            end else begin
+              starting++;
+              if (chosen < 0) begin
+                chosen = p;
+              end
             end
           end
         end
-        if (fitting == 1) begin
+        if (safe >= 0) begin
+          apply(chain, chain.waiting[safe].pop_front());
+          progress = 1;
+        end else if (starting == 1 && !others_open(chain, chosen)) begin
           apply(chain, chain.waiting[chosen].pop_front());
           progress = 1;
         end
       end
+      if (chain.outstanding == 0 && chain.waiting_total() == 0) begin
+        chain.settle();
+      end
+    endfunction
+
+    function bit others_open(kva_ref_chain chain, int pipe);
+      for (int p = 0; p < REF_PIPES; p++) begin
+        if (p != pipe && chain.sent[p].size() > 0) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function void apply(kva_ref_chain chain, kva_ref_update update);
@@ -456,10 +509,12 @@ package kva_ref_pkg;
       if (was_live && !chain.live) begin
         mark_candidates(chain, -1);
       end
+      chain.history[update.pipe].push_back(update);
     endfunction
 
-    // Every answer of a chain is in and no step is forced: search all orders of the rest.
-    // Steps taken before were forced, since only one answer could stand next.
+    // Every answer of a chain is in and some are left unplaced: search all orders of the
+    // answers since the last settled point, since an early placement can have been wrong
+    // where saturated sums let two answers fit.
     function void resolve(kva_ref_chain chain);
       kva_ref_update queues [REF_PIPES][$];
       int position [REF_PIPES];
@@ -470,10 +525,14 @@ package kva_ref_pkg;
       total = 0;
       for (int p = 0; p < REF_PIPES; p++) begin
         position[p] = 0;
-        queues[p] = chain.waiting[p];
+        queues[p] = chain.history[p];
+        foreach (chain.waiting[p][i]) begin
+          queues[p].push_back(chain.waiting[p][i]);
+        end
         total += queues[p].size();
       end
-      if (kva_ref_chain::search(queues, position, chain.live, chain.count, chain.sums, total,
+      kva_ref_chain::failed.delete();
+      if (kva_ref_chain::search(queues, position, chain.settled_live, chain.settled_count, chain.settled_sums, total,
                                 final_live, final_count, final_sums)) begin
         if (chain.live != final_live) begin
           mark_candidates(chain, final_live ? 1 : -1);
@@ -483,7 +542,7 @@ package kva_ref_pkg;
         chain.sums = final_sums;
       end else begin
         error($sformatf("key %h job %h: %0d results fit no single order of its updates after count %0d (live %0d)",
-                        chain.id[47:0], chain.id[55:48], total, chain.count, chain.live));
+                        chain.id[47:0], chain.id[55:48], total, chain.settled_count, chain.settled_live));
         for (int p = 0; p < REF_PIPES; p++) begin
           foreach (queues[p][i]) begin
             $display("  pipe %0d: %s count %0d lanes %h for request lanes %h fanin %0d", p,
@@ -495,6 +554,7 @@ package kva_ref_pkg;
       for (int p = 0; p < REF_PIPES; p++) begin
         chain.waiting[p].delete();
       end
+      chain.settle();
     endfunction
 
     // A strict check for results that come in the order the table applied them
@@ -517,6 +577,7 @@ package kva_ref_pkg;
                         status_name(want_status), next_count, next_sums));
       end
       apply(chain, update);
+      chain.settle();
     endfunction
 
     // A result of an update, from the design; gives the update it answers
