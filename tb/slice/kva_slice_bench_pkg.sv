@@ -1560,6 +1560,11 @@ package kva_slice_bench_pkg;
       board = new(1);
       registers = new();
       verbose = $test$plusargs("verbose");
+
+      // The order-free checking of the top, with the slice's own candidate check kept
+      if ($test$plusargs("any_order")) begin
+        board.in_order = 0;
+      end
     endfunction
 
     // MAIN
