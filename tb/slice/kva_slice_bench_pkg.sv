@@ -46,7 +46,6 @@ package kva_slice_bench_pkg;
     bit quiet;               // sent with the slice idle, so every modelled register is exact
     bit in_reset;            // sent while rst_n is low, so no answer may come
     bit sent;
-    longint sent_cycle;
     longint delivered_at_send [3];
     bit answered;
     logic [2:0] status;
@@ -472,7 +471,6 @@ package kva_slice_bench_pkg;
         vif.cfg_wdata = command_open.wdata;
         vif.cfg_pipe = 2'(command_open.pipe);
         command_open.sent = 1;
-        command_open.sent_cycle = cycle;
         command_open.delivered_at_send[0] = board.updates[slice];
         command_open.delivered_at_send[1] = board.completes[slice];
         command_open.delivered_at_send[2] = board.overflows[slice];
@@ -1369,14 +1367,12 @@ package kva_slice_bench_pkg;
       hold_requests = 0;
       begin
         slice_item first;
-        longint ready_cycle;
         first = send(random_key(), 8'h82, random_lanes(0), 3, 1);
         waited = 0;
         while (!seen_req_ready && waited < SWEEP_CYCLES + 100) begin
           step();
           waited++;
         end
-        ready_cycle = cycle;
         if (!first.accepted) begin
           fail("the request waiting at the end of the sweep was not taken in the first ready cycle");
         end
