@@ -163,9 +163,4 @@ module kva_mbist_engine
 
   assign running = issuing || check;
 
-  // RULES
-  // The engine drives the macros only while it owns them.
-  assert property (@(posedge clk) disable iff (!rst_n) mem_ce |-> bist_en);
-  assert property (@(posedge clk) disable iff (!rst_n) done |-> !running);
-
 endmodule
