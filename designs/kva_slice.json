@@ -45,7 +45,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=repeat",
@@ -56,8 +56,11 @@
       "+test=backpressure",
       "+test=mbist",
       "+test=reset",
-      "+test=random"
-    ]
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +any_order"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/kva_ref_pkg.sv",
