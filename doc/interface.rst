@@ -267,7 +267,8 @@ four in its kick queue.
 * Miss with fan-in above 1: a new record is made with count 1 and the
   request's lanes, and the result is ACCUMULATED with count 1.
 * OVERFLOW is returned only for a miss with fan-in above 1 when the slice has
-  no room to start a kick chain (see Table rules). A hit never overflows.
+  no room to start a kick chain, or at kick limit 0 no free stash entry (see
+  Table rules). A hit never overflows.
 * The next update of a key after its COMPLETE starts a new record.
 
 Because the lane sums saturate, the final sums depend on the order of the
@@ -288,16 +289,28 @@ change.
   bank and an index (see Hash function).
 * A lookup compares both candidate slots, the stash and the kick queue.
 * A miss inserts into a free candidate, way 0 first.
-* A miss with both candidates full starts a kick chain if a kick queue entry
-  is free and a stash entry can be reserved. The new record takes the
-  candidate of the way given by a per-slice toggle, which flips at every
-  chain start and is 0 after reset. The resident moves to the kick queue.
+* A miss with both candidates full and a kick limit of 1 or more starts a kick
+  chain if a kick queue entry is free and a stash entry can be reserved. The
+  new record takes the candidate of the way given by a per-slice toggle, which
+  flips at every chain start and is 0 after reset. The resident is evicted to
+  the kick queue and becomes the chain's homeless record. This is the chain's
+  first eviction.
+* With kick limit 0 a miss with both candidates full evicts nothing. The new
+  record goes straight into a free stash entry, which counts as a spill. No
+  kick queue entry is needed, no chain starts and the toggle does not flip.
+  Without a free stash entry the result is OVERFLOW.
 * Each step of a chain moves its homeless record into the record's other way.
-  If that slot is free the chain ends. Otherwise the resident there becomes
-  the homeless record. The kick limit that held when the chain started counts
-  these evicting steps, and the record made homeless by the last one goes to
-  the stash entry that the chain reserved. With kick limit 0 the resident
-  evicted by the new key goes straight to that stash entry.
+
+  * If that slot is free, the record is stored there and the chain ends.
+  * If the slot is occupied and the chain has made fewer evictions than its
+    kick limit, the resident is evicted and becomes the homeless record.
+  * If the slot is occupied and the chain has made as many evictions as its
+    kick limit, the homeless record itself goes to the stash entry that the
+    chain reserved, which counts as a spill, and the chain ends. The slot is
+    not changed.
+
+  A chain therefore makes at most KICK_LIMIT evictions, the one that starts it
+  included. Its limit is the value that held when it started.
 * An update that hits a homeless record or a stash record is applied there. A
   homeless record that completes is dropped when its chain next acts, which
   also frees the chain's kick queue entry and stash reservation.
@@ -413,7 +426,7 @@ Slice registers (target 0 to 7):
      - KICK_LIMIT
      - RW
      - 16
-     - bits 4:0, evicting steps a chain may make after its start (0 to 31). Bits 31:5 read 0
+     - bits 4:0, evictions a chain may make in total, the one that starts it included (0 to 31). Bits 31:5 read 0
    * - 0x10
      - RECORDS
      - RO
@@ -443,7 +456,7 @@ Slice registers (target 0 to 7):
      - SPILLS
      - RO
      - 0
-     - records put into the stash at the end of a chain
+     - records put into the stash: a homeless record at the end of a chain, or a new record at kick limit 0
    * - 0x16
      - STASH_USED
      - RO
@@ -569,7 +582,7 @@ slot, bank, queue or resource.
    * - update and a slice seed write
      - Updates accepted before the write are finished first. Updates after the answer use the new seed. With records held the write is REJECTED and nothing changes
    * - update and a KICK_LIMIT write
-     - Chains that start after the write is applied use the new limit. Running chains keep theirs
+     - A miss decided after the write is applied uses the new limit, and so does the chain it starts. Running chains keep the limit they started with
    * - update and a JOB write
      - An update uses the entry as it stood when it entered the top. An update sent on a pipe after that pipe's write was answered sees the write. A record whose count already reaches a lowered fan-in completes on its next update
    * - counter read and updates

@@ -81,12 +81,17 @@ Table rules
 The table rules that the benches check are in the interface specification,
 Table rules. The following were decided while writing the models.
 
-* The kick limit counts reinserts that evict. The eviction that starts a chain
-  is not counted, so with limit 0 the resident goes straight to the chain's
-  reserved stash entry at the start, and with limit ``L`` the record left
-  homeless by the ``L``-th reinsert goes to the stash at that commit.
+* The kick limit counts every eviction of a chain, the one that starts it
+  included. With limit 0 a miss whose candidates are both full evicts nothing
+  and its new record goes straight into a free stash entry when it commits. It
+  needs no kick queue entry and does not flip the toggle. With limit ``L`` the
+  chain start is the first eviction, and the kick queue entry keeps the
+  evictions still allowed, ``L`` - 1, taken from the limit that held at the
+  start.
 * A reinsert tries only the homeless record's other way. If that slot is free
-  the chain ends there.
+  the chain ends there. If it is occupied and evictions are still allowed, the
+  resident is evicted. Otherwise the homeless record goes to the chain's
+  reserved stash entry, the slot is left as it is, and the chain ends.
 * A chain owns its kick queue entry and its stash reservation from the commit
   that starts it until its last reinsert commits. A reinsert of a completed
   (dead) record frees both and does nothing else.
