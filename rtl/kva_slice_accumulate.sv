@@ -63,8 +63,9 @@ module kva_slice_accumulate
   end
 
   // STASH AND KICK QUEUE LANES
-  // A record that leaves its slot carries the slot's lanes, an updated one carries the sums.
-  assign stash_lanes_in = (commit.stash_action == STASH_FILL) ? slot_lanes : summed;
+  // A record evicted from its slot carries the slot's lanes. Every stash write carries the sums,
+  // since a spilled record comes from the request or the kick queue, never from a slot.
+  assign stash_lanes_in = summed;
   assign kick_lanes_in = (commit.kick_action == KICK_UPDATE) ? summed : slot_lanes;
 
   // RESULT

@@ -58,6 +58,7 @@ module kva_slice_lookup
   logic                            toggle;
   logic                            toggle_view;
   logic [LIMIT_BITS-1:0]           limit_view;
+  logic                            limit_zero;
   logic [1:0]                      from_ahead;
   key_word_t [1:0]                 view_word;
   logic [1:0][VALUE_BITS-1:0]      view_lanes;
@@ -182,6 +183,7 @@ module kva_slice_lookup
   assign limit_view = (commit.op.valid && (commit.op.kind == KIND_CONFIG_WRITE)
                        && (commit.op.key[7:0] == REG_KICK_LIMIT)) ? commit.op.lanes[LIMIT_BITS-1:0]
                                                                   : kick_limit;
+  assign limit_zero = (limit_view == '0);
 
   // COMPARE
   always_comb begin
@@ -303,7 +305,16 @@ module kva_slice_lookup
           decided.slot_write = 1'b1;
           decided.slot_way = view_word[0].valid;
           decided.slot_word = new_word;
-        end else if (kick_free && stash_free) begin
+        end else if (limit_zero && stash_free) begin
+          decided.count = COUNT_BITS'(1);
+          decided.status = STATUS_ACCUMULATED;
+          decided.count_update = 1'b1;
+          decided.record_add = 1'b1;
+          decided.count_spill = 1'b1;
+          decided.stash_action = STASH_FILL;
+          decided.stash_entry = stash_free_entry;
+          decided.stash_word = new_word;
+        end else if (!limit_zero && kick_free && stash_free) begin
           decided.count = COUNT_BITS'(1);
           decided.status = STATUS_ACCUMULATED;
           decided.count_update = 1'b1;
@@ -313,20 +324,14 @@ module kva_slice_lookup
           decided.slot_write = 1'b1;
           decided.slot_way = toggle_view;
           decided.slot_word = new_word;
+          decided.stash_action = STASH_RESERVE;
           decided.stash_entry = stash_free_entry;
-          if (limit_view == '0) begin
-            decided.count_spill = 1'b1;
-            decided.stash_action = STASH_FILL;
-            decided.stash_word = resident;
-          end else begin
-            decided.stash_action = STASH_RESERVE;
-            decided.kick_action = KICK_ALLOCATE;
-            decided.kick_entry = kick_free_entry;
-            decided.kick_word = resident;
-            decided.kick_way = toggle_view;
-            decided.kick_remaining = limit_view;
-            decided.kick_stash = stash_free_entry;
-          end
+          decided.kick_action = KICK_ALLOCATE;
+          decided.kick_entry = kick_free_entry;
+          decided.kick_word = resident;
+          decided.kick_way = toggle_view;
+          decided.kick_remaining = limit_view - 1'b1;
+          decided.kick_stash = stash_free_entry;
         end else begin
           decided.status = STATUS_OVERFLOW;
           decided.count_overflow = 1'b1;
@@ -342,19 +347,19 @@ module kva_slice_lookup
         end else begin
           base = BASE_KICK;
           base_entry = ENTRY_BITS'(chain);
-          decided.slot_write = 1'b1;
           decided.slot_way = alternate;
           decided.slot_word = homeless;
           if (!target.valid) begin
+            decided.slot_write = 1'b1;
             decided.kick_action = KICK_FREE;
             decided.stash_action = STASH_RELEASE;
-          end else if (kick_remaining[chain] <= LIMIT_BITS'(1)) begin
+          end else if (kick_remaining[chain] == '0) begin
             decided.kick_action = KICK_FREE;
             decided.stash_action = STASH_FILL;
-            decided.stash_word = target;
-            decided.count_kick = 1'b1;
+            decided.stash_word = homeless;
             decided.count_spill = 1'b1;
           end else begin
+            decided.slot_write = 1'b1;
             decided.kick_action = KICK_EVICT;
             decided.kick_word = target;
             decided.kick_way = alternate;

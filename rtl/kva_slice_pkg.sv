@@ -123,7 +123,7 @@ package kva_slice_pkg;
     logic [KICK_BITS-1:0]   kick_entry;
     key_word_t              kick_word;         // valid is the live flag
     logic                   kick_way;          // way the homeless record left
-    logic [LIMIT_BITS-1:0]  kick_remaining;
+    logic [LIMIT_BITS-1:0]  kick_remaining;    // evictions the chain may still make
     logic [ENTRY_BITS-1:0]  kick_stash;
     logic                   toggle_flip;
     logic                   record_add;
