@@ -3,7 +3,7 @@ module kva_mbist_seq
   import kva_pkg::*;
 (
   input  logic                      clk,
-  input  logic                      rst_n,           // synchronous
+  input  logic                      rst_n,           // from the reset synchronizer
   input  logic                      mbist_request,   // tck domain
   output logic                      hold,
   output logic                      quiesce,
@@ -41,6 +41,12 @@ module kva_mbist_seq
   logic       request;
   logic       quiet;
   logic       waited;
+  logic       reset_q;
+
+  // LOCAL RESET
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
 
   // REQUEST SYNCHRONIZER
   kva_sync #(
@@ -48,7 +54,7 @@ module kva_mbist_seq
     .ASYNC_RESET (1'b0)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (reset_q),
     .d     (mbist_request),
     .q     (request)
   );
@@ -78,7 +84,7 @@ module kva_mbist_seq
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       state <= IDLE;
     end else begin
       state <= state_next;
@@ -88,7 +94,7 @@ module kva_mbist_seq
   // WAIT COUNTER
   // Counts cycles in the state, and in the idle waits only cycles with everything quiet.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       count <= '0;
     end else if (state_next != state) begin
       count <= '0;
@@ -101,7 +107,7 @@ module kva_mbist_seq
 
   // CONTROLS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       active <= 1'b0;
       bist_en <= 1'b0;
       bist_start <= 1'b0;
@@ -118,7 +124,7 @@ module kva_mbist_seq
   // RESULTS
   // Done and the fail flags stay until the next entry, so they can be read after an exit.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       done <= 1'b0;
       fail <= '0;
     end else if (state == IDLE && state_next == DRAIN) begin
@@ -132,7 +138,9 @@ module kva_mbist_seq
 
   // RULES
   // bist_en changes only with the engines stopped for 8 cycles before and after, which
-  // the multicycle constraint on its paths relies on.
+  // the multicycle constraint on its paths relies on. The rules are disabled by the synchronizer's
+  // reset rather than the local one, since it is low from the first clock edge when the block's
+  // reset is held from power-up.
   assert property (@(posedge clk) disable iff (!rst_n)
     $changed(bist_en) |-> !bist_start && !$past(bist_start, 1) && !$past(bist_start, 2)
       && !$past(bist_start, 3) && !$past(bist_start, 4) && !$past(bist_start, 5)

@@ -26,6 +26,10 @@ module kva_reset_sync (
     end
   end
 
-  assign rst_sync_n = second_stage | test_mode;
+  // OUTPUT
+  // The output also follows the pin, as the clear makes it do in the cells, so that it is low at
+  // the first clock edge even in a simulation that starts from a random state without an edge on
+  // rst_n. The sequencer's rules are disabled by it from that edge on.
+  assign rst_sync_n = (second_stage & rst_n) | test_mode;
 
 endmodule

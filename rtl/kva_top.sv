@@ -45,6 +45,7 @@ module kva_top
   logic                          reset_n;
   logic                          slice_reset_stage_q;
   logic [SLICES-1:0]             slice_reset_n_q;
+  logic                          startup_reset_q;
   logic [3:0]                    startup_q;
   logic                          open_q;
   logic [1:0]                    tap_mode;
@@ -60,6 +61,7 @@ module kva_top
   logic                          drained;
 
   // south input registers
+  logic [PIPES-1:0]              pipe_reset_q;
   logic [PIPES-1:0]              south_valid;
   logic [PIPES-1:0]              south_ready;
   logic [REQUEST_BITS-1:0]       south_request [PIPES];
@@ -101,6 +103,7 @@ module kva_top
   logic [1:0]                    req_pipe [SLICES];
 
   // slice results and their capture registers
+  logic [SLICES-1:0]             capture_reset_q;
   logic [SLICES-1:0]             slice_res_valid;
   logic [SLICES-1:0]             slice_res_ready;
   logic [STATUS_BITS-1:0]        slice_res_status [SLICES];
@@ -170,23 +173,26 @@ module kva_top
     .rst_sync_n(reset_n)
   );
 
-  // The slices take a synchronous reset two registers behind the synchronizer, the last one
-  // beside each slice.
-  always_ff @(posedge core_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      slice_reset_stage_q <= 1'b0;
-      slice_reset_n_q <= '0;
-    end else begin
-      slice_reset_stage_q <= 1'b1;
-      slice_reset_n_q <= {SLICES{slice_reset_stage_q}};
-    end
+  // Every unit of the top resets synchronously from a register of its own fed by the
+  // synchronizer, so that the synchronizer's output has few loads and each local reset net is
+  // short. Only pipe_ready and res_valid are cleared by the synchronizer directly.
+
+  // The slices take their reset two registers behind the synchronizer, the last one beside
+  // each slice.
+  always_ff @(posedge core_clk) begin
+    slice_reset_stage_q <= reset_n;
+    slice_reset_n_q <= {SLICES{slice_reset_stage_q}};
   end
 
   // PIPE OPENING
   // The pipes open once the slices' reset has had time to start their clearing sweep and
   // every slice reports idle.
-  always_ff @(posedge core_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge core_clk) begin
+    startup_reset_q <= reset_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!startup_reset_q) begin
       startup_q <= '0;
       open_q <= 1'b0;
     end else begin
@@ -250,12 +256,21 @@ module kva_top
   // queue, centre result capture and south output register. The slice takes the rest.
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
 
+    // pipe reset
+    always_ff @(posedge core_clk) begin
+      pipe_reset_q[p] <= reset_n;
+    end
+
     // south input register
+    // pipe_ready is cleared at once by the synchronizer's reset, so that no request is taken
+    // before the pipe's own reset has acted.
     kva_top_queue #(
-      .WIDTH(REQUEST_BITS)
+      .WIDTH(REQUEST_BITS),
+      .READY_CLEAR(1'b1)
     ) u_south (
       .clk(core_clk),
-      .rst_n(reset_n),
+      .rst_n(pipe_reset_q[p]),
+      .port_rst_n(reset_n),
       .scan_en(scan_en),
       .enable(open_q && !sequencer_hold),
       .in_valid(pipe_valid[p]),
@@ -277,7 +292,8 @@ module kva_top
       .WIDTH(REQUEST_BITS)
     ) u_arrival (
       .clk(core_clk),
-      .rst_n(reset_n),
+      .rst_n(pipe_reset_q[p]),
+      .port_rst_n(1'b1),
       .scan_en(scan_en),
       .enable(1'b1),
       .in_valid(south_valid[p]),
@@ -293,7 +309,7 @@ module kva_top
 
     kva_top_ingress u_ingress (
       .clk(core_clk),
-      .rst_n(reset_n),
+      .rst_n(pipe_reset_q[p]),
       .scan_en(scan_en),
       .in_valid(arrival_valid[p]),
       .in_ready(arrival_ready[p]),
@@ -445,11 +461,16 @@ module kva_top
     );
 
     // result capture register
+    always_ff @(posedge core_clk) begin
+      capture_reset_q[s] <= reset_n;
+    end
+
     kva_top_queue #(
       .WIDTH(CAPTURE_BITS)
     ) u_capture (
       .clk(core_clk),
-      .rst_n(reset_n),
+      .rst_n(capture_reset_q[s]),
+      .port_rst_n(1'b1),
       .scan_en(scan_en),
       .enable(1'b1),
       .in_valid(slice_res_valid[s]),

@@ -3,7 +3,7 @@ module kva_top_arbiter #(
   parameter int WIDTH = 4
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             rst_n,     // synchronous
   input  logic [WIDTH-1:0] request,
   input  logic             enable,    // the winner is taken this cycle
   output logic [WIDTH-1:0] winner,    // the request that wins if taken
@@ -23,7 +23,7 @@ module kva_top_arbiter #(
   assign grant = enable ? first : '0;
 
   // POINTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       above_last_q <= '1;
     end else if (|grant) begin

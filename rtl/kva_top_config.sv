@@ -3,7 +3,7 @@ module kva_top_config
   import kva_pkg::*;
 (
   input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                          rst_n,          // from the reset synchronizer
 
   // configuration packets at the ingress heads
   input  logic [PIPES-1:0]              request,
@@ -80,6 +80,7 @@ module kva_top_config
   logic [31:0]           rejects_q;
   logic [PIPES-1:0]      accepted_q;
   logic [PIPES-1:0]      rejected_q;
+  logic                  reset_q;
 
   logic [PIPES-1:0]      grant;
   logic [1:0]            grant_pipe;
@@ -100,12 +101,17 @@ module kva_top_config
   logic [2:0]            accepted_count;
   logic [2:0]            rejected_count;
 
+  // LOCAL RESET
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
   // PACKET CHOICE
   kva_top_arbiter #(
     .WIDTH(PIPES)
   ) u_arbiter (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_q),
     .request(request),
     .enable(state_q == STATE_IDLE),
     .winner(),
@@ -150,8 +156,8 @@ module kva_top_config
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
       drain_timer_q <= '0;
     end else if (state_q != STATE_DRAIN) begin
       drain_timer_q <= '0;
@@ -227,8 +233,8 @@ module kva_top_config
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
       state_q <= STATE_IDLE;
       cfg_valid_q <= '0;
       answer_valid_q <= '0;
@@ -267,8 +273,8 @@ module kva_top_config
   assign answer_data = answer_data_q;
 
   // JOB TABLE AND SEED
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
       select_seed_q <= SELECT_SEED_RESET;
       job_enable_q <= '0;
       for (int j = 0; j < JOBS; j++) begin
@@ -299,8 +305,8 @@ module kva_top_config
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
       accepted_q <= '0;
       rejected_q <= '0;
       requests_q <= '0;

@@ -3,7 +3,7 @@ module kva_top_ingress
   import kva_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  rst_n,         // synchronous
   input  logic                  scan_en,
 
   // from the centre arrival register
@@ -114,7 +114,7 @@ module kva_top_ingress
   assign in_ready = (!head_valid_q || head_ready) && take;
   assign load = in_valid && in_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
     end else begin

@@ -1,9 +1,12 @@
 // Two-entry queue whose ready, valid and head data come straight from registers.
 module kva_top_queue #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit READY_CLEAR = 1'b0,  // in_ready also cleared by port_rst_n
+  parameter bit VALID_CLEAR = 1'b0   // out_valid also cleared by port_rst_n
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             rst_n,      // synchronous
+  input  logic             port_rst_n, // asynchronous, for a ready or valid at a block port
   input  logic             scan_en,
   input  logic             enable,     // ready follows it one cycle later
   input  logic             in_valid,
@@ -39,15 +42,54 @@ module kva_top_queue #(
   assign head_load = (pop || !head_valid_q) && (tail_valid_q || push);
   assign tail_load = push && head_valid_q && !pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid_q <= 1'b0;
       tail_valid_q <= 1'b0;
-      ready_q <= 1'b0;
     end else begin
-      head_valid_q <= head_valid_next;
       tail_valid_q <= tail_valid_next;
-      ready_q <= enable && !tail_valid_next;
+    end
+  end
+
+  // PORT REGISTERS
+  // A ready or valid at a block port falls as soon as rst_n is asserted, before the synchronous
+  // reset of the queue behind it has acted, so that no transfer is taken or offered in between.
+  if (VALID_CLEAR) begin : g_valid_clear
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
+        head_valid_q <= 1'b0;
+      end else if (!rst_n) begin
+        head_valid_q <= 1'b0;
+      end else begin
+        head_valid_q <= head_valid_next;
+      end
+    end
+  end else begin : g_valid
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid_q <= 1'b0;
+      end else begin
+        head_valid_q <= head_valid_next;
+      end
+    end
+  end
+
+  if (READY_CLEAR) begin : g_ready_clear
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
+        ready_q <= 1'b0;
+      end else if (!rst_n) begin
+        ready_q <= 1'b0;
+      end else begin
+        ready_q <= enable && !tail_valid_next;
+      end
+    end
+  end else begin : g_ready
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_q <= 1'b0;
+      end else begin
+        ready_q <= enable && !tail_valid_next;
+      end
     end
   end
 

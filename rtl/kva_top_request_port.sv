@@ -3,7 +3,7 @@ module kva_top_request_port
   import kva_pkg::*;
 (
   input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                          rst_n,         // from the reset synchronizer
   input  logic                          scan_en,
 
   // pipe heads
@@ -36,13 +36,19 @@ module kva_top_request_port
   logic [ENTRY_BITS-1:0] chosen;
   logic [ENTRY_BITS-1:0] head;
   logic [1:0]            quiet_q;
+  logic                  reset_q;
+
+  // LOCAL RESET
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
 
   // ARBITER
   kva_top_arbiter #(
     .WIDTH(PIPES)
   ) u_arbiter (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_q),
     .request(request),
     .enable(queue_in_ready && !hold),
     .winner(),
@@ -68,7 +74,8 @@ module kva_top_request_port
     .WIDTH(ENTRY_BITS)
   ) u_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_q),
+    .port_rst_n(1'b1),
     .scan_en(scan_en),
     .enable(1'b1),
     .in_valid(|grant),
@@ -82,8 +89,8 @@ module kva_top_request_port
   assign {req_key, req_job, req_lanes, req_fanin, req_pipe} = head;
 
   // QUIET COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
       quiet_q <= '0;
     end else if (req_valid && req_ready) begin
       quiet_q <= '0;

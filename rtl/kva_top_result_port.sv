@@ -3,7 +3,7 @@ module kva_top_result_port
   import kva_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           rst_n,
+  input  logic                           rst_n,         // from the reset synchronizer
   input  logic                           scan_en,
 
   // slice result heads
@@ -54,6 +54,12 @@ module kva_top_result_port
   logic [RESULT_BITS-1:0] chosen;
   logic [RESULT_BITS-1:0] result;
   logic [SLICES-1:0]      slice_answer;
+  logic                   reset_q;
+
+  // LOCAL RESET
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
 
   // TOP RESULTS
   // The ingress head and the configuration answer register hold these results until they win.
@@ -70,7 +76,7 @@ module kva_top_result_port
     .WIDTH(SLICES + 1)
   ) u_arbiter (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_q),
     .request({reply_valid, request}),
     .enable(output_ready),
     .winner(winner),
@@ -111,11 +117,15 @@ module kva_top_result_port
   assign answer_passed = |(grant & slice_answer);
 
   // SOUTH OUTPUT REGISTER
+  // res_valid is cleared at once by the synchronizer's reset, a cycle before the local reset acts,
+  // so that no result is offered while the port's logic is in reset.
   kva_top_queue #(
-    .WIDTH(RESULT_BITS)
+    .WIDTH(RESULT_BITS),
+    .VALID_CLEAR(1'b1)
   ) u_output (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_q),
+    .port_rst_n(rst_n),
     .scan_en(scan_en),
     .enable(1'b1),
     .in_valid(reply_valid || (|request)),
