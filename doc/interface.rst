@@ -933,21 +933,24 @@ Each reset acts on its own domain. Neither one needs the other.
      - 2 ``tck`` cycles
 
 ``rst_n`` at the top is asserted asynchronously and released through a
-two-flop synchronizer. It then passes a two-stage register pipeline to the
-slices, where it acts synchronously. In scan mode ``test_mode`` holds the
-internal reset inactive.
+two-flop synchronizer. Every unit of the top takes the synchronized reset
+through a reset register of its own and resets synchronously. It also passes a
+two-stage register pipeline to the slices, where it acts synchronously. In scan
+mode ``test_mode`` holds the internal reset inactive.
 
 No port accepts a transfer while the logic behind it is in reset.
 
 * ``pipe_ready`` and ``res_valid`` fall as soon as ``rst_n`` is asserted,
-  because their registers are reset asynchronously. ``pipe_ready`` rises only
+  because their registers alone are cleared asynchronously by the
+  synchronizer. The rest of the top resets two edges later, and in between no
+  request is accepted and no result is delivered. ``pipe_ready`` rises only
   after every slice has finished its sweep and is idle, at least 256 cycles
   after release.
 * At the slice, ``req_ready`` and ``res_valid`` are low from the first edge at
   which ``rst_n`` is low until the sweep ends, and ``cfg_valid`` is ignored in
   reset. Between the top and its slices both sides hold their valid and ready
   low, so no transfer is half done across the release, which reaches the slices
-  two cycles after the top.
+  one cycle after the top's units.
 * While ``trst_n`` is low the TAP is in Test-Logic-Reset and ``tdo`` is low.
 
 Effects of one reset alone:
@@ -956,7 +959,7 @@ Effects of one reset alone:
   answered, without a result, and loses every record. A result that was being
   offered is withdrawn.
 * ``rst_n`` leaves the TAP as it was. If MODE = MBIST and run = 1 are still
-  loaded when ``rst_n`` ends, the sequencer sees the request two cycles after
+  loaded when ``rst_n`` ends, the sequencer sees the request three cycles after
   release, long before the 256-cycle sweep ends. It enters MBIST without
   raising ``pipe_ready`` and runs the whole test again.
 * ``trst_n`` alone makes the MBIST request fall. The ``clk`` domain treats that
@@ -973,8 +976,10 @@ while asserted, with margin.
 
    * - what must clear
      - edges
-   * - top registers (asynchronous reset)
+   * - ``pipe_ready`` and ``res_valid`` registers (asynchronous clear)
      - 0
+   * - the reset register of each top unit, then the unit's registers
+     - 2
    * - the two-stage pipeline that carries ``rst_n`` to the slices
      - 2
    * - the slice's own reset register, which spreads ``rst_n`` inside the slice
@@ -986,7 +991,8 @@ while asserted, with margin.
    * - an SRAM write launched in the cycle before reset reaches its enable
      - 1
 
-The slice needs 4 edges of its own and the top 6, as its pipeline adds 2. We
+The slice needs 4 edges of its own and the top 6, as its pipeline adds 2. The
+top's own units need 2 of these 6. We
 specify 4 cycles at the slice and 16 at the top, which leaves 10 cycles for a
 later register stage on the reset path. The handshakes between the levels need
 no extra edges because both sides hold valid and ready low from their first
