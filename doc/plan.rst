@@ -399,7 +399,7 @@ within five minutes, so both are cut down as described.
      - 2 pipes, 2 slices, 2 keys, 2 requests outstanding a pipe, port queues of 2, result FIFOs of 3 (one kept for configuration answers). Update, counter read, slice seed write and select seed write. MBIST entry and sweep
    * - pipeline
      - every held record is stored exactly once with the reference sums, a fan-in 1 key is never stored, a reinsert acts only on its own chain's entry and record, one stash reservation a chain, one chain step in flight, write queue and result FIFO never overflow, and from every state a quiesced slice becomes idle within 64 cycles and stays idle for the 8 cycles before ``bist_en`` rises
-     - 4 banks of one slot, every key hashing to banks 0 and 2. Keys 1 to 3 with fan-in 3, 2 and 2 and key 4 with fan-in 1. Stash 2, kick queue 2, write queue 4, result FIFO 2. Kick limit 0 and 2. Lane sums saturate in [-2, 1]
+     - 4 banks of one slot, every key hashing to banks 0 and 2. Keys 1 to 3 with fan-in 3, 2 and 2 and key 4 with fan-in 1. Stash 2, kick queue 2, write queue 4, result FIFO 2. Kick limit 0, 1 and 2. Lane sums saturate in [-2, 1]
 
 The pipeline model is a cycle model. Each cycle it drains the write queue
 (oldest first, never into a bank read that cycle), moves a result into the
@@ -434,9 +434,9 @@ Results:
      - 187 s
      - no error
    * - pipeline
-     - 3,062,170
-     - 16,465,054
-     - 151 s
+     - 3,248,477
+     - 17,589,887
+     - 161 s
      - no error
 
 To see that the checks can fail, we took two rules out of a copy of the
@@ -444,8 +444,10 @@ pipeline model, one at a time. Freeing a chain's kick queue entry when its
 homeless record completes failed the ownership check after 12 cycles. Leaving
 the stash drain running under ``quiesce`` failed the idle check, because a
 drain started in the cycles after idle was first seen. Both sequences are
-test cases (model_homeless_complete and model_stash_cannot_move). The models
-as committed found no counterexample.
+test cases (model_homeless_complete and model_stash_cannot_move). A chain end
+that spilled its homeless record and also stored it in the slot failed the
+record check, because the resident was overwritten. The models as committed
+found no counterexample.
 
 What the models made us decide, now in the interface specification and the
 table rules above: how the kick limit counts, one drain in flight with its key

@@ -61,7 +61,7 @@ type
     live: boolean;
     data: Payload;
     way: Way;                -- way the record was evicted from
-    steps: Limit;
+    steps: Limit;            -- evictions made, the chain start included
     pending: boolean;
     stash: StashIndex;
   end;
@@ -374,27 +374,28 @@ begin
       else
         e := FreeKick();
         j := FreeStash();
-        if e < KICK_SIZE & j < STASH_SIZE then
+        if limit = 0 then
+          if j < STASH_SIZE then
+            stash[j].state := FULL;
+            stash[j].data := r;
+            held[op.key] := true;
+          end;
+        elsif e < KICK_SIZE & j < STASH_SIZE then
           w := toggle;
           toggle := 1 - toggle;
           b := Candidate(op.key, w);
           s := SlotView(b);
           StoreSlot(b, r);
           held[op.key] := true;
-          if limit = 0 then
-            stash[j].state := FULL;
-            stash[j].data := s.data;
-          else
-            stash[j].state := RESERVED;
-            kick[e].busy := true;
-            kick[e].generation := !kick[e].generation;
-            kick[e].live := true;
-            kick[e].data := s.data;
-            kick[e].way := w;
-            kick[e].steps := 0;
-            kick[e].pending := true;
-            kick[e].stash := j;
-          end;
+          stash[j].state := RESERVED;
+          kick[e].busy := true;
+          kick[e].generation := !kick[e].generation;
+          kick[e].live := true;
+          kick[e].data := s.data;
+          kick[e].way := w;
+          kick[e].steps := 1;
+          kick[e].pending := true;
+          kick[e].stash := j;
         end;
       end;
       if held[op.key] then
@@ -426,15 +427,16 @@ begin
     a := 1 - kick[e].way;
     b := Candidate(r.key, a);
     s := SlotView(b);
-    StoreSlot(b, r);
     if !s.valid then
+      StoreSlot(b, r);
       ClearKick(e);
       ClearStash(j);
-    elsif kick[e].steps + 1 >= limit then
+    elsif kick[e].steps >= limit then
       ClearKick(e);
       stash[j].state := FULL;
-      stash[j].data := s.data;
+      stash[j].data := r;
     else
+      StoreSlot(b, r);
       kick[e].data := s.data;
       kick[e].way := a;
       kick[e].steps := kick[e].steps + 1;
@@ -531,9 +533,9 @@ end;
 
 -- START
 
--- Limit 1 ends every chain at its first reinsert, a case that limit 2 also
--- reaches, so only 0 and 2 are started.
-ruleset start_limit: 0..1 do
+-- Limit 1 is started too, because there the chain start alone uses up the
+-- limit and the first reinsert that meets a full slot spills.
+ruleset start_limit: Limit do
   startstate "reset"
   begin
     for b: Bank do
@@ -553,7 +555,7 @@ ruleset start_limit: 0..1 do
       kick[e].generation := false;
     end;
     toggle := 0;
-    limit := start_limit * KICK_LIMIT_MAX;
+    limit := start_limit;
     ClearOperation(input);
     for t: Stage do
       ClearOperation(pipe[t]);
