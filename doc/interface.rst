@@ -1008,7 +1008,7 @@ Latency and throughput
 
 Latency is counted from the cycle in which ``pipe_valid`` and ``pipe_ready``
 are both high to the first cycle in which its ``res_valid`` is high. Without
-contention it is at most 16 cycles and in this design 13. An update that meets
+contention it is at most 16 cycles and in this design 14. An update that meets
 a stall (a kick chain step, a full write queue, a full result FIFO, the
 crossbar or result arbitration) takes longer.
 

@@ -353,11 +353,17 @@ needs it (at most 28% of cells). Hold buffers stay under 7% of cell area.
 Latency
 -------
 
-The uncontended latency is 13 cycles: the south input register and the centre
-ingress register (2), the slice stages S0 to S8 (9), the centre result capture
-and the south output register (2). The crossbar queue adds none when empty. The
-limit is 16 and neither the accumulate loop nor the latency may be pipelined
-away.
+The uncontended latency is 14 cycles, six at the top and eight in the slice:
+
+* the south input register, the centre arrival register and the ingress
+  register (3)
+* the crossbar port queue (1)
+* the slice from S0 to its result register (8)
+* the centre result capture and the south output register (2)
+
+The centre arrival register was added after the first synthesis, which put the
+slice-select hash behind about 165 um of wire from the south margin. The limit
+is 16 and neither the accumulate loop nor the latency may be pipelined away.
 
 Cell budget
 -----------
