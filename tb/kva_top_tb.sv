@@ -711,6 +711,19 @@ module kva_top_tb;
     config_model(1, 0, 8, REF_REG_REJECTS, 0);
   endtask
 
+  // Seeds, kick limits, SELECT_SEED and the job table against the model
+  task automatic check_configuration();
+    config_model(0, 0, 8, REF_REG_SELECT_SEED, 0);
+    for (int j = 0; j < JOBS; j++) begin
+      config_model(j % PIPES, 0, 8, REF_REG_JOB_BASE + 8'(j), 0);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      config_model(s % PIPES, 0, s, REF_REG_SEED0, 0);
+      config_model(s % PIPES, 0, s, REF_REG_SEED1, 0);
+      config_model(s % PIPES, 0, s, REF_REG_KICK_LIMIT, 0);
+    end
+  endtask
+
   // STANDARD SET-UP
   // Entries: 0x11 and 0x22 fan-in 8, 0x33 fan-in 1, 0x44 fan-in 3, 0x55 disabled,
   // 0x66 fan-in 127, and a second 0x11 entry that the first one hides.
@@ -1438,6 +1451,9 @@ module kva_top_tb;
   // rst_n alone in mid-traffic, from random states, with the TAP left as it was
   task automatic test_reset_core();
     bit [1:0] mode;
+    config_model(0, 1, 8, REF_REG_SELECT_SEED, 32'h0F1E_2D3C);
+    config_model(1, 1, 1, REF_REG_SEED0, 32'h4B5A_6978);
+    config_model(2, 1, 2, REF_REG_KICK_LIMIT, 32'd5);
     for (int round = 0; round < 5; round++) begin
       setup_mix_jobs();
       ready_policy = round % 3;
@@ -1456,6 +1472,9 @@ module kva_top_tb;
       stop_traffic();
       check_tap_kept(mode);
       check_counters();
+      if (round == 0) begin
+        check_configuration();
+      end
       setup_jobs();
       start_mix(20);
       wait_cycles(300);
