@@ -516,10 +516,11 @@ package kva_slice_bench_pkg;
       end
     endtask
 
-    task wait_all_answered(int limit = 20000);
+    // With resends 0, OVERFLOW results still owed a resend may stay in the resend queue
+    task wait_all_answered(int limit = 20000, bit resends = 1);
         int waited;
       waited = 0;
-      while (request_queue.size() > 0 || resend_queue.size() > 0 || presenting ||
+      while (request_queue.size() > 0 || (resends && resend_queue.size() > 0) || presenting ||
              board.loose_ends(0) > 0 || command_waiting || command_queue.size() > 0) begin
         step();
         waited++;
@@ -649,20 +650,32 @@ package kva_slice_bench_pkg;
       end
     endtask
 
-    // Complete every live record, then the table must be empty
+    // Complete every live record and send every OVERFLOW again, until the table is empty
+    // An OVERFLOW can arrive after the generator stops, and its resend can overflow again while the
+    // table is still full, so each round first completes the live records and then resends.
     task finish_records();
         kva_ref_chain live [$];
       logic [31:0] value;
+      int round;
       generator_on = 0;
-      resend_queue.delete();
-      wait_all_answered();
-      board.live_chains(slice, live);
-      foreach (live[i]) begin
-        for (int n = live[i].count; n < live[i].fanin; n++) begin
-          void'(send(live[i].id[47:0], live[i].id[55:48], random_lanes(0), live[i].fanin, $urandom_range(3)));
+      round = 0;
+      wait_all_answered(20000, 0);
+      while ((board.records_of(slice) != 0 || resend_queue.size() > 0) && round < 4) begin
+        board.live_chains(slice, live);
+        foreach (live[i]) begin
+          for (int n = live[i].count; n < live[i].fanin; n++) begin
+            void'(send(live[i].id[47:0], live[i].id[55:48], random_lanes(0), live[i].fanin, $urandom_range(3)));
+          end
         end
+        while (resend_queue.size() > 0) begin
+          request_queue.push_back(resend_queue.pop_front());
+        end
+        wait_all_answered(20000, 0);
+        round++;
       end
-      wait_all_answered();
+      if (resend_queue.size() > 0) begin
+        fail($sformatf("%0d updates still overflow after %0d rounds of finishing", resend_queue.size(), round));
+      end
       if (board.records_of(slice) != 0) begin
         fail($sformatf("%0d records still live after finishing", board.records_of(slice)));
         board.live_chains(slice, live);
@@ -907,36 +920,47 @@ package kva_slice_bench_pkg;
       logic [47:0] cycle_keys [3];
       int slot0;
       int slot1;
-      int kicks;
-      int spills;
       slice_item item;
+      slice_item spilled [10];
       logic [31:0] value;
 
       // The way a chain takes follows a toggle that is 0 after reset and flips at every chain start.
-      // With the drain stopped, a completed record leaves the stash only if it was the one evicted.
+      // At limit 0 nothing is evicted and the toggle stays. With the drain stopped, a record that
+      // completes in the stash frees its entry, and one that completes in a slot does not.
       set_kick_limit(0);
       begin
-        logic [47:0] pair [4];
+        logic [47:0] pair [5];
         pair[0] = random_key();
-        for (int i = 1; i < 4; i++) begin
+        for (int i = 1; i < 5; i++) begin
           pair[i] = find_key(8'h30, slot0_of(pair[0], 8'h30), slot1_of(pair[0], 8'h30));
         end
+        want_quiesce = 1;
         update_expect(pair[0], 8'h30, random_lanes(0), 2, REF_ACCUMULATED, 1, "toggle pair way 0");
         update_expect(pair[1], 8'h30, random_lanes(0), 2, REF_ACCUMULATED, 1, "toggle pair way 1");
-        want_quiesce = 1;
-        update_expect(pair[2], 8'h30, random_lanes(0), 4, REF_ACCUMULATED, 1, "first chain");
+        update_expect(pair[2], 8'h30, random_lanes(0), 4, REF_ACCUMULATED, 1, "new key at limit 0");
+        step(10);
+        check_statistics(0, 1, 1, "at limit 0 the new key goes to the stash and nothing is evicted");
+        update_expect(pair[0], 8'h30, random_lanes(0), 2, REF_COMPLETE, 2, "way-0 resident kept in its slot at limit 0");
+        check_statistics(0, 1, 1, "the new key stays in the stash");
+        update_expect(pair[0], 8'h30, random_lanes(0), 2, REF_ACCUMULATED, 1, "way-0 slot filled again");
+        set_kick_limit(1);
+        update_expect(pair[3], 8'h30, random_lanes(0), 4, REF_ACCUMULATED, 1, "first chain");
         step(10);
         update_expect(pair[0], 8'h30, random_lanes(0), 2, REF_COMPLETE, 2, "way-0 resident evicted by the first chain");
-        check_statistics(1, 1, 0, "the first chain after reset takes way 0");
-        update_expect(pair[3], 8'h30, random_lanes(0), 4, REF_ACCUMULATED, 1, "second chain");
+        check_statistics(1, 2, 1, "the first chain after reset takes way 0 and spills the evicted record at limit 1");
+        update_expect(pair[4], 8'h30, random_lanes(0), 4, REF_ACCUMULATED, 1, "second chain");
         step(10);
         update_expect(pair[1], 8'h30, random_lanes(0), 2, REF_COMPLETE, 2, "way-1 resident evicted by the second chain");
-        check_statistics(2, 2, 0, "the second chain takes way 1");
+        check_statistics(2, 3, 1, "the second chain takes way 1");
+        for (int i = 2; i < 5; i++) begin
+          update_expect(pair[i], 8'h30, random_lanes(0), 4, REF_ACCUMULATED, 2, "toggle key found");
+        end
         want_quiesce = 0;
         finish_records();
       end
 
-      // Kick limit 0: eight chains fill the stash, the ninth key overflows
+      // Kick limit 0: eight new keys back to back fill the stash without kick queue entries, the next overflows
+      set_kick_limit(0);
       keys[0] = random_key();
       slot0 = slot0_of(keys[0], 8'h31);
       slot1 = slot1_of(keys[0], 8'h31);
@@ -945,12 +969,18 @@ package kva_slice_bench_pkg;
       end
       update_expect(keys[0], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "first of the pair");
       update_expect(keys[1], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "second of the pair");
-      check_statistics(2, 2, 0, "pair held");
+      check_statistics(2, 3, 0, "pair held");
       for (int i = 2; i < 10; i++) begin
-        update_expect(keys[i], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "limit 0 chain");
-        step(4);
+        spilled[i] = send(keys[i], 8'h31, random_lanes(0), 8, i % 4);
       end
-      check_statistics(10, 10, 8, "stash filled by limit 0 chains");
+      wait_all_answered();
+      for (int i = 2; i < 10; i++) begin
+        if (spilled[i].answered() && (spilled[i].update.status != REF_ACCUMULATED || spilled[i].update.count != 1)) begin
+          fail($sformatf("limit 0 key %0d of eight back to back got %s count %0d, expected ACCUMULATED 1", i,
+                         status_name(spilled[i].update.status), spilled[i].update.count));
+        end
+      end
+      check_statistics(2, 11, 8, "stash filled by limit 0 spills");
       item = send(keys[10], 8'h31, random_lanes(0), 8, 2);
       wait_answered(item);
       if (item.answered() && item.update.status != REF_OVERFLOW) begin
@@ -959,36 +989,36 @@ package kva_slice_bench_pkg;
 
       // Fan-in 1 with both candidates full and the stash full completes and changes nothing
       update_expect(find_key(8'h31, slot0, slot1), 8'h31, random_lanes(1), 1, REF_COMPLETE, 1, "fan-in 1, both full");
-      check_statistics(10, 10, 8, "after fan-in 1 miss");
+      check_statistics(2, 11, 8, "after fan-in 1 miss");
 
       // Every record is found where it is: slots and stash
       for (int i = 0; i < 10; i++) begin
         update_expect(keys[i], 8'h31, random_lanes(2), 8, REF_ACCUMULATED, 2, "hit in slot or stash");
       end
 
-      // Free one stash record, then the resend starts a chain again
+      // Free one stash record, then the resend goes to the stash
       for (int n = 3; n <= 8; n++) begin
         update_expect(keys[2], 8'h31, random_lanes(0), 8, n == 8 ? REF_COMPLETE : REF_ACCUMULATED, n, "complete one");
       end
       step(20);
-      check_statistics(10, 10, 7, "one stash record completed");
+      check_statistics(2, 11, 7, "one stash record completed");
       update_expect(keys[10], 8'h31, item.lanes, 8, REF_ACCUMULATED, 1, "resend after OVERFLOW");
       step(10);
-      check_statistics(11, 11, 8, "resend spilled");
+      check_statistics(2, 12, 8, "resend spilled");
 
-      // A slot frees, and the stash drain moves a record into it
-      for (int n = 2; n <= 8; n++) begin
-        update_expect(keys[10], 8'h31, random_lanes(0), 8, n == 8 ? REF_COMPLETE : REF_ACCUMULATED, n, "complete a slot record");
+      // A slot frees, and the stash drain moves one record into it
+      for (int n = 3; n <= 8; n++) begin
+        update_expect(keys[0], 8'h31, random_lanes(0), 8, n == 8 ? REF_COMPLETE : REF_ACCUMULATED, n, "complete a slot record");
       end
       step(40);
       read_register(REF_REG_RECORDS, value);
-      check_statistics(11, 11, 7, "a slot freed and the stash drain moved one record into it");
+      check_statistics(2, 12, 7, "a slot freed and the stash drain moved one record into it");
 
-      // Updates to the key that a chain is inserting, and to the resident it evicts, right behind it
+      // Updates to a key that is being spilled, and to the other records, right behind it
       spare = find_key(8'h31, slot0, slot1);
       void'(send(spare, 8'h31, random_lanes(0), 8, 0));
       void'(send(spare, 8'h31, random_lanes(0), 8, 1));
-      for (int i = 1; i < 10; i++) begin
+      for (int i = 1; i < 11; i++) begin
         if (board.is_live(keys[i], 8'h31)) begin
           void'(send(keys[i], 8'h31, random_lanes(0), 8, 2));
         end
@@ -997,51 +1027,84 @@ package kva_slice_bench_pkg;
       wait_all_answered();
       finish_records();
 
-      // Kick limit 31: three keys on one pair bounce until the limit, then one spills
-      set_kick_limit(31);
-      read_statistics(value, value, value);
-      begin
+      // Three keys on one pair bounce until the limit, then the homeless one spills. The limit is the
+      // one that held when the chain started, so a write during the chain does not change it.
+      for (int trial = 0; trial < 3; trial++) begin
+        int limit;
+        logic [7:0] job;
         logic [31:0] kicks_before;
         logic [31:0] spills_before;
         logic [31:0] stash_before;
+        limit = trial == 0 ? 2 : trial == 1 ? 31 : 5;
+        job = 8'h32 + 8'(trial);
+        set_kick_limit(limit);
         read_statistics(kicks_before, spills_before, stash_before);
         cycle_keys[0] = random_key();
-        slot0 = slot0_of(cycle_keys[0], 8'h32);
-        slot1 = slot1_of(cycle_keys[0], 8'h32);
-        cycle_keys[1] = find_key(8'h32, slot0, slot1);
-        cycle_keys[2] = find_key(8'h32, slot0, slot1);
-        update_expect(cycle_keys[0], 8'h32, random_lanes(0), 4, REF_ACCUMULATED, 1, "cycle first");
-        update_expect(cycle_keys[1], 8'h32, random_lanes(0), 4, REF_ACCUMULATED, 1, "cycle second");
-        update_expect(cycle_keys[2], 8'h32, random_lanes(0), 4, REF_ACCUMULATED, 1, "cycle third");
-        step(400);
-        check_statistics(int'(kicks_before) + 32, int'(spills_before) + 1, int'(stash_before) + 1,
-                         "limit 31 chain on a full pair: the starting eviction and 31 more, then one spill");
+        slot0 = slot0_of(cycle_keys[0], job);
+        slot1 = slot1_of(cycle_keys[0], job);
+        cycle_keys[1] = find_key(job, slot0, slot1);
+        cycle_keys[2] = find_key(job, slot0, slot1);
+        update_expect(cycle_keys[0], job, random_lanes(0), 4, REF_ACCUMULATED, 1, "cycle first");
+        update_expect(cycle_keys[1], job, random_lanes(0), 4, REF_ACCUMULATED, 1, "cycle second");
+        update_expect(cycle_keys[2], job, random_lanes(0), 4, REF_ACCUMULATED, 1, "cycle third");
+        if (limit == 31) begin
+          set_kick_limit(1);
+        end
+        step(limit * 10 + 100);
+        check_statistics(int'(kicks_before) + limit, int'(spills_before) + 1, int'(stash_before) + 1,
+                         $sformatf("limit %0d chain on a full pair: %0d evictions, the starting one included, then one spill",
+                                   limit, limit));
         for (int i = 0; i < 3; i++) begin
-          update_expect(cycle_keys[i], 8'h32, random_lanes(0), 4, REF_ACCUMULATED, 2, "cycle member found");
+          update_expect(cycle_keys[i], job, random_lanes(0), 4, REF_ACCUMULATED, 2, "cycle member found");
         end
+      end
 
-        // A chain that finds a free slot ends there
+      // A chain that finds a free slot ends there
+      set_kick_limit(31);
+      begin
+        logic [47:0] first;
+        logic [47:0] second;
+        logic [47:0] newcomer;
+        logic [31:0] kicks_before;
+        logic [31:0] spills_before;
+        logic [31:0] stash_before;
+        newcomer = random_key();
+        occupy_pair(8'h36, slot0_of(newcomer, 8'h36), slot1_of(newcomer, 8'h36), 4, first, second);
         read_statistics(kicks_before, spills_before, stash_before);
-        begin
-          logic [47:0] first;
-          logic [47:0] second;
-          logic [47:0] newcomer;
-          newcomer = random_key();
-          occupy_pair(8'h33, slot0_of(newcomer, 8'h33), slot1_of(newcomer, 8'h33), 4, first, second);
-          read_statistics(kicks_before, spills_before, stash_before);
-          update_expect(newcomer, 8'h33, random_lanes(0), 4, REF_ACCUMULATED, 1, "chain start");
-          step(100);
-          read_statistics(value, spills_before, stash_before);
-          if (value < kicks_before + 1) begin
-            fail("a chain made no eviction");
-          end
-          update_expect(first, 8'h33, random_lanes(0), 4, REF_ACCUMULATED, 2, "moved resident found");
-          update_expect(second, 8'h33, random_lanes(0), 4, REF_ACCUMULATED, 2, "moved resident found");
+        update_expect(newcomer, 8'h36, random_lanes(0), 4, REF_ACCUMULATED, 1, "chain start");
+        step(100);
+        read_statistics(value, spills_before, stash_before);
+        if (value < kicks_before + 1) begin
+          fail("a chain made no eviction");
         end
+        update_expect(first, 8'h36, random_lanes(0), 4, REF_ACCUMULATED, 2, "moved resident found");
+        update_expect(second, 8'h36, random_lanes(0), 4, REF_ACCUMULATED, 2, "moved resident found");
       end
       finish_records();
       set_kick_limit(16);
     endtask
+
+    // A new key whose way-0 candidate can hold no live record of the model and no key of the given
+    // list, so that it is inserted there without a chain
+    function logic [47:0] free_key(logic [7:0] job, ref logic [47:0] taken [$]);
+      logic [47:0] key;
+      bit clash;
+      for (int tries = 0; tries < 100000; tries++) begin
+        key = random_key();
+        clash = board.candidate_use[slice][slot0_of(key, job)] != 0;
+        foreach (taken[i]) begin
+          if (slot0_of(taken[i], job) == slot0_of(key, job)) begin
+            clash = 1;
+          end
+        end
+        if (!clash) begin
+          taken.push_back(key);
+          return key;
+        end
+      end
+      fail("no key with a free way-0 candidate");
+      return key;
+    endfunction
 
     // Homeless records that complete before their reinsert, and chains side by side
     // (cases slice_homeless_complete and slice_two_chains)
@@ -1053,19 +1116,28 @@ package kva_slice_bench_pkg;
       logic [47:0] other_first;
       logic [47:0] other_second;
       logic [31:0] value;
+      int limits [3];
 
-      for (int limit = 0; limit < 3; limit++) begin
-        set_kick_limit(limit == 2 ? 5 : limit);
+      limits = '{0, 1, 5};
+      foreach (limits[l]) begin
+        set_kick_limit(limits[l]);
         for (int gap = 0; gap < 10; gap++) begin
+          logic [47:0] gap_keys [$];
+          logic [31:0] kicks_before;
+          logic [31:0] spills_before;
+          logic [31:0] kicks_after;
+          logic [31:0] spills_after;
+
           // Two residents one update from completion, then a key that evicts one of them
           newcomer = random_key();
           occupy_pair(8'h41, slot0_of(newcomer, 8'h41), slot1_of(newcomer, 8'h41), 2, first, second);
           other_new = random_key();
           occupy_pair(8'h42, slot0_of(other_new, 8'h42), slot1_of(other_new, 8'h42), 6, other_first, other_second);
           step(4);
+          read_statistics(kicks_before, spills_before, value);
           void'(send(newcomer, 8'h41, random_lanes(0), 6, 0));
           for (int i = 0; i < gap; i++) begin
-            void'(send(random_key(), 8'h43, random_lanes(0), 2, 1));
+            void'(send(free_key(8'h43, gap_keys), 8'h43, random_lanes(0), 2, 1));
           end
           void'(send(first, 8'h41, random_lanes(0), 2, 2));
           void'(send(second, 8'h41, random_lanes(0), 2, 3));
@@ -1077,6 +1149,18 @@ package kva_slice_bench_pkg;
           void'(send(other_second, 8'h42, random_lanes(0), 6, 3));
           wait_all_answered();
           step(60);
+
+          // Two misses on full pairs: at limit 0 both spill at once, otherwise each starts a chain
+          // that evicts at least once and at most the limit
+          read_statistics(kicks_after, spills_after, value);
+          if (limits[l] == 0 && (kicks_after != kicks_before || spills_after != spills_before + 2)) begin
+            fail($sformatf("limit 0, gap %0d: KICKS rose by %0d and SPILLS by %0d, expected 0 and 2", gap,
+                           kicks_after - kicks_before, spills_after - spills_before));
+          end
+          if (limits[l] > 0 && (kicks_after < kicks_before + 2 || kicks_after > kicks_before + 2 * limits[l])) begin
+            fail($sformatf("limit %0d, gap %0d: KICKS rose by %0d for two chains, expected 2 to %0d", limits[l], gap,
+                           kicks_after - kicks_before, 2 * limits[l]));
+          end
 
           // The completed pair is gone, the rest is found once
           if (board.is_live(first, 8'h41) || board.is_live(second, 8'h41)) begin
@@ -1090,27 +1174,42 @@ package kva_slice_bench_pkg;
         end
       end
 
-      // Every gap made two chains
-      read_register(REF_REG_KICKS, value);
-      if (value < 60) begin
-        fail($sformatf("KICKS %0d after 30 rounds of two chains", value));
-      end
-
-      // Chains started back to back on many pairs
+      // Chains started back to back on many pairs. Every newcomer has both candidates full, so each
+      // of its results with count 1 started a chain of one to three evictions.
       set_kick_limit(3);
       for (int round = 0; round < 4; round++) begin
         logic [47:0] newcomers [6];
+        slice_item tries [12];
+        logic [31:0] kicks_before;
+        logic [31:0] spills_before;
+        logic [31:0] kicks_after;
+        logic [31:0] spills_after;
+        int chains;
         for (int i = 0; i < 6; i++) begin
           newcomers[i] = random_key();
           occupy_pair(8'h44, slot0_of(newcomers[i], 8'h44), slot1_of(newcomers[i], 8'h44), 5, first, second);
         end
+        read_statistics(kicks_before, spills_before, value);
         for (int i = 0; i < 6; i++) begin
-          void'(send(newcomers[i], 8'h44, random_lanes(2), 5, i % 4));
+          tries[i] = send(newcomers[i], 8'h44, random_lanes(2), 5, i % 4);
         end
         for (int i = 0; i < 6; i++) begin
-          void'(send(newcomers[i], 8'h44, random_lanes(2), 5, (i + 1) % 4));
+          tries[6 + i] = send(newcomers[i], 8'h44, random_lanes(2), 5, (i + 1) % 4);
         end
         wait_all_answered();
+        step(60);
+        read_statistics(kicks_after, spills_after, value);
+        chains = 0;
+        foreach (tries[i]) begin
+          if (tries[i].answered() && tries[i].update.status == REF_ACCUMULATED && tries[i].update.count == 1) begin
+            chains++;
+          end
+        end
+        if (chains == 0 || kicks_after < kicks_before + chains || kicks_after > kicks_before + 3 * chains ||
+            spills_after > spills_before + chains) begin
+          fail($sformatf("%0d chains at limit 3 made %0d evictions and %0d spills", chains, kicks_after - kicks_before,
+                         spills_after - spills_before));
+        end
         read_register(REF_REG_RECORDS, value);
       end
       finish_records();
@@ -1186,7 +1285,7 @@ package kva_slice_bench_pkg;
         wait_all_answered();
       end
 
-      // The new seeds are used: three keys on one pair under them make one chain
+      // The new seeds are used: of three keys on one pair under them the third goes to the stash
       set_kick_limit(0);
       keys[0] = random_key();
       slot0 = slot0_of(keys[0], 8'h53);
@@ -1203,7 +1302,7 @@ package kva_slice_bench_pkg;
           update_expect(keys[i], 8'h53, random_lanes(0), 4, REF_ACCUMULATED, 1, "key under the new seeds");
         end
         step(20);
-        check_statistics(int'(kicks_before) + 1, int'(spills_before) + 1, 1, "one chain under the new seeds");
+        check_statistics(int'(kicks_before), int'(spills_before) + 1, 1, "the third key under the new seeds spills at limit 0");
       end
 
       // Quiesce with a stash record that cannot move: idle must rise, and a seed write is REJECTED
