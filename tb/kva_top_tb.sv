@@ -261,7 +261,6 @@ module kva_top_tb;
   function automatic void accept(request_c request);
     bit [3:0] target;
     int fanin;
-    request.accepted = 1;
     request.accept_cycle = cycle;
     accepted_requests++;
     registers.requests++;
@@ -272,7 +271,6 @@ module kva_top_tb;
       request.echo_key = request.key;
       request.echo_job = request.job;
       if (fanin == 0) begin
-        request.top_made_reject = 1;
         void'(board.sent(request.slice, request.pipe, request.key, request.job, request.lanes, 1, 1));
       end else begin
         void'(board.sent(request.slice, request.pipe, request.key, request.job, request.lanes, fanin, 0));
@@ -281,7 +279,6 @@ module kva_top_tb;
       request.expect_kind = EXPECT_RESERVED;
       request.echo_key = request.key;
       request.echo_job = request.job;
-      request.top_made_reject = 1;
     end else begin
       target = request.key[11:8];
       request.expect_kind = EXPECT_CONFIG;

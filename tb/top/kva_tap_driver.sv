@@ -10,7 +10,6 @@ module kva_tap_driver (
   localparam realtime PERIOD_NS = 40.0;
 
   bit abort_scan;
-  int steps;
   int tdo_faults;
   realtime update_time;   // rising edge of tck that enters Update-DR
   event updated;
@@ -20,7 +19,6 @@ module kva_tap_driver (
     tms = 1'b1;
     tdi = 1'b0;
     abort_scan = 1'b0;
-    steps = 0;
     tdo_faults = 0;
     update_time = 0;
   end
@@ -44,7 +42,6 @@ module kva_tap_driver (
     tdi = tdi_value;
     @(posedge tck);
     tdo_value = tdo;
-    steps++;
   endtask
 
   // A step outside Shift-IR and Shift-DR, where tdo is low
@@ -56,10 +53,6 @@ module kva_tap_driver (
     end
   endtask
 
-  task automatic idle(input int cycles);
-    repeat (cycles) quiet_step(1'b0);
-  endtask
-
   // FIVE TMS ONES, THEN RUN-TEST/IDLE
   task automatic reset_by_tms();
     repeat (5) quiet_step(1'b1);
@@ -67,9 +60,8 @@ module kva_tap_driver (
   endtask
 
   // SCAN FROM RUN-TEST/IDLE BACK TO RUN-TEST/IDLE
-  // Returns early, in any state, when abort_scan is set; the caller then resets the TAP.
   task automatic scan(input bit instruction, input int width, input bit [127:0] data_in,
-                      output bit [127:0] data_out, output bit aborted);
+                      output bit [127:0] data_out);
     bit bit_out;
     data_out = '0;
     quiet_step(1'b1);
@@ -88,24 +80,16 @@ module kva_tap_driver (
       -> updated;
     end
     quiet_step(1'b0);
-    aborted = abort_scan;
   endtask
 
   task automatic shift_ir(input bit [3:0] code, output bit [3:0] captured);
     bit [127:0] out;
-    bit aborted;
-    scan(1'b1, 4, {124'b0, code}, out, aborted);
+    scan(1'b1, 4, {124'b0, code}, out);
     captured = out[3:0];
   endtask
 
   task automatic shift_dr(input int width, input bit [127:0] data_in, output bit [127:0] data_out);
-    bit aborted;
-    scan(1'b0, width, data_in, data_out, aborted);
-  endtask
-
-  // WAIT FOR THE FALLING EDGE THAT STARTS A CYCLE
-  task automatic sync_negedge();
-    @(negedge tck);
+    scan(1'b0, width, data_in, data_out);
   endtask
 
 endmodule

@@ -54,22 +54,18 @@ package kva_top_bench_pkg;
     bit config_check;
     bit [2:0] config_status;
     bit [31:0] config_data;
-    bit top_made_reject;
     int job_entry_check;
     int slice;
     longint accept_cycle;
     longint result_cycle;
-    bit accepted;
     bit done;
     bit [2:0] result_status;
     bit [6:0] result_count;
     bit [127:0] result_lanes;
 
     function new();
-      accepted = 0;
       done = 0;
       config_check = 0;
-      top_made_reject = 0;
       job_entry_check = -1;
       slice = -1;
     endfunction
