@@ -143,6 +143,7 @@ package kva_slice_bench_pkg;
 
     // Counts
     longint accepted_updates;
+    longint updates_in_flight;       // accepted since the last reset, result not yet taken
     longint applied_total;
     longint overflow_total;
     longint last_request_cycle;
@@ -263,6 +264,7 @@ package kva_slice_bench_pkg;
       begin
         kva_ref_update update;
         update = board.result(int'(vif.res_pipe), vif.res_status, int'(vif.res_count), vif.res_key, vif.res_job, vif.res_lanes);
+        updates_in_flight--;
         if (vif.res_status == REF_OVERFLOW) begin
           overflow_total++;
         end else begin
@@ -385,6 +387,12 @@ package kva_slice_bench_pkg;
         fail("req_ready high with bist_en high");
       end
 
+      // Idle read as the top reads it, from the third cycle after the last request, means every result is out
+      if (vif.idle === 1'b1 && reset_edges == 0 && !sweep_expected && cycle >= last_request_cycle + 3 &&
+          updates_in_flight > 0) begin
+        fail($sformatf("idle high with %0d updates still without a result", updates_in_flight));
+      end
+
       reset_now = want_reset;
       vif.rst_n = !reset_now;
 
@@ -444,6 +452,7 @@ package kva_slice_bench_pkg;
             resend_map[update.serial] = 1;
           end
           accepted_updates++;
+          updates_in_flight++;
           last_request_cycle = cycle;
           if (verbose) begin
             $display("[%0d] request key %h job %h fanin %0d pipe %0d lanes %h", cycle, presented.key, presented.job,
@@ -709,6 +718,7 @@ package kva_slice_bench_pkg;
       board.reset_slice(slice);
       registers.reset_slice(slice);
       resend_map.delete();
+      updates_in_flight = 0;
       command_waiting = 0;
       step(cycles);
       want_reset = 0;
@@ -899,18 +909,36 @@ package kva_slice_bench_pkg;
       finish_records();
     endtask
 
-    // Fill both candidates of a pair of slots with two records; returns them
+    // A key whose candidates can hold no live record of the model
+    function logic [47:0] unused_key(logic [7:0] job);
+      logic [47:0] key;
+      for (int tries = 0; tries < 100000; tries++) begin
+        key = random_key();
+        if (board.candidate_use[slice][slot0_of(key, job)] == 0 && board.candidate_use[slice][slot1_of(key, job)] == 0) begin
+          return key;
+        end
+      end
+      fail("no key with both candidates free");
+      return key;
+    endfunction
+
+    // Fill both candidates of a pair of slots with two records whose other candidates are free,
+    // so that a chain started on the pair ends after its first eviction; returns them. A filler
+    // in the second record's way-0 slot sends it to way 1 and is then completed.
     task occupy_pair(logic [7:0] job, int slot0, int slot1, int fanin,
                                output logic [47:0] first, output logic [47:0] second);
         logic [47:0] filler;
-      first = find_key(job, slot0, -1);
+      do begin
+        first = find_key(job, slot0, -1);
+      end while (slot1_of(first, job) == slot1 || board.candidate_use[slice][slot1_of(first, job)] != 0);
       update_expect(first, job, random_lanes(0), fanin, REF_ACCUMULATED, 1, "occupy way 0");
-      second = find_key(job, -1, slot1);
-      if (slot0_of(second, job) != slot0) begin
-        filler = find_key(job, slot0_of(second, job), -1);
-        update_expect(filler, job, random_lanes(0), 2, REF_ACCUMULATED, 1, "filler");
-      end
+      do begin
+        second = find_key(job, -1, slot1);
+      end while (slot0_of(second, job) == slot0 || board.candidate_use[slice][slot0_of(second, job)] != 0);
+      filler = find_key(job, slot0_of(second, job), -1);
+      update_expect(filler, job, random_lanes(0), 2, REF_ACCUMULATED, 1, "filler");
       update_expect(second, job, random_lanes(0), fanin, REF_ACCUMULATED, 1, "occupy way 1");
+      update_expect(filler, job, random_lanes(0), 2, REF_COMPLETE, 2, "filler completed");
     endtask
 
     // Kick limits 0 and 31, stash full, OVERFLOW and resend (cases slice_kick_limit_0 and slice_kick_limit_31)
@@ -959,12 +987,15 @@ package kva_slice_bench_pkg;
         finish_records();
       end
 
-      // Kick limit 0: eight new keys back to back fill the stash without kick queue entries, the next overflows
+      // Kick limit 0: eight new keys back to back fill the stash without kick queue entries, the next
+      // overflows. The drain stays stopped until a slot is freed, so the stash records keep the age
+      // order in which they were placed.
       set_kick_limit(0);
+      want_quiesce = 1;
       keys[0] = random_key();
       slot0 = slot0_of(keys[0], 8'h31);
       slot1 = slot1_of(keys[0], 8'h31);
-      for (int i = 1; i < 11; i++) begin
+      for (int i = 1; i < 12; i++) begin
         keys[i] = find_key(8'h31, slot0, slot1);
       end
       update_expect(keys[0], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "first of the pair");
@@ -1006,19 +1037,42 @@ package kva_slice_bench_pkg;
       step(10);
       check_statistics(2, 12, 8, "resend spilled");
 
-      // A slot frees, and the stash drain moves one record into it
+      // Every stash record but keys 5 and 10 completes, so key 5 is the oldest, and key 11 is placed last
+      for (int i = 3; i < 10; i++) begin
+        if (i == 5) begin
+          continue;
+        end
+        for (int n = 3; n <= 8; n++) begin
+          update_expect(keys[i], 8'h31, random_lanes(0), 8, n == 8 ? REF_COMPLETE : REF_ACCUMULATED, n, "complete a stash record");
+        end
+      end
+      update_expect(keys[11], 8'h31, random_lanes(0), 8, REF_ACCUMULATED, 1, "new key into a freed stash entry");
+      step(10);
+      check_statistics(2, 13, 3, "six stash records completed and one new key spilled");
+
+      // A slot frees, and once the drain runs it moves the oldest stash record, key 5, into it
       for (int n = 3; n <= 8; n++) begin
         update_expect(keys[0], 8'h31, random_lanes(0), 8, n == 8 ? REF_COMPLETE : REF_ACCUMULATED, n, "complete a slot record");
       end
+      step(10);
+      check_statistics(2, 13, 3, "no drain while quiesce is high");
+      want_quiesce = 0;
       step(40);
       read_register(REF_REG_RECORDS, value);
-      check_statistics(2, 12, 7, "a slot freed and the stash drain moved one record into it");
+      check_statistics(2, 13, 2, "a slot freed and the stash drain moved one record into it");
+      want_quiesce = 1;
+      for (int n = 3; n <= 8; n++) begin
+        update_expect(keys[5], 8'h31, random_lanes(0), 8, n == 8 ? REF_COMPLETE : REF_ACCUMULATED, n, "complete the oldest stash record");
+      end
+      step(10);
+      check_statistics(2, 13, 2, "the oldest stash record was the one moved to the slot");
+      want_quiesce = 0;
 
       // Updates to a key that is being spilled, and to the other records, right behind it
       spare = find_key(8'h31, slot0, slot1);
       void'(send(spare, 8'h31, random_lanes(0), 8, 0));
       void'(send(spare, 8'h31, random_lanes(0), 8, 1));
-      for (int i = 1; i < 11; i++) begin
+      for (int i = 1; i < 12; i++) begin
         if (board.is_live(keys[i], 8'h31)) begin
           void'(send(keys[i], 8'h31, random_lanes(0), 8, 2));
         end
@@ -1068,15 +1122,13 @@ package kva_slice_bench_pkg;
         logic [31:0] kicks_before;
         logic [31:0] spills_before;
         logic [31:0] stash_before;
-        newcomer = random_key();
+        newcomer = unused_key(8'h36);
         occupy_pair(8'h36, slot0_of(newcomer, 8'h36), slot1_of(newcomer, 8'h36), 4, first, second);
         read_statistics(kicks_before, spills_before, stash_before);
         update_expect(newcomer, 8'h36, random_lanes(0), 4, REF_ACCUMULATED, 1, "chain start");
         step(100);
-        read_statistics(value, spills_before, stash_before);
-        if (value < kicks_before + 1) begin
-          fail("a chain made no eviction");
-        end
+        check_statistics(int'(kicks_before) + 1, int'(spills_before), int'(stash_before),
+                         "a chain whose evicted record finds its other slot free ends after one eviction");
         update_expect(first, 8'h36, random_lanes(0), 4, REF_ACCUMULATED, 2, "moved resident found");
         update_expect(second, 8'h36, random_lanes(0), 4, REF_ACCUMULATED, 2, "moved resident found");
       end
@@ -1129,9 +1181,9 @@ package kva_slice_bench_pkg;
           logic [31:0] spills_after;
 
           // Two residents one update from completion, then a key that evicts one of them
-          newcomer = random_key();
+          newcomer = unused_key(8'h41);
           occupy_pair(8'h41, slot0_of(newcomer, 8'h41), slot1_of(newcomer, 8'h41), 2, first, second);
-          other_new = random_key();
+          other_new = unused_key(8'h42);
           occupy_pair(8'h42, slot0_of(other_new, 8'h42), slot1_of(other_new, 8'h42), 6, other_first, other_second);
           step(4);
           read_statistics(kicks_before, spills_before, value);
@@ -1150,16 +1202,16 @@ package kva_slice_bench_pkg;
           wait_all_answered();
           step(60);
 
-          // Two misses on full pairs: at limit 0 both spill at once, otherwise each starts a chain
-          // that evicts at least once and at most the limit
+          // Two misses on full pairs: at limit 0 both spill at once. Otherwise each starts a chain
+          // whose evicted record finds its other slot free, or completes while homeless.
           read_statistics(kicks_after, spills_after, value);
           if (limits[l] == 0 && (kicks_after != kicks_before || spills_after != spills_before + 2)) begin
             fail($sformatf("limit 0, gap %0d: KICKS rose by %0d and SPILLS by %0d, expected 0 and 2", gap,
                            kicks_after - kicks_before, spills_after - spills_before));
           end
-          if (limits[l] > 0 && (kicks_after < kicks_before + 2 || kicks_after > kicks_before + 2 * limits[l])) begin
-            fail($sformatf("limit %0d, gap %0d: KICKS rose by %0d for two chains, expected 2 to %0d", limits[l], gap,
-                           kicks_after - kicks_before, 2 * limits[l]));
+          if (limits[l] > 0 && (kicks_after != kicks_before + 2 || spills_after != spills_before)) begin
+            fail($sformatf("limit %0d, gap %0d: KICKS rose by %0d and SPILLS by %0d for two chains, expected 2 and 0",
+                           limits[l], gap, kicks_after - kicks_before, spills_after - spills_before));
           end
 
           // The completed pair is gone, the rest is found once
@@ -1175,7 +1227,7 @@ package kva_slice_bench_pkg;
       end
 
       // Chains started back to back on many pairs. Every newcomer has both candidates full, so each
-      // of its results with count 1 started a chain of one to three evictions.
+      // of its results with count 1 started a chain, which ends after one eviction.
       set_kick_limit(3);
       for (int round = 0; round < 4; round++) begin
         logic [47:0] newcomers [6];
@@ -1186,12 +1238,18 @@ package kva_slice_bench_pkg;
         logic [31:0] spills_after;
         int chains;
         for (int i = 0; i < 6; i++) begin
-          newcomers[i] = random_key();
+          newcomers[i] = unused_key(8'h44);
           occupy_pair(8'h44, slot0_of(newcomers[i], 8'h44), slot1_of(newcomers[i], 8'h44), 5, first, second);
         end
         read_statistics(kicks_before, spills_before, value);
+        // In the second and fourth rounds two groups of three, so that the third chain of a group
+        // starts once with each toggle value
         for (int i = 0; i < 6; i++) begin
           tries[i] = send(newcomers[i], 8'h44, random_lanes(2), 5, i % 4);
+          if (round % 2 == 1 && i == 2) begin
+            wait_all_answered();
+            step(20);
+          end
         end
         for (int i = 0; i < 6; i++) begin
           tries[6 + i] = send(newcomers[i], 8'h44, random_lanes(2), 5, (i + 1) % 4);
@@ -1205,8 +1263,7 @@ package kva_slice_bench_pkg;
             chains++;
           end
         end
-        if (chains == 0 || kicks_after < kicks_before + chains || kicks_after > kicks_before + 3 * chains ||
-            spills_after > spills_before + chains) begin
+        if (chains == 0 || kicks_after != kicks_before + chains || spills_after != spills_before) begin
           fail($sformatf("%0d chains at limit 3 made %0d evictions and %0d spills", chains, kicks_after - kicks_before,
                          spills_after - spills_before));
         end
@@ -1455,7 +1512,9 @@ package kva_slice_bench_pkg;
       step(8);
       want_bist_start = 1;
       step(1);
-      want_bist_start = 0;
+      if (!aborted) begin
+        want_bist_start = 0;
+      end
       step(2);
       board.clear_slice(slice);
       sweep_expected = 1;
@@ -1472,6 +1531,9 @@ package kva_slice_bench_pkg;
           step();
           waited++;
         end
+
+        // In the aborted run bist_start stays high through the sweep, which only its rise starts
+        want_bist_start = 0;
         if (!first.accepted) begin
           fail("the request waiting at the end of the sweep was not taken in the first ready cycle");
         end
@@ -1514,6 +1576,7 @@ package kva_slice_bench_pkg;
           board.reset_slice(slice);
           registers.reset_slice(slice);
           resend_map.delete();
+          updates_in_flight = 0;
           command_waiting = 0;
           ignored = new();
           ignored.set(1, REF_REG_KICK_LIMIT, 32'd3, 0);
@@ -1647,6 +1710,7 @@ package kva_slice_bench_pkg;
       reset_edges = 0;
       sweep_expected = 0;
       accepted_updates = 0;
+      updates_in_flight = 0;
       applied_total = 0;
       overflow_total = 0;
       last_request_cycle = 0;
