@@ -70,7 +70,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -82,8 +82,10 @@
       "+test=tap",
       "+test=reset_core",
       "+test=reset_tap",
-      "+test=reset_both"
-    ]
+      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/kva_ref_pkg.sv",

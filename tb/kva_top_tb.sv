@@ -1703,6 +1703,11 @@ module kva_top_tb;
     registers = new();
 
     // both resets from power-up, for their minimum lengths
+    // Both resets fall just after time 0, so the simulator sees an edge on the asynchronous
+    // clears whatever value a random start gave the pins.
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    #0.001;
     rst_n = 1'b0;
     trst_n = 1'b0;
     core_in_reset = 1'b1;
