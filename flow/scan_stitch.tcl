@@ -60,7 +60,7 @@ if {$total < $chains} {
 }
 
 # ORDER BY LOCATION
-# Reversing a stretch of a chain (two-opt, within a window of 60 cells) shortens its hops, with the chain's ports held as its ends. The square of
+# Reversing a stretch of a chain (two-opt, within a window of 60 cells, three passes) shortens its hops, with the chain's ports held as its ends. The square of
 # each hop is counted, so that one long hop costs more than several short ones, and a change of
 # clock branch costs as much as a hop of 15 um, since it takes a lockup latch.
 proc pin_centre {name} {
@@ -76,7 +76,7 @@ proc untangle {cells start end} {
   set path [concat [list $start] $cells [list $end]]
   set last [expr {[llength $path] - 2}]
   set better 1
-  while {$better} {
+  for {set pass 0} {$better && $pass < 3} {incr pass} {
     set better 0
     for {set i 1} {$i < $last} {incr i} {
       set before [lindex $path [expr {$i - 1}]]
@@ -112,15 +112,26 @@ proc excess {way i j limit} {
 }
 # A run of up to 40 cells on one side of a long hop, with short hops inside it, is moved into
 # the gap where it adds least, either way round. A run is moved only where the length of hops
-# beyond the limit falls, so the search ends. It works from the end of the way, where the
-# cells left behind gather.
+# beyond the limit falls. It works from the end of the way, where the cells left behind
+# gather, and gives up after 300 long hops, which only separate groups of registers (the
+# top's margin and spine) leave. Only gaps next to cells near the run's end at the long hop
+# are tried.
 proc relocate {way limit} {
-  for {set i [expr {[llength $way] - 1}]} {$i > 0} {incr i -1} {
+  set tries 0
+  for {set i [expr {[llength $way] - 1}]} {$i > 0 && $tries < 300} {incr i -1} {
     if {[excess $way [expr {$i - 1}] $i $limit] == 0} {
       continue
     }
+    incr tries
     set done 0
     foreach side {after before} {
+      set fixed [lindex $way [expr {$side eq "after" ? $i : $i - 1}]]
+      set near {}
+      for {set p 0} {$p < [llength $way]} {incr p} {
+        if {[hop [lindex $way $p] $fixed] <= $limit} {
+          lappend near $p
+        }
+      }
       for {set length 1} {$length <= 40 && !$done} {incr length} {
         if {$side eq "after"} {
           set first $i
@@ -135,41 +146,49 @@ proc relocate {way limit} {
         if {$length > 1 && [excess $way [expr {$side eq "after" ? $last - 1 : $first}] [expr {$side eq "after" ? $last : $first + 1}] $limit] > 0} {
           break
         }
-        set run [lrange $way $first $last]
-        set rest [lreplace $way $first $last]
-        set freed [expr {[excess $way [expr {$first - 1}] $first $limit] + [excess $way $last [expr {$last + 1}] $limit] - [excess $rest [expr {$first - 1}] $first $limit]}]
+        set joined [expr {$first > 0 && $last + 1 < [llength $way] ? max(0, [hop [lindex $way [expr {$first - 1}]] [lindex $way [expr {$last + 1}]]] - $limit) : 0}]
+        set freed [expr {[excess $way [expr {$first - 1}] $first $limit] + [excess $way $last [expr {$last + 1}] $limit] - $joined}]
         if {$freed <= 0} {
           continue
         }
+        set run [lrange $way $first $last]
+        set rest [lreplace $way $first $last]
         set best -1
         set best_cost 0
-        for {set j 0} {$j <= [llength $rest]} {incr j} {
-          foreach turned {0 1} {
-            set piece [expr {$turned ? [lreverse $run] : $run}]
-            set in [expr {$j > 0 ? [hop [lindex $rest [expr {$j - 1}]] [lindex $piece 0]] : 0}]
-            set out [expr {$j < [llength $rest] ? [hop [lindex $piece end] [lindex $rest $j]] : 0}]
-            if {$in > $limit || $out > $limit || $freed + [excess $rest [expr {$j - 1}] $j $limit] <= 0} {
+        foreach p $near {
+          if {$p >= $first && $p <= $last} {
+            continue
+          }
+          set q [expr {$p > $last ? $p - $length : $p}]
+          foreach j [list $q [expr {$q + 1}]] {
+            if {$j < 0 || $j > [llength $rest]} {
               continue
             }
-            set cost [expr {$in + $out - ($j > 0 && $j < [llength $rest] ? [hop [lindex $rest [expr {$j - 1}]] [lindex $rest $j]] : 0)}]
-            if {$best < 0 || $cost < $best_cost} {
-              set best $j
-              set best_cost $cost
-              set best_piece $piece
+            foreach turned {0 1} {
+              set piece [expr {$turned ? [lreverse $run] : $run}]
+              set in [expr {$j > 0 ? [hop [lindex $rest [expr {$j - 1}]] [lindex $piece 0]] : 0}]
+              set out [expr {$j < [llength $rest] ? [hop [lindex $piece end] [lindex $rest $j]] : 0}]
+              if {$in > $limit || $out > $limit || $freed + [excess $rest [expr {$j - 1}] $j $limit] <= 0} {
+                continue
+              }
+              set cost [expr {$in + $out - ($j > 0 && $j < [llength $rest] ? [hop [lindex $rest [expr {$j - 1}]] [lindex $rest $j]] : 0)}]
+              if {$best < 0 || $cost < $best_cost} {
+                set best $j
+                set best_cost $cost
+                set best_piece $piece
+              }
             }
           }
         }
         if {$best >= 0} {
           set way [linsert $rest $best {*}$best_piece]
           set done 1
+          set i [expr {($best <= $first ? $first + $length : $first) + 1}]
         }
       }
       if {$done} {
         break
       }
-    }
-    if {$done} {
-      set i [llength $way]
     }
   }
   return $way
@@ -180,6 +199,20 @@ set extra [expr {$total % $chains}]
 set sizes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   lappend sizes [expr {$base + ($chain < $extra ? 1 : 0)}]
+}
+# Keys of the buckets on the square ring at a given distance around a bucket.
+proc ring_keys {cx cy ring} {
+  if {$ring == 0} {
+    return [list "$cx $cy"]
+  }
+  set keys {}
+  for {set bx [expr {$cx - $ring}]} {$bx <= $cx + $ring} {incr bx} {
+    lappend keys "$bx [expr {$cy - $ring}]" "$bx [expr {$cy + $ring}]"
+  }
+  for {set by [expr {$cy - $ring + 1}]} {$by < $cy + $ring} {incr by} {
+    lappend keys "[expr {$cx - $ring}] $by" "[expr {$cx + $ring}] $by"
+  }
+  return $keys
 }
 set bucket [expr {10 * $dbu}]
 set grid {}
@@ -195,22 +228,19 @@ while {$left > 0} {
   set best {}
   set best_cost 0
   for {set ring 0} {[llength $best] == 0 || ($ring - 1) * $bucket <= $best_cost + 5 * $dbu} {incr ring} {
-    for {set bx [expr {$cx - $ring}]} {$bx <= $cx + $ring} {incr bx} {
-      for {set by [expr {$cy - $ring}]} {$by <= $cy + $ring} {incr by} {
-        set key "$bx $by"
-        if {max(abs($bx - $cx), abs($by - $cy)) != $ring || ![dict exists $grid $key]} {
-          continue
+    foreach key [ring_keys $cx $cy $ring] {
+      if {![dict exists $grid $key]} {
+        continue
+      }
+      foreach cell [dict get $grid $key] {
+        set cost [expr {abs([lindex $cell 1] - [lindex $here 1]) + abs([lindex $cell 2] - [lindex $here 2])}]
+        if {[lindex $cell 3] eq [lindex $here 3]} {
+          set cost [expr {$cost - 5 * $dbu}]
         }
-        foreach cell [dict get $grid $key] {
-          set cost [expr {abs([lindex $cell 1] - [lindex $here 1]) + abs([lindex $cell 2] - [lindex $here 2])}]
-          if {[lindex $cell 3] eq [lindex $here 3]} {
-            set cost [expr {$cost - 5 * $dbu}]
-          }
-          if {[llength $best] == 0 || $cost < $best_cost} {
-            set best $cell
-            set best_cost $cost
-            set best_key $key
-          }
+        if {[llength $best] == 0 || $cost < $best_cost} {
+          set best $cell
+          set best_cost $cost
+          set best_key $key
         }
       }
     }
