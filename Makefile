@@ -4,7 +4,7 @@ LEVELS := kva_slice kva_top
 BUILD := build
 
 include tools/tools.mk
--include tools/sim.mk
+include tools/sim.mk
 include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
@@ -14,3 +14,38 @@ all: place
 
 clean-build:
 	rm -rf $(BUILD)/kva_slice $(BUILD)/kva_top
+
+# LANDING CHECK
+# Function checks at both levels, the flow through detailed placement, the early sign-off on
+# each placed layout, then the project's own checks.
+CI_OUT := $(BUILD)/ci
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks
+ci: tool-check ci-function ci-flow ci-early ci-checks
+
+ci-function:
+	signoff run signoff/kva_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_slice_function
+	signoff run signoff/kva_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_top_function
+
+ci-flow: place-kva_slice abstract-kva_slice place-kva_top
+
+ci-early: ci-flow
+	signoff run signoff/kva_slice.toml --early $(BUILD)/kva_slice/placed.def --out $(CI_OUT)/kva_slice_early
+	signoff run signoff/kva_top.toml --early $(BUILD)/kva_top/placed.def --out $(CI_OUT)/kva_top_early
+
+ci-checks: ci-flow xcheck check-slack-kva_slice check-slack-kva_top equiv-kva_slice equiv-kva_top
+
+# PLACED SLACK
+# Negative setup slack at placement fails unless signoff/pending lists it under the level's
+# own key (LEVEL_placed_setup).
+.PHONY: check-slack-kva_slice check-slack-kva_top
+check-slack-%:
+	@report=$(BUILD)/$*/reports/timing_placed.rpt; \
+	  wns=$$(awk '/^worst slack max/ {print $$4; exit}' $$report); \
+	  if [ -z "$$wns" ]; then echo "$*: no worst slack in $$report"; exit 1; fi; \
+	  echo "$*: placed worst setup slack $$wns ps"; \
+	  if awk -v w="$$wns" 'BEGIN {exit !(w < 0)}'; then \
+	    grep -q "^$*_placed_setup " signoff/pending || { echo "$*: negative slack not listed in signoff/pending"; exit 1; }; \
+	    echo "$*: listed in signoff/pending"; \
+	  fi
