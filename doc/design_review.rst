@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had not written it
-and who read only the requirements and the plan. They worked concrete cases
-through it and reported only faults they could show. A second review of the
-interface decisions found three more cases (S1 to S3). Every fix below is in the
-plan or the interface specification.
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it and keeping only faults that a case could
+show. A second review found three more cases (S1 to S3). Every fix below is in
+the plan or the interface specification. Bench runs are named by their
+plusargs (slice bench ``+test=onebank``, top bench ``+test=mbist``).
 
 .. list-table::
    :header-rows: 1
@@ -19,37 +19,37 @@ plan or the interface specification.
      - With every key in one bank, per-bank write queues fill while the bank is read every cycle. ACC cannot stall, so a commit finds its queue full and a record is lost
      - high
      - One write queue of 8 entries for all banks, coalescing by bank and index, draining two a cycle. READ holds unless an entry is free for the operation and every one after READ
-     - pipeline model (write queue reservation, data). Slice bench run with every key in one bank at full rate
+     - pipeline model (write queue reservation, data). Slice bench ``+test=onebank``, every key in one bank at full rate
    * - R2
      - Stash records never leave, so the stash fills in about 1 us at 45% occupancy and a fifth of new keys overflow
      - high
      - Kick queue of four chains, stash only for records past the kick limit, drain of stash records in free cycles. OVERFLOW means resend and is not a sustained update
-     - slice bench workload run (updates a kcycle, stash use), runs at kick limit 0 and 31
+     - slice bench ``+test=workload`` (updates a kcycle, stash use) and ``+test=kicks`` (kick limit 0 and 31)
    * - R3
      - A kicked record completes before its reinsert, its kick register is freed and reused by another chain, and the old reinsert moves the new chain's record to a slot where it is never looked up
      - high
      - A chain owns its entry until its last reinsert commits. A record that completes while homeless is marked dead and its reinsert frees entry and reservation
-     - pipeline model (ownership, generation check). Slice bench run X for the sequence
+     - pipeline model (ownership, generation check). Slice bench ``+test=chains``, the homeless record completing at gaps of 0 to 9 cycles before its reinsert
    * - R4
      - REJECTED answers made by the top and configuration answers had no input on the 8:1 result arbiter
      - medium
      - 9:1 result arbiter a pipe with a top result queue. Slice answers return on the slice result bus
-     - message model. Top bench run Y with REJECTED and configuration answers on every pipe
+     - message model. Top bench ``+test=reject`` and ``+test=config`` on every pipe
    * - R5
      - A seed write is accepted while an update hashed with the old seed is in flight, and the record is stored where it can no longer be found. The select seed had no guard
      - medium
      - Seeds are written only with the slice idle and, for the select seed, every slice empty and nothing past ingress. New requests are held meanwhile
-     - message model (record in one slice only, seed write only to an idle slice). Top bench runs for a seed write with an update in flight and with records held
+     - message model (record in one slice only, seed write only to an idle slice). Top bench ``+test=config`` and slice bench ``+test=config``, a seed write with an update in flight and with records held
    * - R6
      - MBIST entry under traffic lets operations use SRAMs driven by the engine. Mode and run resolve a cycle apart. Stash, kick queue and write queue survive the exit
      - high
      - Entry and exit sequenced in the ``clk`` domain from one synchronized request bit, with drain, 8-cycle waits and a full clearing sweep on every exit. ``bist_en`` multicycle backed by an assertion. Done rises after the last fail flag settles
-     - message model (nothing reaches a slice under test). Top bench runs for MBIST in mid-traffic, abort by ``trst_n`` and traffic after exit
+     - message model (nothing reaches a slice under test). Top bench ``+test=mbist`` (mid-traffic start, abort by ``trst_n``, traffic after exit) and ``+test=reset_tap``
    * - R7
      - A scanned mode register in the chains takes chain data on the first shift edge and switches the clocks back in mid-shift
      - medium
      - The TAP's MODE instruction selects the test mode. The TAP is not scanned, stays on ``tck`` and is cleared only by ``trst_n``
-     - top bench run Y for MODE. Scan shift simulation of every chain. Shift mode timing
+     - top bench ``+test=tap`` for MODE. The scan shift simulation of every chain and shift-mode timing are not built yet
    * - R8
      - Scaling an earlier measurement gave far more drop than the top's share
      - high
@@ -89,19 +89,19 @@ plan or the interface specification.
      - With one kick register busy 15% to 40% of the time, new keys skipped eviction and went straight to the stash
      - medium
      - Kick queue of four chains, each with its own stash reservation. OVERFLOW only when no entry or reservation is free
-     - pipeline model (two chains at once). Slice workload run with kick and spill counters
+     - pipeline model (two chains at once). Slice bench ``+test=chains`` and ``+test=workload`` with kick and spill counters
    * - S1
      - A stash record whose candidates are both full is retried in every free cycle, so the slice never becomes idle and MBIST entry and seed writes wait forever
      - high
      - ``quiesce`` stops the stash drain and ``idle`` ignores stash records. A seed write then answers REJECTED because records remain
-     - pipeline model (quiesce reaches idle from every state). Slice bench run X with a stash record that cannot move
+     - pipeline model (quiesce reaches idle from every state). Slice bench ``+test=config`` with a stash record that cannot move
    * - S2
      - A clearing sweep started in the cycle ``bist_en`` falls writes the SRAMs while their multiplexers settle under the multicycle exception
      - medium
      - The sequencer waits 8 cycles after dropping ``bist_en`` and starts the sweep with a ``bist_start`` pulse
-     - top bench run Y with the ``bist_en`` assertion. Slice bench run X for the sweep after MBIST
+     - top bench ``+test=mbist`` with the sequencer's ``bist_en`` assertions. Slice bench ``+test=mbist`` for the sweep after MBIST
    * - S3
      - A fan-in 1 update on a miss was stored as a new record, which then never completes
      - medium
      - A miss with fan-in 1 answers COMPLETE with count 1 and changes nothing, even with both candidates full
-     - pipeline model (fan-in 1 never stored). Slice bench run X
+     - pipeline model (fan-in 1 never stored). Slice bench ``+test=repeat`` and ``+test=kicks`` (fan-in 1 with both candidates full)
