@@ -22,6 +22,8 @@ set_output_delay {*}$clk_ports -min 0 [concat $request_outputs $result_outputs $
 # SCAN PORTS
 set_input_delay {*}$clk_ports -max 340 $scan_inputs
 set_input_delay {*}$clk_ports -min 0 $scan_inputs
+set_output_delay {*}$clk_ports -max 340 $scan_outputs
+set_output_delay {*}$clk_ports -min 0 $scan_outputs
 # The chain ends in a lockup latch that launches on the falling edge, and scan_out carries
 # chain data only in shift, so outside shift nothing at the top reads it.
 set_false_path -to $scan_outputs
