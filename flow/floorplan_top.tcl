@@ -171,47 +171,120 @@ foreach name {tck tms tdi tdo trst_n scan_clk scan_en} {
 }
 puts $report [format "pins                  %9d, pipe and result pins over %.1f um of the south edge" [llength [$block getBTerms]] $span]
 
-# SOUTH MARGIN
-# The registers at the pipe and result pins are fenced in the south margin beside the pins, so
-# that the paths to the ports stay a few microns long.
-proc registers_at {net} {
+# UNIT REGIONS
+# The units of the spine centre (arrival and ingress registers, job table and configuration,
+# both crossbars, result capture, the memory test sequencer and the clock multiplexer) are
+# fenced in one box at the middle of the spine, and the TAP in a box at the west end beside its
+# pins. Registers and hand-placed cells join their unit by name. The netlist is flat, so a gate
+# joins a unit when every register that feeds it, or every register that it feeds, belongs to
+# that unit. The port registers are placed beside their pins ahead of global placement instead.
+set units [dict create \
+  centre {^(g_pipe\[[0-9]+\]\.u_(arrival|ingress)\.|g_request\[|u_config\.|g_slice\[[0-9]+\]\.u_capture\.|g_result\[[0-9]+\]\.u_port\.(u_arbiter\.|reset_q)|u_mbist_seq\.|u_clock_mux\.)} \
+  west {^u_tap\.}]
+interp recursionlimit {} 20000
+proc unit_of {inst} {
+  global units
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {unit pattern} $units {
+    if {[regexp $pattern $name]} {
+      return $unit
+    }
+  }
+  return none
+}
+proc signal_iterms {inst direction} {
   set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential]} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      foreach other [$inst getITerms] {
-        if {$other ne $iterm && [$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
-          foreach far [[$other getNet] getITerms] {
-            if {[[[$far getInst] getMaster] isSequential]} {
-              lappend found [$far getInst]
-            }
-          }
-        }
-      }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq $direction && [$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      lappend found $iterm
     }
   }
   return $found
 }
-set port_registers {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(pipe_|res_)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    foreach inst [registers_at [$bterm getNet]] {
-      dict set port_registers [$inst getName] $inst
+# Units of the registers, ports (port) and slices (slice) behind a gate's inputs or outputs,
+# through other gates. Tie cells add nothing.
+proc reach {inst direction} {
+  global reached
+  if {[dict exists $reached $direction $inst]} {
+    return [dict get $reached $direction $inst]
+  }
+  dict set reached $direction $inst {}
+  set found {}
+  set other [expr {$direction eq "INPUT" ? "OUTPUT" : "INPUT"}]
+  foreach iterm [signal_iterms $inst $direction] {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      lappend found port
+    }
+    foreach far [$net getITerms] {
+      if {[$far getIoType] ne $other} {
+        continue
+      }
+      set cell [$far getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock]} {
+        lappend found slice
+      } elseif {[$master isSequential]} {
+        lappend found [unit_of $cell]
+      } else {
+        lappend found {*}[reach $cell $direction]
+      }
     }
   }
+  set found [lsort -unique $found]
+  dict set reached $direction $inst $found
+  return $found
 }
-set region [odb::dbRegion_create $block south_margin]
-$region setRegionType EXCLUSIVE
-set low [expr {int(($start - 4.0) * $dbu)}]
-set high [expr {int(($start + $span + 4.0) * $dbu)}]
-odb::dbBox_create $region $low [expr {int($margin * $dbu)}] $high [expr {int(($south_y - 1.0) * $dbu)}]
-set group [odb::dbGroup_create $region south_margin]
-dict for {name inst} $port_registers {
-  $group addInst $inst
+set reached {INPUT {} OUTPUT {}}
+set members {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || ![llength [signal_iterms $inst OUTPUT]]} {
+    continue
+  }
+  set unit [unit_of $inst]
+  if {$unit eq "none" && ![$master isSequential]} {
+    foreach direction {INPUT OUTPUT} {
+      set found [reach $inst $direction]
+      if {[llength $found] == 1 && [dict exists $units $found]} {
+        set unit $found
+      }
+    }
+  }
+  if {$unit ne "none"} {
+    dict lappend members $unit $inst
+  }
 }
-puts $report [format "port registers        %9d in the south margin, %.1f to %.1f um" [dict size $port_registers] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+
+# The centre box is as tall as the spine's rows and as wide as its cells need at the density
+# below, which leaves room for repair. The west box holds the TAP at the same density.
+set unit_density 0.5
+set row_low [expr {$spine_low + 1.0}]
+set row_high [expr {$spine_high - 1.0}]
+set row_height [expr {$row_high - $row_low}]
+foreach unit {centre west} {
+  set area 0.0
+  foreach inst [dict get $members $unit] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  set box_width [grid_up [expr {$area / $unit_density / $row_height}] $grid]
+  if {$unit eq "centre"} {
+    set left [grid_down [expr {($width - $box_width) / 2}] 0 $grid]
+  } else {
+    set left [expr {$margin + 1.0}]
+  }
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {int($left * $dbu)}] [expr {int($row_low * $dbu)}] \
+    [expr {int(($left + $box_width) * $dbu)}] [expr {int($row_high * $dbu)}]
+  set group [odb::dbGroup_create $region $unit]
+  foreach inst [dict get $members $unit] {
+    $group addInst $inst
+  }
+  puts $report [format "region %-14s %9d cells, %.0f um2, box %.1f to %.1f um x %.1f to %.1f um" $unit \
+    [llength [dict get $members $unit]] $area $left [expr {$left + $box_width}] $row_low $row_high]
+}
 close $report
 
 write_db $build/1_floorplan.odb

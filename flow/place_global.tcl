@@ -7,70 +7,138 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_ROUTING_LAYERS)
 
-global_placement -timing_driven -density $::env(FLOW_PLACE_DENSITY) -pad_left 1 -pad_right 1
-
 # PORT REGISTERS
-# Registers fenced in a margin are moved right beside the pin that they serve, since the
-# placer puts them anywhere in the fence. In order of their pins, each takes the row of the
-# fence where it lands nearest its pin, on the site grid.
-proc pin_of {inst} {
-  foreach pin {D QN} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    foreach bterm [$net getBTerms] {
-      return $bterm
-    }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell ne $inst && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
-        foreach far [$cell getITerms] {
-          if {[$far getNet] ne "NULL" && [$far getNet] ne $net} {
-            foreach bterm [[$far getNet] getBTerms] {
-              return $bterm
+# The registers at the pipe and result pins stand in the south margin beside their pins before
+# global placement, fixed, so that the placer pulls the multiplexers of their queues to them.
+# The other entry of the same bit in a queue (head or tail) stands beside its partner, and the
+# queue's other registers and clock gates at the middle of its pins. In order of their pins,
+# each register takes the margin row where it lands nearest its pin, on the site grid and clear
+# of the tap cells, with a quarter of its width left free behind it for the gates.
+proc registers_at {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
+          foreach far [[$other getNet] getITerms] {
+            if {[[[$far getInst] getMaster] isSequential]} {
+              lappend found [$far getInst]
             }
           }
         }
       }
     }
   }
-  return NULL
+  return $found
 }
 set block [ord::get_db_block]
-set site [expr {int(0.054 * [$block getDbUnitsPerMicron])}]
-set row [expr {int(0.27 * [$block getDbUnitsPerMicron])}]
-set origin [[$block getCoreArea] xMin]
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  set wanted {}
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      set bterm [pin_of $inst]
-      if {$bterm ne "NULL"} {
-        lappend wanted [list [expr {[[$bterm getBBox] xCenter] - [[$inst getMaster] getWidth] / 2}] $inst]
+set targets {}
+set queues {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(pipe_|res_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set x [[$bterm getBBox] xCenter]
+  foreach inst [registers_at [$bterm getNet]] {
+    set name [$inst getName]
+    dict set targets $name $x
+    dict set targets [string map {head_q tail_q tail_q head_q} $name] $x
+    dict lappend queues [string range $name 0 [expr {[string last . $name] - 1}]] $x
+  }
+}
+dict for {queue pins} $queues {
+  dict set queues $queue [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+}
+set wanted {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $targets $name]} {
+    lappend wanted [list [dict get $targets $name] $inst]
+    continue
+  }
+  dict for {queue middle} $queues {
+    if {[string match "$queue.*" $name]} {
+      lappend wanted [list $middle $inst]
+    }
+  }
+}
+
+# Rows of the margin below the south slices, and the tap cells in them.
+set margin_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set margin_top [expr {min($margin_top, [[$inst getBBox] yMin])}]
+  }
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $margin_top} {
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+}
+set blocked {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && [dict exists $rows [$box yMin]]} {
+    dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set floor [tcl::mathfunc::min {*}[dict keys $rows]]
+set ends {}
+dict for {y row} $rows {
+  dict set ends $y [lindex $row 0]
+}
+proc clear_of_taps {y x width} {
+  global blocked rows
+  set site [lindex [dict get $rows $y] 3]
+  set origin [lindex [dict get $rows $y] 0]
+  set x [expr {$origin + ($x - $origin + $site - 1) / $site * $site}]
+  if {[dict exists $blocked $y]} {
+    foreach span [dict get $blocked $y] {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {$origin + ($high - $origin + $site - 1) / $site * $site}]
       }
     }
   }
-  set ends {}
-  for {set y [expr {[$box yMin] + 2 * $row}]} {$y + $row <= [$box yMax]} {incr y $row} {
-    dict set ends $y [$box xMin]
-  }
-  foreach entry [lsort -integer -index 0 $wanted] {
-    lassign $entry target inst
-    set best {}
-    dict for {y end} $ends {
-      set x [expr {$origin + (max($target, $end) - $origin + $site - 1) / $site * $site}]
-      set cost [expr {abs($x - $target) + ($y - [$box yMin])}]
-      if {![llength $best] || $cost < [lindex $best 0]} {
-        set best [list $cost $x $y]
-      }
+  return $x
+}
+set fixed {}
+foreach entry [lsort -integer -index 0 $wanted] {
+  lassign $entry target inst
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  dict for {y end} $ends {
+    set x [clear_of_taps $y [expr {max($target - $width / 2, $end)}] $width]
+    if {$x + $width > [lindex [dict get $rows $y] 1]} {
+      continue
     }
-    lassign $best cost x y
-    $inst setLocation $x $y
-    dict set ends $y [expr {$x + [[$inst getMaster] getWidth]}]
+    set cost [expr {abs($x + $width / 2 - $target) + 2 * ($y - $floor)}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $x $y]
+    }
   }
+  lassign $best cost x y
+  $inst setOrient [lindex [dict get $rows $y] 2]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict set ends $y [expr {$x + $width + $width / 4}]
+  lappend fixed $inst
+}
+puts "port registers placed beside their pins: [llength $fixed]"
+
+global_placement -timing_driven -density $::env(FLOW_PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# The port registers are freed again for sizing and legalization.
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
 }
 
 write_db $build/4_gplace.odb
