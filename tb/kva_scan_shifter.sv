@@ -1,0 +1,214 @@
+// Shifts a known stream through every scan chain and checks that each chain returns it.
+`timescale 1ns/1ps
+
+module kva_scan_shifter #(
+  parameter int CHAINS = 16
+) (
+  output logic shift_clock,
+  output logic [CHAINS-1:0] scan_in,
+  input logic [CHAINS-1:0] scan_out
+);
+
+  localparam realtime PERIOD_NS = 10.0;
+  localparam int WALK_BITS = 32;
+  localparam int EXTRA_BITS = 64;
+  localparam int SEARCH_CYCLES = 16;
+
+  // These start with their declarations, since the bench loads the chain list at time 0.
+  int length [CHAINS] = '{default: -1};   // flops of each chain from the chain list
+  int errors = 0;
+  int bits_checked = 0;
+  logic [CHAINS-1:0] samples [];
+
+  initial begin
+    shift_clock = 1'b0;
+    scan_in = '0;
+  end
+
+  // CHAIN LIST
+  // A chain's summary line gives its ports and flop count. Lockup latches open on the low
+  // phase behind the cell before them, so they add no shift cycle.
+  task automatic load_chains(input string path, input int port_offset);
+    int file;
+    int chain;
+    int port_in;
+    int port_out;
+    int flops;
+    int port;
+    string line;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $error("cannot read the chain list %s", path);
+      errors++;
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "chain %d scan_in[%d] scan_out[%d] flops %d", chain, port_in, port_out, flops) != 4) begin
+        continue;
+      end
+      port = port_in + port_offset;
+      if (port_in != port_out || port < 0 || port >= CHAINS || flops < 1) begin
+        $error("%s: chain %0d has ports %0d and %0d with %0d flops", path, chain, port_in, port_out, flops);
+        errors++;
+      end else if (length[port] >= 0) begin
+        $error("%s: scan_in[%0d] is listed twice", path, port);
+        errors++;
+      end else begin
+        length[port] = flops;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // PATTERN
+  // A walking one, a walking zero, then random bits, each with a phase and seed of its own
+  // chain, so that two chains crossed or swapped give different streams.
+  function automatic bit pattern(input int chain, input int index, input int unsigned seed);
+    int unsigned mix;
+    if (index < WALK_BITS) begin
+      return index == chain % WALK_BITS;
+    end
+    if (index < 2 * WALK_BITS) begin
+      return index - WALK_BITS != chain % WALK_BITS;
+    end
+    mix = seed ^ (chain * 32'h9E3779B1) ^ (index * 32'h85EBCA77);
+    mix = mix ^ (mix >> 15);
+    mix = mix * 32'h2C1B3C6D;
+    mix = mix ^ (mix >> 12);
+    mix = mix * 32'h297A2D39;
+    mix = mix ^ (mix >> 15);
+    return mix[31];
+  endfunction
+
+  // An SDFH cell has QN only, so a chain of an odd number of flops inverts.
+  function automatic bit expected(input int chain, input int cycle, input int delay, input bit invert,
+                                  input int unsigned seed);
+    return pattern(chain, cycle - delay, seed) ^ invert;
+  endfunction
+
+  // SHIFT
+  // Inputs change on the falling edge, outputs are sampled 1 ns before the rising edge, so
+  // the sample of cycle j holds the bit that entered at cycle j minus the chain's length.
+  task automatic shift(input int unsigned seed);
+    int longest;
+    int total;
+
+    longest = 0;
+    foreach (length[chain]) begin
+      longest = length[chain] > longest ? length[chain] : longest;
+    end
+    // The longest chain fills, then returns its own length of bits and more.
+    total = 2 * longest + 2 * WALK_BITS + EXTRA_BITS;
+    samples = new[total];
+
+    for (int cycle = 0; cycle < total; cycle++) begin
+      shift_clock = 1'b0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = pattern(chain, cycle, seed);
+      end
+      #(PERIOD_NS * 0.4);
+      samples[cycle] = scan_out;
+      #(PERIOD_NS * 0.1);
+      shift_clock = 1'b1;
+      #(PERIOD_NS * 0.5);
+    end
+    shift_clock = 1'b0;
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain(chain, seed);
+    end
+  endtask
+
+  // CHECK
+  task automatic check_chain(input int chain, input int unsigned seed);
+    int delay;
+    bit invert;
+    int mismatches;
+    int unknowns;
+    int first;
+    logic got;
+    logic first_got;
+    bit first_expected;
+    int found_delay;
+    bit found_invert;
+
+    delay = length[chain];
+    if (delay < 0) begin
+      $error("scan_in[%0d]: no chain in the chain list", chain);
+      errors++;
+      return;
+    end
+    invert = delay[0];
+    mismatches = 0;
+    unknowns = 0;
+    first = -1;
+    for (int cycle = delay; cycle < samples.size(); cycle++) begin
+      got = samples[cycle][chain];
+      if (got !== expected(chain, cycle, delay, invert, seed)) begin
+        mismatches++;
+        if ($isunknown(got)) begin
+          unknowns++;
+        end
+        if (first < 0) begin
+          first = cycle - delay;
+          first_got = got;
+          first_expected = expected(chain, cycle, delay, invert, seed);
+        end
+      end
+    end
+    bits_checked += samples.size() - delay;
+
+    if (mismatches == 0) begin
+      $display("chain scan_in[%0d] to scan_out[%0d]: %0d flops, %0s, %0d bits returned, pass",
+               chain, chain, delay, invert ? "inverting" : "not inverting", samples.size() - delay);
+      return;
+    end
+
+    // Search nearby delays and both polarities for the stream that the output does follow.
+    found_delay = -1;
+    found_invert = 1'b0;
+    for (int trial = delay - SEARCH_CYCLES; trial <= delay + SEARCH_CYCLES && found_delay < 0; trial++) begin
+      for (int polarity = 0; polarity < 2 && found_delay < 0; polarity++) begin
+        bit same;
+        if (trial < 1) begin
+          continue;
+        end
+        same = 1'b1;
+        for (int cycle = delay + SEARCH_CYCLES; cycle < samples.size() && same; cycle++) begin
+          same = samples[cycle][chain] === expected(chain, cycle, trial, polarity[0], seed);
+        end
+        if (same) begin
+          found_delay = trial;
+          found_invert = polarity[0];
+        end
+      end
+    end
+
+    $error("chain scan_in[%0d] to scan_out[%0d]: %0d of %0d bits wrong (%0d unknown), first at bit %0d (got %b, expected %b)",
+           chain, chain, mismatches, samples.size() - delay, unknowns, first, first_got, first_expected);
+    if (found_delay >= 0) begin
+      $display("  the output follows the input after %0d cycles, %0s, where the chain list gives %0d flops, %0s",
+               found_delay, found_invert ? "inverted" : "not inverted", delay, invert ? "inverted" : "not inverted");
+    end else begin
+      $display("  the output follows the input at no delay from %0d to %0d cycles in either polarity",
+               delay - SEARCH_CYCLES, delay + SEARCH_CYCLES);
+    end
+    errors++;
+  endtask
+
+  // VERDICT
+  task automatic report();
+    int flops;
+    flops = 0;
+    foreach (length[chain]) begin
+      flops += length[chain] > 0 ? length[chain] : 0;
+    end
+    if (errors == 0) begin
+      $display("SCAN PASS: %0d chains, %0d flops, %0d bits returned", CHAINS, flops, bits_checked);
+    end else begin
+      $display("SCAN FAIL: %0d errors over %0d chains", errors, CHAINS);
+    end
+  endtask
+
+endmodule
