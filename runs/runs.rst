@@ -1,0 +1,88 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with the 5% derates and the 25 ps setup uncertainty. Placed
+figures use ideal clocks, so hold is not judged before the clock tree. Area is
+standard-cell area without the SRAMs unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold WNS ps
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - trial-synth-1
+     - 8387e30
+     - slice
+     - synthesis
+     - +5 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,475 with SRAMs
+     - trial-synth-1
+   * - trial-synth-1
+     - d8c5624
+     - top
+     - synthesis
+     - +22 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - trial-synth-1
+   * - trial-place-1
+     - 092dd6f
+     - slice
+     - detailed placement
+     - -1.2
+     - -18
+     - not judged
+     - not run
+     - not run
+     - 14,871 with SRAMs
+     - trial-place-1
+   * - trial-place-1
+     - 092dd6f
+     - top
+     - detailed placement
+     - -555
+     - -70,240
+     - not judged
+     - not run
+     - not run
+     - n/a
+     - trial-place-1
+   * - trial-place-2
+     - 2754f33
+     - slice
+     - detailed placement
+     - +37.6
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 14,828 with SRAMs
+     - trial-place-1
+   * - trial-place-2
+     - 3834070
+     - top
+     - detailed placement
+     - -235
+     - -26,000
+     - not judged
+     - not run
+     - not run
+     - n/a
+     - trial-place-2
