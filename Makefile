@@ -6,6 +6,7 @@ BUILD := build
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include tools/scan.mk
 include tb/tb.mk
 include model/model.mk
 
@@ -34,7 +35,7 @@ ci-early: ci-flow
 	signoff run signoff/kva_slice.toml --early $(BUILD)/kva_slice/placed.def --out $(CI_OUT)/kva_slice_early
 	signoff run signoff/kva_top.toml --early $(BUILD)/kva_top/placed.def --out $(CI_OUT)/kva_top_early
 
-ci-checks: ci-flow xcheck check-slack-kva_slice check-slack-kva_top equiv-kva_slice equiv-kva_top
+ci-checks: ci-flow xcheck scan-sim check-floorplan-kva_slice check-floorplan-kva_top check-slack-kva_slice check-slack-kva_top equiv-kva_slice equiv-kva_top
 
 # PLACED SLACK
 # Negative setup slack at placement fails unless signoff/pending lists it under the level's
