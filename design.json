@@ -78,7 +78,7 @@
       "+test=reject",
       "+test=config",
       "+test=backpressure",
-      "+test=mbist",
+      "+test=mbist +ram_fault=3 +ram_fault_index=200",
       "+test=tap",
       "+test=reset_core",
       "+test=reset_tap",

@@ -13,11 +13,16 @@ module kva_top_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int SWEEP_CYCLES = 256;
   localparam int ERROR_LIMIT = 30;
+  localparam int CARRY_UPDATES = 8300;      // fan-in 1 updates a slice, past bit 13 of its counters
+  localparam int FILL = 128;                // records a slice and way before the stash test
+  localparam int STASH_ENTRIES = 8;
+  localparam int OFFERED = 32;              // updates a pipe offers in an arbitration round
 
   // GENERATORS
   localparam int GEN_NONE = 0;
   localparam int GEN_PLAN = 1;
   localparam int GEN_MIX = 2;
+  localparam int GEN_CARRY = 3;
 
   // RUN CONTROL
   string test_name;
@@ -142,6 +147,7 @@ module kva_top_tb;
 
   // counters of the bench
   longint accepted_requests;
+  longint pipe_accepts [PIPES];
   longint applied_results;
   longint complete_results;
 
@@ -159,6 +165,28 @@ module kva_top_tb;
   int plan_target;
   int plan_slice;
   longint plans_started;
+
+  // fan-in 1 updates that every pipe sends round the slices
+  int carry_left [PIPES];
+  bit [47:0] carry_keys [SLICES];
+
+  // stash test: slots held (slice * 1024 + slot), the keys spilled and the resident that frees a slot
+  bit [47:0] held [int];
+  bit [47:0] stash_keys [SLICES][$];
+  bit [47:0] overflow_key [SLICES];
+  bit [47:0] freed_key [SLICES];
+  int freed_slot [SLICES];
+  bit has_overflow [SLICES];
+  int placed [SLICES];
+  bit [31:0] spills_before [SLICES];
+  bit [31:0] kicks_before [SLICES];
+  request_c overflows [SLICES];
+  request_c batch [$];
+
+  // memory fault of the SRAM models, in every slice: -1 none, else the memory number and its word
+  int fault_memory;
+  memory_fault_c fault;
+  bit [63:0] expected_fails;
 
   // result stream backpressure
   int ready_policy;
@@ -204,7 +232,7 @@ module kva_top_tb;
     end
     do begin
       key = {$urandom(), 16'($urandom())};
-    end while (key[47:12] == 0 || used_keys.exists({job, key}));
+    end while (key[47:12] == 0 || used_keys.exists({job, key}) || !fault.avoids(key, job, registers));
     used_keys[{job, key}] = '1;
     return key;
   endfunction
@@ -216,7 +244,7 @@ module kva_top_tb;
     while (slice_keys[job].size() < count) begin
       key = {$urandom(), 16'($urandom())};
       slice_of_key = select_slice(key, job, registers.select_seed);
-      if (key[47:12] != 0 && !used_keys.exists({job, key}) && slice_of_key == slice) begin
+      if (key[47:12] != 0 && !used_keys.exists({job, key}) && slice_of_key == slice && fault.avoids(key, job, registers)) begin
         used_keys[{job, key}] = '1;
         slice_keys[job].push_back(key);
       end
@@ -263,6 +291,7 @@ module kva_top_tb;
     int fanin;
     request.accept_cycle = cycle;
     accepted_requests++;
+    pipe_accepts[request.pipe]++;
     registers.requests++;
     if (request.op == REF_OP_UPDATE) begin
       fanin = registers.fanin_of(request.job);
@@ -335,7 +364,7 @@ module kva_top_tb;
         if (status == REF_COMPLETE) begin
           complete_results++;
         end
-        if (status == REF_OVERFLOW) begin
+        if (status == REF_OVERFLOW && request.resend) begin
           waiting[pipe].push_front(make_request(pipe, REF_OP_UPDATE, request.key, request.job, request.lanes));
         end
       end
@@ -537,6 +566,10 @@ module kva_top_tb;
             current[p] = plan_update(p);
           end else if (generator == GEN_MIX && generator_pipes[p]) begin
             current[p] = mix_request(p);
+          end else if (generator == GEN_CARRY && carry_left[p] > 0) begin
+            current[p] = make_request(p, REF_OP_UPDATE, carry_keys[(2 * p + carry_left[p]) % SLICES], 8'h33,
+                                      random_lanes());
+            carry_left[p]--;
           end
         end
         valid_next[p] = current[p] != null;
@@ -893,15 +926,16 @@ module kva_top_tb;
     set_run(1'b1);
     wait_mbist_entry();
     wait_mbist_done(8, done, fails);
-    if (!done || fails != 0) begin
-      fail($sformatf("%s: MBIST done %0d fail flags %h", when, done, fails));
+    if (!done || fails != expected_fails) begin
+      fail($sformatf("%s: MBIST done %0d fail flags %h, expected %h", when, done, fails, expected_fails));
     end
     mbist_hold = 1'b0;
     set_run(1'b0);
     wait_pipes_ready(4000);
     read_status(done, fails);
-    if (!done || fails != 0) begin
-      fail($sformatf("%s: after the exit MBIST_STATUS done %0d fail flags %h", when, done, fails));
+    if (!done || fails != expected_fails) begin
+      fail($sformatf("%s: after the exit MBIST_STATUS done %0d fail flags %h, expected %h", when, done, fails,
+                     expected_fails));
     end
     set_mode(MODE_FUNCTIONAL);
   endtask
@@ -1005,6 +1039,52 @@ module kva_top_tb;
     end
     stop_traffic();
     check_counters();
+
+    // round-robin request arbitration in every slice
+    for (int t = 0; t < SLICES; t++) begin
+      arbitration_round(t);
+    end
+    check_counters();
+  endtask
+
+  // Every pipe offers 32 updates of one slice at once. The slice's arbiter takes the pipes in turn,
+  // so when one pipe has all of its updates accepted, every other pipe has at least half of them.
+  task automatic arbitration_round(int slice);
+    bit [47:0] key;
+    longint start [PIPES];
+    longint least;
+    bit finished;
+    fill_slice_keys(8'h33, slice, 1);
+    key = fresh_key(8'h33, slice);
+    for (int p = 0; p < PIPES; p++) begin
+      start[p] = pipe_accepts[p];
+      for (int i = 0; i < OFFERED; i++) begin
+        waiting[p].push_back(make_request(p, REF_OP_UPDATE, key, 8'h33, random_lanes()));
+      end
+    end
+    finished = 0;
+    while (!finished) begin
+      @(posedge clk);
+      for (int p = 0; p < PIPES; p++) begin
+        if (pipe_accepts[p] - start[p] >= OFFERED) begin
+          finished = 1;
+        end
+      end
+    end
+    least = OFFERED;
+    for (int p = 0; p < PIPES; p++) begin
+      if (pipe_accepts[p] - start[p] < least) begin
+        least = pipe_accepts[p] - start[p];
+      end
+    end
+    if (least < OFFERED / 2) begin
+      fail($sformatf("slice %0d: one pipe had all %0d updates accepted while another had %0d", slice, OFFERED,
+                     least));
+    end
+    wait_quiet();
+
+    // fan-in 1 keys are no plans
+    plans_started += PIPES * OFFERED;
   endtask
 
   // REJECTED answers of the top and of the slices
@@ -1139,8 +1219,18 @@ module kva_top_tb;
 
     // seed writes with an update in flight: either order is allowed, and the key stays whole
     for (int round = 0; round < 6; round++) begin
-      seed_write_in_flight(round);
+      seed_write_in_flight(round, $urandom_range(SLICES - 1), $urandom_range(5));
     end
+
+    // a new key accepted 1 to 6 cycles ahead of the write, in every slice: the write must wait for it
+    for (int t = 0; t < SLICES; t++) begin
+      for (int gap = 1; gap <= 6; gap++) begin
+        seed_write_in_flight(2 * (gap % 2), t, gap);
+      end
+    end
+
+    // COMPLETES and UPDATES of every slice carry past bit 13
+    counters_carry();
 
     // counters, delivered and read back
     setup_mix_jobs();
@@ -1148,14 +1238,17 @@ module kva_top_tb;
     wait_cycles(2500);
     stop_traffic();
     check_counters();
+
+    // kick limit 0, the stash and its drain
+    finish_records();
+    test_stash();
+    check_counters();
   endtask
 
   // One update to an empty slice and a seed write of that slice, close together on two pipes
-  task automatic seed_write_in_flight(int round);
+  task automatic seed_write_in_flight(int round, int s, int gap);
     bit [47:0] key;
     bit [7:0] job;
-    int s;
-    int gap;
     request_c update;
     request_c write;
     bit [31:0] old_seed;
@@ -1164,13 +1257,11 @@ module kva_top_tb;
     bit [2:0] status;
     bit [31:0] value;
     job = (round % 2 == 0) ? 8'h22 : 8'h44;
-    s = $urandom_range(SLICES - 1);
     fill_slice_keys(job, s, 1);
     key = fresh_key(job, s);
     offset = (round % 3 == 2) ? REF_REG_SEED1 : REF_REG_SEED0;
     old_seed = offset == REF_REG_SEED0 ? registers.seed0[s] : registers.seed1[s];
     new_seed = $urandom();
-    gap = $urandom_range(5);
 
     // with round 1 and 3 the update completes the slice's only record
     if (round % 2 == 1) begin
@@ -1215,6 +1306,234 @@ module kva_top_tb;
       wait_quiet();
     end
     config_model(3, 0, s, REF_REG_RECORDS, 0);
+  endtask
+
+  // Fan-in 1 updates, each a COMPLETE that changes nothing, spread evenly over the slices until
+  // every slice has counted more than 2^13 of them
+  task automatic counters_carry();
+    longint completes_before;
+    completes_before = complete_results;
+    for (int t = 0; t < SLICES; t++) begin
+      fill_slice_keys(8'h33, t, 1);
+      carry_keys[t] = fresh_key(8'h33, t);
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      carry_left[p] = CARRY_UPDATES * SLICES / PIPES;
+    end
+    generator = GEN_CARRY;
+    wait (carry_left[0] == 0 && carry_left[1] == 0 && carry_left[2] == 0 && carry_left[3] == 0);
+    stop_traffic();
+    for (int t = 0; t < SLICES; t++) begin
+      if (board.completes[t] < 64'd8192) begin
+        fail($sformatf("slice %0d: only %0d COMPLETE results sent to it", t, int'(board.completes[t])));
+      end
+    end
+
+    // these keys are no plans, so the plan generator must not count them as finished
+    plans_started += complete_results - completes_before;
+    check_counters();
+  endtask
+
+  // Every live record updated until COMPLETE, so that every slice is empty
+  task automatic finish_records();
+    kva_ref_chain list [$];
+    kva_ref_chain chain;
+    int n;
+    int fanin;
+    int more;
+    generator = GEN_NONE;
+    wait_quiet();
+    plans.delete();
+    plans_started = complete_results;
+    n = 0;
+    for (int t = 0; t < SLICES; t++) begin
+      board.live_chains(t, list);
+      for (int i = 0; i < list.size(); i++) begin
+        chain = list[i];
+        fanin = registers.fanin_of(chain.id[55:48]);
+
+        // A count already at a lowered fan-in completes on the next update. A record whose job is
+        // disabled gets nothing and is reported as left below.
+        more = fanin - chain.count;
+        if (more < 1) begin
+          more = 1;
+        end
+        if (fanin == 0) begin
+          more = 0;
+        end
+        for (int c = 0; c < more; c++) begin
+          waiting[n % PIPES].push_back(make_request(n % PIPES, REF_OP_UPDATE, chain.id[47:0], chain.id[55:48],
+                                                    random_lanes()));
+          n++;
+        end
+      end
+    end
+    wait_quiet();
+    for (int t = 0; t < SLICES; t++) begin
+      if (board.records_of(t) != 0) begin
+        fail($sformatf("slice %0d: %0d records left after finishing every record", t, board.records_of(t)));
+      end
+    end
+  endtask
+
+  // The batch sent together, each request answered with the given status and count. An OVERFLOW
+  // answer is not sent again, so that it shows at once.
+  task automatic send_expect(bit [2:0] status, int count, string what);
+    request_c request;
+    for (int i = 0; i < batch.size(); i++) begin
+      batch[i].resend = 0;
+      waiting[batch[i].pipe].push_back(batch[i]);
+    end
+    wait_quiet();
+    for (int i = 0; i < batch.size(); i++) begin
+      request = batch[i];
+      if (request.done && (request.result_status != status || request.result_count != 7'(count))) begin
+        fail($sformatf("%s: key %h slice %0d answered %s count %0d, expected %s count %0d", what, request.key,
+                       request.slice, status_name(request.result_status), request.result_count,
+                       status_name(status), count));
+      end
+    end
+    batch.delete();
+  endtask
+
+  // Slot numbers of a key, as slice * 1024 + slot
+  function automatic void slots_of(bit [47:0] key, bit [7:0] job, output int slice, output int slot0,
+                                   output int slot1);
+    slice = select_slice(key, job, registers.select_seed);
+    slot0 = slice * 1024 + way0_slot(key, job, registers.seed0[slice]);
+    slot1 = slice * 1024 + way1_slot(key, job, registers.seed1[slice]);
+  endfunction
+
+  task automatic expect_register(int target, bit [7:0] offset, bit [31:0] value, string what);
+    config_expect(target % PIPES, 0, target, offset, 0, REF_CONFIG_DONE, value,
+                  $sformatf("slice %0d %s", target, what));
+  endtask
+
+  // KICK LIMIT 0 AND THE STASH
+  // Every slice gets 128 records in way-0 slots of their own, then 128 whose way-0 slot is one of
+  // those and whose way-1 slots differ, so each record lands in a known slot in any order. New keys
+  // whose two candidates are both held then go to the stash, since kick limit 0 evicts nothing.
+  task automatic test_stash();
+    bit [31:0] value;
+    bit [2:0] status;
+    bit [47:0] key;
+    int s;
+    int slot0;
+    int slot1;
+    int found;
+    held.delete();
+    batch.delete();
+    for (int t = 0; t < SLICES; t++) begin
+      stash_keys[t].delete();
+      config_model(t % PIPES, 1, t, REF_REG_KICK_LIMIT, 32'd0);
+      config_access(t % PIPES, 0, t, REF_REG_SPILLS, 0, status, spills_before[t]);
+      config_access(t % PIPES, 0, t, REF_REG_KICKS, 0, status, kicks_before[t]);
+      placed[t] = 0;
+      freed_slot[t] = -1;
+      has_overflow[t] = 0;
+    end
+
+    // way-0 slots of their own
+    found = 0;
+    while (found < SLICES * FILL) begin
+      key = fresh_key(8'h11, -1);
+      slots_of(key, 8'h11, s, slot0, slot1);
+      if (placed[s] < FILL && !held.exists(slot0)) begin
+        held[slot0] = key;
+        batch.push_back(make_request(found % PIPES, REF_OP_UPDATE, key, 8'h11, random_lanes()));
+        placed[s]++;
+        found++;
+      end
+    end
+    send_expect(REF_ACCUMULATED, 1, "record for a free way-0 slot");
+
+    // way-1 slots behind held way-0 slots
+        found = 0;
+    for (int t = 0; t < SLICES; t++) begin
+      placed[t] = 0;
+    end
+    while (found < SLICES * FILL) begin
+      key = fresh_key(8'h11, -1);
+      slots_of(key, 8'h11, s, slot0, slot1);
+      if (placed[s] < FILL && held.exists(slot0) && !held.exists(slot1)) begin
+        held[slot1] = key;
+        batch.push_back(make_request(found % PIPES, REF_OP_UPDATE, key, 8'h11, random_lanes()));
+        placed[s]++;
+        found++;
+      end
+    end
+    send_expect(REF_ACCUMULATED, 1, "record for a free way-1 slot behind a held way-0 slot");
+
+    // Nine keys a slice with both candidates held. The eighth is the youngest stash record, and its
+    // way-0 resident is the one that completes later; no other key has that slot.
+    found = 0;
+    while (found < SLICES * (STASH_ENTRIES + 1)) begin
+      key = fresh_key(8'h11, -1);
+      slots_of(key, 8'h11, s, slot0, slot1);
+      if (!held.exists(slot0) || !held.exists(slot1)) begin
+        continue;
+      end
+      if (freed_slot[s] < 0) begin
+        freed_slot[s] = slot0;
+        freed_key[s] = held[slot0];
+        stash_keys[s].push_back(key);
+        found++;
+      end else if (slot0 != freed_slot[s] && stash_keys[s].size() < STASH_ENTRIES) begin
+        stash_keys[s].push_front(key);
+        found++;
+      end else if (slot0 != freed_slot[s] && !has_overflow[s]) begin
+        overflow_key[s] = key;
+        has_overflow[s] = 1;
+        found++;
+      end
+    end
+
+    // eight spills in order from one pipe a slice fill every stash
+        for (int t = 0; t < SLICES; t++) begin
+      foreach (stash_keys[t][i]) begin
+        batch.push_back(make_request(t % PIPES, REF_OP_UPDATE, stash_keys[t][i], 8'h11, random_lanes()));
+      end
+    end
+    send_expect(REF_ACCUMULATED, 1, "kick limit 0, both candidates held: new record into the stash");
+    for (int t = 0; t < SLICES; t++) begin
+      expect_register(t, REF_REG_STASH_USED, STASH_ENTRIES, "STASH_USED after eight spills");
+      expect_register(t, REF_REG_SPILLS, spills_before[t] + STASH_ENTRIES, "SPILLS after eight spills");
+      expect_register(t, REF_REG_KICKS, kicks_before[t], "KICKS at kick limit 0");
+    end
+
+    // a ninth key finds the stash full
+        for (int t = 0; t < SLICES; t++) begin
+      overflows[t] = make_request((t + 1) % PIPES, REF_OP_UPDATE, overflow_key[t], 8'h11, random_lanes());
+      batch.push_back(overflows[t]);
+    end
+    send_expect(REF_OVERFLOW, 0, "kick limit 0, stash full");
+
+    // The way-0 resident completes. The drain tries the older stash records, which cannot move, and
+    // then moves the youngest into the freed slot.
+        for (int t = 0; t < SLICES; t++) begin
+      for (int n = 2; n <= 8; n++) begin
+        waiting[n % PIPES].push_back(make_request(n % PIPES, REF_OP_UPDATE, freed_key[t], 8'h11, random_lanes()));
+      end
+    end
+    wait_quiet();
+    wait_cycles(400);
+    for (int t = 0; t < SLICES; t++) begin
+      expect_register(t, REF_REG_STASH_USED, STASH_ENTRIES - 1, "STASH_USED once a stash record could move");
+    end
+
+    // the resend now has a stash entry, and every stash record is found
+        for (int t = 0; t < SLICES; t++) begin
+      batch.push_back(make_request((t + 2) % PIPES, REF_OP_UPDATE, overflow_key[t], 8'h11,
+                                      overflows[t].lanes));
+    end
+    send_expect(REF_ACCUMULATED, 1, "resend after OVERFLOW, into the stash");
+        for (int t = 0; t < SLICES; t++) begin
+      expect_register(t, REF_REG_STASH_USED, STASH_ENTRIES, "STASH_USED after the resend");
+      foreach (stash_keys[t][i]) begin
+        batch.push_back(make_request(i % PIPES, REF_OP_UPDATE, stash_keys[t][i], 8'h11, random_lanes()));
+      end
+    end
+    send_expect(REF_ACCUMULATED, 2, "second update of a stash record");
   endtask
 
   // Random and long stalls on every result stream
@@ -1275,8 +1594,8 @@ module kva_top_tb;
     core_reset();
     mbist_hold = 1'b1;
     wait_mbist_done(8, done, fails);
-    if (!done || fails != 0) begin
-      fail($sformatf("MBIST after rst_n: done %0d fail flags %h", done, fails));
+    if (!done || fails != expected_fails) begin
+      fail($sformatf("MBIST after rst_n: done %0d fail flags %h, expected %h", done, fails, expected_fails));
     end
     mbist_hold = 1'b0;
     set_run(1'b0);
@@ -1689,6 +2008,8 @@ module kva_top_tb;
       current[p] = null;
       stall_left[p] = 0;
       offered[p] = 0;
+      pipe_accepts[p] = 0;
+      carry_left[p] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1701,6 +2022,20 @@ module kva_top_tb;
     cycle_limit = 400000;
     board = new(0);
     registers = new();
+
+    // memory fault: bit 0 of one word of memory m in every slice, which March C- must flag
+    fault_memory = -1;
+    fault = new();
+    expected_fails = '0;
+    if ($value$plusargs("ram_fault=%d", fault_memory)) begin
+      int index;
+      index = 0;
+      void'($value$plusargs("ram_fault_index=%d", index));
+      fault.slot = (fault_memory / 2) * 256 + index;
+      for (int s = 0; s < SLICES; s++) begin
+        expected_fails[8 * s + fault_memory] = 1'b1;
+      end
+    end
 
     // both resets from power-up, for their minimum lengths
     // Both resets fall just after time 0, so the simulator sees an edge on the asynchronous

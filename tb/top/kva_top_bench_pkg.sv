@@ -56,6 +56,7 @@ package kva_top_bench_pkg;
     bit [31:0] config_data;
     int job_entry_check;
     int slice;
+    bit resend;              // an OVERFLOW answer is sent again
     longint accept_cycle;
     longint result_cycle;
     bit done;
@@ -65,9 +66,30 @@ package kva_top_bench_pkg;
 
     function new();
       done = 0;
+      resend = 1;
       config_check = 0;
       job_entry_check = -1;
       slice = -1;
+    endfunction
+  endclass
+
+  // MEMORY FAULT OF THE SRAM MODELS
+  // A key is used only if neither of its candidate slots holds the faulty word.
+  class memory_fault_c;
+    int slot;      // bank * 256 + index, -1 without a fault
+
+    function new();
+      slot = -1;
+    endfunction
+
+    function bit avoids(bit [47:0] key, bit [7:0] job, kva_ref_pkg::kva_ref_config registers);
+      int s;
+      if (slot < 0) begin
+        return 1;
+      end
+      s = kva_ref_pkg::select_slice(key, job, registers.select_seed);
+      return kva_ref_pkg::way0_slot(key, job, registers.seed0[s]) != slot
+             && kva_ref_pkg::way1_slot(key, job, registers.seed1[s]) != slot;
     endfunction
   endclass
 
