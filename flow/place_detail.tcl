@@ -3,6 +3,13 @@ set build $::env(FLOW_BUILD)
 read_db $build/5_stitch.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+set block [ord::get_db_block]
+set top [expr {[$block getName] eq "kva_top"}]
+
+# Long nets at the top run on M4 to M7, as in global placement.
+if {$top} {
+  set_wire_rc -signal -layers {M4 M5}
+}
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_ROUTING_LAYERS)
@@ -10,10 +17,31 @@ set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_ROUTIN
 # REPAIR AND LEGALIZATION
 # Slew, capacitance and fanout are mended first, which also gives scan_en its buffer tree, then
 # setup at the slow corner with ideal clocks, before legalization.
+# The top's unit fences have done their work in global placement. Repair puts each new buffer
+# into the group of its net's driver, and legalization then pulled the repeaters between the
+# spine centre and the south margin back into the centre box, so the fences go first.
+if {$top} {
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+
+# At the top, repair also sets cells over the slices, where there are no rows, and legalization
+# moves them up to 65 um into the spine, the margins and the channels. A second repair on the
+# legal placement mends the paths that this lengthened.
+if {$top} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup
+  detailed_placement
+}
 optimize_mirroring
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,13 @@ read_db $build/3_scan.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
+# The platform's wire values were fitted on blocks routed mostly on M2 and M3. The top's long
+# nets, from the spine centre to the south margin and along the spine to the far slices, run on
+# M4 to M7, so its estimates take M4 and M5, the slower pair of those.
+if {[[ord::get_db_block] getName] eq "kva_top"} {
+  set_wire_rc -signal -layers {M4 M5}
+}
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_ROUTING_LAYERS)
 
