@@ -10,12 +10,29 @@ set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
 set passed 0
 set failed 0
+set listed 0
+
+# OPEN ITEMS
+# A miss listed in signoff/pending under LEVEL_CHECK is still printed as a failure, but does
+# not fail the run.
+set pending_keys {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    lappend pending_keys [lindex [split [string trim $line]] 0]
+  }
+  close $channel
+}
 
 proc check {name ok detail} {
-  global passed failed
+  global passed failed listed level pending_keys
   if {$ok} {
     incr passed
     puts "PASS $name: $detail"
+  } elseif {"${level}_$name" in $pending_keys} {
+    incr listed
+    puts "FAIL $name: $detail (listed in signoff/pending as ${level}_$name)"
   } else {
     incr failed
     puts "FAIL $name: $detail"
@@ -351,7 +368,7 @@ if {[llength $sizes]} {
 }
 check chain_hops [expr {$worst_hop <= $hop_limit}] [format "longest hop %.1f um, limit %.0f um, to %s" $worst_hop $hop_limit $worst_place]
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $listed failed and listed as open"
 if {$failed} {
   exit 1
 }
