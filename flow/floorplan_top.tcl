@@ -177,9 +177,12 @@ puts $report [format "pins                  %9d, pipe and result pins over %.1f 
 # fenced in one box at the middle of the spine, and the TAP in a box at the west end beside its
 # pins. Registers and hand-placed cells join their unit by name. The netlist is flat, so a gate
 # joins a unit when every register that feeds it, or every register that it feeds, belongs to
-# that unit. The port registers are placed beside their pins ahead of global placement instead.
+# that unit. The port registers are placed beside their pins ahead of global placement instead,
+# with the resets of the pipes and result ports and the start-up registers that open the pipes.
+# The slices' and capture reset registers are fenced in the centre too. Left free, they
+# floated between the slices' pins and the centre, too far from any other scan flop to chain.
 set units [dict create \
-  centre {^(g_pipe\[[0-9]+\]\.u_(arrival|ingress)\.|g_request\[|u_config\.|g_slice\[[0-9]+\]\.u_capture\.|g_result\[[0-9]+\]\.u_port\.(u_arbiter\.|reset_q)|u_mbist_seq\.|u_clock_mux\.)} \
+  centre {^(g_pipe\[[0-9]+\]\.u_(arrival|ingress)\.|g_request\[|u_config\.|g_slice\[[0-9]+\]\.u_capture\.|g_result\[[0-9]+\]\.u_port\.u_arbiter\.|u_mbist_seq\.|u_clock_mux\.|slice_reset_|capture_reset_q)} \
   west {^u_tap\.}]
 interp recursionlimit {} 20000
 proc unit_of {inst} {

@@ -18,9 +18,13 @@ set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_ROUTIN
 # The registers at the pipe and result pins stand in the south margin beside their pins before
 # global placement, fixed, so that the placer pulls the multiplexers of their queues to them.
 # The other entry of the same bit in a queue (head or tail) stands beside its partner, and the
-# queue's other registers and clock gates at the middle of its pins. In order of their pins,
-# each register takes the margin row where it lands nearest its pin, on the site grid and clear
-# of the tap cells, with a quarter of its width left free behind it for the gates.
+# queue's other registers and clock gates at the middle of its pins. The reset register of each
+# pipe and result port, which clears its south queue, stands at the middle of that queue, and
+# the start-up registers, which open the four input queues, at the middle of those. In order of
+# their pins, each register takes the margin row where it lands nearest its pin, on the site
+# grid and clear of the tap cells, with a quarter of its width left free behind it for the gates.
+# Every other scan flop is fenced at the spine, so the margin holds a fixed set of them, which
+# makes two whole scan chains at the stitching.
 proc registers_at {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -42,6 +46,7 @@ proc registers_at {net} {
   return $found
 }
 set block [ord::get_db_block]
+set top [expr {[$block getName] eq "kva_top"}]
 set targets {}
 set queues {}
 foreach bterm [$block getBTerms] {
@@ -53,11 +58,18 @@ foreach bterm [$block getBTerms] {
     set name [$inst getName]
     dict set targets $name $x
     dict set targets [string map {head_q tail_q tail_q head_q} $name] $x
-    dict lappend queues [string range $name 0 [expr {[string last . $name] - 1}]] $x
+    set plain [string map {\\ {}} $name]
+    dict lappend queues [string range $plain 0 [expr {[string last . $plain] - 1}]] $x
   }
 }
 dict for {queue pins} $queues {
   dict set queues $queue [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+}
+set inputs {}
+dict for {queue middle} $queues {
+  if {[string match *.u_south $queue]} {
+    lappend inputs $middle
+  }
 }
 set wanted {}
 foreach inst [$block getInsts] {
@@ -69,9 +81,18 @@ foreach inst [$block getInsts] {
     lappend wanted [list [dict get $targets $name] $inst]
     continue
   }
-  dict for {queue middle} $queues {
-    if {[string match "$queue.*" $name]} {
-      lappend wanted [list $middle $inst]
+  set plain [string map {\\ {}} $name]
+  if {$top && [regexp {^pipe_reset_q\[([0-9]+)\]} $plain -> pipe]} {
+    lappend wanted [list [dict get $queues "g_pipe\[$pipe\].u_south"] $inst]
+  } elseif {$top && [regexp {^(g_result\[[0-9]+\]\.u_port)\.reset_q} $plain -> port]} {
+    lappend wanted [list [dict get $queues $port.u_output] $inst]
+  } elseif {$top && [regexp {^(startup_reset_q|startup_q|open_q)} $plain]} {
+    lappend wanted [list [expr {[tcl::mathop::+ {*}$inputs] / [llength $inputs]}] $inst]
+  } else {
+    dict for {queue middle} $queues {
+      if {[string first "$queue." $plain] == 0} {
+        lappend wanted [list $middle $inst]
+      }
     }
   }
 }

@@ -194,12 +194,6 @@ proc relocate {way limit} {
   return $way
 }
 
-set base [expr {$total / $chains}]
-set extra [expr {$total % $chains}]
-set sizes {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  lappend sizes [expr {$base + ($chain < $extra ? 1 : 0)}]
-}
 # Keys of the buckets on the square ring at a given distance around a bucket.
 proc ring_keys {cx cy ring} {
   if {$ring == 0} {
@@ -214,59 +208,138 @@ proc ring_keys {cx cy ring} {
   }
   return $keys
 }
-set bucket [expr {10 * $dbu}]
-set grid {}
-foreach cell $cells {
-  dict lappend grid "[expr {[lindex $cell 1] / $bucket}] [expr {[lindex $cell 2] / $bucket}]" $cell
-}
-set here [pin_centre "scan_in\[$first_port\]"]
-set way {}
-set left $total
-while {$left > 0} {
-  set cx [expr {[lindex $here 1] / $bucket}]
-  set cy [expr {[lindex $here 2] / $bucket}]
-  set best {}
-  set best_cost 0
-  for {set ring 0} {[llength $best] == 0 || ($ring - 1) * $bucket <= $best_cost + 5 * $dbu} {incr ring} {
-    foreach key [ring_keys $cx $cy $ring] {
-      if {![dict exists $grid $key]} {
-        continue
-      }
-      foreach cell [dict get $grid $key] {
-        set cost [expr {abs([lindex $cell 1] - [lindex $here 1]) + abs([lindex $cell 2] - [lindex $here 2])}]
-        if {[lindex $cell 3] eq [lindex $here 3]} {
-          set cost [expr {$cost - 5 * $dbu}]
+proc nearest_way {cells here} {
+  global dbu
+  set bucket [expr {10 * $dbu}]
+  set grid {}
+  foreach cell $cells {
+    dict lappend grid "[expr {[lindex $cell 1] / $bucket}] [expr {[lindex $cell 2] / $bucket}]" $cell
+  }
+  set way {}
+  set left [llength $cells]
+  while {$left > 0} {
+    set cx [expr {[lindex $here 1] / $bucket}]
+    set cy [expr {[lindex $here 2] / $bucket}]
+    set best {}
+    set best_cost 0
+    for {set ring 0} {[llength $best] == 0 || ($ring - 1) * $bucket <= $best_cost + 5 * $dbu} {incr ring} {
+      foreach key [ring_keys $cx $cy $ring] {
+        if {![dict exists $grid $key]} {
+          continue
         }
-        if {[llength $best] == 0 || $cost < $best_cost} {
-          set best $cell
-          set best_cost $cost
-          set best_key $key
+        foreach cell [dict get $grid $key] {
+          set cost [expr {abs([lindex $cell 1] - [lindex $here 1]) + abs([lindex $cell 2] - [lindex $here 2])}]
+          if {[lindex $cell 3] eq [lindex $here 3]} {
+            set cost [expr {$cost - 5 * $dbu}]
+          }
+          if {[llength $best] == 0 || $cost < $best_cost} {
+            set best $cell
+            set best_cost $cost
+            set best_key $key
+          }
         }
       }
     }
+    lappend way $best
+    set members [dict get $grid $best_key]
+    set members [lreplace $members [lsearch -exact $members $best] [lsearch -exact $members $best]]
+    if {[llength $members]} {
+      dict set grid $best_key $members
+    } else {
+      dict unset grid $best_key
+    }
+    set here $best
+    incr left -1
   }
-  lappend way $best
-  set members [dict get $grid $best_key]
-  set members [lreplace $members [lsearch -exact $members $best] [lsearch -exact $members $best]]
-  if {[llength $members]} {
-    dict set grid $best_key $members
-  } else {
-    dict unset grid $best_key
-  }
-  set here $best
-  incr left -1
+  return $way
 }
-set way [relocate $way [expr {30 * $dbu}]]
-set order {}
-set start 0
-foreach size $sizes {
-  lappend order [lrange $way $start [expr {$start + $size - 1}]]
-  incr start $size
+# The way can also sweep the cells from west to east in stripes of a given width, taking
+# the nearest cell within each stripe, so that cells left behind are never far.
+proc striped_way {cells here width} {
+  if {$width <= 0} {
+    return [nearest_way $cells $here]
+  }
+  set west [lindex [lsort -integer -index 1 $cells] 0 1]
+  set stripes {}
+  foreach cell $cells {
+    dict lappend stripes [expr {([lindex $cell 1] - $west) / $width}] $cell
+  }
+  set way {}
+  foreach stripe [lsort -integer [dict keys $stripes]] {
+    lappend way {*}[nearest_way [dict get $stripes $stripe] $here]
+    set here [lindex $way end]
+  }
+  return $way
 }
 
+# GROUPS
+# The top's scan flops stand in two groups about 135 um apart, the south margin with the port
+# registers and the spine. Each group gets whole chains of its own, the margin's first, so that
+# no chain crosses between them. Its way starts at its westmost cell and sweeps east in stripes
+# of 30 um, about the spine's height, since one way over the whole spine left a few hundred
+# cells behind, too far apart to place back. Global placement keeps a whole number of chains'
+# worth in the margin. Where the count misses, the groups share one way as in the slice, and
+# the long hop that follows fails the floorplan check.
+set base [expr {$total / $chains}]
+set extra [expr {$total % $chains}]
+set groups [list [list $cells $chains $extra [pin_centre "scan_in\[$first_port\]"] 0]]
+set grouped 0
+if {[$block getName] eq "kva_top"} {
+  set margin_top [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set margin_top [expr {min($margin_top, [[$inst getBBox] yMin])}]
+    }
+  }
+  set south {}
+  set spine {}
+  foreach cell $cells {
+    if {[lindex $cell 2] < $margin_top} {
+      lappend south $cell
+    } else {
+      lappend spine $cell
+    }
+  }
+  set south_chains [expr {round([llength $south] * double($chains) / $total)}]
+  set surplus [expr {[llength $south] - $south_chains * $base}]
+  puts [format "scan flops in the south margin %d, at the spine %d, %d chains of %d or %d" \
+    [llength $south] [llength $spine] $chains $base [expr {$base + 1}]]
+  if {$south_chains > 0 && $south_chains < $chains && $surplus >= 0 && $surplus <= min($south_chains, $extra) &&
+      $extra - $surplus <= $chains - $south_chains} {
+    set groups {}
+    foreach members [list $south $spine] count [list $south_chains [expr {$chains - $south_chains}]] \
+        longer [list $surplus [expr {$extra - $surplus}]] {
+      set west [lindex [lsort -integer -index 1 $members] 0]
+      lappend groups [list $members $count $longer $west [expr {30 * $dbu}]]
+    }
+    set grouped 1
+  } else {
+    puts "the south margin does not hold a whole number of chains, so one chain crosses to the spine"
+  }
+}
+
+set order {}
+foreach group $groups {
+  lassign $group members count longer here width
+  set way [relocate [striped_way $members $here $width] [expr {30 * $dbu}]]
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set size [expr {$base + ($chain < $longer ? 1 : 0)}]
+    lappend order [lrange $way $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+}
+
+# The slice's chains end at their ports on the band. The top's spine chains are far from their
+# ports, which would only pull their ends about, so the top holds each chain's end cells.
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [expr {$first_port + $chain}]
-  lset order $chain [untangle [lindex $order $chain] [pin_centre "scan_in\[$port\]"] [pin_centre "scan_out\[$port\]"]]
+  set members [lindex $order $chain]
+  if {$grouped} {
+    lset order $chain [concat [list [lindex $members 0]] [untangle [lrange $members 1 end-1] [lindex $members 0] [lindex $members end]] [list [lindex $members end]]]
+  } else {
+    lset order $chain [untangle $members [pin_centre "scan_in\[$port\]"] [pin_centre "scan_out\[$port\]"]]
+  }
 }
 
 # STITCHING
