@@ -41,7 +41,7 @@ ci-checks: ci-flow xcheck scan-sim check-floorplan-kva_slice check-floorplan-kva
 # Negative setup slack at placement fails unless signoff/pending lists it under the level's
 # own key (LEVEL_placed_setup).
 .PHONY: check-slack-kva_slice check-slack-kva_top
-check-slack-%:
+check-slack-kva_slice check-slack-kva_top: check-slack-%:
 	@report=$(BUILD)/$*/reports/timing_placed.rpt; \
 	  wns=$$(awk '/^worst slack max/ {print $$4; exit}' $$report); \
 	  if [ -z "$$wns" ]; then echo "$*: no worst slack in $$report"; exit 1; fi; \
