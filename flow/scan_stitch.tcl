@@ -273,6 +273,8 @@ proc striped_way {cells here width} {
 }
 
 # GROUPS
+# Every way sweeps east in stripes of 30 um. One nearest-cell way over the whole slice left a
+# 59 um hop on one placement, and the stripes kept every hop near 30 um.
 # The top's scan flops stand in two groups about 135 um apart, the south margin with the port
 # registers and the spine. Each group gets whole chains of its own, the margin's first, so that
 # no chain crosses between them. Its way starts at its westmost cell and sweeps east in stripes
@@ -282,7 +284,7 @@ proc striped_way {cells here width} {
 # the long hop that follows fails the floorplan check.
 set base [expr {$total / $chains}]
 set extra [expr {$total % $chains}]
-set groups [list [list $cells $chains $extra [pin_centre "scan_in\[$first_port\]"] 0]]
+set groups [list [list $cells $chains $extra [pin_centre "scan_in\[$first_port\]"] [expr {30 * $dbu}]]]
 set grouped 0
 if {[$block getName] eq "kva_top"} {
   set margin_top [[$block getDieArea] yMax]
