@@ -255,7 +255,7 @@ proc next_load {net} {
     set master [[[$iterm getInst] getMaster] getName]
     if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
       lappend loads $iterm
-    } elseif {[regexp {^(BUF|HB|INV)} $master] && [$iterm getIoType] eq "INPUT"} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [$iterm getIoType] eq "INPUT"} {
       set output [[[$iterm getInst] findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend loads {*}[next_load $output]
