@@ -46,6 +46,9 @@ optimize_mirroring
 detailed_placement
 check_placement -verbose
 
+# Lockup latches and repair buffers are new instances, so their supply pins join the rails here.
+global_connect
+
 write_db $build/6_dplace.odb
 write_def $build/placed.def
 

@@ -74,4 +74,7 @@ foreach line [concat $asynchronous $other] {
 }
 close $report
 
+# The swapped flops and the tie are new instances, so their supply pins join the rails here.
+global_connect
+
 write_db $build/3_scan.odb
