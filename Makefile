@@ -6,6 +6,8 @@ BUILD := build
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/views.mk
+include flow/analysis.mk
 include tools/scan.mk
 include tb/tb.mk
 include model/model.mk
@@ -29,7 +31,7 @@ ci-function:
 	signoff run signoff/kva_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_slice_function
 	signoff run signoff/kva_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_top_function
 
-ci-flow: place-kva_slice abstract-kva_slice place-kva_top
+ci-flow: place-kva_slice abstract-kva_slice views-kva_slice place-kva_top
 
 ci-early: ci-flow
 	signoff run signoff/kva_slice.toml --early $(BUILD)/kva_slice/placed.def --out $(CI_OUT)/kva_slice_early

@@ -30,7 +30,9 @@ file delete $abstract
 
 # LIBERTY VIEW, SLOW CORNER
 # The top's buffers drive the slice in the top's own timing, so the view is written from the
-# constraints without set_driving_cell, which would count a driver into every arc.
+# constraints without set_driving_cell, which would count a driver into every arc. The view
+# also keeps the arcs from bist_en, which the top times under its multicycle in the tap mode,
+# so the case analysis that holds bist_en low goes too.
 set constraints $build/views/constraints
 file mkdir $constraints
 foreach sdc [glob [file dirname $::env(FLOW_SDC)]/kva_slice_*.sdc] {
@@ -38,7 +40,7 @@ foreach sdc [glob [file dirname $::env(FLOW_SDC)]/kva_slice_*.sdc] {
   set lines [split [read $file] "\n"]
   close $file
   set file [open $constraints/[file tail $sdc] w]
-  puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+  puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_case_analysis .*bist_en)}] "\n"]
   close $file
 }
 read_sdc $constraints/[file tail $::env(FLOW_SDC)]

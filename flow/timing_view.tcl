@@ -1,0 +1,27 @@
+source [file dirname [info script]]/lef.tcl
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(FLOW_BUILD)
+set process $::env(FLOW_VIEW_PROCESS)
+set view $::env(FLOW_VIEW_NAME)
+
+# LIBERTY OF ONE CORNER
+# Each view is written in a session of its own, since with several corners loaded every view
+# takes the slow clock-to-output and hides hold misses at the top.
+foreach vt {RVT LVT SLVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+  foreach group {AO OA SIMPLE} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+  }
+}
+foreach ram {fakeram_256x64 fakeram_256x128} {
+  read_liberty $platform/lib/NLDM/$ram.lib
+}
+
+# VIEW
+# The constraints are the copies without set_driving_cell that the slow view was written from.
+read_db $build/6_dplace.odb
+read_sdc $build/views/constraints/[file tail $::env(FLOW_SDC)]
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name kva_slice_$view -cell_name kva_slice $build/views/kva_slice_$view.lib

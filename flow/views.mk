@@ -1,0 +1,16 @@
+# SLICE TIMING VIEWS, TYPICAL AND FAST
+# The slow view comes with the abstract. The other corners are written one a session.
+slice_view = @mkdir -p $(BUILD)/kva_slice/logs && \
+  env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_BUILD=$(BUILD)/kva_slice \
+  FLOW_SDC=$(FLOW_SDC_kva_slice) FLOW_VIEW_NAME=$(1) FLOW_VIEW_PROCESS=$(2) \
+  $(PNR) -exit -no_init flow/timing_view.tcl > $(BUILD)/kva_slice/logs/timing_view_$(1).log 2>&1 \
+  || { tail -n 30 $(BUILD)/kva_slice/logs/timing_view_$(1).log; exit 1; }
+
+$(BUILD)/kva_slice/views/kva_slice_typical.lib: $(BUILD)/kva_slice/views/kva_slice.lef flow/timing_view.tcl
+	$(call slice_view,typical,TT)
+
+$(BUILD)/kva_slice/views/kva_slice_fast.lib: $(BUILD)/kva_slice/views/kva_slice.lef flow/timing_view.tcl
+	$(call slice_view,fast,FF)
+
+.PHONY: views-kva_slice
+views-kva_slice: $(BUILD)/kva_slice/views/kva_slice_typical.lib $(BUILD)/kva_slice/views/kva_slice_fast.lib
