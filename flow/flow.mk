@@ -6,7 +6,8 @@ OPENROAD ?= openroad
 # Cell growth from the synthesized netlist to the routed slice (tree, repair and taps) sizes
 # the slice outline for 63% routed utilization.
 FLOW_SETTINGS_kva_slice := FLOW_CELL_GROWTH=0.18 FLOW_ROUTING_LAYERS=M2-M6 FLOW_PLACE_DENSITY=0.68 \
-  FLOW_CHAINS=16 FLOW_CHAIN_FIRST=0 FLOW_LOCKUP_AT_END=1
+  FLOW_CHAINS=16 FLOW_CHAIN_FIRST=0 FLOW_LOCKUP_AT_END=1 \
+  FLOW_CLOCK_LAYERS=M4-M6 FLOW_LAYER_ADJUSTMENT=0.25 FLOW_MODES=func,mbist,shift
 FLOW_SETTINGS_kva_top := FLOW_ROUTING_LAYERS=M2-M7 FLOW_PLACE_DENSITY=0.60 \
   FLOW_CHAINS=8 FLOW_CHAIN_FIRST=128 FLOW_LOCKUP_AT_END=0 \
   SLICE_LEF=$(BUILD)/kva_slice/views/kva_slice.lef SLICE_LIB=$(BUILD)/kva_slice/views/kva_slice_slow.lib
@@ -92,3 +93,44 @@ $(BUILD)/kva_top/stamps/$(BUILD)/kva_slice/views/kva_slice.lef.md5: $(BUILD)/kva
 abstract-kva_slice: $(BUILD)/kva_slice/views/kva_slice.lef
 floorplan: floorplan-kva_slice floorplan-kva_top
 place: place-kva_slice place-kva_top
+
+# ROUTING STAGES
+# The slice goes on from detailed placement to its clock tree, routes, fill and GDS. The GDS
+# takes the cells' layouts from the kit and the SRAMs' shapes from their LEF.
+FLOW_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+FLOW_ROUTE_SCRIPTS := flow/corners.tcl flow/report_stage.tcl $(FLOW_KIT)
+
+define flow_route
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_dplace.odb $(call stamps,$(1),flow/cts_$(2).tcl $(FLOW_ROUTE_SCRIPTS) constraints/$(1)_func.sdc constraints/$(1)_common.sdc)
+	$$(call flow_run,$(1),cts_$(2))
+
+$(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_cts.odb $(call stamps,$(1),flow/route_global.tcl $(FLOW_ROUTE_SCRIPTS))
+	$$(call flow_run,$(1),route_global)
+
+$(BUILD)/$(1)/9_droute.odb: $(BUILD)/$(1)/8_groute.odb $(call stamps,$(1),flow/route_detail.tcl $(FLOW_ROUTE_SCRIPTS))
+	$$(call flow_run,$(1),route_detail)
+
+$(BUILD)/$(1)/10_final.odb: $(BUILD)/$(1)/9_droute.odb $(call stamps,$(1),flow/finish.tcl $(FLOW_ROUTE_SCRIPTS))
+	$$(call flow_run,$(1),finish)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/10_final.odb
+
+# The finish stage writes the DEF beside its database, so the GDS and the picture follow the
+# database.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_final.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd platform=$(PLATFORM_DIR) -rd def_path=$(BUILD)/$(1)/final.def -rd gds="$(FLOW_GDS)" \
+	  -rd out=$$@ > $(BUILD)/$(1)/logs/gds_merge.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/gds_merge.log; exit 1; }
+
+$(BUILD)/$(1)/reports/routed.png: $(BUILD)/$(1)/10_final.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(BUILD)/$(1)/final.def FLOW_IMAGE=$$@ \
+	  FLOW_IMAGE_RESOLUTION=$(3) FLOW_IMAGE_DENSITY=0 $(FLOW_SETTINGS_$(1)) \
+	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$(1)/logs/picture_routed.log 2>&1
+
+.PHONY: cts-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/7_cts.odb
+route-$(1): $(BUILD)/$(1)/9_droute.odb
+final-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/routed.png
+endef
+
+$(eval $(call flow_route,kva_slice,slice,0.12))

@@ -1,0 +1,43 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/report_stage.tcl
+set build $::env(FLOW_BUILD)
+read_db $build/8_groute.odb
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set report $build/reports/droute.rpt
+file delete $report
+set start [clock seconds]
+
+# DETAILED ROUTE
+lassign [split $::env(FLOW_ROUTING_LAYERS) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc $build/reports/droute_drc.rpt -verbose 1
+set file [open $report a]
+puts $file "== detailed route, [expr {[clock seconds] - $start}] s"
+close $file
+
+# The database is written before extraction, which drops the router's patches.
+write_db $build/9_droute.odb
+
+set violations 0
+if {[file exists $build/reports/droute_drc.rpt]} {
+  set file [open $build/reports/droute_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+set file [open $report a]
+puts $file "router violations: $violations"
+close $file
+
+# Every scene reads the one extraction, since the kit has a single set of rules.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/routed.spef
+read_spef $build/reports/routed.spef
+stage_report $report "routed, extracted" [hold_buffers $build/reports/hold_buffers.txt]
+clock_report $report "routed, extracted"
+report_checks -scenes [lindex $scenes 0] -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -scenes [lindex $scenes 1] -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
