@@ -50,7 +50,7 @@ set top [expr {[$block getName] eq "kva_top"}]
 set targets {}
 set queues {}
 foreach bterm [$block getBTerms] {
-  if {![regexp {^(pipe_|res_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+  if {!$top || ![regexp {^(pipe_|res_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
   set x [[$bterm getBBox] xCenter]
