@@ -253,6 +253,7 @@ module kva_slice
     .clk          (clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .read         (reading && (read_op.kind != KIND_CONFIG_READ) && (read_op.kind != KIND_CONFIG_WRITE)),
     .read_place   (read_place),
     .drain_valid  (drain_valid),

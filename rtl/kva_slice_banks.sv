@@ -6,6 +6,7 @@ module kva_slice_banks
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
+  input  logic                                  test_mode,
 
   // READ
   input  logic                                  read,
@@ -91,7 +92,8 @@ module kva_slice_banks
       .bist_we    (test_we),
       .bist_addr  (test_addr),
       .bist_wdata ({KEY_WORD_BITS{test_data}}),
-      .scan_en    (scan_en)
+      .scan_en    (scan_en),
+      .test_mode  (test_mode)
     );
 
     kva_sram_value u_value (
@@ -106,7 +108,8 @@ module kva_slice_banks
       .bist_we    (test_we),
       .bist_addr  (test_addr),
       .bist_wdata ({VALUE_BITS{test_data}}),
-      .scan_en    (scan_en)
+      .scan_en    (scan_en),
+      .test_mode  (test_mode)
     );
   end
 

@@ -13,7 +13,8 @@ module kva_sram_value
   input  logic                     bist_we,
   input  logic [INDEX_BITS-1:0]    bist_addr,
   input  logic [VALUE_BITS-1:0]    bist_wdata,
-  input  logic                     scan_en
+  input  logic                     scan_en,
+  input  logic                     test_mode
 );
 
   logic                     ram_ce;
@@ -22,8 +23,9 @@ module kva_sram_value
   logic [VALUE_BITS-1:0]    ram_wdata;
 
   // TEST MULTIPLEXER
-  // Chip enable stays low while scan_en is high, so shifting never writes the array.
-  assign ram_ce = (bist_en ? bist_ce : ce) & ~scan_en;
+  // Chip enable stays low in the scan test, shift and capture alike, so that chain data never
+  // writes the array and the macro's output holds.
+  assign ram_ce = (bist_en ? bist_ce : ce) & ~scan_en & ~test_mode;
   assign ram_we = bist_en ? bist_we : we;
   assign ram_addr = bist_en ? bist_addr : addr;
   assign ram_wdata = bist_en ? bist_wdata : wdata;
