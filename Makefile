@@ -31,13 +31,13 @@ ci-function:
 	signoff run signoff/kva_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_slice_function
 	signoff run signoff/kva_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_top_function
 
-ci-flow: place-kva_slice abstract-kva_slice views-kva_slice place-kva_top
+ci-flow: place-kva_slice abstract-kva_slice views-kva_slice place-kva_top final-kva_slice
 
 ci-early: ci-flow
 	signoff run signoff/kva_slice.toml --early $(BUILD)/kva_slice/placed.def --out $(CI_OUT)/kva_slice_early
 	signoff run signoff/kva_top.toml --early $(BUILD)/kva_top/placed.def --out $(CI_OUT)/kva_top_early
 
-ci-checks: ci-flow xcheck scan-sim check-floorplan-kva_slice check-floorplan-kva_top check-slack-kva_slice check-slack-kva_top equiv-kva_slice equiv-kva_top
+ci-checks: ci-flow xcheck scan-sim check-floorplan-kva_slice check-floorplan-kva_top check-slack-kva_slice check-slack-kva_top check-routed-kva_slice equiv-kva_slice equiv-kva_top
 
 # PLACED SLACK
 # Negative setup slack at placement fails unless signoff/pending lists it under the level's
@@ -51,4 +51,19 @@ check-slack-kva_slice check-slack-kva_top: check-slack-%:
 	  if awk -v w="$$wns" 'BEGIN {exit !(w < 0)}'; then \
 	    grep -q "^$*_placed_setup " signoff/pending || { echo "$*: negative slack not listed in signoff/pending"; exit 1; }; \
 	    echo "$*: listed in signoff/pending"; \
+	  fi
+
+# ROUTED SLICE
+# A router violation, or negative setup or hold slack in any mode and corner of the routed and
+# extracted slice, fails unless signoff/pending lists it (kva_slice_routed).
+.PHONY: check-routed-kva_slice
+check-routed-kva_slice:
+	@drc=$(BUILD)/kva_slice/reports/droute.rpt; final=$(BUILD)/kva_slice/reports/final.rpt; \
+	  violations=$$(awk '/^router violations:/ {print $$3; exit}' $$drc); \
+	  worst=$$(awk '/ WNS / {print $$4}' $$final | sort -g | head -n 1); \
+	  if [ -z "$$violations" ] || [ -z "$$worst" ]; then echo "kva_slice: no routed figures in $$drc or $$final"; exit 1; fi; \
+	  echo "kva_slice: router violations $$violations, worst routed slack $$worst ps"; \
+	  if [ "$$violations" != 0 ] || awk -v w="$$worst" 'BEGIN {exit !(w < 0)}'; then \
+	    grep -q "^kva_slice_routed " signoff/pending || { echo "kva_slice: routed misses not listed in signoff/pending"; exit 1; }; \
+	    echo "kva_slice: listed in signoff/pending"; \
 	  fi
