@@ -86,3 +86,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - not run
      - n/a
      - trial-place-2
+   * - slice-route-1
+     - 8551767
+     - slice
+     - sign-off
+     - +42.3
+     - 0
+     - +6.7
+     - none
+     - 0 router, 66 M4.S.2 in the deck
+     - 6,606
+     - slice-route-1
+   * - trial-ir-groute-1
+     - 15c45da
+     - top
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 44,506
+     - not run
+     - n/a
+     - trial-ir-groute-1
