@@ -28,7 +28,39 @@ lib_words=()
 for library in "${libraries[@]}"; do
   lib_words+=(--lib "$(realpath "$library")")
 done
-gatesyn ref --top "$level" "${lib_words[@]}" "${box_words[@]}" \
+# SCAN OUTPUTS
+# A stitched netlist drives scan_out from its chains where the RTL ties it low, so with
+# EQUIV_REMOVE_PORTS those outputs come off the reference and off the copy of the netlist.
+remove=(${EQUIV_REMOVE_PORTS:-})
+remove_words=()
+for port in "${remove[@]}"; do
+  remove_words+=(--remove-port "$port")
+done
+if [ ${#remove[@]} -gt 0 ]; then
+  python3 - "$work/inputs/net.v" "$level" "${remove[@]}" <<'PY'
+import re
+import sys
+
+path, top, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(path).read()
+header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+if header is None:
+    sys.exit(f"no module {top} in {path}")
+names = [name.strip() for name in header.group(1).split(",")]
+kept = [name for name in names if name not in ports]
+if len(kept) != len(names) - len(ports):
+    sys.exit(f"ports {ports} not all in the header of {top}")
+body = text[header.end():]
+for port in ports:
+    body, count = re.subn(r"\boutput(\s*\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;", r"wire\1 " + port + ";", body, count=1)
+    if count != 1:
+        sys.exit(f"no output declaration of {port}")
+text = text[:header.start()] + f"module {top} (" + ",\n    ".join(kept) + ");" + body
+open(path, "w").write(text)
+PY
+fi
+
+gatesyn ref --top "$level" "${lib_words[@]}" "${box_words[@]}" "${remove_words[@]}" \
   --findings "$work/inputs/ref.findings" -o "$work/inputs/ref.v" "${sources[@]/#/$root/}" \
   > "$work/ref.log" 2>&1
 

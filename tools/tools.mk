@@ -23,6 +23,16 @@ SYNTH_LIBS := \
   $(ASAP7_LIB)/fakeram_256x64.lib \
   $(ASAP7_LIB)/fakeram_256x128.lib
 
+# Timing repair in the layout adds SLVT cells and other flavours of flop, so the equivalence
+# check of a netlist from the flow reads them too.
+EQUIV_LIBS := $(SYNTH_LIBS) \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
+
 # SOURCES
 # Both file lists come from the design descriptions, so synthesis reads what the sign-off reads.
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -52,7 +62,10 @@ synth: synth-kva_slice synth-kva_top
 # EQUIVALENCE
 # The checker refuses paths through a link and inputs in its working folder, so each job runs
 # in the resolved build folder with its inputs one folder below.
-EQUIV_NETLIST_kva_slice ?= $(BUILD)/kva_slice/synth.v
+# The slice is proved on its routed netlist, the last of its flow, with the stitched scan
+# outputs taken off both sides; the top on its synthesized netlist until it routes.
+EQUIV_NETLIST_kva_slice ?= $(BUILD)/kva_slice/final.v
+EQUIV_PORTS_OFF_kva_slice ?= scan_out
 EQUIV_NETLIST_kva_top ?= $(BUILD)/kva_top/synth.v
 EQUIV_CLOCKS_kva_slice := clk
 EQUIV_CLOCKS_kva_top := clk tck scan_clk
@@ -60,10 +73,10 @@ EQUIV_BLACKBOX_kva_top := kva_slice
 
 .PHONY: equiv-kva_slice equiv-kva_top
 equiv-kva_slice: $(EQUIV_NETLIST_kva_slice)
-	tools/equiv.sh kva_slice $(EQUIV_NETLIST_kva_slice) $(BUILD)/kva_slice/stages "$(EQUIV_CLOCKS_kva_slice)" "" "$(SYNTH_LIBS)" $(SLICE_RTL)
+	EQUIV_REMOVE_PORTS="$(EQUIV_PORTS_OFF_kva_slice)" tools/equiv.sh kva_slice $(EQUIV_NETLIST_kva_slice) $(BUILD)/kva_slice/stages "$(EQUIV_CLOCKS_kva_slice)" "" "$(EQUIV_LIBS)" $(SLICE_RTL)
 
 equiv-kva_top: $(EQUIV_NETLIST_kva_top)
-	tools/equiv.sh kva_top $(EQUIV_NETLIST_kva_top) $(BUILD)/kva_top/stages "$(EQUIV_CLOCKS_kva_top)" "$(EQUIV_BLACKBOX_kva_top)" "$(SYNTH_LIBS)" $(TOP_RTL)
+	tools/equiv.sh kva_top $(EQUIV_NETLIST_kva_top) $(BUILD)/kva_top/stages "$(EQUIV_CLOCKS_kva_top)" "$(EQUIV_BLACKBOX_kva_top)" "$(EQUIV_LIBS)" $(TOP_RTL)
 
 # VERSIONS
 .PHONY: tool-check
