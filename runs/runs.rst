@@ -108,3 +108,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - not run
      - n/a
      - trial-ir-groute-1
+   * - ci-build-1
+     - ba74f7b
+     - slice
+     - GDS
+     - +29.5
+     - 0
+     - +10.7
+     - none
+     - 0 router
+     - 6,758
+     - ci-build-1
+   * - ci-build-1
+     - ba74f7b
+     - top
+     - detailed placement
+     - -41.8
+     - see record
+     - not judged
+     - not run
+     - not run
+     - n/a
+     - ci-build-1

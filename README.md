@@ -8,31 +8,56 @@ held in four banks of SRAM, with an eight-entry stash and a four-entry kick queu
 ASAP7 at 851 ps (1.175 GHz) at SS, 0.63 V, 100 C, with 64 SRAMs, and carries full scan, memory
 BIST and an IEEE 1149.1 TAP.
 
-![placed slice](runs/img/kva_slice_placed.png)
+![routed slice](runs/img/kva_slice_routed.png)
 
-The placed slice (trial placement, run `trial-place-2`): SRAM columns against the back edge,
-logic in the centre, the band ceded to the top along the spine edge at the bottom.
+The routed slice (run slice-route-1): SRAM columns against the back edge, the compare and
+accumulate logic between them, and the band ceded to the top's buses along the spine edge at
+the bottom.
 
 ## Status
 
-Figures come from commit FIGURES_COMMIT and the runs named in the table. The design is **not
-signed off**: it has been synthesized and placed at full size at both levels; clock trees,
-routing, GDS and a whole sign-off run are still to come.
+The design is **not signed off**. Both levels are synthesized and placed at full size with
+scan stitched, and the slice also has its clock tree, routing and GDS. The top is not routed
+yet, and no sign-off run has passed. Figures marked ci-build come from the landing check on
+a clean checkout (function checks at commit 59d312f, flow at ba74f7b, with no RTL or bench
+change between them); the others name their run in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| slice throughput, one update offered a cycle, 45% occupancy | at least 850 a kcycle | TABLE | slice bench `+test=workload` |
-| hot-slice throughput at the top | at least 850 a kcycle | TABLE | top bench `+test=hot_slice` |
-| pipe-to-result latency without contention | at most 16 cycles | TABLE | top bench `+test=latency` |
-| slice cells at synthesis | about 36,000 (estimate) | TABLE | `trial-synth-1` |
-| top cells at synthesis, slices apart | about 28,000 (estimate) | TABLE | `trial-synth-1` |
-| slice placed setup slack, SS, ideal clocks | at least -43 ps at placement | TABLE | `trial-place-2` |
-| top placed setup slack, SS, ideal clocks | at least -43 ps at placement | TABLE | `trial-place-2` |
-| slice utilization, routed estimate | 63% at 1.4:1 | TABLE | `trial-place-2` |
-| scan chains | 16 a slice, 8 at the top, within one flop, hops at most 40 um | TABLE | `trial-place-2` |
-| SLVT share | at most 28% of cells | TABLE | `trial-place-2` |
+| slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build, slice bench `+test=workload` |
+| hot-slice throughput at the top | at least 850 a kcycle | 914 | ci-build, top bench `+test=hot_slice` |
+| pipe-to-result latency without contention | at most 16 cycles | 14 | ci-build, top bench `+test=latency` |
+| mutants caught, slice bench | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | ci-build |
+| mutants caught, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | ci-build |
+| slice cells at synthesis | about 36,000 (estimate) | 28,692 | ci-build |
+| top cells at synthesis, slices apart | about 28,000 (estimate) | 40,628 | ci-build |
+| slice setup slack at placement, SS, ideal clocks | no worse than -43 ps | +45.5 ps | ci-build |
+| top setup slack at placement, SS, ideal clocks | no worse than -43 ps | -41.8 ps (open: negative) | ci-build |
+| slice utilization, routed | 63% at 1.4:1 | 61.8% at 1.400:1 | slice-route-1 |
+| scan chains, slice | 16, within one flop, hops at most 40 um | 644 to 645 flops, longest hop 45.2 um (open) | ci-build |
+| scan chains, top | 8, within one flop, hops at most 40 um | 1,535 to 1,536 flops, longest hop 28.9 um | ci-build |
+| SLVT share | at most 28% of cells | slice 17.1% routed, top 8.6% placed | ci-build |
+| static IR drop at workload, slice | 0.5% | 0.86% under the band, 0.37% elsewhere (open) | trial-ir-groute-1 |
+| static IR drop at workload, top | 1.9% | 0.74% | trial-ir-groute-1 |
+| top global route | no overflow | 44,506 (open) | trial-ir-groute-1 |
+| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +29.5 ps, hold +10.7 ps, 0 router violations | ci-build |
+| slice clock skew | at most 60 ps | 25.6 ps (SS), 26.2 ps (FF) | ci-build |
+| slice hold buffers | under 7% of cell area | 2.1% | slice-route-1 |
+| slice sign-off run | SIGNOFF PASS | FAIL: 24 checks passed, 5 failed (IR, DRC at SRAM pins, port buffers, an unread pin since fixed, record) | slice-route-1 |
+| top clock tree, routing, DRC, LVS, sign-off | as specified | not run yet | |
 
-Closed and open items are listed in `signoff/pending`, one row each with its figure.
+Closed: the benches of both levels pass their twelve runs each with the figures above, the
+mutant bars, the four-state reset check (`make xcheck`), the scan shift simulation through
+all 152 chains on the placed netlists (`make scan-sim`), equivalence of the routed slice and
+of the synthesized top with the RTL, the early sign-off on both placed layouts, and the
+floorplan and scan check. In the slice's one sign-off run, coverage reached 100% of lines
+and branches and gate simulation, crossings, LVS, slack and clocks passed.
+
+Open, each with its figure in `signoff/pending`: the slice band's IR drop, the SRAM pin
+spacing in the slice's GDS, the slice's port buffers, the slice's longest scan hop, the top's
+placed slack and the top's global route overflow. Not built yet: the top's clock tree,
+routing and GDS, the hand-off views past the trial abstract, flat timing across the levels,
+BIST simulation on routed netlists, and a whole sign-off run of the top.
 
 ## Building and testing
 
