@@ -12,7 +12,7 @@ include tools/scan.mk
 include tb/tb.mk
 include model/model.mk
 
-.PHONY: all ci signoff clean-build
+.PHONY: all ci clean-build
 all: place
 
 clean-build:
@@ -67,3 +67,12 @@ check-routed-kva_slice:
 	    grep -q "^kva_slice_routed " signoff/pending || { echo "kva_slice: routed misses not listed in signoff/pending"; exit 1; }; \
 	    echo "kva_slice: listed in signoff/pending"; \
 	  fi
+
+# SIGN-OFF
+# Every level as far as its flow goes today, the sign-off command on each, then the project's
+# own checks. The top has no clock tree or routing yet, so its run fails on the missing layout.
+.PHONY: signoff
+signoff: final-kva_slice views-kva_slice place-kva_top
+	signoff run signoff/kva_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/kva_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) xcheck scan-sim check-routed-kva_slice check-floorplan-kva_slice check-floorplan-kva_top

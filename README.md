@@ -65,14 +65,19 @@ The landing check, which CI runs, is
 
     make ci
 
-It runs the function checks of both levels (lock, design, bench, mutants), synthesis and the
-layout flow at full size through detailed placement, the early sign-off on each placed layout,
-the four-state reset check, the placed-slack gate and the equivalence check of both
-synthesized netlists.
+It runs the function checks of both levels (lock, design, bench, mutants), synthesis, the
+layout flow at full size (the slice through routing and GDS, the top through detailed
+placement), the early sign-off on each placed layout, the four-state reset check, the scan
+shift simulation, the floorplan and scan check, the slack and router gates, and the
+equivalence checks (the routed slice, the synthesized top). A miss fails it unless
+`signoff/pending` lists it.
 
+`make signoff` builds each level as far as its flow goes today, runs the sign-off command on
+both levels and then the project's own checks; the top's run fails until the top is routed.
 Other targets: `make synth-kva_slice`, `make place-kva_slice` (and `-kva_top`),
-`make sim-slice`, `make sim-top`, `make xcheck`, `make model` (the protocol models, outside
-CI; they need the Debian package `rumur`).
+`make final-kva_slice` (the routed slice and its GDS), `make sim-slice`, `make sim-top`,
+`make xcheck`, `make scan-sim`, `make ir-kva_slice`, `make groute-kva_top`, `make model` (the
+protocol models, outside CI; they need the Debian package `rumur`).
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS`
 is signed off. The tools that synthesize, lay out, simulate and check equivalence are named,
