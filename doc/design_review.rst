@@ -105,3 +105,70 @@ plusargs (slice bench ``+test=onebank``, top bench ``+test=mbist``).
      - medium
      - A miss with fan-in 1 answers COMPLETE with count 1 and changes nothing, even with both candidates full
      - pipeline model (fan-in 1 never stored). Slice bench ``+test=repeat`` and ``+test=kicks`` (fan-in 1 with both candidates full)
+
+Review of the changes
+---------------------
+
+Five changes followed the first review: the centre arrival register (latency
+14), local synchronous resets at the top, the kick rule that counts every
+eviction, the slice's ``quiesce``, ``idle``, ``empty``, ``cfg_pipe`` and
+``slice_id`` ports with the sweep started by ``bist_start``, and SRAM chip
+enables held low for the whole scan test. They were reviewed against the
+requirements and this specification alone. The latency count, the reset
+lengths, the kick rule at limits 0, 1 and 31 and the slice seed-write protocol
+held. The cases below were found. None has been checked against the RTL yet,
+so each stays open until its test exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - A request hashed with the old SELECT_SEED waits in an ingress register while the write is applied to empty slices, so its key ends in two slices
+     - high
+     - While a SELECT_SEED write is pending, stop the arrival-to-ingress transfer, drain the ingress registers into the slices, then apply or reject
+     - not yet: top bench case with an update in ingress behind the write
+   * - C2
+     - ``idle`` lags ``quiesce`` and the sweep pulse by up to three cycles, so a sequencer that reads it too early could raise ``bist_en`` with a drain in flight or release the pipes during the sweep
+     - high
+     - State when ``idle`` is settled after every event that can start work (request, command, ``quiesce``, ``bist_start``), and give the outcome of ``cfg_valid`` during a sweep
+     - not yet: top bench exit with a request and a read in the first cycle after the pulse
+   * - C3
+     - ``idle`` and ``empty`` have no value in reset, and the top leaves reset a cycle before the slices, so an MBIST request held through reset could start the test during the reset sweep
+     - medium
+     - ``idle`` and ``empty`` reset to 0 and ``idle`` stays 0 until the sweep ends
+     - not yet: top bench reset with MODE = MBIST and run loaded
+   * - C4
+     - The MBIST entry condition names ingress and the queues but not the south input register, its skid entry or the arrival register, where a request accepted in the hold's first cycles can wait through the test
+     - medium
+     - Name every stage in the entry condition
+     - not yet: top bench entry with a request in the hold's first cycle
+   * - C5
+     - The specification has the slice's ``req_ready`` and ``res_valid`` low from the first edge of reset and its other registers one edge later, behind the slice's reset register
+     - medium
+     - State that those two follow the ``rst_n`` pin directly, and the ``cfg_valid`` outcome at the first and last reset edges
+     - slice bench ``+test=reset`` checks the ports; the text is to be corrected
+   * - C6
+     - With chip enable low in scan capture, the SRAM outputs are unknown and reach 384 flops a slice, and the wrappers' functional inputs and way multiplexers are neither observed nor controlled by scan or MBIST
+     - medium
+     - A scan bypass in each wrapper, and a four-state capture check that no chain takes an X
+     - not yet
+   * - C7
+     - A transfer at the first edge after ``rst_n`` falls is a race between the untimed reset and the edge
+     - low
+     - State that it may or may not happen
+     - not yet
+   * - C8
+     - ``rst_n`` during an MBIST run drops ``bist_en`` and ``bist_start`` together, against the rule behind the multicycle exception
+     - low
+     - State the exception for reset, which the sweep after reset makes safe, and qualify the assertion with the reset
+     - not yet
+   * - C9
+     - A KICK_LIMIT write above 31 has no stated outcome, and a truncated 32 would turn kicking off
+     - low
+     - Answer REJECTED for a write with bits 31:5 set
+     - not yet
