@@ -130,3 +130,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - not run
      - n/a
      - ci-build-1
+   * - slice-signoff-2
+     - 53e5591
+     - slice
+     - sign-off
+     - +36.4
+     - 0
+     - +10.4
+     - none
+     - 0 router, 36 M4.S.2 in the deck
+     - 6,758
+     - slice-signoff-2

@@ -43,15 +43,17 @@ change between them); the others name their run in runs/runs.rst.
 | slice routed setup and hold, every mode, SS and FF | at least 0 | setup +29.5 ps, hold +10.7 ps, 0 router violations | ci-build |
 | slice clock skew | at most 60 ps | 25.6 ps (SS), 26.2 ps (FF) | ci-build |
 | slice hold buffers | under 7% of cell area | 2.1% | slice-route-1 |
-| slice sign-off run | SIGNOFF PASS | FAIL: 24 checks passed, 5 failed (IR, DRC at SRAM pins, port buffers, an unread pin since fixed, record) | slice-route-1 |
+| slice setup and hold at sign-off | at least 0 | +36.4 ps, +10.4 ps | slice-signoff-2 |
+| slice sign-off run | SIGNOFF PASS | OPEN: 24 checks passed; IR 0.518% against 0.5%, 36 DRC markers at SRAM pins, 51 ports without a buffer | slice-signoff-2 |
 | top clock tree, routing, DRC, LVS, sign-off | as specified | not run yet | |
 
 Closed: the benches of both levels pass their twelve runs each with the figures above, the
 mutant bars, the four-state reset check (`make xcheck`), the scan shift simulation through
 all 152 chains on the placed netlists (`make scan-sim`), equivalence of the routed slice and
 of the synthesized top with the RTL, the early sign-off on both placed layouts, and the
-floorplan and scan check. In the slice's one sign-off run, coverage reached 100% of lines
-and branches and gate simulation, crossings, LVS, slack and clocks passed.
+floorplan and scan check. In the slice's sign-off run, coverage reached 100% of lines and
+branches and gate simulation, equivalence, crossings, LVS, slack and clocks passed; its
+figures are recorded in runs/signoff.csv.
 
 Open, each with its figure in `signoff/pending`: the slice band's IR drop, the SRAM pin
 spacing in the slice's GDS, the slice's port buffers, the slice's longest scan hop, the top's
