@@ -170,5 +170,5 @@ so each stays open until its test exists.
    * - C9
      - A KICK_LIMIT write above 31 has no stated outcome, and a truncated 32 would turn kicking off
      - low
-     - Answer REJECTED for a write with bits 31:5 set
+     - The interface specification now states that a write keeps bits 4:0 and that its answer carries the value held. Answering REJECTED for bits 31:5 set is still open
      - not yet

@@ -426,7 +426,7 @@ Slice registers (target 0 to 7):
      - KICK_LIMIT
      - RW
      - 16
-     - bits 4:0, evictions a chain may make in total, the one that starts it included (0 to 31). Bits 31:5 read 0
+     - bits 4:0, evictions a chain may make in total, the one that starts it included (0 to 31). Bits 31:5 read 0. A write keeps bits 4:0 alone, so 32 is held as 0, and its answer carries the value held
    * - 0x10
      - RECORDS
      - RO
