@@ -53,4 +53,4 @@ passed. The three open checks keep their causes from slice-route-1: the
 band's sparse M6 straps, the SRAM pins drawn from their LEF in the GDS, and no
 port buffers in the flow.
 
-Report lines: excerpts/slice-signoff-2.txt.
+Report lines: excerpts/slice-signoff-2.txt. The lock check did not apply in that clean checkout, which lies outside the project's usual folder; it passes in the working checkout.
