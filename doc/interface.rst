@@ -787,25 +787,28 @@ read that differs from the expected word in any bit sets the memory's fail
 flag, which stays set until the next start. ``bist_done`` rises only after the
 last compare has updated the flags.
 
-The top sequencer runs the test in the ``clk`` domain.
+The top sequencer runs the test in the ``clk`` domain. Each slice takes
+``bist_start`` through a register of its own beside its pins, so the slices
+see it one cycle after the sequencer drives it. The waits below are counted at
+the slice ports.
 
 #. Entry, when the TAP's request rises: hold every pipe (``pipe_ready`` low),
    raise ``quiesce`` to every slice, and wait until ingress, crossbar queues
    and the top result queue are empty and every slice's ``idle`` is settled
-   high. Clear done and the fail flags. Raise ``bist_en``, wait 8 cycles,
-   raise ``bist_start``.
+   high. Clear done and the fail flags. Raise ``bist_en``. ``bist_start``
+   rises 9 cycles later.
 #. Done: when every slice's ``bist_done`` is high, the sequencer raises done
    and holds the 64 fail flags. Both stay until the next entry or ``rst_n``.
 #. Exit, when the request falls, whether done or not: drop ``bist_start``,
-   wait 8 cycles, drop ``bist_en``, wait 8 cycles, raise ``bist_start`` for
+   wait 8 cycles, drop ``bist_en``, wait 9 cycles, raise ``bist_start`` for
    one cycle to start the clearing sweep in every slice, wait until every
    slice is idle, then lower ``quiesce`` and release the pipes.
 
 ``bist_en`` therefore changes only with every slice idle and ``bist_start``
-low for the 8 cycles before and after the change. The sweep starts only after
-those 8 cycles so that the memory multiplexers have settled under their
-multicycle timing. A request that rises again during an exit is taken once
-the exit is complete.
+low for at least the 8 cycles before and after the change. The sweep starts
+only after those cycles so that the memory multiplexers have settled under
+their multicycle timing. A request that rises again during an exit is taken
+once the exit is complete.
 
 The clearing sweep writes a zero key word to addresses 0 to 255 of the four
 key SRAMs together (256 cycles) and empties the stash, kick queue,

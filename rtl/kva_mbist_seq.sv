@@ -33,11 +33,15 @@ module kva_mbist_seq
 
   // Every wait lasts 8 cycles. A slice reports idle from a register a few cycles after
   // its last operation arrives, so idle must also hold for 8 cycles in a row to count.
-  localparam logic [2:0] WAIT_LAST = 3'd7;
+  // bist_start reaches each slice through a register of its own at the top, a cycle later
+  // than bist_en, so the wait after stopping the engines is one cycle longer to keep 8 at
+  // the slices.
+  localparam logic [3:0] WAIT_LAST = 4'd7;
+  localparam logic [3:0] STOP_LAST = 4'd8;
 
   seq_state_t state;
   seq_state_t state_next;
-  logic [2:0] count;
+  logic [3:0] count;
   logic       request;
   logic       quiet;
   logic       waited;
@@ -61,7 +65,7 @@ module kva_mbist_seq
 
   // CONDITIONS
   assign quiet = drained && (&slice_idle);
-  assign waited = count == WAIT_LAST;
+  assign waited = count == ((state == STOP) ? STOP_LAST : WAIT_LAST);
 
   // STATE MACHINE
   always_comb begin
@@ -138,15 +142,16 @@ module kva_mbist_seq
 
   // RULES
   // bist_en changes only with the engines stopped for 8 cycles before and after, which
-  // the multicycle constraint on its paths relies on. The rules are disabled by the synchronizer's
-  // reset rather than the local one, since it is low from the first clock edge when the block's
-  // reset is held from power-up.
+  // the multicycle constraint on its paths relies on. The slices see bist_start a cycle
+  // after it leaves here, so the rules hold for that copy, $past(bist_start). They are
+  // disabled by the synchronizer's reset rather than the local one, since it is low from
+  // the first clock edge when the block's reset is held from power-up.
   assert property (@(posedge clk) disable iff (!rst_n)
-    $changed(bist_en) |-> !bist_start && !$past(bist_start, 1) && !$past(bist_start, 2)
-      && !$past(bist_start, 3) && !$past(bist_start, 4) && !$past(bist_start, 5)
-      && !$past(bist_start, 6) && !$past(bist_start, 7) && !$past(bist_start, 8));
+    $changed(bist_en) |-> !$past(bist_start, 1) && !$past(bist_start, 2) && !$past(bist_start, 3)
+      && !$past(bist_start, 4) && !$past(bist_start, 5) && !$past(bist_start, 6)
+      && !$past(bist_start, 7) && !$past(bist_start, 8) && !$past(bist_start, 9));
   assert property (@(posedge clk) disable iff (!rst_n)
-    bist_start |-> $stable(bist_en) && $past(bist_en, 1) == $past(bist_en, 2)
+    $past(bist_start) |-> $stable(bist_en) && $past(bist_en, 1) == $past(bist_en, 2)
       && $past(bist_en, 2) == $past(bist_en, 3) && $past(bist_en, 3) == $past(bist_en, 4)
       && $past(bist_en, 4) == $past(bist_en, 5) && $past(bist_en, 5) == $past(bist_en, 6)
       && $past(bist_en, 6) == $past(bist_en, 7) && $past(bist_en, 7) == $past(bist_en, 8));

@@ -423,6 +423,16 @@ module kva_top
   // SLICES
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
 
+    logic bist_start_q;
+
+    // memory test start
+    // The flow places this register beside the slice's pins, so the wire from the sequencer
+    // ends at a register and the slice's engine starts from a short path. The sequencer's
+    // waits count the extra cycle.
+    always_ff @(posedge core_clk) begin
+      bist_start_q <= bist_start;
+    end
+
     kva_slice u_slice (
       .clk(core_clk),
       .rst_n(slice_reset_n_q[s]),
@@ -451,7 +461,7 @@ module kva_top
       .idle(slice_idle[s]),
       .empty(slice_empty[s]),
       .bist_en(bist_en),
-      .bist_start(bist_start),
+      .bist_start(bist_start_q),
       .bist_done(slice_bist_done[s]),
       .bist_fail(slice_bist_fail[8*s +: 8]),
       .scan_in(scan_in[SCAN_CHAINS_SLICE*s +: SCAN_CHAINS_SLICE]),
