@@ -3,10 +3,13 @@ module kva_reset_sync (
   input  logic clk,
   input  logic rst_n,          // asynchronous, from the pin
   input  logic test_mode,
+  input  logic scan_en,
   output logic rst_sync_n
 );
 
   logic reset_clear_n;
+  logic first_data;
+  logic scan_en_n;
   logic first_stage;
   logic second_stage;
 
@@ -15,13 +18,31 @@ module kva_reset_sync (
   // and the output is held inactive for every register behind it.
   assign reset_clear_n = rst_n | test_mode;
 
+  // SCAN INPUT
+  // The kit's scan flop has no asynchronous clear, so the first stage takes its chain data
+  // through a multiplexer of its own. The flow stitches the scan input (pin A1 of u_scan_mux,
+  // tied low here) into a chain. The second stage shifts from the first through its own input,
+  // so the first stage feeds nothing else and no chain can end on it.
+  INVx1_ASAP7_75t_R u_scan_select_invert (
+    .A (scan_en),
+    .Y (scan_en_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_scan_mux (
+    .A1 (1'b0),
+    .A2 (scan_en),
+    .B1 (1'b1),
+    .B2 (scan_en_n),
+    .Y  (first_data)
+  );
+
   // STAGES
   always_ff @(posedge clk or negedge reset_clear_n) begin
     if (!reset_clear_n) begin
       first_stage <= 1'b0;
       second_stage <= 1'b0;
     end else begin
-      first_stage <= 1'b1;
+      first_stage <= first_data;
       second_stage <= first_stage;
     end
   end

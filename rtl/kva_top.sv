@@ -170,6 +170,7 @@ module kva_top
     .clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .rst_sync_n(reset_n)
   );
 

@@ -53,14 +53,34 @@ module kva_top_queue #(
   // PORT REGISTERS
   // A ready or valid at a block port falls as soon as rst_n is asserted, before the synchronous
   // reset of the queue behind it has acted, so that no transfer is taken or offered in between.
+  // The kit's scan flop has no asynchronous clear, so such a register takes its chain data
+  // through a multiplexer of its own, last before its input. The flow stitches the scan input
+  // (pin A1 of u_scan_mux, tied low here) into a chain, and test_mode holds the clear inactive.
   if (VALID_CLEAR) begin : g_valid_clear
+    logic valid_data;
+    logic valid_scan;
+    logic scan_en_n;
+
+    assign valid_data = rst_n && head_valid_next;
+
+    INVx1_ASAP7_75t_R u_scan_select_invert (
+      .A (scan_en),
+      .Y (scan_en_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_scan_mux (
+      .A1 (1'b0),
+      .A2 (scan_en),
+      .B1 (valid_data),
+      .B2 (scan_en_n),
+      .Y  (valid_scan)
+    );
+
     always_ff @(posedge clk or negedge port_rst_n) begin
       if (!port_rst_n) begin
         head_valid_q <= 1'b0;
-      end else if (!rst_n) begin
-        head_valid_q <= 1'b0;
       end else begin
-        head_valid_q <= head_valid_next;
+        head_valid_q <= valid_scan;
       end
     end
   end else begin : g_valid
@@ -74,13 +94,30 @@ module kva_top_queue #(
   end
 
   if (READY_CLEAR) begin : g_ready_clear
+    logic ready_data;
+    logic ready_scan;
+    logic scan_en_n;
+
+    assign ready_data = rst_n && enable && !tail_valid_next;
+
+    INVx1_ASAP7_75t_R u_scan_select_invert (
+      .A (scan_en),
+      .Y (scan_en_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_scan_mux (
+      .A1 (1'b0),
+      .A2 (scan_en),
+      .B1 (ready_data),
+      .B2 (scan_en_n),
+      .Y  (ready_scan)
+    );
+
     always_ff @(posedge clk or negedge port_rst_n) begin
       if (!port_rst_n) begin
         ready_q <= 1'b0;
-      end else if (!rst_n) begin
-        ready_q <= 1'b0;
       end else begin
-        ready_q <= enable && !tail_valid_next;
+        ready_q <= ready_scan;
       end
     end
   end else begin : g_ready
