@@ -130,8 +130,8 @@ so each stays open until its test exists.
    * - C1
      - A request hashed with the old SELECT_SEED waits in an ingress register while the write is applied to empty slices, so its key ends in two slices
      - high
-     - While a SELECT_SEED write is pending, stop the arrival-to-ingress transfer, drain the ingress registers into the slices, then apply or reject
-     - not yet: top bench case with an update in ingress behind the write
+     - Already in the RTL: while the write waits, no pipe moves a request into its ingress register, where requests are hashed, and the write is decided only once the ingress registers, port queues and slices have drained. Decoding resumes once it is decided, on the writing pipe after the answer. The interface specification now says so
+     - top bench ``+test=config``: a SELECT_SEED write 1 to 6 cycles behind an update on another pipe, once with a new key and once with its last update
    * - C2
      - ``idle`` lags ``quiesce`` and the sweep pulse by up to three cycles, so a sequencer that reads it too early could raise ``bist_en`` with a drain in flight or release the pipes during the sweep
      - high

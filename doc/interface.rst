@@ -540,9 +540,14 @@ writes a slice seed as follows.
    applies the seed and answers CONFIG_DONE.
 #. Lower ``quiesce`` and grant requests again.
 
-A SELECT_SEED write does the same for every slice at once and also waits until
-no request is left between the ingress registers and the slices. It is
-REJECTED unless every slice reports ``empty``.
+A SELECT_SEED write is decided only once no request hashed with the old seed
+is left. The top stops moving requests from the arrival registers into the
+ingress registers, where they are hashed, on every pipe. It sends the requests
+already in the ingress registers to their slices and then waits for every
+slice as in step 2. The seed is applied with the answer CONFIG_DONE only if
+every slice reports ``empty``, else the answer is REJECTED and the seed is
+kept. Decoding resumes once the write is decided, with the seed then held, and
+the writing pipe's next request waits until the answer has been sent.
 
 ``quiesce`` stops the stash drain. Without it a stash record whose candidates
 are both full would be retried in every free cycle and the slice would never
@@ -581,6 +586,8 @@ slot, bank, queue or resource.
      - The later one sees the earlier one's write, whether that write is still queued or already in the SRAM
    * - update and a slice seed write
      - Updates accepted before the write are finished first. Updates after the answer use the new seed. With records held the write is REJECTED and nothing changes
+   * - update and a SELECT_SEED write
+     - A request decoded before the write is finished first, so a record that it leaves makes the write REJECTED. Requests decoded after the write use the seed then held, so the updates of a key always meet in one slice
    * - update and a KICK_LIMIT write
      - A miss decided after the write is applied uses the new limit, and so does the chain it starts. Running chains keep the limit they started with
    * - update and a JOB write
