@@ -140,8 +140,8 @@ so each stays open until its test exists.
    * - C3
      - ``idle`` and ``empty`` have no value in reset, and the top leaves reset a cycle before the slices, so an MBIST request held through reset could start the test during the reset sweep
      - medium
-     - ``idle`` and ``empty`` reset to 0 and ``idle`` stays 0 until the sweep ends
-     - not yet: top bench reset with MODE = MBIST and run loaded
+     - The slice's ``idle`` already read 0 in reset and stayed 0 until the sweep after it had ended. ``empty`` read 1 in reset and now reads 0. The top's sequencer, configuration unit and pipe opening all wait for ``idle`` settled high and only then read ``empty``, so an MBIST request held through reset starts the test after every sweep. The interface specification gives both values
+     - slice bench ``+test=reset`` (idle low through the sweep after each reset). Not yet: top bench reset with MODE = MBIST and run loaded
    * - C4
      - The MBIST entry condition names ingress and the queues but not the south input register, its skid entry or the arrival register, where a request accepted in the hold's first cycles can wait through the test
      - medium

@@ -752,7 +752,11 @@ A slice seed write is sent only as described in Seed writes.
 
 The outputs ``idle`` and ``empty`` are registered and lag the state by one
 cycle. The top reads ``idle`` as settled from the third cycle after the last
-request it sent.
+request it sent. Both read 0 from the second clock edge at which ``rst_n`` is
+low. ``idle`` stays 0 until the clearing sweep after the reset has ended, and
+``empty`` follows the table again from the second edge after ``rst_n`` rises.
+The top reads ``empty`` only while ``idle`` is settled high, so neither is
+used before the slice has left reset and cleared its table.
 
 MBIST
 -----
@@ -970,8 +974,10 @@ Effects of one reset alone:
   offered is withdrawn.
 * ``rst_n`` leaves the TAP as it was. If MODE = MBIST and run = 1 are still
   loaded when ``rst_n`` ends, the sequencer sees the request three cycles after
-  release, long before the 256-cycle sweep ends. It enters MBIST without
-  raising ``pipe_ready`` and runs the whole test again.
+  release, long before the 256-cycle sweep ends. It holds the pipes at once,
+  so ``pipe_ready`` never rises, and raises ``bist_en`` only after every
+  slice's sweep has ended and its ``idle`` is settled high. The whole test then
+  runs again.
 * ``trst_n`` alone makes the MBIST request fall. The ``clk`` domain treats that
   as an exit and aborts a running test, and the fail flags of an aborted run
   keep done at 0. If MODE was scan, ``test_mode`` falls and the core returns to

@@ -101,12 +101,14 @@ module kva_slice_control
   end
 
   // STATUS OUTPUTS
+  // idle and empty read 0 in reset, and idle stays 0 until the sweep that the reset starts has
+  // ended, so that the top reads neither until the slice has left reset and cleared its table.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= '0;
       idle <= 1'b0;
-      empty <= 1'b1;
+      empty <= 1'b0;
     end else begin
       bist_done <= engine_done;
       bist_fail <= engine_fail;
