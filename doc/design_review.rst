@@ -141,7 +141,7 @@ so each stays open until its test exists.
      - ``idle`` and ``empty`` have no value in reset, and the top leaves reset a cycle before the slices, so an MBIST request held through reset could start the test during the reset sweep
      - medium
      - The slice's ``idle`` already read 0 in reset and stayed 0 until the sweep after it had ended. ``empty`` read 1 in reset and now reads 0. The top's sequencer, configuration unit and pipe opening all wait for ``idle`` settled high and only then read ``empty``, so an MBIST request held through reset starts the test after every sweep. The interface specification gives both values
-     - slice bench ``+test=reset`` (idle low through the sweep after each reset). Not yet: top bench reset with MODE = MBIST and run loaded
+     - top bench ``+test=mbist``: ``rst_n`` in mid-test with the request still loaded, after which the test runs again with the pipes held and the expected fail flags. Slice bench ``+test=reset``: ``idle`` low through the sweep after each reset
    * - C4
      - The MBIST entry condition names ingress and the queues but not the south input register, its skid entry or the arrival register, where a request accepted in the hold's first cycles can wait through the test
      - medium
@@ -165,8 +165,8 @@ so each stays open until its test exists.
    * - C8
      - ``rst_n`` during an MBIST run drops ``bist_en`` and ``bist_start`` together, against the rule behind the multicycle exception
      - low
-     - State the exception for reset, which the sweep after reset makes safe, and qualify the assertion with the reset
-     - not yet
+     - The interface specification, MBIST, states the exception: ``rst_n`` clears ``bist_en`` and ``bist_start`` in one cycle, and the clearing sweep after the reset rewrites every key word at least 16 cycles later. The sequencer's rules exempt a change made by its own reset, besides being disabled by the synchronizer's output, so they hold for a reset of any length
+     - top bench ``+test=mbist``: ``rst_n`` in mid-test with the sequencer's rules running, then the whole test again
    * - C9
      - A KICK_LIMIT write above 31 has no stated outcome, and a truncated 32 would turn kicking off
      - low

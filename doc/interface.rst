@@ -821,6 +821,13 @@ only after those cycles so that the memory multiplexers have settled under
 their multicycle timing. A request that rises again during an exit is taken
 once the exit is complete.
 
+``rst_n`` is the one exception. Asserted during a test, it clears ``bist_en``
+and ``bist_start`` in the same cycle, and the slices see ``bist_en`` fall a
+cycle before ``bist_start``. A memory can then take a wrong word. This does no
+harm, because every reset is followed by the clearing sweep, whose pass over
+all 256 addresses starts once ``rst_n`` is released, at least 16 cycles after
+the change, and no lookup reads a value word whose key word is not valid.
+
 The clearing sweep writes a zero key word to addresses 0 to 255 of the four
 key SRAMs together (256 cycles) and empties the stash, kick queue,
 reservations, write queue and result FIFO. ``req_ready`` and ``idle`` stay low

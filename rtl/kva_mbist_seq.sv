@@ -143,19 +143,24 @@ module kva_mbist_seq
   // RULES
   // bist_en changes only with the engines stopped for 8 cycles before and after, which
   // the multicycle constraint on its paths relies on. The slices see bist_start a cycle
-  // after it leaves here, so the rules hold for that copy, $past(bist_start). They are
-  // disabled by the synchronizer's reset rather than the local one, since it is low from
-  // the first clock edge when the block's reset is held from power-up.
+  // after it leaves here, so the rules hold for that copy, $past(bist_start). A reset is the
+  // exception: the local reset clears bist_en and bist_start together, which the sweep after
+  // every reset makes harmless, so a change that it made ($past(reset_q) low) is exempt. The
+  // rules are also disabled by the synchronizer's reset, which is low from the first clock edge
+  // when the block's reset is held from power-up.
   assert property (@(posedge clk) disable iff (!rst_n)
-    $changed(bist_en) |-> !$past(bist_start, 1) && !$past(bist_start, 2) && !$past(bist_start, 3)
+    $changed(bist_en) && $past(reset_q) |->
+      !$past(bist_start, 1) && !$past(bist_start, 2) && !$past(bist_start, 3)
       && !$past(bist_start, 4) && !$past(bist_start, 5) && !$past(bist_start, 6)
       && !$past(bist_start, 7) && !$past(bist_start, 8) && !$past(bist_start, 9));
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(bist_start) |-> $stable(bist_en) && $past(bist_en, 1) == $past(bist_en, 2)
+    $past(bist_start) && $past(reset_q) |->
+      $stable(bist_en) && $past(bist_en, 1) == $past(bist_en, 2)
       && $past(bist_en, 2) == $past(bist_en, 3) && $past(bist_en, 3) == $past(bist_en, 4)
       && $past(bist_en, 4) == $past(bist_en, 5) && $past(bist_en, 5) == $past(bist_en, 6)
       && $past(bist_en, 6) == $past(bist_en, 7) && $past(bist_en, 7) == $past(bist_en, 8));
-  assert property (@(posedge clk) disable iff (!rst_n) $changed(bist_en) |-> &slice_idle);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $changed(bist_en) && $past(reset_q) |-> &slice_idle);
 
   // The clearing sweep is a single-cycle pulse of bist_start with bist_en low.
   assert property (@(posedge clk) disable iff (!rst_n) bist_start && !bist_en |=> !bist_start);
