@@ -155,8 +155,8 @@ so each stays open until its test exists.
    * - C6
      - With chip enable low in scan capture, the SRAM outputs are unknown and reach 384 flops a slice, and the wrappers' functional inputs and way multiplexers are neither observed nor controlled by scan or MBIST
      - medium
-     - A scan bypass in each wrapper, and a four-state capture check that no chain takes an X
-     - not yet
+     - Each SRAM wrapper has a bypass register a quarter of its word wide. In ``test_mode`` it captures the SRAM's inputs after the memory test multiplexer (the write data folded together with address, write enable and chip enable) and replaces the read data, repeated across the word. Chip enable stays low and the memory test path is unchanged. The SRAM output paths keep their margin in the slice's synthesis (+485 ps to the data registers, +245 ps to the engine's fail flags, from +500 and +249)
+     - slice bench ``+test=mbist`` and the top bench's memory test run for the kept memory test path. Not yet: the four-state capture check on the scan netlist
    * - C7
      - A transfer at the first edge after ``rst_n`` falls is a race between the untimed reset and the edge
      - low

@@ -925,8 +925,12 @@ Modes
      - ``tck``, with ``clk`` running
      - running or held as above
 
-Leaving scan mode leaves the core in an undefined state, so ``rst_n`` must be
-asserted before functional use.
+In scan mode no SRAM is enabled, so the arrays keep their words through shift
+and capture. Each SRAM's read data comes instead from a bypass register in its
+wrapper, a quarter of the word wide and repeated across it, which captures the
+SRAM's inputs (the write data folded together with the address, write enable
+and chip enable). Leaving scan mode leaves the core in an undefined state, so
+``rst_n`` must be asserted before functional use.
 
 Resets
 ------

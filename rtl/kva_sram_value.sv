@@ -1,4 +1,4 @@
-// Value SRAM of one bank, with the memory test multiplexer.
+// Value SRAM of one bank, with the memory test multiplexer and the scan bypass.
 module kva_sram_value
   import kva_pkg::*;
 (
@@ -17,15 +17,22 @@ module kva_sram_value
   input  logic                     test_mode
 );
 
+  localparam int BYPASS_BITS = VALUE_BITS / 4;
+
+  logic                     selected_ce;
   logic                     ram_ce;
   logic                     ram_we;
   logic [INDEX_BITS-1:0]    ram_addr;
   logic [VALUE_BITS-1:0]    ram_wdata;
+  logic [VALUE_BITS-1:0]    ram_rdata;
+  logic [BYPASS_BITS-1:0]   bypass_in;
+  logic [BYPASS_BITS-1:0]   bypass_q;
 
   // TEST MULTIPLEXER
   // Chip enable stays low in the scan test, shift and capture alike, so that chain data never
   // writes the array and the macro's output holds.
-  assign ram_ce = (bist_en ? bist_ce : ce) & ~scan_en & ~test_mode;
+  assign selected_ce = bist_en ? bist_ce : ce;
+  assign ram_ce = selected_ce & ~scan_en & ~test_mode;
   assign ram_we = bist_en ? bist_we : we;
   assign ram_addr = bist_en ? bist_addr : addr;
   assign ram_wdata = bist_en ? bist_wdata : wdata;
@@ -37,7 +44,28 @@ module kva_sram_value
     .we_in   (ram_we),
     .addr_in (ram_addr),
     .wd_in   (ram_wdata),
-    .rd_out  (rdata)
+    .rd_out  (ram_rdata)
   );
+
+  // SCAN BYPASS
+  // With chip enable held low the macro's output is unknown for the whole scan test, so in
+  // test_mode the read data comes from a bypass register instead, repeated across the word.
+  // The register takes the macro's inputs folded to a quarter of the word, so that a capture
+  // observes every input and the test multiplexer, and the chains control the read data paths
+  // behind the wrapper. It loads only in test_mode, so it does not toggle in operation.
+  always_comb begin
+    bypass_in = BYPASS_BITS'({selected_ce, ram_we, ram_addr});
+    for (int i = 0; i < VALUE_BITS; i++) begin
+      bypass_in[i % BYPASS_BITS] = bypass_in[i % BYPASS_BITS] ^ ram_wdata[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      bypass_q <= bypass_in;
+    end
+  end
+
+  assign rdata = test_mode ? {4{bypass_q}} : ram_rdata;
 
 endmodule
