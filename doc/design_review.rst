@@ -116,8 +116,9 @@ eviction, the slice's ``quiesce``, ``idle``, ``empty``, ``cfg_pipe`` and
 enables held low for the whole scan test. They were reviewed against the
 requirements and this specification alone. The latency count, the reset
 lengths, the kick rule at limits 0, 1 and 31 and the slice seed-write protocol
-held. The cases below were found. None has been checked against the RTL yet,
-so each stays open until its test exists.
+held. The cases below were found and have since been checked against the RTL.
+Where a row says not yet, the bench case that covers it is still to be
+written.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +136,8 @@ so each stays open until its test exists.
    * - C2
      - ``idle`` lags ``quiesce`` and the sweep pulse by up to three cycles, so a sequencer that reads it too early could raise ``bist_en`` with a drain in flight or release the pipes during the sweep
      - high
-     - State when ``idle`` is settled after every event that can start work (request, command, ``quiesce``, ``bist_start``), and give the outcome of ``cfg_valid`` during a sweep
-     - not yet: top bench exit with a request and a read in the first cycle after the pulse
+     - The interface specification, Slice ports, now states that ``idle`` is settled from the second cycle after a request, a ``cfg_valid``, a rise of ``quiesce`` or the ``bist_start`` rise of a sweep, and that the top reads it later (3 cycles, or 8 cycles in a row in the memory test sequence). A ``cfg_valid`` during a sweep waits and is answered after it
+     - slice bench, every run: ``idle`` read from the third cycle after the last request means every result is out. Not yet: top bench exit with a request and a read in the first cycle after the pulse
    * - C3
      - ``idle`` and ``empty`` have no value in reset, and the top leaves reset a cycle before the slices, so an MBIST request held through reset could start the test during the reset sweep
      - medium
@@ -150,8 +151,8 @@ so each stays open until its test exists.
    * - C5
      - The specification has the slice's ``req_ready`` and ``res_valid`` low from the first edge of reset and its other registers one edge later, behind the slice's reset register
      - medium
-     - State that those two follow the ``rst_n`` pin directly, and the ``cfg_valid`` outcome at the first and last reset edges
-     - slice bench ``+test=reset`` checks the ports; the text is to be corrected
+     - The interface specification, Resets, now states that ``req_ready`` and ``res_valid`` take the pin directly and the other registers reset one edge later, and gives the outcome of ``cfg_valid`` at each reset edge
+     - slice bench ``+test=reset`` checks ``req_ready`` and ``res_valid`` from the first reset edge
    * - C6
      - With chip enable low in scan capture, the SRAM outputs are unknown and reach 384 flops a slice, and the wrappers' functional inputs and way multiplexers are neither observed nor controlled by scan or MBIST
      - medium
@@ -160,8 +161,8 @@ so each stays open until its test exists.
    * - C7
      - A transfer at the first edge after ``rst_n`` falls is a race between the untimed reset and the edge
      - low
-     - State that it may or may not happen
-     - not yet
+     - The interface specification, Resets, now states that such a transfer may or may not take place, and that a request taken then gets no result
+     - none needed: the outcome is free
    * - C8
      - ``rst_n`` during an MBIST run drops ``bist_en`` and ``bist_start`` together, against the rule behind the multicycle exception
      - low
@@ -170,5 +171,5 @@ so each stays open until its test exists.
    * - C9
      - A KICK_LIMIT write above 31 has no stated outcome, and a truncated 32 would turn kicking off
      - low
-     - The interface specification now states that a write keeps bits 4:0 and that its answer carries the value held. Answering REJECTED for bits 31:5 set is still open
-     - not yet
+     - The interface specification states that a write keeps bits 4:0, that its answer carries the value held and that bits 31:5 set do not make it REJECTED, as the slice does
+     - slice bench ``+test=config``: KICK_LIMIT written with 0xFFFFFFE5 and read back, against the reference model

@@ -426,7 +426,7 @@ Slice registers (target 0 to 7):
      - KICK_LIMIT
      - RW
      - 16
-     - bits 4:0, evictions a chain may make in total, the one that starts it included (0 to 31). Bits 31:5 read 0. A write keeps bits 4:0 alone, so 32 is held as 0, and its answer carries the value held
+     - bits 4:0, evictions a chain may make in total, the one that starts it included (0 to 31). Bits 31:5 read 0. A write keeps bits 4:0 alone, so 32 is held as 0, and its answer carries the value held. A write with bits 31:5 set is not REJECTED
    * - 0x10
      - RECORDS
      - RO
@@ -758,6 +758,16 @@ low. ``idle`` stays 0 until the clearing sweep after the reset has ended, and
 The top reads ``empty`` only while ``idle`` is settled high, so neither is
 used before the slice has left reset and cleared its table.
 
+``idle`` lags every event that starts work. After a request transfer, a
+``cfg_valid``, a rise of ``quiesce`` or, with ``bist_en`` low, a rise of
+``bist_start``, it can still read 1 in the next cycle and is settled from the
+second cycle after the event. The top reads it later than that: 3 cycles after
+the last request sent and after raising ``quiesce``, and in the memory test
+sequence only once it has been high for 8 cycles in a row. A ``cfg_valid``
+that arrives during a clearing sweep or while ``bist_en`` is high waits in the
+slice, with ``idle`` low, and is carried out and answered once the sweep has
+ended and ``bist_en`` is low.
+
 MBIST
 -----
 
@@ -971,11 +981,22 @@ No port accepts a transfer while the logic behind it is in reset.
   request is accepted and no result is delivered. ``pipe_ready`` rises only
   after every slice has finished its sweep and is idle, at least 256 cycles
   after release.
-* At the slice, ``req_ready`` and ``res_valid`` are low from the first edge at
-  which ``rst_n`` is low until the sweep ends, and ``cfg_valid`` is ignored in
-  reset. Between the top and its slices both sides hold their valid and ready
-  low, so no transfer is half done across the release, which reaches the slices
-  one cycle after the top's units.
+* At the slice, ``req_ready`` and ``res_valid`` take ``rst_n`` directly, so
+  they are low from the first edge at which ``rst_n`` is low until the sweep
+  ends. Every other register of the slice resets one edge later, behind the
+  slice's own reset register. A ``cfg_valid`` at the first edge at which
+  ``rst_n`` is low is taken and then lost at the next edge without an answer.
+  One at a later edge, up to the first at which ``rst_n`` is high again, is
+  ignored, and one after that waits for the end of the sweep. The top's
+  configuration unit has stopped sending a cycle before that first edge and
+  sends nothing until the pipes open, so neither case arises at the top.
+  Between the top and its slices both sides hold their valid and ready low,
+  so no transfer is half done across the release, which reaches the slices one
+  cycle after the top's units.
+* ``rst_n`` is not timed against ``clk``, so a transfer on the pipe or result
+  streams at the first rising edge of ``clk`` after ``rst_n`` falls may or may
+  not take place. A request taken at that edge is dropped with the reset
+  without a result, and a result offered at it may or may not be delivered.
 * While ``trst_n`` is low the TAP is in Test-Logic-Reset and ``tdo`` is low.
 
 Effects of one reset alone:
