@@ -1395,7 +1395,46 @@ package kva_slice_bench_pkg;
       end
       generator_on = 0;
       finish_records();
+      kick_limit_above_31();
       set_kick_limit(16);
+    endtask
+
+    // KICK_LIMIT writes above 31 keep bits 4:0 and answer with the value held (review case C9). 32
+    // is held as 0, so a third key on one candidate pair then goes straight to the stash.
+    task kick_limit_above_31();
+      logic [31:0] written [4];
+      logic [31:0] held [4];
+      logic [31:0] value;
+      logic [31:0] kicks_before;
+      logic [31:0] spills_before;
+      logic [31:0] stash_before;
+      logic [47:0] keys [3];
+      slice_command entry;
+      written = '{32'h0000_003F, 32'hFFFF_FFE1, 32'h8000_0010, 32'h0000_0020};
+      held = '{32'd31, 32'd1, 32'd16, 32'd0};
+      for (int i = 0; i < 4; i++) begin
+        entry = command(1, REF_REG_KICK_LIMIT, written[i], 1);
+        wait_command(entry);
+        read_register(REF_REG_KICK_LIMIT, value);
+        if (entry.status != REF_CONFIG_DONE || entry.data != held[i] || value != held[i]) begin
+          fail($sformatf("KICK_LIMIT written %h: answered %s %h, read %h, expected %h", written[i],
+                         status_name(entry.status), entry.data, value, held[i]));
+        end
+      end
+
+      // the limit now held is 0
+      keys[0] = random_key();
+      for (int i = 1; i < 3; i++) begin
+        keys[i] = find_key(8'h56, slot0_of(keys[0], 8'h56), slot1_of(keys[0], 8'h56));
+      end
+      read_statistics(kicks_before, spills_before, stash_before);
+      for (int i = 0; i < 3; i++) begin
+        update_expect(keys[i], 8'h56, random_lanes(0), 4, REF_ACCUMULATED, 1, "key on one pair after KICK_LIMIT 32");
+      end
+      step(20);
+      check_statistics(int'(kicks_before), int'(spills_before) + 1, int'(stash_before) + 1,
+                       "third key on one pair after KICK_LIMIT 32, held as 0");
+      finish_records();
     endtask
 
     // Every key in banks 0 and 2 at full rate, so the write queue drains only in held cycles (case slice_one_bank)
@@ -1629,11 +1668,73 @@ package kva_slice_bench_pkg;
       wait_answered(waiting);
       read_register(REF_REG_RECORDS, value);
       read_register(REF_REG_SEED1, value);
+      reset_edge_ports();
 
       // Traffic after
       pool_fill(100, 8'h94, 4, 2, 0);
       generator_on = 1;
       step(1500);
+      finish_records();
+    endtask
+
+    // The ports at the first and last edges of a reset (review case C5). req_ready is high and a
+    // result waits for res_ready before the reset, so the driver's check that both are low after
+    // the first reset edge has something to see. Commands meet the first and the last reset edge,
+    // and neither is answered or applied.
+    task reset_edge_ports();
+      slice_item held;
+      slice_command first;
+      slice_command last;
+      logic [31:0] value;
+      int waited;
+      wait_idle();
+      stall_left = 1000;
+      held = send(random_key(), 8'h95, random_lanes(0), 3, 1);
+      waited = 0;
+      while (!(held.accepted && vif.res_valid === 1'b1 && vif.req_ready === 1'b1) && waited < 100) begin
+        step();
+        waited++;
+      end
+      if (waited >= 100) begin
+        fail($sformatf("reset edges: no result waiting with req_ready high (res_valid %b req_ready %b)", vif.res_valid,
+                       vif.req_ready));
+      end
+
+      // rst_n and the first command leave at the same falling edge
+      want_reset = 1;
+      first = new();
+      first.set(1, REF_REG_KICK_LIMIT, 32'd3, 0);
+      first.in_reset = 1;
+      command_queue.push_back(first);
+      step(1);
+      board.reset_slice(slice);
+      registers.reset_slice(slice);
+      resend_map.delete();
+      updates_in_flight = 0;
+      command_waiting = 0;
+      stall_left = 0;
+
+      // the second command meets the last of the RESET_CYCLES edges
+      step(RESET_CYCLES - 2);
+      last = new();
+      last.set(1, REF_REG_KICK_LIMIT, 32'd5, 2);
+      last.in_reset = 1;
+      command_queue.push_back(last);
+      step(1);
+      want_reset = 0;
+
+      // res_valid stays low with req_ready until the sweep ends
+      waited = 0;
+      while (!seen_req_ready && waited < SWEEP_CYCLES + 200) begin
+        step();
+        waited++;
+        if (vif.res_valid === 1'b1) begin
+          fail($sformatf("res_valid high %0d cycles after the reset, before the sweep ended", waited));
+          break;
+        end
+      end
+      read_register(REF_REG_KICK_LIMIT, value);
+      update_expect(held.key, 8'h95, random_lanes(0), 3, REF_ACCUMULATED, 1, "key whose result the reset withdrew");
       finish_records();
     endtask
 
