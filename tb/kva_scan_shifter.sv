@@ -1,4 +1,4 @@
-// Shifts a known stream through every scan chain and checks that each chain returns it.
+// Shifts known streams through every scan chain and checks what its outputs return.
 `timescale 1ns/1ps
 
 module kva_scan_shifter #(
@@ -18,7 +18,9 @@ module kva_scan_shifter #(
   int length [CHAINS] = '{default: -1};   // flops of each chain from the chain list
   int errors = 0;
   int bits_checked = 0;
+  int bits_captured = 0;
   logic [CHAINS-1:0] samples [];
+  string flop_names [CHAINS][$];           // nearest scan_in first
 
   initial begin
     shift_clock = 1'b0;
@@ -43,8 +45,13 @@ module kva_scan_shifter #(
       errors++;
       return;
     end
+    port = -1;
     while ($fgets(line, file) > 0) begin
       if ($sscanf(line, "chain %d scan_in[%d] scan_out[%d] flops %d", chain, port_in, port_out, flops) != 4) begin
+        string name;
+        if (port >= 0 && port < CHAINS && $sscanf(line, "%s", name) == 1 && name.substr(0, 11) != "scan_lockup_") begin
+          flop_names[port].push_back(name);
+        end
         continue;
       end
       port = port_in + port_offset;
@@ -197,6 +204,110 @@ module kva_scan_shifter #(
     errors++;
   endtask
 
+  // CAPTURE
+  // A load of known bits into every chain, one rising edge with scan_en low that the bench
+  // brackets, and an unload that loads the next pattern: sample j of a chain is the bit that the
+  // flop j places from scan_out captured. No flop may capture an unknown.
+  //
+  // Load 0 puts every register at 0 and load 1 at 1, others are random. A flop passes on its
+  // QN, so the bit that ends in flop k (1 nearest scan_in) is inverted once for each flop
+  // before it, and enters at cycle longest - k.
+  function automatic bit load_bit(input int chain, input int cycle, input int longest, input int load,
+                                  input int unsigned seed);
+    int position;
+    if (load > 1) begin
+      return pattern(chain, cycle, seed + load);
+    end
+    position = longest - cycle;
+    return load[0] ^ ((position - 1) % 2 == 1);
+  endfunction
+
+  function automatic int longest_chain();
+    int longest;
+    longest = 0;
+    foreach (length[chain]) begin
+      longest = length[chain] > longest ? length[chain] : longest;
+    end
+    return longest;
+  endfunction
+
+  task automatic load(input int load_number, input int unsigned seed);
+    int longest;
+    longest = longest_chain();
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      shift_clock = 1'b0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = load_bit(chain, cycle, longest, load_number, seed);
+      end
+      #(PERIOD_NS * 0.5);
+      shift_clock = 1'b1;
+      #(PERIOD_NS * 0.5);
+    end
+    shift_clock = 1'b0;
+  endtask
+
+  task automatic pulse();
+    #(PERIOD_NS * 0.5);
+    shift_clock = 1'b1;
+    #(PERIOD_NS * 0.5);
+    shift_clock = 1'b0;
+  endtask
+
+  task automatic unload_check(input int load_number, input int next_load, input int unsigned seed);
+    int longest;
+    int unknown_chains;
+    int unknown_bits;
+    int named;
+    longest = longest_chain();
+    samples = new[longest];
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      shift_clock = 1'b0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = load_bit(chain, cycle, longest, next_load, seed);
+      end
+      #(PERIOD_NS * 0.4);
+      samples[cycle] = scan_out;
+      #(PERIOD_NS * 0.1);
+      shift_clock = 1'b1;
+      #(PERIOD_NS * 0.5);
+    end
+    shift_clock = 1'b0;
+
+    unknown_chains = 0;
+    unknown_bits = 0;
+    named = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int unknowns;
+      if (length[chain] < 1) begin
+        continue;
+      end
+      unknowns = 0;
+      for (int cycle = 0; cycle < length[chain]; cycle++) begin
+        if ($isunknown(samples[cycle][chain])) begin
+          int position;
+          unknowns++;
+          position = length[chain] - 1 - cycle;
+          if (named < 12) begin
+            $display("  scan_out[%0d] flop %0d of %0d captured an unknown: %s", chain, position, length[chain],
+                     position < flop_names[chain].size() ? flop_names[chain][position] : "(not in the chain list)");
+            named++;
+          end
+        end
+      end
+      bits_captured += length[chain];
+      if (unknowns > 0) begin
+        unknown_chains++;
+        unknown_bits += unknowns;
+      end
+    end
+    if (unknown_bits > 0) begin
+      $error("capture after load %0d (%s): %0d flops on %0d chains captured an unknown", load_number,
+             load_number == 0 ? "every register 0" : load_number == 1 ? "every register 1" : "random",
+             unknown_bits, unknown_chains);
+      errors++;
+    end
+  endtask
+
   // VERDICT
   task automatic report();
     int flops;
@@ -205,7 +316,8 @@ module kva_scan_shifter #(
       flops += length[chain] > 0 ? length[chain] : 0;
     end
     if (errors == 0) begin
-      $display("SCAN PASS: %0d chains, %0d flops, %0d bits returned", CHAINS, flops, bits_checked);
+      $display("SCAN PASS: %0d chains, %0d flops, %0d bits returned, %0d bits captured known", CHAINS, flops,
+               bits_checked, bits_captured);
     end else begin
       $display("SCAN FAIL: %0d errors over %0d chains", errors, CHAINS);
     end

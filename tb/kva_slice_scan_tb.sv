@@ -1,9 +1,10 @@
-// Scan shift check of the kva_slice netlist through its sixteen chains.
+// Scan shift and capture check of the kva_slice netlist through its sixteen chains.
 `timescale 1ns/1ps
 
 module kva_slice_scan_tb;
 
   localparam int CHAINS = 16;
+  localparam int CAPTURES = 16;
 
   // PORTS
   logic clk;
@@ -122,6 +123,17 @@ module kva_slice_scan_tb;
     shifter.load_chains(chains, 0);
     #(20.0);
     shifter.shift(seed);
+
+    // Captures with the memories' chip enables low, so their outputs are unknown since power-on:
+    // every register 0, every register 1, then random states, each setting the clock gate
+    // enables and multiplexer selects of its own
+    shifter.load(0, seed);
+    for (int capture = 0; capture < CAPTURES; capture++) begin
+      scan_en = 1'b0;
+      shifter.pulse();
+      scan_en = 1'b1;
+      shifter.unload_check(capture, capture + 1, seed);
+    end
     shifter.report();
     $finish;
   end

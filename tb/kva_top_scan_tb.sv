@@ -1,4 +1,4 @@
-// Scan shift check of the kva_top netlist and its slice netlists through all 136 chains.
+// Scan shift and capture check of the kva_top netlist and its slice netlists through all 136 chains.
 `timescale 1ns/1ps
 
 module kva_top_scan_tb;
@@ -8,6 +8,7 @@ module kva_top_scan_tb;
   localparam int SLICE_CHAINS = 16;
   localparam int TOP_CHAINS = 8;
   localparam int CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
+  localparam int CAPTURES = 4;
   localparam realtime CLK_PERIOD_NS = 0.851;
   localparam bit [3:0] IR_CAPTURE = 4'b0001;
   localparam bit [3:0] IR_MODE = 4'h2;
@@ -140,6 +141,17 @@ module kva_top_scan_tb;
     scan_en = 1'b1;
     #(20.0);
     shifter.shift(seed);
+
+    // Captures with the memories' chip enables low, so their outputs are unknown since power-on:
+    // every register 0, every register 1, then random states, each setting the clock gate
+    // enables and multiplexer selects of its own
+    shifter.load(0, seed);
+    for (int capture = 0; capture < CAPTURES; capture++) begin
+      scan_en = 1'b0;
+      shifter.pulse();
+      scan_en = 1'b1;
+      shifter.unload_check(capture, capture + 1, seed);
+    end
     shifter.report();
     $finish;
   end
