@@ -17,6 +17,8 @@ module kva_top_tb;
   localparam int FILL = 128;                // records a slice and way before the stash test
   localparam int STASH_ENTRIES = 8;
   localparam int OFFERED = 32;              // updates a pipe offers in an arbitration round
+  localparam int EXIT_CYCLES = 8 + 8 + SWEEP_CYCLES;        // least cycles from run = 0 to open pipes
+  localparam int MBIST_EARLIEST = SWEEP_CYCLES + 8 + 2560;  // least cycles from rst_n release to done
 
   // GENERATORS
   localparam int GEN_NONE = 0;
@@ -159,6 +161,10 @@ module kva_top_tb;
   bit [1:0] tap_mode_loaded;
   bit tap_run_loaded;
 
+  // the last cycle with pipe_ready high and the requests accepted in it
+  longint open_cycle;
+  request_c open_accepts [$];
+
   // key plans
   plan_c plans [$];
   bit [7:0] plan_jobs [$];
@@ -289,6 +295,7 @@ module kva_top_tb;
   function automatic void accept(request_c request);
     bit [3:0] target;
     int fanin;
+    request.accepted = 1;
     request.accept_cycle = cycle;
     accepted_requests++;
     pipe_accepts[request.pipe]++;
@@ -299,7 +306,9 @@ module kva_top_tb;
       request.expect_kind = EXPECT_UPDATE;
       request.echo_key = request.key;
       request.echo_job = request.job;
-      if (fanin == 0) begin
+      if (request.apart) begin
+        // The seed that places it is decided after its acceptance, so its test checks it.
+      end else if (fanin == 0) begin
         void'(board.sent(request.slice, request.pipe, request.key, request.job, request.lanes, 1, 1));
       end else begin
         void'(board.sent(request.slice, request.pipe, request.key, request.job, request.lanes, fanin, 0));
@@ -354,7 +363,9 @@ module kva_top_tb;
     end
     case (request.expect_kind)
       EXPECT_UPDATE: begin
-        board.result(pipe, status, int'(count), key, job, lanes);
+        if (!request.apart) begin
+          board.result(pipe, status, int'(count), key, job, lanes);
+        end
         if (status == REF_REJECTED) begin
           registers.rejects++;
         end
@@ -513,8 +524,8 @@ module kva_top_tb;
                        cycle - core_release_cycle));
       end
       if (mbist_hold && (pipe_ready !== 4'b0 || res_valid !== 4'b0)) begin
-        fail($sformatf("MBIST: pipe_ready %b res_valid %b while the memories are tested", pipe_ready,
-                       res_valid));
+        fail($sformatf("MBIST: pipe_ready %b res_valid %b between the entry and the end of the exit",
+                       pipe_ready, res_valid));
       end
     end
 
@@ -554,9 +565,14 @@ module kva_top_tb;
       res_ready <= ready_next;
 
       // requests
+      if (pipe_ready !== 4'h0) begin
+        open_cycle = cycle;
+        open_accepts.delete();
+      end
       for (int p = 0; p < PIPES; p++) begin
         if (pipe_valid[p] && pipe_ready[p] === 1'b1 && current[p] != null) begin
           accept(current[p]);
+          open_accepts.push_back(current[p]);
           current[p] = null;
         end
         if (current[p] == null) begin
@@ -1239,6 +1255,10 @@ module kva_top_tb;
     stop_traffic();
     check_counters();
 
+    // SELECT_SEED writes with a new key's update just before or behind them (review case C1)
+    finish_records();
+    select_seed_rounds();
+
     // kick limit 0, the stash and its drain
     finish_records();
     test_stash();
@@ -1614,6 +1634,13 @@ module kva_top_tb;
     wait_cycles(1500);
     stop_traffic();
     check_counters();
+
+    // requests through an exit, and entries with an update in the hold's first cycle (review cases
+    // C2 and C4)
+    mbist_exit_with_requests();
+    mbist_entry_under_load();
+    mbist_entry_single_rounds();
+    check_counters();
   endtask
 
   // A stall of one result stream long enough to hold an MBIST entry
@@ -1797,6 +1824,12 @@ module kva_top_tb;
       stop_traffic();
       check_counters();
     end
+
+    // rst_n with MBIST loaded, and in each cycle of its entry and exit (review cases C3 and C8)
+    reset_with_mbist_loaded(0);
+    reset_with_mbist_loaded(1);
+    check_counters();
+    mbist_reset_phases();
   endtask
 
   // BYPASS still selected and MODE as loaded
@@ -1966,6 +1999,453 @@ module kva_top_tb;
     join
   endtask
 
+
+  // REVIEW CASES OF THE CHANGES
+
+  // A SELECT_SEED write and an update of a new key that the write's seed moves to another slice
+  // (review case C1), on two pipes at a gap (the update first for a negative gap) or on one pipe
+  // with the update right behind. Whichever is taken first, the key must stay in one slice: its
+  // next updates count on from the first and complete it, and neither slice holds a record after.
+  task automatic select_seed_with_update(int gap, bit same_pipe);
+    bit [31:0] new_seed;
+    bit [47:0] key;
+    bit [127:0] sums;
+    int fanin;
+    int old_slice;
+    int new_slice;
+    int used_slice;
+    int write_pipe;
+    int update_pipe;
+    request_c write;
+    request_c update;
+    string round;
+
+    // a key that the new seed moves
+    do begin
+      new_seed = $urandom();
+      key = fresh_key(8'h44, -1);
+      old_slice = select_slice(key, 8'h44, registers.select_seed);
+      new_slice = select_slice(key, 8'h44, new_seed);
+    end while (old_slice == new_slice);
+    fanin = registers.fanin_of(8'h44);
+
+    write_pipe = $urandom_range(PIPES - 1);
+    update_pipe = same_pipe ? write_pipe : (write_pipe + 1 + $urandom_range(PIPES - 2)) % PIPES;
+    write = make_config(write_pipe, 1, 8, REF_REG_SELECT_SEED, new_seed);
+    update = make_request(update_pipe, REF_OP_UPDATE, key, 8'h44, random_lanes());
+    update.apart = 1;
+    update.resend = 0;
+    if (gap < 0) begin
+      waiting[update_pipe].push_back(update);
+      wait_cycles(-gap);
+      waiting[write_pipe].push_back(write);
+    end else begin
+      waiting[write_pipe].push_back(write);
+      wait_cycles(gap);
+      waiting[update_pipe].push_back(update);
+    end
+    wait_done(write);
+    wait_done(update);
+    round = $sformatf("SELECT_SEED write, update of key %h on the %s pipe accepted %0d cycles after it", key,
+                      same_pipe ? "same" : "other", update.accept_cycle - write.accept_cycle);
+
+    // The answer decides the seed. An update accepted before the write is finished first, so the
+    // write must find its record, and one accepted after the answer cannot be the reason for a
+    // rejection.
+    used_slice = old_slice;
+    if (write.result_status == REF_CONFIG_DONE) begin
+      used_slice = new_slice;
+      registers.select_seed = new_seed;
+      if (write.result_lanes[31:0] != new_seed) begin
+        fail($sformatf("%s: answered %h, written %h", round, write.result_lanes[31:0], new_seed));
+      end
+      if (update.accept_cycle < write.accept_cycle) begin
+        fail($sformatf("%s: applied although the update came first", round));
+      end
+    end else if (write.result_status == REF_REJECTED) begin
+      if (update.accept_cycle > write.result_cycle) begin
+        fail($sformatf("%s: REJECTED before the update was accepted", round));
+      end
+    end else begin
+      fail($sformatf("%s: answered %s", round, status_name(write.result_status)));
+    end
+
+    // the key's other updates, one at a time
+    sums = update.lanes;
+    if (update.result_status != REF_ACCUMULATED || update.result_count != 7'd1
+        || update.result_lanes != sums) begin
+      fail($sformatf("%s: the update got %s count %0d, expected ACCUMULATED count 1", round,
+                     status_name(update.result_status), update.result_count));
+    end
+    for (int n = 2; n <= fanin; n++) begin
+      request_c next;
+      bit [2:0] want;
+      next = make_request((update_pipe + n) % PIPES, REF_OP_UPDATE, key, 8'h44, random_lanes());
+      next.apart = 1;
+      next.resend = 0;
+      waiting[next.pipe].push_back(next);
+      wait_done(next);
+      sums = add_lanes(sums, next.lanes);
+      want = n == fanin ? REF_COMPLETE : REF_ACCUMULATED;
+      if (next.result_status != want || next.result_count != 7'(n) || next.result_lanes != sums) begin
+        fail($sformatf("%s, write answered %s: update %0d of the key got %s count %0d, expected %s count %0d",
+                       round, status_name(write.result_status), n, status_name(next.result_status),
+                       next.result_count, status_name(want), n));
+      end
+    end
+    $display("%s: write %s, key in slice %0d", round, status_name(write.result_status), used_slice);
+    board.updates[used_slice] += fanin;
+    board.completes[used_slice] += 1;
+    config_model(0, 0, old_slice, REF_REG_RECORDS, 0);
+    config_model(1, 0, new_slice, REF_REG_RECORDS, 0);
+  endtask
+
+  task automatic select_seed_rounds();
+    longint completes_before;
+    completes_before = complete_results;
+    for (int gap = -2; gap <= 6; gap++) begin
+      select_seed_with_update(gap, 0);
+    end
+    select_seed_with_update(0, 1);
+    select_seed_with_update(0, 1);
+
+    // these keys are no plans
+    plans_started += complete_results - completes_before;
+  endtask
+
+  // MBIST_STATUS captured in the 55 clk cycles before a chosen one. A data register scan from
+  // Run-Test/Idle captures at its third rising tck edge, 117 to 165 clk cycles after it starts, so
+  // it starts 170 cycles ahead. The instruction must already be MBIST_STATUS.
+  task automatic status_before(longint limit, output bit done, output bit [63:0] fails,
+                               output longint captured_cycle);
+    bit [127:0] out;
+    captured_cycle = -1;
+    while (cycle < limit - 170) begin
+      @(posedge clk);
+    end
+    fork
+      tap_dr(65, 0, out);
+      begin
+        @(tap.data_captured);
+        captured_cycle = cycle;
+      end
+    join
+    done = out[0];
+    fails = out[64:1];
+  endtask
+
+  // MBIST_STATUS read until done: a scan of its first bit alone reads done, and since the register
+  // is read only, leaving Shift-DR early changes nothing. The whole register follows once done is
+  // seen.
+  task automatic status_when_done(int limit, output bit done, output bit [63:0] fails);
+    bit [127:0] out;
+    longint start;
+    start = cycle;
+    tap_ir(IR_MBIST_STATUS);
+    done = 1'b0;
+    while (!done && cycle - start < limit) begin
+      tap_dr(1, 0, out);
+      done = out[0];
+    end
+    tap_dr(65, 0, out);
+    done = out[0];
+    fails = out[64:1];
+  endtask
+
+  // MBIST_CTRL written with MBIST_CTRL already the instruction, which saves the instruction scan
+  task automatic write_run(bit run);
+    bit [127:0] out;
+    tap_dr(1, {127'd0, run}, out);
+    if (out[0] != tap_run_loaded) begin
+      fail($sformatf("MBIST_CTRL captured %0d, expected %0d", out[0], tap_run_loaded));
+    end
+    tap_run_loaded = run;
+  endtask
+
+  // run = 0, with the pipes held until the exit can be complete. The TAP updates run at the falling
+  // tck edge in Update-DR, and from there the exit takes at least 8 + 8 cycles of waits and the
+  // 256-cycle sweep. The instruction scan is left out when MBIST_CTRL is loaded.
+  task automatic mbist_exit_held(output longint exit_cycle, input bit ctrl_loaded = 0);
+    exit_cycle = -1;
+    fork
+      if (ctrl_loaded) begin
+        write_run(1'b0);
+      end else begin
+        set_run(1'b0);
+      end
+      begin
+        @(tap.updated);
+        @(negedge tck);
+        exit_cycle = cycle;
+      end
+    join
+    while (cycle < exit_cycle + EXIT_CYCLES) begin
+      @(posedge clk);
+    end
+    mbist_hold = 1'b0;
+  endtask
+
+  // Requests at every pipe through an MBIST exit (review case C2). New keys on three pipes and a
+  // read of one of their slices' registers on the fourth are valid from before the request falls,
+  // so they are offered in the first cycle after the sweep pulse and in every cycle after it. None
+  // may be taken before the exit is complete, and each is answered as after a clearing sweep.
+  task automatic mbist_exit_with_requests();
+    request_c held [PIPES];
+    bit done;
+    bit [63:0] fails;
+    longint exit_cycle;
+    int s;
+    stop_traffic();
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    wait_mbist_entry();
+    status_when_done(6000, done, fails);
+    if (!done || fails != expected_fails) begin
+      fail($sformatf("exit with requests waiting: MBIST done %0d fail flags %h, expected %h", done, fails,
+                     expected_fails));
+    end
+    for (int p = 0; p < PIPES - 1; p++) begin
+      held[p] = make_request(p, REF_OP_UPDATE, fresh_key(8'h44, -1), 8'h44, random_lanes());
+    end
+    s = select_slice(held[0].key, 8'h44, registers.select_seed);
+    held[PIPES - 1] = make_config(PIPES - 1, 0, s, REF_REG_KICK_LIMIT, 0);
+    held[PIPES - 1].config_check = 1;
+    held[PIPES - 1].config_status = REF_CONFIG_DONE;
+    held[PIPES - 1].config_data = {27'd0, registers.kick_limit[s]};
+    for (int p = 0; p < PIPES; p++) begin
+      waiting[p].push_back(held[p]);
+    end
+    mbist_exit_held(exit_cycle);
+    wait_pipes_ready(4000);
+    $display("exit with requests waiting: pipes open %0d cycles after the request fell", cycle - exit_cycle);
+    wait_quiet();
+    for (int p = 0; p < PIPES; p++) begin
+      if (!held[p].done) begin
+        fail($sformatf("exit with requests waiting: pipe %0d has no answer", p));
+      end
+    end
+    set_mode(MODE_FUNCTIONAL);
+  endtask
+
+  // MBIST entry while every pipe offers an update in every cycle (review case C4). Whichever cycle
+  // the hold begins in, updates are taken in it and in the cycles before, and each must be answered
+  // before the memories are handed to the test.
+  task automatic mbist_entry_under_load();
+    request_c last [$];
+    longint hold_cycle;
+    longint exit_cycle;
+    plan_jobs = '{8'h11, 8'h22};
+    ready_policy = 0;
+    start_plan(400, -1, 4'hF);
+    wait_cycles(200 + $urandom_range(300));
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    while (pipe_ready !== 4'h0) begin
+      @(posedge clk);
+    end
+    hold_cycle = open_cycle + 1;
+    last = open_accepts;
+    if (last.size() == 0) begin
+      fail("MBIST entry under load: no update was taken in the last cycle with pipe_ready high");
+    end
+    $display("MBIST entry under load: %0d updates taken in the last cycle with pipe_ready high", last.size());
+    wait_mbist_entry(2000);
+    foreach (last[i]) begin
+      if (!last[i].done) begin
+        fail($sformatf("MBIST entry under load: pipe %0d, key %h, taken in the last cycle with pipe_ready high, has no result %0d cycles later",
+                       last[i].pipe, last[i].key, cycle - hold_cycle));
+      end
+    end
+    wait_cycles(300);
+    mbist_exit_held(exit_cycle);
+    wait_pipes_ready(4000);
+    stop_traffic();
+    set_mode(MODE_FUNCTIONAL);
+  endtask
+
+  // MBIST entry of an idle block with one update sent a number of cycles after the TAP updates run
+  // (review case C4). At the right offset the update is taken in the hold's first cycle, when only
+  // the south and arrival registers hold it, and it must be answered before the test. lead gives
+  // how many cycles the hold followed the update's acceptance, and -1 if it was not taken.
+  task automatic mbist_entry_single(int offset, output int lead);
+    request_c update;
+    longint exit_cycle;
+    update = make_request(offset % PIPES, REF_OP_UPDATE, fresh_key(8'h44, -1), 8'h44, random_lanes());
+    fork
+      write_run(1'b1);
+      begin
+        @(tap.updated);
+        @(negedge tck);
+        wait_cycles(offset);
+        waiting[update.pipe].push_back(update);
+      end
+    join
+    while (pipe_ready !== 4'h0) begin
+      @(posedge clk);
+    end
+    lead = update.accepted ? int'(open_cycle - update.accept_cycle) : -1;
+    wait_mbist_entry(2000);
+    if (update.accepted && !update.done) begin
+      fail($sformatf("MBIST entry: the update taken %0d cycles before the hold has no result %0d cycles into it",
+                     open_cycle + 1 - update.accept_cycle, cycle - open_cycle - 1));
+    end
+    wait_cycles(100);
+    mbist_exit_held(exit_cycle, 1);
+    wait_pipes_ready(4000);
+    wait_quiet();
+  endtask
+
+  // Rounds of mbist_entry_single until two updates are taken in the hold's first cycle. Each moves
+  // the offset by as many cycles as its update came too early, or back by one if it was not taken,
+  // since the phase of tck against clk moves the hold by a cycle from round to round.
+  task automatic mbist_entry_single_rounds();
+    int offset;
+    int lead;
+    int hits;
+    int rounds;
+    offset = 0;
+    hits = 0;
+    rounds = 0;
+    set_mode(MODE_MBIST);
+    tap_ir(IR_MBIST_CTRL);
+    while (hits < 2 && rounds < 10) begin
+      mbist_entry_single(offset, lead);
+      rounds++;
+      if (lead == 0) begin
+        hits++;
+      end else if (lead > 0) begin
+        offset += lead;
+      end else begin
+        offset--;
+      end
+    end
+    set_mode(MODE_FUNCTIONAL);
+    $display("MBIST entry of an idle block: %0d of %0d rounds had the update taken in the hold's first cycle",
+             hits, rounds);
+    if (hits == 0) begin
+      fail("MBIST entry of an idle block: no round had its update taken in the hold's first cycle");
+    end
+  endtask
+
+  // rst_n with MODE = MBIST and run = 1 loaded (review case C3), in the entry's drain or once the
+  // test is done. The sequencer sees the request again a few cycles after the release, but every
+  // slice sweeps first and the test needs its 8-cycle wait and 2,560 operations, so done must
+  // still be 0 in a capture before that. The whole test then runs again with the pipes held.
+  task automatic reset_with_mbist_loaded(bit after_done);
+    bit done;
+    bit [63:0] fails;
+    longint captured_cycle;
+    longint exit_cycle;
+    string when;
+    when = after_done ? "after done" : "in the entry's drain";
+    setup_mix_jobs();
+    ready_policy = after_done ? 0 : 1;
+    start_mix(20);
+    wait_cycles(200);
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    if (after_done) begin
+      wait_mbist_entry();
+      status_when_done(6000, done, fails);
+      if (!done) begin
+        fail("rst_n with MBIST loaded: the first test did not end");
+      end
+    end
+    generator = GEN_NONE;
+    ready_policy = 0;
+    core_reset();
+    mbist_hold = 1'b1;
+    tap_ir(IR_MBIST_STATUS);
+    status_before(core_release_cycle + MBIST_EARLIEST, done, fails, captured_cycle);
+    if (captured_cycle < 0 || captured_cycle >= core_release_cycle + MBIST_EARLIEST) begin
+      fail($sformatf("rst_n with MBIST loaded %s: status captured %0d cycles after the release, not before %0d",
+                     when, captured_cycle - core_release_cycle, MBIST_EARLIEST));
+    end else if (done) begin
+      fail($sformatf("rst_n with MBIST loaded %s: done captured %0d cycles after the release, before a sweep and a whole test (%0d)",
+                     when, captured_cycle - core_release_cycle, MBIST_EARLIEST));
+    end
+    $display("rst_n with MBIST loaded %s: done %0d captured %0d cycles after the release", when, done,
+             captured_cycle - core_release_cycle);
+    status_when_done(6000, done, fails);
+    if (!done || fails != expected_fails) begin
+      fail($sformatf("rst_n with MBIST loaded %s: the test after it gave done %0d fail flags %h, expected %h", when,
+                     done, fails, expected_fails));
+    end
+    mbist_exit_held(exit_cycle);
+    wait_pipes_ready(4000);
+    set_mode(MODE_FUNCTIONAL);
+    stop_traffic();
+    setup_jobs();
+    start_mix(20);
+    wait_cycles(300);
+    stop_traffic();
+  endtask
+
+  // rst_n in the MBIST entry and exit (review case C8): every third cycle from the fall of
+  // pipe_ready to past the start of the engines, and from the fall of the request through both
+  // waits, the sweep pulse and into the sweep. The sequencer's rules on bist_en and bist_start must
+  // hold through every reset. In the entry run = 1 stays loaded, so the pipes stay held after the
+  // release until an exit. In the exit the request is gone and the pipes open once the sweep ends.
+  task automatic mbist_reset_phases();
+    int exit_offsets [$];
+    longint exit_cycle;
+    bit done;
+    bit [63:0] fails;
+    for (int offset = 0; offset <= 30; offset += 3) begin
+      exit_offsets.push_back(offset);
+    end
+    exit_offsets.push_back(150);
+    stop_traffic();
+    set_mode(MODE_MBIST);
+    tap_ir(IR_MBIST_CTRL);
+
+    // entry
+    for (int offset = 0; offset <= 18; offset += 3) begin
+      fork
+        write_run(1'b1);
+        begin
+          @(tap.updated);
+          while (pipe_ready !== 4'h0) begin
+            @(posedge clk);
+          end
+          wait_cycles(offset);
+          core_reset();
+        end
+      join
+      mbist_hold = 1'b1;
+      wait_cycles(300);
+      mbist_exit_held(exit_cycle, 1);
+      wait_pipes_ready(4000);
+      one_update_round();
+    end
+
+    // exit
+    foreach (exit_offsets[i]) begin
+      write_run(1'b1);
+      wait_mbist_entry();
+      wait_cycles(100);
+      fork
+        write_run(1'b0);
+        begin
+          @(tap.updated);
+          @(negedge tck);
+          wait_cycles(exit_offsets[i]);
+          mbist_hold = 1'b0;
+          core_reset();
+        end
+      join
+      wait_pipes_ready(4000);
+      one_update_round();
+    end
+    read_status(done, fails);
+    if (done || fails != 0) begin
+      fail($sformatf("MBIST_STATUS done %0d fail flags %h after runs cut by rst_n", done, fails));
+    end
+    set_mode(MODE_FUNCTIONAL);
+    setup_jobs();
+    one_update_round();
+    check_counters();
+  endtask
 
   // END OF RUN
   task automatic finish_run();

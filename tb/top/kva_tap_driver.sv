@@ -13,6 +13,8 @@ module kva_tap_driver (
   int tdo_faults;
   realtime update_time;   // rising edge of tck that enters Update-DR
   event updated;
+  realtime capture_time;  // rising edge of tck at which a data register captures
+  event data_captured;
 
   initial begin
     tck = 1'b0;
@@ -21,6 +23,7 @@ module kva_tap_driver (
     abort_scan = 1'b0;
     tdo_faults = 0;
     update_time = 0;
+    capture_time = 0;
   end
 
   always #(PERIOD_NS / 2.0) tck = ~tck;
@@ -70,6 +73,10 @@ module kva_tap_driver (
     end
     quiet_step(1'b0);
     quiet_step(1'b0);
+    if (!abort_scan && !instruction) begin
+      capture_time = $realtime;
+      -> data_captured;
+    end
     for (int i = 0; i < width; i++) begin
       step(i == width - 1, data_in[i], bit_out);
       data_out[i] = bit_out;

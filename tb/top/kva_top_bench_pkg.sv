@@ -57,6 +57,8 @@ package kva_top_bench_pkg;
     int job_entry_check;
     int slice;
     bit resend;              // an OVERFLOW answer is sent again
+    bit apart;               // an update that its test checks itself, outside the scoreboard
+    bit accepted;
     longint accept_cycle;
     longint result_cycle;
     bit done;
@@ -66,7 +68,9 @@ package kva_top_bench_pkg;
 
     function new();
       done = 0;
+      accepted = 0;
       resend = 1;
+      apart = 0;
       config_check = 0;
       job_entry_check = -1;
       slice = -1;
