@@ -9,8 +9,11 @@ include flow/flow.mk
 include flow/views.mk
 include flow/analysis.mk
 include tools/scan.mk
+include tools/bist.mk
 include tb/tb.mk
 include model/model.mk
+include scripts/checks.mk
+include scripts/flat.mk
 
 .PHONY: all ci clean-build
 all: place

@@ -277,33 +277,43 @@ Floorplan of the top
      - figure
      - derivation
    * - width
-     - about 810 um
-     - 4 x 187 + 5 x 12 (three channels and two margins)
+     - 810.0 um
+     - 4 x 187.9 + 3 channels + 2 margins, each 11.7 um once the slices stand on the 0.432 um grid of their M5 pins
    * - height
-     - about 330 um
-     - 2 x 134 + 35 spine + about 15 south margin + 12 north margin
+     - 342.4 um
+     - 2 x 134.2 + 50.2 spine + 11.9 south margin + 11.9 north margin
    * - spine
-     - 35 um
+     - 50.2 um
      - see below
    * - signal pins
-     - about 1,817
+     - 1,817
      - pipes 752, results 784, scan 272, TAP 5, clocks, reset and scan enable 4
 
-* Two rows of four slices with 12 um channels and margins. North-row copies
-  stand R0 above the spine, south-row copies are mirrored (MX) below it, so
-  every port edge and band faces the spine.
-* Pipe input and output registers stand in the south margin beside the pipe
-  pins. Ingress decode and both crossbars sit at the spine centre. Buses between
-  them cross slices 1 and 2 of the south row on M7.
-* The TAP and MBIST sequencer sit at the west end, beside the TAP pins.
-* The spine carries the request buses: 4 slices x 195 wires = 780 each side of
-  the centre, plus about 15 MBIST and control wires a slice. On M4 and M6 it has
-  35 / 0.048 + 35 / 0.064 = 729 + 547 = 1,276 tracks, so about 840 wires use
-  about 66%.
-* Result buses (198 wires a slice) and the configuration bus (44) run on the
-  slices' ceded M6 bands. The band of an inner slice carries its own result bus,
-  its outer neighbour's and the configuration bus, about 440 wires on about 620
-  free tracks (71%). The top's first global route must confirm this.
+* Two rows of four slices with channels and margins of at most 12 um. North-row
+  copies stand R0 above the spine, south-row copies are mirrored (MX) below it,
+  so every port edge and band faces the spine.
+* The pipe and result pins spread over the width of the two middle south slices
+  (387 um), pipe by pipe. Their input and output registers stand in the south
+  margin beside them, and the buses cross those two slices straight up on M7.
+* Each pipe's arrival register stands in a strip along the spine's south side,
+  above that pipe's pins. Ingress decode, the job table, the configuration unit,
+  the request arbiters, result capture and the result arbiters share the centre
+  box, which spans the two middle slices between the arrival strips and the
+  north port strips.
+* Each slice's request port (its crossbar multiplexer and two-entry queue) and
+  its copy of the memory test start stand in a strip at the spine edge under the
+  slice's request pins. Only the four pipes' heads then run along the spine, not
+  the eight ports' outputs as well.
+* The clock multiplexer, the root of the tree, stands at the middle of the
+  spine. The channels between slices keep no rows, so that no buffer draws a bus
+  into them.
+* The TAP sits at the west end, beside its pins.
+* Across the middle of the spine run the four heads (780 wires) and the result
+  buses of the slices on the far side of the result arbiters (about 800 wires),
+  2,300 wires with configuration and memory test. On M4 and M6 the 50 um spine
+  has 50 / 0.048 + 50 / 0.064 = 1,040 + 780 tracks, and each ceded band about
+  650 more on M6. A 35 um spine overflowed 41,012 tracks at the first global
+  route, all of it horizontal around the centre.
 * The top routes M1 to M7 and the slice M1 to M6.
 
 Power grid and IR drop

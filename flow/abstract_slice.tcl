@@ -1,6 +1,6 @@
 source [file dirname [info script]]/kit.tcl
 set build $::env(FLOW_BUILD)
-read_db $build/6_dplace.odb
+read_db $build/10_final.odb
 file mkdir $build/views
 
 # LEF ABSTRACT
@@ -28,11 +28,12 @@ puts -nonewline $file [string map [list $closed $open] $text]
 close $file
 file delete $abstract
 
-# LIBERTY VIEW, SLOW CORNER
-# The top's buffers drive the slice in the top's own timing, so the view is written from the
-# constraints without set_driving_cell, which would count a driver into every arc. The view
-# also keeps the arcs from bist_en, which the top times under its multicycle in the tap mode,
-# so the case analysis that holds bist_en low goes too.
+# CONSTRAINTS FOR THE TIMING VIEWS
+# The top's buffers drive the slice in the top's own timing, so the views are written from the
+# constraints without set_driving_cell, which would count a driver into every arc. The views
+# also keep the arcs from bist_en, which the top times under its multicycle in the tap mode,
+# so the case analysis that holds bist_en low goes too. Each corner's view is written in a
+# session of its own from these copies.
 set constraints $build/views/constraints
 file mkdir $constraints
 foreach sdc [glob [file dirname $::env(FLOW_SDC)]/kva_slice_*.sdc] {
@@ -43,7 +44,3 @@ foreach sdc [glob [file dirname $::env(FLOW_SDC)]/kva_slice_*.sdc] {
   puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_case_analysis .*bist_en)}] "\n"]
   close $file
 }
-read_sdc $constraints/[file tail $::env(FLOW_SDC)]
-source $platform/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name kva_slice_slow -cell_name kva_slice $build/views/kva_slice_slow.lib

@@ -17,6 +17,9 @@ foreach {corner process} {slow SS fast FF} {
   foreach ram {fakeram_256x64 fakeram_256x128} {
     lappend liberty($corner) $platform/lib/NLDM/$ram.lib
   }
+  if {[info exists ::env(SLICE_LIB)]} {
+    lappend liberty($corner) [string map [list _slow.lib _$corner.lib] $::env(SLICE_LIB)]
+  }
 }
 foreach file [concat $liberty(slow) $liberty(fast)] {
   if {![info exists read($file)]} {

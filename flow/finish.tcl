@@ -30,41 +30,43 @@ check_placement -verbose
 # supply strap above the band, which the router's checker counts as a short. Each M6 blockage
 # is cut back to 0.1 um clear of the supply straps that it overlaps, as the grid step leaves
 # the other straps.
-set m6 [[ord::get_db_tech] findLayer M6]
-set straps {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m6} {
-        lappend straps [list [$box yMin] [$box yMax]]
+if {[$block getName] eq "kva_slice"} {
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m6} {
+          lappend straps [list [$box yMin] [$box yMax]]
+        }
       }
     }
   }
-}
-set clearance [expr {int(0.1 * $dbu)}]
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] ne $m6} {
-    continue
-  }
-  set low [$box yMin]
-  set high [$box yMax]
-  foreach strap $straps {
-    lassign $strap strap_low strap_high
-    if {$strap_low < $high && $strap_high > $low} {
-      if {$strap_low > $low} {
-        set high [expr {$strap_low - $clearance}]
-      } else {
-        set low [expr {$strap_high + $clearance}]
+  set clearance [expr {int(0.1 * $dbu)}]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m6} {
+      continue
+    }
+    set low [$box yMin]
+    set high [$box yMax]
+    foreach strap $straps {
+      lassign $strap strap_low strap_high
+      if {$strap_low < $high && $strap_high > $low} {
+        if {$strap_low > $low} {
+          set high [expr {$strap_low - $clearance}]
+        } else {
+          set low [expr {$strap_high + $clearance}]
+        }
       }
     }
-  }
-  if {$low != [$box yMin] || $high != [$box yMax]} {
-    set x_low [$box xMin]
-    set x_high [$box xMax]
-    odb::dbObstruction_destroy $obstruction
-    if {$high > $low} {
-      odb::dbObstruction_create $block $m6 $x_low $low $x_high $high
+    if {$low != [$box yMin] || $high != [$box yMax]} {
+      set x_low [$box xMin]
+      set x_high [$box xMax]
+      odb::dbObstruction_destroy $obstruction
+      if {$high > $low} {
+        odb::dbObstruction_create $block $m6 $x_low $low $x_high $high
+      }
     }
   }
 }
@@ -76,32 +78,34 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build/final.v
 # CEDED BAND
 # No signal wire of the slice may run on M6 below the band's top edge. The routed DEF is read
 # back, and every M6 segment, patch and via up to M6 of a signal net is counted there.
-set band_top [expr {[[$block getDieArea] yMax] / 3}]
-set file [open $build/final.def]
-set text [read $file]
-close $file
-set nets [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
-set on_m6 0
-set in_band 0
-foreach line [split $nets "\n"] {
-  if {![regexp {(?:ROUTED|NEW) (M5|M6) \( (\S+) (\S+)[^)]*\)(.*)} $line -> layer x y rest]} {
-    continue
+if {[$block getName] eq "kva_slice"} {
+  set band_top [expr {[[$block getDieArea] yMax] / 3}]
+  set file [open $build/final.def]
+  set text [read $file]
+  close $file
+  set nets [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
+  set on_m6 0
+  set in_band 0
+  foreach line [split $nets "\n"] {
+    if {![regexp {(?:ROUTED|NEW) (M5|M6) \( (\S+) (\S+)[^)]*\)(.*)} $line -> layer x y rest]} {
+      continue
+    }
+    if {$layer eq "M5" && ![string match *VIA56* $rest]} {
+      continue
+    }
+    incr on_m6
+    set low $y
+    if {[regexp {^\s*\( \S+ (-?[0-9]+)} $rest -> other]} {
+      set low [expr {min($y, $other)}]
+    }
+    if {$low < $band_top} {
+      incr in_band
+    }
   }
-  if {$layer eq "M5" && ![string match *VIA56* $rest]} {
-    continue
-  }
-  incr on_m6
-  set low $y
-  if {[regexp {^\s*\( \S+ (-?[0-9]+)} $rest -> other]} {
-    set low [expr {min($y, $other)}]
-  }
-  if {$low < $band_top} {
-    incr in_band
-  }
+  set file [open $report a]
+  puts $file [format "M6 signal shapes and vias %d, in the ceded band (below %.2f um) %d" $on_m6 [expr {$band_top / double($dbu)}] $in_band]
+  close $file
 }
-set file [open $report a]
-puts $file [format "M6 signal shapes and vias %d, in the ceded band (below %.2f um) %d" $on_m6 [expr {$band_top / double($dbu)}] $in_band]
-close $file
 
 # TIMING OF THE FILLED LAYOUT
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -11,13 +11,14 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# Two rows of four slices along a central spine, with 12 um channels between slices and 12 um
-# margins at the die edge. The spine carries the request buses and the memory test wires.
+# Two rows of four slices along a central spine, with channels between slices and margins at
+# the die edge of at most 12 um once the slices stand on their grids. The spine carries the
+# request buses and the memory test wires.
 set slice [$db findMaster kva_slice]
 set slice_width [expr {[$slice getWidth] / double($dbu)}]
 set slice_height [expr {[$slice getHeight] / double($dbu)}]
 set channel 12.0
-set spine 35.0
+set spine 50.0
 set margin 1.08
 set grid 0.432
 proc grid_up {value pitch} {
@@ -26,9 +27,12 @@ proc grid_up {value pitch} {
 proc grid_down {value origin pitch} {
   return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
-set pitch_x [grid_up [expr {$slice_width + $channel}] $grid]
-set width [grid_up [expr {4 * $pitch_x + $channel}] $grid]
-set height [expr {2 * $margin + [grid_up [expr {2 * $slice_height + $spine + 2 * $channel - 2 * $margin}] 0.27]}]
+set pitch_x [grid_down [expr {$slice_width + $channel}] 0 $grid]
+set first_x [grid_down $channel 0 $grid]
+set width [grid_down [expr {$first_x + 3 * $pitch_x + $slice_width + $channel}] 0 $grid]
+set south_y [grid_down $channel $margin 0.27]
+set north_y [grid_up [expr {$south_y + $slice_height + $spine}] 0.27]
+set height [expr {[grid_down [expr {$north_y + $slice_height + $channel - $margin}] $margin 0.27] + $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
@@ -39,8 +43,6 @@ source $platform/openRoad/make_tracks.tcl
 # Slices 0 to 3 stand R0 in the north row and 4 to 7 mirrored (MX) in the south row, west to
 # east, so that every spine edge faces the spine. Origins are on a grid of 0.432 um in x, where
 # the slice's M5 pins meet the top's M5 tracks, and on the rows in y.
-set south_y [grid_up $channel 0.27]
-set north_y [grid_up [expr {$south_y + $slice_height + $spine}] 0.27]
 set report [open $build/reports/floorplan.rpt w]
 set placed 0
 foreach inst [$block getInsts] {
@@ -50,7 +52,7 @@ foreach inst [$block getInsts] {
   if {![regexp {slice[^0-9]*([0-7])} [$inst getName] -> index]} {
     error "no slice index in [$inst getName]"
   }
-  set x [grid_up [expr {$channel + ($index % 4) * $pitch_x}] $grid]
+  set x [expr {$first_x + ($index % 4) * $pitch_x}]
   if {$index < 4} {
     set y $north_y
     set orient R0
@@ -73,13 +75,48 @@ puts $report [format "slice                 %9.3f x %.3f um" $slice_width $slice
 puts $report [format "spine                 %9.3f to %.3f um" $spine_low $spine_high]
 
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+
+# CHANNELS WITHOUT ROWS
+# The channels between slices of a row keep no rows. With rows there, timing repair put the
+# buffers of the south margin's long nets in the centre channel, and the router followed them
+# through it (812% of its tracks at the first try) instead of crossing the south slices on M7.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $slice} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set west 0
+  set east 0
+  foreach slice_box $slice_boxes {
+    lassign $slice_box x_low y_low x_high y_high
+    if {[$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+      if {$x_high <= [$box xMin]} {
+        set west 1
+      }
+      if {$x_low >= [$box xMax]} {
+        set east 1
+      }
+    }
+  }
+  if {$west && $east} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts $report [format "channel rows removed  %9d" $removed]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # PINS
 # Slots on the south edge are 0.144 um apart on M5. The scan ports of the south slices and of
 # the top's own chains take the slots nearest where their chains start and end, and the pipe and
-# result ports fill the middle of the edge pipe by pipe, with the clock and reset between pipes
-# 1 and 2. The north slices' scan ports stand on the north edge above their slice, and the TAP
+# result ports spread evenly under the two middle south slices pipe by pipe, with the clock and
+# reset between pipes 1 and 2. Their buses then cross those slices on M7 over the whole width of
+# the two slices, as the plan has them, and the port registers in the margin get the same width. The north slices' scan ports stand on the north edge above their slice, and the TAP
 # and scan control on the west edge at the spine.
 proc port_key {name} {
   if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
@@ -116,15 +153,15 @@ for {set x $first} {$x < $width - $margin - 1.0} {set x [expr {$x + $step}]} {
 }
 set wanted {}
 for {set s 4} {$s < 8} {incr s} {
-  set left [expr {$channel + ($s % 4) * $pitch_x}]
+  set left [expr {$first_x + ($s % 4) * $pitch_x}]
   for {set i 0} {$i < 16} {incr i} {
     set bit [expr {16 * $s + $i}]
     dict set wanted "scan_in\[$bit\]" [expr {$left + ($i + 0.45) * $slice_width / 16}]
     dict set wanted "scan_out\[$bit\]" [expr {$left + ($i + 0.55) * $slice_width / 16}]
   }
 }
-set span [expr {[llength $ordered] * $step}]
-set start [expr {($width - $span) / 2}]
+set start [expr {$first_x + $pitch_x}]
+set span [expr {$pitch_x + $slice_width}]
 for {set i 0} {$i < 8} {incr i} {
   set bit [expr {128 + $i}]
   dict set wanted "scan_in\[$bit\]" [expr {$start + ($i + 0.45) * $span / 8}]
@@ -142,19 +179,22 @@ dict for {name x} $wanted {
   }
   dict set taken [expr {$slot + $offset}] $name
 }
-set slot [expr {int(round(($start - $first) / $step))}]
+set index 0
 foreach name $ordered {
+  set slot [expr {int(round(($start + ($index + 0.5) * $span / [llength $ordered] - $first) / $step))}]
   while {[dict exists $taken $slot]} {
     incr slot
   }
   dict set taken $slot $name
+  dict set pin_x $name [lindex $slots $slot]
+  incr index
 }
 dict for {slot name} $taken {
   place_pin -pin_name $name -layer M5 -location [list [lindex $slots $slot] 0.192] -pin_size {0.024 0.384}
 }
 
 for {set s 0} {$s < 4} {incr s} {
-  set left [expr {$channel + $s * $pitch_x}]
+  set left [expr {$first_x + $s * $pitch_x}]
   for {set i 0} {$i < 16} {incr i} {
     set bit [expr {16 * $s + $i}]
     foreach {name share} [list "scan_in\[$bit\]" 0.45 "scan_out\[$bit\]" 0.55] {
@@ -173,17 +213,30 @@ puts $report [format "pins                  %9d, pipe and result pins over %.1f 
 
 # UNIT REGIONS
 # The units of the spine centre (arrival and ingress registers, job table and configuration,
-# both crossbars, result capture, the memory test sequencer and the clock multiplexer) are
-# fenced in one box at the middle of the spine, and the TAP in a box at the west end beside its
-# pins. Registers and hand-placed cells join their unit by name. The netlist is flat, so a gate
-# joins a unit when every register that feeds it, or every register that it feeds, belongs to
-# that unit. The port registers are placed beside their pins ahead of global placement instead,
-# with the resets of the pipes and result ports and the start-up registers that open the pipes.
-# The slices' and capture reset registers are fenced in the centre too. Left free, they
-# floated between the slices' pins and the centre, too far from any other scan flop to chain.
-set units [dict create \
-  centre {^(g_pipe\[[0-9]+\]\.u_(arrival|ingress)\.|g_request\[|u_config\.|g_slice\[[0-9]+\]\.u_capture\.|g_result\[[0-9]+\]\.u_port\.u_arbiter\.|u_mbist_seq\.|u_clock_mux\.|slice_reset_|capture_reset_q)} \
-  west {^u_tap\.}]
+# the request arbiters, result capture and the result crossbar's arbiters, the memory test
+# sequencer and the clock multiplexer) are fenced in one box at the middle of the spine, and the
+# TAP in a box at the west end beside its pins. Each slice's request port, its crossbar
+# multiplexer and two-entry queue, stands in a strip at the spine edge under the slice's request
+# pins, so that only the four pipes' heads run along the spine and not the eight ports' outputs
+# as well. The slice's copy of the memory test start joins that strip. Each pipe's arrival
+# register stands in a strip along the spine's south side above that pipe's pins, so that the
+# pipe's bus crosses the south slices straight up. Registers and hand-placed
+# cells join their unit by name. The netlist is flat, so a gate joins a unit when every register
+# that feeds it, or every register that it feeds, belongs to that unit. Where the two name
+# different units, the gate joins the unit that it feeds.
+# The port registers are placed beside their pins ahead of global placement instead, with the
+# resets of the pipes and result ports and the start-up registers that open the pipes. The
+# slices' and capture reset registers are fenced in the centre too. Left free, they floated
+# between the slices' pins and the centre, too far from any other scan flop to chain.
+set units [dict create]
+for {set s 0} {$s < 8} {incr s} {
+  dict set units port$s "^(g_request\\\[$s\\\]\\.u_port\\.(?!u_arbiter\\.)|g_slice\\\[$s\\\]\\.bist_start)"
+}
+for {set p 0} {$p < 4} {incr p} {
+  dict set units arrival$p "^g_pipe\\\[$p\\\]\\.u_arrival\\."
+}
+dict set units centre {^(g_pipe\[[0-9]+\]\.u_ingress\.|g_request\[|u_config\.|g_slice\[[0-9]+\]\.u_capture\.|g_result\[[0-9]+\]\.u_port\.u_arbiter\.|u_mbist_seq\.|u_clock_mux\.|slice_reset_|capture_reset_q)}
+dict set units west {^u_tap\.}
 interp recursionlimit {} 20000
 proc unit_of {inst} {
   global units
@@ -259,34 +312,100 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The centre box is as tall as the spine's rows and as wide as its cells need at the density
-# below, which leaves room for repair. The west box holds the TAP at the same density.
+# Each port strip is as wide as its slice's request pins and as tall as its cells need at the
+# density below. The centre box fills the spine's rows between the north strips and the arrival
+# strips, over the width of the two middle slices, so that the result crossbar's wires spread
+# along the spine. The west box holds the TAP at the same density.
 set unit_density 0.5
-set row_low [expr {$spine_low + 1.0}]
-set row_high [expr {$spine_high - 1.0}]
-set row_height [expr {$row_high - $row_low}]
-foreach unit {centre west} {
+set row_low [expr {$spine_low + 1.08}]
+set row_high [expr {$spine_high - 1.08}]
+proc unit_area {unit} {
+  global members dbu
   set area 0.0
   foreach inst [dict get $members $unit] {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   }
-  set box_width [grid_up [expr {$area / $unit_density / $row_height}] $grid]
-  if {$unit eq "centre"} {
-    set left [grid_down [expr {($width - $box_width) / 2}] 0 $grid]
+  return $area
+}
+set strip_width 76.0
+set strip_height 0.0
+for {set s 0} {$s < 8} {incr s} {
+  set strip_height [expr {max($strip_height, [unit_area port$s] / $unit_density / $strip_width)}]
+}
+set strip_height [grid_up $strip_height 0.27]
+set boxes {}
+for {set s 0} {$s < 8} {incr s} {
+  set left [expr {$first_x + ($s % 4) * $pitch_x}]
+  if {$s < 4} {
+    dict set boxes port$s [list $left [expr {$row_high - $strip_height}] [expr {$left + $strip_width}] $row_high]
   } else {
-    set left [expr {$margin + 1.0}]
+    dict set boxes port$s [list $left $row_low [expr {$left + $strip_width}] [expr {$row_low + $strip_height}]]
   }
+}
+set arrival_low [expr {$row_low + $strip_height + 0.27}]
+set arrival_height 0.0
+for {set p 0} {$p < 4} {incr p} {
+  set xs [lmap name [pipe_pins $p] {dict get $pin_x $name}]
+  set arrival_left($p) [grid_down [tcl::mathfunc::min {*}$xs] 0 $grid]
+  set arrival_right($p) [grid_up [tcl::mathfunc::max {*}$xs] $grid]
+  set arrival_width [expr {$arrival_right($p) - $arrival_left($p)}]
+  set arrival_height [expr {max($arrival_height, [unit_area arrival$p] / $unit_density / $arrival_width)}]
+}
+set arrival_height [grid_up $arrival_height 0.27]
+for {set p 0} {$p < 4} {incr p} {
+  dict set boxes arrival$p [list $arrival_left($p) $arrival_low $arrival_right($p) [expr {$arrival_low + $arrival_height}]]
+}
+set centre_low [expr {$arrival_low + $arrival_height + 0.27}]
+set centre_high [expr {$row_high - $strip_height - 0.27}]
+set left [expr {$first_x + $pitch_x}]
+dict set boxes centre [list $left $centre_low [expr {$left + $pitch_x + $slice_width}] $centre_high]
+set west_width [grid_up [expr {[unit_area west] / $unit_density / ($row_high - $row_low)}] $grid]
+dict set boxes west [list [expr {$margin + 1.0}] $row_low [expr {$margin + 1.0 + $west_width}] $row_high]
+
+dict for {unit box} $boxes {
+  lassign $box x_low y_low x_high y_high
   set region [odb::dbRegion_create $block $unit]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {int($left * $dbu)}] [expr {int($row_low * $dbu)}] \
-    [expr {int(($left + $box_width) * $dbu)}] [expr {int($row_high * $dbu)}]
+  odb::dbBox_create $region [expr {int(round($x_low * $dbu))}] [expr {int(round($y_low * $dbu))}] \
+    [expr {int(round($x_high * $dbu))}] [expr {int(round($y_high * $dbu))}]
   set group [odb::dbGroup_create $region $unit]
   foreach inst [dict get $members $unit] {
     $group addInst $inst
   }
   puts $report [format "region %-14s %9d cells, %.0f um2, box %.1f to %.1f um x %.1f to %.1f um" $unit \
-    [llength [dict get $members $unit]] $area $left [expr {$left + $box_width}] $row_low $row_high]
+    [llength [dict get $members $unit]] [unit_area $unit] $x_low $x_high $y_low $y_high]
+}
+# CLOCK ROOT
+# The clock multiplexer, the root of the tree, stands at the middle of the spine, so that the
+# far slices' clock pins and the far ends of the spine are equally near. Left to the placer it
+# went to one end of the centre box, and the tree's latency rose to 930 ps at the slow corner.
+set root_x [expr {$width / 2}]
+set root_y [expr {($centre_low + $centre_high) / 2}]
+set chosen ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= $root_x * $dbu && [$box xMax] >= $root_x * $dbu} {
+    set distance [expr {abs([$box yMin] - $root_y * $dbu)}]
+    if {$chosen eq "" || $distance < $best} {
+      set chosen $row
+      set best $distance
+    }
+  }
+}
+set row_box [$chosen getBBox]
+set site_width [[$chosen getSite] getWidth]
+set x [expr {[$row_box xMin] + (int($root_x * $dbu - [$row_box xMin]) / $site_width) * $site_width}]
+foreach name {u_clock_mux.u_select_invert u_clock_mux.u_mux} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no clock multiplexer cell $name"
+  }
+  $inst setOrient [$chosen getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  puts $report [format "clock root %-26s at %.3f %.3f um" $name [expr {$x / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}]]
+  set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
 }
 close $report
 

@@ -8,8 +8,9 @@ OPENROAD ?= openroad
 FLOW_SETTINGS_kva_slice := FLOW_CELL_GROWTH=0.18 FLOW_ROUTING_LAYERS=M2-M6 FLOW_PLACE_DENSITY=0.68 \
   FLOW_CHAINS=16 FLOW_CHAIN_FIRST=0 FLOW_LOCKUP_AT_END=1 \
   FLOW_CLOCK_LAYERS=M4-M6 FLOW_LAYER_ADJUSTMENT=0.25 FLOW_MODES=func,mbist,shift
-FLOW_SETTINGS_kva_top := FLOW_ROUTING_LAYERS=M2-M7 FLOW_PLACE_DENSITY=0.60 \
+FLOW_SETTINGS_kva_top := FLOW_ROUTING_LAYERS=M2-M7 FLOW_PLACE_DENSITY=0.40 \
   FLOW_CHAINS=8 FLOW_CHAIN_FIRST=128 FLOW_LOCKUP_AT_END=0 \
+  FLOW_CLOCK_LAYERS=M6-M7 FLOW_LAYER_ADJUSTMENT=0.1 FLOW_MODES=func,mbist,tap,shift \
   SLICE_LEF=$(BUILD)/kva_slice/views/kva_slice.lef SLICE_LIB=$(BUILD)/kva_slice/views/kva_slice_slow.lib
 
 FLOW_SDC_kva_slice := constraints/kva_slice_func.sdc
@@ -81,11 +82,10 @@ endef
 $(eval $(call flow_level,kva_slice,slice,,,0.12,0))
 $(eval $(call flow_level,kva_top,top,$(call stamp,kva_top,$(BUILD)/kva_slice/views/kva_slice.lef),$(BUILD)/kva_slice/views/kva_slice_slow.lib,0.6,1))
 
-# SLICE VIEWS
-$(BUILD)/kva_slice/views/kva_slice.lef: $(BUILD)/kva_slice/6_dplace.odb $(call stamps,kva_slice,flow/abstract_slice.tcl $(FLOW_KIT))
+# SLICE ABSTRACT
+# The LEF comes from the routed slice, and the timing views (flow/views.mk) too.
+$(BUILD)/kva_slice/views/kva_slice.lef: $(BUILD)/kva_slice/10_final.odb $(call stamps,kva_slice,flow/abstract_slice.tcl $(FLOW_KIT))
 	$(call flow_run,kva_slice,abstract_slice)
-
-$(BUILD)/kva_slice/views/kva_slice_slow.lib: $(BUILD)/kva_slice/views/kva_slice.lef
 
 $(BUILD)/kva_top/stamps/$(BUILD)/kva_slice/views/kva_slice.lef.md5: $(BUILD)/kva_slice/views/kva_slice.lef
 
@@ -134,3 +134,7 @@ final-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/routed.png
 endef
 
 $(eval $(call flow_route,kva_slice,slice,0.12))
+$(eval $(call flow_route,kva_top,top,0.6))
+
+# The top's tree and repair read the slices' views at both corners.
+$(BUILD)/kva_top/7_cts.odb: $(BUILD)/kva_slice/views/kva_slice_fast.lib

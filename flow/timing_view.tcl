@@ -19,9 +19,12 @@ foreach ram {fakeram_256x64 fakeram_256x128} {
 }
 
 # VIEW
-# The constraints are the copies without set_driving_cell that the slow view was written from.
-read_db $build/6_dplace.odb
+# The view is written from the routed and extracted slice with its clock tree, so that its arcs
+# and its clock insertion are those the top balances against. The constraints are the copies
+# without set_driving_cell.
+read_db $build/10_final.odb
+set ::clock_tree_built 1
 read_sdc $build/views/constraints/[file tail $::env(FLOW_SDC)]
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/reports/final.spef
 write_timing_model -library_name kva_slice_$view -cell_name kva_slice $build/views/kva_slice_$view.lib

@@ -1,16 +1,23 @@
-# SLICE TIMING VIEWS, TYPICAL AND FAST
-# The slow view comes with the abstract. The other corners are written one a session.
+# SLICE TIMING VIEWS
+# One view a corner, each written in a session of its own from the routed slice.
 slice_view = @mkdir -p $(BUILD)/kva_slice/logs && \
   env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_BUILD=$(BUILD)/kva_slice \
   FLOW_SDC=$(FLOW_SDC_kva_slice) FLOW_VIEW_NAME=$(1) FLOW_VIEW_PROCESS=$(2) \
   $(PNR) -exit -no_init flow/timing_view.tcl > $(BUILD)/kva_slice/logs/timing_view_$(1).log 2>&1 \
   || { tail -n 30 $(BUILD)/kva_slice/logs/timing_view_$(1).log; exit 1; }
 
-$(BUILD)/kva_slice/views/kva_slice_typical.lib: $(BUILD)/kva_slice/views/kva_slice.lef flow/timing_view.tcl
+SLICE_VIEW_INPUTS := $(BUILD)/kva_slice/views/kva_slice.lef $(BUILD)/kva_slice/10_final.odb \
+  $(call stamps,kva_slice,flow/timing_view.tcl $(FLOW_KIT))
+
+$(BUILD)/kva_slice/views/kva_slice_slow.lib: $(SLICE_VIEW_INPUTS)
+	$(call slice_view,slow,SS)
+
+$(BUILD)/kva_slice/views/kva_slice_typical.lib: $(SLICE_VIEW_INPUTS)
 	$(call slice_view,typical,TT)
 
-$(BUILD)/kva_slice/views/kva_slice_fast.lib: $(BUILD)/kva_slice/views/kva_slice.lef flow/timing_view.tcl
+$(BUILD)/kva_slice/views/kva_slice_fast.lib: $(SLICE_VIEW_INPUTS)
 	$(call slice_view,fast,FF)
 
 .PHONY: views-kva_slice
-views-kva_slice: $(BUILD)/kva_slice/views/kva_slice_typical.lib $(BUILD)/kva_slice/views/kva_slice_fast.lib
+views-kva_slice: $(BUILD)/kva_slice/views/kva_slice_slow.lib $(BUILD)/kva_slice/views/kva_slice_typical.lib \
+  $(BUILD)/kva_slice/views/kva_slice_fast.lib
