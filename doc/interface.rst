@@ -976,9 +976,10 @@ mode ``test_mode`` holds the internal reset inactive.
 No port accepts a transfer while the logic behind it is in reset.
 
 * ``pipe_ready`` and ``res_valid`` fall as soon as ``rst_n`` is asserted,
-  because their registers alone are cleared asynchronously by the
-  synchronizer. The rest of the top resets two edges later, and in between no
-  request is accepted and no result is delivered. ``pipe_ready`` rises only
+  because their registers alone are cleared asynchronously by the pin. The
+  rest of the top resets two edges later, and in between no request is
+  accepted and no result is delivered. After the pin rises, their synchronous
+  reset keeps them low until the rest of the top has left reset. ``pipe_ready`` rises only
   after every slice has finished its sweep and is idle, at least 256 cycles
   after release.
 * At the slice, ``req_ready`` and ``res_valid`` take ``rst_n`` directly, so

@@ -4,7 +4,8 @@ module kva_reset_sync (
   input  logic rst_n,          // asynchronous, from the pin
   input  logic test_mode,
   input  logic scan_en,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic clear_n         // the pin's asynchronous clear, inactive in test mode
 );
 
   logic reset_clear_n;
@@ -17,6 +18,7 @@ module kva_reset_sync (
   // In test mode the pin cannot clear the stages, so they shift as plain scan cells,
   // and the output is held inactive for every register behind it.
   assign reset_clear_n = rst_n | test_mode;
+  assign clear_n = reset_clear_n;
 
   // SCAN INPUT
   // The kit's scan flop has no asynchronous clear, so the first stage takes its chain data

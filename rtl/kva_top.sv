@@ -43,6 +43,7 @@ module kva_top
   // clock, reset and test control
   logic                          core_clk;
   logic                          reset_n;
+  logic                          port_clear_n;
   logic                          slice_reset_stage_q;
   logic [SLICES-1:0]             slice_reset_n_q;
   logic                          startup_reset_q;
@@ -171,12 +172,16 @@ module kva_top
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .rst_sync_n(reset_n)
+    .rst_sync_n(reset_n),
+    .clear_n(port_clear_n)
   );
 
   // Every unit of the top resets synchronously from a register of its own fed by the
   // synchronizer, so that the synchronizer's output has few loads and each local reset net is
-  // short. Only pipe_ready and res_valid are cleared by the synchronizer directly.
+  // short. Only pipe_ready and res_valid are cleared asynchronously, by the pin itself as the
+  // synchronizer's stages are. A simulation from a random state then sees an edge on their clear
+  // whenever the pin falls, and their synchronous reset holds them low for two edges after the
+  // pin rises, so the release is safe.
 
   // The slices take their reset two registers behind the synchronizer, the last one beside
   // each slice.
@@ -263,15 +268,15 @@ module kva_top
     end
 
     // south input register
-    // pipe_ready is cleared at once by the synchronizer's reset, so that no request is taken
-    // before the pipe's own reset has acted.
+    // pipe_ready is cleared at once by the pin, so that no request is taken before the pipe's
+    // own reset has acted.
     kva_top_queue #(
       .WIDTH(REQUEST_BITS),
       .READY_CLEAR(1'b1)
     ) u_south (
       .clk(core_clk),
       .rst_n(pipe_reset_q[p]),
-      .port_rst_n(reset_n),
+      .port_rst_n(port_clear_n),
       .scan_en(scan_en),
       .enable(open_q && !sequencer_hold),
       .in_valid(pipe_valid[p]),
@@ -528,6 +533,7 @@ module kva_top
     kva_top_result_port u_port (
       .clk(core_clk),
       .rst_n(reset_n),
+      .port_rst_n(port_clear_n),
       .scan_en(scan_en),
       .request(result_request[p]),
       .slice_status(capture_status),

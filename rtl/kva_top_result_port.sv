@@ -4,6 +4,7 @@ module kva_top_result_port
 (
   input  logic                           clk,
   input  logic                           rst_n,         // from the reset synchronizer
+  input  logic                           port_rst_n,    // asynchronous, for res_valid
   input  logic                           scan_en,
 
   // slice result heads
@@ -117,15 +118,15 @@ module kva_top_result_port
   assign answer_passed = |(grant & slice_answer);
 
   // SOUTH OUTPUT REGISTER
-  // res_valid is cleared at once by the synchronizer's reset, a cycle before the local reset acts,
-  // so that no result is offered while the port's logic is in reset.
+  // res_valid is cleared at once by the reset pin, before the local reset acts, so that no
+  // result is offered while the port's logic is in reset.
   kva_top_queue #(
     .WIDTH(RESULT_BITS),
     .VALID_CLEAR(1'b1)
   ) u_output (
     .clk(clk),
     .rst_n(reset_q),
-    .port_rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .enable(1'b1),
     .in_valid(reply_valid || (|request)),
