@@ -56,19 +56,20 @@ check-slack-kva_slice check-slack-kva_top: check-slack-%:
 	    echo "$*: listed in signoff/pending"; \
 	  fi
 
-# ROUTED SLICE
-# A router violation, or negative setup or hold slack in any mode and corner of the routed and
-# extracted slice, fails unless signoff/pending lists it (kva_slice_routed).
-.PHONY: check-routed-kva_slice
-check-routed-kva_slice:
-	@drc=$(BUILD)/kva_slice/reports/droute.rpt; final=$(BUILD)/kva_slice/reports/final.rpt; \
+# ROUTED LEVELS
+# An unrouted net, a router violation, or negative setup or hold slack in any mode and corner of
+# the routed and extracted level, fails unless signoff/pending lists it (LEVEL_routed).
+.PHONY: check-routed-kva_slice check-routed-kva_top
+check-routed-kva_slice check-routed-kva_top: check-routed-%:
+	@drc=$(BUILD)/$*/reports/droute.rpt; final=$(BUILD)/$*/reports/final.rpt; \
 	  violations=$$(awk '/^router violations:/ {print $$3; exit}' $$drc); \
+	  unrouted=$$(awk '/^unrouted nets:/ {print $$3; exit}' $$drc); \
 	  worst=$$(awk '/ WNS / {print $$4}' $$final | sort -g | head -n 1); \
-	  if [ -z "$$violations" ] || [ -z "$$worst" ]; then echo "kva_slice: no routed figures in $$drc or $$final"; exit 1; fi; \
-	  echo "kva_slice: router violations $$violations, worst routed slack $$worst ps"; \
-	  if [ "$$violations" != 0 ] || awk -v w="$$worst" 'BEGIN {exit !(w < 0)}'; then \
-	    grep -q "^kva_slice_routed " signoff/pending || { echo "kva_slice: routed misses not listed in signoff/pending"; exit 1; }; \
-	    echo "kva_slice: listed in signoff/pending"; \
+	  if [ -z "$$violations" ] || [ -z "$$unrouted" ] || [ -z "$$worst" ]; then echo "$*: no routed figures in $$drc or $$final"; exit 1; fi; \
+	  echo "$*: router violations $$violations, unrouted nets $$unrouted, worst routed slack $$worst ps"; \
+	  if [ "$$violations" != 0 ] || [ "$$unrouted" != 0 ] || awk -v w="$$worst" 'BEGIN {exit !(w < 0)}'; then \
+	    grep -q "^$*_routed " signoff/pending || { echo "$*: routed misses not listed in signoff/pending"; exit 1; }; \
+	    echo "$*: listed in signoff/pending"; \
 	  fi
 
 # SIGN-OFF

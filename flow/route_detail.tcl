@@ -12,8 +12,14 @@ file delete $report
 set start [clock seconds]
 
 # DETAILED ROUTE
+# A level may bound the router's rounds, so that a crowded first pass ends in a known time with
+# its violations counted.
 lassign [split $::env(FLOW_ROUTING_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+set rounds {}
+if {[info exists ::env(FLOW_ROUTER_ROUNDS)]} {
+  set rounds [list -droute_end_iter $::env(FLOW_ROUTER_ROUNDS)]
+}
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$rounds \
   -output_drc $build/reports/droute_drc.rpt -verbose 1
 set file [open $report a]
 puts $file "== detailed route, [expr {[clock seconds] - $start}] s"
@@ -30,6 +36,28 @@ if {[file exists $build/reports/droute_drc.rpt]} {
 }
 set file [open $report a]
 puts $file "router violations: $violations"
+close $file
+
+# UNROUTED NETS
+# A signal net with two or more pins and no wire is counted, so that the landing check can fail
+# on it.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set file [open $report a]
+puts $file "unrouted nets: [llength $unrouted]"
+foreach name [lrange $unrouted 0 19] {
+  puts $file "  $name"
+}
 close $file
 
 # Every scene reads the one extraction, since the kit has a single set of rules.

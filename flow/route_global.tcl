@@ -34,10 +34,15 @@ stage_report $report "global route, before repair" [hold_buffers $build/reports/
 
 # REPAIR ON GLOBAL ROUTES
 # Wires are now known by layer, so setup and hold are mended once more, and the routes of the
-# nets that the repair touched are updated.
+# nets that the repair touched are updated. A level may skip the setup repair here: on the
+# top's first pass it took the worst slack from -390 to -494 ps, added 32,000 cells and raised
+# the SLVT share to 34%, since its misses come from the clock gates' early clocks, which no
+# buffering mends.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+if {![info exists ::env(FLOW_GROUTE_SETUP_REPAIR)] || $::env(FLOW_GROUTE_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin 5
+}
 set before [instance_names]
 repair_timing -hold -hold_margin 10
 set hold_cells [hold_buffers $build/reports/hold_buffers.txt [added_since $before]]

@@ -18,6 +18,10 @@ $(BUILD)/kva_slice/views/kva_slice_typical.lib: $(SLICE_VIEW_INPUTS)
 $(BUILD)/kva_slice/views/kva_slice_fast.lib: $(SLICE_VIEW_INPUTS)
 	$(call slice_view,fast,FF)
 
+# The slice's layout goes with its views for the top.
+$(BUILD)/kva_slice/views/kva_slice.gds: $(BUILD)/kva_slice/final.gds
+	cp $< $@
+
 .PHONY: views-kva_slice
 views-kva_slice: $(BUILD)/kva_slice/views/kva_slice_slow.lib $(BUILD)/kva_slice/views/kva_slice_typical.lib \
-  $(BUILD)/kva_slice/views/kva_slice_fast.lib
+  $(BUILD)/kva_slice/views/kva_slice_fast.lib $(BUILD)/kva_slice/views/kva_slice.gds
