@@ -132,17 +132,17 @@ written.
      - A request hashed with the old SELECT_SEED waits in an ingress register while the write is applied to empty slices, so its key ends in two slices
      - high
      - Already in the RTL: while the write waits, no pipe moves a request into its ingress register, where requests are hashed, and the write is decided only once the ingress registers, port queues and slices have drained. Decoding resumes once it is decided, on the writing pipe after the answer. The interface specification now says so
-     - top bench ``+test=config``: a SELECT_SEED write 1 to 6 cycles behind an update on another pipe, once with a new key and once with its last update
+     - top bench ``+test=config``: a SELECT_SEED write with a new key's update 2 cycles before to 6 after it on another pipe, or right behind it on the same pipe
    * - C2
      - ``idle`` lags ``quiesce`` and the sweep pulse by up to three cycles, so a sequencer that reads it too early could raise ``bist_en`` with a drain in flight or release the pipes during the sweep
      - high
      - The interface specification, Slice ports, now states that ``idle`` is settled from the second cycle after a request, a ``cfg_valid``, a rise of ``quiesce`` or the ``bist_start`` rise of a sweep, and that the top reads it later (3 cycles, or 8 cycles in a row in the memory test sequence). A ``cfg_valid`` during a sweep waits and is answered after it
-     - slice bench, every run: ``idle`` read from the third cycle after the last request means every result is out. Not yet: top bench exit with a request and a read in the first cycle after the pulse
+     - top bench ``+test=mbist``: new keys and a slice register read waiting at all four pipes through an exit, with the pipes held until the sweep has ended. Slice bench, every run: ``idle`` read from the third cycle after the last request means every result is out
    * - C3
      - ``idle`` and ``empty`` have no value in reset, and the top leaves reset a cycle before the slices, so an MBIST request held through reset could start the test during the reset sweep
      - medium
      - The slice's ``idle`` already read 0 in reset and stayed 0 until the sweep after it had ended. ``empty`` read 1 in reset and now reads 0. The top's sequencer, configuration unit and pipe opening all wait for ``idle`` settled high and only then read ``empty``, so an MBIST request held through reset starts the test after every sweep. The interface specification gives both values
-     - top bench ``+test=mbist``: ``rst_n`` in mid-test with the request still loaded, after which the test runs again with the pipes held and the expected fail flags. Slice bench ``+test=reset``: ``idle`` low through the sweep after each reset
+     - top bench ``+test=reset_core``: ``rst_n`` with MODE = MBIST and run loaded, in the drain and after done, then the whole test again. Slice bench ``+test=reset``: ``idle`` low through the sweep after each reset
    * - C4
      - The MBIST entry condition names ingress and the queues but not the south input register, its skid entry or the arrival register, where a request accepted in the hold's first cycles can wait through the test
      - medium
@@ -152,12 +152,12 @@ written.
      - The specification has the slice's ``req_ready`` and ``res_valid`` low from the first edge of reset and its other registers one edge later, behind the slice's reset register
      - medium
      - The interface specification, Resets, now states that ``req_ready`` and ``res_valid`` take the pin directly and the other registers reset one edge later, and gives the outcome of ``cfg_valid`` at each reset edge
-     - slice bench ``+test=reset`` checks ``req_ready`` and ``res_valid`` from the first reset edge
+     - slice bench ``+test=reset``: ``req_ready`` and ``res_valid`` from the first reset edge, and KICK_LIMIT writes at the first and the last reset edge, neither answered
    * - C6
      - With chip enable low in scan capture, the SRAM outputs are unknown and reach 384 flops a slice, and the wrappers' functional inputs and way multiplexers are neither observed nor controlled by scan or MBIST
      - medium
      - Each SRAM wrapper has a bypass register a quarter of its word wide. In ``test_mode`` it captures the SRAM's inputs after the memory test multiplexer (the write data folded together with address, write enable and chip enable) and replaces the read data, repeated across the word. Chip enable stays low and the memory test path is unchanged. The SRAM output paths keep their margin in the slice's synthesis (+485 ps to the data registers, +245 ps to the engine's fail flags, from +500 and +249)
-     - slice bench ``+test=mbist`` and the top bench's memory test run for the kept memory test path. Not yet: the four-state capture check on the scan netlist
+     - scan simulation (``make scan-sim``): every chain loaded with 0, 1 and random states, one capture with the SRAM outputs unknown, and no flop may capture an unknown. The slice bench's and the top bench's memory test runs for the kept memory test path
    * - C7
      - A transfer at the first edge after ``rst_n`` falls is a race between the untimed reset and the edge
      - low
@@ -167,9 +167,9 @@ written.
      - ``rst_n`` during an MBIST run drops ``bist_en`` and ``bist_start`` together, against the rule behind the multicycle exception
      - low
      - The interface specification, MBIST, states the exception: ``rst_n`` clears ``bist_en`` and ``bist_start`` in one cycle, and the clearing sweep after the reset rewrites every key word at least 16 cycles later. The sequencer's rules exempt a change made by its own reset, besides being disabled by the synchronizer's output, so they hold for a reset of any length
-     - top bench ``+test=mbist``: ``rst_n`` in mid-test with the sequencer's rules running, then the whole test again
+     - top bench ``+test=reset_core``: ``rst_n`` in every third cycle of the entry and of the exit's waits, pulse and sweep, with the sequencer's rules running. Top bench ``+test=mbist``: ``rst_n`` in mid-test
    * - C9
      - A KICK_LIMIT write above 31 has no stated outcome, and a truncated 32 would turn kicking off
      - low
      - The interface specification states that a write keeps bits 4:0, that its answer carries the value held and that bits 31:5 set do not make it REJECTED, as the slice does
-     - slice bench ``+test=config``: KICK_LIMIT written with 0xFFFFFFE5 and read back, against the reference model
+     - slice bench ``+test=config``: KICK_LIMIT written with 0x3F, 0xFFFFFFE1, 0x80000010 and 32, each answer and read-back against bits 4:0, and 32 acting as 0

@@ -979,9 +979,9 @@ No port accepts a transfer while the logic behind it is in reset.
   because their registers alone are cleared asynchronously by the pin. The
   rest of the top resets two edges later, and in between no request is
   accepted and no result is delivered. After the pin rises, their synchronous
-  reset keeps them low until the rest of the top has left reset. ``pipe_ready`` rises only
-  after every slice has finished its sweep and is idle, at least 256 cycles
-  after release.
+  reset keeps them low until the rest of the top has left reset.
+  ``pipe_ready`` rises only after every slice has finished its sweep and is
+  idle, at least 256 cycles after release.
 * At the slice, ``req_ready`` and ``res_valid`` take ``rst_n`` directly, so
   they are low from the first edge at which ``rst_n`` is low until the sweep
   ends. Every other register of the slice resets one edge later, behind the
