@@ -22,8 +22,9 @@ clean-build:
 	rm -rf $(BUILD)/kva_slice $(BUILD)/kva_top
 
 # LANDING CHECK
-# Function checks at both levels, the flow through detailed placement, the early sign-off on
-# each placed layout, then the project's own checks.
+# Function checks at both levels, the flow at full size through detailed routing and the
+# finish stage at both levels (the slice through GDS), the early sign-off on each placed
+# layout, then the project's own checks.
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= 8
 
@@ -34,13 +35,16 @@ ci-function:
 	signoff run signoff/kva_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_slice_function
 	signoff run signoff/kva_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_top_function
 
-ci-flow: place-kva_slice abstract-kva_slice views-kva_slice place-kva_top final-kva_slice
+ci-flow: final-kva_slice views-kva_slice place-kva_top $(BUILD)/kva_top/10_final.odb
 
 ci-early: ci-flow
 	signoff run signoff/kva_slice.toml --early $(BUILD)/kva_slice/placed.def --out $(CI_OUT)/kva_slice_early
 	signoff run signoff/kva_top.toml --early $(BUILD)/kva_top/placed.def --out $(CI_OUT)/kva_top_early
 
-ci-checks: ci-flow xcheck scan-sim check-floorplan-kva_slice check-floorplan-kva_top check-slack-kva_slice check-slack-kva_top check-routed-kva_slice equiv-kva_slice equiv-kva_top
+ci-checks: ci-flow
+	$(MAKE) xcheck scan-sim check-floorplan-kva_slice check-floorplan-kva_top check-slack-kva_slice \
+	  check-slack-kva_top check-routed-kva_slice check-routed-kva_top equiv-kva_slice equiv-kva_top \
+	  bist-sim check-targets flat-timing
 
 # PLACED SLACK
 # Negative setup slack at placement fails unless signoff/pending lists it under the level's
@@ -73,10 +77,11 @@ check-routed-kva_slice check-routed-kva_top: check-routed-%:
 	  fi
 
 # SIGN-OFF
-# Every level as far as its flow goes today, the sign-off command on each, then the project's
-# own checks. The top has no clock tree or routing yet, so its run fails on the missing layout.
+# Both levels through their flows, the sign-off command on the slice and then on the top, then
+# the project's own checks.
 .PHONY: signoff
-signoff: final-kva_slice views-kva_slice place-kva_top
+signoff: ci-flow
 	signoff run signoff/kva_slice.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/kva_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) xcheck scan-sim check-routed-kva_slice check-floorplan-kva_slice check-floorplan-kva_top
+	$(MAKE) xcheck scan-sim check-routed-kva_slice check-routed-kva_top check-floorplan-kva_slice \
+	  check-floorplan-kva_top bist-sim check-targets flat-timing
