@@ -1245,6 +1245,16 @@ module kva_top_tb;
       end
     end
 
+    // a SELECT_SEED write 1 to 6 cycles behind an update to each slice: the update goes first
+    if (!every_slice_empty()) begin
+      finish_records();
+    end
+    for (int t = 0; t < SLICES; t++) begin
+      for (int gap = 1; gap <= 6; gap++) begin
+        select_seed_in_flight(t, gap, gap == 1 || gap == 4);
+      end
+    end
+
     // COMPLETES and UPDATES of every slice carry past bit 13
     counters_carry();
 
@@ -1326,6 +1336,59 @@ module kva_top_tb;
       wait_quiet();
     end
     config_model(3, 0, s, REF_REG_RECORDS, 0);
+  endtask
+
+  // One update on pipe 0 and a SELECT_SEED write on pipe 1 a gap later, with every slice empty
+  // before. The update is accepted first, so it is finished before the write is decided: a new
+  // key leaves a record and the write is REJECTED, the last update of a key empties the block and
+  // the write is applied. Either way the key's updates must all meet in one slice.
+  task automatic select_seed_in_flight(int s, int gap, bit completes);
+    bit [47:0] key;
+    request_c update;
+    request_c write;
+    bit [31:0] new_seed;
+    bit [2:0] want;
+    fill_slice_keys(8'h44, s, 1);
+    key = fresh_key(8'h44, s);
+    new_seed = $urandom();
+    if (completes) begin
+      waiting[0].push_back(make_request(0, REF_OP_UPDATE, key, 8'h44, random_lanes()));
+      waiting[0].push_back(make_request(0, REF_OP_UPDATE, key, 8'h44, random_lanes()));
+      wait_quiet();
+    end
+    update = make_request(0, REF_OP_UPDATE, key, 8'h44, random_lanes());
+    write = make_config(1, 1, 8, REF_REG_SELECT_SEED, new_seed);
+    waiting[0].push_back(update);
+    wait_cycles(gap);
+    waiting[1].push_back(write);
+    wait_done(write);
+    wait_quiet();
+    want = every_slice_empty() ? REF_CONFIG_DONE : REF_REJECTED;
+    if (update.accept_cycle >= write.accept_cycle) begin
+      fail($sformatf("SELECT_SEED round: the update was accepted %0d cycles after the write",
+                     update.accept_cycle - write.accept_cycle));
+    end else if (write.result_status != want) begin
+      fail($sformatf("SELECT_SEED write %0d cycles behind an update answered %s, expected %s with %0d records held",
+                     write.accept_cycle - update.accept_cycle, status_name(write.result_status),
+                     status_name(want), board.records_of(update.slice)));
+    end
+    if (write.result_status == REF_CONFIG_DONE) begin
+      if (write.result_lanes[31:0] != new_seed) begin
+        fail($sformatf("SELECT_SEED write answered %h, written %h", write.result_lanes[31:0], new_seed));
+      end
+      registers.select_seed = new_seed;
+    end
+    config_model(2, 0, 8, REF_REG_SELECT_SEED, 0);
+
+    // the key's other updates, sent under the seed now held, find its record
+    if (!completes) begin
+      waiting[2].push_back(make_request(2, REF_OP_UPDATE, key, 8'h44, random_lanes()));
+      waiting[3].push_back(make_request(3, REF_OP_UPDATE, key, 8'h44, random_lanes()));
+      wait_quiet();
+    end
+    for (int t = 0; t < SLICES; t++) begin
+      config_model(t % PIPES, 0, t, REF_REG_RECORDS, 0);
+    end
   endtask
 
   // Fan-in 1 updates, each a COMPLETE that changes nothing, spread evenly over the slices until
@@ -1554,6 +1617,25 @@ module kva_top_tb;
       end
     end
     send_expect(REF_ACCUMULATED, 2, "second update of a stash record");
+
+    // The records left in the stash cannot move, since both their candidates stay held. Updates up
+    // to their fan-in complete them there, which frees every entry.
+    for (int t = 0; t < SLICES; t++) begin
+      for (int i = 0; i < STASH_ENTRIES - 1; i++) begin
+        for (int n = 3; n <= 8; n++) begin
+          waiting[n % PIPES].push_back(make_request(n % PIPES, REF_OP_UPDATE, stash_keys[t][i], 8'h11,
+                                                    random_lanes()));
+        end
+      end
+      for (int n = 2; n <= 8; n++) begin
+        waiting[n % PIPES].push_back(make_request(n % PIPES, REF_OP_UPDATE, overflow_key[t], 8'h11,
+                                                  random_lanes()));
+      end
+    end
+    wait_quiet();
+    for (int t = 0; t < SLICES; t++) begin
+      expect_register(t, REF_REG_STASH_USED, 0, "STASH_USED once every stash record completed");
+    end
   endtask
 
   // Random and long stalls on every result stream
@@ -1681,6 +1763,9 @@ module kva_top_tb;
     tap.reset_by_tms();
     read_idcode("after Test-Logic-Reset by TMS");
 
+    // Pause-IR and Pause-DR in mid-shift and after the last bit, and updates without a shift
+    test_tap_pauses();
+
     // MODE 3 is functional and MBIST_CTRL alone requests nothing
     set_mode(2'd3);
     set_run(1'b1);
@@ -1710,6 +1795,48 @@ module kva_top_tb;
     wait_cycles(1500);
     stop_traffic();
     check_counters();
+  endtask
+
+  // A shift that stops in Pause and goes on through Exit2 must give the same bits as one without a
+  // stop, and tdo stays low outside Shift-IR and Shift-DR.
+  task automatic test_tap_pauses();
+    bit [127:0] out;
+    bit [127:0] pattern;
+
+    // instruction split 2 + 2 around a pause, then BYPASS split 17 + 23
+    tap.scan_paused(1'b1, 4, 2, 3, {124'd0, IR_BYPASS}, out);
+    if (out[3:0] != IR_CAPTURE) begin
+      fail($sformatf("instruction register captured %b across Pause-IR, expected 0001", out[3:0]));
+    end
+    pattern = {$urandom(), $urandom(), $urandom(), $urandom()};
+    tap.scan_paused(1'b0, 40, 17, 5, pattern, out);
+    if (out[0] != 1'b0 || out[39:1] != pattern[38:0]) begin
+      fail($sformatf("BYPASS across Pause-DR shifted %h for %h", out[39:0], pattern[39:0]));
+    end
+
+    // IDCODE read in two parts, the instruction entered with a pause after its first bit
+    tap.scan_paused(1'b1, 4, 1, 0, {124'd0, IR_IDCODE}, out);
+    tap.scan_paused(1'b0, 32, 13, 4, '0, out);
+    if (out[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE read across Pause-DR: %h", out[31:0]));
+    end
+
+    // MODE written through a pause after its last bit, so Exit2-DR leads to Update-DR
+    tap.scan_paused(1'b1, 4, 4, 2, {124'd0, IR_MODE}, out);
+    tap.scan_paused(1'b0, 2, 2, 3, {126'd0, 2'd3}, out);
+    if (out[1:0] != tap_mode_loaded) begin
+      fail($sformatf("MODE captured %0d across Pause-DR, expected %0d", out[1:0], tap_mode_loaded));
+    end
+    tap_mode_loaded = 2'd3;
+
+    // Capture-DR straight to Exit1-DR: MODE is updated with the value it captured
+    tap.scan_paused(1'b0, 0, 0, 0, '0, out);
+    set_mode(MODE_FUNCTIONAL);
+
+    // Capture-IR straight to Exit1-IR: the captured 0001 becomes the instruction, IDCODE
+    tap_ir(IR_BYPASS);
+    tap.scan_paused(1'b1, 0, 0, 0, '0, out);
+    read_idcode("after an instruction update without a shift");
   endtask
 
   // The ports as seen in scan mode, driven by hand
@@ -1891,8 +2018,9 @@ module kva_top_tb;
     set_run(1'b0);
     wait_pipes_ready(4000);
 
-    // trst_n asserted in each clk cycle of the crossing, up to the fall of pipe_ready
-    for (int offset = -9; offset <= 1; offset++) begin
+    // trst_n asserted in each clk cycle of the crossing and of the entry after it, from before the
+    // request reaches the core clock until the engines have started
+    for (int offset = -9; offset <= 16; offset++) begin
       set_mode(MODE_MBIST);
       fork
         set_run(1'b1);

@@ -89,6 +89,45 @@ module kva_tap_driver (
     quiet_step(1'b0);
   endtask
 
+  // SCAN WITH A PAUSE
+  // The shift leaves through Exit1 after bit first - 1, waits in Pause for pause cycles and comes
+  // back through Exit2. When first is the width, the pause follows the last bit and Exit2 goes
+  // straight to Update. A width of 0 goes from Capture to Exit1 without a shift, so the register
+  // is updated with what it captured.
+  task automatic scan_paused(input bit instruction, input int width, input int first, input int pause,
+                             input bit [127:0] data_in, output bit [127:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    quiet_step(1'b1);
+    if (instruction) begin
+      quiet_step(1'b1);
+    end
+    quiet_step(1'b0);
+    if (width == 0) begin
+      quiet_step(1'b1);
+      quiet_step(1'b1);
+    end else begin
+      quiet_step(1'b0);
+      for (int i = 0; i < width; i++) begin
+        step(i == first - 1 || i == width - 1, data_in[i], bit_out);
+        data_out[i] = bit_out;
+        if (i == first - 1 && i != width - 1) begin
+          quiet_step(1'b0);
+          repeat (pause) quiet_step(1'b0);
+          quiet_step(1'b1);
+          quiet_step(1'b0);
+        end
+      end
+      if (first >= width) begin
+        quiet_step(1'b0);
+        repeat (pause) quiet_step(1'b0);
+        quiet_step(1'b1);
+      end
+      quiet_step(1'b1);
+    end
+    quiet_step(1'b0);
+  endtask
+
   task automatic shift_ir(input bit [3:0] code, output bit [3:0] captured);
     bit [127:0] out;
     scan(1'b1, 4, {124'b0, code}, out);
