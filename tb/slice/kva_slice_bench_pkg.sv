@@ -113,6 +113,8 @@ package kva_slice_bench_pkg;
     bit want_quiesce;
     bit want_bist_en;
     bit want_bist_start;
+    bit want_test_mode;
+    bit want_scan_en;
     bit hold_requests;
     bit generator_on;
     int ready_percent;               // result ready probability
@@ -166,6 +168,11 @@ package kva_slice_bench_pkg;
     int pool_lane_style;
     int pool_bank_filter;            // 1: keys whose candidates are in banks 0 and 2 only
 
+    // Memory fault of the SRAM models (+ram_fault=M +ram_fault_index=A): bit 0 of word A of memory M
+    // held at 1. Keys avoid that slot, and memory test must flag exactly memory M.
+    int fault_memory;
+    int fault_slot;
+
     function void fail(string text);
       bench_errors++;
       if (bench_errors <= 40) begin
@@ -203,13 +210,26 @@ package kva_slice_bench_pkg;
       return way1_slot(key, job, board.seed1[slice]);
     endfunction
 
+    function bit avoids_fault(logic [47:0] key, logic [7:0] job);
+      return fault_slot < 0 || (slot0_of(key, job) != fault_slot && slot1_of(key, job) != fault_slot);
+    endfunction
+
+    function logic [47:0] usable_key(logic [7:0] job);
+      logic [47:0] key;
+      key = random_key();
+      while (!avoids_fault(key, job)) begin
+        key = random_key();
+      end
+      return key;
+    endfunction
+
     // WORKLOAD GENERATOR
     function logic [47:0] pool_new_key();
       logic [47:0] key;
-      key = random_key();
+      key = usable_key(pool_job);
       if (pool_bank_filter) begin
         while (slot0_of(key, pool_job) / 256 != 0 || slot1_of(key, pool_job) / 256 != 2) begin
-          key = random_key();
+          key = usable_key(pool_job);
         end
       end
       return key;
@@ -496,6 +516,8 @@ package kva_slice_bench_pkg;
       vif.quiesce = want_quiesce;
       vif.bist_en = want_bist_en;
       vif.bist_start = want_bist_start;
+      vif.test_mode = want_test_mode;
+      vif.scan_en = want_scan_en;
     endtask
 
     task drive();
@@ -1133,7 +1155,91 @@ package kva_slice_bench_pkg;
         update_expect(second, 8'h36, random_lanes(0), 4, REF_ACCUMULATED, 2, "moved resident found");
       end
       finish_records();
+      run_drain_order();
       set_kick_limit(16);
+    endtask
+
+    // A full stash of records that all wait for one way-0 slot. Once the slot frees, the drain must
+    // move the oldest record, which then completes in the slot and leaves the stash as it was. The
+    // rounds place the oldest record in entry `oldest` and the next in entry `second`, for every pair
+    // with second below oldest, if stash entries are taken lowest first; the checks hold for any
+    // placement.
+    task run_drain_order();
+      localparam logic [7:0] JOB = 8'h37;
+      logic [47:0] resident0;
+      logic [47:0] resident1;
+      logic [47:0] keys [9];
+      int slot0;
+      int slot1;
+      set_kick_limit(0);
+      want_quiesce = 1;
+      resident0 = random_key();
+      slot0 = slot0_of(resident0, JOB);
+      slot1 = slot1_of(resident0, JOB);
+      resident1 = find_key(JOB, slot0, slot1);
+      foreach (keys[i]) begin
+        keys[i] = find_key(JOB, slot0, slot1);
+      end
+      update_expect(resident0, JOB, random_lanes(0), 2, REF_ACCUMULATED, 1, "way-0 resident");
+      update_expect(resident1, JOB, random_lanes(0), 2, REF_ACCUMULATED, 1, "way-1 resident");
+      for (int oldest = 1; oldest < 8; oldest++) begin
+        for (int second = 0; second < oldest; second++) begin
+
+          // Entry i takes key i, then every record but the oldest leaves
+          for (int i = 0; i < 8; i++) begin
+            update_expect(keys[i], JOB, random_lanes(0), 2, REF_ACCUMULATED, 1, "stash record");
+          end
+          for (int i = 0; i < 8; i++) begin
+            if (i != oldest) begin
+              update_expect(keys[i], JOB, random_lanes(0), 2, REF_COMPLETE, 2, "stash record leaves");
+            end
+          end
+
+          // Keys below the second one hold its lower entries while key 8 takes it, then come back younger
+          for (int i = 0; i < second; i++) begin
+            update_expect(keys[i], JOB, random_lanes(0), 2, REF_ACCUMULATED, 1, "entry held below the second oldest");
+          end
+          update_expect(keys[8], JOB, random_lanes(0), 2, REF_ACCUMULATED, 1, "second oldest record");
+          for (int i = 0; i < second; i++) begin
+            update_expect(keys[i], JOB, random_lanes(0), 2, REF_COMPLETE, 2, "lower entry freed");
+          end
+          for (int i = 0; i < second; i++) begin
+            update_expect(keys[i], JOB, random_lanes(0), 2, REF_ACCUMULATED, 1, "lower entry taken by a younger record");
+          end
+
+          // The other entries take younger records too
+          for (int i = second + 1; i < 8; i++) begin
+            if (i != oldest) begin
+              update_expect(keys[i], JOB, random_lanes(0), 2, REF_ACCUMULATED, 1, "younger record");
+            end
+          end
+          check_statistics(-1, -1, 8, "stash full before the drain");
+
+          // The slot frees and the drain runs until one record has moved
+          update_expect(resident0, JOB, random_lanes(0), 2, REF_COMPLETE, 2, "way-0 resident leaves");
+          want_quiesce = 0;
+          step(40);
+          want_quiesce = 1;
+          step(10);
+          check_statistics(-1, -1, 7, "one stash record moved to the freed slot");
+          update_expect(keys[oldest], JOB, random_lanes(0), 2, REF_COMPLETE, 2, "oldest record completes");
+          check_statistics(-1, -1, 7, $sformatf("oldest record (entry %0d, next oldest in entry %0d) was the one moved",
+                                                oldest, second));
+
+          // The rest leave and the way-0 resident returns. Key `second` has held no record since it
+          // left, because key 8 took its entry.
+          for (int i = 0; i < 9; i++) begin
+            if (i != oldest && i != second) begin
+              update_expect(keys[i], JOB, random_lanes(0), 2, REF_COMPLETE, 2, "stash record leaves");
+            end
+          end
+          check_statistics(-1, -1, 0, "stash empty after the round");
+          update_expect(resident0, JOB, random_lanes(0), 2, REF_ACCUMULATED, 1, "way-0 resident returns");
+        end
+      end
+      update_expect(resident0, JOB, random_lanes(0), 2, REF_COMPLETE, 2, "way-0 resident leaves");
+      update_expect(resident1, JOB, random_lanes(0), 2, REF_COMPLETE, 2, "way-1 resident leaves");
+      want_quiesce = 0;
     endtask
 
     // A new key whose way-0 candidate can hold no live record of the model and no key of the given
@@ -1499,6 +1605,14 @@ package kva_slice_bench_pkg;
         logic [31:0] value;
       longint updates_before;
       int waited;
+      int limit;
+      int flagged_at;
+      bit cleared;
+      int first_read;
+      logic [7:0] expected_fails;
+      limit = aborted ? 700 : 6000;
+      expected_fails = fault_memory >= 0 ? 8'(1 << fault_memory) : 8'd0;
+      first_read = 256 + 2 * (fault_slot % 256);
 
       // Traffic, then quiet
       pool_fill(120, 8'h81, 6, 0, 0);
@@ -1516,12 +1630,35 @@ package kva_slice_bench_pkg;
       step(8);
       want_bist_start = 1;
       waited = 0;
-      while (!seen_bist_done && waited < (aborted ? 700 : 6000)) begin
+      flagged_at = -1;
+      cleared = 0;
+      while (!seen_bist_done && waited < limit) begin
         step();
         waited++;
         if (seen_idle && (waited == 10 || waited == 600 || waited == 2000)) begin
           fail($sformatf("idle high %0d cycles into the memory test", waited));
         end
+        if ((seen_bist_fail & ~expected_fails) != 8'd0) begin
+          fail($sformatf("bist_fail %b %0d cycles into the memory test, expected only %b", seen_bist_fail, waited,
+                         expected_fails));
+        end
+        if (!cleared && seen_bist_fail == 8'd0) begin
+          cleared = 1;
+        end else if (!cleared && waited > 4) begin
+          fail($sformatf("bist_fail %b from the last run not cleared at the start", seen_bist_fail));
+          cleared = 1;
+        end
+        if (cleared && flagged_at < 0 && seen_bist_fail != 8'd0) begin
+          flagged_at = waited;
+        end
+      end
+
+      // With one operation a cycle, the stuck bit is first read in element 2 (up, read 0), which is
+      // operation 256 + 2A at address A
+      if (fault_memory >= 0 && first_read + 16 < limit
+          && (flagged_at < first_read || flagged_at > first_read + 16)) begin
+        fail($sformatf("fail flag of memory %0d seen %0d cycles after the start, expected %0d to %0d", fault_memory,
+                       flagged_at, first_read, first_read + 16));
       end
       if (!aborted) begin
         if (!seen_bist_done) begin
@@ -1529,8 +1666,8 @@ package kva_slice_bench_pkg;
         end else if (waited < 2560) begin
           fail($sformatf("bist_done after %0d cycles, fewer than the 2,560 operations", waited));
         end
-        if (seen_bist_fail !== 8'd0) begin
-          fail($sformatf("bist_fail %b on good memories", seen_bist_fail));
+        if (seen_bist_fail !== expected_fails) begin
+          fail($sformatf("bist_fail %b at the end of the test, expected %b", seen_bist_fail, expected_fails));
         end
         step(20);
         if (!seen_bist_done) begin
@@ -1564,7 +1701,7 @@ package kva_slice_bench_pkg;
       hold_requests = 0;
       begin
         slice_item first;
-        first = send(random_key(), 8'h82, random_lanes(0), 3, 1);
+        first = send(usable_key(8'h82), 8'h82, random_lanes(0), 3, 1);
         waited = 0;
         while (!seen_req_ready && waited < SWEEP_CYCLES + 100) begin
           step();
@@ -1669,6 +1806,29 @@ package kva_slice_bench_pkg;
       read_register(REF_REG_RECORDS, value);
       read_register(REF_REG_SEED1, value);
       reset_edge_ports();
+
+      // Scan shift and capture leave the slice undefined, so rst_n at its minimum length comes before use
+      set_kick_limit(9);
+      want_quiesce = 1;
+      hold_requests = 1;
+      wait_idle();
+      want_test_mode = 1;
+      want_scan_en = 1;
+      step(40);
+      want_scan_en = 0;
+      step(8);
+      want_test_mode = 0;
+      want_quiesce = 0;
+      hold_requests = 0;
+      reset_slice(RESET_CYCLES);
+      waiting = send(random_key(), 8'h95, random_lanes(0), 4, 1);
+      wait_ready(SWEEP_CYCLES + 200);
+      wait_answered(waiting);
+      read_register(REF_REG_KICK_LIMIT, value);
+      read_register(REF_REG_SEED0, value);
+      read_register(REF_REG_RECORDS, value);
+      read_register(REF_REG_UPDATES, value);
+      read_register(REF_REG_STASH_USED, value);
 
       // Traffic after
       pool_fill(100, 8'h94, 4, 2, 0);
@@ -1802,6 +1962,8 @@ package kva_slice_bench_pkg;
       want_quiesce = 0;
       want_bist_en = 0;
       want_bist_start = 0;
+      want_test_mode = 0;
+      want_scan_en = 0;
       hold_requests = 0;
       generator_on = 0;
       ready_percent = 100;
@@ -1820,6 +1982,14 @@ package kva_slice_bench_pkg;
       board = new(1);
       registers = new();
       verbose = $test$plusargs("verbose");
+      fault_memory = -1;
+      fault_slot = -1;
+      if ($value$plusargs("ram_fault=%d", fault_memory)) begin
+        int index;
+        index = 0;
+        void'($value$plusargs("ram_fault_index=%d", index));
+        fault_slot = (fault_memory / 2) * 256 + index;
+      end
 
       // The order-free checking of the top, with the slice's own candidate check kept
       if ($test$plusargs("any_order")) begin
