@@ -54,7 +54,7 @@
       "+test=config",
       "+test=onebank",
       "+test=backpressure",
-      "+test=mbist",
+      "+test=mbist +ram_fault=5 +ram_fault_index=37",
       "+test=reset",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random +seed=1",
