@@ -32,8 +32,8 @@ SIGNOFF_JOBS ?= 8
 ci: tool-check ci-function ci-flow ci-early ci-checks
 
 ci-function:
-	signoff run signoff/kva_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_slice_function
-	signoff run signoff/kva_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_top_function
+	signoff run signoff/kva_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_slice_function
+	signoff run signoff/kva_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_top_function
 
 ci-flow: final-kva_slice views-kva_slice place-kva_top $(BUILD)/kva_top/10_final.odb
 

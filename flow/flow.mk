@@ -11,7 +11,7 @@ FLOW_SETTINGS_kva_slice := FLOW_CELL_GROWTH=0.18 FLOW_ROUTING_LAYERS=M2-M6 FLOW_
 FLOW_SETTINGS_kva_top := FLOW_ROUTING_LAYERS=M2-M7 FLOW_PLACE_DENSITY=0.40 \
   FLOW_CHAINS=8 FLOW_CHAIN_FIRST=128 FLOW_LOCKUP_AT_END=0 \
   FLOW_CLOCK_LAYERS=M6-M7 FLOW_LAYER_ADJUSTMENT=0.1 FLOW_MODES=func,mbist,tap,shift FLOW_ROUTER_ROUNDS=12 \
-  FLOW_GROUTE_SETUP_REPAIR=0 \
+  FLOW_GROUTE_REPAIR=0 \
   SLICE_LEF=$(BUILD)/kva_slice/views/kva_slice.lef SLICE_LIB=$(BUILD)/kva_slice/views/kva_slice_slow.lib
 
 FLOW_SDC_kva_slice := constraints/kva_slice_func.sdc
@@ -102,6 +102,10 @@ FLOW_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 FLOW_ROUTE_SCRIPTS := flow/corners.tcl flow/report_stage.tcl $(FLOW_KIT)
 
+# The top's GDS draws each slice from the slice's own GDS.
+FLOW_BLOCK_LEFS_kva_top := $(BUILD)/kva_slice/views/kva_slice.lef
+FLOW_BLOCKS_kva_top := $(BUILD)/kva_slice/views/kva_slice.gds
+
 define flow_route
 $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_dplace.odb $(call stamps,$(1),flow/cts_$(2).tcl $(FLOW_ROUTE_SCRIPTS) constraints/$(1)_func.sdc constraints/$(1)_common.sdc)
 	$$(call flow_run,$(1),cts_$(2))
@@ -119,8 +123,9 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/10_final.odb
 
 # The finish stage writes the DEF beside its database, so the GDS and the picture follow the
 # database.
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_final.odb flow/gds_merge.py
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_final.odb flow/gds_merge.py $(FLOW_BLOCKS_$(1))
 	klayout -zz -r flow/gds_merge.py -rd platform=$(PLATFORM_DIR) -rd def_path=$(BUILD)/$(1)/final.def -rd gds="$(FLOW_GDS)" \
+	  -rd lefs="$(FLOW_BLOCK_LEFS_$(1))" -rd blocks="$(FLOW_BLOCKS_$(1))" \
 	  -rd out=$$@ > $(BUILD)/$(1)/logs/gds_merge.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/gds_merge.log; exit 1; }
 
 $(BUILD)/$(1)/reports/routed.png: $(BUILD)/$(1)/10_final.odb flow/picture.tcl

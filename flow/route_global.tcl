@@ -34,21 +34,22 @@ stage_report $report "global route, before repair" [hold_buffers $build/reports/
 
 # REPAIR ON GLOBAL ROUTES
 # Wires are now known by layer, so setup and hold are mended once more, and the routes of the
-# nets that the repair touched are updated. A level may skip the setup repair here: on the
-# top's first pass it took the worst slack from -390 to -494 ps, added 32,000 cells and raised
-# the SLVT share to 34%, since its misses come from the clock gates' early clocks, which no
-# buffering mends.
-global_route -start_incremental
-repair_design
-if {![info exists ::env(FLOW_GROUTE_SETUP_REPAIR)] || $::env(FLOW_GROUTE_SETUP_REPAIR)} {
+# nets that the repair touched are updated. A level may skip this repair: on the top's first
+# pass it took the worst setup slack from -412 to -739 ps and added 36,000 cells, 20,800 of
+# them hold buffers, since the top's misses come from its clock tree's skew after routing,
+# which no buffering of the data mends.
+set hold_cells [hold_buffers $build/reports/hold_buffers.txt]
+if {![info exists ::env(FLOW_GROUTE_REPAIR)] || $::env(FLOW_GROUTE_REPAIR)} {
+  global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin 5
+  set before [instance_names]
+  repair_timing -hold -hold_margin 10
+  set hold_cells [hold_buffers $build/reports/hold_buffers.txt [added_since $before]]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
 }
-set before [instance_names]
-repair_timing -hold -hold_margin 10
-set hold_cells [hold_buffers $build/reports/hold_buffers.txt [added_since $before]]
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
 
 # ANTENNAS
 set violations [check_antennas -report_file $build/reports/antenna.rpt]
