@@ -42,6 +42,66 @@ for cell in layout.each_cell():
 for path in cell_gds:
     layout.read(path)
 
+# SRAM PIN EDGES
+# The SRAMs' LEF draws each M4 supply stripe 24 nm from the signal pins at the pin edge, under
+# the 40 nm end-to-end spacing of M4, and the router's wire ends on the pin. Each stripe that
+# faces a signal pin on its track is drawn from 40 nm beyond the pin instead. The stripe keeps
+# the rest of its length and every via that the grid put on it.
+END_TO_END = 0.040
+
+
+def lef_pins(path):
+    pins = {}
+    macro = pin = use = layer = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro = words[1]
+        elif words[0] == "PIN":
+            pin, use = words[1], "SIGNAL"
+        elif words[0] == "OBS":
+            pin = None
+        elif words[0] == "USE" and pin:
+            use = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and pin and layer == "M4":
+            box = pya.DBox(*[float(value) for value in words[1:5]])
+            pins.setdefault(macro, []).append((use in ("POWER", "GROUND"), box))
+    return pins
+
+
+# The platform's layer map puts the LEF's M4 pin shapes on 40/251.
+m4_pins = layout.layer(40, 251)
+trimmed = 0
+for path in lefdef.lef_files:
+    for macro, pins in lef_pins(path).items():
+        cell = layout.cell(macro)
+        if cell is None or not cell.is_leaf():
+            continue
+        signals = [box for supply, box in pins if not supply]
+        for supply, box in pins:
+            if not supply:
+                continue
+            new = pya.DBox(box.left, box.bottom, box.right, box.top)
+            for signal in signals:
+                if min(box.top, signal.top) <= max(box.bottom, signal.bottom):
+                    continue
+                if 0 <= box.left - signal.right < END_TO_END:
+                    new.left = max(new.left, signal.right + END_TO_END)
+                if 0 <= signal.left - box.right < END_TO_END:
+                    new.right = min(new.right, signal.left - END_TO_END)
+            if new != box:
+                shapes = cell.shapes(m4_pins)
+                found = [shape for shape in shapes.each() if shape.is_box() and shape.dbox == box]
+                if len(found) != 1:
+                    raise RuntimeError("%s: no single M4 shape at %s" % (macro, box))
+                found[0].dbox = new
+                trimmed += 1
+print("trimmed %d SRAM supply stripes at their signal pins" % trimmed)
+
 missing = []
 used = set()
 for index in top.called_cells():
