@@ -47,6 +47,15 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# LEGAL PLACES
+# The slice is legalized before it is stitched, so that the hops measured here are those that
+# detailed placement keeps, and not those of the global placement, which legalization had
+# lengthened by up to 5 um. The top is stitched on its global placement, since its repair
+# still moves cells far before its legalization.
+if {[$block getName] ne "kva_top"} {
+  detailed_placement
+}
+
 set cells {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -72,7 +81,13 @@ proc distance {a b} {
   set hop [expr {(abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])) / 1000.0}]
   return [expr {$hop * $hop + ([lindex $a 3] ne [lindex $b 3] ? 225.0 : 0.0)}]
 }
-proc untangle {cells start end} {
+# A reversal may not bring in a hop over the limit that is longer than both hops it takes out,
+# since the squares alone can trade one long hop for two shorter ones. The wire to a port does
+# not count as a hop.
+proc cell_hop {a b} {
+  return [expr {"port" in [list [lindex $a 3] [lindex $b 3]] ? 0 : [hop $a $b]}]
+}
+proc untangle {cells start end limit} {
   set path [concat [list $start] $cells [list $end]]
   set last [expr {[llength $path] - 2}]
   set better 1
@@ -85,7 +100,8 @@ proc untangle {cells start end} {
         set final [lindex $path $j]
         set after [lindex $path [expr {$j + 1}]]
         set gain [expr {[distance $before $first] + [distance $final $after] - [distance $before $final] - [distance $first $after]}]
-        if {$gain > 0} {
+        set longest [expr {max([cell_hop $before $final], [cell_hop $first $after])}]
+        if {$gain > 0 && ($longest <= $limit || $longest <= max([cell_hop $before $first], [cell_hop $final $after]))} {
           set path [concat [lrange $path 0 [expr {$i - 1}]] [lreverse [lrange $path $i $j]] [lrange $path [expr {$j + 1}] end]]
           set first [lindex $path $i]
           set better 1
@@ -194,6 +210,224 @@ proc relocate {way limit} {
   return $way
 }
 
+# Positions in the way of the cells within the limit of a cell, from a grid of 10 um buckets.
+proc near_cells {way grid cell limit} {
+  global dbu
+  set bucket [expr {10 * $dbu}]
+  set reach [expr {$limit / $bucket + 1}]
+  set cx [expr {[lindex $cell 1] / $bucket}]
+  set cy [expr {[lindex $cell 2] / $bucket}]
+  set found {}
+  for {set bx [expr {$cx - $reach}]} {$bx <= $cx + $reach} {incr bx} {
+    for {set by [expr {$cy - $reach}]} {$by <= $cy + $reach} {incr by} {
+      if {[dict exists $grid "$bx $by"]} {
+        foreach position [dict get $grid "$bx $by"] {
+          if {[hop $cell [lindex $way $position]] <= $limit} {
+            lappend found $position
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A long hop between positions i - 1 and i is mended by reversing the stretch of the way
+# between it and another hop, where that gives two hops within the limit: the way then runs
+# from the cell before the long hop to a cell near it, back along the stretch, and on from its
+# far end. Of the cells near the cell before the long hop, the one that adds the least length is
+# taken, and the way's own end may close the stretch. The new way, or nothing.
+proc reverse_hop {way grid i limit} {
+  set last [expr {[llength $way] - 1}]
+  set before [lindex $way [expr {$i - 1}]]
+  set first [lindex $way $i]
+  set best {}
+  foreach j [near_cells $way $grid $before $limit] {
+    if {$j == $i - 1} {
+      continue
+    }
+    set near [lindex $way $j]
+    # The stretch runs from the long hop to the near cell, on either side of it.
+    if {$j >= $i} {
+      set from $i
+      set to $j
+      set outer [expr {$j < $last ? [lindex $way [expr {$j + 1}]] : {}}]
+      set inner $first
+      set old [expr {[llength $outer] ? [hop $near $outer] : 0}]
+    } else {
+      set from [expr {$j + 1}]
+      set to [expr {$i - 1}]
+      set outer $first
+      set inner [lindex $way $from]
+      set old [hop $near $inner]
+    }
+    set new [expr {[llength $outer] ? [hop $inner $outer] : 0}]
+    if {$new > $limit && $new >= $old} {
+      continue
+    }
+    set cost [expr {[hop $before $near] + $new - $old}]
+    if {[llength $best] == 0 || $cost < [lindex $best 0]} {
+      set best [list $cost $from $to]
+    }
+  }
+  if {[llength $best] == 0} {
+    return {}
+  }
+  lassign $best cost from to
+  return [concat [lrange $way 0 [expr {$from - 1}]] [lreverse [lrange $way $from $to]] [lrange $way [expr {$to + 1}] end]]
+}
+
+# A long hop out of a dead end, such as a channel between SRAMs whose cells the way took on its
+# way in, has no second hop to exchange with. A stretch of the way elsewhere that runs from near
+# one side of the long hop to near the other is folded instead: the way crosses the long hop
+# over the stretch's two end cells and about every other cell between them, and the stretch
+# keeps the rest. A cell goes to the other side of the fold where its turn would make a hop over
+# the limit. The shortest stretch whose new hops all stay within the limit is taken. The new
+# way, or nothing.
+proc fold_hop {way grid i limit} {
+  set last [expr {[llength $way] - 1}]
+  set after_end [lindex $way [expr {$i - 1}]]
+  set before_start [lindex $way $i]
+  foreach position [near_cells $way $grid $after_end $limit] {
+    set near_end($position) 1
+  }
+  set near_start [near_cells $way $grid $before_start $limit]
+  for {set length 1} {$length <= 400} {incr length} {
+    foreach position $near_start {
+      foreach other [list [expr {$position - $length}] [expr {$position + $length}]] {
+        if {![info exists near_end($other)]} {
+          continue
+        }
+        set from [expr {min($position, $other)}]
+        set to [expr {max($position, $other)}]
+        if {$to >= $i - 1 && $from <= $i} {
+          continue
+        }
+        set keep {}
+        set crossing [list [lindex $way $from]]
+        set kept_last [expr {$from > 0 ? [lindex $way [expr {$from - 1}]] : {}}]
+        for {set k [expr {$from + 1}]} {$k < $to} {incr k} {
+          set cell [lindex $way $k]
+          set fits_keep [expr {[llength $kept_last] == 0 || [hop $kept_last $cell] <= $limit}]
+          if {$fits_keep && ([llength $keep] < [llength $crossing] - 1 || [hop [lindex $crossing end] $cell] > $limit)} {
+            lappend keep $cell
+            set kept_last $cell
+          } else {
+            lappend crossing $cell
+          }
+        }
+        lappend crossing [lindex $way $to]
+        if {$other != $from} {
+          set crossing [lreverse $crossing]
+        }
+        set pairs [list $after_end [lindex $crossing 0] [lindex $crossing end] $before_start]
+        foreach run [list $keep $crossing] {
+          foreach x [lrange $run 0 end-1] y [lrange $run 1 end] {
+            lappend pairs $x $y
+          }
+        }
+        set outside [concat [expr {$from > 0 ? [list [lindex $way [expr {$from - 1}]]] : {}}] $keep \
+          [expr {$to < $last ? [list [lindex $way [expr {$to + 1}]]] : {}}]]
+        foreach x [lrange $outside 0 end-1] y [lrange $outside 1 end] {
+          lappend pairs $x $y
+        }
+        set within 1
+        foreach {x y} $pairs {
+          if {[hop $x $y] > $limit} {
+            set within 0
+            break
+          }
+        }
+        if {!$within} {
+          continue
+        }
+        if {$to < $i - 1} {
+          return [concat [lrange $way 0 [expr {$from - 1}]] $keep [lrange $way [expr {$to + 1}] [expr {$i - 1}]] \
+            $crossing [lrange $way $i end]]
+        }
+        return [concat [lrange $way 0 [expr {$i - 1}]] $crossing [lrange $way $i [expr {$from - 1}]] $keep \
+          [lrange $way [expr {$to + 1}] end]]
+      }
+    }
+  }
+  return {}
+}
+
+# A long hop out of a dead end that the way went into at its mouth, such as a channel between
+# SRAMs, is mended by turning back inside it: the stretch from the mouth to the long hop is
+# walked in over about every other cell and out over the rest, so that the long hop starts from
+# the mouth. The stretch whose longest new hop is shortest is taken, the shortest stretch that
+# brings every hop within the limit first. The new way, or nothing where no stretch shortens the
+# long hop.
+proc turn_back {way i limit} {
+  set after_end [lindex $way [expr {$i - 1}]]
+  set before_start [lindex $way $i]
+  set best {}
+  for {set from [expr {$i - 3}]} {$from >= max(1, $i - 400)} {incr from -1} {
+    set inward [list [lindex $way $from]]
+    set outward [list [lindex $way [expr {$from + 1}]]]
+    for {set k [expr {$from + 2}]} {$k < $i} {incr k} {
+      set cell [lindex $way $k]
+      set fits_in [expr {[hop [lindex $inward end] $cell] <= $limit}]
+      set fits_out [expr {[hop [lindex $outward end] $cell] <= $limit}]
+      if {$fits_in && (!$fits_out || [llength $inward] <= [llength $outward])} {
+        lappend inward $cell
+      } else {
+        lappend outward $cell
+      }
+    }
+    set longest [expr {max([hop [lindex $inward end] [lindex $outward end]], [hop [lindex $outward 0] $before_start])}]
+    foreach run [list $inward $outward] {
+      foreach x [lrange $run 0 end-1] y [lrange $run 1 end] {
+        set longest [expr {max($longest, [hop $x $y])}]
+      }
+    }
+    if {$longest < [hop $after_end $before_start] && ([llength $best] == 0 || $longest < [lindex $best 0])} {
+      set best [list $longest [concat [lrange $way 0 [expr {$from - 1}]] $inward [lreverse $outward] [lrange $way $i end]]]
+      if {$longest <= $limit} {
+        break
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Hops over the limit that are left are mended by reversals, or else by folds, or else by
+# turning back at either side, until none is left or nothing shortens the ones that are.
+proc shorten_hops {way limit} {
+  global dbu
+  set bucket [expr {10 * $dbu}]
+  for {set round 0} {$round < 500} {incr round} {
+    set grid {}
+    set position 0
+    foreach cell $way {
+      dict lappend grid "[expr {[lindex $cell 1] / $bucket}] [expr {[lindex $cell 2] / $bucket}]" $position
+      incr position
+    }
+    set mended {}
+    for {set i 1} {$i < [llength $way] && [llength $mended] == 0} {incr i} {
+      if {[hop [lindex $way [expr {$i - 1}]] [lindex $way $i]] <= $limit} {
+        continue
+      }
+      set mended [reverse_hop $way $grid $i $limit]
+      if {[llength $mended] == 0} {
+        set mended [fold_hop $way $grid $i $limit]
+      }
+      if {[llength $mended] == 0} {
+        set mended [turn_back $way $i $limit]
+      }
+      if {[llength $mended] == 0} {
+        set mended [lreverse [turn_back [lreverse $way] [expr {[llength $way] - $i}] $limit]]
+      }
+    }
+    if {[llength $mended] == 0} {
+      break
+    }
+    set way $mended
+  }
+  return $way
+}
+
 # Keys of the buckets on the square ring at a given distance around a bucket.
 proc ring_keys {cx cy ring} {
   if {$ring == 0} {
@@ -254,8 +488,10 @@ proc nearest_way {cells here} {
   return $way
 }
 # The way can also sweep the cells from west to east in stripes of a given width, taking
-# the nearest cell within each stripe, so that cells left behind are never far.
-proc striped_way {cells here width} {
+# the nearest cell within each stripe, so that cells left behind are never far. Each stripe's
+# cells left behind are placed back before the next stripe starts from its last cell, since a
+# few left at the far end of a stripe had pulled the next stripe's start 87 um away.
+proc striped_way {cells here width limit} {
   if {$width <= 0} {
     return [nearest_way $cells $here]
   }
@@ -266,7 +502,7 @@ proc striped_way {cells here width} {
   }
   set way {}
   foreach stripe [lsort -integer [dict keys $stripes]] {
-    lappend way {*}[nearest_way [dict get $stripes $stripe] $here]
+    lappend way {*}[shorten_hops [relocate [nearest_way [dict get $stripes $stripe] $here] $limit] $limit]
     set here [lindex $way end]
   }
   return $way
@@ -282,6 +518,11 @@ proc striped_way {cells here width} {
 # cells behind, too far apart to place back. Global placement keeps a whole number of chains'
 # worth in the margin. Where the count misses, the groups share one way as in the slice, and
 # the long hop that follows fails the floorplan check.
+
+# The specification allows 40 um between consecutive scan cells. The chains are held to 30 um
+# here, which leaves room for the moves of the lockup latches' legalization and of repair.
+set hop_limit [expr {30 * $dbu}]
+
 set base [expr {$total / $chains}]
 set extra [expr {$total % $chains}]
 set groups [list [list $cells $chains $extra [pin_centre "scan_in\[$first_port\]"] [expr {30 * $dbu}]]]
@@ -323,7 +564,7 @@ if {[$block getName] eq "kva_top"} {
 set order {}
 foreach group $groups {
   lassign $group members count longer here width
-  set way [relocate [striped_way $members $here $width] [expr {30 * $dbu}]]
+  set way [shorten_hops [relocate [striped_way $members $here $width $hop_limit] $hop_limit] $hop_limit]
   set start 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set size [expr {$base + ($chain < $longer ? 1 : 0)}]
@@ -338,9 +579,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set port [expr {$first_port + $chain}]
   set members [lindex $order $chain]
   if {$grouped} {
-    lset order $chain [concat [list [lindex $members 0]] [untangle [lrange $members 1 end-1] [lindex $members 0] [lindex $members end]] [list [lindex $members end]]]
+    lset order $chain [concat [list [lindex $members 0]] [untangle [lrange $members 1 end-1] [lindex $members 0] [lindex $members end] $hop_limit] [list [lindex $members end]]]
   } else {
-    lset order $chain [untangle $members [pin_centre "scan_in\[$port\]"] [pin_centre "scan_out\[$port\]"]]
+    lset order $chain [untangle $members [pin_centre "scan_in\[$port\]"] [pin_centre "scan_out\[$port\]"] $hop_limit]
   }
 }
 
