@@ -4,6 +4,7 @@ read_db $build/5_stitch.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set top [expr {[$block getName] eq "kva_top"}]
 
 # Long nets at the top run on M4 to M7, as in global placement.
@@ -28,6 +29,40 @@ if {$top} {
     odb::dbRegion_destroy $region
   }
 }
+
+# PORT BUFFERS
+# Every slice port but the clock meets one buffer at its pin, so that the top drives and loads
+# a known cell at each. The port buffering leaves out the inputs held by case analysis in the
+# functional mode, which switch in the others, so those get theirs by hand. Repair would take
+# buffers on timed paths out again, so these are kept as they are.
+if {!$top} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set existing([$inst getName]) 1
+  }
+  buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $loads] > 1 || ([llength $loads] == 1 && ![string match BUF* [lindex $loads 0]])} {
+      set pin [$bterm getBBox]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name [$bterm getName]_buffer \
+        -location [list [expr {[$pin xCenter] / double($dbu)}] [expr {[[$block getCoreArea] yMin] / double($dbu)}]]
+    }
+  }
+  set port_buffers [lmap inst [$block getInsts] {expr {[info exists existing([$inst getName])] ? [continue] : [$inst getName]}}]
+  set_dont_touch [get_cells $port_buffers]
+  puts "[llength $port_buffers] port buffers"
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
