@@ -126,11 +126,13 @@ stage_report $report "tree built, before repair"
 
 # REPAIR
 # Setup at the slow corner and hold at both, with a hold margin for what the top's flat timing
-# loses against the slice alone.
+# loses against the slice alone. Hold repair keeps the setup margin too, since its buffers at
+# the SRAM data pins, which every path to them crosses, had left 7 ps of routed setup slack;
+# with 15 to 25 ps kept the routed slice had 31 to 37 ps.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 set before [instance_names]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 20
 file delete $build/reports/hold_buffers.txt
 set hold_cells [hold_buffers $build/reports/hold_buffers.txt [added_since $before]]
 detailed_placement
