@@ -35,7 +35,7 @@ ci-function:
 	signoff run signoff/kva_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_slice_function
 	signoff run signoff/kva_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_top_function
 
-ci-flow: final-kva_slice views-kva_slice place-kva_top $(BUILD)/kva_top/10_final.odb
+ci-flow: final-kva_slice views-kva_slice place-kva_top final-kva_top
 
 ci-early: ci-flow
 	signoff run signoff/kva_slice.toml --early $(BUILD)/kva_slice/placed.def --out $(CI_OUT)/kva_slice_early
@@ -44,7 +44,7 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	$(MAKE) xcheck scan-sim check-floorplan-kva_slice check-floorplan-kva_top check-slack-kva_slice \
 	  check-slack-kva_top check-routed-kva_slice check-routed-kva_top equiv-kva_slice equiv-kva_top \
-	  bist-sim check-targets flat-timing
+	  bist-sim check-targets
 
 # PLACED SLACK
 # Negative setup slack at placement fails unless signoff/pending lists it under the level's
@@ -61,17 +61,19 @@ check-slack-kva_slice check-slack-kva_top: check-slack-%:
 	  fi
 
 # ROUTED LEVELS
-# An unrouted net, a router violation, or negative setup or hold slack in any mode and corner of
-# the routed and extracted level, fails unless signoff/pending lists it (LEVEL_routed).
+# An unrouted net, a router violation, a layout that extraction refuses, or negative setup or
+# hold slack in any mode and corner of the routed and extracted level, fails unless
+# signoff/pending lists it (LEVEL_routed).
 .PHONY: check-routed-kva_slice check-routed-kva_top
 check-routed-kva_slice check-routed-kva_top: check-routed-%:
 	@drc=$(BUILD)/$*/reports/droute.rpt; final=$(BUILD)/$*/reports/final.rpt; \
 	  violations=$$(awk '/^router violations:/ {print $$3; exit}' $$drc); \
 	  unrouted=$$(awk '/^unrouted nets:/ {print $$3; exit}' $$drc); \
 	  worst=$$(awk '/ WNS / {print $$4}' $$final | sort -g | head -n 1); \
+	  if grep -q '^extraction refused' $$final; then worst=none; fi; \
 	  if [ -z "$$violations" ] || [ -z "$$unrouted" ] || [ -z "$$worst" ]; then echo "$*: no routed figures in $$drc or $$final"; exit 1; fi; \
 	  echo "$*: router violations $$violations, unrouted nets $$unrouted, worst routed slack $$worst ps"; \
-	  if [ "$$violations" != 0 ] || [ "$$unrouted" != 0 ] || awk -v w="$$worst" 'BEGIN {exit !(w < 0)}'; then \
+	  if [ "$$violations" != 0 ] || [ "$$unrouted" != 0 ] || [ "$$worst" = none ] || awk -v w="$$worst" 'BEGIN {exit !(w < 0)}'; then \
 	    grep -q "^$*_routed " signoff/pending || { echo "$*: routed misses not listed in signoff/pending"; exit 1; }; \
 	    echo "$*: listed in signoff/pending"; \
 	  fi

@@ -108,8 +108,14 @@ if {[$block getName] eq "kva_slice"} {
 }
 
 # TIMING OF THE FILLED LAYOUT
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/final.spef
-read_spef $build/reports/final.spef
-stage_report $report "final" [hold_buffers $build/reports/hold_buffers.txt]
-clock_report $report "final"
+# As after detailed routing, a layout with shorts is reported without timing.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  set file [open $report a]
+  puts $file "extraction refused: $message"
+  close $file
+} else {
+  write_spef $build/reports/final.spef
+  read_spef $build/reports/final.spef
+  stage_report $report "final" [hold_buffers $build/reports/hold_buffers.txt]
+  clock_report $report "final"
+}

@@ -19,6 +19,7 @@ lefdef.lef_files = [os.path.join(platform, "lef", name) for name in [
     "fakeram_256x64.lef",
     "fakeram_256x128.lef",
 ]]
+lefdef.lef_files += [os.path.abspath(path) for path in (lefs.split() if "lefs" in globals() else [])]
 lefdef.read_lef_with_def = False
 
 # Every macro is drawn from its LEF first, since the SRAMs name a foreign cell that the kit
@@ -101,6 +102,29 @@ for path in lefdef.lef_files:
                 found[0].dbox = new
                 trimmed += 1
 print("trimmed %d SRAM supply stripes at their signal pins" % trimmed)
+
+# HARDENED BLOCKS
+# A hardened block is drawn from its own GDS. The cell drawn from its LEF steps aside, the
+# block's layout is read with the cells already present kept, and every instance moves to it.
+for path in blocks.split() if "blocks" in globals() else []:
+    library = pya.Layout()
+    library.read(path)
+    name = library.top_cell().name
+    abstract = layout.cell(name)
+    if abstract is None:
+        raise RuntimeError("%s: no cell %s in the layout" % (path, name))
+    abstract.name = name + "_abstract"
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(path, block_options)
+    block = layout.cell(name)
+    moved = 0
+    for instance in list(top.each_inst()):
+        if instance.cell_index == abstract.cell_index():
+            instance.cell_index = block.cell_index()
+            moved += 1
+    abstract.delete()
+    print("drew %d instances of %s from %s" % (moved, name, path))
 
 missing = []
 used = set()

@@ -60,12 +60,19 @@ foreach name [lrange $unrouted 0 19] {
 }
 close $file
 
-# Every scene reads the one extraction, since the kit has a single set of rules.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/routed.spef
-read_spef $build/reports/routed.spef
-stage_report $report "routed, extracted" [hold_buffers $build/reports/hold_buffers.txt]
-clock_report $report "routed, extracted"
-report_checks -scenes [lindex $scenes 0] -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -scenes [lindex $scenes 1] -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+# Every scene reads the one extraction, since the kit has a single set of rules. Extraction
+# refuses a layout with shorts. The stage then ends with the refusal in its report and no routed
+# timing, which the landing gate counts as a miss.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  set file [open $report a]
+  puts $file "extraction refused: $message"
+  close $file
+} else {
+  write_spef $build/reports/routed.spef
+  read_spef $build/reports/routed.spef
+  stage_report $report "routed, extracted" [hold_buffers $build/reports/hold_buffers.txt]
+  clock_report $report "routed, extracted"
+  report_checks -scenes [lindex $scenes 0] -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -scenes [lindex $scenes 1] -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
