@@ -135,8 +135,12 @@ Memories and wrappers
    * - ``kva_test_buf``
      - named buffers for ``test_mode`` and ``bist_en`` at the top, so that constraints can name their pins
 
-The SRAM wrappers contain the MBIST multiplexer and hold chip enable low in
-shift. The kit gives only a typical Liberty model for the SRAMs, so we derate it
+The SRAM wrappers contain the MBIST multiplexer and hold chip enable low for
+the whole scan test (``scan_en`` or ``test_mode``). In ``test_mode`` the read
+data comes from a bypass register a quarter of the word wide, repeated across
+the word, which captures the SRAM's inputs after the MBIST multiplexer. No scan
+flop then captures an unknown from an SRAM output, and the wrapper's inputs are
+observed by scan. The kit gives only a typical Liberty model for the SRAMs, so we derate it
 by 10%. Clock to output is 218 ps (240 ps derated) and setup and hold are 50 ps.
 Every figure below that uses these numbers is an estimate. The RTL uses read
 data only in the cycle after a read.
