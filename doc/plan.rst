@@ -254,7 +254,11 @@ The slice is about 187 x 134 um, drawn with the spine edge at the bottom.
      - 44.7 / 0.064 = 698 M6 tracks less about 80 under the power straps
 
 We fix the outline at RTL freeze from the trial, so that the routed slice, with
-taps, clock tree and repair, sits at 63% including the macros.
+taps, clock tree and repair, sits at 63% including the macros. The RTL froze at
+commit 80e4fea with LANES = 4. The SRAM wrappers' scan bypass had grown the
+slice to 31,753 cells at synthesis, and the flow sizes its outline from that
+count to 190.134 x 135.810 um (25,822 um2, 1.400:1). The figures above keep the
+trial's 187 x 134 um.
 
 * The SRAMs stand in three columns on each side against the back edge, 84 um
   tall. Way 0's two value macros and its stacked pair of key macros are on the

@@ -16,50 +16,65 @@ the bottom.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size with
-scan stitched, and the slice also has its clock tree, routing and GDS. The top is not routed
-yet, and no sign-off run has passed. Figures marked ci-build come from the landing check on
-a clean checkout (function checks at commit 59d312f, flow at ba74f7b, with no RTL or bench
-change between them); the others name their run in runs/runs.rst.
+The design is **not signed off**. Both levels now go through the flow at full size to GDS.
+The slice routes clean and meets timing in every mode; its whole sign-off run is recorded as
+slice-signoff-3. The top's first pass is routed with 1,000 or so router violations, so its
+layout has no extracted timing yet, and its clock tree does not close timing. The RTL is
+frozen (below). Figures marked ci-build-2 come from the landing check on a clean checkout of
+commit 73619fa (its later commits change only documents and open items); the others name
+their run in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build, slice bench `+test=workload` |
-| hot-slice throughput at the top | at least 850 a kcycle | 914 | ci-build, top bench `+test=hot_slice` |
-| pipe-to-result latency without contention | at most 16 cycles | 14 | ci-build, top bench `+test=latency` |
-| mutants caught, slice bench | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | ci-build |
-| mutants caught, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | ci-build |
-| slice cells at synthesis | about 36,000 (estimate) | 28,692 | ci-build |
-| top cells at synthesis, slices apart | about 28,000 (estimate) | 40,628 | ci-build |
-| slice setup slack at placement, SS, ideal clocks | no worse than -43 ps | +45.5 ps | ci-build |
-| top setup slack at placement, SS, ideal clocks | no worse than -43 ps | -41.8 ps (open: negative) | ci-build |
-| slice utilization, routed | 63% at 1.4:1 | 61.8% at 1.400:1 | slice-route-1 |
-| scan chains, slice | 16, within one flop, hops at most 40 um | 644 to 645 flops, longest hop 45.2 um (open) | ci-build |
-| scan chains, top | 8, within one flop, hops at most 40 um | 1,535 to 1,536 flops, longest hop 28.9 um | ci-build |
-| SLVT share | at most 28% of cells | slice 17.1% routed, top 8.6% placed | ci-build |
-| static IR drop at workload, slice | 0.5% | 0.86% under the band, 0.37% elsewhere (open) | trial-ir-groute-1 |
-| static IR drop at workload, top | 1.9% | 0.74% | trial-ir-groute-1 |
-| top global route | no overflow | 44,506 (open) | trial-ir-groute-1 |
-| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +29.5 ps, hold +10.7 ps, 0 router violations | ci-build |
-| slice clock skew | at most 60 ps | 25.6 ps (SS), 26.2 ps (FF) | ci-build |
-| slice hold buffers | under 7% of cell area | 2.1% | slice-route-1 |
-| slice setup and hold at sign-off | at least 0 | +36.4 ps, +10.4 ps | slice-signoff-2 |
-| slice sign-off run | SIGNOFF PASS | OPEN: 24 checks passed; IR 0.518% against 0.5%, 36 DRC markers at SRAM pins, 51 ports without a buffer | slice-signoff-2 |
-| top clock tree, routing, DRC, LVS, sign-off | as specified | not run yet | |
+| slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build-2, slice bench `+test=workload` |
+| hot-slice throughput at the top | at least 850 a kcycle | 914 | ci-build-2, top bench `+test=hot_slice` |
+| pipe-to-result latency without contention | at most 16 cycles | 14 | ci-build-2, top bench `+test=latency` |
+| line and branch coverage | at least 90% | slice 100% and 100%, top 99.83% and 99.80% | ci-build-2 |
+| mutants caught, slice bench | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | ci-build-2 |
+| mutants caught, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | ci-build-2 |
+| slice cells at synthesis | about 36,000 (estimate) | 31,753 | ci-build-2 |
+| top cells at synthesis, slices apart | about 28,000 (estimate) | 40,663 | ci-build-2 |
+| slice setup slack at placement, SS, ideal clocks | no worse than -43 ps | +46.9 ps | ci-build-2 |
+| top setup slack at placement, SS, ideal clocks | no worse than -43 ps | -20.8 ps (open: negative) | ci-build-2 |
+| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps, hold +11.7 ps, 0 router violations | ci-build-2 |
+| slice clock skew | at most 60 ps | 37.8 ps (SS), 26.7 ps (FF) | ci-build-2 |
+| slice hold buffers | under 7% of cell area | 2.54% | ci-build-2 |
+| SLVT share | at most 28% of cells | slice 13.8% | ci-build-2 |
+| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-2 |
+| scan chains, top | 8, within one flop, hops at most 40 um | 1,536 to 1,537 flops, longest hop 152.4 um (open) | ci-build-2 |
+| top channels and margins | at most 12 um | TOP_CHANNELS | ci-build-2 |
+| top first global route, placed | no overflow | 2 tracks (was 44,506) | top-floorplan-1 |
+| top routing | no router violation | TOP_VIOLATIONS violations after 12 rounds (open) | ci-build-2 |
+| top hold buffers | under 7% of cell area | 8.99% after the clock tree (open) | ci-build-2 |
+| slice sign-off run | SIGNOFF PASS | SLICE_VERDICT | slice-signoff-3 |
+| top sign-off run | SIGNOFF PASS | TOP_VERDICT | top-signoff-1 |
 
-Closed: the benches of both levels pass their twelve runs each with the figures above, the
-mutant bars, the four-state reset check (`make xcheck`), the scan shift simulation through
-all 152 chains on the placed netlists (`make scan-sim`), equivalence of the routed slice and
-of the synthesized top with the RTL, the early sign-off on both placed layouts, and the
-floorplan and scan check. In the slice's sign-off run, coverage reached 100% of lines and
-branches and gate simulation, equivalence, crossings, LVS, slack and clocks passed; its
-figures are recorded in runs/signoff.csv.
+Closed: the benches of both levels pass their twelve runs each with the figures above and
+the review cases C1 to C9 (doc/design_review.rst), coverage and the mutant bars, the
+four-state reset check (`make xcheck`), the scan shift simulation through all 152 chains with
+the capture check that no flop takes an unknown from an SRAM (`make scan-sim`), the memory
+test simulation on the routed netlists of both levels, passing with good memories and
+flagging exactly the memory with a stuck bit (`make bist-sim`), equivalence of the routed
+slice and of the synthesized top with the RTL, the early sign-off on both placed layouts,
+the floorplan and scan check, and the project's own target checks of the slice (`make
+check-targets`). The slice's IR drop under the band, its SRAM pin spacing in the GDS, its
+port buffers and its longest scan hop, all open before, now pass.
 
-Open, each with its figure in `signoff/pending`: the slice band's IR drop, the SRAM pin
-spacing in the slice's GDS, the slice's port buffers, the slice's longest scan hop, the top's
-placed slack and the top's global route overflow. Not built yet: the top's clock tree,
-routing and GDS, the hand-off views past the trial abstract, flat timing across the levels,
-BIST simulation on routed netlists, and a whole sign-off run of the top.
+Open, each with its figure in `signoff/pending`: the slice's routed netlist fails the bench's
+reset runs in gate simulation, which the RTL passes; the top's routing violations and the
+timing behind them (its clock tree spreads by about 490 ps after global route, and the clock
+gates' enables miss by up to 540 ps); the top's hold buffer share; the top's long scan hop,
+since its south margin no longer holds a whole number of chains; the top's placed slack. Not
+done yet: flat timing across the levels on the routed top (`make flat-timing` runs, but needs
+the top's parasitics, which extraction refuses while the top has shorts), the top's IR drop,
+and the top's activity from its workload for power.
+
+## RTL freeze
+
+The RTL is frozen at commit 80e4fea (24 December), with LANES = 4. The slice outline that the
+flow derives from it for 63% routed utilization at 1.4:1 is 190.134 x 135.810 um, 25,822
+um2. From here an RTL change needs a reason from a report, a review or a failing test, and the
+landing check runs coverage at both levels.
 
 ## Building and testing
 
@@ -67,19 +82,42 @@ The landing check, which CI runs, is
 
     make ci
 
-It runs the function checks of both levels (lock, design, bench, mutants), synthesis, the
-layout flow at full size (the slice through routing and GDS, the top through detailed
-placement), the early sign-off on each placed layout, the four-state reset check, the scan
-shift simulation, the floorplan and scan check, the slack and router gates, and the
-equivalence checks (the routed slice, the synthesized top). A miss fails it unless
-`signoff/pending` lists it.
+It runs the function checks of both levels (lock, design, bench, coverage, mutants),
+synthesis, the layout flow at full size at both levels through detailed routing, fill and
+GDS, the early sign-off on each placed layout, then the four-state reset check, the scan
+shift and capture simulation, the floorplan and scan check, the placed slack gate, the routed
+gate (an unrouted net, a router violation, a layout that extraction refuses or negative
+routed slack), the equivalence checks (the routed slice, the synthesized top), the memory
+test simulation on the routed netlists and the project's own target checks. A miss fails it
+unless `signoff/pending` lists it. On this machine it took CI_TIME.
 
-`make signoff` builds each level as far as its flow goes today, runs the sign-off command on
-both levels and then the project's own checks; the top's run fails until the top is routed.
-Other targets: `make synth-kva_slice`, `make place-kva_slice` (and `-kva_top`),
-`make final-kva_slice` (the routed slice and its GDS), `make sim-slice`, `make sim-top`,
-`make xcheck`, `make scan-sim`, `make ir-kva_slice`, `make groute-kva_top`, `make model` (the
-protocol models, outside CI; they need the Debian package `rumur`).
+`make signoff` builds both levels, runs the sign-off command on the slice and then on the top,
+and then the project's own checks with flat timing. Other targets: `make synth-kva_slice`,
+`make place-kva_slice`, `make final-kva_slice` (and `-kva_top`), `make views-kva_slice`,
+`make sim-slice`, `make sim-top`, `make xcheck`, `make scan-sim`, `make bist-sim`,
+`make check-targets` and `make check-targets-selftest`, `make flat-timing` and
+`make flat-selftest`, `make ir-kva_slice`, `make groute-kva_top`, `make model` (the protocol
+models, outside CI; they need the Debian package `rumur`).
+
+The project's own checks cover what the sign-off command does not measure. Each prints its
+figure and limit, and each was seen to fail on a bad input (`make check-targets-selftest`,
+`make flat-selftest`, a broken chain for the scan simulation, a swapped fail wire for the
+memory test simulation).
+
+| check | what it measures |
+| --- | --- |
+| `check-slvt-LEVEL` | SLVT cells at most 28% of cells |
+| `check-hold-LEVEL` | hold buffers under 7% of cell area, from the flow's list of the buffers it added for hold |
+| `check-skew-kva_slice` | clock skew in the slice at most 60 ps over every register, latch and SRAM clock pin, every mode at SS and FF |
+| `check-chains-LEVEL` | the routed chains: count, cover, balance within one flop, hops at most 40 um, lockup latches |
+| `check-outline-LEVEL` | slice utilization and aspect; the top's channels and margins at most 12 um |
+| `check-pins-LEVEL` | every pin on its edge |
+| `check-band-kva_slice` | no slice signal on M6 in the ceded band, and the abstract leaves the band open |
+| `flat-timing` | both levels' final netlists and parasitics linked flat, every mode at SS and FF, and skew across the levels at most 120 ps |
+
+The TAP is not on the scan chains. Its MODE register drives `test_mode`, so a scanned MODE bit
+would take chain data on the first shift edge and switch the clocks back in mid-shift. It stays
+on `tck` and is tested through its own IDCODE and BYPASS access.
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS`
 is signed off. The tools that synthesize, lay out, simulate and check equivalence are named,
