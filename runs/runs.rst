@@ -141,3 +141,47 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0 router, 36 M4.S.2 in the deck
      - 6,758
      - slice-signoff-2
+   * - top-floorplan-1
+     - ea33eb1 to f0e79d9
+     - top
+     - global and detailed route
+     - -391 at global route
+     - see record
+     - -121 (FF, global route)
+     - 44,506 to 2 (placed)
+     - stopped at 301,187
+     - n/a
+     - top-floorplan-1
+   * - ci-build-2
+     - 73619fa
+     - slice
+     - GDS
+     - +36.2
+     - 0
+     - +11.7
+     - none
+     - 0 router
+     - 7,012
+     - ci-build-2
+   * - ci-build-2
+     - 73619fa
+     - top
+     - GDS
+     - -389 at global route
+     - -601,146 at global route
+     - -20 (FF, global route)
+     - 3,994
+     - 1,485 router
+     - 10,794
+     - ci-build-2
+   * - slice-signoff-3
+     - 73619fa
+     - slice
+     - sign-off
+     - +40.3
+     - 0
+     - +11.0
+     - none
+     - 0 router, 0 in the deck
+     - 7,012
+     - slice-signoff-3

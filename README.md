@@ -18,7 +18,7 @@ the bottom.
 
 The design is **not signed off**. Both levels now go through the flow at full size to GDS.
 The slice routes clean and meets timing in every mode; its whole sign-off run is recorded as
-slice-signoff-3. The top's first pass is routed with 1,000 or so router violations, so its
+slice-signoff-3. The top's first pass is routed with 1,485 router violations, so its
 layout has no extracted timing yet, and its clock tree does not close timing. The RTL is
 frozen (below). Figures marked ci-build-2 come from the landing check on a clean checkout of
 commit 73619fa (its later commits change only documents and open items); the others name
@@ -37,16 +37,18 @@ their run in runs/runs.rst.
 | slice setup slack at placement, SS, ideal clocks | no worse than -43 ps | +46.9 ps | ci-build-2 |
 | top setup slack at placement, SS, ideal clocks | no worse than -43 ps | -20.8 ps (open: negative) | ci-build-2 |
 | slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps, hold +11.7 ps, 0 router violations | ci-build-2 |
-| slice clock skew | at most 60 ps | 37.8 ps (SS), 26.7 ps (FF) | ci-build-2 |
-| slice hold buffers | under 7% of cell area | 2.54% | ci-build-2 |
-| SLVT share | at most 28% of cells | slice 13.8% | ci-build-2 |
+| slice clock skew | at most 60 ps | 37.8 ps at the registers (SS), 52.8 ps with the SRAM clock pins (SS), 26.7 ps (FF) | ci-build-2 |
+| slice hold buffers | under 7% of cell area | 2.60% | ci-build-2 |
+| SLVT share | at most 28% of cells | slice 13.8%, top 18.1% | ci-build-2 |
 | scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-2 |
 | scan chains, top | 8, within one flop, hops at most 40 um | 1,536 to 1,537 flops, longest hop 152.4 um (open) | ci-build-2 |
-| top channels and margins | at most 12 um | TOP_CHANNELS | ci-build-2 |
+| top channels and margins | at most 12 um | channels 11.61 um, margins 11.88 um | ci-build-2 |
 | top first global route, placed | no overflow | 2 tracks (was 44,506) | top-floorplan-1 |
-| top routing | no router violation | TOP_VIOLATIONS violations after 12 rounds (open) | ci-build-2 |
-| top hold buffers | under 7% of cell area | 8.99% after the clock tree (open) | ci-build-2 |
-| slice sign-off run | SIGNOFF PASS | SLICE_VERDICT | slice-signoff-3 |
+| top routing | no router violation | 1,485 violations after 12 rounds (open) | ci-build-2 |
+| top hold buffers | under 7% of cell area | 9.03% (open) | ci-build-2 |
+| static IR drop at workload, slice | 0.5% | 0.382% | slice-signoff-3 |
+| slice power on the workload | none set | 86.9 mW | slice-signoff-3 |
+| slice sign-off run | SIGNOFF PASS | OPEN: 26 checks passed; gate simulation of the two reset runs open | slice-signoff-3 |
 | top sign-off run | SIGNOFF PASS | TOP_VERDICT | top-signoff-1 |
 
 Closed: the benches of both levels pass their twelve runs each with the figures above and
@@ -89,7 +91,7 @@ shift and capture simulation, the floorplan and scan check, the placed slack gat
 gate (an unrouted net, a router violation, a layout that extraction refuses or negative
 routed slack), the equivalence checks (the routed slice, the synthesized top), the memory
 test simulation on the routed netlists and the project's own target checks. A miss fails it
-unless `signoff/pending` lists it. On this machine it took CI_TIME.
+unless `signoff/pending` lists it. On this machine it took 58 minutes (ci-build-2).
 
 `make signoff` builds both levels, runs the sign-off command on the slice and then on the top,
 and then the project's own checks with flat timing. Other targets: `make synth-kva_slice`,
