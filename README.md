@@ -10,9 +10,13 @@ BIST and an IEEE 1149.1 TAP.
 
 ![routed slice](runs/img/kva_slice_routed.png)
 
-The routed slice (run slice-route-1): SRAM columns against the back edge, the compare and
-accumulate logic between them, and the band ceded to the top's buses along the spine edge at
-the bottom.
+The routed slice (ci-build-2): SRAM columns against the back edge, the compare and accumulate
+logic between them, and the band ceded to the top's buses along the spine edge at the bottom.
+
+![routed top](runs/img/kva_top_routed.png)
+
+The top's first routed pass (ci-build-2): two rows of four slices along a 50 um spine, the pipe
+buses crossing the two middle south slices on M7 from their pins on the south edge.
 
 ## Status
 
