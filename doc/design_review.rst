@@ -146,8 +146,8 @@ written.
    * - C4
      - The MBIST entry condition names ingress and the queues but not the south input register, its skid entry or the arrival register, where a request accepted in the hold's first cycles can wait through the test
      - medium
-     - Name every stage in the entry condition
-     - not yet: top bench entry with a request in the hold's first cycle
+     - The RTL's entry waits for the south input register and its skid entry and the arrival register as well, and the interface specification, MBIST, now names every stage
+     - top bench ``+test=mbist`` (entry with every pipe sending in every cycle, and an update steered into the hold's first cycle)
    * - C5
      - The specification has the slice's ``req_ready`` and ``res_valid`` low from the first edge of reset and its other registers one edge later, behind the slice's reset register
      - medium

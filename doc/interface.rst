@@ -814,9 +814,11 @@ see it one cycle after the sequencer drives it. The waits below are counted at
 the slice ports.
 
 #. Entry, when the TAP's request rises: hold every pipe (``pipe_ready`` low),
-   raise ``quiesce`` to every slice, and wait until ingress, crossbar queues
-   and the top result queue are empty and every slice's ``idle`` is settled
-   high. Clear done and the fail flags. Raise ``bist_en``. ``bist_start``
+   raise ``quiesce`` to every slice, and wait until every stage between the
+   pipe pins and the slices is empty (the south input register and its skid
+   entry, the arrival register, ingress and the crossbar queues), the top
+   result queue and the configuration unit are idle, and every slice's
+   ``idle`` is settled high. Clear done and the fail flags. Raise ``bist_en``. ``bist_start``
    rises 9 cycles later.
 #. Done: when every slice's ``bist_done`` is high, the sequencer raises done
    and holds the 64 fail flags. Both stay until the next entry or ``rst_n``.
