@@ -62,11 +62,12 @@ synth: synth-kva_slice synth-kva_top
 # EQUIVALENCE
 # The checker refuses paths through a link and inputs in its working folder, so each job runs
 # in the resolved build folder with its inputs one folder below.
-# The slice is proved on its routed netlist, the last of its flow, with the stitched scan
-# outputs taken off both sides; the top on its synthesized netlist until it routes.
+# Each level is proved on its routed netlist, the last of its flow, with the stitched scan
+# outputs taken off both sides.
 EQUIV_NETLIST_kva_slice ?= $(BUILD)/kva_slice/final.v
 EQUIV_PORTS_OFF_kva_slice ?= scan_out
-EQUIV_NETLIST_kva_top ?= $(BUILD)/kva_top/synth.v
+EQUIV_NETLIST_kva_top ?= $(BUILD)/kva_top/final.v
+EQUIV_PORTS_OFF_kva_top ?= scan_out
 EQUIV_CLOCKS_kva_slice := clk
 EQUIV_CLOCKS_kva_top := clk tck scan_clk
 EQUIV_BLACKBOX_kva_top := kva_slice
@@ -76,7 +77,7 @@ equiv-kva_slice: $(EQUIV_NETLIST_kva_slice)
 	EQUIV_REMOVE_PORTS="$(EQUIV_PORTS_OFF_kva_slice)" tools/equiv.sh kva_slice $(EQUIV_NETLIST_kva_slice) $(BUILD)/kva_slice/stages "$(EQUIV_CLOCKS_kva_slice)" "" "$(EQUIV_LIBS)" $(SLICE_RTL)
 
 equiv-kva_top: $(EQUIV_NETLIST_kva_top)
-	tools/equiv.sh kva_top $(EQUIV_NETLIST_kva_top) $(BUILD)/kva_top/stages "$(EQUIV_CLOCKS_kva_top)" "$(EQUIV_BLACKBOX_kva_top)" "$(EQUIV_LIBS)" $(TOP_RTL)
+	EQUIV_REMOVE_PORTS="$(EQUIV_PORTS_OFF_kva_top)" tools/equiv.sh kva_top $(EQUIV_NETLIST_kva_top) $(BUILD)/kva_top/stages "$(EQUIV_CLOCKS_kva_top)" "$(EQUIV_BLACKBOX_kva_top)" "$(EQUIV_LIBS)" $(TOP_RTL)
 
 # VERSIONS
 .PHONY: tool-check
