@@ -61,7 +61,8 @@ four-state reset check (`make xcheck`), the scan shift simulation through all 15
 the capture check that no flop takes an unknown from an SRAM (`make scan-sim`), the memory
 test simulation on the routed netlists of both levels, passing with good memories and
 flagging exactly the memory with a stuck bit (`make bist-sim`), equivalence of the routed
-slice and of the synthesized top with the RTL, the early sign-off on both placed layouts,
+netlists of both levels with the RTL (the top's on the ci-build-2 tree, once the check moved
+to its routed netlist), the early sign-off on both placed layouts,
 the floorplan and scan check, and the project's own target checks of the slice (`make
 check-targets`). The slice's IR drop under the band, its SRAM pin spacing in the GDS, its
 port buffers and its longest scan hop, all open before, now pass.
@@ -93,7 +94,7 @@ synthesis, the layout flow at full size at both levels through detailed routing,
 GDS, the early sign-off on each placed layout, then the four-state reset check, the scan
 shift and capture simulation, the floorplan and scan check, the placed slack gate, the routed
 gate (an unrouted net, a router violation, a layout that extraction refuses or negative
-routed slack), the equivalence checks (the routed slice, the synthesized top), the memory
+routed slack), the equivalence checks of both levels' routed netlists, the memory
 test simulation on the routed netlists and the project's own target checks. A miss fails it
 unless `signoff/pending` lists it. On this machine it took 58 minutes (ci-build-2).
 
