@@ -185,3 +185,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0 router, 0 in the deck
      - 7,012
      - slice-signoff-3
+   * - top-signoff-1
+     - 73619fa
+     - top
+     - sign-off, stopped at 45 minutes
+     - not reported
+     - not reported
+     - not reported
+     - n/a
+     - 330 in 8 rules, lvs 209 shorts
+     - 10,794
+     - top-signoff-1

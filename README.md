@@ -53,7 +53,7 @@ their run in runs/runs.rst.
 | static IR drop at workload, slice | 0.5% | 0.382% | slice-signoff-3 |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-3 |
 | slice sign-off run | SIGNOFF PASS | OPEN: 26 checks passed; gate simulation of the two reset runs open | slice-signoff-3 |
-| top sign-off run | SIGNOFF PASS | TOP_VERDICT | top-signoff-1 |
+| top sign-off run | SIGNOFF PASS | no verdict: stopped at 45 minutes; lvs (209 shorts, 1 open) and drc (330 markers) failed, 12 checks passed |  top-signoff-1 |
 
 Closed: the benches of both levels pass their twelve runs each with the figures above and
 the review cases C1 to C9 (doc/design_review.rst), coverage and the mutant bars, the
