@@ -53,7 +53,7 @@ their run in runs/runs.rst.
 | static IR drop at workload, slice | 0.5% | 0.382% | slice-signoff-3 |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-3 |
 | slice sign-off run | SIGNOFF PASS | OPEN: 26 checks passed; gate simulation of the two reset runs open | slice-signoff-3 |
-| top sign-off run | SIGNOFF PASS | no verdict: stopped at 45 minutes; lvs (209 shorts, 1 open) and drc (330 markers) failed, 12 checks passed |  top-signoff-1 |
+| top sign-off run | SIGNOFF PASS | no verdict: stopped at 45 minutes; lvs (209 shorts, 1 open) and drc (330 markers) failed, 12 checks passed | top-signoff-1 |
 
 Closed: the benches of both levels pass their twelve runs each with the figures above and
 the review cases C1 to C9 (doc/design_review.rst), coverage and the mutant bars, the
@@ -74,7 +74,7 @@ gates' enables miss by up to 540 ps); the top's hold buffer share; the top's lon
 since its south margin no longer holds a whole number of chains; the top's placed slack. Not
 done yet: flat timing across the levels on the routed top (`make flat-timing` runs, but needs
 the top's parasitics, which extraction refuses while the top has shorts), the top's IR drop,
-and the top's activity from its workload for power.
+the top's activity from its workload for power, and a whole sign-off run of the top to its verdict (top-signoff-1 was stopped at 45 minutes).
 
 ## RTL freeze
 
