@@ -25,7 +25,7 @@ The slice routes clean and meets timing in every mode; its whole sign-off run is
 slice-signoff-3. The top's first pass is routed with 1,485 router violations, so its
 layout has no extracted timing yet, and its clock tree does not close timing. The RTL is
 frozen (below). Figures marked ci-build-2 come from the landing check on a clean checkout of
-commit 73619fa (its later commits change only documents and open items); the others name
+commit 73619fa (its later commits change documents, run records and open items, and move the top's equivalence check to its routed netlist, which was run on that build only); the others name
 their run in runs/runs.rst.
 
 | target | limit | measured | run |
