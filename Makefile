@@ -11,6 +11,7 @@ include flow/analysis.mk
 include tools/scan.mk
 include tools/bist.mk
 include tb/tb.mk
+include tools/activity.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/flat.mk

@@ -1,8 +1,10 @@
 source [file dirname [info script]]/kit.tcl
-set build $::env(FLOW_BUILD)
-read_db $build/6_dplace.odb
+source [file dirname [info script]]/activity.tcl
+set reports $::env(IR_REPORTS)
+read_db $::env(IR_DB)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
 
 # The kit gives M8 and M9 no resistance, so they take the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
@@ -12,7 +14,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set supply 0.63
-set budget 1.9
+set share 1.9
+set slice_share 0.5
+set scale 1.25
 
 # SUPPLY PINS
 # Cells whose supply pins reach no net draw no current in the analysis. They are counted for
@@ -28,19 +32,44 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# POWER PER INSTANCE
-# No workload activity exists yet, so inputs toggle at 0.1 a cycle and the tool carries that
-# through the logic. Clocks are ideal, so the tree's own power is missing. Each slice counts at
-# the workload power of its own run, SRAMs included, and every instance at 1.25 times its power.
-set slice_report [file dirname $build]/kva_slice/reports/ir_slice.rpt
-set file [open $slice_report]
+# PARASITICS
+# Extraction refuses a top that still has router violations, so its wires are then estimated
+# from placement. They carry a small part of the top's power.
+set spef [file dirname $::env(IR_DB)]/reports/final.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted ($spef)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# ACTIVITY
+# The top bench's workload window, run on this database's netlist, gives the top's pins their
+# activity.
+set activity [read_net_activity $::env(IR_ACTIVITY) kva_top_tb/dut clk]
+tee -variable annotation {report_activity_annotation}
+regexp {unannotated\s+(\d+)} $annotation -> unannotated
+set annotated [expr {100.0 * [dict get $activity pins] / ([dict get $activity pins] + $unannotated)}]
+
+# SLICE FIGURES
+# Each slice counts at the workload power of its own run, SRAMs included, which is busier than
+# a slice's share of the top's workload. Its own worst drop, from the same run, adds to the drop
+# at its pins.
+set file [open $::env(IR_SLICE_REPORT)]
 set slice_text [read $file]
 close $file
 regexp {workload power\s+(\S+) mW} $slice_text -> slice_mw
 set slice_power [expr {1e-3 * $slice_mw}]
+set slice_drop [dict create VDD 0.0 VSS 0.0]
+foreach net {VDD VSS} {
+  foreach {line drop} [regexp -all -inline -line "^$net +\\S+ +(\\S+)" $slice_text] {
+    dict set slice_drop $net [expr {max([dict get $slice_drop $net], 1e-3 * $drop)}]
+  }
+}
 
-set_power_activity -input -activity 0.1
-set scale 1.25
+# POWER PER INSTANCE
+# Every instance counts at 1.25 times its power.
 set scene [sta::cmd_scene]
 set cell_power 0.0
 set macro_power 0.0
@@ -62,7 +91,7 @@ set workload [expr {$cell_power + $macro_power}]
 set pitch 50.0
 set pad 16.0
 set bumps [dict create VDD 0 VSS 0]
-set files [dict create VDD [open $build/reports/ir_VDD.loc w] VSS [open $build/reports/ir_VSS.loc w]]
+set files [dict create VDD [open $reports/ir_VDD.loc w] VSS [open $reports/ir_VSS.loc w]]
 set column 0
 for {set x 30.0} {$x + $pad / 2 <= [$die xMax] / double($dbu)} {set x [expr {$x + $pitch}]} {
   set row 0
@@ -85,31 +114,25 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set solved {}
 foreach net {VDD VSS} {
-  tee -variable output [list analyze_power_grid -net $net -vsrc $build/reports/ir_$net.loc \
-    -voltage_file $build/reports/ir_$net.csv]
+  tee -variable output [list analyze_power_grid -net $net -vsrc $reports/ir_$net.loc \
+    -voltage_file $reports/ir_$net.csv]
   puts $output
   regexp {Total power\s*:\s*(\S+)} $output -> power
   dict set solved $net $power
 }
 
 # DROP BY AREA
-# A slice's own drop, from its own run, adds to the drop at its pins.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "kva_slice"} {
     lappend slices [$inst getName]
   }
 }
-set report [open $build/reports/ir_top.rpt w]
-puts $report [format "workload power         %7.2f mW (top cells %.2f, %d slices at %.2f)" [expr {1e3 * $workload}] \
-  [expr {1e3 * $cell_power}] [expr {round($macro_power / $slice_power)}] $slice_mw]
-puts $report [format "analysed power         %7.2f mW (%.2f times the workload)" [expr {1e3 * $scale * $workload}] $scale]
-puts $report [format "supply                 %7.3f V, bumps VDD %d, VSS %d, %.0f um pitch, %.0f um pads" $supply \
-  [dict get $bumps VDD] [dict get $bumps VSS] $pitch $pad]
-puts $report [format "solved power           %7.2f mW on VDD, %.2f on VSS" [expr {1e3 * [dict get $solved VDD]}] [expr {1e3 * [dict get $solved VSS]}]]
-puts $report [format "unconnected supplies   %7d instances in the database, joined for this run" $unconnected]
-puts $report ""
-puts $report [format "%-4s %-22s %9s %11s %11s %6s  %s" rail area "worst mV" "% analysed" "% workload" pins "worst pin"]
+set rows {}
+set spots {}
+set top_worst 0.0
+set total_worst 0.0
+set totals {}
 foreach net {VDD VSS} {
   set worst [dict create]
   set where [dict create]
@@ -119,13 +142,17 @@ foreach net {VDD VSS} {
     dict set where $area -
     dict set pins $area 0
   }
-  set file [open $build/reports/ir_$net.csv]
+  set drops {}
+  set file [open $reports/ir_$net.csv]
   gets $file
   while {[gets $file line] >= 0} {
     lassign [split $line ,] inst term layer x y volts
     set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
     set area [expr {[dict exists $pins $inst] ? $inst : "top cells"}]
     dict incr pins $area
+    if {$area eq "top cells"} {
+      lappend drops [list $drop $inst $x $y]
+    }
     if {$drop > [dict get $worst $area]} {
       dict set worst $area $drop
       dict set where $area "$inst ($x, $y)"
@@ -133,25 +160,63 @@ foreach net {VDD VSS} {
   }
   close $file
   dict for {area drop} $worst {
-    puts $report [format "%-4s %-22s %9.3f %11.3f %11.3f %6d  %s" $net $area [expr {1e3 * $drop}] [expr {100.0 * $drop / $supply}] \
+    set top_worst [expr {max($top_worst, 100.0 * $drop / $supply / $scale)}]
+    lappend rows [format "%-4s %-22s %9.3f %11.3f %11.3f %8d  %s" $net $area [expr {1e3 * $drop}] [expr {100.0 * $drop / $supply}] \
       [expr {100.0 * $drop / $supply / $scale}] [dict get $pins $area] [dict get $where $area]]
   }
-
-  set slice_drop 0.0
-  foreach {line drop} [regexp -all -inline -line "^$net +\\S+ +(\\S+)" $slice_text] {
-    set slice_drop [expr {max($slice_drop, 1e-3 * $drop)}]
+  foreach spot [lrange [lsort -real -decreasing -index 0 $drops] 0 4] {
+    lassign $spot drop inst x y
+    lappend spots [format "  %-4s %9.3f  %s (%s, %s)" $net [expr {1e3 * $drop}] $inst $x $y]
   }
+
+  # A slice's cells see the drop at its pins and its own drop, the top's cells only the first.
   set pin_drop [tcl::mathfunc::max {*}[lmap slice $slices {dict get $worst $slice}]]
-  set total [expr {$pin_drop + $slice_drop}]
-  puts $report [format "%-4s %-22s %9.3f %11.3f %11.3f" $net "slice pins + slice" [expr {1e3 * $total}] [expr {100.0 * $total / $supply}] \
-    [expr {100.0 * $total / $supply / $scale}]]
+  set total [expr {$pin_drop + [dict get $slice_drop $net]}]
+  set anywhere [expr {max($total, [dict get $worst "top cells"])}]
+  set total_worst [expr {max($total_worst, 100.0 * $anywhere / $supply / $scale)}]
+  lappend totals [format "%-4s %9.3f mV at the worst slice's pins + %.3f inside the slice = %.3f, top cells %.3f: %.3f%% at the workload power" \
+    $net [expr {1e3 * $pin_drop}] [expr {1e3 * [dict get $slice_drop $net]}] [expr {1e3 * $total}] \
+    [expr {1e3 * [dict get $worst "top cells"]}] [expr {100.0 * $anywhere / $supply / $scale}]]
 }
+
+set report [open $reports/ir_top.rpt w]
+puts $report [format "database               %s" $::env(IR_DB)]
+puts $report [format "activity               %s, %.0f ns, %.1f%% of pins annotated, %d nets not in the database" \
+  $::env(IR_ACTIVITY) [dict get $activity duration_ns] $annotated [dict get $activity missing]]
+puts $report [format "parasitics             %s" $parasitics]
+puts $report [format "corner                 slow (SS), %.2f V" $supply]
+puts $report [format "workload power         %7.2f mW (top cells %.2f, %d slices at %.2f)" [expr {1e3 * $workload}] \
+  [expr {1e3 * $cell_power}] [llength $slices] $slice_mw]
+puts $report [format "analysed power         %7.2f mW (%.2f times the workload)" [expr {1e3 * $scale * $workload}] $scale]
+puts $report [format "supply                 %7.3f V, bumps VDD %d, VSS %d, %.0f um pitch, %.0f um pads" $supply \
+  [dict get $bumps VDD] [dict get $bumps VSS] $pitch $pad]
+puts $report [format "solved power           %7.2f mW on VDD, %.2f on VSS" [expr {1e3 * [dict get $solved VDD]}] [expr {1e3 * [dict get $solved VSS]}]]
+puts $report [format "unconnected supplies   %7d instances in the database, joined for this run" $unconnected]
 puts $report ""
-puts $report [format "budget %.2f%% at the workload power, which is %.3f%% at %.2f times it" $budget [expr {$budget * $scale}] $scale]
+puts $report [format "%-4s %-22s %9s %11s %11s %8s  %s" rail area "worst mV" "% analysed" "% workload" pins "worst pin"]
+puts $report [join $rows "\n"]
+puts $report ""
+puts $report "worst top cells (mV at the analysed power)"
+puts $report [join $spots "\n"]
+puts $report ""
+puts $report "worst cell of either level (mV at the analysed power)"
+puts $report [join $totals "\n"]
+puts $report ""
+set verdict [expr {$top_worst <= $share ? "pass" : "MISS"}]
+puts $report [format "top's own drop         %7.3f %% of the supply at the workload power, share %.2f %%: %s" $top_worst $share $verdict]
+set verdict [expr {$total_worst <= $share + $slice_share ? "pass" : "MISS"}]
+puts $report [format "either level           %7.3f %% of the supply at the workload power, limit %.2f %%: %s" $total_worst \
+  [expr {$share + $slice_share}] $verdict]
 close $report
 
 foreach net {VDD VSS} {
   if {abs([dict get $solved $net] - $scale * $workload) > 0.01 * $scale * $workload} {
     error "the solver took [dict get $solved $net] W on $net, not [expr {$scale * $workload}] W"
   }
+}
+if {$annotated < 95.0} {
+  error [format "only %.1f%% of the pins have the workload's activity" $annotated]
+}
+if {[llength $slices] != 8 || $slice_power <= 0.0} {
+  error "the top has [llength $slices] slices, and the slice report gives $slice_power W"
 }

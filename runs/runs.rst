@@ -196,3 +196,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 330 in 8 rules, lvs 209 shorts
      - 10,794
      - top-signoff-1
+   * - ir-1
+     - 73619fa
+     - slice
+     - IR drop of the routed slice, 0.419% of 0.5%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ir-1
+   * - ir-1
+     - 73619fa
+     - top
+     - IR drop of the routed top, 1.939% of 1.9%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ir-1
