@@ -87,10 +87,34 @@ set workload [expr {$cell_power + $macro_power}]
 
 # BUMPS
 # The chip's bumps stand on a 50 um array from (30, 40), VDD and VSS in a checkerboard with VDD
-# first. Each feeds every node of its rail's M9 straps under its 16 um pad.
+# first. Each bump feeds its rail's M9 straps whose middle lies under its 16 um pad, at every
+# crossing with an M8 strap of the rail there. Each crossing is a source of its own, written
+# small enough to hold that node alone, since a larger square takes in more of the grid than
+# the pad reaches.
+set straps [dict create]
+foreach net {VDD VSS} {
+  foreach layer {M8 M9} {
+    dict set straps $net/$layer {}
+  }
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {M8 M9}} {
+        dict lappend straps $net/$layer [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+
 set pitch 50.0
 set pad 16.0
 set bumps [dict create VDD 0 VSS 0]
+set points [dict create VDD 0 VSS 0]
+set empty 0
 set files [dict create VDD [open $reports/ir_VDD.loc w] VSS [open $reports/ir_VSS.loc w]]
 set column 0
 for {set x 30.0} {$x + $pad / 2 <= [$die xMax] / double($dbu)} {set x [expr {$x + $pitch}]} {
@@ -98,14 +122,37 @@ for {set x 30.0} {$x + $pad / 2 <= [$die xMax] / double($dbu)} {set x [expr {$x 
   for {set y 40.0} {$y + $pad / 2 <= [$die yMax] / double($dbu)} {set y [expr {$y + $pitch}]} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set volts [expr {$net eq "VDD" ? $supply : 0.0}]
-    puts [dict get $files $net] [format "%.3f, %.3f, %.3f, %.2f" $x $y $pad $volts]
+    set found 0
+    foreach m9 [dict get $straps $net/M9] {
+      lassign $m9 x_low y_low x_high y_high
+      set middle [expr {($x_low + $x_high) / 2.0}]
+      if {abs($middle - $x) > $pad / 2} {
+        continue
+      }
+      foreach m8 [dict get $straps $net/M8] {
+        lassign $m8 m8_x_low m8_y_low m8_x_high m8_y_high
+        set crossing [expr {($m8_y_low + $m8_y_high) / 2.0}]
+        if {abs($crossing - $y) <= $pad / 2 && $crossing > $y_low && $crossing < $y_high \
+            && $middle > $m8_x_low && $middle < $m8_x_high} {
+          puts [dict get $files $net] [format "%.3f, %.3f, %.3f, %.2f" $middle $crossing 0.01 $volts]
+          dict incr points $net
+          incr found
+        }
+      }
+    }
     dict incr bumps $net
+    if {$found == 0} {
+      incr empty
+    }
     incr row
   }
   incr column
 }
 foreach net {VDD VSS} {
   close [dict get $files $net]
+}
+if {$empty > 0} {
+  error "$empty bumps have no strap crossing of their rail under their pad"
 }
 
 # ANALYSIS
@@ -188,8 +235,8 @@ puts $report [format "corner                 slow (SS), %.2f V" $supply]
 puts $report [format "workload power         %7.2f mW (top cells %.2f, %d slices at %.2f)" [expr {1e3 * $workload}] \
   [expr {1e3 * $cell_power}] [llength $slices] $slice_mw]
 puts $report [format "analysed power         %7.2f mW (%.2f times the workload)" [expr {1e3 * $scale * $workload}] $scale]
-puts $report [format "supply                 %7.3f V, bumps VDD %d, VSS %d, %.0f um pitch, %.0f um pads" $supply \
-  [dict get $bumps VDD] [dict get $bumps VSS] $pitch $pad]
+puts $report [format "supply                 %7.3f V, bumps VDD %d, VSS %d, %.0f um pitch, %.0f um pads, source points VDD %d, VSS %d" \
+  $supply [dict get $bumps VDD] [dict get $bumps VSS] $pitch $pad [dict get $points VDD] [dict get $points VSS]]
 puts $report [format "solved power           %7.2f mW on VDD, %.2f on VSS" [expr {1e3 * [dict get $solved VDD]}] [expr {1e3 * [dict get $solved VSS]}]]
 puts $report [format "unconnected supplies   %7d instances in the database, joined for this run" $unconnected]
 puts $report ""

@@ -25,10 +25,11 @@ the first time both levels are held to their locked shares.
   power, so the shares are stated at the workload's power: 0.5% for the slice,
   1.9% for the top, 2.4% for both (3% at 1.25 times).
 - The slice is fed at ideal points where the top's M7 straps cross its M6
-  straps, and the top at its 96 bumps, each the M9 strap nodes under a 16 um
-  pad. The top gives each slice's current to its M6 pins, so its drop at a
-  slice is the common voltage of the slice's pins, and the slice's own worst
-  drop is added to it.
+  straps. The top is fed at its 96 bumps, each a source at every crossing of
+  its rail's M9 straps under the 16 um pad (two straps at every bump) with an M8
+  strap of the rail, 256 points a rail. The top gives each slice's current to
+  its M6 pins, so its drop at a slice is the common voltage of the slice's
+  pins, and the slice's own worst drop is added to it.
 
 Results
 -------
@@ -56,13 +57,13 @@ Results
      - 510.87 mW
    * - worst top cell
      - 0.741%
-     - 1.939% (VSS)
+     - 1.978% (VSS)
    * - worst slice pins
      - 0.745%
-     - 1.052% (VSS, slice 3)
+     - 1.147% (VSS, slice 3)
    * - slice pins and the slice's own drop
      - 1.548%
-     - 1.455% (VSS)
+     - 1.550% (VSS)
 
 The slice passes its 0.5% share with 0.419%. The worst cells are in the band
 along the spine edge, where the second set of M5 straps now keeps them close to
@@ -71,25 +72,26 @@ the rest of the slice::
   VDD  band      3.296       0.523       0.419   166306  rebuffer2152 (59.2920, 2.4300)
   VSS  rest      3.072       0.488       0.390   134196  clkbuf_leaf_113_clk (123.1740, 65.3400)
 
-The top misses its 1.9% share by 0.039% of the supply, on VSS. The worst cell
-of either level is that same top cell, 1.939%, within the 2.4% of both levels::
+The top misses its 1.9% share by 0.078% of the supply, on VSS. VDD reads
+1.887%. The worst cell of either level is that same top cell, 1.978%, within
+the 2.4% of both levels::
 
-  VSS  top cells                 15.270       2.424       1.939  1655854  rebuffer32764 (409.0770, 9.1800)
-  top's own drop           1.939 % of the supply at the workload power, share 1.90 %: MISS
-  either level             1.939 % of the supply at the workload power, limit 2.40 %: pass
+  VSS  top cells                 15.576       2.472       1.978  1655854  rebuffer32764 (409.0770, 9.1800)
+  top's own drop           1.978 % of the supply at the workload power, share 1.90 %: MISS
+  either level             1.978 % of the supply at the workload power, limit 2.40 %: pass
 
 Diagnosis
 ---------
 
-Only 13 cells are over the share, all on one row at y = 9.18 um between
-x = 408.2 and 409.9 um. They are repair buffers (BUFx12f, SLVT) in the south
+Only 28 cells are over the share, on two rows at y = 8.64 and 9.18 um between
+x = 407.8 and 410.5 um. They are repair buffers (BUFx12f, SLVT) in the south
 margin under the channel between slices 5 and 6, beside the clock's root buffer
 (``clkbuf_0_clk`` at (408.1, 1.1) um) and the spine tree's BUFx16f leaf
 buffers. The 30 x 12 um of margin round them draws 2.3 mW at the workload,
 about 6.4 W/mm2 against 1.9 W/mm2 for the die.
 
-The drop there is 15.3 mV at 1.25 times the power against 7 to 8 mV some 30 um
-along the margin, so about half of it is local. The margin is 12 um tall, its
+The drop there is 15.6 mV at 1.25 times the power against 8 to 10 mV some
+20 to 40 um along the margin, so about half of it is local. The margin is 12 um tall, its
 cells are fed along M1 and M2 rails from the M5 and M6 straps, and the first
 bump row stands at y = 40 um. Two ways out, neither tried here: M5 straps at
 half the pitch in the south margin, as the slice has in its band, or repair
@@ -111,8 +113,13 @@ Not run and limits
 - Moving the slice's feed points by half the M7 pitch changed its drop from
   0.419% to 0.417%, so the phase of the top's straps over each copy does not
   matter.
+- The top's figure depends on how a bump is modelled. A 16 um square source
+  at each bump's centre read 1.939% and did not move when the bumps were
+  shifted by 1.58 um, one point a bump read 2.643%, and the crossings under
+  each pad, which follow the plan, read 1.978%.
 
-Run times with 4 threads: 69 s for both levels' netlists and activity, 10 s
-for the slice's analysis and 33 s for the top's.
+With 4 threads the whole ``make ir`` took 87 s and 113 s in two runs from an
+empty folder, of which the two levels' netlists and activity took about 70 s,
+the slice's analysis 10 s and the top's about 30 s.
 
 Excerpts: ``runs/excerpts/ir-1_kva_slice.txt``, ``runs/excerpts/ir-1_kva_top.txt``.

@@ -210,7 +210,7 @@ standard-cell area without the SRAMs unless the row says otherwise.
    * - ir-1
      - 73619fa
      - top
-     - IR drop of the routed top, 1.939% of 1.9%
+     - IR drop of the routed top, 1.978% of 1.9%
      - n/a
      - n/a
      - n/a
