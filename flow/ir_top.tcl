@@ -34,7 +34,7 @@ global_connect
 
 # PARASITICS
 # Extraction refuses a top that still has router violations, so its wires are then estimated
-# from placement. They carry a small part of the top's power.
+# from placement.
 set spef [file dirname $::env(IR_DB)]/reports/final.spef
 if {[file exists $spef]} {
   read_spef $spef
@@ -264,6 +264,6 @@ foreach net {VDD VSS} {
 if {$annotated < 95.0} {
   error [format "only %.1f%% of the pins have the workload's activity" $annotated]
 }
-if {[llength $slices] != 8 || $slice_power <= 0.0} {
-  error "the top has [llength $slices] slices, and the slice report gives $slice_power W"
+if {[llength $slices] != 8 || $slice_power <= 0.0 || [dict get $slice_drop VDD] <= 0.0 || [dict get $slice_drop VSS] <= 0.0} {
+  error "the top has [llength $slices] slices, and the slice report gives $slice_power W and drops of $slice_drop V"
 }
