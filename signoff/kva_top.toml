@@ -78,104 +78,104 @@ reason = "levels into two-flop synchronizers, the memory test request towards th
 [power]
 # Bumps stand on a 50 um checkerboard from (30, 40). Each is fed under its 16 um pad at the middle
 # of every M9 strap of its rail there. The straps are 4 um wide on a 10 um pitch, with the first
-# VDD strap centred 4.08 um and the first VSS strap 9.08 um from the die's west edge.
+# VSS strap centred 2.08 um and the first VDD strap 7.08 um from the die's west edge.
 sources.VDD = [
-  ["M9", 24.08, 34.0], ["M9", 24.08, 40.0], ["M9", 24.08, 46.0], ["M9", 34.08, 34.0], ["M9", 34.08, 40.0], ["M9", 34.08, 46.0],
-  ["M9", 24.08, 134.0], ["M9", 24.08, 140.0], ["M9", 24.08, 146.0], ["M9", 34.08, 134.0], ["M9", 34.08, 140.0], ["M9", 34.08, 146.0],
-  ["M9", 24.08, 234.0], ["M9", 24.08, 240.0], ["M9", 24.08, 246.0], ["M9", 34.08, 234.0], ["M9", 34.08, 240.0], ["M9", 34.08, 246.0],
-  ["M9", 74.08, 84.0], ["M9", 74.08, 90.0], ["M9", 74.08, 96.0], ["M9", 84.08, 84.0], ["M9", 84.08, 90.0], ["M9", 84.08, 96.0],
-  ["M9", 74.08, 184.0], ["M9", 74.08, 190.0], ["M9", 74.08, 196.0], ["M9", 84.08, 184.0], ["M9", 84.08, 190.0], ["M9", 84.08, 196.0],
-  ["M9", 74.08, 284.0], ["M9", 74.08, 290.0], ["M9", 74.08, 296.0], ["M9", 84.08, 284.0], ["M9", 84.08, 290.0], ["M9", 84.08, 296.0],
-  ["M9", 124.08, 34.0], ["M9", 124.08, 40.0], ["M9", 124.08, 46.0], ["M9", 134.08, 34.0], ["M9", 134.08, 40.0], ["M9", 134.08, 46.0],
-  ["M9", 124.08, 134.0], ["M9", 124.08, 140.0], ["M9", 124.08, 146.0], ["M9", 134.08, 134.0], ["M9", 134.08, 140.0], ["M9", 134.08, 146.0],
-  ["M9", 124.08, 234.0], ["M9", 124.08, 240.0], ["M9", 124.08, 246.0], ["M9", 134.08, 234.0], ["M9", 134.08, 240.0], ["M9", 134.08, 246.0],
-  ["M9", 174.08, 84.0], ["M9", 174.08, 90.0], ["M9", 174.08, 96.0], ["M9", 184.08, 84.0], ["M9", 184.08, 90.0], ["M9", 184.08, 96.0],
-  ["M9", 174.08, 184.0], ["M9", 174.08, 190.0], ["M9", 174.08, 196.0], ["M9", 184.08, 184.0], ["M9", 184.08, 190.0], ["M9", 184.08, 196.0],
-  ["M9", 174.08, 284.0], ["M9", 174.08, 290.0], ["M9", 174.08, 296.0], ["M9", 184.08, 284.0], ["M9", 184.08, 290.0], ["M9", 184.08, 296.0],
-  ["M9", 224.08, 34.0], ["M9", 224.08, 40.0], ["M9", 224.08, 46.0], ["M9", 234.08, 34.0], ["M9", 234.08, 40.0], ["M9", 234.08, 46.0],
-  ["M9", 224.08, 134.0], ["M9", 224.08, 140.0], ["M9", 224.08, 146.0], ["M9", 234.08, 134.0], ["M9", 234.08, 140.0], ["M9", 234.08, 146.0],
-  ["M9", 224.08, 234.0], ["M9", 224.08, 240.0], ["M9", 224.08, 246.0], ["M9", 234.08, 234.0], ["M9", 234.08, 240.0], ["M9", 234.08, 246.0],
-  ["M9", 274.08, 84.0], ["M9", 274.08, 90.0], ["M9", 274.08, 96.0], ["M9", 284.08, 84.0], ["M9", 284.08, 90.0], ["M9", 284.08, 96.0],
-  ["M9", 274.08, 184.0], ["M9", 274.08, 190.0], ["M9", 274.08, 196.0], ["M9", 284.08, 184.0], ["M9", 284.08, 190.0], ["M9", 284.08, 196.0],
-  ["M9", 274.08, 284.0], ["M9", 274.08, 290.0], ["M9", 274.08, 296.0], ["M9", 284.08, 284.0], ["M9", 284.08, 290.0], ["M9", 284.08, 296.0],
-  ["M9", 324.08, 34.0], ["M9", 324.08, 40.0], ["M9", 324.08, 46.0], ["M9", 334.08, 34.0], ["M9", 334.08, 40.0], ["M9", 334.08, 46.0],
-  ["M9", 324.08, 134.0], ["M9", 324.08, 140.0], ["M9", 324.08, 146.0], ["M9", 334.08, 134.0], ["M9", 334.08, 140.0], ["M9", 334.08, 146.0],
-  ["M9", 324.08, 234.0], ["M9", 324.08, 240.0], ["M9", 324.08, 246.0], ["M9", 334.08, 234.0], ["M9", 334.08, 240.0], ["M9", 334.08, 246.0],
-  ["M9", 374.08, 84.0], ["M9", 374.08, 90.0], ["M9", 374.08, 96.0], ["M9", 384.08, 84.0], ["M9", 384.08, 90.0], ["M9", 384.08, 96.0],
-  ["M9", 374.08, 184.0], ["M9", 374.08, 190.0], ["M9", 374.08, 196.0], ["M9", 384.08, 184.0], ["M9", 384.08, 190.0], ["M9", 384.08, 196.0],
-  ["M9", 374.08, 284.0], ["M9", 374.08, 290.0], ["M9", 374.08, 296.0], ["M9", 384.08, 284.0], ["M9", 384.08, 290.0], ["M9", 384.08, 296.0],
-  ["M9", 424.08, 34.0], ["M9", 424.08, 40.0], ["M9", 424.08, 46.0], ["M9", 434.08, 34.0], ["M9", 434.08, 40.0], ["M9", 434.08, 46.0],
-  ["M9", 424.08, 134.0], ["M9", 424.08, 140.0], ["M9", 424.08, 146.0], ["M9", 434.08, 134.0], ["M9", 434.08, 140.0], ["M9", 434.08, 146.0],
-  ["M9", 424.08, 234.0], ["M9", 424.08, 240.0], ["M9", 424.08, 246.0], ["M9", 434.08, 234.0], ["M9", 434.08, 240.0], ["M9", 434.08, 246.0],
-  ["M9", 474.08, 84.0], ["M9", 474.08, 90.0], ["M9", 474.08, 96.0], ["M9", 484.08, 84.0], ["M9", 484.08, 90.0], ["M9", 484.08, 96.0],
-  ["M9", 474.08, 184.0], ["M9", 474.08, 190.0], ["M9", 474.08, 196.0], ["M9", 484.08, 184.0], ["M9", 484.08, 190.0], ["M9", 484.08, 196.0],
-  ["M9", 474.08, 284.0], ["M9", 474.08, 290.0], ["M9", 474.08, 296.0], ["M9", 484.08, 284.0], ["M9", 484.08, 290.0], ["M9", 484.08, 296.0],
-  ["M9", 524.08, 34.0], ["M9", 524.08, 40.0], ["M9", 524.08, 46.0], ["M9", 534.08, 34.0], ["M9", 534.08, 40.0], ["M9", 534.08, 46.0],
-  ["M9", 524.08, 134.0], ["M9", 524.08, 140.0], ["M9", 524.08, 146.0], ["M9", 534.08, 134.0], ["M9", 534.08, 140.0], ["M9", 534.08, 146.0],
-  ["M9", 524.08, 234.0], ["M9", 524.08, 240.0], ["M9", 524.08, 246.0], ["M9", 534.08, 234.0], ["M9", 534.08, 240.0], ["M9", 534.08, 246.0],
-  ["M9", 574.08, 84.0], ["M9", 574.08, 90.0], ["M9", 574.08, 96.0], ["M9", 584.08, 84.0], ["M9", 584.08, 90.0], ["M9", 584.08, 96.0],
-  ["M9", 574.08, 184.0], ["M9", 574.08, 190.0], ["M9", 574.08, 196.0], ["M9", 584.08, 184.0], ["M9", 584.08, 190.0], ["M9", 584.08, 196.0],
-  ["M9", 574.08, 284.0], ["M9", 574.08, 290.0], ["M9", 574.08, 296.0], ["M9", 584.08, 284.0], ["M9", 584.08, 290.0], ["M9", 584.08, 296.0],
-  ["M9", 624.08, 34.0], ["M9", 624.08, 40.0], ["M9", 624.08, 46.0], ["M9", 634.08, 34.0], ["M9", 634.08, 40.0], ["M9", 634.08, 46.0],
-  ["M9", 624.08, 134.0], ["M9", 624.08, 140.0], ["M9", 624.08, 146.0], ["M9", 634.08, 134.0], ["M9", 634.08, 140.0], ["M9", 634.08, 146.0],
-  ["M9", 624.08, 234.0], ["M9", 624.08, 240.0], ["M9", 624.08, 246.0], ["M9", 634.08, 234.0], ["M9", 634.08, 240.0], ["M9", 634.08, 246.0],
-  ["M9", 674.08, 84.0], ["M9", 674.08, 90.0], ["M9", 674.08, 96.0], ["M9", 684.08, 84.0], ["M9", 684.08, 90.0], ["M9", 684.08, 96.0],
-  ["M9", 674.08, 184.0], ["M9", 674.08, 190.0], ["M9", 674.08, 196.0], ["M9", 684.08, 184.0], ["M9", 684.08, 190.0], ["M9", 684.08, 196.0],
-  ["M9", 674.08, 284.0], ["M9", 674.08, 290.0], ["M9", 674.08, 296.0], ["M9", 684.08, 284.0], ["M9", 684.08, 290.0], ["M9", 684.08, 296.0],
-  ["M9", 724.08, 34.0], ["M9", 724.08, 40.0], ["M9", 724.08, 46.0], ["M9", 734.08, 34.0], ["M9", 734.08, 40.0], ["M9", 734.08, 46.0],
-  ["M9", 724.08, 134.0], ["M9", 724.08, 140.0], ["M9", 724.08, 146.0], ["M9", 734.08, 134.0], ["M9", 734.08, 140.0], ["M9", 734.08, 146.0],
-  ["M9", 724.08, 234.0], ["M9", 724.08, 240.0], ["M9", 724.08, 246.0], ["M9", 734.08, 234.0], ["M9", 734.08, 240.0], ["M9", 734.08, 246.0],
-  ["M9", 774.08, 84.0], ["M9", 774.08, 90.0], ["M9", 774.08, 96.0], ["M9", 784.08, 84.0], ["M9", 784.08, 90.0], ["M9", 784.08, 96.0],
-  ["M9", 774.08, 184.0], ["M9", 774.08, 190.0], ["M9", 774.08, 196.0], ["M9", 784.08, 184.0], ["M9", 784.08, 190.0], ["M9", 784.08, 196.0],
-  ["M9", 774.08, 284.0], ["M9", 774.08, 290.0], ["M9", 774.08, 296.0], ["M9", 784.08, 284.0], ["M9", 784.08, 290.0], ["M9", 784.08, 296.0],
+  ["M9", 27.08, 34.0], ["M9", 27.08, 40.0], ["M9", 27.08, 46.0], ["M9", 37.08, 34.0], ["M9", 37.08, 40.0], ["M9", 37.08, 46.0],
+  ["M9", 27.08, 134.0], ["M9", 27.08, 140.0], ["M9", 27.08, 146.0], ["M9", 37.08, 134.0], ["M9", 37.08, 140.0], ["M9", 37.08, 146.0],
+  ["M9", 27.08, 234.0], ["M9", 27.08, 240.0], ["M9", 27.08, 246.0], ["M9", 37.08, 234.0], ["M9", 37.08, 240.0], ["M9", 37.08, 246.0],
+  ["M9", 77.08, 84.0], ["M9", 77.08, 90.0], ["M9", 77.08, 96.0], ["M9", 87.08, 84.0], ["M9", 87.08, 90.0], ["M9", 87.08, 96.0],
+  ["M9", 77.08, 184.0], ["M9", 77.08, 190.0], ["M9", 77.08, 196.0], ["M9", 87.08, 184.0], ["M9", 87.08, 190.0], ["M9", 87.08, 196.0],
+  ["M9", 77.08, 284.0], ["M9", 77.08, 290.0], ["M9", 77.08, 296.0], ["M9", 87.08, 284.0], ["M9", 87.08, 290.0], ["M9", 87.08, 296.0],
+  ["M9", 127.08, 34.0], ["M9", 127.08, 40.0], ["M9", 127.08, 46.0], ["M9", 137.08, 34.0], ["M9", 137.08, 40.0], ["M9", 137.08, 46.0],
+  ["M9", 127.08, 134.0], ["M9", 127.08, 140.0], ["M9", 127.08, 146.0], ["M9", 137.08, 134.0], ["M9", 137.08, 140.0], ["M9", 137.08, 146.0],
+  ["M9", 127.08, 234.0], ["M9", 127.08, 240.0], ["M9", 127.08, 246.0], ["M9", 137.08, 234.0], ["M9", 137.08, 240.0], ["M9", 137.08, 246.0],
+  ["M9", 177.08, 84.0], ["M9", 177.08, 90.0], ["M9", 177.08, 96.0], ["M9", 187.08, 84.0], ["M9", 187.08, 90.0], ["M9", 187.08, 96.0],
+  ["M9", 177.08, 184.0], ["M9", 177.08, 190.0], ["M9", 177.08, 196.0], ["M9", 187.08, 184.0], ["M9", 187.08, 190.0], ["M9", 187.08, 196.0],
+  ["M9", 177.08, 284.0], ["M9", 177.08, 290.0], ["M9", 177.08, 296.0], ["M9", 187.08, 284.0], ["M9", 187.08, 290.0], ["M9", 187.08, 296.0],
+  ["M9", 227.08, 34.0], ["M9", 227.08, 40.0], ["M9", 227.08, 46.0], ["M9", 237.08, 34.0], ["M9", 237.08, 40.0], ["M9", 237.08, 46.0],
+  ["M9", 227.08, 134.0], ["M9", 227.08, 140.0], ["M9", 227.08, 146.0], ["M9", 237.08, 134.0], ["M9", 237.08, 140.0], ["M9", 237.08, 146.0],
+  ["M9", 227.08, 234.0], ["M9", 227.08, 240.0], ["M9", 227.08, 246.0], ["M9", 237.08, 234.0], ["M9", 237.08, 240.0], ["M9", 237.08, 246.0],
+  ["M9", 277.08, 84.0], ["M9", 277.08, 90.0], ["M9", 277.08, 96.0], ["M9", 287.08, 84.0], ["M9", 287.08, 90.0], ["M9", 287.08, 96.0],
+  ["M9", 277.08, 184.0], ["M9", 277.08, 190.0], ["M9", 277.08, 196.0], ["M9", 287.08, 184.0], ["M9", 287.08, 190.0], ["M9", 287.08, 196.0],
+  ["M9", 277.08, 284.0], ["M9", 277.08, 290.0], ["M9", 277.08, 296.0], ["M9", 287.08, 284.0], ["M9", 287.08, 290.0], ["M9", 287.08, 296.0],
+  ["M9", 327.08, 34.0], ["M9", 327.08, 40.0], ["M9", 327.08, 46.0], ["M9", 337.08, 34.0], ["M9", 337.08, 40.0], ["M9", 337.08, 46.0],
+  ["M9", 327.08, 134.0], ["M9", 327.08, 140.0], ["M9", 327.08, 146.0], ["M9", 337.08, 134.0], ["M9", 337.08, 140.0], ["M9", 337.08, 146.0],
+  ["M9", 327.08, 234.0], ["M9", 327.08, 240.0], ["M9", 327.08, 246.0], ["M9", 337.08, 234.0], ["M9", 337.08, 240.0], ["M9", 337.08, 246.0],
+  ["M9", 377.08, 84.0], ["M9", 377.08, 90.0], ["M9", 377.08, 96.0], ["M9", 387.08, 84.0], ["M9", 387.08, 90.0], ["M9", 387.08, 96.0],
+  ["M9", 377.08, 184.0], ["M9", 377.08, 190.0], ["M9", 377.08, 196.0], ["M9", 387.08, 184.0], ["M9", 387.08, 190.0], ["M9", 387.08, 196.0],
+  ["M9", 377.08, 284.0], ["M9", 377.08, 290.0], ["M9", 377.08, 296.0], ["M9", 387.08, 284.0], ["M9", 387.08, 290.0], ["M9", 387.08, 296.0],
+  ["M9", 427.08, 34.0], ["M9", 427.08, 40.0], ["M9", 427.08, 46.0], ["M9", 437.08, 34.0], ["M9", 437.08, 40.0], ["M9", 437.08, 46.0],
+  ["M9", 427.08, 134.0], ["M9", 427.08, 140.0], ["M9", 427.08, 146.0], ["M9", 437.08, 134.0], ["M9", 437.08, 140.0], ["M9", 437.08, 146.0],
+  ["M9", 427.08, 234.0], ["M9", 427.08, 240.0], ["M9", 427.08, 246.0], ["M9", 437.08, 234.0], ["M9", 437.08, 240.0], ["M9", 437.08, 246.0],
+  ["M9", 477.08, 84.0], ["M9", 477.08, 90.0], ["M9", 477.08, 96.0], ["M9", 487.08, 84.0], ["M9", 487.08, 90.0], ["M9", 487.08, 96.0],
+  ["M9", 477.08, 184.0], ["M9", 477.08, 190.0], ["M9", 477.08, 196.0], ["M9", 487.08, 184.0], ["M9", 487.08, 190.0], ["M9", 487.08, 196.0],
+  ["M9", 477.08, 284.0], ["M9", 477.08, 290.0], ["M9", 477.08, 296.0], ["M9", 487.08, 284.0], ["M9", 487.08, 290.0], ["M9", 487.08, 296.0],
+  ["M9", 527.08, 34.0], ["M9", 527.08, 40.0], ["M9", 527.08, 46.0], ["M9", 537.08, 34.0], ["M9", 537.08, 40.0], ["M9", 537.08, 46.0],
+  ["M9", 527.08, 134.0], ["M9", 527.08, 140.0], ["M9", 527.08, 146.0], ["M9", 537.08, 134.0], ["M9", 537.08, 140.0], ["M9", 537.08, 146.0],
+  ["M9", 527.08, 234.0], ["M9", 527.08, 240.0], ["M9", 527.08, 246.0], ["M9", 537.08, 234.0], ["M9", 537.08, 240.0], ["M9", 537.08, 246.0],
+  ["M9", 577.08, 84.0], ["M9", 577.08, 90.0], ["M9", 577.08, 96.0], ["M9", 587.08, 84.0], ["M9", 587.08, 90.0], ["M9", 587.08, 96.0],
+  ["M9", 577.08, 184.0], ["M9", 577.08, 190.0], ["M9", 577.08, 196.0], ["M9", 587.08, 184.0], ["M9", 587.08, 190.0], ["M9", 587.08, 196.0],
+  ["M9", 577.08, 284.0], ["M9", 577.08, 290.0], ["M9", 577.08, 296.0], ["M9", 587.08, 284.0], ["M9", 587.08, 290.0], ["M9", 587.08, 296.0],
+  ["M9", 627.08, 34.0], ["M9", 627.08, 40.0], ["M9", 627.08, 46.0], ["M9", 637.08, 34.0], ["M9", 637.08, 40.0], ["M9", 637.08, 46.0],
+  ["M9", 627.08, 134.0], ["M9", 627.08, 140.0], ["M9", 627.08, 146.0], ["M9", 637.08, 134.0], ["M9", 637.08, 140.0], ["M9", 637.08, 146.0],
+  ["M9", 627.08, 234.0], ["M9", 627.08, 240.0], ["M9", 627.08, 246.0], ["M9", 637.08, 234.0], ["M9", 637.08, 240.0], ["M9", 637.08, 246.0],
+  ["M9", 677.08, 84.0], ["M9", 677.08, 90.0], ["M9", 677.08, 96.0], ["M9", 687.08, 84.0], ["M9", 687.08, 90.0], ["M9", 687.08, 96.0],
+  ["M9", 677.08, 184.0], ["M9", 677.08, 190.0], ["M9", 677.08, 196.0], ["M9", 687.08, 184.0], ["M9", 687.08, 190.0], ["M9", 687.08, 196.0],
+  ["M9", 677.08, 284.0], ["M9", 677.08, 290.0], ["M9", 677.08, 296.0], ["M9", 687.08, 284.0], ["M9", 687.08, 290.0], ["M9", 687.08, 296.0],
+  ["M9", 727.08, 34.0], ["M9", 727.08, 40.0], ["M9", 727.08, 46.0], ["M9", 737.08, 34.0], ["M9", 737.08, 40.0], ["M9", 737.08, 46.0],
+  ["M9", 727.08, 134.0], ["M9", 727.08, 140.0], ["M9", 727.08, 146.0], ["M9", 737.08, 134.0], ["M9", 737.08, 140.0], ["M9", 737.08, 146.0],
+  ["M9", 727.08, 234.0], ["M9", 727.08, 240.0], ["M9", 727.08, 246.0], ["M9", 737.08, 234.0], ["M9", 737.08, 240.0], ["M9", 737.08, 246.0],
+  ["M9", 777.08, 84.0], ["M9", 777.08, 90.0], ["M9", 777.08, 96.0], ["M9", 787.08, 84.0], ["M9", 787.08, 90.0], ["M9", 787.08, 96.0],
+  ["M9", 777.08, 184.0], ["M9", 777.08, 190.0], ["M9", 777.08, 196.0], ["M9", 787.08, 184.0], ["M9", 787.08, 190.0], ["M9", 787.08, 196.0],
+  ["M9", 777.08, 284.0], ["M9", 777.08, 290.0], ["M9", 777.08, 296.0], ["M9", 787.08, 284.0], ["M9", 787.08, 290.0], ["M9", 787.08, 296.0],
 ]
 sources.VSS = [
-  ["M9", 29.08, 84.0], ["M9", 29.08, 90.0], ["M9", 29.08, 96.0],
-  ["M9", 29.08, 184.0], ["M9", 29.08, 190.0], ["M9", 29.08, 196.0],
-  ["M9", 29.08, 284.0], ["M9", 29.08, 290.0], ["M9", 29.08, 296.0],
-  ["M9", 79.08, 34.0], ["M9", 79.08, 40.0], ["M9", 79.08, 46.0],
-  ["M9", 79.08, 134.0], ["M9", 79.08, 140.0], ["M9", 79.08, 146.0],
-  ["M9", 79.08, 234.0], ["M9", 79.08, 240.0], ["M9", 79.08, 246.0],
-  ["M9", 129.08, 84.0], ["M9", 129.08, 90.0], ["M9", 129.08, 96.0],
-  ["M9", 129.08, 184.0], ["M9", 129.08, 190.0], ["M9", 129.08, 196.0],
-  ["M9", 129.08, 284.0], ["M9", 129.08, 290.0], ["M9", 129.08, 296.0],
-  ["M9", 179.08, 34.0], ["M9", 179.08, 40.0], ["M9", 179.08, 46.0],
-  ["M9", 179.08, 134.0], ["M9", 179.08, 140.0], ["M9", 179.08, 146.0],
-  ["M9", 179.08, 234.0], ["M9", 179.08, 240.0], ["M9", 179.08, 246.0],
-  ["M9", 229.08, 84.0], ["M9", 229.08, 90.0], ["M9", 229.08, 96.0],
-  ["M9", 229.08, 184.0], ["M9", 229.08, 190.0], ["M9", 229.08, 196.0],
-  ["M9", 229.08, 284.0], ["M9", 229.08, 290.0], ["M9", 229.08, 296.0],
-  ["M9", 279.08, 34.0], ["M9", 279.08, 40.0], ["M9", 279.08, 46.0],
-  ["M9", 279.08, 134.0], ["M9", 279.08, 140.0], ["M9", 279.08, 146.0],
-  ["M9", 279.08, 234.0], ["M9", 279.08, 240.0], ["M9", 279.08, 246.0],
-  ["M9", 329.08, 84.0], ["M9", 329.08, 90.0], ["M9", 329.08, 96.0],
-  ["M9", 329.08, 184.0], ["M9", 329.08, 190.0], ["M9", 329.08, 196.0],
-  ["M9", 329.08, 284.0], ["M9", 329.08, 290.0], ["M9", 329.08, 296.0],
-  ["M9", 379.08, 34.0], ["M9", 379.08, 40.0], ["M9", 379.08, 46.0],
-  ["M9", 379.08, 134.0], ["M9", 379.08, 140.0], ["M9", 379.08, 146.0],
-  ["M9", 379.08, 234.0], ["M9", 379.08, 240.0], ["M9", 379.08, 246.0],
-  ["M9", 429.08, 84.0], ["M9", 429.08, 90.0], ["M9", 429.08, 96.0],
-  ["M9", 429.08, 184.0], ["M9", 429.08, 190.0], ["M9", 429.08, 196.0],
-  ["M9", 429.08, 284.0], ["M9", 429.08, 290.0], ["M9", 429.08, 296.0],
-  ["M9", 479.08, 34.0], ["M9", 479.08, 40.0], ["M9", 479.08, 46.0],
-  ["M9", 479.08, 134.0], ["M9", 479.08, 140.0], ["M9", 479.08, 146.0],
-  ["M9", 479.08, 234.0], ["M9", 479.08, 240.0], ["M9", 479.08, 246.0],
-  ["M9", 529.08, 84.0], ["M9", 529.08, 90.0], ["M9", 529.08, 96.0],
-  ["M9", 529.08, 184.0], ["M9", 529.08, 190.0], ["M9", 529.08, 196.0],
-  ["M9", 529.08, 284.0], ["M9", 529.08, 290.0], ["M9", 529.08, 296.0],
-  ["M9", 579.08, 34.0], ["M9", 579.08, 40.0], ["M9", 579.08, 46.0],
-  ["M9", 579.08, 134.0], ["M9", 579.08, 140.0], ["M9", 579.08, 146.0],
-  ["M9", 579.08, 234.0], ["M9", 579.08, 240.0], ["M9", 579.08, 246.0],
-  ["M9", 629.08, 84.0], ["M9", 629.08, 90.0], ["M9", 629.08, 96.0],
-  ["M9", 629.08, 184.0], ["M9", 629.08, 190.0], ["M9", 629.08, 196.0],
-  ["M9", 629.08, 284.0], ["M9", 629.08, 290.0], ["M9", 629.08, 296.0],
-  ["M9", 679.08, 34.0], ["M9", 679.08, 40.0], ["M9", 679.08, 46.0],
-  ["M9", 679.08, 134.0], ["M9", 679.08, 140.0], ["M9", 679.08, 146.0],
-  ["M9", 679.08, 234.0], ["M9", 679.08, 240.0], ["M9", 679.08, 246.0],
-  ["M9", 729.08, 84.0], ["M9", 729.08, 90.0], ["M9", 729.08, 96.0],
-  ["M9", 729.08, 184.0], ["M9", 729.08, 190.0], ["M9", 729.08, 196.0],
-  ["M9", 729.08, 284.0], ["M9", 729.08, 290.0], ["M9", 729.08, 296.0],
-  ["M9", 779.08, 34.0], ["M9", 779.08, 40.0], ["M9", 779.08, 46.0],
-  ["M9", 779.08, 134.0], ["M9", 779.08, 140.0], ["M9", 779.08, 146.0],
-  ["M9", 779.08, 234.0], ["M9", 779.08, 240.0], ["M9", 779.08, 246.0],
+  ["M9", 22.08, 84.0], ["M9", 22.08, 90.0], ["M9", 22.08, 96.0], ["M9", 32.08, 84.0], ["M9", 32.08, 90.0], ["M9", 32.08, 96.0],
+  ["M9", 22.08, 184.0], ["M9", 22.08, 190.0], ["M9", 22.08, 196.0], ["M9", 32.08, 184.0], ["M9", 32.08, 190.0], ["M9", 32.08, 196.0],
+  ["M9", 22.08, 284.0], ["M9", 22.08, 290.0], ["M9", 22.08, 296.0], ["M9", 32.08, 284.0], ["M9", 32.08, 290.0], ["M9", 32.08, 296.0],
+  ["M9", 72.08, 34.0], ["M9", 72.08, 40.0], ["M9", 72.08, 46.0], ["M9", 82.08, 34.0], ["M9", 82.08, 40.0], ["M9", 82.08, 46.0],
+  ["M9", 72.08, 134.0], ["M9", 72.08, 140.0], ["M9", 72.08, 146.0], ["M9", 82.08, 134.0], ["M9", 82.08, 140.0], ["M9", 82.08, 146.0],
+  ["M9", 72.08, 234.0], ["M9", 72.08, 240.0], ["M9", 72.08, 246.0], ["M9", 82.08, 234.0], ["M9", 82.08, 240.0], ["M9", 82.08, 246.0],
+  ["M9", 122.08, 84.0], ["M9", 122.08, 90.0], ["M9", 122.08, 96.0], ["M9", 132.08, 84.0], ["M9", 132.08, 90.0], ["M9", 132.08, 96.0],
+  ["M9", 122.08, 184.0], ["M9", 122.08, 190.0], ["M9", 122.08, 196.0], ["M9", 132.08, 184.0], ["M9", 132.08, 190.0], ["M9", 132.08, 196.0],
+  ["M9", 122.08, 284.0], ["M9", 122.08, 290.0], ["M9", 122.08, 296.0], ["M9", 132.08, 284.0], ["M9", 132.08, 290.0], ["M9", 132.08, 296.0],
+  ["M9", 172.08, 34.0], ["M9", 172.08, 40.0], ["M9", 172.08, 46.0], ["M9", 182.08, 34.0], ["M9", 182.08, 40.0], ["M9", 182.08, 46.0],
+  ["M9", 172.08, 134.0], ["M9", 172.08, 140.0], ["M9", 172.08, 146.0], ["M9", 182.08, 134.0], ["M9", 182.08, 140.0], ["M9", 182.08, 146.0],
+  ["M9", 172.08, 234.0], ["M9", 172.08, 240.0], ["M9", 172.08, 246.0], ["M9", 182.08, 234.0], ["M9", 182.08, 240.0], ["M9", 182.08, 246.0],
+  ["M9", 222.08, 84.0], ["M9", 222.08, 90.0], ["M9", 222.08, 96.0], ["M9", 232.08, 84.0], ["M9", 232.08, 90.0], ["M9", 232.08, 96.0],
+  ["M9", 222.08, 184.0], ["M9", 222.08, 190.0], ["M9", 222.08, 196.0], ["M9", 232.08, 184.0], ["M9", 232.08, 190.0], ["M9", 232.08, 196.0],
+  ["M9", 222.08, 284.0], ["M9", 222.08, 290.0], ["M9", 222.08, 296.0], ["M9", 232.08, 284.0], ["M9", 232.08, 290.0], ["M9", 232.08, 296.0],
+  ["M9", 272.08, 34.0], ["M9", 272.08, 40.0], ["M9", 272.08, 46.0], ["M9", 282.08, 34.0], ["M9", 282.08, 40.0], ["M9", 282.08, 46.0],
+  ["M9", 272.08, 134.0], ["M9", 272.08, 140.0], ["M9", 272.08, 146.0], ["M9", 282.08, 134.0], ["M9", 282.08, 140.0], ["M9", 282.08, 146.0],
+  ["M9", 272.08, 234.0], ["M9", 272.08, 240.0], ["M9", 272.08, 246.0], ["M9", 282.08, 234.0], ["M9", 282.08, 240.0], ["M9", 282.08, 246.0],
+  ["M9", 322.08, 84.0], ["M9", 322.08, 90.0], ["M9", 322.08, 96.0], ["M9", 332.08, 84.0], ["M9", 332.08, 90.0], ["M9", 332.08, 96.0],
+  ["M9", 322.08, 184.0], ["M9", 322.08, 190.0], ["M9", 322.08, 196.0], ["M9", 332.08, 184.0], ["M9", 332.08, 190.0], ["M9", 332.08, 196.0],
+  ["M9", 322.08, 284.0], ["M9", 322.08, 290.0], ["M9", 322.08, 296.0], ["M9", 332.08, 284.0], ["M9", 332.08, 290.0], ["M9", 332.08, 296.0],
+  ["M9", 372.08, 34.0], ["M9", 372.08, 40.0], ["M9", 372.08, 46.0], ["M9", 382.08, 34.0], ["M9", 382.08, 40.0], ["M9", 382.08, 46.0],
+  ["M9", 372.08, 134.0], ["M9", 372.08, 140.0], ["M9", 372.08, 146.0], ["M9", 382.08, 134.0], ["M9", 382.08, 140.0], ["M9", 382.08, 146.0],
+  ["M9", 372.08, 234.0], ["M9", 372.08, 240.0], ["M9", 372.08, 246.0], ["M9", 382.08, 234.0], ["M9", 382.08, 240.0], ["M9", 382.08, 246.0],
+  ["M9", 422.08, 84.0], ["M9", 422.08, 90.0], ["M9", 422.08, 96.0], ["M9", 432.08, 84.0], ["M9", 432.08, 90.0], ["M9", 432.08, 96.0],
+  ["M9", 422.08, 184.0], ["M9", 422.08, 190.0], ["M9", 422.08, 196.0], ["M9", 432.08, 184.0], ["M9", 432.08, 190.0], ["M9", 432.08, 196.0],
+  ["M9", 422.08, 284.0], ["M9", 422.08, 290.0], ["M9", 422.08, 296.0], ["M9", 432.08, 284.0], ["M9", 432.08, 290.0], ["M9", 432.08, 296.0],
+  ["M9", 472.08, 34.0], ["M9", 472.08, 40.0], ["M9", 472.08, 46.0], ["M9", 482.08, 34.0], ["M9", 482.08, 40.0], ["M9", 482.08, 46.0],
+  ["M9", 472.08, 134.0], ["M9", 472.08, 140.0], ["M9", 472.08, 146.0], ["M9", 482.08, 134.0], ["M9", 482.08, 140.0], ["M9", 482.08, 146.0],
+  ["M9", 472.08, 234.0], ["M9", 472.08, 240.0], ["M9", 472.08, 246.0], ["M9", 482.08, 234.0], ["M9", 482.08, 240.0], ["M9", 482.08, 246.0],
+  ["M9", 522.08, 84.0], ["M9", 522.08, 90.0], ["M9", 522.08, 96.0], ["M9", 532.08, 84.0], ["M9", 532.08, 90.0], ["M9", 532.08, 96.0],
+  ["M9", 522.08, 184.0], ["M9", 522.08, 190.0], ["M9", 522.08, 196.0], ["M9", 532.08, 184.0], ["M9", 532.08, 190.0], ["M9", 532.08, 196.0],
+  ["M9", 522.08, 284.0], ["M9", 522.08, 290.0], ["M9", 522.08, 296.0], ["M9", 532.08, 284.0], ["M9", 532.08, 290.0], ["M9", 532.08, 296.0],
+  ["M9", 572.08, 34.0], ["M9", 572.08, 40.0], ["M9", 572.08, 46.0], ["M9", 582.08, 34.0], ["M9", 582.08, 40.0], ["M9", 582.08, 46.0],
+  ["M9", 572.08, 134.0], ["M9", 572.08, 140.0], ["M9", 572.08, 146.0], ["M9", 582.08, 134.0], ["M9", 582.08, 140.0], ["M9", 582.08, 146.0],
+  ["M9", 572.08, 234.0], ["M9", 572.08, 240.0], ["M9", 572.08, 246.0], ["M9", 582.08, 234.0], ["M9", 582.08, 240.0], ["M9", 582.08, 246.0],
+  ["M9", 622.08, 84.0], ["M9", 622.08, 90.0], ["M9", 622.08, 96.0], ["M9", 632.08, 84.0], ["M9", 632.08, 90.0], ["M9", 632.08, 96.0],
+  ["M9", 622.08, 184.0], ["M9", 622.08, 190.0], ["M9", 622.08, 196.0], ["M9", 632.08, 184.0], ["M9", 632.08, 190.0], ["M9", 632.08, 196.0],
+  ["M9", 622.08, 284.0], ["M9", 622.08, 290.0], ["M9", 622.08, 296.0], ["M9", 632.08, 284.0], ["M9", 632.08, 290.0], ["M9", 632.08, 296.0],
+  ["M9", 672.08, 34.0], ["M9", 672.08, 40.0], ["M9", 672.08, 46.0], ["M9", 682.08, 34.0], ["M9", 682.08, 40.0], ["M9", 682.08, 46.0],
+  ["M9", 672.08, 134.0], ["M9", 672.08, 140.0], ["M9", 672.08, 146.0], ["M9", 682.08, 134.0], ["M9", 682.08, 140.0], ["M9", 682.08, 146.0],
+  ["M9", 672.08, 234.0], ["M9", 672.08, 240.0], ["M9", 672.08, 246.0], ["M9", 682.08, 234.0], ["M9", 682.08, 240.0], ["M9", 682.08, 246.0],
+  ["M9", 722.08, 84.0], ["M9", 722.08, 90.0], ["M9", 722.08, 96.0], ["M9", 732.08, 84.0], ["M9", 732.08, 90.0], ["M9", 732.08, 96.0],
+  ["M9", 722.08, 184.0], ["M9", 722.08, 190.0], ["M9", 722.08, 196.0], ["M9", 732.08, 184.0], ["M9", 732.08, 190.0], ["M9", 732.08, 196.0],
+  ["M9", 722.08, 284.0], ["M9", 722.08, 290.0], ["M9", 722.08, 296.0], ["M9", 732.08, 284.0], ["M9", 732.08, 290.0], ["M9", 732.08, 296.0],
+  ["M9", 772.08, 34.0], ["M9", 772.08, 40.0], ["M9", 772.08, 46.0], ["M9", 782.08, 34.0], ["M9", 782.08, 40.0], ["M9", 782.08, 46.0],
+  ["M9", 772.08, 134.0], ["M9", 772.08, 140.0], ["M9", 772.08, 146.0], ["M9", 782.08, 134.0], ["M9", 782.08, 140.0], ["M9", 782.08, 146.0],
+  ["M9", 772.08, 234.0], ["M9", 772.08, 240.0], ["M9", 772.08, 246.0], ["M9", 782.08, 234.0], ["M9", 782.08, 240.0], ["M9", 782.08, 246.0],
 ]
