@@ -142,6 +142,7 @@ package kva_slice_bench_pkg;
     int reset_edges;                 // edges with rst_n low, since the last release
     bit sweep_expected;
     longint sweep_start_cycle;
+    bit scan_entered;                // from test mode up to the next reset edge
 
     // Counts
     longint accepted_updates;
@@ -384,7 +385,16 @@ package kva_slice_bench_pkg;
       if (vif.rst_n == 1'b0) begin
         reset_edges++;
       end
-      if (reset_edges > 0 && (vif.req_ready !== 1'b0 || vif.res_valid !== 1'b0)) begin
+
+      // Scan shift and capture leave every register undefined until a reset edge in functional
+      // mode, so from the first edge in test mode up to then no output is judged or taken.
+      if (vif.test_mode == 1'b1) begin
+        scan_entered = 1;
+      end else if (vif.rst_n == 1'b0) begin
+        scan_entered = 0;
+      end
+
+      if (reset_edges > 0 && !scan_entered && (vif.req_ready !== 1'b0 || vif.res_valid !== 1'b0)) begin
         fail($sformatf("req_ready %b res_valid %b after a reset edge", vif.req_ready, vif.res_valid));
       end
       if (vif.rst_n == 1'b1 && reset_edges > 0) begin
@@ -408,8 +418,8 @@ package kva_slice_bench_pkg;
       end
 
       // Idle read as the top reads it, from the third cycle after the last request, means every result is out
-      if (vif.idle === 1'b1 && reset_edges == 0 && !sweep_expected && cycle >= last_request_cycle + 3 &&
-          updates_in_flight > 0) begin
+      if (vif.idle === 1'b1 && reset_edges == 0 && !sweep_expected && !scan_entered &&
+          cycle >= last_request_cycle + 3 && updates_in_flight > 0) begin
         fail($sformatf("idle high with %0d updates still without a result", updates_in_flight));
       end
 
@@ -417,6 +427,9 @@ package kva_slice_bench_pkg;
       vif.rst_n = !reset_now;
 
       // Result port: an offered result holds until taken
+      if (scan_entered) begin
+        offered_last = 0;
+      end
       if (offered_last && !reset_now && vif.res_valid !== 1'b1 && reset_edges == 0) begin
         fail("a result was withdrawn before it was taken");
       end else if (offered_last && vif.res_valid === 1'b1 && {vif.res_status, vif.res_count, vif.res_key, vif.res_job, vif.res_lanes, vif.res_pipe} !==
@@ -430,7 +443,7 @@ package kva_slice_bench_pkg;
         vif.res_ready = $urandom_range(99) < ready_percent;
       end
       offered_last = 0;
-      if (vif.res_valid === 1'b1 && !reset_now) begin
+      if (vif.res_valid === 1'b1 && !reset_now && !scan_entered) begin
         if (vif.res_ready) begin
           take_result();
         end else begin
@@ -463,7 +476,7 @@ package kva_slice_bench_pkg;
         vif.req_lanes = presented.lanes;
         vif.req_fanin = 7'(presented.fanin);
         vif.req_pipe = 2'(presented.pipe);
-        if (vif.req_ready === 1'b1 && !reset_now) begin
+        if (vif.req_ready === 1'b1 && !reset_now && !scan_entered) begin
           kva_ref_update update;
           update = board.sent(slice, presented.pipe, presented.key, presented.job, presented.lanes, presented.fanin);
           presented.update = update;
@@ -1972,6 +1985,7 @@ package kva_slice_bench_pkg;
       command_waiting = 0;
       reset_edges = 0;
       sweep_expected = 0;
+      scan_entered = 0;
       accepted_updates = 0;
       updates_in_flight = 0;
       applied_total = 0;
