@@ -941,7 +941,9 @@ In scan mode no SRAM is enabled, so the arrays keep their words through shift
 and capture. Each SRAM's read data comes instead from a bypass register in its
 wrapper, a quarter of the word wide and repeated across it, which captures the
 SRAM's inputs (the write data folded together with the address, write enable
-and chip enable). Leaving scan mode leaves the core in an undefined state, so
+and chip enable). Every output register of the top and the slices is on a
+chain, so in shift the pipe, result and slice ports show chain data and carry
+no transfer. Leaving scan mode leaves the core in an undefined state, so
 ``rst_n`` must be asserted before functional use.
 
 Resets
