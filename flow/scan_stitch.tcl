@@ -56,16 +56,69 @@ if {[$block getName] ne "kva_top"} {
   detailed_placement
 }
 
-set cells {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [centre $inst] x y
-    lappend cells [list $inst $x $y [clock_branch [[$inst findITerm CLK] getNet]]]
+# SCAN CELLS
+# A scan cell is a scan flop, entered at SI, or a flop behind a scan multiplexer, entered at the
+# multiplexer's A1. Both inputs hang on the scan tie until now. A flop on the same clock net
+# whose input comes only from a multiplexed flop (a synchronizer's second stage) shifts with it,
+# so the two make one cell of a chain, two flops long, placed side by side in global placement.
+# A cell here is its first flop, the centre and clock branch of that flop, its entry pin, and
+# its flops, each with a 1 where it passes its bit on inverted.
+proc sinks {net {inverters 0}} {
+  set found {}
+  if {[llength [$net getBTerms]]} {
+    lappend found [list port $inverters]
   }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[sinks $output [expr {$inverters + [string match INV* $master]}]]
+      }
+    } else {
+      lappend found [list $iterm $inverters]
+    }
+  }
+  return $found
 }
-set total [llength $cells]
+set cells {}
+set total 0
+foreach entry [[$block findNet scan_tie] getITerms] {
+  if {[$entry getIoType] ne "INPUT"} {
+    continue
+  }
+  set inst [$entry getInst]
+  if {[[$entry getMTerm] getName] eq "SI"} {
+    set flops [list $inst 1]
+  } else {
+    set flop [[lindex [sinks [[$inst findITerm Y] getNet]] 0 0] getInst]
+    set flops {}
+    while 1 {
+      set next [sinks [[$flop findITerm QN] getNet]]
+      lassign [lindex $next 0] iterm inverters
+      if {[llength $next] == 1 && $iterm ne "port" && [[$iterm getMTerm] getName] eq "D" &&
+          [[[$iterm getInst] findITerm CLK] getNet] eq [[$flop findITerm CLK] getNet]} {
+        lappend flops $flop [expr {($inverters + 1) % 2}]
+        set flop [$iterm getInst]
+        continue
+      }
+      lappend flops $flop 1
+      break
+    }
+  }
+  set lead [lindex $flops 0]
+  lassign [centre $lead] x y
+  lappend cells [list $lead $x $y [clock_branch [[$lead findITerm CLK] getNet]] $entry $flops]
+  incr total [expr {[llength $flops] / 2}]
+}
 if {$total < $chains} {
-  error "$total scan cells for $chains chains"
+  error "$total scan flops for $chains chains"
+}
+proc flop_count {cell} {
+  return [expr {[llength [lindex $cell 5]] / 2}]
 }
 
 # ORDER BY LOCATION
@@ -536,17 +589,19 @@ if {[$block getName] eq "kva_top"} {
   }
   set south {}
   set spine {}
+  set south_flops 0
   foreach cell $cells {
     if {[lindex $cell 2] < $margin_top} {
       lappend south $cell
+      incr south_flops [flop_count $cell]
     } else {
       lappend spine $cell
     }
   }
-  set south_chains [expr {round([llength $south] * double($chains) / $total)}]
-  set surplus [expr {[llength $south] - $south_chains * $base}]
+  set south_chains [expr {round($south_flops * double($chains) / $total)}]
+  set surplus [expr {$south_flops - $south_chains * $base}]
   puts [format "scan flops in the south margin %d, at the spine %d, %d chains of %d or %d" \
-    [llength $south] [llength $spine] $chains $base [expr {$base + 1}]]
+    $south_flops [expr {$total - $south_flops}] $chains $base [expr {$base + 1}]]
   if {$south_chains > 0 && $south_chains < $chains && $surplus >= 0 && $surplus <= min($south_chains, $extra) &&
       $extra - $surplus <= $chains - $south_chains} {
     set groups {}
@@ -561,15 +616,33 @@ if {[$block getName] eq "kva_top"} {
   }
 }
 
+# The way is cut into chains by their counts of flops. Where a cell of two flops would cross the
+# end of a chain, the next cell of one flop comes before it.
 set order {}
 foreach group $groups {
   lassign $group members count longer here width
   set way [shorten_hops [relocate [striped_way $members $here $width $hop_limit] $hop_limit] $hop_limit]
-  set start 0
+  set position 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set size [expr {$base + ($chain < $longer ? 1 : 0)}]
-    lappend order [lrange $way $start [expr {$start + $size - 1}]]
-    incr start $size
+    set taken {}
+    set filled 0
+    while {$filled < $size} {
+      if {$filled + [flop_count [lindex $way $position]] > $size} {
+        set later [expr {$position + 1}]
+        while {$later < [llength $way] && [flop_count [lindex $way $later]] > 1} {
+          incr later
+        }
+        if {$later == [llength $way]} {
+          error "no cell of one flop left to end chain $chain"
+        }
+        set way [linsert [lreplace $way $later $later] $position [lindex $way $later]]
+      }
+      lappend taken [lindex $way $position]
+      incr filled [flop_count [lindex $way $position]]
+      incr position
+    }
+    lappend order $taken
   }
 }
 
@@ -659,23 +732,34 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set hop_max 0
   set length 0
   set latches 0
+  set count 0
   foreach cell [lindex $order $chain] {
-    lassign $cell inst x y branch
+    lassign $cell inst x y branch entry flops
     if {[llength $previous]} {
       lassign $previous last last_x last_y last_branch
-      set hop [expr {(abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
-      set hop_max [expr {max($hop_max, $hop)}]
-      set length [expr {$length + $hop}]
       if {$branch ne $last_branch} {
         set data [lockup $last "scan_lockup_${port}_$latches" $data [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]]
         lappend lines "  scan_lockup_${port}_$latches DLLx1 (from $last_branch to $branch)"
         incr latches
       }
     }
-    [$inst findITerm SI] connect $data
-    set data [output_net $inst QN "scan_${port}_[llength $lines]"]
-    lappend lines [format "  %s %.2f %.2f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set previous $cell
+    $entry connect $data
+
+    # A flop that passes its bit on uninverted is marked in the list, since the simulation
+    # follows each chain's polarity.
+    foreach {flop inverting} $flops {
+      lassign [centre $flop] x y
+      if {[llength $previous]} {
+        set hop [expr {(abs($x - [lindex $previous 1]) + abs($y - [lindex $previous 2])) / double($dbu)}]
+        set hop_max [expr {max($hop_max, $hop)}]
+        set length [expr {$length + $hop}]
+      }
+      lappend lines [format "  %s %.2f %.2f%s" [$flop getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [expr {$inverting ? "" : " not_inverting"}]]
+      set previous [list $flop $x $y $branch]
+      incr count
+    }
+    set data [output_net $flop QN "scan_${port}_[llength $lines]"]
   }
   set out [port_net "scan_out\[$port\]"]
   free_port $out
@@ -693,12 +777,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $buffer setPlacementStatus PLACED
   }
 
-  set flops [expr {[llength [lindex $order $chain]]}]
-  lappend sizes $flops
+  lappend sizes $count
   incr lockups $latches
   set worst_hop [expr {max($worst_hop, $hop_max)}]
   puts $report [format "chain %d scan_in\[%d\] scan_out\[%d\] flops %d lockups %d max_hop_um %.2f length_um %.0f" \
-    $chain $port $port $flops $latches $hop_max $length]
+    $chain $port $port $count $latches $hop_max $length]
   puts $report [join $lines "\n"]
 }
 close $report

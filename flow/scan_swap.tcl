@@ -64,12 +64,55 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SCAN MULTIPLEXERS
+# A flop with an asynchronous clear has no scan twin in the kit, so the RTL puts a multiplexer
+# before its input, selected by scan_en on pin A2, with the scan input on pin A1 tied low. That
+# input joins the scan flops' inputs on the temporary tie, so that the stitching finds every scan
+# input in one place.
+set multiplexed {}
+foreach inst [$block getInsts] {
+  if {![string match AO22* [[$inst getMaster] getName]] || [[$inst findITerm A2] getNet] ne $scan_enable} {
+    continue
+  }
+  set input [$inst findITerm A1]
+  set tied 0
+  if {[$input getNet] ne "NULL"} {
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  set flops {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend flops [[$iterm getInst] getName]
+    }
+  }
+  if {!$tied || [llength $flops] != 1} {
+    continue
+  }
+  $input disconnect
+  $input connect $tie_net
+  dict set multiplexed [lindex $flops 0] [$inst getName]
+}
+set unscanned {}
+foreach line $asynchronous {
+  if {![dict exists $multiplexed [lindex [split $line " "] 0]]} {
+    lappend unscanned $line
+  }
+}
+
 set report [open $build/reports/scan_swap.rpt w]
 puts $report "swapped to scan flops          $swapped"
-puts $report "asynchronous reset, no twin    [llength $asynchronous]"
+puts $report "behind a scan multiplexer      [dict size $multiplexed]"
+puts $report "asynchronous reset, no twin    [llength $unscanned]"
 puts $report "other sequential cells         [llength $other]"
 puts $report ""
-foreach line [concat $asynchronous $other] {
+dict for {flop multiplexer} $multiplexed {
+  puts $report "$flop behind $multiplexer"
+}
+foreach line [concat $unscanned $other] {
   puts $report $line
 }
 close $report

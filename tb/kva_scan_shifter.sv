@@ -21,6 +21,8 @@ module kva_scan_shifter #(
   int bits_captured = 0;
   logic [CHAINS-1:0] samples [];
   string flop_names [CHAINS][$];           // nearest scan_in first
+  bit flop_inverts [CHAINS][$];            // 0 where a flop passes its bit on uninverted
+  bit parity_before [CHAINS][$];           // inversions before each flop, and after the last
 
   initial begin
     shift_clock = 1'b0;
@@ -28,8 +30,10 @@ module kva_scan_shifter #(
   end
 
   // CHAIN LIST
-  // A chain's summary line gives its ports and flop count. Lockup latches open on the low
-  // phase behind the cell before them, so they add no shift cycle.
+  // A chain's summary line gives its ports and flop count, and a line for each flop follows.
+  // A flop whose bit reaches the next flop uninverted (a synchronizer's first stage, whose QN
+  // goes through an inverter) is marked not_inverting. Lockup latches open on the low phase
+  // behind the cell before them, so they add no shift cycle.
   task automatic load_chains(input string path, input int port_offset);
     int file;
     int chain;
@@ -49,8 +53,12 @@ module kva_scan_shifter #(
     while ($fgets(line, file) > 0) begin
       if ($sscanf(line, "chain %d scan_in[%d] scan_out[%d] flops %d", chain, port_in, port_out, flops) != 4) begin
         string name;
+        string mark;
+        real x;
+        real y;
         if (port >= 0 && port < CHAINS && $sscanf(line, "%s", name) == 1 && name.substr(0, 11) != "scan_lockup_") begin
           flop_names[port].push_back(name);
+          flop_inverts[port].push_back(!($sscanf(line, "%s %f %f %s", name, x, y, mark) == 4 && mark == "not_inverting"));
         end
         continue;
       end
@@ -66,6 +74,14 @@ module kva_scan_shifter #(
       end
     end
     $fclose(file);
+
+    foreach (flop_inverts[chain]) begin
+      parity_before[chain].delete();
+      parity_before[chain].push_back(1'b0);
+      foreach (flop_inverts[chain][flop]) begin
+        parity_before[chain].push_back(parity_before[chain][flop] ^ flop_inverts[chain][flop]);
+      end
+    end
   endtask
 
   // PATTERN
@@ -88,10 +104,18 @@ module kva_scan_shifter #(
     return mix[31];
   endfunction
 
-  // An SDFH cell has QN only, so a chain of an odd number of flops inverts.
+  // An SDFH cell has QN only, so a chain inverts once for each flop that is not marked.
   function automatic bit expected(input int chain, input int cycle, input int delay, input bit invert,
                                   input int unsigned seed);
     return pattern(chain, cycle - delay, seed) ^ invert;
+  endfunction
+
+  // Inversions on the way from scan_in to the input of a chain's flop at a position (1 nearest
+  // scan_in), or to scan_out after the last flop.
+  function automatic bit inversions_before(input int chain, input int position);
+    int index;
+    index = position - 1 < parity_before[chain].size() - 1 ? position - 1 : parity_before[chain].size() - 1;
+    return index < 0 ? 1'b0 : parity_before[chain][index];
   endfunction
 
   // SHIFT
@@ -146,7 +170,12 @@ module kva_scan_shifter #(
       errors++;
       return;
     end
-    invert = delay[0];
+    if (flop_inverts[chain].size() != delay) begin
+      $error("scan_in[%0d]: the chain list names %0d flops where its summary gives %0d", chain,
+             flop_inverts[chain].size(), delay);
+      errors++;
+    end
+    invert = inversions_before(chain, delay + 1);
     mismatches = 0;
     unknowns = 0;
     first = -1;
@@ -209,9 +238,9 @@ module kva_scan_shifter #(
   // brackets, and an unload that loads the next pattern: sample j of a chain is the bit that the
   // flop j places from scan_out captured. No flop may capture an unknown.
   //
-  // Load 0 puts every register at 0 and load 1 at 1, others are random. A flop passes on its
-  // QN, so the bit that ends in flop k (1 nearest scan_in) is inverted once for each flop
-  // before it, and enters at cycle longest - k.
+  // Load 0 puts every register at 0 and load 1 at 1, others are random. The bit that ends in
+  // flop k (1 nearest scan_in) enters at cycle longest - k and is inverted by each inverting
+  // flop before it.
   function automatic bit load_bit(input int chain, input int cycle, input int longest, input int load,
                                   input int unsigned seed);
     int position;
@@ -219,7 +248,7 @@ module kva_scan_shifter #(
       return pattern(chain, cycle, seed + load);
     end
     position = longest - cycle;
-    return load[0] ^ ((position - 1) % 2 == 1);
+    return load[0] ^ inversions_before(chain, position);
   endfunction
 
   function automatic int longest_chain();
