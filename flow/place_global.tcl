@@ -23,8 +23,8 @@ set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_ROUTIN
 # the start-up registers, which open the four input queues, at the middle of those. In order of
 # their pins, each register takes the margin row where it lands nearest its pin, on the site
 # grid and clear of the tap cells, with a quarter of its width left free behind it for the gates.
-# Every other scan flop is fenced at the spine, so the margin holds a fixed set of them, which
-# makes two whole scan chains at the stitching.
+# Every other scan flop is fenced at the spine, so the margin holds a set of them known before
+# placement, which the section below makes whole scan chains.
 proc registers_at {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -72,6 +72,7 @@ dict for {queue middle} $queues {
   }
 }
 set wanted {}
+set queued {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
     continue
@@ -79,6 +80,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $targets $name]} {
     lappend wanted [list [dict get $targets $name] $inst]
+    dict set queued $inst 1
     continue
   }
   set plain [string map {\\ {}} $name]
@@ -92,8 +94,44 @@ foreach inst [$block getInsts] {
     dict for {queue middle} $queues {
       if {[string first "$queue." $plain] == 0} {
         lappend wanted [list $middle $inst]
+        dict set queued $inst 1
       }
     }
+  }
+}
+
+# The registers that the reset pin clears without a pin of their own, the stages of the reset
+# synchronizer, start beside the reset pin, so that every scan flop is fixed in the margin or
+# fenced at the spine before the count below. Left to the placer, the two stages landed 150 um
+# apart, and they are neighbours on a scan chain.
+if {$top} {
+  set settled {}
+  foreach entry $wanted {
+    dict set settled [lindex $entry 1] 1
+  }
+  set reset_pin [$block findBTerm rst_n]
+  set nets [list [$reset_pin getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {![[$inst getMaster] isSequential]} {
+          foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[[$iterm getMTerm] getName] in {RESETN SETN} && ![dict exists $settled $inst]} {
+          lappend wanted [list [[$reset_pin getBBox] xCenter] $inst]
+          dict set settled $inst 1
+        }
+      }
+    }
+    set nets $next
   }
 }
 
@@ -138,6 +176,237 @@ proc clear_of_taps {y x width} {
   }
   return $x
 }
+
+# SCAN CELLS
+# A scan cell is a scan flop, entered at SI, or a flop behind a scan multiplexer, entered at the
+# multiplexer's A1. Both inputs hang on the scan tie until the stitching. A flop on the same
+# clock net whose input comes only from a multiplexed flop (a synchronizer's second stage)
+# shifts with it, so the two make one cell of a chain, two flops long. Each cell is its entry
+# pin and its flops, each flop with a 1 where it passes its bit on inverted.
+proc sinks {net {inverters 0}} {
+  set found {}
+  if {[llength [$net getBTerms]]} {
+    lappend found [list port $inverters]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[sinks $output [expr {$inverters + [string match INV* $master]}]]
+      }
+    } else {
+      lappend found [list $iterm $inverters]
+    }
+  }
+  return $found
+}
+proc scan_cells {} {
+  set cells {}
+  foreach entry [[[ord::get_db_block] findNet scan_tie] getITerms] {
+    if {[$entry getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$entry getInst]
+    if {[[$entry getMTerm] getName] eq "SI"} {
+      lappend cells [list $entry [list $inst 1]]
+      continue
+    }
+    set flop [[lindex [sinks [[$inst findITerm Y] getNet]] 0 0] getInst]
+    set flops {}
+    while 1 {
+      set next [sinks [[$flop findITerm QN] getNet]]
+      lassign [lindex $next 0] iterm inverters
+      if {[llength $next] == 1 && $iterm ne "port" && [[$iterm getMTerm] getName] eq "D" &&
+          [[[$iterm getInst] findITerm CLK] getNet] eq [[$flop findITerm CLK] getNet]} {
+        lappend flops $flop [expr {($inverters + 1) % 2}]
+        set flop [$iterm getInst]
+        continue
+      }
+      lappend flops $flop 1
+      break
+    }
+    lappend cells [list $entry $flops]
+  }
+  return $cells
+}
+
+# WHOLE CHAINS IN THE MARGIN
+# The stitching gives the margin and the spine chains of their own, since a chain between them
+# would hop over a south slice. So the margin must hold the scan flops of a whole number of
+# chains: all of one length, or one longer, with as many longer ones as the total leaves over.
+# Where it holds more, scan cells that the margin holds for no pin or queue of their own (the
+# resets, the start-up registers and the reset synchronizer) join the fence at the spine that
+# holds most of the registers that they meet there. Where it holds fewer, fenced cells of the
+# spine come to the margin, beside the registers that they meet there. The cells that meet the
+# most on the other side move first. A cell meets the registers that it feeds or that feed it
+# through logic, and the slices and pins there, each on its side with its fence or its x.
+proc meets {flops} {
+  global in_margin spine_groups quiet margin_top
+  set found {}
+  foreach direction {OUTPUT INPUT} {
+    set other [expr {$direction eq "OUTPUT" ? "INPUT" : "OUTPUT"}]
+    set seen {}
+    foreach flop $flops {
+      dict set seen $flop 1
+    }
+    set todo $flops
+    while {[llength $todo] && [dict size $seen] < 2000} {
+      set todo [lassign $todo inst]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne $direction || $net eq "NULL" || $net in $quiet ||
+            [$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend found [list [expr {[$box yMin] < $margin_top ? "margin" : "spine"}] [$box xCenter]]
+        }
+        foreach far [$net getITerms] {
+          set cell [$far getInst]
+          if {[$far getIoType] ne $other || [dict exists $seen $cell]} {
+            continue
+          }
+          dict set seen $cell 1
+          if {[[$cell getMaster] isBlock]} {
+            lappend found [list spine NULL]
+          } elseif {[dict exists $in_margin $cell]} {
+            lappend found [list margin [dict get $in_margin $cell]]
+          } elseif {[dict exists $spine_groups [$cell getGroup]]} {
+            lappend found [list spine [$cell getGroup]]
+          } elseif {![[$cell getMaster] isSequential]} {
+            lappend todo $cell
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+if {$top} {
+  set spine_groups {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL" && [[lindex [$region getBoundaries] 0] yMin] >= $margin_top} {
+      dict set spine_groups $group 1
+    }
+  }
+  set in_margin {}
+  foreach entry $wanted {
+    dict set in_margin [lindex $entry 1] [lindex $entry 0]
+  }
+  set quiet [list [[$block findBTerm scan_en] getNet] [$block findNet scan_tie]]
+
+  set cells [scan_cells]
+  set total 0
+  set margin_flops 0
+  set free_flops 0
+  foreach cell $cells {
+    set flops [dict keys [lindex $cell 1]]
+    incr total [llength $flops]
+    if {[dict exists $in_margin [lindex $flops 0]]} {
+      incr margin_flops [llength $flops]
+    } elseif {![dict exists $spine_groups [[lindex $flops 0] getGroup]]} {
+      incr free_flops [llength $flops]
+    }
+  }
+  set chains $::env(FLOW_CHAINS)
+  set base [expr {$total / $chains}]
+  set extra [expr {$total % $chains}]
+  set margin_chains [expr {round($margin_flops * double($chains) / $total)}]
+  set low [expr {$margin_chains * $base + max(0, $extra - ($chains - $margin_chains))}]
+  set high [expr {$margin_chains * $base + min($margin_chains, $extra)}]
+  puts [format "scan flops %d, %d in the margin, %d neither fixed nor fenced, %d chains of %d or %d in the margin hold %d to %d" \
+    $total $margin_flops $free_flops $margin_chains $base [expr {$base + 1}] $low $high]
+
+  set move 0
+  if {$margin_flops > $high} {
+    set move [expr {$margin_flops - $high}]
+    set to spine
+  } elseif {$margin_flops < $low} {
+    set move [expr {$low - $margin_flops}]
+    set to margin
+  }
+  if {$move > 0} {
+    set ranked {}
+    foreach cell $cells {
+      set flops [dict keys [lindex $cell 1]]
+      set lead [lindex $flops 0]
+      if {$to eq "spine"} {
+        set movable [expr {[dict exists $in_margin $lead] && ![dict exists $queued $lead]}]
+      } else {
+        set movable [dict exists $spine_groups [$lead getGroup]]
+      }
+      if {!$movable} {
+        continue
+      }
+      set score 0
+      set places {}
+      foreach met [meets $flops] {
+        lassign $met side place
+        if {$side eq $to} {
+          incr score
+          if {$place ne "NULL"} {
+            lappend places $place
+          }
+        } else {
+          incr score -1
+        }
+      }
+      if {[llength $places]} {
+        lappend ranked [list $score [$lead getName] $flops $places]
+      }
+    }
+
+    set moved {}
+    foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $ranked]] {
+      lassign $entry score name flops places
+      if {[llength $flops] > $move} {
+        continue
+      }
+      if {$to eq "spine"} {
+        set counts {}
+        foreach group $places {
+          dict incr counts $group
+        }
+        set group [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+        foreach flop $flops {
+          dict unset in_margin $flop
+          $group addInst $flop
+        }
+        set kept {}
+        foreach spot $wanted {
+          if {[lindex $spot 1] ni $flops} {
+            lappend kept $spot
+          }
+        }
+        set wanted $kept
+      } else {
+        set x [expr {round([tcl::mathop::+ {*}$places] / double([llength $places]))}]
+        foreach flop $flops {
+          [$flop getGroup] removeInst $flop
+          lappend wanted [list $x $flop]
+          dict set in_margin $flop $x
+        }
+      }
+      incr move -[llength $flops]
+      lappend moved "[string map {\\ {}} $name] ($score)"
+      if {$move == 0} {
+        break
+      }
+    }
+    puts "moved to the $to for whole chains: [join $moved {, }]"
+    if {$move > 0} {
+      puts "the margin is still $move scan flops off whole chains, so one chain will cross to the spine"
+    }
+  }
+}
+
 set fixed {}
 foreach entry [lsort -integer -index 0 $wanted] {
   lassign $entry target inst
@@ -167,6 +436,32 @@ global_placement -timing_driven -density $::env(FLOW_PLACE_DENSITY) -pad_left 1 
 # The port registers are freed again for sizing and legalization.
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
+}
+
+# The stages of a synchronizer are one scan cell, so each stage but the last stands beside the
+# next, where the placer had left them apart.
+set dbu [$block getDbUnitsPerMicron]
+set margin_flops 0
+foreach cell [scan_cells] {
+  set flops [dict keys [lindex $cell 1]]
+  for {set i [expr {[llength $flops] - 2}]} {$i >= 0} {incr i -1} {
+    set stage [lindex $flops $i]
+    set next [lindex $flops [expr {$i + 1}]]
+    set box [$stage getBBox]
+    set next_box [$next getBBox]
+    if {abs([$box xMin] - [$next_box xMin]) + abs([$box yMin] - [$next_box yMin]) > 2 * $dbu} {
+      $stage setOrient [$next getOrient]
+      $stage setLocation [expr {[$next_box xMin] - [$box dx]}] [$next_box yMin]
+    }
+  }
+  foreach flop $flops {
+    if {$top && [[$flop getBBox] yMin] < $margin_top} {
+      incr margin_flops
+    }
+  }
+}
+if {$top} {
+  puts "scan flops in the margin after global placement: $margin_flops"
 }
 
 write_db $build/4_gplace.odb
