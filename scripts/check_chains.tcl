@@ -12,9 +12,37 @@ if {$level eq "kva_slice"} {
   set first 128
 }
 
+# A flop with an asynchronous clear is a scan cell behind a multiplexer selected by scan_en,
+# entered at its A1. A flop fed only by such a flop, a synchronizer's second stage, shifts
+# with it and follows it on the chain.
+proc from_port {net name} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $name} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+proc scan_multiplexer {inst} {
+  return [expr {[string match AO22* [[$inst getMaster] getName]] && [from_port [[$inst findITerm A2] getNet] scan_en]}]
+}
+
 # The scan cell, lockup latch or scan_out port behind a net, seen through the buffers and
-# inverters that repair put on the scan path.
-proc successors {net} {
+# inverters that repair put on the scan path. Behind a flop with no scan input of its own, a
+# flop's D input is also a scan cell.
+proc successors {net {after_multiplexed 0}} {
   set found {}
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -32,10 +60,16 @@ proc successors {net} {
       lappend found [list flop $inst]
     } elseif {$pin eq "D" && [string match DLL* $master]} {
       lappend found [list latch $inst]
+    } elseif {$pin eq "D" && $after_multiplexed && [[$inst getMaster] isSequential]} {
+      lappend found [list flop $inst]
+    } elseif {$pin eq "A1" && [scan_multiplexer $inst]} {
+      foreach next [successors [[$inst findITerm Y] getNet] 1] {
+        lappend found [list multiplexed [lindex $next 1]]
+      }
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend found {*}[successors $output]
+        lappend found {*}[successors $output $after_multiplexed]
       }
     }
   }
@@ -70,6 +104,8 @@ proc centre {inst} {
 
 # TRACE
 set sizes {}
+set scan_flops_on_chains 0
+set multiplexed_on_chains 0
 set broken {}
 set missing_lockups {}
 set worst_hop 0.0
@@ -88,8 +124,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set previous {}
   set latched 0
   set steps 0
+  set after_multiplexed 0
   while 1 {
-    set next [successors $net]
+    set next [successors $net $after_multiplexed]
     if {[llength $next] != 1} {
       lappend broken "scan_in\[$port\] has [llength $next] successors at [$net getName]"
       break
@@ -115,6 +152,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       continue
     }
     incr flops
+    if {$kind eq "multiplexed"} {
+      incr multiplexed_on_chains
+    } elseif {[string match SDFH* [[$object getMaster] getName]]} {
+      incr scan_flops_on_chains
+    }
+    set after_multiplexed [expr {![string match SDFH* [[$object getMaster] getName]]}]
     set branch [clock_branch [[$object findITerm CLK] getNet]]
     lassign [centre $object] x y
     if {[llength $previous]} {
@@ -139,16 +182,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # CHAIN TARGETS
+# Every scan flop and every scan multiplexer's flop is on a chain. A stage that shifts behind a
+# multiplexed flop is on the chain with it, or the chain breaks there.
 set scan_flops 0
+set multiplexers 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
+  } elseif {[scan_multiplexer $inst]} {
+    incr multiplexers
   }
 }
 target routed_chains [expr {[llength $sizes] == $chains && [llength $broken] == 0}] \
   [string trim "[llength $sizes] of $chains chains run from scan_in to scan_out [lrange $broken 0 3]"]
-target routed_chain_cover [expr {$scan_flops > 0 && $on_chains == $scan_flops}] \
-  "$on_chains of $scan_flops scan flops on the chains"
+set following [expr {$on_chains - $scan_flops_on_chains - $multiplexed_on_chains}]
+target routed_chain_cover [expr {$scan_flops > 0 && $scan_flops_on_chains == $scan_flops && $multiplexed_on_chains == $multiplexers}] \
+  "$scan_flops_on_chains of $scan_flops scan flops and $multiplexed_on_chains of $multiplexers flops behind a scan multiplexer on the chains, $following stages shifting behind them"
 if {[llength $sizes]} {
   set shortest [tcl::mathfunc::min {*}$sizes]
   set longest [tcl::mathfunc::max {*}$sizes]

@@ -75,6 +75,27 @@ switch $fault {
     puts "[$moved getName] moved by [expr {$shift / double($dbu)}] um"
     lappend expect "FAIL routed_chain_hops:" [$moved getName]
   }
+  chains_multiplexer {
+    # The scan input of the first scan multiplexer of the top is tied low again, as before the
+    # stitching, so its flop leaves the chain.
+    set multiplexer NULL
+    foreach inst [$block getInsts] {
+      if {[string match AO22* [[$inst getMaster] getName]] && [string match *u_scan_mux [$inst getName]]} {
+        set multiplexer $inst
+        break
+      }
+    }
+    if {$multiplexer eq "NULL"} {
+      error "no scan multiplexer to untie"
+    }
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] fault_tie]
+    set low [odb::dbNet_create $block fault_tie]
+    [$tie findITerm L] connect $low
+    [$multiplexer findITerm A1] disconnect
+    [$multiplexer findITerm A1] connect $low
+    puts "[$multiplexer getName] A1 tied low"
+    lappend expect "FAIL routed_chains:" "FAIL routed_chain_cover:" "of 9 flops behind a scan multiplexer"
+  }
   outline_slice {
     # The die grows a fifth taller, and a spare SRAM joins the cells.
     $block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [$die dy] / 5}]]

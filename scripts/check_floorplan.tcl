@@ -241,24 +241,64 @@ proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {[$box xCenter] / $::dbu}] [expr {[$box yCenter] / $::dbu}]]
 }
+# A flop with an asynchronous clear is a scan cell behind a multiplexer selected by scan_en,
+# entered at its A1. A flop fed only by such a flop, a synchronizer's second stage, shifts
+# with it and follows it on the chain.
+proc from_port {net name} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $name} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+proc scan_multiplexer {inst} {
+  return [expr {[string match AO22* [[$inst getMaster] getName]] && [from_port [[$inst findITerm A2] getNet] scan_en]}]
+}
+
 # The next scan cell or latch behind a net, or the port it ends at, seen through the buffers
-# that repair put in.
-proc next_load {net} {
+# that repair put in, each as its kind and its object. Behind a flop with no scan input of its
+# own, a flop's D input is also a scan cell.
+proc next_load {net {after_multiplexed 0}} {
   set loads {}
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      lappend loads "port [$bterm getName]"
+      lappend loads [list port [$bterm getName]]
     }
   }
   foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    set master [[[$iterm getInst] getMaster] getName]
-    if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
-      lappend loads $iterm
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [$iterm getIoType] eq "INPUT"} {
-      set output [[[$iterm getInst] findITerm Y] getNet]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI" && [string match SDFH* $master]} {
+      lappend loads [list flop $inst]
+    } elseif {$pin eq "D" && [string match DLL* $master]} {
+      lappend loads [list latch $inst]
+    } elseif {$pin eq "D" && $after_multiplexed && [[$inst getMaster] isSequential]} {
+      lappend loads [list flop $inst]
+    } elseif {$pin eq "A1" && [scan_multiplexer $inst]} {
+      foreach load [next_load [[$inst findITerm Y] getNet] 1] {
+        lappend loads [list multiplexed [lindex $load 1]]
+      }
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend loads {*}[next_load $output]
+        lappend loads {*}[next_load $output $after_multiplexed]
       }
     }
   }
@@ -295,6 +335,8 @@ set worst_hop 0.0
 set worst_place none
 set problems {}
 set stitched 0
+set scan_flops_stitched 0
+set multiplexed_stitched 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [expr {$first + $chain}]
   set bterm [$block findBTerm "scan_in\[$port\]"]
@@ -307,13 +349,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set previous {}
   set latch_since 0
   set ended 0
+  set after_multiplexed 0
   while 1 {
-    set loads [next_load $net]
+    set loads [next_load $net $after_multiplexed]
     if {[llength $loads] != 1} {
       lappend problems "chain $chain has [llength $loads] successors at [$net getName]"
       break
     }
-    if {[string match "port *" [lindex $loads 0]]} {
+    lassign [lindex $loads 0] kind inst
+    if {$kind eq "port"} {
       set ended [expr {[lindex $loads 0 1] eq "scan_out\[$port\]"}]
       if {!$ended} {
         lappend problems "chain $chain ends at [lindex $loads 0 1], not at scan_out\[$port\]"
@@ -322,13 +366,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
       break
     }
-    set inst [[lindex $loads 0] getInst]
-    if {[string match DLL* [[$inst getMaster] getName]]} {
+    if {$kind eq "latch"} {
       set latch_since 1
       set net [[$inst findITerm Q] getNet]
       continue
     }
     incr flops
+    if {$kind eq "multiplexed"} {
+      incr multiplexed_stitched
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops_stitched
+    }
+    set after_multiplexed [expr {![string match SDFH* [[$inst getMaster] getName]]}]
     set root [clock_root [[$inst findITerm CLK] getNet]]
     if {[llength $previous]} {
       lassign $previous last_root last_x last_y
@@ -354,14 +403,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr stitched $flops
 }
 set scan_cells 0
+set multiplexers 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_cells
+  } elseif {[scan_multiplexer $inst]} {
+    incr multiplexers
   }
 }
 check chain_count [expr {[llength $sizes] == $chains && [llength $problems] == 0}] \
   "[llength $sizes] of $chains chains traced [lrange $problems 0 3]"
-check chain_cover [expr {$stitched == $scan_cells}] "$stitched of $scan_cells scan flops on the chains"
+check chain_cover [expr {$scan_flops_stitched == $scan_cells && $multiplexed_stitched == $multiplexers}] \
+  "$scan_flops_stitched of $scan_cells scan flops and $multiplexed_stitched of $multiplexers flops behind a scan multiplexer on the chains, [expr {$stitched - $scan_flops_stitched - $multiplexed_stitched}] stages shifting behind them"
 if {[llength $sizes]} {
   set spread [expr {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes]}]
   check chain_balance [expr {$spread <= 1}] "[tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] flops a chain"

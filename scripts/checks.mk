@@ -101,12 +101,13 @@ $(eval $(call check_fault,slvt,slvt,kva_top,$(BUILD)/kva_top/6_dplace.odb))
 $(eval $(call check_fault,hold,hold,kva_slice,$(CHECK_FINAL_kva_slice)))
 $(eval $(call check_fault,skew,skew,kva_slice,$(CHECK_FINAL_kva_slice)))
 $(eval $(call check_fault,chains,chains,kva_slice,$(CHECK_FINAL_kva_slice)))
+$(eval $(call check_fault,chains_multiplexer,chains,kva_top,$(BUILD)/kva_top/6_dplace.odb))
 $(eval $(call check_fault,outline_slice,outline,kva_slice,$(CHECK_FINAL_kva_slice)))
 $(eval $(call check_fault,outline_top,outline,kva_top,$(BUILD)/kva_top/6_dplace.odb))
 $(eval $(call check_fault,pins,pins,kva_top,$(BUILD)/kva_top/6_dplace.odb))
 $(eval $(call check_fault,band,band,kva_slice,$(CHECK_FINAL_kva_slice)))
 
-SELFTEST_FAULTS := slvt hold skew chains outline_slice outline_top pins band
+SELFTEST_FAULTS := slvt hold skew chains chains_multiplexer outline_slice outline_top pins band
 
 .PHONY: check-targets-selftest
 check-targets-selftest:
