@@ -43,7 +43,7 @@ ci-early: ci-flow
 	signoff run signoff/kva_top.toml --early $(BUILD)/kva_top/placed.def --out $(CI_OUT)/kva_top_early
 
 ci-checks: ci-flow
-	$(MAKE) xcheck scan-sim check-floorplan-kva_slice check-floorplan-kva_top check-slack-kva_slice \
+	$(MAKE) xcheck scan-sim scan-sim-routed check-floorplan-kva_slice check-floorplan-kva_top check-slack-kva_slice \
 	  check-slack-kva_top check-routed-kva_slice check-routed-kva_top equiv-kva_slice equiv-kva_top \
 	  bist-sim check-targets
 
