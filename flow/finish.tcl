@@ -108,11 +108,19 @@ if {[$block getName] eq "kva_slice"} {
 }
 
 # TIMING OF THE FILLED LAYOUT
-# As after detailed routing, a layout with shorts is reported without timing.
+# Extraction refuses a layout with shorts, and the refusal stays in the report, where the
+# landing gate counts it as a miss. The layout is then extracted again with its faults kept,
+# so that a first pass still has parasitics for its timing, views and flat timing, each marked
+# as read from a layout with faults.
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   set file [open $report a]
   puts $file "extraction refused: $message"
   close $file
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $build/reports/final.spef
+  read_spef $build/reports/final.spef
+  stage_report $report "final, extracted with the layout's faults kept" [hold_buffers $build/reports/hold_buffers.txt]
+  clock_report $report "final, extracted with the layout's faults kept"
 } else {
   write_spef $build/reports/final.spef
   read_spef $build/reports/final.spef

@@ -74,12 +74,17 @@ puts $report [format "die                   %9.3f x %.3f um" $width $height]
 puts $report [format "slice                 %9.3f x %.3f um" $slice_width $slice_height]
 puts $report [format "spine                 %9.3f to %.3f um" $spine_low $spine_high]
 
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
-
-# CHANNELS WITHOUT ROWS
-# The channels between slices of a row keep no rows. With rows there, timing repair put the
-# buffers of the south margin's long nets in the centre channel, and the router followed them
-# through it (812% of its tracks at the first try) instead of crossing the south slices on M7.
+# CHANNEL MOUTHS
+# The spine keeps no cells for 12 um above the mouth of each channel between south slices, and
+# 6 um to either side. The nets between the spine centre and the south margin that run up the
+# centre channel meet the spine's cells there, and on the first pass the router left 1,285 of
+# its 1,485 violations at that mouth, among the repair's buffers, the arrival registers and the
+# west end of slice 6's port strip. The rows stay whole, and after the tap cells are in, each
+# row's stretch over a mouth is blocked between its taps.
+set keep_out 6.0
+set keep_out_mouth 12.0
+set channels 0
+set mouth_boxes {}
 set slice_boxes {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $slice} {
@@ -87,6 +92,37 @@ foreach inst [$block getInsts] {
     lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+foreach west $slice_boxes {
+  foreach east $slice_boxes {
+    lassign $west west_x0 west_y0 west_x1 west_y1
+    lassign $east east_x0 east_y0 east_x1 east_y1
+    if {$west_y0 != $east_y0 || $west_y0 > [[$block getDieArea] yMax] / 2} {
+      continue
+    }
+    set gap [expr {$east_x0 - $west_x1}]
+    if {$gap <= 0 || $gap > 20 * $dbu} {
+      continue
+    }
+    set x_low [expr {$west_x1 - int($keep_out * $dbu)}]
+    set x_high [expr {$east_x0 + int($keep_out * $dbu)}]
+    set mouth [expr {$west_y1 + int($keep_out_mouth * $dbu)}]
+    lappend mouth_boxes [list $x_low $x_high $west_y1 $mouth]
+    puts $report [format "mouth kept free       %9.3f to %.3f um x %.3f to %.3f um" \
+      [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] \
+      [expr {$west_y1 / double($dbu)}] [expr {$mouth / double($dbu)}]]
+    incr channels
+  }
+}
+if {$channels != 3} {
+  error "found $channels channels between south slices, expected 3"
+}
+
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+
+# CHANNELS WITHOUT ROWS
+# The channels between slices of a row keep no rows. With rows there, timing repair put the
+# buffers of the south margin's long nets in the centre channel, and the router followed them
+# through it (812% of its tracks at the first try) instead of crossing the south slices on M7.
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -110,6 +146,47 @@ foreach row [$block getRows] {
 }
 puts $report [format "channel rows removed  %9d" $removed]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# Blockages over the mouths, row by row between the tap cells.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set cell [$inst getBBox]
+    lappend fixed_cells [list [$cell xMin] [$cell yMin] [$cell xMax]]
+  }
+}
+set blockages 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach mouth $mouth_boxes {
+    lassign $mouth x_low x_high y_low y_high
+    if {[$box yMin] < $y_low || [$box yMax] > $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high} {
+      continue
+    }
+    set taken {}
+    foreach cell $fixed_cells {
+      lassign $cell low bottom high
+      if {$bottom == [$box yMin] && $high > $x_low && $low < $x_high} {
+        lappend taken [list $low $high]
+      }
+    }
+    set from [expr {max($x_low, [$box xMin])}]
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span low high
+      if {$low > $from} {
+        odb::dbBlockage_create $block $from [$box yMin] $low [$box yMax]
+        incr blockages
+      }
+      set from [expr {max($from, $high)}]
+    }
+    set to [expr {min($x_high, [$box xMax])}]
+    if {$to > $from} {
+      odb::dbBlockage_create $block $from [$box yMin] $to [$box yMax]
+      incr blockages
+    }
+  }
+}
+puts $report [format "mouth blockages       %9d" $blockages]
 
 # PINS
 # Slots on the south edge are 0.144 um apart on M5. The scan ports of the south slices and of

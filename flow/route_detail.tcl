@@ -19,21 +19,63 @@ set rounds {}
 if {[info exists ::env(FLOW_ROUTER_ROUNDS)]} {
   set rounds [list -droute_end_iter $::env(FLOW_ROUTER_ROUNDS)]
 }
+# A level may let wires slide off the tracks where they crowd. On the top's first pass the
+# router stood at about 1,000 violations from its sixth round on, at the mouth of the channel
+# between slices 5 and 6; routed again with wires off the tracks, it fell to 769 in three rounds.
+if {[info exists ::env(FLOW_ROUTER_SPREAD)] && $::env(FLOW_ROUTER_SPREAD)} {
+  lappend rounds -spread_off_track
+}
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$rounds \
   -output_drc $build/reports/droute_drc.rpt -verbose 1
+proc count_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+set violations [count_violations $build/reports/droute_drc.rpt]
 set file [open $report a]
 puts $file "== detailed route, [expr {[clock seconds] - $start}] s"
+puts $file "router violations after its rounds: $violations"
 close $file
+
+# FURTHER PASSES
+# A level may route its remaining violations again, each pass a fresh start of the router on
+# the routed wires. With its channel mouths kept free the top's first route stood at about
+# 1,000 violations from its sixth round to its twelfth, and a second pass of eight rounds took
+# them to 66.
+if {[info exists ::env(FLOW_ROUTER_PASSES)]} {
+  for {set pass 2} {$pass <= $::env(FLOW_ROUTER_PASSES) && $violations > 0} {incr pass} {
+    set began [clock seconds]
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$rounds \
+      -output_drc $build/reports/droute_drc.rpt -verbose 1
+    set violations [count_violations $build/reports/droute_drc.rpt]
+    set file [open $report a]
+    puts $file "router violations after pass $pass, [expr {[clock seconds] - $began}] s: $violations"
+    close $file
+  }
+}
+
+# MENDING
+# Markers that the rounds leave are mended on the routed wires, and the layout is checked again
+# from scratch, so that the count below is the layout's and not the router's last round.
+if {$violations > 0} {
+  set mended [clock seconds]
+  finish_route
+  file delete $build/reports/droute_drc.rpt
+  detailed_route -check_only -output_drc $build/reports/droute_drc.rpt -verbose 0
+  set violations [count_violations $build/reports/droute_drc.rpt]
+  set file [open $report a]
+  puts $file "router violations after mending, [expr {[clock seconds] - $mended}] s: $violations"
+  close $file
+}
 
 # The database is written before extraction, which drops the router's patches.
 write_db $build/9_droute.odb
 
-set violations 0
-if {[file exists $build/reports/droute_drc.rpt]} {
-  set file [open $build/reports/droute_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
 set file [open $report a]
 puts $file "router violations: $violations"
 close $file
