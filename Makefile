@@ -83,7 +83,7 @@ check-routed-kva_slice check-routed-kva_top: check-routed-%:
 # Both levels through their flows, the sign-off command on the slice and then on the top, then
 # the project's own checks.
 .PHONY: signoff
-signoff: ci-flow
+signoff: ci-flow views-kva_top
 	signoff run signoff/kva_slice.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/kva_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) xcheck scan-sim check-routed-kva_slice check-routed-kva_top check-floorplan-kva_slice \

@@ -17,14 +17,19 @@ foreach vt {RVT LVT SLVT} {
 foreach ram {fakeram_256x64 fakeram_256x128} {
   read_liberty $platform/lib/NLDM/$ram.lib
 }
+# The top's view reads the slices' view of the same corner.
+if {[info exists ::env(SLICE_LIB)]} {
+  read_liberty [string map [list _slow.lib _$view.lib] $::env(SLICE_LIB)]
+}
 
 # VIEW
-# The view is written from the routed and extracted slice with its clock tree, so that its arcs
-# and its clock insertion are those the top balances against. The constraints are the copies
-# without set_driving_cell.
+# The view is written from the routed and extracted level with its clock tree, so that its arcs
+# and its clock insertion are those the level above balances against. The constraints are the
+# copies without set_driving_cell.
 read_db $build/10_final.odb
 set ::clock_tree_built 1
 read_sdc $build/views/constraints/[file tail $::env(FLOW_SDC)]
 set_propagated_clock [all_clocks]
 read_spef $build/reports/final.spef
-write_timing_model -library_name kva_slice_$view -cell_name kva_slice $build/views/kva_slice_$view.lib
+set name [[ord::get_db_block] getName]
+write_timing_model -library_name ${name}_$view -cell_name $name $build/views/${name}_$view.lib
