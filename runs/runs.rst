@@ -218,3 +218,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - n/a
      - n/a
      - ir-1
+   * - top-route-2
+     - 8bc92a3
+     - top
+     - detailed route of the second floorplan, 12 rounds and mending, extracted with faults kept
+     - -280.5
+     - -285,303
+     - -21.2
+     - 1,461
+     - 1,236 (66, then 48, after two further passes)
+     - 10,511
+     - top-route-2
