@@ -315,6 +315,12 @@ Floorplan of the top
 * The clock multiplexer, the root of the tree, stands at the middle of the
   spine. The channels between slices keep no rows, so that no buffer draws a bus
   into them.
+* The spine keeps no cells for 12 um above the mouth of each south channel and
+  6 um to either side. The nets that still run up the centre channel then spread
+  into the spine before they meet its cells. With cells at the mouth the first
+  routed pass left 1,285 of its 1,485 router violations there (runs, top-route-2).
+* The router lets wires slide off the tracks where they crowd, and routes what
+  is left again in up to three further passes on the routed wires.
 * The TAP sits at the west end, beside its pins.
 * Across the middle of the spine run the four heads (780 wires) and the result
   buses of the slices on the far side of the result arbiters (about 800 wires),
