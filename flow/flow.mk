@@ -116,7 +116,10 @@ $(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_cts.odb $(call stamps,$(1),flow/rout
 $(BUILD)/$(1)/9_droute.odb: $(BUILD)/$(1)/8_groute.odb $(call stamps,$(1),flow/route_detail.tcl $(FLOW_ROUTE_SCRIPTS))
 	$$(call flow_run,$(1),route_detail)
 
-$(BUILD)/$(1)/10_final.odb: $(BUILD)/$(1)/9_droute.odb $(call stamps,$(1),flow/finish.tcl $(FLOW_ROUTE_SCRIPTS))
+$(BUILD)/$(1)/9_mended.odb: $(BUILD)/$(1)/9_droute.odb $(call stamps,$(1),flow/route_mend.tcl $(FLOW_KIT))
+	$$(call flow_run,$(1),route_mend)
+
+$(BUILD)/$(1)/10_final.odb: $(BUILD)/$(1)/9_mended.odb $(call stamps,$(1),flow/finish.tcl $(FLOW_ROUTE_SCRIPTS))
 	$$(call flow_run,$(1),finish)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/10_final.odb
@@ -135,7 +138,7 @@ $(BUILD)/$(1)/reports/routed.png: $(BUILD)/$(1)/10_final.odb flow/picture.tcl
 
 .PHONY: cts-$(1) route-$(1) final-$(1)
 cts-$(1): $(BUILD)/$(1)/7_cts.odb
-route-$(1): $(BUILD)/$(1)/9_droute.odb
+route-$(1): $(BUILD)/$(1)/9_mended.odb
 final-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/routed.png
 endef
 

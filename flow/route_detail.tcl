@@ -42,23 +42,6 @@ puts $file "== detailed route, [expr {[clock seconds] - $start}] s"
 puts $file "router violations after its rounds: $violations"
 close $file
 
-# FURTHER PASSES
-# A level may route its remaining violations again, each pass a fresh start of the router on
-# the routed wires. With its channel mouths kept free the top's first route stood at about
-# 1,000 violations from its sixth round to its twelfth, and a second pass of eight rounds took
-# them to 66.
-if {[info exists ::env(FLOW_ROUTER_PASSES)]} {
-  for {set pass 2} {$pass <= $::env(FLOW_ROUTER_PASSES) && $violations > 0} {incr pass} {
-    set began [clock seconds]
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$rounds \
-      -output_drc $build/reports/droute_drc.rpt -verbose 1
-    set violations [count_violations $build/reports/droute_drc.rpt]
-    set file [open $report a]
-    puts $file "router violations after pass $pass, [expr {[clock seconds] - $began}] s: $violations"
-    close $file
-  }
-}
-
 # MENDING
 # Markers that the rounds leave are mended on the routed wires, and the layout is checked again
 # from scratch, so that the count below is the layout's and not the router's last round.
@@ -77,7 +60,7 @@ if {$violations > 0} {
 write_db $build/9_droute.odb
 
 set file [open $report a]
-puts $file "router violations: $violations"
+puts $file "router violations after the first route: $violations"
 close $file
 
 # UNROUTED NETS

@@ -6,6 +6,15 @@ synth = "build/kva_top/synth.v"
 def = "build/kva_top/final.def"
 gds = "build/kva_top/final.gds"
 
+# Outside shift the scan ports keep the core clock's budget of the constraints, so that their
+# hold is timed at the multiplexers of the asynchronous-clear flops, which take the scan input
+# from the chain's first port.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist", "tap"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kva_top_func.sdc"]
