@@ -90,9 +90,11 @@ The landing check, which CI runs, is
     make ci
 
 It runs the function checks of both levels (lock, design, bench, coverage, mutants),
-synthesis, the layout flow at full size at both levels through detailed routing, fill and
-GDS, the early sign-off on each placed layout, then the four-state reset check, the scan
-shift and capture simulation, the floorplan and scan check, the placed slack gate, the routed
+synthesis, the layout flow at full size at both levels through detailed routing (with up to
+four further router passes on the saved route at the top), fill and GDS, the early sign-off
+on each placed layout, then the four-state reset check, the scan shift and capture simulation
+on the placed netlists and the scan shift simulation on the routed ones (with a broken chain
+that must fail), the floorplan and scan check, the placed slack gate, the routed
 gate (an unrouted net, a router violation, a layout that extraction refuses or negative
 routed slack), the equivalence checks of both levels' routed netlists, the memory
 test simulation on the routed netlists and the project's own target checks. A miss fails it
@@ -101,10 +103,14 @@ unless `signoff/pending` lists it. On this machine it took 58 minutes (ci-build-
 `make signoff` builds both levels, runs the sign-off command on the slice and then on the top,
 and then the project's own checks with flat timing. Other targets: `make synth-kva_slice`,
 `make place-kva_slice`, `make final-kva_slice` (and `-kva_top`), `make views-kva_slice`,
-`make sim-slice`, `make sim-top`, `make xcheck`, `make scan-sim`, `make bist-sim`,
-`make check-targets` and `make check-targets-selftest`, `make flat-timing` and
-`make flat-selftest`, `make ir-kva_slice`, `make groute-kva_top`, `make model` (the protocol
-models, outside CI; they need the Debian package `rumur`).
+`make views-kva_top` (the top's LEF, constraints and one Liberty view a corner),
+`make sim-slice`, `make sim-top`, `make xcheck`, `make scan-sim`, `make scan-sim-routed`,
+`make bist-sim`, `make check-targets` and `make check-targets-selftest`, `make flat-timing`
+and `make flat-selftest`, `make activity-kva_slice` and `make activity-kva_top` (switching
+activity of each level's workload on its routed netlist), `make ir-kva_slice` and
+`make ir-kva_top` (static drop of each routed level against its share),
+`make groute-kva_top`, `make model` (the protocol models, outside CI; they need the Debian
+package `rumur`).
 
 The project's own checks cover what the sign-off command does not measure. Each prints its
 figure and limit, and each was seen to fail on a bad input (`make check-targets-selftest`,
