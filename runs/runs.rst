@@ -229,3 +229,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 1,236 (66, then 48, after two further passes)
      - 10,511
      - top-route-2
+   * - ci-build-3
+     - 38d91d0
+     - top
+     - landing check, full flow; stopped at the early sign-off's sdc check
+     - -281.9
+     - -286,668
+     - -21.2
+     - 1,461
+     - 528
+     - 10,511
+     - ci-build-3
+   * - ci-build-4
+     - 4d77005
+     - top
+     - landing check, further router passes in a stage of their own
+     - -281.5
+     - -288,705
+     - -21.2
+     - 1,461
+     - 23
+     - 10,511
+     - ci-build-4

@@ -15,18 +15,19 @@ logic between them, and the band ceded to the top's buses along the spine edge a
 
 ![routed top](runs/img/kva_top_routed.png)
 
-The top's first routed pass (ci-build-2): two rows of four slices along a 50 um spine, the pipe
+The routed top (ci-build-4): two rows of four slices along a 50 um spine, the pipe
 buses crossing the two middle south slices on M7 from their pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. Both levels now go through the flow at full size to GDS.
-The slice routes clean and meets timing in every mode; its whole sign-off run is recorded as
-slice-signoff-3. The top's first pass is routed with 1,485 router violations, so its
-layout has no extracted timing yet, and its clock tree does not close timing. The RTL is
-frozen (below). Figures marked ci-build-2 come from the landing check on a clean checkout of
-commit 73619fa (its later commits change documents, run records and open items, and move the top's equivalence check to its routed netlist, which was run on that build only); the others name
-their run in runs/runs.rst.
+The design is **not signed off**. Both levels go through the flow at full size to GDS in the
+landing check. The slice routes clean and meets timing in every mode. The top now routes with
+23 router violations instead of 1,485, but extraction still refuses a layout with shorts, so
+its timing comes from an extraction that keeps the layout's faults, and it misses setup by
+about 280 ps. The RTL is frozen (below). Figures marked ci-build-4 come from the landing check on a
+clean checkout of commit 4d77005; ci-build-3 is the same flow on 38d91d0 with the
+router's further passes in the first route's session, and the flat timing, the top's views
+and top-signoff-2 ran on its tree. Other runs are named in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -39,42 +40,49 @@ their run in runs/runs.rst.
 | slice cells at synthesis | about 36,000 (estimate) | 31,753 | ci-build-2 |
 | top cells at synthesis, slices apart | about 28,000 (estimate) | 40,663 | ci-build-2 |
 | slice setup slack at placement, SS, ideal clocks | no worse than -43 ps | +46.9 ps | ci-build-2 |
-| top setup slack at placement, SS, ideal clocks | no worse than -43 ps | -20.8 ps (open: negative) | ci-build-2 |
-| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps, hold +11.7 ps, 0 router violations | ci-build-2 |
+| top slack at placement, SS, ideal clocks | no worse than -43 ps | -67.0 ps, a reset recovery check (open) | ci-build-3 |
+| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.7 ps, hold +11.7 ps, 0 router violations | ci-build-3 |
 | slice clock skew | at most 60 ps | 37.8 ps at the registers (SS), 52.8 ps with the SRAM clock pins (SS), 26.7 ps (FF) | ci-build-2 |
-| slice hold buffers | under 7% of cell area | 2.60% | ci-build-2 |
-| SLVT share | at most 28% of cells | slice 13.8%, top 18.1% | ci-build-2 |
+| slice hold buffers | under 7% of cell area | 2.54% | ci-build-3 |
+| SLVT share | at most 28% of cells | slice 13.8%, top 18.1% | ci-build-3 |
 | scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-2 |
-| scan chains, top | 8, within one flop, hops at most 40 um | 1,536 to 1,537 flops, longest hop 152.4 um (open) | ci-build-2 |
+| scan chains, top | 8, within one flop, hops at most 40 um | 1,538 flops each, all 9 multiplexed flops on the chains, longest hop 136.1 um (open) | ci-build-3 |
 | top channels and margins | at most 12 um | channels 11.61 um, margins 11.88 um | ci-build-2 |
-| top first global route, placed | no overflow | 2 tracks (was 44,506) | top-floorplan-1 |
-| top routing | no router violation | 1,485 violations after 12 rounds (open) | ci-build-2 |
-| top hold buffers | under 7% of cell area | 9.03% (open) | ci-build-2 |
-| static IR drop at workload, slice | 0.5% | 0.382% | slice-signoff-3 |
+| top global route | no overflow | 1,461 tracks (was 3,994 after the first clock tree) | ci-build-3 |
+| top routing | no router violation | 23 (open) | ci-build-4 |
+| top routed setup and hold, SS and FF | at least 0 | setup -281.5 ps, hold -21.2 ps at SS and -5.7 ps at FF (open) | ci-build-4 |
+| top hold buffers | under 7% of cell area | 7.24% (open) | ci-build-3 |
+| flat timing across the levels, every mode, SS and FF | at least 0 | setup -281.9 ps, hold -18.8 ps at SS and -6.6 ps at FF (open) | ci-build-3 |
+| clock skew across levels, flat | at most 120 ps | 98.0 ps (SS), 67.4 ps (FF) | ci-build-3 |
+| static IR drop at workload, slice | 0.5% | 0.419% (own analysis, SS), 0.382% (sign-off, typical) | ir-1, slice-signoff-3 |
+| static IR drop at workload, top's own share | 1.9% | 1.978% (own analysis, first pass layout; open) | ir-1 |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-3 |
-| slice sign-off run | SIGNOFF PASS | OPEN: 26 checks passed; gate simulation of the two reset runs open | slice-signoff-3 |
-| top sign-off run | SIGNOFF PASS | no verdict: stopped at 45 minutes; lvs (209 shorts, 1 open) and drc (330 markers) failed, 12 checks passed | top-signoff-1 |
+| slice sign-off run | SIGNOFF PASS | OPEN: 26 checks passed; gate simulation of the reset runs failed then, and passes 24 of 24 since the bench fix (gate simulation alone, not a whole run) | slice-signoff-3 |
+| top sign-off run | SIGNOFF PASS | run on the ci-build-3 layout (528 router violations): gatesim, equiv, bench, coverage, rtl, placement and power pass; lvs fails on 134 shorts and crossings on the scan ports into the slices, the reset pin's direct clears and a synchronizer on a chain; the rest was still running at this commit | top-signoff-2 |
 
-Closed: the benches of both levels pass their twelve runs each with the figures above and
-the review cases C1 to C9 (doc/design_review.rst), coverage and the mutant bars, the
-four-state reset check (`make xcheck`), the scan shift simulation through all 152 chains with
-the capture check that no flop takes an unknown from an SRAM (`make scan-sim`), the memory
-test simulation on the routed netlists of both levels, passing with good memories and
+Closed: the benches of both levels pass their runs with the figures above and the review
+cases C1 to C9 (doc/design_review.rst), coverage and the mutant bars, the four-state reset
+check (`make xcheck`), the scan shift simulation through all 152 chains on the placed
+netlists with the capture check that no flop takes an unknown from an SRAM (`make scan-sim`)
+and on the routed netlists (`make scan-sim-routed`, with a broken chain that must fail), the
+memory test simulation on the routed netlists of both levels, passing with good memories and
 flagging exactly the memory with a stuck bit (`make bist-sim`), equivalence of the routed
-netlists of both levels with the RTL (the top's on the ci-build-2 tree, once the check moved
-to its routed netlist), the early sign-off on both placed layouts,
-the floorplan and scan check, and the project's own target checks of the slice (`make
-check-targets`). The slice's IR drop under the band, its SRAM pin spacing in the GDS, its
-port buffers and its longest scan hop, all open before, now pass.
+netlists of both levels with the RTL, the early sign-off on both placed layouts, the
+floorplan and scan check, the project's own target checks of the slice (`make
+check-targets`), the skew across levels measured flat, and the top's hand-off views (`make
+views-kva_top`). The slice's gate simulation of the reset runs, open before, passes since the
+bench stops judging outputs between test-mode entry and the next reset. The scan
+multiplexers of the top's asynchronous-clear flops are now on the chains.
 
-Open, each with its figure in `signoff/pending`: the slice's routed netlist fails the bench's
-reset runs in gate simulation, which the RTL passes; the top's routing violations and the
-timing behind them (its clock tree spreads by about 490 ps after global route, and the clock
-gates' enables miss by up to 540 ps); the top's hold buffer share; the top's long scan hop,
-since its south margin no longer holds a whole number of chains; the top's placed slack. Not
-done yet: flat timing across the levels on the routed top (`make flat-timing` runs, but needs
-the top's parasitics, which extraction refuses while the top has shorts), the top's IR drop,
-the top's activity from its workload for power, and a whole sign-off run of the top to its verdict (top-signoff-1 was stopped at 45 minutes).
+Open, each with its figure in `signoff/pending`: the top's router violations and its timing
+(the request queues of the outer slices behind the ingress registers at the spine centre,
+the clock gate enables of the arrival and request queues, the result output registers and
+the memory test sequencer's count); its flat timing across the levels; its hold buffer
+share; its long scan hop, since the west port strips hold fewer scan flops than a chain; its
+placed slack; its own IR drop. The top's timing comes from a layout with shorts, so its
+parasitics, views and flat timing are figures of a first pass, not of a clean layout. Not
+done yet: a whole sign-off run of the slice since the bench fix, and the top's sign-off to
+a verdict on a layout without router violations.
 
 ## RTL freeze
 
