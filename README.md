@@ -25,7 +25,7 @@ landing check. The slice routes clean and meets timing in every mode. The top no
 23 router violations instead of 1,485, but extraction still refuses a layout with shorts, so
 its timing comes from an extraction that keeps the layout's faults, and it misses setup by
 about 280 ps. The RTL is frozen (below). Figures marked ci-build-4 come from the landing check on a
-clean checkout of commit 4d77005; ci-build-3 is the same flow on 38d91d0 with the
+clean checkout of commit 4d77005, which passed in 76 minutes (its later commits change only documents, run records and open items); ci-build-3 is the same flow on 38d91d0 with the
 router's further passes in the first route's session, and the flat timing, the top's views
 and top-signoff-2 ran on its tree. Other runs are named in runs/runs.rst.
 
@@ -58,7 +58,7 @@ and top-signoff-2 ran on its tree. Other runs are named in runs/runs.rst.
 | static IR drop at workload, top's own share | 1.9% | 1.978% (own analysis, first pass layout; open) | ir-1 |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-3 |
 | slice sign-off run | SIGNOFF PASS | OPEN: 26 checks passed; gate simulation of the reset runs failed then, and passes 24 of 24 since the bench fix (gate simulation alone, not a whole run) | slice-signoff-3 |
-| top sign-off run | SIGNOFF PASS | run on the ci-build-3 layout (528 router violations): gatesim, equiv, bench, coverage, rtl, placement and power pass; lvs fails on 134 shorts and crossings on the scan ports into the slices, the reset pin's direct clears and a synchronizer on a chain; the rest was still running at this commit | top-signoff-2 |
+| top sign-off run | SIGNOFF PASS | no verdict yet: on the ci-build-3 layout (528 router violations) gatesim, equiv, bench, coverage, mutants, rtl, placement and power pass, lvs fails on 134 shorts and crossings on the scan ports into the slices, the reset pin's direct clears and a synchronizer on a chain; drc, routing, timing, ir and the level checks had not reported after 81 minutes | top-signoff-2 |
 
 Closed: the benches of both levels pass their runs with the figures above and the review
 cases C1 to C9 (doc/design_review.rst), coverage and the mutant bars, the four-state reset
@@ -106,7 +106,7 @@ that must fail), the floorplan and scan check, the placed slack gate, the routed
 gate (an unrouted net, a router violation, a layout that extraction refuses or negative
 routed slack), the equivalence checks of both levels' routed netlists, the memory
 test simulation on the routed netlists and the project's own target checks. A miss fails it
-unless `signoff/pending` lists it. On this machine it took 58 minutes (ci-build-2).
+unless `signoff/pending` lists it. On this machine it took 76 minutes (ci-build-4).
 
 `make signoff` builds both levels, runs the sign-off command on the slice and then on the top,
 and then the project's own checks with flat timing. Other targets: `make synth-kva_slice`,
