@@ -251,3 +251,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 23
      - 10,511
      - ci-build-4
+   * - top-signoff-2
+     - 38d91d0
+     - top
+     - sign-off, no verdict after 81 minutes
+     - not reported
+     - not reported
+     - not reported
+     - n/a
+     - lvs 134 shorts; crossings failed
+     - 10,511
+     - top-signoff-2
