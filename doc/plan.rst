@@ -15,21 +15,136 @@ the interface specification. This document covers how the design meets it.
 Data flow
 ---------
 
-* Each pipe's request enters an input register with a skid buffer in the south
-  margin beside its pins.
-* At the spine centre the ingress register decodes the opcode, looks up the job
-  table and selects the slice from the select hash. Configuration requests go
-  to the configuration unit, which owns the job table, the top counters and the
-  slice configuration bus.
-* The request crossbar gives each slice a 4:1 round-robin arbiter and a
-  two-entry queue at its port. The queue passes a request straight through
-  when it is empty.
+* Each pipe's request enters an input register with a skid entry in the south
+  margin beside its pins, and then an arrival register in a strip along the
+  spine's south side, 150 um straight above the pins.
+* At the spine centre the ingress decodes the opcode, looks up the job table and
+  selects the slice from the select hash, and keeps two decoded requests for
+  each pipe. Configuration requests go to the configuration unit, which owns
+  the job table, the top counters and the slice configuration bus. A pipe's
+  ingress decodes nothing behind a configuration request until the unit has
+  finished it, so later requests see the table and seed that it leaves.
+* The request crossbar gives each slice a 4:1 round-robin arbiter at the centre,
+  beside the four ingress heads. A granted head leaves through its pipe's send
+  register to a queue of three entries in the slice's port strip, under the
+  slice's request pins.
 * The slice pipeline handles one operation a cycle in order and writes its
   result into a 16-entry result FIFO.
-* The result crossbar gives each pipe a 9:1 round-robin arbiter over the eight
-  slices and the top's own result queue (REJECTED and configuration answers).
-  Its output register stands in the south margin beside the pins, so the
-  crossing over the south row is a register-to-register path.
+* Each slice's result crosses the spine into a capture queue of three entries
+  at the centre. The result crossbar gives each pipe a 9:1 round-robin arbiter
+  over the eight capture queues and the top's own replies (REJECTED and
+  configuration answers), and a send register to the pipe's output queue of
+  four entries in the south margin beside the result pins.
+
+Crossings of the top
+--------------------
+
+The centre, the port strips and the south margin lie up to 350 um apart, which
+is about 150 ps of buffered wire at the slow corner. The first routed top
+missed setup by up to 282 ps on paths that made such a trip twice in one
+cycle, with arbitration or a clock gate at the far end (runs, ci-build-4). We
+therefore keep to these rules.
+
+* Handshake, arbitration and clock gate logic reads only registers within
+  150 um of it. The units that arbitrate together (the four ingress heads, the
+  eight request arbiters, the eight capture queues and the four result arbiters)
+  share one box of at most 300 um at the middle of the spine.
+* A longer crossing starts at a register and ends at a register. The only logic
+  allowed on it is a multiplexer at the receiving end, whose select also comes
+  from registers.
+* Flow control across a long crossing is by credits. The sender counts the
+  receiver's free entries, and the receiver returns a registered pop, or, where
+  the receiver's consumer has a registered ready of its own, that ready. The
+  queue at the receiver has as many entries as the round trip has cycles, so
+  one transfer a cycle never waits for a credit.
+* A clock gate's enable comes from registers beside the gate. Each receiving
+  queue therefore takes the crossing into a landing register without an
+  enable and writes its entries from there. A queue whose handshake reaches
+  another box uses enable multiplexers instead of clock gates.
+* Every status that the centre combines from a slice or the south margin
+  (``idle``, ``empty``, ``bist_done``, the fail flags, ``pipe_ready`` and the
+  south and arrival valids) is registered at the centre first. Every control
+  that the centre sends to a slice (the configuration bus and ``quiesce``) is
+  registered again in the slice's port strip. The waits that read them count
+  the extra cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - length
+     - flow control
+     - round trip
+     - entries at the receiver
+   * - south input register to arrival register
+     - 150 um
+     - registered ready
+     - 2 cycles
+     - 2
+   * - arrival register to ingress
+     - up to 150 um
+     - registered ready
+     - 2 cycles
+     - 2
+   * - pipe send register to port strip
+     - up to 350 um
+     - credits from the slice's registered ``req_ready``
+     - 3 cycles
+     - 3
+   * - slice result port to capture queue
+     - up to 350 um
+     - credits from a registered pop, counted in the strip
+     - 3 cycles
+     - 3
+   * - result send register to output queue
+     - about 300 um
+     - credits from a registered pop, counted at the centre
+     - 4 cycles
+     - 4
+
+The round trips are counted from the cycle in which a credit is spent to the
+first cycle in which it can be spent again.
+
+* Port strip. The arbiter grants in cycle g and the pipe's send register and the
+  grant register cross in g+1 into the strip's landing register. The slice can
+  take the request in g+2, read through the landing register. Its ``req_ready``
+  is a register in the slice, so it crosses back in g+2 and lands at the
+  centre. In g+3 the centre counts the pop in its copy of the strip's queue and
+  can grant again. The centre's copy follows the strip's queue exactly, since
+  both count the same grants and the same ``req_ready``.
+* Capture queue. The strip raises ``res_ready`` from its credit count, and the
+  result crosses in the cycle t of the transfer into the centre's landing
+  register. An arbiter can take it in t+1, and the registered pop crosses back
+  in t+2 into the strip's credit register, a shift register whose shift is the
+  only logic at the receiving end. ``res_ready`` is high again in t+3.
+* Output queue. The arbiter grants in u and the send register crosses in u+1.
+  ``res_valid`` is high in u+2, when ``res_ready`` can take the result. The
+  registered pop crosses back in u+3 and the arbiter can grant again in u+4.
+
+Draining and reset follow from the centre's copies.
+
+* A slice is settled when the centre's copy of its strip queue is empty, no
+  grant is on its way and three cycles have passed since the centre saw the
+  slice take the last request. The slice's ``idle`` is valid three cycles after
+  it takes a request, and the centre sees both the pop and ``idle`` one cycle
+  late, so the landed ``idle`` then covers every request sent.
+* ``quiesce`` reaches a slice one cycle later than before and its ``idle``
+  comes back one cycle later, so a seed write waits five cycles after raising
+  ``quiesce`` instead of three before it reads ``idle``.
+* The memory test sequencer's drained condition reads the registered copies of
+  ``pipe_ready`` and the south and arrival valids, the ingress entries, the
+  grants on their way and the copies of the strip queues. Its waits of 8 quiet
+  cycles start one cycle later, which only lengthens them.
+* Every unit of the top takes its synchronous reset from a register of its own
+  one cycle behind the reset synchronizer, so both ends of every crossing clear
+  their queues, landing registers and credit counts in the same cycle.
+  Requests and results in flight when ``rst_n`` falls are dropped, as in the
+  first design, and the pipes open again only after the start-up wait.
+
+With these depths one pipe and one slice each pass one transfer a cycle when
+nothing downstream stalls, so the hot slice is limited by the slice itself
+(0.85 a cycle or more) and not by the crossbar. A queue one entry short would
+pass at most two transfers in three cycles or three in four.
 
 Slice pipeline
 --------------
@@ -304,14 +419,21 @@ Floorplan of the top
   (387 um), pipe by pipe. Their input and output registers stand in the south
   margin beside them, and the buses cross those two slices straight up on M7.
 * Each pipe's arrival register stands in a strip along the spine's south side,
-  above that pipe's pins. Ingress decode, the job table, the configuration unit,
-  the request arbiters, result capture and the result arbiters share the centre
-  box, which spans the two middle slices between the arrival strips and the
-  north port strips.
-* Each slice's request port (its crossbar multiplexer and two-entry queue) and
-  its copy of the memory test start stand in a strip at the spine edge under the
-  slice's request pins. Only the four pipes' heads then run along the spine, not
-  the eight ports' outputs as well.
+  above that pipe's pins. The ingress, the job table, the configuration unit,
+  the request and result arbiters, the pipes' send registers, the capture queues
+  and the memory test sequencer share the centre box, at most 300 um wide at the
+  middle of the spine, so that every arbitration stays within 150 um of the
+  registers it reads. The box is taller than the first design's by the height of
+  the capture queues.
+* Each slice's port strip stands at the spine edge under the slice's request
+  pins and reaches the first result pins (``res_valid`` and ``res_ready``). It
+  holds the landing register and three-entry queue of the slice's requests, the
+  credit count that drives ``res_ready``, the registered copies of the
+  configuration bus and ``quiesce``, and the slice's copy of the memory test
+  start. Only the four pipes' send registers and the grant bits then run along
+  the spine to the strips.
+* Each pipe's output queue and its landing register stand in the south margin
+  beside the pipe's result pins.
 * The clock multiplexer, the root of the tree, stands at the middle of the
   spine. The channels between slices keep no rows, so that no buffer draws a bus
   into them.
@@ -322,9 +444,9 @@ Floorplan of the top
 * The router lets wires slide off the tracks where they crowd, and routes what
   is left again in up to three further passes on the routed wires.
 * The TAP sits at the west end, beside its pins.
-* Across the middle of the spine run the four heads (780 wires) and the result
-  buses of the slices on the far side of the result arbiters (about 800 wires),
-  2,300 wires with configuration and memory test. On M4 and M6 the 50 um spine
+* Across the middle of the spine run the four send registers (780 wires) and
+  the result buses of the slices on the far side of the centre (about 800
+  wires), 2,300 wires with configuration and memory test. On M4 and M6 the 50 um spine
   has 50 / 0.048 + 50 / 0.064 = 1,040 + 780 tracks, and each ceded band about
   650 more on M6. A 35 um spine overflowed 41,012 tracks at the first global
   route, all of it horizontal around the centre.
@@ -369,7 +491,7 @@ Timing budgets
    * - accumulate loop
      - one cycle, 826 ps: register, multiplexer, 32-bit saturating add, register
    * - top to slice and slice to top
-     - register to register on both sides, up to about 420 um (centre to the far slice's pins). The partition budgets follow from trial placement
+     - register to register, up to about 350 um between the centre and the far slice's port strip, with only the receiving multiplexer. The slice's ports are driven from registers in its port strip, so the slice's 340 ps port budget covers a few um of wire and the strip queue's output multiplexer
 
 Cells use RVT flops and clock buffers, LVT logic and SLVT only where repair
 needs it (at most 28% of cells). Hold buffers stay under 7% of cell area.
@@ -377,17 +499,39 @@ needs it (at most 28% of cells). Hold buffers stay under 7% of cell area.
 Latency
 -------
 
-The uncontended latency is 14 cycles, six at the top and eight in the slice:
+The uncontended latency is 16 cycles, eight at the top and eight in the slice.
+Cycle 1 is the one in which the pipe's handshake completes.
 
-* the south input register, the centre arrival register and the ingress
-  register (3)
-* the crossbar port queue (1)
-* the slice from S0 to its result register (8)
-* the centre result capture and the south output register (2)
+.. list-table::
+   :header-rows: 1
 
-The centre arrival register was added after the first synthesis, which put the
-slice-select hash behind about 165 um of wire from the south margin. The limit
-is 16 and neither the accumulate loop nor the latency may be pipelined away.
+   * - cycle
+     - where the request or result is at the end of the cycle
+   * - 1
+     - south input register
+   * - 2
+     - arrival register, 150 um above the pins
+   * - 3
+     - ingress entry, decoded and hashed
+   * - 4
+     - pipe send register, after the request arbiter's grant
+   * - 5
+     - landing register of the slice's port strip
+   * - 6 to 13
+     - the slice, from S0 to its result register
+   * - 14
+     - landing register of the capture queue at the centre
+   * - 15
+     - pipe's result send register, after the result arbiter's grant
+   * - 16
+     - landing register of the output queue, which drives ``res_valid``
+
+The arrival register was added after the first synthesis, which put the
+slice-select hash behind about 165 um of wire from the south margin. The send
+registers and landing registers of the long crossings add one cycle on each
+side of the slice to the first design's 14. The limit is 16, so any further
+stage must come out of the top's own cycles, and neither the accumulate loop
+nor the latency may be pipelined away.
 
 Cell budget
 -----------
