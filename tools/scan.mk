@@ -25,6 +25,14 @@ SCAN_ROUTED_CHAINS_kva_top ?= $(SCAN_CHAINS_kva_top)
 SCAN_BREAK_CHAIN ?= 5
 SCAN_BREAK_FLOP ?= 100
 
+# The unknown run feeds the data input of one flop from a read data bit of bank 0's key SRAM in
+# another copy, as the slice was wired before the SRAM wrappers' scan bypass. The SRAM is not
+# enabled in scan mode, so its output stays unknown, and the capture check must fail on that flop
+# alone while every chain still shifts.
+SCAN_UNKNOWN_CHAIN ?= 9
+SCAN_UNKNOWN_FLOP ?= 300
+SCAN_UNKNOWN_RAM ?= u_banks.g_bank[0].u_key.u_ram
+
 SCAN_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -58,6 +66,7 @@ SCAN_FILES_kva_top := $(call scan_files,kva_top,$(SCAN_NETLIST_kva_slice) $(SCAN
 SCAN_ROUTED_FILES_kva_slice := $(call scan_files,kva_slice,$(SCAN_ROUTED_kva_slice))
 SCAN_ROUTED_FILES_kva_top := $(call scan_files,kva_top,$(SCAN_ROUTED_kva_slice) $(SCAN_ROUTED_kva_top))
 SCAN_BROKEN_FILES := $(call scan_files,kva_slice,$(SCAN_DIR)/broken/kva_slice.v)
+SCAN_UNKNOWN_FILES := $(call scan_files,kva_slice,$(SCAN_DIR)/unknown/kva_slice.v)
 
 # 1 slice chain list, 2 top chain list
 scan_args_kva_slice = +chains=$(1)
@@ -97,11 +106,16 @@ scan-sim: $(filter-out $(SCAN_CELLS),$(SCAN_FILES_kva_slice) $(SCAN_FILES_kva_to
 	$(call scan_report,kva_top,placed); \
 	exit $$failed
 
-# The broken run must fail, on the broken chain and on no other, so that the routed runs are
-# known to be able to fail.
+# 1 chain, 2 place on it, 3 chain list. The name of the flop as the chain list writes it.
+scan_listed_flop = awk -v chain=$(1) -v place=$(2) \
+  '/^chain / {count = 0; on = ($$2 == chain); next} on && $$1 !~ /^scan_lockup_/ && ++count == place {print $$1; exit}' $(3)
+
+# Both routed runs go through the shift and the captures. The broken run must fail on the broken
+# chain and on no other, and the unknown run on the capture of its flop alone, so that the shift
+# and the capture check on the routed netlists are known to be able to fail.
 scan-sim-routed: $(filter-out $(SCAN_CELLS),$(SCAN_ROUTED_FILES_kva_slice) $(SCAN_ROUTED_FILES_kva_top)) \
                  $(SCAN_ROUTED_CHAINS_kva_slice) $(SCAN_ROUTED_CHAINS_kva_top)
-	@mkdir -p $(SCAN_DIR)/broken; \
+	@mkdir -p $(SCAN_DIR)/broken $(SCAN_DIR)/unknown; \
 	failed=0; \
 	$(call scan_run,kva_slice,routed,$(SCAN_ROUTED_FILES_kva_slice),$(call scan_args_kva_slice,$(SCAN_ROUTED_CHAINS_kva_slice))); \
 	$(call scan_report,kva_slice,routed); \
@@ -121,5 +135,24 @@ scan-sim-routed: $(filter-out $(SCAN_CELLS),$(SCAN_ROUTED_FILES_kva_slice) $(SCA
 	  failed=1; \
 	  echo "  scan input of $$flop tied low: $$wrong chains failed, where only scan_in[$(SCAN_BREAK_CHAIN)] must"; \
 	  echo "full log: $(SCAN_DIR)/kva_slice_broken.log"; \
+	fi; \
+	listed=$$($(call scan_listed_flop,$(SCAN_UNKNOWN_CHAIN),$(SCAN_UNKNOWN_FLOP),$(SCAN_ROUTED_CHAINS_kva_slice))); \
+	flop=$$(printf '%s' "$$listed" | tr -d '\\'); \
+	ram=$$(awk -v cell='\$(SCAN_UNKNOWN_RAM) ' 'index($$0, cell) && match($$0, /\.rd_out\(\{[^,]*/) {print substr($$0, RSTART + 9, RLENGTH - 9); exit}' \
+	  $(SCAN_ROUTED_kva_slice)); \
+	[ -n "$$listed" ] && [ -n "$$ram" ] && \
+	awk -v cell="\\$$flop " -v net="$$ram" 'index($$0, cell) {found = 1} found && sub(/\.D\([^)]*\)/, ".D(" net ")") {found = 0; fed++} {print} \
+	  END {exit fed != 1}' $(SCAN_ROUTED_kva_slice) > $(SCAN_DIR)/unknown/kva_slice.v \
+	  || { echo "kva_slice unknown: no data input of $$flop or no read data of $(SCAN_UNKNOWN_RAM) in $(SCAN_ROUTED_kva_slice)"; exit 1; }; \
+	$(call scan_run,kva_slice,unknown,$(SCAN_UNKNOWN_FILES),$(call scan_args_kva_slice,$(SCAN_ROUTED_CHAINS_kva_slice))); \
+	named=$$(grep -c 'captured an unknown: ' $(SCAN_DIR)/kva_slice_unknown.log); \
+	ours=$$(grep -c -F "captured an unknown: $$listed" $(SCAN_DIR)/kva_slice_unknown.log); \
+	wrong=$$(grep -c -E '^ERROR.*chain scan_in\[' $(SCAN_DIR)/kva_slice_unknown.log); \
+	if [ $$verdict = FAIL ] && [ "$$ours" -ge 1 ] && [ "$$ours" = "$$named" ] && [ "$$wrong" = 0 ]; then \
+	  echo "  data input of $$flop fed by $(SCAN_UNKNOWN_RAM) read data $$ram: its capture alone is unknown, as it must be"; \
+	else \
+	  failed=1; \
+	  echo "  data input of $$flop fed by $(SCAN_UNKNOWN_RAM) read data $$ram: $$ours of $$named unknown captures name it, $$wrong chains failed the shift, where it alone must fail"; \
+	  echo "full log: $(SCAN_DIR)/kva_slice_unknown.log"; \
 	fi; \
 	exit $$failed
