@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/analysis.mk
 include tools/scan.mk
+include tools/tap.mk
 include tools/bist.mk
 include tb/tb.mk
 include tools/activity.mk
@@ -43,9 +44,9 @@ ci-early: ci-flow
 	signoff run signoff/kva_top.toml --early $(BUILD)/kva_top/placed.def --out $(CI_OUT)/kva_top_early
 
 ci-checks: ci-flow
-	$(MAKE) xcheck scan-sim scan-sim-routed check-floorplan-kva_slice check-floorplan-kva_top check-slack-kva_slice \
-	  check-slack-kva_top check-routed-kva_slice check-routed-kva_top equiv-kva_slice equiv-kva_top \
-	  bist-sim check-targets
+	$(MAKE) xcheck scan-sim scan-sim-routed tap-sim-routed check-floorplan-kva_slice check-floorplan-kva_top \
+	  check-slack-kva_slice check-slack-kva_top check-routed-kva_slice check-routed-kva_top equiv-kva_slice \
+	  equiv-kva_top bist-sim check-targets
 
 # PLACED SLACK
 # Negative setup slack at placement fails unless signoff/pending lists it under the level's
@@ -86,5 +87,5 @@ check-routed-kva_slice check-routed-kva_top: check-routed-%:
 signoff: ci-flow views-kva_top
 	signoff run signoff/kva_slice.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/kva_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) xcheck scan-sim check-routed-kva_slice check-routed-kva_top check-floorplan-kva_slice \
-	  check-floorplan-kva_top bist-sim check-targets flat-timing
+	$(MAKE) xcheck scan-sim scan-sim-routed tap-sim-routed check-routed-kva_slice check-routed-kva_top \
+	  check-floorplan-kva_slice check-floorplan-kva_top bist-sim check-targets flat-timing
