@@ -157,7 +157,7 @@ written.
      - With chip enable low in scan capture, the SRAM outputs are unknown and reach 384 flops a slice, and the wrappers' functional inputs and way multiplexers are neither observed nor controlled by scan or MBIST
      - medium
      - Each SRAM wrapper has a bypass register a quarter of its word wide. In ``test_mode`` it captures the SRAM's inputs after the memory test multiplexer (the write data folded together with address, write enable and chip enable) and replaces the read data, repeated across the word. Chip enable stays low and the memory test path is unchanged. The SRAM output paths keep their margin in the slice's synthesis (+485 ps to the data registers, +245 ps to the engine's fail flags, from +500 and +249)
-     - scan simulation (``make scan-sim``): every chain loaded with 0, 1 and random states, one capture with the SRAM outputs unknown, and no flop may capture an unknown. The slice bench's and the top bench's memory test runs for the kept memory test path
+     - scan simulation on the placed and the routed netlists (``make scan-sim``, ``make scan-sim-routed``): every chain loaded with 0, 1 and random states, one capture with the SRAM outputs unknown, and no flop may capture an unknown. A routed slice with one flop fed from an SRAM output must fail on that flop. The slice bench's and the top bench's memory test runs for the kept memory test path
    * - C7
      - A transfer at the first edge after ``rst_n`` falls is a race between the untimed reset and the edge
      - low

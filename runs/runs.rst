@@ -262,3 +262,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - lvs 134 shorts; crossings failed
      - 10,511
      - top-signoff-2
+   * - prodtest-1
+     - 4d77005
+     - both
+     - scan shift, capture and TAP simulation of the routed netlists of ci-build-4, all passing, and each negative run failing as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - prodtest-1

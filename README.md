@@ -62,9 +62,11 @@ and top-signoff-2 ran on its tree. Other runs are named in runs/runs.rst.
 
 Closed: the benches of both levels pass their runs with the figures above and the review
 cases C1 to C9 (doc/design_review.rst), coverage and the mutant bars, the four-state reset
-check (`make xcheck`), the scan shift simulation through all 152 chains on the placed
-netlists with the capture check that no flop takes an unknown from an SRAM (`make scan-sim`)
-and on the routed netlists (`make scan-sim-routed`, with a broken chain that must fail), the
+check (`make xcheck`), the scan shift simulation through all 152 chains with the capture check
+that no flop takes an unknown from an SRAM, on the placed netlists (`make scan-sim`) and on the
+routed netlists (`make scan-sim-routed`, with a broken chain and a flop fed by an SRAM output,
+each of which must fail), the TAP simulation of the routed top through every instruction and
+test mode (`make tap-sim-routed`, with a wrong instruction code that must fail), the
 memory test simulation on the routed netlists of both levels, passing with good memories and
 flagging exactly the memory with a stuck bit (`make bist-sim`), equivalence of the routed
 netlists of both levels with the RTL, the early sign-off on both placed layouts, the
@@ -101,8 +103,9 @@ It runs the function checks of both levels (lock, design, bench, coverage, mutan
 synthesis, the layout flow at full size at both levels through detailed routing (with up to
 four further router passes on the saved route at the top), fill and GDS, the early sign-off
 on each placed layout, then the four-state reset check, the scan shift and capture simulation
-on the placed netlists and the scan shift simulation on the routed ones (with a broken chain
-that must fail), the floorplan and scan check, the placed slack gate, the routed
+on the placed and the routed netlists (with a broken chain and an unknown capture that must
+fail), the TAP simulation of the routed top (with a wrong instruction code that must fail), the
+floorplan and scan check, the placed slack gate, the routed
 gate (an unrouted net, a router violation, a layout that extraction refuses or negative
 routed slack), the equivalence checks of both levels' routed netlists, the memory
 test simulation on the routed netlists and the project's own target checks. A miss fails it
@@ -113,7 +116,7 @@ and then the project's own checks with flat timing. Other targets: `make synth-k
 `make place-kva_slice`, `make final-kva_slice` (and `-kva_top`), `make views-kva_slice`,
 `make views-kva_top` (the top's LEF, constraints and one Liberty view a corner),
 `make sim-slice`, `make sim-top`, `make xcheck`, `make scan-sim`, `make scan-sim-routed`,
-`make bist-sim`, `make check-targets` and `make check-targets-selftest`, `make flat-timing`
+`make tap-sim-routed`, `make bist-sim`, `make check-targets` and `make check-targets-selftest`, `make flat-timing`
 and `make flat-selftest`, `make activity-kva_slice` and `make activity-kva_top` (switching
 activity of each level's workload on its routed netlist), `make ir-kva_slice` and
 `make ir-kva_top` (static drop of each routed level against its share),
@@ -122,7 +125,8 @@ package `rumur`).
 
 The project's own checks cover what the sign-off command does not measure. Each prints its
 figure and limit, and each was seen to fail on a bad input (`make check-targets-selftest`,
-`make flat-selftest`, a broken chain for the scan simulation, a swapped fail wire for the
+`make flat-selftest`, a broken chain and a flop fed by an SRAM output for the scan
+simulation, a wrong instruction code for the TAP simulation, a swapped fail wire for the
 memory test simulation).
 
 | check | what it measures |
@@ -138,7 +142,10 @@ memory test simulation).
 
 The TAP is not on the scan chains. Its MODE register drives `test_mode`, so a scanned MODE bit
 would take chain data on the first shift edge and switch the clocks back in mid-shift. It stays
-on `tck` and is tested through its own IDCODE and BYPASS access.
+on `tck` and is tested through its own access: `make tap-sim-routed` takes the routed top
+through every instruction code, the length of every register, each MODE value and the entry and
+exit of the memory test and of scan mode, with the reset that must follow scan
+(runs/prodtest-1.rst).
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS`
 is signed off. The tools that synthesize, lay out, simulate and check equivalence are named,
