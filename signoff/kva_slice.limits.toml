@@ -28,3 +28,8 @@ macro_mw.fakeram_256x128 = 6.0
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 850
+
+# Outline at RTL freeze: 190.134 x 135.810 um, 63% routed utilization at 1.40:1
+[[goal]]
+figure = "die_area_um2"
+max = 25830
