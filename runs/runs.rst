@@ -273,3 +273,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - n/a
      - n/a
      - prodtest-1
+   * - slice-signoff-4
+     - 7a28efc (build of 4d77005)
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +40.3
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 7,012
+     - slice-signoff-4
