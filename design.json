@@ -26,8 +26,11 @@
     "rtl/kva_tap.sv",
     "rtl/kva_mbist_seq.sv",
     "rtl/kva_top_queue.sv",
+    "rtl/kva_top_receiver.sv",
+    "rtl/kva_top_credit.sv",
     "rtl/kva_top_arbiter.sv",
     "rtl/kva_top_ingress.sv",
+    "rtl/kva_top_request_arbiter.sv",
     "rtl/kva_top_request_port.sv",
     "rtl/kva_top_result_port.sv",
     "rtl/kva_top_config.sv",

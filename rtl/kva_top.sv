@@ -67,7 +67,7 @@ module kva_top
   logic [PIPES-1:0]              south_ready;
   logic [REQUEST_BITS-1:0]       south_request [PIPES];
 
-  // centre arrival registers
+  // arrival registers
   logic [PIPES-1:0]              arrival_valid;
   logic [PIPES-1:0]              arrival_ready;
   logic [REQUEST_BITS-1:0]       arrival_request [PIPES];
@@ -90,9 +90,16 @@ module kva_top
   logic [PIPES-1:0]              ingress_settled;
   logic [PIPES-1:0]              ingress_empty;
 
+  // pipe send registers
+  logic [PIPES*KEY_BITS-1:0]     send_key;
+  logic [PIPES*JOB_BITS-1:0]     send_job;
+  logic [PIPES*VALUE_BITS-1:0]   send_lanes;
+  logic [PIPES*COUNT_BITS-1:0]   send_fanin;
+
   // request crossbar
   logic [PIPES-1:0]              slice_request [SLICES];
   logic [PIPES-1:0]              slice_grant [SLICES];
+  logic [PIPES-1:0]              slice_grant_q [SLICES];
   logic [SLICES-1:0]             port_empty;
   logic [SLICES-1:0]             port_settled;
   logic [SLICES-1:0]             req_valid;
@@ -103,8 +110,10 @@ module kva_top
   logic [COUNT_BITS-1:0]         req_fanin [SLICES];
   logic [1:0]                    req_pipe [SLICES];
 
-  // slice results and their capture registers
+  // slice results and their capture queues
   logic [SLICES-1:0]             capture_reset_q;
+  logic [SLICES-1:0]             credit_reset_q;
+  logic [SLICES-1:0]             capture_pop;
   logic [SLICES-1:0]             slice_res_valid;
   logic [SLICES-1:0]             slice_res_ready;
   logic [STATUS_BITS-1:0]        slice_res_status [SLICES];
@@ -129,6 +138,10 @@ module kva_top
   logic [PIPES-1:0]              answer_passed;
   logic [PIPES-1:0]              reject_ready;
   logic [PIPES-1:0]              rejected;
+  logic [PIPES-1:0]              output_reset_q;
+  logic [PIPES-1:0]              output_pop;
+  logic [PIPES-1:0]              result_send_valid;
+  logic [STATUS_BITS+COUNT_BITS+KEY_BITS+JOB_BITS+VALUE_BITS-1:0] result_send [PIPES];
 
   // configuration unit
   logic [PIPES-1:0]              config_take;
@@ -152,11 +165,20 @@ module kva_top
   logic [16*JOB_BITS-1:0]        job_tag;
   logic [16*COUNT_BITS-1:0]      job_fanin;
 
-  // slice status
+  // slice status, and its registers at the centre
   logic [SLICES-1:0]             slice_idle;
   logic [SLICES-1:0]             slice_empty;
   logic [SLICES-1:0]             slice_bist_done;
   logic [SLICES*8-1:0]           slice_bist_fail;
+  logic [SLICES-1:0]             slice_idle_q;
+  logic [SLICES-1:0]             slice_empty_q;
+  logic [SLICES-1:0]             slice_bist_done_q;
+  logic [SLICES*8-1:0]           slice_bist_fail_q;
+
+  // south status registers at the centre
+  logic [PIPES-1:0]              pipe_ready_q;
+  logic [PIPES-1:0]              south_valid_q;
+  logic [PIPES-1:0]              arrival_valid_q;
 
   // CLOCK
   kva_clock_mux u_clock_mux (
@@ -205,7 +227,7 @@ module kva_top
       if (startup_q != '1) begin
         startup_q <= startup_q + 4'd1;
       end
-      if ((startup_q == '1) && (&slice_idle)) begin
+      if ((startup_q == '1) && (&slice_idle_q)) begin
         open_q <= 1'b1;
       end
     end
@@ -237,11 +259,11 @@ module kva_top
     .hold(sequencer_hold),
     .quiesce(sequencer_quiesce),
     .drained(drained),
-    .slice_idle(slice_idle & port_settled),
+    .slice_idle(slice_idle_q & port_settled),
     .bist_en(sequencer_bist_en),
     .bist_start(bist_start),
-    .slice_done(slice_bist_done),
-    .slice_fail(slice_bist_fail),
+    .slice_done(slice_bist_done_q),
+    .slice_fail(slice_bist_fail_q),
     .done(mbist_done),
     .fail(mbist_fail),
     .active()
@@ -253,13 +275,22 @@ module kva_top
   );
 
   // Every request accepted before the hold is answered before the memories go to the test, so
-  // the south registers drain too and no pipe may still be ready.
-  assign drained = !(|pipe_ready) && !(|south_valid) && !(|arrival_valid) && (&ingress_empty) && (&port_empty) && config_idle;
+  // the south registers drain too and no pipe may still be ready. The south and arrival flags
+  // are read from registers at the centre. Each lags its stage by one cycle, which the next
+  // stage's own flag covers.
+  always_ff @(posedge core_clk) begin
+    pipe_ready_q <= pipe_ready;
+    south_valid_q <= south_valid;
+    arrival_valid_q <= arrival_valid;
+  end
+
+  assign drained = !(|pipe_ready_q) && !(|south_valid_q) && !(|arrival_valid_q) && (&ingress_empty) && (&port_empty) && config_idle;
 
   // PIPE INGRESS
-  // Without contention a result leaves 14 cycles after its request is accepted. Six of them are
-  // the top's: south input register, centre arrival register, ingress register, crossbar port
-  // queue, centre result capture and south output register. The slice takes the rest.
+  // Without contention a result leaves 16 cycles after its request is accepted. Eight of them are
+  // the top's: south input register, arrival register, ingress entry, pipe send register, port
+  // strip landing, capture queue landing, result send register and output queue landing. The
+  // slice takes the rest.
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
 
     // pipe reset
@@ -290,10 +321,10 @@ module kva_top
       .out_data(south_request[p])
     );
 
-    // centre arrival register
-    // The request crosses from the south margin to the spine centre between two registers with
-    // nothing but the queue's own multiplexer at this end, and this queue's ready goes back from
-    // a register too, so the crossing carries no decode or handshake logic.
+    // arrival register
+    // The request crosses 150 um from the south margin to the arrival strip between two
+    // registers, and this queue's ready goes back from a register too, so the crossing carries
+    // no decode or handshake logic.
     kva_top_queue #(
       .WIDTH(REQUEST_BITS)
     ) u_arrival (
@@ -310,13 +341,12 @@ module kva_top
       .out_data(arrival_request[p])
     );
 
-    // centre ingress register
+    // centre ingress entries
     assign ingress_hold[p] = config_ingress_hold || config_pipe_busy[p];
 
     kva_top_ingress u_ingress (
       .clk(core_clk),
       .rst_n(pipe_reset_q[p]),
-      .scan_en(scan_en),
       .in_valid(arrival_valid[p]),
       .in_ready(arrival_ready[p]),
       .in_op(arrival_request[p][REQUEST_BITS-1 -: 2]),
@@ -354,6 +384,16 @@ module kva_top
       end
     end
 
+    // send register
+    // Loads the head every cycle, so that a grant needs no clock gate. A port strip takes it
+    // in the cycle after the grant, selected by that slice's grant register.
+    always_ff @(posedge core_clk) begin
+      send_key[KEY_BITS*p +: KEY_BITS] <= head_key[KEY_BITS*p +: KEY_BITS];
+      send_job[JOB_BITS*p +: JOB_BITS] <= head_job[JOB_BITS*p +: JOB_BITS];
+      send_lanes[VALUE_BITS*p +: VALUE_BITS] <= head_lanes[VALUE_BITS*p +: VALUE_BITS];
+      send_fanin[COUNT_BITS*p +: COUNT_BITS] <= head_fanin[COUNT_BITS*p +: COUNT_BITS];
+    end
+
   end
 
   // REQUEST CROSSBAR
@@ -365,19 +405,28 @@ module kva_top
       end
     end
 
+    kva_top_request_arbiter u_arbiter (
+      .clk(core_clk),
+      .rst_n(reset_n),
+      .request(slice_request[s]),
+      .hold(config_slice_hold[s]),
+      .slice_ready(req_ready[s]),
+      .grant(slice_grant[s]),
+      .grant_q(slice_grant_q[s]),
+      .empty(port_empty[s]),
+      .settled(port_settled[s])
+    );
+
     kva_top_request_port u_port (
       .clk(core_clk),
       .rst_n(reset_n),
+      .port_rst_n(port_clear_n),
       .scan_en(scan_en),
-      .request(slice_request[s]),
-      .hold(config_slice_hold[s]),
-      .pipe_key(head_key),
-      .pipe_job(head_job),
-      .pipe_lanes(head_lanes),
-      .pipe_fanin(head_fanin),
-      .grant(slice_grant[s]),
-      .empty(port_empty[s]),
-      .settled(port_settled[s]),
+      .grant(slice_grant_q[s]),
+      .pipe_key(send_key),
+      .pipe_job(send_job),
+      .pipe_lanes(send_lanes),
+      .pipe_fanin(send_fanin),
       .req_valid(req_valid[s]),
       .req_ready(req_ready[s]),
       .req_key(req_key[s]),
@@ -414,8 +463,8 @@ module kva_top
     .ingress_hold(config_ingress_hold),
     .pipe_busy(config_pipe_busy),
     .slice_settled(port_settled),
-    .slice_idle(slice_idle),
-    .slice_empty(slice_empty),
+    .slice_idle(slice_idle_q),
+    .slice_empty(slice_empty_q),
     .ingress_settled(ingress_settled),
     .idle(config_idle),
     .accepted(accepted),
@@ -429,15 +478,53 @@ module kva_top
   // SLICES
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
 
-    logic bist_start_q;
+    logic                  bist_start_q;
+    logic                  quiesce_q;
+    logic                  cfg_valid_q;
+    logic                  cfg_write_q;
+    logic [7:0]            cfg_addr_q;
+    logic [31:0]           cfg_wdata_q;
+    logic [1:0]            cfg_pipe_q;
+    logic [CAPTURE_BITS-1:0] slice_result;
 
-    // memory test start
-    // The flow places this register beside the slice's pins, so the wire from the sequencer
-    // ends at a register and the slice's engine starts from a short path. The sequencer's
-    // waits count the extra cycle.
+    // PORT STRIP REGISTERS
+    // The flow places these beside the slice's pins, so every control from the centre ends at a
+    // register and the slice's inputs start from short paths. The sequencer's and the
+    // configuration unit's waits count the extra cycle.
     always_ff @(posedge core_clk) begin
       bist_start_q <= bist_start;
+      quiesce_q <= sequencer_quiesce || config_quiesce[s];
     end
+
+    always_ff @(posedge core_clk) begin
+      if (!slice_reset_n_q[s]) begin
+        cfg_valid_q <= 1'b0;
+      end else begin
+        cfg_valid_q <= cfg_valid[s];
+      end
+      cfg_write_q <= cfg_write;
+      cfg_addr_q <= cfg_addr;
+      cfg_wdata_q <= cfg_wdata;
+      cfg_pipe_q <= cfg_pipe;
+    end
+
+    // RESULT CREDITS
+    // res_ready comes from the credit count beside the slice's result pins. A result crosses to
+    // its capture queue at the centre in the cycle of its handshake, and the queue's registered
+    // pop comes back here.
+    always_ff @(posedge core_clk) begin
+      credit_reset_q[s] <= reset_n;
+    end
+
+    kva_top_credit #(
+      .DEPTH(3)
+    ) u_result_credit (
+      .clk(core_clk),
+      .rst_n(credit_reset_q[s]),
+      .take(slice_res_valid[s] && slice_res_ready[s]),
+      .give(capture_pop[s]),
+      .available(slice_res_ready[s])
+    );
 
     kva_slice u_slice (
       .clk(core_clk),
@@ -457,13 +544,13 @@ module kva_top
       .res_job(slice_res_job[s]),
       .res_lanes(slice_res_lanes[s]),
       .res_pipe(slice_res_pipe[s]),
-      .cfg_valid(cfg_valid[s]),
-      .cfg_write(cfg_write),
-      .cfg_addr(cfg_addr),
-      .cfg_wdata(cfg_wdata),
-      .cfg_pipe(cfg_pipe),
+      .cfg_valid(cfg_valid_q),
+      .cfg_write(cfg_write_q),
+      .cfg_addr(cfg_addr_q),
+      .cfg_wdata(cfg_wdata_q),
+      .cfg_pipe(cfg_pipe_q),
       .slice_id(3'(s)),
-      .quiesce(sequencer_quiesce || config_quiesce[s]),
+      .quiesce(quiesce_q),
       .idle(slice_idle[s]),
       .empty(slice_empty[s]),
       .bist_en(bist_en),
@@ -476,30 +563,41 @@ module kva_top
       .test_mode(test_mode)
     );
 
-    // result capture register
+    // STATUS REGISTERS AT THE CENTRE
+    always_ff @(posedge core_clk) begin
+      slice_idle_q[s] <= slice_idle[s];
+      slice_empty_q[s] <= slice_empty[s];
+      slice_bist_done_q[s] <= slice_bist_done[s];
+      slice_bist_fail_q[8*s +: 8] <= slice_bist_fail[8*s +: 8];
+    end
+
+    // CAPTURE QUEUE
     always_ff @(posedge core_clk) begin
       capture_reset_q[s] <= reset_n;
     end
 
-    kva_top_queue #(
-      .WIDTH(CAPTURE_BITS)
+    assign slice_result = {slice_res_status[s],
+                           slice_res_count[s],
+                           slice_res_key[s],
+                           slice_res_job[s],
+                           slice_res_lanes[s],
+                           slice_res_pipe[s]};
+
+    kva_top_receiver #(
+      .WIDTH(CAPTURE_BITS),
+      .DEPTH(3)
     ) u_capture (
       .clk(core_clk),
       .rst_n(capture_reset_q[s]),
-      .port_rst_n(1'b1),
+      .port_rst_n(port_clear_n),
       .scan_en(scan_en),
-      .enable(1'b1),
-      .in_valid(slice_res_valid[s]),
-      .in_ready(slice_res_ready[s]),
-      .in_data({slice_res_status[s],
-                slice_res_count[s],
-                slice_res_key[s],
-                slice_res_job[s],
-                slice_res_lanes[s],
-                slice_res_pipe[s]}),
+      .in_valid(slice_res_valid[s] && slice_res_ready[s]),
+      .in_data(slice_result),
       .out_valid(capture_valid[s]),
       .out_ready(capture_ready[s]),
-      .out_data(capture[s])
+      .out_data(capture[s]),
+      .pop_q(capture_pop[s]),
+      .empty()
     );
 
     assign {capture_status[STATUS_BITS*s +: STATUS_BITS],
@@ -530,11 +628,11 @@ module kva_top
       end
     end
 
-    kva_top_result_port u_port (
+    kva_top_result_port #(
+      .OUTPUT_ENTRIES(4)
+    ) u_port (
       .clk(core_clk),
       .rst_n(reset_n),
-      .port_rst_n(port_clear_n),
-      .scan_en(scan_en),
       .request(result_request[p]),
       .slice_status(capture_status),
       .slice_count(capture_count),
@@ -554,13 +652,38 @@ module kva_top
       .answer_key(answer_key),
       .answer_data(answer_data),
       .rejected(rejected[p]),
-      .res_valid(res_valid[p]),
-      .res_ready(res_ready[p]),
-      .res_status(res_status[STATUS_BITS*p +: STATUS_BITS]),
-      .res_count(res_count[COUNT_BITS*p +: COUNT_BITS]),
-      .res_key(res_key[KEY_BITS*p +: KEY_BITS]),
-      .res_job(res_job[JOB_BITS*p +: JOB_BITS]),
-      .res_lanes(res_lanes[VALUE_BITS*p +: VALUE_BITS])
+      .output_pop(output_pop[p]),
+      .send_valid(result_send_valid[p]),
+      .send_data(result_send[p])
+    );
+
+    // OUTPUT QUEUE
+    // Beside the pipe's result pins. res_valid is cleared at once by the reset pin, before the
+    // local reset acts, so that no result is offered while the port's logic is in reset.
+    always_ff @(posedge core_clk) begin
+      output_reset_q[p] <= reset_n;
+    end
+
+    kva_top_receiver #(
+      .WIDTH(STATUS_BITS + COUNT_BITS + KEY_BITS + JOB_BITS + VALUE_BITS),
+      .DEPTH(4),
+      .VALID_CLEAR(1'b1)
+    ) u_output (
+      .clk(core_clk),
+      .rst_n(output_reset_q[p]),
+      .port_rst_n(port_clear_n),
+      .scan_en(scan_en),
+      .in_valid(result_send_valid[p]),
+      .in_data(result_send[p]),
+      .out_valid(res_valid[p]),
+      .out_ready(res_ready[p]),
+      .out_data({res_status[STATUS_BITS*p +: STATUS_BITS],
+                 res_count[COUNT_BITS*p +: COUNT_BITS],
+                 res_key[KEY_BITS*p +: KEY_BITS],
+                 res_job[JOB_BITS*p +: JOB_BITS],
+                 res_lanes[VALUE_BITS*p +: VALUE_BITS]}),
+      .pop_q(output_pop[p]),
+      .empty()
     );
 
   end

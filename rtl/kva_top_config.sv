@@ -50,7 +50,7 @@ module kva_top_config
 );
 
   localparam int JOBS = 16;
-  localparam logic [1:0] DRAIN_CYCLES = 2'd3;  // the slices' idle is valid this long after quiesce
+  localparam logic [2:0] DRAIN_CYCLES = 3'd5;  // the slices' idle is valid at the centre this long after quiesce
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -67,7 +67,7 @@ module kva_top_config
   logic [3:0]            target_q;
   logic [7:0]            offset_q;
   logic [31:0]           data_q;
-  logic [1:0]            drain_timer_q;
+  logic [2:0]            drain_timer_q;
   logic [STATUS_BITS-1:0] status_q;
   logic [31:0]           answer_data_q;
   logic [SLICES-1:0]     cfg_valid_q;
@@ -162,7 +162,7 @@ module kva_top_config
     end else if (state_q != STATE_DRAIN) begin
       drain_timer_q <= '0;
     end else if (drain_timer_q != DRAIN_CYCLES) begin
-      drain_timer_q <= drain_timer_q + 2'd1;
+      drain_timer_q <= drain_timer_q + 3'd1;
     end
   end
 

@@ -1,10 +1,9 @@
-// Centre ingress of one pipe: opcode decode, job look-up and slice select.
+// Centre ingress of one pipe: opcode decode, job look-up, slice select and two decoded entries.
 module kva_top_ingress
   import kva_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,         // synchronous
-  input  logic                  scan_en,
 
   // from the centre arrival register
   input  logic                  in_valid,
@@ -58,12 +57,20 @@ module kva_top_ingress
   logic [JOB_BITS-1:0]   job;
   logic [VALUE_BITS-1:0] lanes;
   logic [ENTRY_BITS-1:0] entry;
-  logic                  take;
-  logic                  load;
-  logic                  head_valid_q;
+  logic [ENTRY_BITS-1:0] entry_q [2];
+  logic [1:0]            count_q;
+  logic [1:0]            count_next;
+  logic                  write_q;
+  logic                  read_q;
+  logic                  config_q;        // a configuration packet is held
+  logic                  config_next;
+  logic                  config_taken;
+  logic                  ready_q;
+  logic                  push;
+  logic                  pop;
+  logic                  head_valid;
   logic [ENTRY_BITS-1:0] head_q;
   logic [1:0]            head_kind;
-  logic                  head_clk;
 
   // OPCODE AND TARGET
   assign is_update = in_op == OP_UPDATE;
@@ -107,41 +114,62 @@ module kva_top_ingress
   assign lanes = (is_update || (is_config && target_known)) ? in_lanes : '0;
   assign entry = {kind, in_op == OP_CONFIG_WRITE, slice, fanin, key, job, lanes};
 
-  // INGRESS REGISTER
-  // A request behind a configuration packet waits until that packet is done, so that it is
-  // decoded with the job table and seed the packet leaves.
-  assign take = !hold && !(head_valid_q && head_kind == KIND_CONFIG);
-  assign in_ready = (!head_valid_q || head_ready) && take;
-  assign load = in_valid && in_ready;
+  // INGRESS ENTRIES
+  // Two decoded requests a pipe, written through enable multiplexers since the push comes from
+  // the arrival register in its own strip, and read by pointer, so that a grant moves only the
+  // pointer. Ready is a register, low whenever the entries may be full after this cycle.
+  // A request behind a configuration packet is not decoded until that packet is done, so that
+  // it sees the job table and seed that the packet leaves. The packet is always the youngest
+  // entry, and ready stays low from its push until the configuration unit reports the pipe
+  // free again.
+  assign push = in_valid && ready_q;
+  assign pop = head_valid && head_ready;
+  assign count_next = count_q + 2'(push) - 2'(pop);
+  assign config_next = (config_q && !(pop && (count_q == 2'd1))) || (push && (kind == KIND_CONFIG));
+  assign config_taken = pop && (head_kind == KIND_CONFIG);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid_q <= 1'b0;
+      count_q <= '0;
+      write_q <= 1'b0;
+      read_q <= 1'b0;
+      config_q <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      head_valid_q <= load || (head_valid_q && !head_ready);
+      count_q <= count_next;
+      if (push) begin
+        write_q <= !write_q;
+      end
+      if (pop) begin
+        read_q <= !read_q;
+      end
+      config_q <= config_next;
+      ready_q <= (count_next != 2'd2) && !config_next && !config_taken && !hold;
     end
   end
 
-  kva_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(load),
-    .scan_en(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_q <= entry;
+  always_ff @(posedge clk) begin
+    if (push && !write_q) begin
+      entry_q[0] <= entry;
+    end
+    if (push && write_q) begin
+      entry_q[1] <= entry;
+    end
   end
+
+  assign in_ready = ready_q;
+  assign head_valid = count_q != '0;
+  assign head_q = read_q ? entry_q[1] : entry_q[0];
 
   // HEAD
   assign {head_kind, head_write, head_slice, head_fanin, head_key, head_job, head_lanes} = head_q;
-  assign head_update = head_valid_q && head_kind == KIND_UPDATE;
-  assign head_config = head_valid_q && head_kind == KIND_CONFIG;
-  assign head_reject = head_valid_q && head_kind == KIND_REJECT;
+  assign head_update = head_valid && head_kind == KIND_UPDATE;
+  assign head_config = head_valid && head_kind == KIND_CONFIG;
+  assign head_reject = head_valid && head_kind == KIND_REJECT;
 
   // STATUS
-  assign accepted = load;
-  assign settled = !head_valid_q || head_kind == KIND_CONFIG;
-  assign empty = !head_valid_q;
+  assign accepted = push;
+  assign settled = (count_q == '0) || ((count_q == 2'd1) && config_q);
+  assign empty = count_q == '0;
 
 endmodule

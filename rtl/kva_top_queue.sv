@@ -1,4 +1,4 @@
-// Two-entry queue whose ready, valid and head data come straight from registers.
+// Two-entry skid queue whose ready, valid and head data come straight from registers.
 module kva_top_queue #(
   parameter int WIDTH = 8,
   parameter bit READY_CLEAR = 1'b0,  // in_ready also cleared by port_rst_n
@@ -28,8 +28,6 @@ module kva_top_queue #(
   logic             tail_valid_next;
   logic             head_load;
   logic             tail_load;
-  logic             head_clk;
-  logic             tail_clk;
 
   // HANDSHAKES
   // A push needs ready, and ready is only high with the tail empty.
@@ -131,27 +129,19 @@ module kva_top_queue #(
   end
 
   // ENTRIES
-  // Each entry sits behind its own clock gate in place of an enable multiplexer on every bit.
-  kva_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_load),
-    .scan_en(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  kva_clock_gate u_tail_gate (
-    .clk(clk),
-    .enable(tail_load),
-    .scan_en(scan_en),
-    .gated_clk(tail_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_q <= tail_valid_q ? tail_q : in_data;
+  // The handshakes on both sides come from registers in other strips, so the entries load
+  // through enable multiplexers rather than clock gates, whose enables must come from
+  // registers beside them.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_q <= tail_valid_q ? tail_q : in_data;
+    end
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_q <= in_data;
+  always_ff @(posedge clk) begin
+    if (tail_load) begin
+      tail_q <= in_data;
+    end
   end
 
   // OUTPUTS

@@ -1,23 +1,20 @@
-// Request crossbar port of one slice: pipe arbiter and port queue.
+// Port strip of one slice: landing of the granted request and the slice's request queue.
 module kva_top_request_port
   import kva_pkg::*;
-(
+#(
+  parameter int DEPTH = 3
+) (
   input  logic                          clk,
   input  logic                          rst_n,         // from the reset synchronizer
+  input  logic                          port_rst_n,    // asynchronous clear from the pin
   input  logic                          scan_en,
 
-  // pipe heads
-  input  logic [PIPES-1:0]              request,       // pipes whose head update is for this slice
-  input  logic                          hold,          // grant nothing
+  // send registers of the pipes and this slice's grant register at the centre
+  input  logic [PIPES-1:0]              grant,
   input  logic [PIPES*KEY_BITS-1:0]     pipe_key,
   input  logic [PIPES*JOB_BITS-1:0]     pipe_job,
   input  logic [PIPES*VALUE_BITS-1:0]   pipe_lanes,
   input  logic [PIPES*COUNT_BITS-1:0]   pipe_fanin,
-  output logic [PIPES-1:0]              grant,
-
-  // status
-  output logic                          empty,
-  output logic                          settled,       // empty, and no request sent for three cycles
 
   // slice request port
   output logic                          req_valid,
@@ -30,12 +27,9 @@ module kva_top_request_port
 );
 
   localparam int ENTRY_BITS = KEY_BITS + JOB_BITS + VALUE_BITS + COUNT_BITS + 2;
-  localparam logic [1:0] QUIET_CYCLES = 2'd3;  // the slice's idle is valid this long after a request
 
-  logic                  queue_in_ready;
   logic [ENTRY_BITS-1:0] chosen;
   logic [ENTRY_BITS-1:0] head;
-  logic [1:0]            quiet_q;
   logic                  reset_q;
 
   // LOCAL RESET
@@ -43,19 +37,8 @@ module kva_top_request_port
     reset_q <= rst_n;
   end
 
-  // ARBITER
-  kva_top_arbiter #(
-    .WIDTH(PIPES)
-  ) u_arbiter (
-    .clk(clk),
-    .rst_n(reset_q),
-    .request(request),
-    .enable(queue_in_ready && !hold),
-    .winner(),
-    .grant(grant)
-  );
-
   // CROSSBAR MULTIPLEXER
+  // The grant register selects one pipe's send register at this end of the crossing.
   always_comb begin
     chosen = '0;
     for (int p = 0; p < PIPES; p++) begin
@@ -70,36 +53,23 @@ module kva_top_request_port
   end
 
   // PORT QUEUE
-  kva_top_queue #(
-    .WIDTH(ENTRY_BITS)
+  kva_top_receiver #(
+    .WIDTH(ENTRY_BITS),
+    .DEPTH(DEPTH)
   ) u_queue (
     .clk(clk),
     .rst_n(reset_q),
-    .port_rst_n(1'b1),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
-    .enable(1'b1),
     .in_valid(|grant),
-    .in_ready(queue_in_ready),
     .in_data(chosen),
     .out_valid(req_valid),
     .out_ready(req_ready),
-    .out_data(head)
+    .out_data(head),
+    .pop_q(),
+    .empty()
   );
 
   assign {req_key, req_job, req_lanes, req_fanin, req_pipe} = head;
-
-  // QUIET COUNT
-  always_ff @(posedge clk) begin
-    if (!reset_q) begin
-      quiet_q <= '0;
-    end else if (req_valid && req_ready) begin
-      quiet_q <= '0;
-    end else if (quiet_q != QUIET_CYCLES) begin
-      quiet_q <= quiet_q + 2'd1;
-    end
-  end
-
-  assign empty = !req_valid;
-  assign settled = empty && (quiet_q == QUIET_CYCLES);
 
 endmodule

@@ -1,11 +1,11 @@
-// Result crossbar port of one pipe: arbiter over slices and top results, and the south output register.
+// Result crossbar port of one pipe: arbiter over the capture queues and top results, and the send register.
 module kva_top_result_port
   import kva_pkg::*;
-(
+#(
+  parameter int OUTPUT_ENTRIES = 4
+) (
   input  logic                           clk,
   input  logic                           rst_n,         // from the reset synchronizer
-  input  logic                           port_rst_n,    // asynchronous, for res_valid
-  input  logic                           scan_en,
 
   // slice result heads
   input  logic [SLICES-1:0]              request,       // slices whose head result is for this pipe
@@ -34,14 +34,10 @@ module kva_top_result_port
   // status
   output logic                           rejected,      // a REJECTED result made by the top went out
 
-  // result stream
-  output logic                           res_valid,
-  input  logic                           res_ready,
-  output logic [STATUS_BITS-1:0]         res_status,
-  output logic [COUNT_BITS-1:0]          res_count,
-  output logic [KEY_BITS-1:0]            res_key,
-  output logic [JOB_BITS-1:0]            res_job,
-  output logic [VALUE_BITS-1:0]          res_lanes
+  // send register to the output queue in the south margin
+  input  logic                           output_pop,    // registered pop of the output queue
+  output logic                           send_valid,
+  output logic [STATUS_BITS+COUNT_BITS+KEY_BITS+JOB_BITS+VALUE_BITS-1:0] send_data
 );
 
   localparam int REPLY_BITS = STATUS_BITS + KEY_BITS + JOB_BITS + VALUE_BITS;
@@ -51,9 +47,8 @@ module kva_top_result_port
   logic [REPLY_BITS-1:0]  reply;
   logic [SLICES:0]        winner;
   logic [SLICES:0]        grant_all;
-  logic                   output_ready;
+  logic                   credit;
   logic [RESULT_BITS-1:0] chosen;
-  logic [RESULT_BITS-1:0] result;
   logic [SLICES-1:0]      slice_answer;
   logic                   reset_q;
 
@@ -79,7 +74,7 @@ module kva_top_result_port
     .clk(clk),
     .rst_n(reset_q),
     .request({reply_valid, request}),
-    .enable(output_ready),
+    .enable(credit),
     .winner(winner),
     .grant(grant_all)
   );
@@ -87,9 +82,6 @@ module kva_top_result_port
   assign grant = grant_all[SLICES-1:0];
 
   // CROSSBAR MULTIPLEXER
-  // The output register lies across the south slices from here. Its data and valid are chosen
-  // without its ready, which comes back over the same distance, so that no path makes the round
-  // trip. The register pushes only with ready high, exactly when the arbiter grants.
   always_comb begin
     chosen = '0;
     for (int s = 0; s < SLICES; s++) begin
@@ -117,26 +109,31 @@ module kva_top_result_port
 
   assign answer_passed = |(grant & slice_answer);
 
-  // SOUTH OUTPUT REGISTER
-  // res_valid is cleared at once by the reset pin, before the local reset acts, so that no
-  // result is offered while the port's logic is in reset.
-  kva_top_queue #(
-    .WIDTH(RESULT_BITS),
-    .VALID_CLEAR(1'b1)
-  ) u_output (
+  // OUTPUT CREDITS
+  // The output queue lies across the south slices from here. The arbiter grants only with a
+  // free entry there, counted here from the queue's registered pops.
+  kva_top_credit #(
+    .DEPTH(OUTPUT_ENTRIES)
+  ) u_credit (
     .clk(clk),
     .rst_n(reset_q),
-    .port_rst_n(port_rst_n),
-    .scan_en(scan_en),
-    .enable(1'b1),
-    .in_valid(reply_valid || (|request)),
-    .in_ready(output_ready),
-    .in_data(chosen),
-    .out_valid(res_valid),
-    .out_ready(res_ready),
-    .out_data(result)
+    .take(|grant_all),
+    .give(output_pop),
+    .available(credit)
   );
 
-  assign {res_status, res_count, res_key, res_job, res_lanes} = result;
+  // SEND REGISTER
+  // Loads every cycle, so that no clock gate waits on the arbitration.
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      send_valid <= 1'b0;
+    end else begin
+      send_valid <= |grant_all;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    send_data <= chosen;
+  end
 
 endmodule
