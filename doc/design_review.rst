@@ -173,3 +173,49 @@ written.
      - low
      - The interface specification states that a write keeps bits 4:0, that its answer carries the value held and that bits 31:5 set do not make it REJECTED, as the slice does
      - slice bench ``+test=config``: KICK_LIMIT written with 0x3F, 0xFFFFFFE1, 0x80000010 and 32, each answer and read-back against bits 4:0, and 32 acting as 0
+
+Review of the re-pipelined top
+------------------------------
+
+The top's crossings were re-pipelined after the first routed top missed setup
+by up to 282 ps on round trips across the spine (plan, Crossings of the top). A
+reviewer who had no part in the change worked cases through the revised plan
+against the requirements alone, before the RTL, and reported five faults
+(T1 to T5). Per-pipe order of plain updates, memory test entry with requests in
+flight, ``rst_n`` in mid-transfer, the hot slice at full rate and a long stall
+of one pipe's ``res_ready`` were worked through without a fault, apart from
+those below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - Counting nine slice stages from S0 to S8 after the strip's landing register, ``res_valid`` rises 17 cycles after the handshake, one over the limit
+     - high
+     - None needed in the design. The slice's eight cycles run from its input queue, written in the cycle that the strip offers the request, to its result register, as in the first design's 14. The plan's latency table now names the register that ends each cycle
+     - top bench ``+test=latency``: every pipe to every slice, a miss and a hit, at most 16 cycles (16 measured)
+   * - T2
+     - A slice seed write follows an update to the same slice that is still in the strip's queue behind a slice that holds ``req_ready`` low. If ``quiesce`` stopped the slice taking requests, ``idle`` would rise with the update still in the top, the seed would change under it, and waiting for the strip as well would never end
+     - high
+     - ``quiesce`` stops only the stash drain, never the slice's ``req_ready``. A slice seed write first masks the slice in its request arbiter at the centre, then raises ``quiesce`` and waits until the centre's copy of the strip queue is empty, no grant is on its way, the slice has been seen to take the last request three cycles before, and the landed ``idle`` is high. The plan now says so
+     - not yet covered: a top bench case with updates to the slice in its strip queue and on their way is still to be written
+   * - T3
+     - A SELECT_SEED write from one pipe while another pipe's ingress holds an update already hashed with the old seed. If only the writing pipe stopped decoding, the next update of the same key on the other pipe would be hashed with the new seed, overtake the first in another slice and store the key twice
+     - high
+     - A SELECT_SEED write stops decoding on all four pipes and is decided only when every ingress entry is a configuration request or empty, every slice is settled and every ``idle`` is high. Entries hashed with the old seed therefore reach their slices before the seed changes. The plan now says so, as the interface specification did
+     - not yet covered: a top bench case with updates to one key waiting in another pipe's ingress is still to be written
+   * - T4
+     - The top's cell budget of 28,000 cannot hold about 22,600 storage flops of the new stages and their multiplexers
+     - medium
+     - The plan's cell budget takes the measured size of the re-pipelined top at synthesis as its planned size and names the units above the estimate. The top's limit on synthesized cells is one and a half times the locked planned size of 56,000
+     - synthesis of the top, counted by the sign-off's size check
+   * - T5
+     - The plan names one arrival register while its crossing table needs two entries, and one entry behind a registered ready passes one request in two cycles
+     - low
+     - The plan now names the arrival register and its skid entry, as the RTL has them
+     - top bench ``+test=workload`` and ``+test=hot_slice`` (one request a cycle per pipe)

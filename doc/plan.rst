@@ -16,8 +16,8 @@ Data flow
 ---------
 
 * Each pipe's request enters an input register with a skid entry in the south
-  margin beside its pins, and then an arrival register in a strip along the
-  spine's south side, 150 um straight above the pins.
+  margin beside its pins, and then an arrival register with a skid entry in a
+  strip along the spine's south side, 150 um straight above the pins.
 * At the spine centre the ingress decodes the opcode, looks up the job table and
   selects the slice from the select hash, and keeps two decoded requests for
   each pipe. Configuration requests go to the configuration unit, which owns
@@ -128,9 +128,18 @@ Draining and reset follow from the centre's copies.
   slice take the last request. The slice's ``idle`` is valid three cycles after
   it takes a request, and the centre sees both the pop and ``idle`` one cycle
   late, so the landed ``idle`` then covers every request sent.
-* ``quiesce`` reaches a slice one cycle later than before and its ``idle``
-  comes back one cycle later, so a seed write waits five cycles after raising
-  ``quiesce`` instead of three before it reads ``idle``.
+* ``quiesce`` stops only the slice's stash drain, and never its ``req_ready``.
+  A slice seed write first masks the slice in its request arbiter, so that
+  nothing new is granted to it, then raises ``quiesce`` and waits until the
+  slice is settled and its landed ``idle`` is high. Requests already in the
+  strip or on their way are taken by the slice and counted before the seed
+  changes. ``quiesce`` reaches a slice one cycle later than before and its
+  ``idle`` comes back one cycle later, so the write waits five cycles after
+  raising ``quiesce`` instead of three before it reads ``idle``.
+* A SELECT_SEED write stops decoding on all four pipes. It is decided only when
+  every ingress entry is a configuration request or empty, every slice is
+  settled and every landed ``idle`` is high, so every request hashed with the
+  old seed has reached its slice before the seed changes.
 * The memory test sequencer's drained condition reads the registered copies of
   ``pipe_ready`` and the south and arrival valids, the ingress entries, the
   grants on their way and the copies of the strip queues. Its waits of 8 quiet
@@ -510,7 +519,7 @@ Cycle 1 is the one in which the pipe's handshake completes.
    * - 1
      - south input register
    * - 2
-     - arrival register, 150 um above the pins
+     - arrival register or its skid entry, 150 um above the pins
    * - 3
      - ingress entry, decoded and hashed
    * - 4
@@ -518,7 +527,7 @@ Cycle 1 is the one in which the pipe's handshake completes.
    * - 5
      - landing register of the slice's port strip
    * - 6 to 13
-     - the slice, from S0 to its result register
+     - the slice, from its input queue (S0), written in the cycle the strip offers the request, to its result register
    * - 14
      - landing register of the capture queue at the centre
    * - 15
