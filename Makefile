@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/handoff.mk
 include flow/analysis.mk
 include tools/scan.mk
 include tools/tap.mk
