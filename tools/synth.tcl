@@ -42,7 +42,14 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # so the estimated tree depth must not shift the ports.
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/stages
+# The top's decode and hash paths cross from the arrival strips and lose about 80 ps to wire and
+# repair at placement, which synthesis does not see, so it aims with a 10% derate there.
+if {$top eq "kva_top"} {
+  set_layout_estimate -figures {derate 0.1}
+  synthesize -stages $out/stages -effort high
+} else {
+  synthesize -stages $out/stages
+}
 
 # REPORTS
 report_results > $out/synth_results.txt
