@@ -13,12 +13,15 @@ set dbu [$block getDbUnitsPerMicron]
 # OUTLINE
 # Two rows of four slices along a central spine, with channels between slices and margins at
 # the die edge of at most 12 um once the slices stand on their grids. The spine carries the
-# request buses and the memory test wires.
+# request buses and the memory test wires, and its centre box holds the capture queues of all
+# eight slices beside the result arbiters, about 6,000 um2 of cells after scan. At half density
+# in a box 300 um wide that box needs about 40 um of the spine's height, and the port strips and
+# arrival strips take about 21 um more.
 set slice [$db findMaster kva_slice]
 set slice_width [expr {[$slice getWidth] / double($dbu)}]
 set slice_height [expr {[$slice getHeight] / double($dbu)}]
 set channel 12.0
-set spine 50.0
+set spine 66.0
 set margin 1.08
 set grid 0.432
 proc grid_up {value pitch} {
@@ -307,12 +310,12 @@ puts $report [format "pins                  %9d, pipe and result pins over %.1f 
 # between the slices' pins and the centre, too far from any other scan flop to chain.
 set units [dict create]
 for {set s 0} {$s < 8} {incr s} {
-  dict set units port$s "^(g_request\\\[$s\\\]\\.u_port\\.(?!u_arbiter\\.)|g_slice\\\[$s\\\]\\.bist_start)"
+  dict set units port$s "^(g_request\\\[$s\\\]\\.u_port\\.|g_slice\\\[$s\\\]\\.(bist_start|quiesce_q|cfg_|u_result_credit\\.)|credit_reset_q\\\[$s\\\])"
 }
 for {set p 0} {$p < 4} {incr p} {
   dict set units arrival$p "^g_pipe\\\[$p\\\]\\.u_arrival\\."
 }
-dict set units centre {^(g_pipe\[[0-9]+\]\.u_ingress\.|g_request\[|u_config\.|g_slice\[[0-9]+\]\.u_capture\.|g_result\[[0-9]+\]\.u_port\.u_arbiter\.|u_mbist_seq\.|u_clock_mux\.|slice_reset_|capture_reset_q)}
+dict set units centre {^(g_pipe\[[0-9]+\]\.u_ingress\.|send_|g_request\[|u_config\.|g_slice\[[0-9]+\]\.u_capture\.|g_result\[[0-9]+\]\.u_port\.|u_mbist_seq\.|u_clock_mux\.|slice_reset_|slice_(idle|empty|bist_done|bist_fail)_q|(pipe_ready|south_valid|arrival_valid)_q|capture_reset_q)}
 dict set units west {^u_tap\.}
 interp recursionlimit {} 20000
 proc unit_of {inst} {
@@ -405,7 +408,7 @@ proc unit_area {unit} {
   }
   return $area
 }
-set strip_width 76.0
+set strip_width 96.0
 set strip_height 0.0
 for {set s 0} {$s < 8} {incr s} {
   set strip_height [expr {max($strip_height, [unit_area port$s] / $unit_density / $strip_width)}]
@@ -435,8 +438,9 @@ for {set p 0} {$p < 4} {incr p} {
 }
 set centre_low [expr {$arrival_low + $arrival_height + 0.27}]
 set centre_high [expr {$row_high - $strip_height - 0.27}]
-set left [expr {$first_x + $pitch_x}]
-dict set boxes centre [list $left $centre_low [expr {$left + $pitch_x + $slice_width}] $centre_high]
+set centre_width 300.0
+set left [grid_down [expr {($width - $centre_width) / 2}] 0 $grid]
+dict set boxes centre [list $left $centre_low [expr {$left + $centre_width}] $centre_high]
 set west_width [grid_up [expr {[unit_area west] / $unit_density / ($row_high - $row_low)}] $grid]
 dict set boxes west [list [expr {$margin + 1.0}] $row_low [expr {$margin + 1.0 + $west_width}] $row_high]
 

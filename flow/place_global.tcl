@@ -25,25 +25,25 @@ set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_ROUTIN
 # grid and clear of the tap cells, with a quarter of its width left free behind it for the gates.
 # Every other scan flop is fenced at the spine, so the margin holds a set of them known before
 # placement, which the section below makes whole scan chains.
-proc registers_at {net} {
+proc registers_at {net direction depth} {
   set found {}
   foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne $direction || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
     set inst [$iterm getInst]
     if {[[$inst getMaster] isSequential]} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    } elseif {$depth > 0} {
       foreach other [$inst getITerms] {
-        if {$other ne $iterm && [$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
-          foreach far [[$other getNet] getITerms] {
-            if {[[[$far getInst] getMaster] isSequential]} {
-              lappend found [$far getInst]
-            }
-          }
+        if {$other ne $iterm && [$other getIoType] ne $direction && [$other getSigType] ni {POWER GROUND} &&
+            [$other getNet] ne "NULL"} {
+          lappend found {*}[registers_at [$other getNet] $direction [expr {$depth - 1}]]
         }
       }
     }
   }
-  return $found
+  return [lsort -unique $found]
 }
 set block [ord::get_db_block]
 set top [expr {[$block getName] eq "kva_top"}]
@@ -53,8 +53,10 @@ foreach bterm [$block getBTerms] {
   if {!$top || ![regexp {^(pipe_|res_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
+  # Registers behind the queues' input and output multiplexers, at most four gates away
   set x [[$bterm getBBox] xCenter]
-  foreach inst [registers_at [$bterm getNet]] {
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "INPUT" : "OUTPUT"}]
+  foreach inst [registers_at [$bterm getNet] $direction 4] {
     set name [$inst getName]
     dict set targets $name $x
     dict set targets [string map {head_q tail_q tail_q head_q} $name] $x
@@ -86,8 +88,8 @@ foreach inst [$block getInsts] {
   set plain [string map {\\ {}} $name]
   if {$top && [regexp {^pipe_reset_q\[([0-9]+)\]} $plain -> pipe]} {
     lappend wanted [list [dict get $queues "g_pipe\[$pipe\].u_south"] $inst]
-  } elseif {$top && [regexp {^(g_result\[[0-9]+\]\.u_port)\.reset_q} $plain -> port]} {
-    lappend wanted [list [dict get $queues $port.u_output] $inst]
+  } elseif {$top && [regexp {^output_reset_q\[([0-9]+)\]} $plain -> pipe]} {
+    lappend wanted [list [dict get $queues "g_result\[$pipe\].u_output"] $inst]
   } elseif {$top && [regexp {^(startup_reset_q|startup_q|open_q)} $plain]} {
     lappend wanted [list [expr {[tcl::mathop::+ {*}$inputs] / [llength $inputs]}] $inst]
   } else {
@@ -340,7 +342,10 @@ if {$top} {
       if {$to eq "spine"} {
         set movable [expr {[dict exists $in_margin $lead] && ![dict exists $queued $lead]}]
       } else {
-        set movable [dict exists $spine_groups [$lead getGroup]]
+        # Only reset registers come to the margin. Any other register of the spine is part of
+        # a crossing or an arbitration, which must not stretch over a south slice.
+        set movable [expr {[dict exists $spine_groups [$lead getGroup]] &&
+          [regexp {reset_q} [string map {\\ {}} [$lead getName]]]}]
       }
       if {!$movable} {
         continue
@@ -363,12 +368,22 @@ if {$top} {
       }
     }
 
-    set moved {}
+    # The moves are made only if they make the chains whole, since otherwise one chain crosses
+    # anyway and the moved registers would only lengthen their own paths.
+    set chosen {}
+    set left $move
     foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $ranked]] {
-      lassign $entry score name flops places
-      if {[llength $flops] > $move} {
-        continue
+      if {[llength [lindex $entry 2]] <= $left} {
+        lappend chosen $entry
+        incr left -[llength [lindex $entry 2]]
       }
+    }
+    if {$left > 0} {
+      set chosen {}
+    }
+    set moved {}
+    foreach entry $chosen {
+      lassign $entry score name flops places
       if {$to eq "spine"} {
         set counts {}
         foreach group $places {
