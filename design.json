@@ -27,6 +27,7 @@
     "rtl/kva_mbist_seq.sv",
     "rtl/kva_top_queue.sv",
     "rtl/kva_top_receiver.sv",
+    "rtl/kva_top_output_queue.sv",
     "rtl/kva_top_credit.sv",
     "rtl/kva_top_arbiter.sv",
     "rtl/kva_top_ingress.sv",

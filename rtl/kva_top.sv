@@ -89,6 +89,8 @@ module kva_top
   logic [PIPES-1:0]              accepted;
   logic [PIPES-1:0]              ingress_settled;
   logic [PIPES-1:0]              ingress_empty;
+  logic [SLICES-1:0]             ingress_pending [PIPES];
+  logic [SLICES-1:0]             update_pending;
 
   // pipe send registers
   logic [PIPES*KEY_BITS-1:0]     send_key;
@@ -160,6 +162,7 @@ module kva_top
   logic                          config_ingress_hold;
   logic [PIPES-1:0]              config_pipe_busy;
   logic                          config_idle;
+  logic                          config_pipe_hold;
   logic [31:0]                   select_seed;
   logic [15:0]                   job_enable;
   logic [16*JOB_BITS-1:0]        job_tag;
@@ -309,7 +312,7 @@ module kva_top
       .rst_n(pipe_reset_q[p]),
       .port_rst_n(port_clear_n),
       .scan_en(scan_en),
-      .enable(open_q && !sequencer_hold),
+      .enable(open_q && !sequencer_hold && !config_pipe_hold),
       .in_valid(pipe_valid[p]),
       .in_ready(pipe_ready[p]),
       .in_data({pipe_op[2*p +: 2],
@@ -370,6 +373,7 @@ module kva_top
       .head_lanes(head_lanes[VALUE_BITS*p +: VALUE_BITS]),
       .accepted(accepted[p]),
       .settled(ingress_settled[p]),
+      .pending(ingress_pending[p]),
       .empty(ingress_empty[p])
     );
 
@@ -438,6 +442,13 @@ module kva_top
 
   end
 
+  always_comb begin
+    update_pending = '0;
+    for (int p = 0; p < PIPES; p++) begin
+      update_pending = update_pending | ingress_pending[p];
+    end
+  end
+
   // CONFIGURATION UNIT
   kva_top_config u_config (
     .clk(core_clk),
@@ -466,6 +477,9 @@ module kva_top
     .slice_idle(slice_idle_q),
     .slice_empty(slice_empty_q),
     .ingress_settled(ingress_settled),
+    .front_busy(pipe_ready_q | south_valid_q | arrival_valid_q),
+    .update_pending(update_pending),
+    .pipe_hold(config_pipe_hold),
     .idle(config_idle),
     .accepted(accepted),
     .rejected(rejected),
@@ -664,10 +678,9 @@ module kva_top
       output_reset_q[p] <= reset_n;
     end
 
-    kva_top_receiver #(
+    kva_top_output_queue #(
       .WIDTH(STATUS_BITS + COUNT_BITS + KEY_BITS + JOB_BITS + VALUE_BITS),
-      .DEPTH(4),
-      .VALID_CLEAR(1'b1)
+      .DEPTH(4)
     ) u_output (
       .clk(core_clk),
       .rst_n(output_reset_q[p]),
@@ -682,8 +695,7 @@ module kva_top
                  res_key[KEY_BITS*p +: KEY_BITS],
                  res_job[JOB_BITS*p +: JOB_BITS],
                  res_lanes[VALUE_BITS*p +: VALUE_BITS]}),
-      .pop_q(output_pop[p]),
-      .empty()
+      .pop_q(output_pop[p])
     );
 
   end

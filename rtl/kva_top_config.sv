@@ -36,6 +36,9 @@ module kva_top_config
   input  logic [SLICES-1:0]             slice_idle,
   input  logic [SLICES-1:0]             slice_empty,
   input  logic [PIPES-1:0]              ingress_settled,
+  input  logic [PIPES-1:0]              front_busy,     // a pipe's input or arrival stage may hold a request
+  input  logic [SLICES-1:0]             update_pending, // an ingress entry holds an update for the slice
+  output logic                          pipe_hold,      // accept no request on any pipe
   output logic                          idle,
 
   // counted events
@@ -55,6 +58,7 @@ module kva_top_config
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_EXECUTE,
+    STATE_GATHER,
     STATE_DRAIN,
     STATE_WAIT,
     STATE_ANSWER
@@ -89,6 +93,7 @@ module kva_top_config
   logic                  seed_slice;
   logic [2:0]            slice;
   logic                  drain_done;
+  logic                  gathered;
   logic                  send;
   logic                  job_register;
   logic [3:0]            job_index;
@@ -144,6 +149,24 @@ module kva_top_config
   assign slice = target_q[2:0];
   assign seed_top = to_top && write_q && (offset_q == REG_SELECT_SEED);
   assign seed_slice = !to_top && write_q && ((offset_q == REG_SEED0) || (offset_q == REG_SEED1));
+
+  // GATHER BEFORE A SLICE SEED WRITE
+  // Updates accepted on any pipe before the write must reach the slice first, and one that is
+  // still in another pipe's input or arrival stage has no slice yet. So the pipes stop accepting
+  // until every other pipe's input and arrival stages are empty and no ingress entry holds an
+  // update for the slice, which then leaves no earlier update short of the slice's queue. The
+  // writing pipe's own stages hold only later requests. The stage flags are registered copies one
+  // cycle late, and each stage's flag overlaps the next one's.
+  always_comb begin
+    gathered = !update_pending[slice];
+    for (int p = 0; p < PIPES; p++) begin
+      if (pipe_q != 2'(p) && front_busy[p]) begin
+        gathered = 1'b0;
+      end
+    end
+  end
+
+  assign pipe_hold = state_q == STATE_GATHER;
 
   // DRAIN BEFORE A SEED WRITE
   always_comb begin
@@ -204,12 +227,19 @@ module kva_top_config
         end
       end
       STATE_EXECUTE: begin
-        if (seed_top || seed_slice) begin
+        if (seed_slice) begin
+          state_next = STATE_GATHER;
+        end else if (seed_top) begin
           state_next = STATE_DRAIN;
         end else if (to_top) begin
           state_next = STATE_ANSWER;
         end else begin
           state_next = STATE_WAIT;
+        end
+      end
+      STATE_GATHER: begin
+        if (gathered) begin
+          state_next = STATE_DRAIN;
         end
       end
       STATE_DRAIN: begin

@@ -35,6 +35,7 @@ module kva_top_ingress
   // status
   output logic                  accepted,      // a request entered this cycle
   output logic                  settled,       // nothing here will reach a slice
+  output logic [SLICES-1:0]     pending,       // an entry holds an update for the slice
   output logic                  empty
 );
 
@@ -50,6 +51,7 @@ module kva_top_ingress
   logic [JOBS-1:0]       job_match;
   logic [JOBS-1:0]       job_first;
   logic [COUNT_BITS-1:0] fanin;
+  logic [31:0]           seed_q;
   logic [8:0]            select_hash;
   logic [2:0]            slice;
   logic [1:0]            kind;
@@ -71,6 +73,7 @@ module kva_top_ingress
   logic                  head_valid;
   logic [ENTRY_BITS-1:0] head_q;
   logic [1:0]            head_kind;
+  logic [1:0]            entry_valid;
 
   // OPCODE AND TARGET
   assign is_update = in_op == OP_UPDATE;
@@ -93,8 +96,17 @@ module kva_top_ingress
     end
   end
 
+  // SEED COPY
+  // Each pipe hashes with a copy of the select seed of its own, beside its decode, since one
+  // register read by the adders of four pipes lost about 100 ps to its fan-out. The copy
+  // follows one cycle behind. A SELECT_SEED write holds every pipe's decoding, which resumes two
+  // cycles after the write at the earliest, so every decode reads the written seed (rule below).
+  always_ff @(posedge clk) begin
+    seed_q <= select_seed;
+  end
+
   // SLICE SELECT
-  assign select_hash = hash_second(hash_first(in_key, in_job, select_seed, ROTATE_SELECT));
+  assign select_hash = hash_second(hash_first(in_key, in_job, seed_q, ROTATE_SELECT));
   assign slice = select_fold(select_hash);
 
   // ENTRY
@@ -168,8 +180,23 @@ module kva_top_ingress
   assign head_reject = head_valid && head_kind == KIND_REJECT;
 
   // STATUS
+  assign entry_valid[0] = (count_q == 2'd2) || ((count_q == 2'd1) && !read_q);
+  assign entry_valid[1] = (count_q == 2'd2) || ((count_q == 2'd1) && read_q);
+
+  always_comb begin
+    pending = '0;
+    for (int i = 0; i < 2; i++) begin
+      if (entry_valid[i] && (entry_q[i][ENTRY_BITS-1 -: 2] == KIND_UPDATE)) begin
+        pending[entry_q[i][ENTRY_BITS-4 -: 3]] = 1'b1;
+      end
+    end
+  end
+
   assign accepted = push;
   assign settled = (count_q == '0) || ((count_q == 2'd1) && config_q);
   assign empty = count_q == '0;
+
+  // RULES
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> seed_q == select_seed);
 
 endmodule

@@ -1,12 +1,11 @@
 // Two-entry skid queue whose ready, valid and head data come straight from registers.
 module kva_top_queue #(
   parameter int WIDTH = 8,
-  parameter bit READY_CLEAR = 1'b0,  // in_ready also cleared by port_rst_n
-  parameter bit VALID_CLEAR = 1'b0   // out_valid also cleared by port_rst_n
+  parameter bit READY_CLEAR = 1'b0   // in_ready also cleared by port_rst_n
 ) (
   input  logic             clk,
   input  logic             rst_n,      // synchronous
-  input  logic             port_rst_n, // asynchronous, for a ready or valid at a block port
+  input  logic             port_rst_n, // asynchronous, for a ready at a block port
   input  logic             scan_en,
   input  logic             enable,     // ready follows it one cycle later
   input  logic             in_valid,
@@ -37,8 +36,8 @@ module kva_top_queue #(
   // OCCUPANCY
   assign head_valid_next = tail_valid_q || push || (head_valid_q && !pop);
   assign tail_valid_next = (tail_valid_q && !pop) || (push && head_valid_q && !pop);
-  assign head_load = (pop || !head_valid_q) && (tail_valid_q || push);
-  assign tail_load = push && head_valid_q && !pop;
+  assign head_load = pop || !head_valid_q;
+  assign tail_load = !tail_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,49 +47,20 @@ module kva_top_queue #(
     end
   end
 
-  // PORT REGISTERS
-  // A ready or valid at a block port falls as soon as rst_n is asserted, before the synchronous
-  // reset of the queue behind it has acted, so that no transfer is taken or offered in between.
-  // The kit's scan flop has no asynchronous clear, so such a register takes its chain data
-  // through a multiplexer of its own, last before its input. The flow stitches the scan input
-  // (pin A1 of u_scan_mux, tied low here) into a chain, and test_mode holds the clear inactive.
-  if (VALID_CLEAR) begin : g_valid_clear
-    logic valid_data;
-    logic valid_scan;
-    logic scan_en_n;
-
-    assign valid_data = rst_n && head_valid_next;
-
-    INVx1_ASAP7_75t_R u_scan_select_invert (
-      .A (scan_en),
-      .Y (scan_en_n)
-    );
-
-    AO22x1_ASAP7_75t_R u_scan_mux (
-      .A1 (1'b0),
-      .A2 (scan_en),
-      .B1 (valid_data),
-      .B2 (scan_en_n),
-      .Y  (valid_scan)
-    );
-
-    always_ff @(posedge clk or negedge port_rst_n) begin
-      if (!port_rst_n) begin
-        head_valid_q <= 1'b0;
-      end else begin
-        head_valid_q <= valid_scan;
-      end
-    end
-  end else begin : g_valid
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        head_valid_q <= 1'b0;
-      end else begin
-        head_valid_q <= head_valid_next;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= head_valid_next;
     end
   end
 
+  // PORT READY
+  // A ready at a block port falls as soon as rst_n is asserted, before the synchronous reset of
+  // the queue behind it has acted, so that no transfer is taken in between. The kit's scan flop
+  // has no asynchronous clear, so this register takes its chain data through a multiplexer of
+  // its own, last before its input. The flow stitches the scan input (pin A1 of u_scan_mux, tied
+  // low here) into a chain, and test_mode holds the clear inactive.
   if (READY_CLEAR) begin : g_ready_clear
     logic ready_data;
     logic ready_scan;
@@ -131,7 +101,9 @@ module kva_top_queue #(
   // ENTRIES
   // The handshakes on both sides come from registers in other strips, so the entries load
   // through enable multiplexers rather than clock gates, whose enables must come from
-  // registers beside them.
+  // registers beside them. A free entry loads in every cycle, whether or not a transfer
+  // arrives, so that the input's valid stays off the enables; the valid flags above decide
+  // what the entries hold.
   always_ff @(posedge clk) begin
     if (head_load) begin
       head_q <= tail_valid_q ? tail_q : in_data;

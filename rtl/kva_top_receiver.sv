@@ -1,12 +1,11 @@
 // Receiving queue of a long crossing: landing register, entries and a registered pop.
 module kva_top_receiver #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 3,
-  parameter bit VALID_CLEAR = 1'b0   // out_valid also cleared by port_rst_n
+  parameter int DEPTH = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,      // synchronous
-  input  logic             port_rst_n, // asynchronous clear from the pin
+  input  logic             port_rst_n, // asynchronous clear from the pin, for the rules
   input  logic             scan_en,
   input  logic             in_valid,   // from the sender's registers
   input  logic [WIDTH-1:0] in_data,
@@ -96,45 +95,12 @@ module kva_top_receiver #(
   assign empty = !land_valid_q && (count == '0);
 
   // VALID
-  // The valid is a register of its own, equal to a landed transfer or a stored entry. At a block
-  // port it falls as soon as rst_n is asserted, before the synchronous reset has acted. The
-  // kit's scan flop has no asynchronous clear, so that register takes its chain data through a
-  // multiplexer of its own, whose scan input the flow stitches, and test_mode holds the clear
-  // inactive.
-  if (VALID_CLEAR) begin : g_valid_clear
-    logic valid_data;
-    logic valid_scan;
-    logic scan_en_n;
-
-    assign valid_data = rst_n && valid_next;
-
-    INVx1_ASAP7_75t_R u_scan_select_invert (
-      .A (scan_en),
-      .Y (scan_en_n)
-    );
-
-    AO22x1_ASAP7_75t_R u_scan_mux (
-      .A1 (1'b0),
-      .A2 (scan_en),
-      .B1 (valid_data),
-      .B2 (scan_en_n),
-      .Y  (valid_scan)
-    );
-
-    always_ff @(posedge clk or negedge port_rst_n) begin
-      if (!port_rst_n) begin
-        out_valid <= 1'b0;
-      end else begin
-        out_valid <= valid_scan;
-      end
-    end
-  end else begin : g_valid
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        out_valid <= 1'b0;
-      end else begin
-        out_valid <= valid_next;
-      end
+  // A register of its own, equal to a landed transfer or a stored entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid_next;
     end
   end
 
