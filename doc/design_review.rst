@@ -202,7 +202,7 @@ those below.
    * - T2
      - A slice seed write follows an update to the same slice that is still in the strip's queue behind a slice that holds ``req_ready`` low. If ``quiesce`` stopped the slice taking requests, ``idle`` would rise with the update still in the top, the seed would change under it, and waiting for the strip as well would never end
      - high
-     - ``quiesce`` stops only the stash drain, never the slice's ``req_ready``. A slice seed write first masks the slice in its request arbiter at the centre, then raises ``quiesce`` and waits until the centre's copy of the strip queue is empty, no grant is on its way, the slice has been seen to take the last request three cycles before, and the landed ``idle`` is high. The plan now says so
+     - ``quiesce`` stops only the stash drain, never the slice's ``req_ready``. The top bench's case of this row then showed updates accepted on other pipes before the write, still waiting in their ingress behind a full strip queue, answered after it, against the interface specification's ordering table. The write now first holds every pipe's input until the other pipes' input and arrival stages are empty and no ingress entry holds an update for the slice. It then masks the slice in its request arbiter at the centre, then raises ``quiesce`` and waits until the centre's copy of the strip queue is empty, no grant is on its way, the slice has been seen to take the last request three cycles before, and the landed ``idle`` is high. The plan now says so
      - not yet covered: a top bench case with updates to the slice in its strip queue and on their way is still to be written
    * - T3
      - A SELECT_SEED write from one pipe while another pipe's ingress holds an update already hashed with the old seed. If only the writing pipe stopped decoding, the next update of the same key on the other pipe would be hashed with the new seed, overtake the first in another slice and store the key twice

@@ -533,17 +533,23 @@ A seed must never change while a record or an operation that was hashed with
 the old seed remains, or the record could no longer be found. The top therefore
 writes a slice seed as follows.
 
+#. Stop accepting requests on every pipe (``pipe_ready`` low) until no request
+   accepted before the write on another pipe is still ahead of the ingress,
+   and no ingress entry holds an update for the target slice. Every update
+   accepted before the write is then in the slice's port strip, on its way
+   there or in the slice. Accept requests again.
 #. Stop granting new requests to the target slice and raise its ``quiesce``.
-#. Wait until the slice's port queue is empty and its ``idle`` output has been
-   high for the cycle that follows the last request sent to it plus two more.
+#. Wait until the slice's port strip queue is empty, nothing granted to it is
+   on its way, and its ``idle`` output has been high for the cycle that follows
+   the last request it took plus two more.
 #. Send the write. The slice answers REJECTED if ``empty`` is low, else it
    applies the seed and answers CONFIG_DONE.
 #. Lower ``quiesce`` and grant requests again.
 
 A SELECT_SEED write is decided only once no request hashed with the old seed
 is left. The top stops moving requests from the arrival registers into the
-ingress registers, where they are hashed, on every pipe. It sends the requests
-already in the ingress registers to their slices and then waits for every
+ingress entries, where they are hashed, on every pipe. It sends the requests
+already in the ingress entries to their slices and then waits for every
 slice as in step 2. The seed is applied with the answer CONFIG_DONE only if
 every slice reports ``empty``, else the answer is REJECTED and the seed is
 kept. Decoding resumes once the write is decided, with the seed then held, and
@@ -816,7 +822,8 @@ the slice ports.
 #. Entry, when the TAP's request rises: hold every pipe (``pipe_ready`` low),
    raise ``quiesce`` to every slice, and wait until every stage between the
    pipe pins and the slices is empty (the south input register and its skid
-   entry, the arrival register, ingress and the crossbar queues), the top
+   entry, the arrival register and its skid entry, the ingress entries, the
+   grants on their way and the port strip queues), the top
    result queue and the configuration unit are idle, and every slice's
    ``idle`` is settled high. Clear done and the fail flags. Raise ``bist_en``. ``bist_start``
    rises 9 cycles later.
@@ -1061,7 +1068,7 @@ Latency and throughput
 
 Latency is counted from the cycle in which ``pipe_valid`` and ``pipe_ready``
 are both high to the first cycle in which its ``res_valid`` is high. Without
-contention it is at most 16 cycles and in this design 14. An update that meets
+contention it is at most 16 cycles, and in this design exactly 16. An update that meets
 a stall (a kick chain step, a full write queue, a full result FIFO, the
 crossbar or result arbitration) takes longer.
 

@@ -33,8 +33,9 @@ Data flow
 * Each slice's result crosses the spine into a capture queue of three entries
   at the centre. The result crossbar gives each pipe a 9:1 round-robin arbiter
   over the eight capture queues and the top's own replies (REJECTED and
-  configuration answers), and a send register to the pipe's output queue of
-  four entries in the south margin beside the result pins.
+  configuration answers), and a send register to the pipe's output queue in
+  the south margin beside the result pins. That queue has four places, the
+  register that drives the result pins and three entries behind it.
 
 Crossings of the top
 --------------------
@@ -57,10 +58,14 @@ therefore keep to these rules.
   the receiver's consumer has a registered ready of its own, that ready. The
   queue at the receiver has as many entries as the round trip has cycles, so
   one transfer a cycle never waits for a credit.
-* A clock gate's enable comes from registers beside the gate. Each receiving
-  queue therefore takes the crossing into a landing register without an
-  enable and writes its entries from there. A queue whose handshake reaches
-  another box uses enable multiplexers instead of clock gates.
+* A clock gate's enable comes from registers or block pins beside the gate.
+  Each receiving queue therefore takes the crossing into a landing register
+  without an enable and writes its entries from there. A queue whose handshake
+  reaches another box uses enable multiplexers instead of clock gates. The
+  output queue writes its entries through multiplexers from the crossing and
+  loads its head register, which drives the result pins, through a clock gate
+  enabled from ``res_valid`` and the ``res_ready`` pin, so that the pin, which
+  arrives 380 ps into the cycle, drives one gate and not 196 multiplexers.
 * Every status that the centre combines from a slice or the south margin
   (``idle``, ``empty``, ``bist_done``, the fail flags, ``pipe_ready`` and the
   south and arrival valids) is registered at the centre first. Every control
@@ -100,7 +105,7 @@ therefore keep to these rules.
      - about 300 um
      - credits from a registered pop, counted at the centre
      - 4 cycles
-     - 4
+     - 4 (the head register and three entries)
 
 The round trips are counted from the cycle in which a credit is spent to the
 first cycle in which it can be spent again.
@@ -129,8 +134,13 @@ Draining and reset follow from the centre's copies.
   it takes a request, and the centre sees both the pop and ``idle`` one cycle
   late, so the landed ``idle`` then covers every request sent.
 * ``quiesce`` stops only the slice's stash drain, and never its ``req_ready``.
-  A slice seed write first masks the slice in its request arbiter, so that
-  nothing new is granted to it, then raises ``quiesce`` and waits until the
+  An update accepted on another pipe before a slice seed write may still be in
+  that pipe's input, arrival or ingress stage when the write reaches the
+  configuration unit, with no slice decoded yet. So the write first holds every
+  pipe's input until the other pipes' input and arrival stages are empty and no
+  ingress entry holds an update for the slice. It then masks the slice in its
+  request arbiter, so that nothing new is granted to it, raises ``quiesce`` and
+  waits until the
   slice is settled and its landed ``idle`` is high. Requests already in the
   strip or on their way are taken by the slice and counted before the seed
   changes. ``quiesce`` reaches a slice one cycle later than before and its
@@ -140,6 +150,11 @@ Draining and reset follow from the centre's copies.
   every ingress entry is a configuration request or empty, every slice is
   settled and every landed ``idle`` is high, so every request hashed with the
   old seed has reached its slice before the seed changes.
+* Each pipe's ingress hashes with a copy of the select seed of its own, which
+  follows the configuration unit's register one cycle behind. One register read
+  by the adders of all four pipes lost about 100 ps to its fan-out at placement.
+  Decoding resumes two cycles after a SELECT_SEED write at the earliest, and an
+  assertion checks at every decode that the copy equals the register.
 * The memory test sequencer's drained condition reads the registered copies of
   ``pipe_ready`` and the south and arrival valids, the ingress entries, the
   grants on their way and the copies of the strip queues. Its waits of 8 quiet
@@ -409,13 +424,13 @@ Floorplan of the top
      - figure
      - derivation
    * - width
-     - 810.0 um
-     - 4 x 187.9 + 3 channels + 2 margins, each 11.7 um once the slices stand on the 0.432 um grid of their M5 pins
+     - 818.6 um
+     - 4 x 190.1 + 3 channels + 2 margins, each at most 12 um once the slices stand on the 0.432 um grid of their M5 pins
    * - height
-     - 342.4 um
-     - 2 x 134.2 + 50.2 spine + 11.9 south margin + 11.9 north margin
+     - 361.5 um
+     - 2 x 135.8 + 66.2 spine + 2 margins of about 12 um
    * - spine
-     - 50.2 um
+     - 66.2 um
      - see below
    * - signal pins
      - 1,817
@@ -432,17 +447,21 @@ Floorplan of the top
   the request and result arbiters, the pipes' send registers, the capture queues
   and the memory test sequencer share the centre box, at most 300 um wide at the
   middle of the spine, so that every arbitration stays within 150 um of the
-  registers it reads. The box is taller than the first design's by the height of
-  the capture queues.
+  registers it reads. The box holds about 5,200 um2 of cells at synthesis, about
+  6,000 um2 once its flops are scan flops, so at half density it needs about
+  40 um of the spine's height over its 300 um. The port strips and arrival
+  strips take 21 um more, which sets the spine at 66 um (50 um in the first
+  design, whose centre box was 390 um wide).
 * Each slice's port strip stands at the spine edge under the slice's request
-  pins and reaches the first result pins (``res_valid`` and ``res_ready``). It
+  pins and is 96 um wide, so that it also covers the configuration, memory test
+  and reset pins and the first result pins (``res_valid`` and ``res_ready``). It
   holds the landing register and three-entry queue of the slice's requests, the
   credit count that drives ``res_ready``, the registered copies of the
   configuration bus and ``quiesce``, and the slice's copy of the memory test
   start. Only the four pipes' send registers and the grant bits then run along
   the spine to the strips.
-* Each pipe's output queue and its landing register stand in the south margin
-  beside the pipe's result pins.
+* Each pipe's output queue stands in the south margin beside the pipe's result
+  pins.
 * The clock multiplexer, the root of the tree, stands at the middle of the
   spine. The channels between slices keep no rows, so that no buffer draws a bus
   into them.
@@ -455,8 +474,8 @@ Floorplan of the top
 * The TAP sits at the west end, beside its pins.
 * Across the middle of the spine run the four send registers (780 wires) and
   the result buses of the slices on the far side of the centre (about 800
-  wires), 2,300 wires with configuration and memory test. On M4 and M6 the 50 um spine
-  has 50 / 0.048 + 50 / 0.064 = 1,040 + 780 tracks, and each ceded band about
+  wires), 2,300 wires with configuration and memory test. On M4 and M6 the 66 um spine
+  has 66 / 0.048 + 66 / 0.064 = 1,375 + 1,031 tracks, and each ceded band about
   650 more on M6. A 35 um spine overflowed 41,012 tracks at the first global
   route, all of it horizontal around the centre.
 * The top routes M1 to M7 and the slice M1 to M6.
@@ -533,7 +552,7 @@ Cycle 1 is the one in which the pipe's handshake completes.
    * - 15
      - pipe's result send register, after the result arbiter's grant
    * - 16
-     - landing register of the output queue, which drives ``res_valid``
+     - head register of the output queue, which drives ``res_valid`` and the result pins
 
 The arrival register was added after the first synthesis, which put the
 slice-select hash behind about 165 um of wire from the south margin. The send
