@@ -12,7 +12,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
 # Two rows of four slices along a central spine, with channels between slices and margins at
-# the die edge of at most 12 um once the slices stand on their grids. The spine carries the
+# the die edge of at most 12 um once the slices stand on their grids. The south margin is 24 um:
+# it holds the pipes' input queues and the result output queues, about 4,700 scan flops, and at
+# 12 um their wires overflowed it and spilled over the south slices at the first global route
+# of the re-pipelined top. The spine carries the
 # request buses and the memory test wires, and its centre box holds the capture queues of all
 # eight slices beside the result arbiters, about 6,000 um2 of cells after scan. At half density
 # in a box 300 um wide that box needs about 40 um of the spine's height, and the port strips and
@@ -21,6 +24,7 @@ set slice [$db findMaster kva_slice]
 set slice_width [expr {[$slice getWidth] / double($dbu)}]
 set slice_height [expr {[$slice getHeight] / double($dbu)}]
 set channel 12.0
+set south_margin 24.0
 set spine 66.0
 set margin 1.08
 set grid 0.432
@@ -33,7 +37,7 @@ proc grid_down {value origin pitch} {
 set pitch_x [grid_down [expr {$slice_width + $channel}] 0 $grid]
 set first_x [grid_down $channel 0 $grid]
 set width [grid_down [expr {$first_x + 3 * $pitch_x + $slice_width + $channel}] 0 $grid]
-set south_y [grid_down $channel $margin 0.27]
+set south_y [grid_down $south_margin $margin 0.27]
 set north_y [grid_up [expr {$south_y + $slice_height + $spine}] 0.27]
 set height [expr {[grid_down [expr {$north_y + $slice_height + $channel - $margin}] $margin 0.27] + $margin}]
 

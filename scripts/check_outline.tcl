@@ -25,7 +25,8 @@ if {$level eq "kva_slice"} {
 }
 
 # TOP CHANNELS AND MARGINS
-# The plan gives 12 um to the margins as well as to the channels between slices.
+# The plan gives 12 um to the channels between slices and to the margins, but 24 um to the south
+# margin, which holds the pipes' input queues and the result output queues beside their pins.
 set rows {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -58,7 +59,7 @@ foreach row $row_keys {
   }
 }
 if {[llength $row_keys]} {
-  lappend margins [list [expr {([lindex $row_keys 0 0] - [$die yMin]) / $dbu}] "south of the south row"]
+  set south [expr {([lindex $row_keys 0 0] - [$die yMin]) / $dbu}]
   lappend margins [list [expr {([$die yMax] - [lindex $row_keys end 1]) / $dbu}] "north of the north row"]
 }
 
@@ -70,5 +71,10 @@ foreach {item gaps} [list channels $channels margins $margins] {
   } else {
     target $item 0 "no $item found among [dict size $rows] rows of slices"
   }
+}
+if {[llength $row_keys]} {
+  target "south margin" [expr {$south <= 24.0}] [format "south of the south row %.2f um, limit 24 um" $south]
+} else {
+  target "south margin" 0 "no rows of slices"
 }
 finish
