@@ -427,8 +427,8 @@ Floorplan of the top
      - 818.6 um
      - 4 x 190.1 + 3 channels + 2 margins, each at most 12 um once the slices stand on the 0.432 um grid of their M5 pins
    * - height
-     - 361.5 um
-     - 2 x 135.8 + 66.2 spine + 2 margins of about 12 um
+     - 373.4 um
+     - 2 x 135.8 + 66.2 spine + 24 um south margin + about 12 um north margin
    * - spine
      - 66.2 um
      - see below
@@ -436,7 +436,11 @@ Floorplan of the top
      - 1,817
      - pipes 752, results 784, scan 272, TAP 5, clocks, reset and scan enable 4
 
-* Two rows of four slices with channels and margins of at most 12 um. North-row
+* Two rows of four slices with channels and margins of at most 12 um, but for
+  the south margin of 24 um. It holds the pipes' input queues and the result
+  output queues beside their pins, about 4,700 scan flops, and at 12 um their
+  wires overflowed it at the first global route of the re-pipelined top and
+  spilled over the south slices, which leave no horizontal track below M7. North-row
   copies stand R0 above the spine, south-row copies are mirrored (MX) below it,
   so every port edge and band faces the spine.
 * The pipe and result pins spread over the width of the two middle south slices
@@ -564,21 +568,50 @@ nor the latency may be pipelined away.
 Cell budget
 -----------
 
+The requirements estimate 36,000 cells a slice and 28,000 at the top. The slice
+synthesizes to 31,745 cells. The top's planned size is its measured size at
+synthesis, 40,663 cells in the first design and 64,774 once re-pipelined
+(runs, top-repipe-1), without its slices.
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells
-     - flops (estimate)
+     - cells (planned)
+     - flops
    * - slice
      - 36,000
-     - about 8,850: result FIFO 16 x 198 = 3,170, pipeline 9 x about 200 = 1,800, write queue 8 x 202 = 1,620, stash 8 x 192 = 1,540, kick queue 4 x 200 = 800
+     - about 10,500: result FIFO 16 x 198 = 3,170, pipeline 9 x about 200 = 1,800, write queue 8 x 202 = 1,620, stash 8 x 192 = 1,540, kick queue 4 x 200 = 800, SRAM bypass registers and the rest
    * - top
-     - 28,000
-     - pipe and result registers, crossbar queues, job table, sequencer
+     - 64,774
+     - 23,393
    * - block
-     - 316,000
-     - 8 x 36,000 + 28,000
+     - 318,734
+     - 8 x 31,745 + 64,774
+
+The top exceeds the estimate because every long crossing needs a queue as deep
+as its round trip and a landing or send register at each end (plan, Crossings
+of the top). Its flops at synthesis are about these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+   * - capture queues, 8 x 4 x 198 (landing and three entries)
+     - 6,336
+   * - port strip queues, 8 x 4 x 195 (landing and three entries)
+     - 6,240
+   * - output queues, 4 x 4 x 196 (head and three entries)
+     - 3,136
+   * - input and arrival skid queues, 4 x 4 x 188
+     - 3,008
+   * - ingress entries, 4 x 2 x 213, and seed copies, 4 x 32
+     - 1,832
+   * - pipe and result send registers, 4 x 195 + 4 x 196
+     - 1,564
+   * - job table, configuration, counters, sequencer, TAP, credits and control
+     - about 1,300
 
 The sizing parameter ``LANES`` (2 to 6, planned 4) sets the value SRAM width at
 32 x ``LANES`` and moves the payload rate and the FIFO sizes with it.
