@@ -40,8 +40,8 @@ proc scan_multiplexer {inst} {
 }
 
 # The scan cell, lockup latch or scan_out port behind a net, seen through the buffers and
-# inverters that repair put on the scan path. Behind a flop with no scan input of its own, a
-# flop's D input is also a scan cell.
+# inverters that repair put on the scan path. Behind a flop with no scan input of its own, the
+# D input of a flop that has no scan input itself is also a scan cell.
 proc successors {net {after_multiplexed 0}} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -60,7 +60,8 @@ proc successors {net {after_multiplexed 0}} {
       lappend found [list flop $inst]
     } elseif {$pin eq "D" && [string match DLL* $master]} {
       lappend found [list latch $inst]
-    } elseif {$pin eq "D" && $after_multiplexed && [[$inst getMaster] isSequential]} {
+    } elseif {$pin eq "D" && $after_multiplexed && [[$inst getMaster] isSequential] &&
+              ![string match SDF* [[$inst getMaster] getName]]} {
       lappend found [list flop $inst]
     } elseif {$pin eq "A1" && [scan_multiplexer $inst]} {
       foreach next [successors [[$inst findITerm Y] getNet] 1] {

@@ -270,7 +270,7 @@ proc scan_multiplexer {inst} {
 
 # The next scan cell or latch behind a net, or the port it ends at, seen through the buffers
 # that repair put in, each as its kind and its object. Behind a flop with no scan input of its
-# own, a flop's D input is also a scan cell.
+# own, the D input of a flop that has no scan input itself is also a scan cell.
 proc next_load {net {after_multiplexed 0}} {
   set loads {}
   foreach bterm [$net getBTerms] {
@@ -289,7 +289,8 @@ proc next_load {net {after_multiplexed 0}} {
       lappend loads [list flop $inst]
     } elseif {$pin eq "D" && [string match DLL* $master]} {
       lappend loads [list latch $inst]
-    } elseif {$pin eq "D" && $after_multiplexed && [[$inst getMaster] isSequential]} {
+    } elseif {$pin eq "D" && $after_multiplexed && [[$inst getMaster] isSequential] &&
+              ![string match SDF* [[$inst getMaster] getName]]} {
       lappend loads [list flop $inst]
     } elseif {$pin eq "A1" && [scan_multiplexer $inst]} {
       foreach load [next_load [[$inst findITerm Y] getNet] 1] {
