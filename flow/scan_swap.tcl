@@ -35,6 +35,14 @@ foreach inst [$block getInsts] {
     lappend other "[$inst getName] $name (TAP, on tck)"
     continue
   }
+  # A synchronizer's first stage without a clear (the memory test request's) stays a plain flop
+  # off the chains, since a scan flop there would also feed the next cell of its chain, and the
+  # first stage must feed its second stage alone. Its input is the TAP's request, which the TAP
+  # holds while the chains shift, and the second stage captures it, so it is still observed.
+  if {[string match DFFHQN* $name] && [string match *.first_stage* [$inst getName]]} {
+    lappend other "[$inst getName] $name (synchronizer first stage)"
+    continue
+  }
   if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
     # The scan flop has two more pins, so it replaces the flop under the same name.
     set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
