@@ -544,7 +544,7 @@ proc nearest_way {cells here} {
 # the nearest cell within each stripe, so that cells left behind are never far. Each stripe's
 # cells left behind are placed back before the next stripe starts from its last cell, since a
 # few left at the far end of a stripe had pulled the next stripe's start 87 um away.
-proc striped_way {cells here width limit} {
+proc striped_way {cells here width limit {westward 0}} {
   if {$width <= 0} {
     return [nearest_way $cells $here]
   }
@@ -554,7 +554,7 @@ proc striped_way {cells here width limit} {
     dict lappend stripes [expr {([lindex $cell 1] - $west) / $width}] $cell
   }
   set way {}
-  foreach stripe [lsort -integer [dict keys $stripes]] {
+  foreach stripe [lsort -integer [expr {$westward ? "-decreasing" : "-increasing"}] [dict keys $stripes]] {
     lappend way {*}[shorten_hops [relocate [nearest_way [dict get $stripes $stripe] $here] $limit] $limit]
     set here [lindex $way end]
   }
@@ -569,8 +569,7 @@ proc striped_way {cells here width limit} {
 # no chain crosses between them. Its way starts at its westmost cell and sweeps east in stripes
 # of 30 um, about the spine's height, since one way over the whole spine left a few hundred
 # cells behind, too far apart to place back. Global placement keeps a whole number of chains'
-# worth in the margin. Where the count misses, the groups share one way as in the slice, and
-# the long hop that follows fails the floorplan check.
+# worth in the margin where it can. Where the count misses, one chain crosses (below).
 
 # The specification allows 40 um between consecutive scan cells. The chains are held to 30 um
 # here, which leaves room for the moves of the lockup latches' legalization and of repair.
@@ -612,36 +611,193 @@ if {[$block getName] eq "kva_top"} {
     }
     set grouped 1
   } else {
-    puts "the south margin does not hold a whole number of chains, so one chain crosses to the spine"
+    set bridged 1
   }
 }
 
-# The way is cut into chains by their counts of flops. Where a cell of two flops would cross the
-# end of a chain, the next cell of one flop comes before it.
-set order {}
+# Takes the first flops of a way for a chain of the given size. Where a cell of two flops would
+# cross the end of the chain, the next cell of one flop comes before it. The chain, and the way
+# left.
+proc take {way size} {
+  set taken {}
+  set filled 0
+  set position 0
+  while {$filled < $size} {
+    if {$filled + [flop_count [lindex $way $position]] > $size} {
+      set later [expr {$position + 1}]
+      while {$later < [llength $way] && [flop_count [lindex $way $later]] > 1} {
+        incr later
+      }
+      if {$later == [llength $way]} {
+        error "no cell of one flop left to end a chain of $size"
+      }
+      set way [linsert [lreplace $way $later $later] $position [lindex $way $later]]
+    }
+    lappend taken [lindex $way $position]
+    incr filled [flop_count [lindex $way $position]]
+    incr position
+  }
+  return [list $taken [lrange $way $position end]]
+}
+proc chain_size {chain} {
+  global base extra
+  return [expr {$base + ($chain < $extra ? 1 : 0)}]
+}
+
+# SPINE ENDS
+# Beyond the spine's centre and arrival strips, each end of the spine holds only the port strips
+# of a north and a south slice, about 48 um apart across it, and the west end's strips stand
+# about 107 um from the next scan flop, since each strip lies under its slice's request pins.
+# Stripes across the whole spine crossed between the two strips at every stripe (seven hops of
+# 45 to 59 um). Each end is cut from the rest at the widest gap in x on its side of the middle,
+# and the way runs west along its south strip, back east along its north strip, through the
+# middle, east along the north strip at the east end and back west along its south strip, so
+# each end is crossed once.
+proc spine_way {cells width limit} {
+  set xs [lsort -integer [lmap cell $cells {lindex $cell 1}]]
+  set ys [lsort -integer [lmap cell $cells {lindex $cell 2}]]
+  set middle_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set middle_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  set west_end [expr {[lindex $xs 0] - 1}]
+  set east_end [expr {[lindex $xs end] + 1}]
+  set west_gap 0
+  set east_gap 0
+  foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+    if {$b <= $middle_x && $b - $a > $west_gap} {
+      set west_gap [expr {$b - $a}]
+      set west_end $a
+    }
+    if {$a >= $middle_x && $b - $a > $east_gap} {
+      set east_gap [expr {$b - $a}]
+      set east_end $b
+    }
+  }
+  foreach part {west_south west_north middle east_north east_south} {
+    set $part {}
+  }
+  foreach cell $cells {
+    lassign $cell lead x y
+    set side [expr {$y < $middle_y ? "south" : "north"}]
+    if {$x <= $west_end} {
+      lappend west_$side $cell
+    } elseif {$x >= $east_end} {
+      lappend east_$side $cell
+    } else {
+      lappend middle $cell
+    }
+  }
+  set way {}
+  set here [lindex [lsort -integer -index 1 $west_south] end]
+  foreach part {west_south west_north middle east_north east_south} westward {1 0 0 0 1} {
+    set members [set $part]
+    if {[llength $members] == 0} {
+      continue
+    }
+    if {[llength $here] == 0} {
+      set here [lindex [lsort -integer -index 1 $members] 0]
+    }
+    lappend way {*}[shorten_hops [relocate [striped_way $members $here $width $limit $westward] $limit] $limit]
+    set here [lindex $way end]
+  }
+  puts [format "spine ends cut at x %.1f and %.1f um (gaps %.1f and %.1f um), %d and %d scan cells" \
+    [expr {$west_end / double($::dbu)}] [expr {$east_end / double($::dbu)}] [expr {$west_gap / double($::dbu)}] \
+    [expr {$east_gap / double($::dbu)}] [expr {[llength $west_south] + [llength $west_north]}] \
+    [expr {[llength $east_south] + [llength $east_north]}]]
+  return $way
+}
+
+# BRIDGE BETWEEN MARGIN AND SPINE
+# The margin holds the port registers fixed beside their pins, and the spine the crossing
+# registers, which must stay on their side, so a margin that holds no whole number of chains
+# leaves one chain to cross. Only one chain does: the margin fills whole chains of its own, and
+# the flops left over start one chain that ends in the spine. Its margin part ends at the margin
+# cell nearest the spine, under a pipe's arrival strip, and its spine part is a stretch of the
+# spine's way between whole spine chains, so the chains on either side keep their short hops.
+# The hop between the two parts is at least the south slices' height (about 136 um), since the
+# channels keep no rows and no other register has a reason to stand between. Every stretch of
+# the spine at a chain boundary, against either end of the margin, is weighed, and the pair of
+# cells closest between its margin and spine parts is taken.
+proc nearest_pair {margin_part spine_part} {
+  set high [lrange [lsort -integer -decreasing -index 2 $margin_part] 0 199]
+  set low [lrange [lsort -integer -index 2 $spine_part] 0 399]
+  set best {}
+  foreach a $high {
+    foreach b $low {
+      set length [hop $a $b]
+      if {[llength $best] == 0 || $length < [lindex $best 0]} {
+        set best [list $length $a $b]
+      }
+    }
+  }
+  return $best
+}
+set preset {}
+if {[info exists bridged]} {
+  set groups {}
+  set grouped 1
+  set margin_chains 0
+  set held 0
+  while {$held + [chain_size $margin_chains] <= $south_flops} {
+    incr held [chain_size $margin_chains]
+    incr margin_chains
+  }
+  set bridge $margin_chains
+  set head [expr {$south_flops - $held}]
+  set tail [expr {[chain_size $bridge] - $head}]
+  set west [lindex [lsort -integer -index 1 $south] 0]
+  set south_way [shorten_hops [relocate [striped_way $south $west [expr {30 * $dbu}] $hop_limit] $hop_limit] $hop_limit]
+  set spine_way [spine_way $spine [expr {30 * $dbu}] $hop_limit]
+
+  set best {}
+  foreach side {west east} {
+    set way [expr {$side eq "west" ? $south_way : [lreverse $south_way]}]
+    lassign [take $way $head] margin_part margin_rest
+    if {$side eq "east"} {
+      set margin_rest [lreverse $margin_rest]
+    }
+    for {set slot 0} {$slot < $chains - $bridge} {incr slot} {
+      set before {}
+      set rest $spine_way
+      for {set chain [expr {$bridge + 1}]} {$chain <= $bridge + $slot} {incr chain} {
+        lassign [take $rest [chain_size $chain]] piece rest
+        lappend before $piece
+      }
+      lassign [take $rest $tail] spine_part rest
+      set pair [nearest_pair $margin_part $spine_part]
+      if {[llength $best] == 0 || [lindex $pair 0] < [lindex $best 0]} {
+        set best [list {*}$pair $side $slot $margin_part $margin_rest $spine_part $before $rest]
+      }
+    }
+  }
+  lassign $best length near_margin near_spine side slot margin_part margin_rest spine_part before rest
+
+  # The margin part runs from its far end to the cell nearest the spine, and the spine part on
+  # from the cell nearest the margin.
+  set margin_part [lreverse [shorten_hops [relocate [nearest_way $margin_part $near_margin] $hop_limit] $hop_limit]]
+  set spine_part [shorten_hops [relocate [nearest_way $spine_part $near_spine] $hop_limit] $hop_limit]
+  for {set chain 0} {$chain < $margin_chains} {incr chain} {
+    lassign [take $margin_rest [chain_size $chain]] piece margin_rest
+    lappend preset $piece
+  }
+  lappend preset [concat $margin_part $spine_part]
+  lappend preset {*}$before
+  for {set chain [expr {$bridge + 1 + $slot}]} {$chain < $chains} {incr chain} {
+    lassign [take $rest [chain_size $chain]] piece rest
+    lappend preset $piece
+  }
+  puts [format "chain %d crosses from the margin's %s end (%d flops) to the spine (%d flops) after %d spine chains, hop %.1f um from (%.1f, %.1f) to (%.1f, %.1f) um" \
+    $bridge $side $head $tail $slot [expr {[hop [lindex $margin_part end] [lindex $spine_part 0]] / double($dbu)}] \
+    [expr {[lindex $margin_part end 1] / double($dbu)}] [expr {[lindex $margin_part end 2] / double($dbu)}] \
+    [expr {[lindex $spine_part 0 1] / double($dbu)}] [expr {[lindex $spine_part 0 2] / double($dbu)}]]
+}
+
+# The way is cut into chains by their counts of flops.
+set order $preset
 foreach group $groups {
   lassign $group members count longer here width
   set way [shorten_hops [relocate [striped_way $members $here $width $hop_limit] $hop_limit] $hop_limit]
-  set position 0
   for {set chain 0} {$chain < $count} {incr chain} {
-    set size [expr {$base + ($chain < $longer ? 1 : 0)}]
-    set taken {}
-    set filled 0
-    while {$filled < $size} {
-      if {$filled + [flop_count [lindex $way $position]] > $size} {
-        set later [expr {$position + 1}]
-        while {$later < [llength $way] && [flop_count [lindex $way $later]] > 1} {
-          incr later
-        }
-        if {$later == [llength $way]} {
-          error "no cell of one flop left to end chain $chain"
-        }
-        set way [linsert [lreplace $way $later $later] $position [lindex $way $later]]
-      }
-      lappend taken [lindex $way $position]
-      incr filled [flop_count [lindex $way $position]]
-      incr position
-    }
+    lassign [take $way [expr {$base + ($chain < $longer ? 1 : 0)}]] taken way
     lappend order $taken
   }
 }
