@@ -19,12 +19,17 @@ module kva_top_tb;
   localparam int OFFERED = 32;              // updates a pipe offers in an arbitration round
   localparam int EXIT_CYCLES = 8 + 8 + SWEEP_CYCLES;        // least cycles from run = 0 to open pipes
   localparam int MBIST_EARLIEST = SWEEP_CYCLES + 8 + 2560;  // least cycles from rst_n release to done
+  localparam int RESULT_PATH = 4 + 3 + 15;  // output queue, capture queue and result FIFO less its kept entry
+  localparam int SLICE_INPUT = 2;           // slice input queue
+  localparam int STRIP_ENTRIES = 3;         // port strip queue
+  localparam int HOT_SLICE_LEAST = 850;     // applied updates a kcycle at one slice
 
   // GENERATORS
   localparam int GEN_NONE = 0;
   localparam int GEN_PLAN = 1;
   localparam int GEN_MIX = 2;
   localparam int GEN_CARRY = 3;
+  localparam int GEN_STREAM = 4;
 
   // RUN CONTROL
   string test_name;
@@ -176,6 +181,10 @@ module kva_top_tb;
   int carry_left [PIPES];
   bit [47:0] carry_keys [SLICES];
 
+  // fan-in 1 updates of one key a pipe, offered in every cycle
+  int stream_left [PIPES];
+  bit [47:0] stream_key [PIPES];
+
   // stash test: slots held (slice * 1024 + slot), the keys spilled and the resident that frees a slot
   bit [47:0] held [int];
   bit [47:0] stash_keys [SLICES][$];
@@ -197,6 +206,8 @@ module kva_top_tb;
   // result stream backpressure
   int ready_policy;
   int stall_left [PIPES];
+  bit [PIPES-1:0] ready_hold;    // res_ready held low whatever the policy
+  longint pipe_results [PIPES];
 
   // previous cycle of each result stream, for the hold rule
   bit offered [PIPES];
@@ -256,6 +267,17 @@ module kva_top_tb;
       end
     end
   endtask
+
+  // A key not used before whose slice under the given select seed is the given one
+  function automatic bit [47:0] key_in_slice(bit [7:0] job, int slice, bit [31:0] select_seed);
+    bit [47:0] key;
+    do begin
+      key = {$urandom(), 16'($urandom())};
+    end while (key[47:12] == 0 || used_keys.exists({job, key}) || !fault.avoids(key, job, registers)
+               || select_slice(key, job, select_seed) != slice);
+    used_keys[{job, key}] = '1;
+    return key;
+  endfunction
 
   // REQUESTS
   function automatic request_c make_request(int pipe, bit [1:0] op, bit [47:0] key, bit [7:0] job,
@@ -353,6 +375,7 @@ module kva_top_tb;
       pending.delete(match);
     end
     outstanding--;
+    pipe_results[pipe]++;
     request.done = 1;
     request.result_cycle = cycle;
     request.result_status = status;
@@ -477,6 +500,9 @@ module kva_top_tb;
 
   // RESULT STREAM READY
   function automatic bit next_ready(int pipe);
+    if (ready_hold[pipe]) begin
+      return 1'b0;
+    end
     case (ready_policy)
       0: return 1'b1;
       1: return $urandom_range(99) < 60;
@@ -586,6 +612,9 @@ module kva_top_tb;
             current[p] = make_request(p, REF_OP_UPDATE, carry_keys[(2 * p + carry_left[p]) % SLICES], 8'h33,
                                       random_lanes());
             carry_left[p]--;
+          end else if (generator == GEN_STREAM && stream_left[p] > 0) begin
+            current[p] = make_request(p, REF_OP_UPDATE, stream_key[p], 8'h33, random_lanes());
+            stream_left[p]--;
           end
         end
         valid_next[p] = current[p] != null;
@@ -815,11 +844,11 @@ module kva_top_tb;
     core_reset_now();
   endtask
 
-  task automatic core_reset_now();
+  task automatic core_reset_now(int length = CORE_RESET_CYCLES);
     rst_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_model();
-    #(period_ns * real'(CORE_RESET_CYCLES));
+    #(period_ns * real'(length));
     rst_n = 1'b1;
     core_release_cycle = cycle;
     core_in_reset = 1'b0;
@@ -1002,6 +1031,8 @@ module kva_top_tb;
     longint worst;
     worst = 0;
     for (int p = 0; p < PIPES; p++) begin
+      longint pipe_worst;
+      pipe_worst = 0;
       for (int s = 0; s < SLICES; s++) begin
         bit [47:0] key;
         fill_slice_keys(8'h22, s, 1);
@@ -1010,11 +1041,15 @@ module kva_top_tb;
           request = make_request(p, REF_OP_UPDATE, key, 8'h22, random_lanes());
           waiting[p].push_back(request);
           wait_done(request);
-          if (request.result_cycle - request.accept_cycle > worst) begin
-            worst = request.result_cycle - request.accept_cycle;
+          if (request.result_cycle - request.accept_cycle > pipe_worst) begin
+            pipe_worst = request.result_cycle - request.accept_cycle;
           end
           wait_cycles(4);
         end
+      end
+      $display("latency: pipe %0d at most %0d cycles to the eight slices", p, pipe_worst);
+      if (pipe_worst > worst) begin
+        worst = pipe_worst;
       end
     end
     request = make_config(2, 0, 8, REF_REG_BLOCK_ID, 0);
@@ -1050,6 +1085,10 @@ module kva_top_tb;
     $display("hot slice %0d: %0d applied updates in %0d cycles, %0d overflows so far", hot, applied,
              cycle - start_cycle, board.overflows[hot]);
     $display("FIGURE hot_slice_updates_per_kcycle %0d", applied * 1000 / (cycle - start_cycle));
+    if (applied * 1000 / (cycle - start_cycle) < HOT_SLICE_LEAST) begin
+      fail($sformatf("hot slice %0d: %0d applied updates a kcycle, fewer than %0d", hot,
+                     applied * 1000 / (cycle - start_cycle), HOT_SLICE_LEAST));
+    end
     if (applied_results - start_applied != applied) begin
       fail("hot slice: updates applied at other slices");
     end
@@ -1061,6 +1100,9 @@ module kva_top_tb;
       arbitration_round(t);
     end
     check_counters();
+
+    // one pipe alone at one request a cycle
+    single_pipe_rate();
   endtask
 
   // Every pipe offers 32 updates of one slice at once. The slice's arbiter takes the pipes in turn,
@@ -1268,6 +1310,12 @@ module kva_top_tb;
     // SELECT_SEED writes with a new key's update just before or behind them (review case C1)
     finish_records();
     select_seed_rounds();
+
+    // seed writes behind a stalled slice (review cases T2 and T3)
+    finish_records();
+    seed_write_stalled_rounds();
+    finish_records();
+    select_seed_stalled_rounds();
 
     // kick limit 0, the stash and its drain
     finish_records();
@@ -1653,6 +1701,9 @@ module kva_top_tb;
     stop_traffic();
     ready_policy = 0;
     check_counters();
+
+    // one result stream held for a long time while the others run
+    long_stall_one_pipe();
   endtask
 
   // MBIST started in mid-traffic, a run behind a long result stall, an abort and a rerun after rst_n
@@ -1957,6 +2008,9 @@ module kva_top_tb;
     reset_with_mbist_loaded(1);
     check_counters();
     mbist_reset_phases();
+
+    // rst_n in each cycle of the crossings, at the minimum length and longer
+    reset_crossings();
   endtask
 
   // BYPASS still selected and MODE as loaded
@@ -2575,6 +2629,419 @@ module kva_top_tb;
     check_counters();
   endtask
 
+  // REVIEW CASES OF THE RE-PIPELINED TOP
+
+  // Fan-in 1 updates of one key of a slice on one pipe, all accepted
+  task automatic flood(int pipe, int slice, int count);
+    bit [47:0] key;
+    request_c last;
+    key = key_in_slice(8'h33, slice, registers.select_seed);
+    for (int i = 0; i < count; i++) begin
+      last = make_request(pipe, REF_OP_UPDATE, key, 8'h33, random_lanes());
+      waiting[pipe].push_back(last);
+    end
+    while (!last.accepted) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // A slice seed write behind updates in the slice's strip queue and on their way (review case T2).
+  // Pipe 0's results are held, and fan-in 1 updates of slice s fill what lies behind the slice's
+  // result port (output queue, capture queue and result FIFO) and the slice's input queue, so the
+  // slice takes nothing more. Pipes 0, 2 and 3 then send one update of s each in one cycle, which the
+  // arbiter grants in turn into the strip queue, and pipe 1 sends a SEED0 or SEED1 write of s a lead
+  // of cycles later. The write masks the slice with two grants on their way for lead 1, one for lead
+  // 2, and with all three landed for lead 3. With full_strip the flood fills the strip queue too, so
+  // the three updates wait in their pipes' ingress. The write waits in its drain until pipe 0's
+  // results are released 60 cycles later. The three updates were accepted before the write, so they
+  // are finished first: when each completes one of the slice's records the write finds the slice
+  // empty and is applied, when each starts a record the write is REJECTED. The keys' other updates
+  // then find their records, and RECORDS ends at 0.
+  task automatic seed_write_stalled(int s, int lead, bit starts, bit full_strip);
+    bit [47:0] keys [3];
+    int pipes [3];
+    request_c burst [3];
+    request_c write;
+    request_c next;
+    bit [7:0] offset;
+    bit [31:0] new_seed;
+    bit [2:0] want;
+    string round;
+    string what;
+    pipes = '{0, 2, 3};
+    what = starts ? "start" : "complete";
+    offset = (lead % 2 == 0) ? REF_REG_SEED1 : REF_REG_SEED0;
+    new_seed = $urandom();
+    for (int i = 0; i < 3; i++) begin
+      keys[i] = key_in_slice(8'h44, s, registers.select_seed);
+    end
+
+    // records that the three updates complete
+    if (!starts) begin
+      for (int i = 0; i < 3; i++) begin
+        waiting[i].push_back(make_request(i, REF_OP_UPDATE, keys[i], 8'h44, random_lanes()));
+        waiting[i + 1].push_back(make_request(i + 1, REF_OP_UPDATE, keys[i], 8'h44, random_lanes()));
+      end
+      wait_quiet();
+    end
+
+    // the stalled slice
+    ready_hold[0] = 1'b1;
+    flood(0, s, RESULT_PATH + SLICE_INPUT + (full_strip ? STRIP_ENTRIES + 1 : 0));
+    wait_cycles(40);
+
+    // three updates in one cycle, then the write
+    for (int i = 0; i < 3; i++) begin
+      burst[i] = make_request(pipes[i], REF_OP_UPDATE, keys[i], 8'h44, random_lanes());
+      waiting[pipes[i]].push_back(burst[i]);
+    end
+    wait_cycles(lead);
+    write = make_config(1, 1, s, offset, new_seed);
+    waiting[1].push_back(write);
+    wait_cycles(60);
+    ready_hold[0] = 1'b0;
+    wait_done(write);
+    wait_quiet();
+    round = $sformatf("seed write of slice %0d %0d cycles behind three updates that %s records", s,
+                      write.accept_cycle - burst[0].accept_cycle, what);
+    if (full_strip) begin
+      round = {round, ", behind a full strip queue"};
+    end
+    for (int i = 1; i < 3; i++) begin
+      if (burst[i].accept_cycle != burst[0].accept_cycle) begin
+        fail($sformatf("%s: the updates were not taken in one cycle", round));
+      end
+    end
+
+    // the updates' results are checked by the scoreboard; the slice's state after them decides
+    want = board.records_of(s) == 0 ? REF_CONFIG_DONE : REF_REJECTED;
+    if (write.accept_cycle <= burst[0].accept_cycle) begin
+      fail($sformatf("%s: the write was taken first", round));
+    end else if (write.result_status != want) begin
+      fail($sformatf("%s: answered %s, expected %s with %0d records left by them", round,
+                     status_name(write.result_status), status_name(want), board.records_of(s)));
+    end
+    if (write.result_status == REF_CONFIG_DONE) begin
+      if (write.result_lanes[31:0] != new_seed) begin
+        fail($sformatf("%s: answered %h, written %h", round, write.result_lanes[31:0], new_seed));
+      end
+      if (offset == REF_REG_SEED0) begin
+        registers.seed0[s] = new_seed;
+      end else begin
+        registers.seed1[s] = new_seed;
+      end
+      board.set_seeds(s, registers.seed0[s], registers.seed1[s]);
+    end
+    $display("%s: write %s", round, status_name(write.result_status));
+    config_model(2, 0, s, offset, 0);
+    config_model(3, 0, s, REF_REG_RECORDS, 0);
+
+    // the records left are found and completed; after an applied write a new key uses the new seed
+    if (starts) begin
+      for (int i = 0; i < 3; i++) begin
+        for (int n = 1; n < 3; n++) begin
+          waiting[(i + n) % PIPES].push_back(make_request((i + n) % PIPES, REF_OP_UPDATE, keys[i], 8'h44,
+                                                           random_lanes()));
+        end
+      end
+    end else begin
+      next = make_request(0, REF_OP_UPDATE, key_in_slice(8'h44, s, registers.select_seed), 8'h44, random_lanes());
+      for (int p = 0; p < 3; p++) begin
+        waiting[p].push_back(make_request(p, REF_OP_UPDATE, next.key, 8'h44, random_lanes()));
+      end
+    end
+    wait_quiet();
+    config_model(1, 0, s, REF_REG_RECORDS, 0);
+  endtask
+
+  task automatic seed_write_stalled_rounds();
+    longint completes_before;
+    completes_before = complete_results;
+    for (int lead = 1; lead <= 3; lead++) begin
+      seed_write_stalled($urandom_range(SLICES - 1), lead, 0, 0);
+      seed_write_stalled($urandom_range(SLICES - 1), lead, 1, 0);
+    end
+    seed_write_stalled($urandom_range(SLICES - 1), 1, 0, 1);
+    seed_write_stalled($urandom_range(SLICES - 1), 1, 1, 1);
+
+    // these keys are no plans
+    plans_started += complete_results - completes_before;
+    check_counters();
+  endtask
+
+  // A SELECT_SEED write while another pipe's ingress holds updates of one key, hashed with the old
+  // seed, behind a stalled slice (review case T3). Pipe 0's results are held and fan-in 1 updates of
+  // the key's slice fill its result path, input queue and strip queue. Pipe 2 then sends the key's
+  // updates: two wait decoded in its ingress and the rest in its arrival register, and pipe 1 sends
+  // the write. Decoding stops on every pipe until the write is decided, and the write waits for the
+  // slice. With fan-in 2 the two decoded updates complete the key, every slice is empty and the write
+  // is applied, so the next two updates start a new record under the new seed. With fan-in 3 the
+  // record stands, the write is REJECTED and the third update completes it. The key's results come
+  // back in order on pipe 2, the slices' UPDATES count each update once in the slice that took it, and
+  // RECORDS is 0 everywhere at the end.
+  task automatic select_seed_stalled(int fanin);
+    bit [7:0] job;
+    bit [47:0] key;
+    bit [31:0] new_seed;
+    int old_slice;
+    int new_slice;
+    int used_slice;
+    int count;
+    bit live;
+    bit [127:0] sums;
+    bit [2:0] want;
+    request_c updates [$];
+    request_c write;
+    string round;
+    job = fanin == 2 ? 8'h88 : 8'h44;
+    do begin
+      new_seed = $urandom();
+      key = fresh_key(job, -1);
+      old_slice = select_slice(key, job, registers.select_seed);
+      new_slice = select_slice(key, job, new_seed);
+    end while (old_slice == new_slice);
+
+    // the stalled slice
+    ready_hold[0] = 1'b1;
+    flood(0, old_slice, RESULT_PATH + SLICE_INPUT + STRIP_ENTRIES);
+    wait_cycles(40);
+
+    // the key's updates, then the write
+    for (int i = 0; i < 4; i++) begin
+      updates.push_back(make_request(2, REF_OP_UPDATE, key, job, random_lanes()));
+      updates[i].apart = 1;
+      updates[i].resend = 0;
+      waiting[2].push_back(updates[i]);
+    end
+    while (!updates[3].accepted) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    write = make_config(1, 1, 8, REF_REG_SELECT_SEED, new_seed);
+    waiting[1].push_back(write);
+    wait_cycles(60);
+    ready_hold[0] = 1'b0;
+    wait_done(write);
+    foreach (updates[i]) begin
+      wait_done(updates[i]);
+    end
+    wait_quiet();
+    round = $sformatf("SELECT_SEED write behind four updates of fan-in %0d key %h in pipe 2, slice %0d stalled",
+                      fanin, key, old_slice);
+
+    // two updates were decoded with the old seed before the write, and the slice's state after them
+    // decides the answer
+    want = fanin == 2 ? REF_CONFIG_DONE : REF_REJECTED;
+    if (write.result_status != want) begin
+      fail($sformatf("%s: answered %s, expected %s", round, status_name(write.result_status), status_name(want)));
+    end
+    if (write.result_status == REF_CONFIG_DONE) begin
+      if (write.result_lanes[31:0] != new_seed) begin
+        fail($sformatf("%s: answered %h, written %h", round, write.result_lanes[31:0], new_seed));
+      end
+      registers.select_seed = new_seed;
+    end
+
+    // results in request order on pipe 2, as if the key lived in one slice
+    live = 0;
+    count = 0;
+    sums = '0;
+    foreach (updates[i]) begin
+      bit [2:0] status;
+      sums = live ? add_lanes(sums, updates[i].lanes) : updates[i].lanes;
+      count = live ? count + 1 : 1;
+      status = count >= fanin ? REF_COMPLETE : REF_ACCUMULATED;
+      live = status == REF_ACCUMULATED;
+      if (updates[i].result_status != status || updates[i].result_count != 7'(count)
+          || updates[i].result_lanes != sums) begin
+        fail($sformatf("%s: update %0d got %s count %0d lanes %h, expected %s count %0d lanes %h", round, i + 1,
+                       status_name(updates[i].result_status), updates[i].result_count, updates[i].result_lanes,
+                       status_name(status), count, sums));
+      end
+
+      // the two decoded updates went to the old slice, the others to the slice of the seed held
+      used_slice = (i < 2 || write.result_status != REF_CONFIG_DONE) ? old_slice : new_slice;
+      board.updates[used_slice]++;
+      if (status == REF_COMPLETE) begin
+        board.completes[used_slice]++;
+      end
+    end
+
+    // a fan-in 3 key still holds its record: the fourth update started it
+    if (live) begin
+      request_c last;
+      int sent_before;
+      sent_before = 4 - count;
+      for (int n = count + 1; n <= fanin; n++) begin
+        last = make_request(3, REF_OP_UPDATE, key, job, random_lanes());
+        last.apart = 1;
+        last.resend = 0;
+        waiting[3].push_back(last);
+        wait_done(last);
+        sums = add_lanes(sums, last.lanes);
+        want = n == fanin ? REF_COMPLETE : REF_ACCUMULATED;
+        if (last.result_status != want || last.result_count != 7'(n) || last.result_lanes != sums) begin
+          fail($sformatf("%s: update %0d got %s count %0d lanes %h, expected %s count %0d lanes %h", round,
+                         sent_before + n, status_name(last.result_status), last.result_count, last.result_lanes,
+                         status_name(want), n, sums));
+        end
+        board.updates[old_slice]++;
+        if (want == REF_COMPLETE) begin
+          board.completes[old_slice]++;
+        end
+      end
+    end
+    $display("%s: write %s", round, status_name(write.result_status));
+    for (int t = 0; t < SLICES; t++) begin
+      config_model(t % PIPES, 0, t, REF_REG_RECORDS, 0);
+    end
+    config_model(0, 0, old_slice, REF_REG_UPDATES, 0);
+    config_model(1, 0, new_slice, REF_REG_UPDATES, 0);
+  endtask
+
+  task automatic select_seed_stalled_rounds();
+    longint completes_before;
+    completes_before = complete_results;
+    job_write(11, 8'h88, 2, 1);
+    for (int round = 0; round < 4; round++) begin
+      select_seed_stalled(2 + round % 2);
+    end
+    job_write(11, 8'h88, 2, 0);
+    plans_started += complete_results - completes_before;
+    check_counters();
+  endtask
+
+  // rst_n in each cycle of a transfer across the top's crossings. Updates of new keys on pipes 0 to 2
+  // and a read of a slice register on pipe 3 are taken in one cycle, and rst_n is asserted at a
+  // random point of the cycle that follows the edge offset cycles after it. Offsets 0 to 21 cover the
+  // request from the south input register through the send register into the strip and the slice,
+  // the result from the slice into the capture queue, through the send register into the output
+  // queue and out of the port, and the pops and credits that return behind them. A result delivered
+  // before the reset is checked as usual; none may follow it. After the reset the same keys start
+  // again at count 1, and the read is answered once.
+  task automatic reset_crossing_round(int offset, int length);
+    request_c sent [PIPES];
+    longint taken;
+    for (int p = 0; p < PIPES - 1; p++) begin
+      sent[p] = make_request(p, REF_OP_UPDATE, fresh_key(8'h22, -1), 8'h22, random_lanes());
+    end
+    sent[3] = make_config(3, 0, offset % SLICES, REF_REG_KICK_LIMIT, 0);
+    sent[3].config_check = 1;
+    sent[3].config_status = REF_CONFIG_DONE;
+    sent[3].config_data = {27'd0, registers.kick_limit[offset % SLICES]};
+    for (int p = 0; p < PIPES; p++) begin
+      waiting[p].push_back(sent[p]);
+    end
+    while (!sent[0].accepted) begin
+      @(posedge clk);
+    end
+    taken = sent[0].accept_cycle;
+    for (int p = 1; p < PIPES; p++) begin
+      if (!sent[p].accepted || sent[p].accept_cycle != taken) begin
+        fail($sformatf("reset in the crossings: pipe %0d's request not taken with pipe 0's", p));
+      end
+    end
+    while (cycle < taken + offset) begin
+      @(posedge clk);
+    end
+    #(period_ns * (real'($urandom_range(900)) + 50.0) / 1000.0);
+    core_reset_now(length);
+    wait_pipes_ready(4000);
+
+    // the same requests after the reset
+    job_write(1, 8'h22, 8, 1);
+    for (int p = 0; p < PIPES - 1; p++) begin
+      waiting[p].push_back(make_request(p, REF_OP_UPDATE, sent[p].key, 8'h22, random_lanes()));
+    end
+    config_model(3, 0, offset % SLICES, REF_REG_KICK_LIMIT, 0);
+    wait_quiet();
+  endtask
+
+  task automatic reset_crossings();
+    int lengths [3];
+    stop_traffic();
+    ready_policy = 0;
+    lengths = '{CORE_RESET_CYCLES, CORE_RESET_CYCLES + 7, 4 * CORE_RESET_CYCLES};
+    foreach (lengths[i]) begin
+      for (int offset = 0; offset <= 21; offset++) begin
+        reset_crossing_round(offset, lengths[i]);
+      end
+      check_counters();
+    end
+    setup_jobs();
+  endtask
+
+  // One pipe alone offers a fan-in 1 update of one slice in every cycle with its results taken. With
+  // the crossings' depths every request is accepted in the cycle it is offered.
+  task automatic single_pipe_rate();
+    longint start;
+    longint taken;
+    longint least;
+    longint completes_before;
+    completes_before = complete_results;
+    stop_traffic();
+    least = 1000;
+    for (int p = 0; p < PIPES; p++) begin
+      stream_key[p] = key_in_slice(8'h33, (2 * p + 1) % SLICES, registers.select_seed);
+      stream_left[p] = 800;
+      generator = GEN_STREAM;
+      wait_cycles(100);
+      start = pipe_accepts[p];
+      wait_cycles(500);
+      taken = pipe_accepts[p] - start;
+      $display("pipe %0d alone: %0d of 500 cycles took a request", p, taken);
+      if (taken * 2 < least) begin
+        least = taken * 2;
+      end
+      if (taken != 500) begin
+        fail($sformatf("pipe %0d alone into slice %0d took %0d requests in 500 cycles, not one a cycle", p,
+                       (2 * p + 1) % SLICES, taken));
+      end
+      wait (stream_left[p] == 0);
+      generator = GEN_NONE;
+      wait_quiet();
+    end
+    $display("FIGURE single_pipe_requests_per_kcycle %0d", least);
+    plans_started += complete_results - completes_before;
+    check_counters();
+  endtask
+
+  // res_ready of pipe 0 held low for 3,000 cycles while the other pipes send fan-in 8 updates, with
+  // pipe 0 idle and then with pipe 0 sending too. Results delivered on pipes 1 to 3 are counted with
+  // every stream ready, and in each stall. Nothing may be lost or reordered, and everything drains
+  // once pipe 0 is ready again.
+  task automatic long_stall_one_pipe();
+    longint start;
+    longint free_rate;
+    longint idle_rate;
+    longint sending_rate;
+    plan_jobs = '{8'h11, 8'h22};
+    ready_policy = 0;
+    start_plan(400, -1, 4'hF);
+    wait_cycles(800);
+    start = pipe_results[1] + pipe_results[2] + pipe_results[3];
+    wait_cycles(1000);
+    free_rate = pipe_results[1] + pipe_results[2] + pipe_results[3] - start;
+    ready_hold[0] = 1'b1;
+    generator_pipes = 4'hE;
+    start = pipe_results[1] + pipe_results[2] + pipe_results[3];
+    wait_cycles(3000);
+    idle_rate = (pipe_results[1] + pipe_results[2] + pipe_results[3] - start) / 3;
+    ready_hold[0] = 1'b0;
+    generator_pipes = 4'hF;
+    wait_cycles(800);
+    ready_hold[0] = 1'b1;
+    start = pipe_results[1] + pipe_results[2] + pipe_results[3];
+    wait_cycles(3000);
+    sending_rate = (pipe_results[1] + pipe_results[2] + pipe_results[3] - start) / 3;
+    ready_hold[0] = 1'b0;
+    stop_traffic();
+    $display("FIGURE stall_others_ready_results_per_kcycle %0d", free_rate);
+    $display("FIGURE stall_others_idle_results_per_kcycle %0d", idle_rate);
+    $display("FIGURE stall_others_sending_results_per_kcycle %0d", sending_rate);
+    check_counters();
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     generator = GEN_NONE;
@@ -2617,8 +3084,11 @@ module kva_top_tb;
       stall_left[p] = 0;
       offered[p] = 0;
       pipe_accepts[p] = 0;
+      pipe_results[p] = 0;
       carry_left[p] = 0;
+      stream_left[p] = 0;
     end
+    ready_hold = '0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
