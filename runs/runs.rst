@@ -284,3 +284,36 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 7,012
      - slice-signoff-4
+   * - top-repipe-1 f
+     - b3f29ee (placed on the routed slice of ci-build-4)
+     - top
+     - placement
+     - +15.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top-repipe-1
+   * - top-repipe-1 g
+     - tree of 7ed4b98
+     - top
+     - finish, 0 router violations, clean extraction
+     - -85.3
+     - -14,558
+     - -23.8 (FF)
+     - 431
+     - 0
+     - 16,051
+     - top-repipe-1
+   * - ci-build-5
+     - 46936e4
+     - both
+     - landing check, passed in 67 minutes
+     - -104.7 (top, faults kept)
+     - -2,698
+     - -15.6 (top, FF)
+     - 939
+     - 509
+     - 16,255
+     - ci-build-5
