@@ -345,6 +345,13 @@ Test
   own IDCODE and BYPASS access and is cleared only by ``trst_n``.
 * Synchronizer flops with an asynchronous reset get a scan multiplexer, and
   ``test_mode`` holds the reset inactive.
+* The first stage of the memory test request's synchronizer stays off the
+  chains, so that it feeds its second stage alone. The second stage is a scan
+  flop and observes it.
+* The top's south margin holds about 4,660 scan flops of the port queues, 1.6
+  chains, which must stand beside their pins. It fills one chain, and one chain
+  crosses once from the margin's remainder to the spine over a south slice, a
+  hop of about 145 um that no flop can shorten (open).
 * MBIST: one March C- engine a slice runs its eight SRAMs together at speed,
   2,560 operations (2.2 us). The top sequencer starts every engine and gathers
   done and 64 fail flags. The sequence is in the interface specification,
