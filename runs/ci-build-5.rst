@@ -68,5 +68,15 @@ cycles from bist_start to done, the stuck bit named), the four-state check,
 the floorplan check and the target checks pass or fail only as listed in
 signoff/pending.
 
+Crossings: ``signoff run signoff/kva_top.toml --only crossings`` on this
+build's routed top (6 minutes) first failed only on the reset pin's entry for
+shift mode, which matched nothing since the check does not search shift, and
+on the four open-item rows, under which nothing failed any more: the entries
+for the scan inputs and the direct clears, and the memory test request
+synchronizer's first stage off the chains, had closed them. Without that
+entry it passed 12 of 12 items. The entries for the reset pin, the scan
+inputs and trst_n are listed with their reasons and not verified by the
+check.
+
 Not run: any whole sign-off run, flat timing, IR and the top's views on this
 build. Excerpt: ``runs/excerpts/ci-build-5.txt``.
