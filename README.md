@@ -68,9 +68,9 @@ notes in doc/integration.rst).
 Open, each with its figure in `signoff/pending`: the top's router violations and its setup
 (the long crossings lose the skew between the centre's registers and the strips', a clock tree
 question); its scan hop (the south margin holds 1.6 chains of port-queue flops, so one chain
-crosses a south slice, runs/top-scan-3.rst); its crossings check, whose entries are written but
-not yet run on a routed top; its IR drop and flat timing, not yet run on the new layout; the
-top's whole sign-off. The SPEF of the hand-off is written at one extraction corner.
+crosses a south slice, runs/top-scan-3.rst); its IR drop and flat timing, not yet run on the
+new layout; the top's whole sign-off. The top's crossings check passes on the routed top of
+ci-build-5 (12 of 12, runs/ci-build-5.rst). The SPEF of the hand-off is written at one extraction corner.
 
 ## RTL freeze
 
