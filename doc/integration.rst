@@ -193,16 +193,16 @@ Scan chains
 
    * - ports
      - chains
-     - flops a chain (ci-build-4)
+     - flops a chain (ci-build-5)
    * - ``scan_in[16s+c]``, ``scan_out[16s+c]``
      - chain ``c`` (0 to 15) of slice ``s`` (0 to 7)
      - 656 or 657, 10,499 a slice
    * - ``scan_in[128+c]``, ``scan_out[128+c]``
      - chain ``c`` (0 to 7) of the top
-     - 1,538, 12,304 in all
+     - 2,913 or 2,914, 23,298 in all
 
-The 136 chains hold 96,296 flops, and the scan shift simulation of the
-landing check (ci-build-4) shifted through each of them on the routed
+The 136 chains hold 107,290 flops, and the scan shift simulation of the
+landing check (ci-build-5) shifted through each of them on the routed
 netlists of both levels. The chains of a level differ by one flop at most.
 A DLLx1 lockup latch stands wherever consecutive cells hang on different
 clock-tree branches, and every slice chain ends in one at the slice boundary.
