@@ -199,9 +199,9 @@ Scan chains
      - 656 or 657, 10,499 a slice
    * - ``scan_in[128+c]``, ``scan_out[128+c]``
      - chain ``c`` (0 to 7) of the top
-     - 2,913 or 2,914, 23,298 in all
+     - 2,913 or 2,914, 23,308 in all
 
-The 136 chains hold 107,290 flops, and the scan shift simulation of the
+The 136 chains hold 107,300 flops, and the scan shift simulation of the
 landing check (ci-build-5) shifted through each of them on the routed
 netlists of both levels. The chains of a level differ by one flop at most.
 A DLLx1 lockup latch stands wherever consecutive cells hang on different
