@@ -2911,48 +2911,62 @@ module kva_top_tb;
     check_counters();
   endtask
 
-  // rst_n in each cycle of a transfer across the top's crossings. Updates of new keys on pipes 0 to 2
-  // and a read of a slice register on pipe 3 are taken in one cycle, and rst_n is asserted at a
-  // random point of the cycle that follows the edge offset cycles after it. Offsets 0 to 21 cover the
-  // request from the south input register through the send register into the strip and the slice,
-  // the result from the slice into the capture queue, through the send register into the output
-  // queue and out of the port, and the pops and credits that return behind them. A result delivered
-  // before the reset is checked as usual; none may follow it. After the reset the same keys start
-  // again at count 1, and the read is answered once.
+  // rst_n in each cycle of a transfer across the top's crossings. An update of a new key on pipe 0 and
+  // a read of a slice register on pipe 3 are taken in one cycle, and rst_n is asserted at a random
+  // point of the cycle that follows the edge offset cycles after it. Offsets 0 to 21 cover the update
+  // from the south input register through the send register into the strip and the slice, its
+  // result from the slice into the capture queue, through the send register into the output queue
+  // and out of the port, and the pops and credits that return behind it. From the same cycle pipes 1
+  // and 2 send 3 and 6 updates of another slice with pipe 2's res_ready held low, so that its strip
+  // queue, its capture queue and pipe 2's output queue hold entries when the reset comes. A result
+  // delivered before the reset is checked as usual, and none may follow it. After the reset the
+  // first key starts again at count 1 and the read is answered once.
   task automatic reset_crossing_round(int offset, int length);
-    request_c sent [PIPES];
+    request_c timed;
+    request_c read;
     longint taken;
-    for (int p = 0; p < PIPES - 1; p++) begin
-      sent[p] = make_request(p, REF_OP_UPDATE, fresh_key(8'h22, -1), 8'h22, random_lanes());
+    int backed;
+    backed = (offset + 4) % SLICES;
+    timed = make_request(0, REF_OP_UPDATE, key_in_slice(8'h22, (offset + 1) % SLICES, registers.select_seed), 8'h22,
+                         random_lanes());
+    read = make_config(3, 0, offset % SLICES, REF_REG_KICK_LIMIT, 0);
+    read.config_check = 1;
+    read.config_status = REF_CONFIG_DONE;
+    read.config_data = {27'd0, registers.kick_limit[offset % SLICES]};
+    ready_hold[2] = 1'b1;
+    waiting[0].push_back(timed);
+    waiting[3].push_back(read);
+    for (int i = 0; i < 6; i++) begin
+      if (i < 3) begin
+        waiting[1].push_back(make_request(1, REF_OP_UPDATE, key_in_slice(8'h22, backed, registers.select_seed),
+                                          8'h22, random_lanes()));
+      end
+      waiting[2].push_back(make_request(2, REF_OP_UPDATE, key_in_slice(8'h22, backed, registers.select_seed),
+                                        8'h22, random_lanes()));
     end
-    sent[3] = make_config(3, 0, offset % SLICES, REF_REG_KICK_LIMIT, 0);
-    sent[3].config_check = 1;
-    sent[3].config_status = REF_CONFIG_DONE;
-    sent[3].config_data = {27'd0, registers.kick_limit[offset % SLICES]};
-    for (int p = 0; p < PIPES; p++) begin
-      waiting[p].push_back(sent[p]);
-    end
-    while (!sent[0].accepted) begin
+    while (!timed.accepted) begin
       @(posedge clk);
     end
-    taken = sent[0].accept_cycle;
-    for (int p = 1; p < PIPES; p++) begin
-      if (!sent[p].accepted || sent[p].accept_cycle != taken) begin
-        fail($sformatf("reset in the crossings: pipe %0d's request not taken with pipe 0's", p));
-      end
+    taken = timed.accept_cycle;
+    if (!read.accepted || read.accept_cycle != taken) begin
+      fail("reset in the crossings: the read was not taken with the update");
     end
     while (cycle < taken + offset) begin
       @(posedge clk);
     end
     #(period_ns * (real'($urandom_range(900)) + 50.0) / 1000.0);
     core_reset_now(length);
+    ready_hold[2] = 1'b0;
+    for (int p = 1; p < 3; p++) begin
+      waiting[p].delete();
+    end
     wait_pipes_ready(4000);
 
-    // the same requests after the reset
+    // An update still offered through the reset is taken with the job table empty, and answered
+    // before the table is written again. Then the first key and the read again.
+    wait_quiet();
     job_write(1, 8'h22, 8, 1);
-    for (int p = 0; p < PIPES - 1; p++) begin
-      waiting[p].push_back(make_request(p, REF_OP_UPDATE, sent[p].key, 8'h22, random_lanes()));
-    end
+    waiting[0].push_back(make_request(0, REF_OP_UPDATE, timed.key, 8'h22, random_lanes()));
     config_model(3, 0, offset % SLICES, REF_REG_KICK_LIMIT, 0);
     wait_quiet();
   endtask
