@@ -2899,6 +2899,140 @@ module kva_top_tb;
     config_model(1, 0, new_slice, REF_REG_UPDATES, 0);
   endtask
 
+  // A SELECT_SEED write on pipe w behind an update that waits at that pipe's ingress head for a slice
+  // stalled by pipe f's held results, with a new key's update right behind the write. The writing
+  // pipe's next request waits until the answer has been sent, so it is hashed with the seed that
+  // the write leaves. Every slice is empty once the stall clears, so the write is applied and the
+  // key's record is made in the slice of the new seed, where its two further updates find it.
+  task automatic select_seed_writer_next(int w);
+    int f;
+    int stalled;
+    int old_slice;
+    int new_slice;
+    bit [47:0] key;
+    bit [31:0] new_seed;
+    bit [127:0] sums;
+    request_c write;
+    request_c next;
+    string round;
+    f = (w + 1) % PIPES;
+    stalled = $urandom_range(SLICES - 1);
+    do begin
+      new_seed = $urandom();
+      key = fresh_key(8'h44, -1);
+      old_slice = select_slice(key, 8'h44, registers.select_seed);
+      new_slice = select_slice(key, 8'h44, new_seed);
+    end while (old_slice == new_slice);
+    round = $sformatf("SELECT_SEED write on pipe %0d behind an update of stalled slice %0d, new key %h behind it",
+                      w, stalled, key);
+
+    // the stalled slice, then the head update, the write and the key's first update
+    ready_hold[f] = 1'b1;
+    flood(f, stalled, RESULT_PATH + SLICE_INPUT + STRIP_ENTRIES);
+    wait_cycles(40);
+    waiting[w].push_back(make_request(w, REF_OP_UPDATE, key_in_slice(8'h33, stalled, registers.select_seed), 8'h33,
+                                      random_lanes()));
+    write = make_config(w, 1, 8, REF_REG_SELECT_SEED, new_seed);
+    waiting[w].push_back(write);
+    next = make_request(w, REF_OP_UPDATE, key, 8'h44, random_lanes());
+    next.apart = 1;
+    next.resend = 0;
+    waiting[w].push_back(next);
+    wait_cycles(40);
+    ready_hold[f] = 1'b0;
+    wait_done(write);
+    wait_done(next);
+    wait_quiet();
+    if (write.result_status != REF_CONFIG_DONE) begin
+      fail($sformatf("%s: answered %s, expected CONFIG_DONE with every slice empty", round,
+                     status_name(write.result_status)));
+    end else begin
+      registers.select_seed = new_seed;
+    end
+
+    // the key's updates all meet in the slice of the seed held
+    sums = next.lanes;
+    if (next.result_status != REF_ACCUMULATED || next.result_count != 7'd1 || next.result_lanes != sums) begin
+      fail($sformatf("%s: its update got %s count %0d, expected ACCUMULATED count 1", round,
+                     status_name(next.result_status), next.result_count));
+    end
+    for (int n = 2; n <= 3; n++) begin
+      request_c more;
+      bit [2:0] want;
+      more = make_request((w + n) % PIPES, REF_OP_UPDATE, key, 8'h44, random_lanes());
+      more.apart = 1;
+      more.resend = 0;
+      waiting[more.pipe].push_back(more);
+      wait_done(more);
+      sums = add_lanes(sums, more.lanes);
+      want = n == 3 ? REF_COMPLETE : REF_ACCUMULATED;
+      if (more.result_status != want || more.result_count != 7'(n) || more.result_lanes != sums) begin
+        fail($sformatf("%s: update %0d of the key got %s count %0d, expected %s count %0d", round, n,
+                       status_name(more.result_status), more.result_count, status_name(want), n));
+      end
+    end
+    $display("%s: write %s", round, status_name(write.result_status));
+    used_slice_count(write.result_status == REF_CONFIG_DONE ? new_slice : old_slice, 3);
+    config_model(0, 0, old_slice, REF_REG_UPDATES, 0);
+    config_model(1, 0, new_slice, REF_REG_UPDATES, 0);
+    config_model(2, 0, old_slice, REF_REG_RECORDS, 0);
+    config_model(3, 0, new_slice, REF_REG_RECORDS, 0);
+  endtask
+
+  // A key's three updates counted in the slice that took them, for the model's counters
+  function automatic void used_slice_count(int slice, int count);
+    board.updates[slice] += count;
+    board.completes[slice] += 1;
+  endfunction
+
+  // A SELECT_SEED write while an update of slice s waits decoded in pipe 2's ingress behind a
+  // REJECTED answer of the top, which waits for room in pipe 2's output queue, filled by four
+  // results with pipe 2's res_ready held. Once the stream is released the rejection leaves, and
+  // the update is granted in the next cycle, when every slice is already settled and idle and no
+  // other ingress entry remains. It was decoded before the write, so it is finished first and its
+  // new record makes the write REJECTED.
+  task automatic select_seed_behind_reject(int s);
+    bit [47:0] key;
+    request_c update;
+    request_c write;
+    string round;
+    key = key_in_slice(8'h44, s, registers.select_seed);
+    round = $sformatf("SELECT_SEED write behind an update of slice %0d held behind a rejection", s);
+    ready_hold[2] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      waiting[2].push_back(make_request(2, REF_OP_UPDATE, key_in_slice(8'h33, (s + 1) % SLICES,
+                                                                       registers.select_seed), 8'h33, random_lanes()));
+    end
+    wait_cycles(40);
+    waiting[2].push_back(make_request(2, REF_OP_UPDATE, fresh_key(8'h00, -1), unknown_tag(), random_lanes()));
+    update = make_request(2, REF_OP_UPDATE, key, 8'h44, random_lanes());
+    waiting[2].push_back(update);
+    while (!update.accepted) begin
+      @(posedge clk);
+    end
+    wait_cycles(5);
+    write = make_config(1, 1, 8, REF_REG_SELECT_SEED, $urandom());
+    waiting[1].push_back(write);
+    wait_cycles(40);
+    ready_hold[2] = 1'b0;
+    wait_done(write);
+    wait_quiet();
+    if (write.result_status != REF_REJECTED) begin
+      fail($sformatf("%s: answered %s, expected REJECTED with the update's record held", round,
+                     status_name(write.result_status)));
+      if (write.result_status == REF_CONFIG_DONE) begin
+        registers.select_seed = write.lanes[31:0];
+      end
+    end
+    $display("%s: write %s", round, status_name(write.result_status));
+    config_model(3, 0, 8, REF_REG_SELECT_SEED, 0);
+    for (int n = 2; n <= 3; n++) begin
+      waiting[n].push_back(make_request(n, REF_OP_UPDATE, key, 8'h44, random_lanes()));
+    end
+    wait_quiet();
+    config_model(0, 0, s, REF_REG_RECORDS, 0);
+  endtask
+
   task automatic select_seed_stalled_rounds();
     longint completes_before;
     completes_before = complete_results;
@@ -2907,6 +3041,12 @@ module kva_top_tb;
       select_seed_stalled(2 + round % 2);
     end
     job_write(11, 8'h88, 2, 0);
+    for (int w = 0; w < PIPES; w++) begin
+      select_seed_writer_next(w);
+    end
+    for (int t = 0; t < SLICES; t++) begin
+      select_seed_behind_reject(t);
+    end
     plans_started += complete_results - completes_before;
     check_counters();
   endtask
