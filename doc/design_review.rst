@@ -198,17 +198,17 @@ those below.
      - Counting nine slice stages from S0 to S8 after the strip's landing register, ``res_valid`` rises 17 cycles after the handshake, one over the limit
      - high
      - None needed in the design. The slice's eight cycles run from its input queue, written in the cycle that the strip offers the request, to its result register, as in the first design's 14. The plan's latency table now names the register that ends each cycle
-     - top bench ``+test=latency``: every pipe to every slice, a miss and a hit, at most 16 cycles (16 measured)
+     - top bench ``+test=latency``: a miss and a hit from every pipe to every slice, each alone in the block, at most 16 cycles on every pipe (16 measured, runs, topbench-1)
    * - T2
      - A slice seed write follows an update to the same slice that is still in the strip's queue behind a slice that holds ``req_ready`` low. If ``quiesce`` stopped the slice taking requests, ``idle`` would rise with the update still in the top, the seed would change under it, and waiting for the strip as well would never end
      - high
      - ``quiesce`` stops only the stash drain, never the slice's ``req_ready``. The top bench's case of this row then showed updates accepted on other pipes before the write, still waiting in their ingress behind a full strip queue, answered after it, against the interface specification's ordering table. The write now first holds every pipe's input until the other pipes' input and arrival stages are empty and no ingress entry holds an update for the slice. It then masks the slice in its request arbiter at the centre, then raises ``quiesce`` and waits until the centre's copy of the strip queue is empty, no grant is on its way, the slice has been seen to take the last request three cycles before, and the landed ``idle`` is high. The plan now says so
-     - not yet covered: a top bench case with updates to the slice in its strip queue and on their way is still to be written
+     - top bench ``+test=config``: the slice stalled behind a pipe whose results are held, three updates of it taken in one cycle and a SEED0 or SEED1 write 1 to 3 cycles behind them, which masks the slice with two, one or no grant still on its way to the strip queue. The write must answer as the slice stands after the updates (CONFIG_DONE when they complete its records, REJECTED when they start records), and the records must be found afterwards. The same with the strip queue full, so that the updates wait in their pipes' ingress, failed on the RTL before the gather and passes with it (runs, topbench-1)
    * - T3
      - A SELECT_SEED write from one pipe while another pipe's ingress holds an update already hashed with the old seed. If only the writing pipe stopped decoding, the next update of the same key on the other pipe would be hashed with the new seed, overtake the first in another slice and store the key twice
      - high
      - A SELECT_SEED write stops decoding on all four pipes and is decided only when every ingress entry is a configuration request or empty, every slice is settled and every ``idle`` is high. Entries hashed with the old seed therefore reach their slices before the seed changes. The plan now says so, as the interface specification did
-     - not yet covered: a top bench case with updates to one key waiting in another pipe's ingress is still to be written
+     - top bench ``+test=config``: a SELECT_SEED write while two updates of one key wait decoded in pipe 2's ingress behind their stalled slice and two more wait in its arrival register, at fan-in 2 (write applied) and 3 (write REJECTED). The key's results must come back in order on pipe 2 as if it lived in one slice, UPDATES of the old and the new slice must count each update where the seed then held sent it, and RECORDS must read 0 in every slice. A write on each pipe behind an update of a stalled slice must leave the key right behind it to the new seed. A write while an update decoded before it waits behind a REJECTED answer must answer REJECTED, which fails on the RTL (runs, topbench-1)
    * - T4
      - The top's cell budget of 28,000 cannot hold about 22,600 storage flops of the new stages and their multiplexers
      - medium
@@ -218,4 +218,4 @@ those below.
      - The plan names one arrival register while its crossing table needs two entries, and one entry behind a registered ready passes one request in two cycles
      - low
      - The plan now names the arrival register and its skid entry, as the RTL has them
-     - top bench ``+test=workload`` and ``+test=hot_slice`` (one request a cycle per pipe)
+     - top bench ``+test=hot_slice``: each pipe alone offers an update of one slice in every cycle and must take one in each of 500 cycles (1,000 a kcycle measured), and four pipes on one slice must give at least 850 applied updates a kcycle (907 measured)
