@@ -26,8 +26,12 @@ It now places with positive slack and has routed once with no router violation, 
 landing build left 509 router violations in one spot of the south margin and misses setup by
 about 100 ps, and its sign-off has not been run. Figures marked ci-build-5 come from the
 landing check on a clean checkout of commit 46936e4, which passed in 67 minutes. Later commits
-add the top bench's cases for the review T1 to T5, which pass on the same RTL in the bench's own
-runs, and change documents, run records and open items. Other runs are named in runs/runs.rst.
+add the top bench's cases for the review T1 to T5 and change documents, run records and open
+items; no landing check has run on them. One new case of the top bench's config run fails on
+the RTL (runs/topbench-1.rst): a slice reads as settled in the cycle its last take is counted,
+so a SELECT_SEED write can be decided before an update decoded ahead of it reaches the slice.
+It stays in, listed in `signoff/pending` with coverage and mutants, which cannot run while it
+fails. Other runs are named in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -54,8 +58,9 @@ runs, and change documents, run records and open items. Other runs are named in 
 | static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 1.978% on the first design, not run since (open) | slice-signoff-4, ir-1 |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-4 |
 
-Closed: the slice's sign-off; the benches of both levels with the review cases C1 to C9 and
-T1 to T5, coverage and the mutant bars; the four-state reset check (`make xcheck`); the scan
+Closed: the slice's sign-off; the slice bench, coverage and mutant bars; the top bench's runs
+with the review cases C1 to C9 and T1 to T5 on the bench of d854f4e, with coverage and the mutant
+bars (runs/topbench-1.rst); the four-state reset check (`make xcheck`); the scan
 shift and capture simulation on the placed and routed netlists (`make scan-sim`,
 `make scan-sim-routed`, each with a broken chain and a flop fed by an SRAM output that must
 fail); the TAP simulation of the routed top through every instruction and test mode
@@ -65,7 +70,8 @@ equivalence of both levels' routed netlists with the RTL; the early sign-off on 
 layouts; the floorplan and target checks; the hand-off target (`make handoff`, integration
 notes in doc/integration.rst).
 
-Open, each with its figure in `signoff/pending`: the top's router violations and its setup
+Open, each with its figure in `signoff/pending`: the top bench's failing SELECT_SEED case
+above, whose candidate fix is not yet in the RTL; the top's router violations and its setup
 (the long crossings lose the skew between the centre's registers and the strips', a clock tree
 question); its scan hop (the south margin holds 1.6 chains of port-queue flops, so one chain
 crosses a south slice, runs/top-scan-3.rst); its IR drop and flat timing, not yet run on the
