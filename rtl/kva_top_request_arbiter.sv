@@ -89,6 +89,7 @@ module kva_top_request_arbiter
   end
 
   assign empty = (stored == '0) && !sent_q[0] && !sent_q[1];
-  assign settled = empty && (quiet_q == QUIET_CYCLES);
+  // A take counted in this cycle restarts the quiet count only at the next edge.
+  assign settled = empty && (quiet_q == QUIET_CYCLES) && !popped;
 
 endmodule
