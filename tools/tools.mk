@@ -39,8 +39,9 @@ design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(ope
 SLICE_RTL := $(call design_files,designs/kva_slice.json)
 TOP_RTL := $(call design_files,design.json)
 
-# The top takes the hardened slice's slow view once the slice has been laid out.
-SLICE_VIEW := $(wildcard $(BUILD)/kva_slice/views/kva_slice_slow.lib)
+# The top is synthesized against the hardened slice's slow view, so a clean build lays out the
+# slice first and every build of the top reads the same view.
+SLICE_VIEW := $(BUILD)/kva_slice/views/kva_slice_slow.lib
 
 # SYNTHESIS
 synth_run = mkdir -p $(BUILD)/$(1) && \
