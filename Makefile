@@ -27,12 +27,19 @@ clean-build:
 # LANDING CHECK
 # Function checks at both levels, the flow at full size through detailed routing and the
 # finish stage at both levels (the slice through GDS), the early sign-off on each placed
-# layout, then the project's own checks.
+# layout, then the project's own checks. The parts that do not wait for each other run side by
+# side: the function checks beside the flow, and each level's early sign-off as soon as that
+# level is placed, beside the top's routing. Each stage keeps its own pinned thread count.
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= 8
+CI_JOBS ?= 4
+CI_SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks
-ci: tool-check ci-function ci-flow ci-early ci-checks
+.PHONY: ci ci-parallel ci-function ci-flow ci-early ci-early-kva_slice ci-early-kva_top ci-checks
+ci: tool-check
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-parallel SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+
+ci-parallel: ci-function ci-flow ci-early ci-checks
 
 ci-function:
 	signoff run signoff/kva_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kva_slice_function
@@ -40,12 +47,16 @@ ci-function:
 
 ci-flow: final-kva_slice views-kva_slice place-kva_top final-kva_top
 
-ci-early: ci-flow
+ci-early: ci-early-kva_slice ci-early-kva_top
+
+ci-early-kva_slice: place-kva_slice
 	signoff run signoff/kva_slice.toml --early $(BUILD)/kva_slice/placed.def --out $(CI_OUT)/kva_slice_early
+
+ci-early-kva_top: place-kva_top
 	signoff run signoff/kva_top.toml --early $(BUILD)/kva_top/placed.def --out $(CI_OUT)/kva_top_early
 
 ci-checks: ci-flow
-	$(MAKE) xcheck scan-sim scan-sim-routed tap-sim-routed check-floorplan-kva_slice check-floorplan-kva_top \
+	$(MAKE) -j 1 xcheck scan-sim scan-sim-routed tap-sim-routed check-floorplan-kva_slice check-floorplan-kva_top \
 	  check-slack-kva_slice check-slack-kva_top check-routed-kva_slice check-routed-kva_top equiv-kva_slice \
 	  equiv-kva_top bist-sim check-targets
 
