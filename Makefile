@@ -81,8 +81,8 @@ check-slack-kva_slice check-slack-kva_top: check-slack-%:
 .PHONY: check-routed-kva_slice check-routed-kva_top
 check-routed-kva_slice check-routed-kva_top: check-routed-%:
 	@drc=$(BUILD)/$*/reports/droute.rpt; final=$(BUILD)/$*/reports/final.rpt; \
-	  violations=$$(awk '/^router violations:/ {print $$3; exit}' $$drc); \
-	  unrouted=$$(awk '/^unrouted nets:/ {print $$3; exit}' $$drc); \
+	  violations=$$(awk '/^router violations:/ {count = $$3} END {print count}' $$drc); \
+	  unrouted=$$(awk '/^unrouted nets:/ {count = $$3} END {print count}' $$drc); \
 	  worst=$$(awk '/ WNS / {print $$4}' $$final | sort -g | head -n 1); \
 	  if grep -q '^extraction refused' $$final; then worst=none; fi; \
 	  if [ -z "$$violations" ] || [ -z "$$unrouted" ] || [ -z "$$worst" ]; then echo "$*: no routed figures in $$drc or $$final"; exit 1; fi; \

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report_stage.tcl
 set build $::env(FLOW_BUILD)
-read_db $build/9_mended.odb
+read_db $build/9_eco.odb
 set ::clock_tree_built 1
 read_modes
 set_propagated_clock [all_clocks]

@@ -11,7 +11,7 @@ FLOW_SETTINGS_kva_slice := FLOW_CELL_GROWTH=0.18 FLOW_ROUTING_LAYERS=M2-M6 FLOW_
 FLOW_SETTINGS_kva_top := FLOW_ROUTING_LAYERS=M2-M7 FLOW_PLACE_DENSITY=0.40 \
   FLOW_CHAINS=8 FLOW_CHAIN_FIRST=128 FLOW_LOCKUP_AT_END=0 \
   FLOW_CLOCK_LAYERS=M6-M7 FLOW_LAYER_ADJUSTMENT=0.1 FLOW_MODES=func,mbist,tap,shift FLOW_ROUTER_ROUNDS=12 \
-  FLOW_GROUTE_REPAIR=0 FLOW_ROUTER_SPREAD=1 FLOW_ROUTER_PASSES=4 \
+  FLOW_ROUTER_SPREAD=1 FLOW_ROUTER_PASSES=4 FLOW_ECO_ROUNDS=3 \
   SLICE_LEF=$(BUILD)/kva_slice/views/kva_slice.lef SLICE_LIB=$(BUILD)/kva_slice/views/kva_slice_slow.lib
 
 FLOW_SDC_kva_slice := constraints/kva_slice_func.sdc
@@ -119,7 +119,10 @@ $(BUILD)/$(1)/9_droute.odb: $(BUILD)/$(1)/8_groute.odb $(call stamps,$(1),flow/r
 $(BUILD)/$(1)/9_mended.odb: $(BUILD)/$(1)/9_droute.odb $(call stamps,$(1),flow/route_mend.tcl $(FLOW_KIT))
 	$$(call flow_run,$(1),route_mend)
 
-$(BUILD)/$(1)/10_final.odb: $(BUILD)/$(1)/9_mended.odb $(call stamps,$(1),flow/finish.tcl $(FLOW_ROUTE_SCRIPTS))
+$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_mended.odb $(call stamps,$(1),flow/route_eco.tcl $(FLOW_ROUTE_SCRIPTS))
+	$$(call flow_run,$(1),route_eco)
+
+$(BUILD)/$(1)/10_final.odb: $(BUILD)/$(1)/9_eco.odb $(call stamps,$(1),flow/finish.tcl $(FLOW_ROUTE_SCRIPTS))
 	$$(call flow_run,$(1),finish)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/10_final.odb

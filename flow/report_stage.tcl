@@ -19,7 +19,10 @@ proc scene_slack {scene delay} {
     with_output_to_variable paths {report_checks -scenes $scene -path_delay $delay -group_path_count 1 -format end -digits 2}
     foreach line [split $paths "\n"] {
       if {[lindex $line end] eq "(MET)"} {
-        set worst [lindex $line end-1]
+        set slack [lindex $line end-1]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
       }
     }
   }

@@ -34,10 +34,12 @@ stage_report $report "global route, before repair" [hold_buffers $build/reports/
 
 # REPAIR ON GLOBAL ROUTES
 # Wires are now known by layer, so setup and hold are mended once more, and the routes of the
-# nets that the repair touched are updated. A level may skip this repair: on the top's first
-# pass it took the worst setup slack from -412 to -739 ps and added 36,000 cells, 20,800 of
-# them hold buffers, since the top's misses come from its clock tree's skew after routing,
-# which no buffering of the data mends.
+# nets that the repair touched are updated. A level may skip this repair (FLOW_GROUTE_REPAIR=0).
+# On the first design's top it took the worst setup slack from -412 to -739 ps and added
+# 36,000 cells, since that top's misses came from its clock tree's skew. The re-pipelined top
+# misses on its long crossings instead: on the landing build of 46936e4 they took 1.8 ns a
+# millimetre through small repeaters against 0.33 for good wires, and its worst setup fell from
+# met after the tree to -169 ps at global route, so that top has the repair again.
 set hold_cells [hold_buffers $build/reports/hold_buffers.txt]
 if {![info exists ::env(FLOW_GROUTE_REPAIR)] || $::env(FLOW_GROUTE_REPAIR)} {
   global_route -start_incremental

@@ -1,0 +1,82 @@
+# ECO ON THE ROUTED LAYOUT
+# Setup and hold are repaired on the extracted wires of the routed and mended layout, in rounds
+# that route the touched nets again, extract again and are undone where they lose. A level
+# that sets no rounds keeps its mended layout as it is.
+set build $::env(FLOW_BUILD)
+if {![info exists ::env(FLOW_ECO_ROUNDS)] || $::env(FLOW_ECO_ROUNDS) == 0} {
+  file copy -force $build/9_mended.odb $build/9_eco.odb
+  return
+}
+
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/report_stage.tcl
+read_db $build/9_mended.odb
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
+
+set report $build/reports/eco.rpt
+file delete $report
+set start [clock seconds]
+set rules $platform/rcx_patterns.rules
+
+proc count_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# Extraction refuses a layout with router violations, so the ECO runs only on a clean one.
+set violations [count_violations $build/reports/droute_drc.rpt]
+if {$violations > 0} {
+  set file [open $report a]
+  puts $file "no ECO: the mended layout has $violations router violations"
+  close $file
+  write_db $build/9_eco.odb
+  return
+}
+
+extract_parasitics -ext_model_file $rules
+stage_report $report "routed, before the ECO" [hold_buffers $build/reports/hold_buffers.txt]
+
+# Hold is aimed 5 ps past its limit at both corners, since the flat timing across the levels
+# reads hold inside a slice a few ps worse than the slice alone.
+lassign [split $::env(FLOW_ROUTING_LAYERS) -] bottom top
+set before [instance_names]
+repair_routed_timing -rounds $::env(FLOW_ECO_ROUNDS) -setup_margin 5 -hold_margin 5 \
+  -extract_args [list -ext_model_file $rules] \
+  -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+set hold_cells [hold_buffers $build/reports/hold_buffers.txt [added_since $before]]
+
+# The layout is checked again from scratch after the ECO's routing.
+file delete $build/reports/droute_drc.rpt
+detailed_route -check_only -output_drc $build/reports/droute_drc.rpt -verbose 0
+set violations [count_violations $build/reports/droute_drc.rpt]
+
+extract_parasitics -ext_model_file $rules
+stage_report $report "after the ECO, [expr {[clock seconds] - $start}] s" $hold_cells
+set file [open $report a]
+puts $file "router violations after the ECO: $violations"
+close $file
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set file [open $build/reports/droute.rpt a]
+puts $file "router violations: $violations"
+puts $file "unrouted nets: $unrouted"
+close $file
+
+write_db $build/9_eco.odb
