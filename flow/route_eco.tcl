@@ -5,7 +5,7 @@
 set build $::env(FLOW_BUILD)
 if {![info exists ::env(FLOW_ECO_ROUNDS)] || $::env(FLOW_ECO_ROUNDS) == 0} {
   file copy -force $build/9_mended.odb $build/9_eco.odb
-  return
+  exit 0
 }
 
 source [file dirname [info script]]/corners.tcl
@@ -40,7 +40,7 @@ if {$violations > 0} {
   puts $file "no ECO: the mended layout has $violations router violations"
   close $file
   write_db $build/9_eco.odb
-  return
+  exit 0
 }
 
 extract_parasitics -ext_model_file $rules
