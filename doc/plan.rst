@@ -450,9 +450,12 @@ Floorplan of the top
   spilled over the south slices, which leave no horizontal track below M7. North-row
   copies stand R0 above the spine, south-row copies are mirrored (MX) below it,
   so every port edge and band faces the spine.
-* The pipe and result pins spread over the width of the two middle south slices
-  (387 um), pipe by pipe. Their input and output registers stand in the south
-  margin beside them, and the buses cross those two slices straight up on M7.
+* The pipe and result pins spread from the middle of the west south slice to
+  the middle of the east one (598 um), pipe by pipe. Their input and output
+  registers stand in the south margin beside them, and the buses cross the
+  south slices straight up on M7. Spread over the two middle slices alone
+  (392 um), pipe 1's output queue and pipe 2's input registers met at the
+  mouth of the middle channel and global routing overflowed there.
 * Each pipe's arrival register stands in a strip along the spine's south side,
   above that pipe's pins. The ingress, the job table, the configuration unit,
   the request and result arbiters, the pipes' send registers, the capture queues

@@ -198,9 +198,13 @@ puts $report [format "mouth blockages       %9d" $blockages]
 # PINS
 # Slots on the south edge are 0.144 um apart on M5. The scan ports of the south slices and of
 # the top's own chains take the slots nearest where their chains start and end, and the pipe and
-# result ports spread evenly under the two middle south slices pipe by pipe, with the clock and
-# reset between pipes 1 and 2. Their buses then cross those slices on M7 over the whole width of
-# the two slices, as the plan has them, and the port registers in the margin get the same width. The north slices' scan ports stand on the north edge above their slice, and the TAP
+# result ports spread evenly from the middle of the west south slice to the middle of the east
+# one, pipe by pipe, with the clock and reset between pipes 1 and 2. Their buses then cross the
+# south slices on M7, and the port registers in the margin get the same width. Spread under the
+# two middle slices alone (392 um), the result queues of pipe 1 and the input registers of pipe 2
+# met at the mouth of the middle channel, and global routing overflowed there by 574 tracks at
+# placement and the router left 226 violations; spread over 598 um, that spot is gone and the
+# whole die overflows by 30 tracks. The north slices' scan ports stand on the north edge above their slice, and the TAP
 # and scan control on the west edge at the spine.
 proc port_key {name} {
   if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
@@ -244,8 +248,8 @@ for {set s 4} {$s < 8} {incr s} {
     dict set wanted "scan_out\[$bit\]" [expr {$left + ($i + 0.55) * $slice_width / 16}]
   }
 }
-set start [expr {$first_x + $pitch_x}]
-set span [expr {$pitch_x + $slice_width}]
+set start [expr {$first_x + 0.5 * $pitch_x}]
+set span [expr {2 * $pitch_x + $slice_width}]
 for {set i 0} {$i < 8} {incr i} {
   set bit [expr {128 + $i}]
   dict set wanted "scan_in\[$bit\]" [expr {$start + ($i + 0.45) * $span / 8}]

@@ -45,9 +45,13 @@ if {![info exists ::env(FLOW_GROUTE_REPAIR)] || $::env(FLOW_GROUTE_REPAIR)} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5
-  set before [instance_names]
-  repair_timing -hold -hold_margin 10
-  set hold_cells [hold_buffers $build/reports/hold_buffers.txt [added_since $before]]
+  # A level may leave hold to the ECO on the extracted layout (FLOW_GROUTE_HOLD=0): on the
+  # re-pipelined top, hold repair here took the hold buffers from 4.76% to 7.16% of cell area.
+  if {![info exists ::env(FLOW_GROUTE_HOLD)] || $::env(FLOW_GROUTE_HOLD)} {
+    set before [instance_names]
+    repair_timing -hold -hold_margin 10
+    set hold_cells [hold_buffers $build/reports/hold_buffers.txt [added_since $before]]
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
