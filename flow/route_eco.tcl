@@ -46,6 +46,16 @@ if {$violations > 0} {
 extract_parasitics -ext_model_file $rules
 stage_report $report "routed, before the ECO" [hold_buffers $build/reports/hold_buffers.txt]
 
+# SLVT may make up at most 28% of the cells, by the specification. Where the layout comes within
+# three points of that, the ECO picks no SLVT cell.
+lassign [cell_census] cells slvt
+if {100.0 * $slvt / $cells > 25.0} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+  set file [open $report a]
+  puts $file [format "SLVT %.1f%% of cells before the ECO, so the ECO picks no SLVT cell" [expr {100.0 * $slvt / $cells}]]
+  close $file
+}
+
 # Hold is aimed 5 ps past its limit at both corners, since the flat timing across the levels
 # reads hold inside a slice a few ps worse than the slice alone.
 lassign [split $::env(FLOW_ROUTING_LAYERS) -] bottom top
