@@ -79,9 +79,15 @@ module kva_top_receiver #(
       .gated_clk (entry_clk[i])
     );
 
+    // One register for each entry, on its own gated clock, so that no reader takes the entries
+    // for a memory with a write port on each of several clocks.
+    logic [WIDTH-1:0] entry_q;
+
     always_ff @(posedge entry_clk[i]) begin
-      stored[i] <= land_q;
+      entry_q <= land_q;
     end
+
+    assign stored[i] = entry_q;
   end
 
   always_comb begin
