@@ -22,8 +22,11 @@ set start [clock seconds]
 # wires are least resistive, and is estimated on M6. Estimated on M5 and routed on M4 to M7, the
 # first tree read 620 ps of skew after global route against 310 ps before. Levels are kept
 # alike on both sides of the clock gates, behind which most of the top's queues stand.
+# Every path that missed setup on the routed top of 59d07d2 lost 80 to 160 ps to skew, its
+# launching register's clock late and its capturing one's early, so the tree may spend up to
+# 60 ps of skew where the data paths gain by it.
 set_wire_rc -clock -layer M6
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -balance_levels \
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -balance_levels -useful_skew 60 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 detailed_placement
 
