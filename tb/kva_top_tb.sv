@@ -1321,6 +1321,10 @@ module kva_top_tb;
     finish_records();
     test_stash();
     check_counters();
+
+    // the older of two stash records that fit one freed slot moves first
+    stash_drain_order();
+    check_counters();
   endtask
 
   // One update to an empty slice and a seed write of that slice, close together on two pipes
@@ -1683,6 +1687,211 @@ module kva_top_tb;
     wait_quiet();
     for (int t = 0; t < SLICES; t++) begin
       expect_register(t, REF_REG_STASH_USED, 0, "STASH_USED once every stash record completed");
+    end
+  endtask
+
+  // Neither candidate of a key is one of two given slots
+  function automatic bit apart_from(int slot0, int slot1, int first, int second);
+    return slot0 != first && slot0 != second && slot1 != first && slot1 != second;
+  endfunction
+
+  // STASH DRAIN ORDER
+  // Two records spilled one after the other share a candidate slot that frees in the same burst of
+  // requests, so neither has been tried before it is free, and the older one must move into it.
+  // Which one moved shows once the younger one's other candidate frees: only the younger one can
+  // use it, so the stash shrinks again only if the younger one is still there. The slice fills its
+  // lowest free entry, so the older record goes to entry 7 and the younger to entry 1, freed by a
+  // completion between the two spills.
+  task automatic stash_drain_order();
+    bit [47:0] pool [SLICES][$];
+    bit [47:0] older_key [SLICES];
+    bit [47:0] younger_key [SLICES];
+    bit [47:0] shared_resident [SLICES];
+    bit [47:0] second_resident [SLICES];
+    int shared_slot [SLICES];
+    int second_slot [SLICES];
+    bit paired [SLICES];
+    bit [47:0] stay_keys [SLICES][$];
+    request_c spills [$];
+    request_c request;
+    bit [47:0] key;
+    int pairs;
+    int ready;
+    int s;
+    int slot0;
+    int slot1;
+    int other;
+    int other0;
+    int other1;
+    int partner;
+
+    // kick limit still 0
+    for (int t = 0; t < SLICES; t++) begin
+      paired[t] = 0;
+      config_model(t % PIPES, 0, t, REF_REG_KICK_LIMIT, 0);
+    end
+
+    // Keys of job 0x44 whose candidates are both held by filling records. The slot that the stash
+    // case freed holds a stash key now, not the filling record that held lists, so it is left out.
+    pairs = 0;
+    while (pairs < SLICES) begin
+      key = fresh_key(8'h44, -1);
+      slots_of(key, 8'h44, s, slot0, slot1);
+      if (!held.exists(slot0) || !held.exists(slot1) || slot0 == freed_slot[s]
+          || slot1 == freed_slot[s]) begin
+        continue;
+      end
+      partner = -1;
+      if (!paired[s]) begin
+        foreach (pool[s][i]) begin
+          slots_of(pool[s][i], 8'h44, other, other0, other1);
+          if (partner < 0 && slot0 == other0 && slot1 != other1) begin
+            partner = i;
+            shared_slot[s] = slot0;
+            second_slot[s] = slot1;
+          end else if (partner < 0 && slot1 == other1 && slot0 != other0) begin
+            partner = i;
+            shared_slot[s] = slot1;
+            second_slot[s] = slot0;
+          end
+        end
+      end
+      if (partner >= 0) begin
+        older_key[s] = pool[s][partner];
+        younger_key[s] = key;
+        pool[s].delete(partner);
+        paired[s] = 1;
+        pairs++;
+      end else begin
+        pool[s].push_back(key);
+      end
+    end
+
+    // Seven records that never move: entries 0 to 6, entry 1 completed later
+    ready = 0;
+    for (int t = 0; t < SLICES; t++) begin
+      foreach (pool[t][i]) begin
+        slots_of(pool[t][i], 8'h44, s, slot0, slot1);
+        if (stay_keys[t].size() < STASH_ENTRIES - 1
+            && apart_from(slot0, slot1, shared_slot[t], second_slot[t])) begin
+          stay_keys[t].push_back(pool[t][i]);
+        end
+      end
+      if (stay_keys[t].size() == STASH_ENTRIES - 1) begin
+        ready++;
+      end
+    end
+    while (ready < SLICES) begin
+      key = fresh_key(8'h44, -1);
+      slots_of(key, 8'h44, s, slot0, slot1);
+      if (held.exists(slot0) && held.exists(slot1) && slot0 != freed_slot[s] && slot1 != freed_slot[s]
+          && apart_from(slot0, slot1, shared_slot[s], second_slot[s])
+          && stay_keys[s].size() < STASH_ENTRIES - 1) begin
+        stay_keys[s].push_back(key);
+        if (stay_keys[s].size() == STASH_ENTRIES - 1) begin
+          ready++;
+        end
+      end
+    end
+    for (int t = 0; t < SLICES; t++) begin
+      shared_resident[t] = held[shared_slot[t]];
+      second_resident[t] = held[second_slot[t]];
+      if (!board.is_live(shared_resident[t], 8'h11) || !board.is_live(second_resident[t], 8'h11)) begin
+        fail($sformatf("slice %0d: the residents of slots %0d and %0d are not live", t, shared_slot[t] % 1024,
+                       second_slot[t] % 1024));
+      end
+    end
+
+    // seven spills in order from one pipe a slice
+    for (int t = 0; t < SLICES; t++) begin
+      foreach (stay_keys[t][i]) begin
+        batch.push_back(make_request(t % PIPES, REF_OP_UPDATE, stay_keys[t][i], 8'h44, random_lanes()));
+      end
+    end
+    send_expect(REF_ACCUMULATED, 1, "kick limit 0, both candidates held: new record into the stash");
+    for (int t = 0; t < SLICES; t++) begin
+      expect_register(t, REF_REG_STASH_USED, STASH_ENTRIES - 1, "STASH_USED after seven spills");
+    end
+
+    // the record of entry 1 and the shared slot's resident one update short of COMPLETE
+    for (int t = 0; t < SLICES; t++) begin
+      waiting[t % PIPES].push_back(make_request(t % PIPES, REF_OP_UPDATE, stay_keys[t][1], 8'h44,
+                                                random_lanes()));
+      for (int n = board.live_count(shared_resident[t], 8'h11) + 1; n < registers.fanin_of(8'h11);
+           n++) begin
+        waiting[n % PIPES].push_back(make_request(n % PIPES, REF_OP_UPDATE, shared_resident[t], 8'h11,
+                                                  random_lanes()));
+      end
+    end
+    wait_quiet();
+    wait_cycles(100);
+
+    // One burst a slice, in consecutive cycles from an idle pipe: the older spill into entry 7, the
+    // completion that frees entry 1, the younger spill into entry 1 and the completion that frees
+    // the shared slot. Slices 0 to 3 go first, then 4 to 7.
+    for (int first = 0; first < SLICES; first += PIPES) begin
+      for (int t = first; t < first + PIPES; t++) begin
+        request = make_request(t % PIPES, REF_OP_UPDATE, older_key[t], 8'h44, random_lanes());
+        request.resend = 0;
+        spills.push_back(request);
+        waiting[t % PIPES].push_back(request);
+        waiting[t % PIPES].push_back(make_request(t % PIPES, REF_OP_UPDATE, stay_keys[t][1], 8'h44,
+                                                  random_lanes()));
+        request = make_request(t % PIPES, REF_OP_UPDATE, younger_key[t], 8'h44, random_lanes());
+        request.resend = 0;
+        spills.push_back(request);
+        waiting[t % PIPES].push_back(request);
+        waiting[t % PIPES].push_back(make_request(t % PIPES, REF_OP_UPDATE, shared_resident[t], 8'h11,
+                                                  random_lanes()));
+      end
+      wait_quiet();
+    end
+    foreach (spills[i]) begin
+      if (spills[i].result_status != REF_ACCUMULATED || spills[i].result_count != 7'd1) begin
+        fail($sformatf("drain order: spill of key %h slice %0d answered %s count %0d, expected ACCUMULATED 1",
+                       spills[i].key, spills[i].slice, status_name(spills[i].result_status),
+                       spills[i].result_count));
+      end
+    end
+    wait_cycles(400);
+    for (int t = 0; t < SLICES; t++) begin
+      expect_register(t, REF_REG_STASH_USED, STASH_ENTRIES - 1,
+                      "STASH_USED once one of two records moved into the shared slot");
+    end
+
+    // The younger record's other candidate frees. It is still in the stash only if the older one
+    // took the shared slot.
+    for (int t = 0; t < SLICES; t++) begin
+      for (int n = board.live_count(second_resident[t], 8'h11); n < registers.fanin_of(8'h11); n++) begin
+        waiting[n % PIPES].push_back(make_request(n % PIPES, REF_OP_UPDATE, second_resident[t], 8'h11,
+                                                  random_lanes()));
+      end
+    end
+    wait_quiet();
+    wait_cycles(400);
+    for (int t = 0; t < SLICES; t++) begin
+      expect_register(t, REF_REG_STASH_USED, STASH_ENTRIES - 2,
+                      "STASH_USED once the younger record's other slot freed, so the older took the shared one");
+    end
+
+    // every record of the case completes where it stands
+    for (int t = 0; t < SLICES; t++) begin
+      for (int n = 2; n <= 3; n++) begin
+        waiting[n % PIPES].push_back(make_request(n % PIPES, REF_OP_UPDATE, older_key[t], 8'h44,
+                                                  random_lanes()));
+        waiting[(n + 1) % PIPES].push_back(make_request((n + 1) % PIPES, REF_OP_UPDATE, younger_key[t],
+                                                        8'h44, random_lanes()));
+        foreach (stay_keys[t][i]) begin
+          if (i != 1) begin
+            waiting[i % PIPES].push_back(make_request(i % PIPES, REF_OP_UPDATE, stay_keys[t][i], 8'h44,
+                                                      random_lanes()));
+          end
+        end
+      end
+    end
+    wait_quiet();
+    for (int t = 0; t < SLICES; t++) begin
+      expect_register(t, REF_REG_STASH_USED, 0, "STASH_USED once every record of the case completed");
     end
   endtask
 
