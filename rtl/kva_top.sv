@@ -128,6 +128,7 @@ module kva_top
   logic [SLICES-1:0]             capture_ready;
   logic [CAPTURE_BITS-1:0]       capture [SLICES];
   logic [1:0]                    capture_pipe [SLICES];
+  logic [1:0]                    capture_tag [SLICES];   // capture_pipe from a register of its own
   logic [SLICES*STATUS_BITS-1:0] capture_status;
   logic [SLICES*COUNT_BITS-1:0]  capture_count;
   logic [SLICES*KEY_BITS-1:0]    capture_key;
@@ -599,7 +600,8 @@ module kva_top
 
     kva_top_receiver #(
       .WIDTH(CAPTURE_BITS),
-      .DEPTH(3)
+      .DEPTH(3),
+      .TAG_BITS(2)
     ) u_capture (
       .clk(core_clk),
       .rst_n(capture_reset_q[s]),
@@ -610,6 +612,7 @@ module kva_top
       .out_valid(capture_valid[s]),
       .out_ready(capture_ready[s]),
       .out_data(capture[s]),
+      .out_tag(capture_tag[s]),
       .pop_q(capture_pop[s]),
       .empty()
     );
@@ -638,7 +641,7 @@ module kva_top
 
     always_comb begin
       for (int s = 0; s < SLICES; s++) begin
-        result_request[p][s] = capture_valid[s] && (capture_pipe[s] == 2'(p));
+        result_request[p][s] = capture_valid[s] && (capture_tag[s] == 2'(p));
       end
     end
 

@@ -1,7 +1,8 @@
 // Receiving queue of a long crossing: landing register, entries and a registered pop.
 module kva_top_receiver #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 3
+  parameter int DEPTH = 3,
+  parameter int TAG_BITS = 1         // low bits of the data that the reader decodes
 ) (
   input  logic             clk,
   input  logic             rst_n,      // synchronous
@@ -12,6 +13,7 @@ module kva_top_receiver #(
   output logic             out_valid,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
+  output logic [TAG_BITS-1:0] out_tag, // out_data's low bits, from a register of their own
   output logic             pop_q,      // registered pop, returned to the sender as a credit
   output logic             empty
 );
@@ -29,6 +31,8 @@ module kva_top_receiver #(
   logic [WIDTH-1:0]       head;
   logic                   pop;
   logic                   valid_next;
+  logic [DEPTH-1:0]       read_next;
+  logic [TAG_BITS-1:0]    tag_next;
 
   // LANDING REGISTER
   // Takes the crossing every cycle without an enable, so that the entries' clock gates are
@@ -100,6 +104,30 @@ module kva_top_receiver #(
   assign out_data = (count == '0) ? land_q : head;
   assign empty = !land_valid_q && (count == '0);
 
+  // TAG
+  // The low bits of the next cycle's out_data, so that a reader decodes them straight from a
+  // register: the transfer that lands next when the queue will be empty (and under reset, which
+  // empties it), else the entry that the read pointer will select, with this cycle's write.
+  assign read_next = pop ? {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]} : read_pointer;
+
+  always_comb begin
+    tag_next = '0;
+    if (!rst_n || (count_next == '0)) begin
+      tag_next = in_data[TAG_BITS-1:0];
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (read_next[i]) begin
+          tag_next = tag_next | ((land_valid_q && write_pointer[i]) ? land_q[TAG_BITS-1:0]
+                                                                      : stored[i][TAG_BITS-1:0]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_tag <= tag_next;
+  end
+
   // VALID
   // A register of its own, equal to a landed transfer or a stored entry.
   always_ff @(posedge clk) begin
@@ -116,5 +144,6 @@ module kva_top_receiver #(
   // takes one more.
   assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) count_next <= COUNT_WIDTH'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) out_valid == (land_valid_q || (count != '0)));
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) out_tag == out_data[TAG_BITS-1:0]);
 
 endmodule

@@ -66,6 +66,7 @@ module kva_top_request_port
     .out_valid(req_valid),
     .out_ready(req_ready),
     .out_data(head),
+    .out_tag(),
     .pop_q(),
     .empty()
   );
