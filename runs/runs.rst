@@ -317,3 +317,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 509
      - 16,255
      - ci-build-5
+   * - mutants-top-3
+     - e9150b8
+     - top
+     - bench, coverage and mutant checks passed (12 of 12 runs, 99.47% of lines, 28 of 30 and 18 of 20 mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants-top-3
