@@ -177,8 +177,12 @@ Entry and exit, with the TAP in Run-Test-Idle after ``trst_n`` or five
 #. Lower ``scan_en`` for the capture cycles. In scan mode the SRAM read data
    comes from a bypass register in each SRAM wrapper, so no chain captures an
    unknown from an SRAM.
-#. To leave, load MODE = 0, or reset the TAP. Then assert ``rst_n`` for at
-   least 16 ``clk`` cycles before functional use.
+#. To leave, lower ``scan_en`` with ``scan_clk`` stopped, then load MODE = 0
+   or reset the TAP. Then assert ``rst_n`` for at least 16 ``clk`` cycles with
+   ``scan_en`` low before functional use. The scan flops' enables come
+   straight from ``scan_en`` in every mode, so with ``scan_en`` high they
+   shift instead of taking the synchronous reset, and the core stays
+   undefined. ``scan_en`` stays low in every mode but scan.
 
 Every output register of the top and the slices is on a chain, so in shift
 the pipe and result ports show chain data and carry no transfer. ``scan_en``

@@ -951,7 +951,9 @@ SRAM's inputs (the write data folded together with the address, write enable
 and chip enable). Every output register of the top and the slices is on a
 chain, so in shift the pipe, result and slice ports show chain data and carry
 no transfer. Leaving scan mode leaves the core in an undefined state, so
-``rst_n`` must be asserted before functional use.
+``rst_n`` must be asserted before functional use, with ``scan_en`` low: the
+scan flops take their enable from ``scan_en`` in every mode, so it stays low
+outside scan mode.
 
 Resets
 ------
