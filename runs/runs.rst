@@ -328,3 +328,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - n/a
      - n/a
      - mutants-top-3
+   * - top-close-1 f
+     - d820955
+     - top
+     - routed, ECO, finish
+     - +9.7
+     - 0
+     - +19.0 (SS), +5.2 (FF)
+     - 263
+     - 0
+     - 18,489
+     - top-close-1
