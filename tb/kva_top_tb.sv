@@ -876,6 +876,18 @@ module kva_top_tb;
     end
   endtask
 
+  // Before leaving scan mode, scan_clk stops low and then scan_en falls. The scan flops take their
+  // enable from scan_en in every mode, and with it high they would shift through the reset.
+  task automatic stop_scan();
+    if (scan_clk_run) begin
+      @(negedge scan_clk);
+      scan_clk_run = 1'b0;
+    end
+    #(SCAN_CLK_NS);
+    scan_en = 1'b0;
+    #(SCAN_CLK_NS);
+  endtask
+
   task automatic tap_reset_done();
     tap.abort_scan = 1'b0;
     tap_mode_loaded = MODE_FUNCTIONAL;
@@ -2356,12 +2368,13 @@ module kva_top_tb;
         end
         begin
           wait_cycles($urandom_range(400));
+          if (scan_mode) begin
+            stop_scan();
+          end
           both_resets();
         end
       join
       tap_reset_done();
-      scan_clk_run = 1'b0;
-      scan_en = 1'b0;
       scan_mode = 1'b0;
       if (manual_ports) begin
         for (int p = 0; p < PIPES; p++) begin
