@@ -61,7 +61,9 @@ $(ACTIVITY_DIR)/kva_slice/workload.saif: $(filter-out $(ACTIVITY_CELLS),$(ACTIVI
 # The window of the workload, where every pipe sends at full rate, comes from a run on the RTL.
 # The netlist run then writes the activity from the window's start and is stopped at its end,
 # which poppy counts in picoseconds (the bench's precision). The netlist must reach the window
-# at the same time as the RTL.
+# at the same time as the RTL. The window's end is a whole ns and the run stops at its last
+# clock edge before it, which poppy's status gives, so the run must stop within one period of
+# the end and the activity must span the window up to that edge.
 $(ACTIVITY_DIR)/kva_top/window.log: $(TOP_RTL) $(ACTIVITY_BENCH_kva_top) design.json
 	@mkdir -p $(@D)
 	@printf '%s\n' $(ACTIVITY_CELLS) $(TOP_RTL) $(ACTIVITY_BENCH_kva_top) > $(ACTIVITY_DIR)/kva_top/rtl.f
@@ -84,13 +86,15 @@ $(ACTIVITY_DIR)/kva_top/workload.saif: $(ACTIVITY_DIR)/kva_top/window.log \
 	    --activity-from $$((start * 1000)) -timeout $$((end * 1000)) \
 	    --status $(ACTIVITY_DIR)/kva_top/status.txt --status-ended > $(ACTIVITY_DIR)/kva_top/workload.log 2>&1; \
 	  $(call activity_errors,$(ACTIVITY_DIR)/kva_top/workload.log) || exit 1; \
-	  if ! grep -qx "timeout $$((end * 1000))" $(ACTIVITY_DIR)/kva_top/status.txt; then \
+	  stop=$$(awk '/^timeout / {print $$2}' $(ACTIVITY_DIR)/kva_top/status.txt); \
+	  if [ -z "$$stop" ] || ! awk -v stop=$$stop -v end=$$((end * 1000)) -v period=$(TOP_SIM_PERIOD) \
+	    'BEGIN {exit !(stop <= end && stop > end - period * 1000)}'; then \
 	    echo "kva_top: the netlist run did not reach the window's end at $$end ns, see $(ACTIVITY_DIR)/kva_top/workload.log"; exit 1; \
 	  fi; \
 	  if ! grep -qx "FIGURE workload_start_ns $$start" $(ACTIVITY_DIR)/kva_top/workload.log; then \
 	    echo "kva_top: the netlist run did not start the window at $$start ns as the RTL did"; exit 1; \
 	  fi; \
-	  if ! grep -qx "(DURATION $$(((end - start) * 1000)))" $@.new; then \
+	  if ! grep -qx "(DURATION $$((stop - start * 1000)))" $@.new; then \
 	    echo "kva_top: the activity does not span the window from $$start to $$end ns"; exit 1; \
 	  fi; \
 	  echo "kva_top: activity of the workload window from $$start to $$end ns in $@"
