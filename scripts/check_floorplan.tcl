@@ -117,14 +117,28 @@ foreach bterm [$block getBTerms] {
 check pin_sides [expr {[llength $wrong] == 0}] "[llength $wrong] pins off their edge [lrange $wrong 0 4]"
 check pin_layers [expr {[llength $high] == 0}] "[llength $high] pins above $top_layer [lrange $high 0 4]"
 if {$level eq "kva_top"} {
-  set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
-  set far {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp {^(pipe_|res_)} [$bterm getName]] && abs([[$bterm getBBox] xCenter] - $centre) > [$die dx] / 4.0} {
-      lappend far [$bterm getName]
+  # The plan spreads the pipe and result pins from the middle of the west south slice to the
+  # middle of the east one.
+  set south {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+      lappend south [[$inst getBBox] xCenter]
     }
   }
-  check pipe_pins_centre [expr {[llength $far] == 0}] "[llength $far] pipe or result pins outside the middle half of the south edge"
+  set far {}
+  if {[llength $south] < 2} {
+    lappend far "(no south row of slices found)"
+  } else {
+    set low [tcl::mathfunc::min {*}$south]
+    set high [tcl::mathfunc::max {*}$south]
+    foreach bterm [$block getBTerms] {
+      set x [[$bterm getBBox] xCenter]
+      if {[regexp {^(pipe_|res_)} [$bterm getName]] && ($x < $low || $x > $high)} {
+        lappend far [$bterm getName]
+      }
+    }
+  }
+  check pipe_pins_span [expr {[llength $far] == 0}] "[llength $far] pipe or result pins outside the span from the middle of the west south slice to the middle of the east one [lrange $far 0 4]"
 }
 
 # MACROS
