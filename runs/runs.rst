@@ -339,3 +339,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 18,489
      - top-close-1
+   * - top-signoff-3
+     - 59d07d2
+     - top
+     - sign-off, stopped at 99 min: rtl error (since fixed), gatesim 22 of 24, 11 checks pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reported
+     - n/a
+     - top-signoff-3
+   * - top-signoff-4
+     - d820955
+     - top
+     - sign-off without drc and the function checks, stopped at 16 min: 7 checks pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reported
+     - n/a
+     - top-signoff-3
