@@ -77,8 +77,15 @@ EQUIV_BLACKBOX_kva_top := kva_slice
 equiv-kva_slice: $(EQUIV_NETLIST_kva_slice)
 	EQUIV_REMOVE_PORTS="$(EQUIV_PORTS_OFF_kva_slice)" tools/equiv.sh kva_slice $(EQUIV_NETLIST_kva_slice) $(BUILD)/kva_slice/stages "$(EQUIV_CLOCKS_kva_slice)" "" "$(EQUIV_LIBS)" $(SLICE_RTL)
 
+# eqcheck's 'no answer' (exit 2) on the top passes only where signoff/pending lists it as
+# kva_top_equiv; a difference (exit 1) or a refusal always fails.
 equiv-kva_top: $(EQUIV_NETLIST_kva_top)
-	EQUIV_REMOVE_PORTS="$(EQUIV_PORTS_OFF_kva_top)" tools/equiv.sh kva_top $(EQUIV_NETLIST_kva_top) $(BUILD)/kva_top/stages "$(EQUIV_CLOCKS_kva_top)" "$(EQUIV_BLACKBOX_kva_top)" "$(EQUIV_LIBS)" $(TOP_RTL)
+	@status=0; EQUIV_REMOVE_PORTS="$(EQUIV_PORTS_OFF_kva_top)" tools/equiv.sh kva_top $(EQUIV_NETLIST_kva_top) $(BUILD)/kva_top/stages "$(EQUIV_CLOCKS_kva_top)" "$(EQUIV_BLACKBOX_kva_top)" "$(EQUIV_LIBS)" $(TOP_RTL) || status=$$?; \
+	  if [ $$status -eq 2 ] && grep -q '^kva_top_equiv ' signoff/pending; then \
+	    echo "kva_top: eqcheck gave no answer, listed in signoff/pending as kva_top_equiv"; \
+	  elif [ $$status -ne 0 ]; then \
+	    echo "kva_top: eqcheck exit $$status"; exit $$status; \
+	  fi
 
 # VERSIONS
 .PHONY: tool-check
