@@ -361,3 +361,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - not reported
      - n/a
      - top-signoff-3
+   * - ci-build-6
+     - cf978f9
+     - both
+     - landing check, passed in 32 minutes
+     - +9.7 (top), +36.7 (slice)
+     - 0
+     - +5.2 (top, FF)
+     - 263
+     - 0
+     - 18,489
+     - ci-build-6

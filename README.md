@@ -10,73 +10,68 @@ BIST and an IEEE 1149.1 TAP.
 
 ![routed top](runs/img/kva_top_routed.png)
 
-The routed re-pipelined top (top-repipe-1, run g, the tree of 7ed4b98): two rows of four slices
-along a 66 um spine, the pipe and result buses crossing the two middle south slices on M7 from
-their pins on the south edge, and the centre box of arbiters and capture queues at the middle of
-the spine. Other pictures are in runs/img/.
+The routed top (top-close-1, run f, the tree of d820955): two rows of four slices along a 66 um
+spine, the pipe and result buses crossing the south slices on M7 from their pins, which spread
+from the middle of the west south slice to the middle of the east one, and the centre box of
+arbiters and capture queues at the middle of the spine. Other pictures are in runs/img/.
 
 ## Status
 
 The design is **not signed off**. The slice is: its whole sign-off run beside the locked limits
-ended `SIGNOFF PASS` (slice-signoff-4). The top was re-pipelined after RTL freeze, because the
-first routed top missed setup by 282 ps on round trips across the spine: arbitration now sits
-in one box at the centre and every longer crossing runs register to register with credits
-(doc/plan.rst, Crossings of the top; reviewed before the RTL, doc/design_review.rst, T1 to T5).
-It now places with positive slack and has routed once with no router violation, but the
-landing build left 509 router violations in one spot of the south margin and misses setup by
-about 100 ps, and its sign-off has not been run. Figures marked ci-build-5 come from the
-landing check on a clean checkout of commit 46936e4, which passed in 67 minutes. Later commits
-add the top bench's cases for the review T1 to T5 and change documents, run records and open
-items; no landing check has run on them. One new case of the top bench's config run fails on
-the RTL (runs/topbench-1.rst): a slice reads as settled in the cycle its last take is counted,
-so a SELECT_SEED write can be decided before an update decoded ahead of it reaches the slice.
-It stays in, listed in `signoff/pending` with coverage and mutants, which cannot run while it
-fails. Other runs are named in runs/runs.rst.
+ended `SIGNOFF PASS` (slice-signoff-4), and its layout is unchanged since. The top was
+re-pipelined after RTL freeze, because the first routed top missed setup by 282 ps on round trips
+across the spine (doc/plan.rst, Crossings of the top; reviewed before the RTL,
+doc/design_review.rst, T1 to T5). It now routes with no router violation and, in top-close-1
+run f, meets setup and hold in every mode at SS and FF after a scripted ECO stage on the
+extracted layout (runs/top-close-1.rst). Its whole sign-off has not reached a verdict: two runs
+were stopped for memory (runs/top-signoff-3.rst), and every check that reported on run f's
+layout passed. Figures marked ci-build-6 come from the landing check on a clean checkout of
+commit cf978f9 (runs/ci-build-6.rst); it passed in 32 minutes, and its top came out the same as run f, figure for figure. The later commits change only documents, run records and the open-items list (the row that held the top's routed timing open until a landing build reproduced it is gone). Other runs are named in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-4 |
-| top sign-off | SIGNOFF PASS | not run on the re-pipelined top | none |
-| slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build-5, slice bench `+test=workload` |
-| hot-slice throughput at the top | at least 850 a kcycle | 907 | ci-build-5, top bench `+test=hot_slice` |
-| pipe-to-result latency without contention | at most 16 cycles | 16 | ci-build-5, top bench `+test=latency` |
-| line and branch coverage | at least 90% | slice 100% and 100%, top 99.47% and 99.64% | ci-build-5 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 26 and 17 | ci-build-5 |
-| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 66,430 | ci-build-5 |
-| slice setup slack at placement, SS | no worse than -43 ps | +46.9 ps | ci-build-5 |
-| top setup slack at placement, SS | no worse than -43 ps | +36.7 ps | ci-build-5 |
-| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.7 ps, hold +11.7 ps, 0 router violations | ci-build-5 |
-| top routing | no router violation | 509, in one window of the south margin (open); 0 on the tree of 7ed4b98 | ci-build-5, top-repipe-1 |
-| top routed setup and hold, SS and FF | at least 0 | setup -104.7 ps, hold +21.7 ps at SS and -15.6 ps at FF, from an extraction that keeps the layout's faults (open) | ci-build-5 |
+| top sign-off | SIGNOFF PASS | no verdict: lock, size, structure, design, equiv, rtl and placement pass on run f; lvs, crossings, grid and the gate simulation (with the bench's scan exit fix) pass on run c | top-signoff-3, top-signoff-4 |
+| slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build-6, slice bench `+test=workload` |
+| hot-slice throughput at the top | at least 850 a kcycle | 907 | ci-build-6, top bench `+test=hot_slice` |
+| pipe-to-result latency without contention | at most 16 cycles | 16 | ci-build-6, top bench `+test=latency` |
+| line and branch coverage | at least 90% | slice 100% and 100%, top 99.48% and 99.65% | ci-build-6 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 28 and 18 | ci-build-6 |
+| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 65,961 | ci-build-6 |
+| top setup slack at placement, SS | no worse than -43 ps | +38.1 ps | ci-build-6 |
+| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.7 ps, hold +11.7 ps, 0 router violations | ci-build-6 |
+| top routing | no router violation | 0 | ci-build-6 |
+| top routed setup and hold, every mode, SS and FF | at least 0 | setup +9.7 ps, hold +19.0 ps at SS and +5.2 ps at FF | ci-build-6 |
+| flat timing across both levels | at least 0 | setup -18.8 ps at SS and hold -9.3 ps at FF at the top's ports, against the mean arrival of all registers (open) | top-close-1 run f |
 | slice clock skew | at most 60 ps | 42.1 ps | slice-signoff-4 |
-| clock skew across levels, flat | at most 120 ps | 98.0 ps (SS), 67.4 ps (FF) on the first design; not run since | ci-build-3 |
-| hold buffers | under 7% of cell area | slice 2.54%, top 4.12% | ci-build-5 |
-| SLVT share | at most 28% of cells | slice 13.8%, top 5.6% | ci-build-5 |
-| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-5 |
-| scan chains, top | 8, within one flop, hops at most 40 um | 2,913 to 2,914 flops, every scan flop on a chain, longest hop 145.6 um (open) | ci-build-5 |
-| top channels and margins | channels at most 12 um | channels 11.61 um, margins 11.88 um, south margin 23.76 um (the plan's 24 um) | ci-build-5 |
-| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 1.978% on the first design, not run since (open) | slice-signoff-4, ir-1 |
+| clock skew across levels, flat | at most 120 ps | 109.8 ps (SS), 61.2 ps (FF) | top-close-1 run f |
+| hold buffers | under 7% of cell area | slice 2.60%, top 4.60% | ci-build-6 |
+| SLVT share | at most 28% of cells | slice 13.8%, top 18.6% | ci-build-6 |
+| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-6 |
+| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, every scan flop on a chain, longest hop 145.3 um (open) | ci-build-6 |
+| top channels and margins | channels at most 12 um | channels 11.61 um, margins 11.88 um, south margin 23.76 um (the plan's 24 um) | top-close-1 run f |
+| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%, top 1.702% | slice-signoff-4, top-close-1 run f |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-4 |
 
 Closed: the slice's sign-off; the slice bench, coverage and mutant bars; the top bench's runs
-with the review cases C1 to C9 and T1 to T5 on the bench of d854f4e, with coverage and the mutant
-bars (runs/topbench-1.rst); the four-state reset check (`make xcheck`); the scan
+with the review cases C1 to C9 and T1 to T5, with coverage and the mutant bars
+(runs/topbench-1.rst, runs/mutants-top-3.rst); the top's routing, routed timing in every mode
+and its own IR drop (runs/top-close-1.rst); the four-state reset check (`make xcheck`); the scan
 shift and capture simulation on the placed and routed netlists (`make scan-sim`,
 `make scan-sim-routed`, each with a broken chain and a flop fed by an SRAM output that must
 fail); the TAP simulation of the routed top through every instruction and test mode
 (`make tap-sim-routed`, with a wrong instruction code that must fail); the memory test
-simulation on the routed netlists of both levels (`make bist-sim`, a stuck bit named);
-equivalence of both levels' routed netlists with the RTL; the early sign-off on both placed
-layouts; the floorplan and target checks; the hand-off target (`make handoff`, integration
-notes in doc/integration.rst).
+simulation on the routed netlists of both levels (`make bist-sim`, a stuck bit named); the
+slice's equivalence; the early sign-off on both placed layouts; the floorplan and target
+checks; the hand-off target (`make handoff`, integration notes in doc/integration.rst).
 
-Open, each with its figure in `signoff/pending`: the top bench's failing SELECT_SEED case
-above, whose candidate fix is not yet in the RTL; the top's router violations and its setup
-(the long crossings lose the skew between the centre's registers and the strips', a clock tree
-question); its scan hop (the south margin holds 1.6 chains of port-queue flops, so one chain
-crosses a south slice, runs/top-scan-3.rst); its IR drop and flat timing, not yet run on the
-new layout; the top's whole sign-off. The top's crossings check passes on the routed top of
-ci-build-5 (12 of 12, runs/ci-build-5.rst). The SPEF of the hand-off is written at one extraction corner.
+Open, each with its figure in `signoff/pending`: the top's scan hop (the south margin holds 1.6
+chains of port-queue flops, so one chain crosses a south slice, runs/top-scan-3.rst); flat
+timing at the top's ports against the mean arrival of both levels' registers; the project's
+equivalence check of the routed top, which gets no answer once the repairs have rebuilt logic
+(the sign-off's own equiv and rtl checks pass on it); the top's whole sign-off; release 1.0,
+which waits for it. The hand-off's SPEF is one file a level, since the kit has one set of
+extraction rules.
 
 ## RTL freeze
 
@@ -103,7 +98,8 @@ floorplan and scan check, the placed slack gate, the routed
 gate (an unrouted net, a router violation, a layout that extraction refuses or negative
 routed slack), the equivalence checks of both levels' routed netlists, the memory
 test simulation on the routed netlists and the project's own target checks. A miss fails it
-unless `signoff/pending` lists it. On this machine it took 67 minutes (ci-build-5).
+unless `signoff/pending` lists it. The function checks run beside the flow, and each level's
+early sign-off as soon as it is placed. On this machine it took 32 minutes (ci-build-6).
 
 `make signoff` builds both levels, runs the sign-off command on the slice and then on the top,
 and then the project's own checks with flat timing. Other targets: `make synth-kva_slice`,
