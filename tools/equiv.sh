@@ -1,5 +1,7 @@
 #!/bin/bash
 # Usage: tools/equiv.sh LEVEL NETLIST STAGES "CLOCKS" "BLACKBOXES" "LIBRARIES" RTL...
+# With EQUIV_GOLDEN set to a netlist, that netlist is the reference instead of the RTL, and
+# STAGES may be "-" for no hints. EQUIV_WORK names the job's folder beside NETLIST.
 set -euo pipefail
 
 level=$1
@@ -13,13 +15,26 @@ sources=("$@")
 
 # The checker refuses a path through a link, so the job runs in the resolved build folder.
 root=$(pwd)
-work=$(realpath -m "$(dirname "$netlist")")/equiv
+work=$(realpath -m "$(dirname "$netlist")")/${EQUIV_WORK:-equiv}
 rm -rf "$work"
 mkdir -p "$work/inputs"
 
 # INPUTS
 cp "$netlist" "$work/inputs/net.v"
-cp -r "$stages" "$work/inputs/stages"
+hints=""
+if [ "$stages" != "-" ]; then
+  cp -r "$stages" "$work/inputs/stages"
+  hints="hints: ['inputs/stages']"
+fi
+golden=inputs/ref.v
+cells="coarse_cells: true"
+compared=(inputs/net.v)
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+  cp "$EQUIV_GOLDEN" "$work/inputs/golden.v"
+  golden=inputs/golden.v
+  cells=""
+  compared+=(inputs/golden.v)
+fi
 box_words=()
 for box in "${boxes[@]}"; do
   box_words+=(--blackbox "$box")
@@ -36,8 +51,9 @@ remove_words=()
 for port in "${remove[@]}"; do
   remove_words+=(--remove-port "$port")
 done
-if [ ${#remove[@]} -gt 0 ]; then
-  python3 - "$work/inputs/net.v" "$level" "${remove[@]}" <<'PY'
+for file in "${compared[@]}"; do
+  [ ${#remove[@]} -gt 0 ] || break
+  python3 - "$work/$file" "$level" "${remove[@]}" <<'PY'
 import re
 import sys
 
@@ -58,7 +74,7 @@ for port in ports:
 text = text[:header.start()] + f"module {top} (" + ",\n    ".join(kept) + ");" + body
 open(path, "w").write(text)
 PY
-fi
+done
 
 gatesyn ref --top "$level" "${lib_words[@]}" "${box_words[@]}" "${remove_words[@]}" \
   --findings "$work/inputs/ref.findings" -o "$work/inputs/ref.v" "${sources[@]/#/$root/}" \
@@ -78,18 +94,18 @@ quoted() {
 }
 cat > "$work/job.yaml" <<JOB
 input_paths:
-  - ['inputs/ref.v', 'inputs/ref.v.boxes']
+  - ['$golden', 'inputs/ref.v.boxes']
   - ['inputs/net.v', 'inputs/ref.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: $(quoted $(for library in "${libraries[@]}"; do realpath "$library"; done))
 mode: replace
 golden_x: free
-coarse_cells: true
+$cells
 clock: $(quoted "${clocks[@]}")
 control_rule: off
 constants: {scan_en: 0}
-hints: ['inputs/stages']
+$hints
 threads: 4
 budget_wall_s: 3000
 report_json: 'report.json'

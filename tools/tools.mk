@@ -77,15 +77,13 @@ EQUIV_BLACKBOX_kva_top := kva_slice
 equiv-kva_slice: $(EQUIV_NETLIST_kva_slice)
 	EQUIV_REMOVE_PORTS="$(EQUIV_PORTS_OFF_kva_slice)" tools/equiv.sh kva_slice $(EQUIV_NETLIST_kva_slice) $(BUILD)/kva_slice/stages "$(EQUIV_CLOCKS_kva_slice)" "" "$(EQUIV_LIBS)" $(SLICE_RTL)
 
-# eqcheck's 'no answer' (exit 2) on the top passes only where signoff/pending lists it as
-# kva_top_equiv; a difference (exit 1) or a refusal always fails.
-equiv-kva_top: $(EQUIV_NETLIST_kva_top)
-	@status=0; EQUIV_REMOVE_PORTS="$(EQUIV_PORTS_OFF_kva_top)" tools/equiv.sh kva_top $(EQUIV_NETLIST_kva_top) $(BUILD)/kva_top/stages "$(EQUIV_CLOCKS_kva_top)" "$(EQUIV_BLACKBOX_kva_top)" "$(EQUIV_LIBS)" $(TOP_RTL) || status=$$?; \
-	  if [ $$status -eq 2 ] && grep -q '^kva_top_equiv ' signoff/pending; then \
-	    echo "kva_top: eqcheck gave no answer, listed in signoff/pending as kva_top_equiv"; \
-	  elif [ $$status -ne 0 ]; then \
-	    echo "kva_top: eqcheck exit $$status"; exit $$status; \
-	  fi
+# The top's repairs rebuild logic cones, which leaves the checker no relation between the RTL's
+# registers and the routed netlist's. So the top is proved in two steps, the RTL against the
+# synthesized netlist and that netlist against the routed one. Each step shows that the
+# netlist acts as its reference does, so the routed netlist acts as the RTL does.
+equiv-kva_top: $(EQUIV_NETLIST_kva_top) $(BUILD)/kva_top/synth.v
+	EQUIV_WORK=equiv_synth EQUIV_REMOVE_PORTS="$(EQUIV_PORTS_OFF_kva_top)" tools/equiv.sh kva_top $(BUILD)/kva_top/synth.v $(BUILD)/kva_top/stages "$(EQUIV_CLOCKS_kva_top)" "$(EQUIV_BLACKBOX_kva_top)" "$(EQUIV_LIBS)" $(TOP_RTL)
+	EQUIV_GOLDEN=$(BUILD)/kva_top/synth.v EQUIV_REMOVE_PORTS="$(EQUIV_PORTS_OFF_kva_top)" tools/equiv.sh kva_top $(EQUIV_NETLIST_kva_top) - "$(EQUIV_CLOCKS_kva_top)" "$(EQUIV_BLACKBOX_kva_top)" "$(EQUIV_LIBS)" $(TOP_RTL)
 
 # VERSIONS
 .PHONY: tool-check
