@@ -13,6 +13,15 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# FLOW MARGINS
+# Flat timing counts the ports from the mean clock arrival of both levels' registers, which the
+# slices' registers move later than the top's own (about 38 ps at SS late on the routed top of
+# d820955). The layout flow therefore times the pipe and result inputs' setup and the outputs'
+# hold tighter by FLOW_PORT_SETUP_MARGIN and FLOW_PORT_HOLD_MARGIN (ps). Without them, as
+# sign-off and flat timing read this file, the budgets are the specification's.
+set port_setup_margin [expr {[info exists ::env(FLOW_PORT_SETUP_MARGIN)] ? $::env(FLOW_PORT_SETUP_MARGIN) : 0}]
+set port_hold_margin [expr {[info exists ::env(FLOW_PORT_HOLD_MARGIN)] ? $::env(FLOW_PORT_HOLD_MARGIN) : 0}]
+
 # PORT GROUPS
 set pipe_inputs [get_ports {pipe_valid pipe_op pipe_key pipe_job pipe_lanes}]
 set pipe_outputs [get_ports pipe_ready]

@@ -3,6 +3,9 @@ source [file dirname [info script]]/report_stage.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/9_eco.odb
 set ::clock_tree_built 1
+
+# The final report times the specification's port budgets, without the flow's margins.
+unset -nocomplain ::env(FLOW_PORT_SETUP_MARGIN) ::env(FLOW_PORT_HOLD_MARGIN)
 read_modes
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
