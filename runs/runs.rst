@@ -372,3 +372,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 18,489
      - ci-build-6
+   * - slice-signoff-5
+     - 19dc979 (build of cf978f9, ci-build-6)
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +40.3
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 7,012
+     - slice-signoff-5
