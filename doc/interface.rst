@@ -819,26 +819,36 @@ The top sequencer runs the test in the ``clk`` domain. Each slice takes
 see it one cycle after the sequencer drives it. The waits below are counted at
 the slice ports.
 
-#. Entry, when the TAP's request rises: hold every pipe (``pipe_ready`` low),
-   raise ``quiesce`` to every slice, and wait until every stage between the
-   pipe pins and the slices is empty (the south input register and its skid
+#. Entry, in the cycle in which the sequencer takes the TAP's request: clear
+   done and the fail flags, hold every pipe (``pipe_ready`` low), raise
+   ``quiesce`` to every slice, and wait until every stage between the pipe
+   pins and the slices is empty (the south input register and its skid
    entry, the arrival register and its skid entry, the ingress entries, the
-   grants on their way and the port strip queues), the top
-   result queue and the configuration unit are idle, and every slice's
-   ``idle`` is settled high. Clear done and the fail flags. Raise ``bist_en``. ``bist_start``
-   rises 9 cycles later.
+   grants on their way and the port strip queues), the top result queue and
+   the configuration unit are idle, and every slice's ``idle`` is settled
+   high. This wait is the drain. Raise ``bist_en``. ``bist_start`` rises 9
+   cycles later.
 #. Done: when every slice's ``bist_done`` is high, the sequencer raises done
    and holds the 64 fail flags. Both stay until the next entry or ``rst_n``.
-#. Exit, when the request falls, whether done or not: drop ``bist_start``,
-   wait 8 cycles, drop ``bist_en``, wait 9 cycles, raise ``bist_start`` for
-   one cycle to start the clearing sweep in every slice, wait until every
-   slice is idle, then lower ``quiesce`` and release the pipes.
+#. Exit, when the request falls after ``bist_en`` has risen, whether done or
+   not: drop ``bist_start``, wait 8 cycles, drop ``bist_en``, wait 9 cycles,
+   raise ``bist_start`` for one cycle to start the clearing sweep in every
+   slice, wait until every slice is idle, then lower ``quiesce`` and release
+   the pipes.
 
 ``bist_en`` therefore changes only with every slice idle and ``bist_start``
 low for at least the 8 cycles before and after the change. The sweep starts
 only after those cycles so that the memory multiplexers have settled under
-their multicycle timing. A request that rises again during an exit is taken
-once the exit is complete.
+their multicycle timing.
+
+Done and the fail flags read 0 from the start of the drain. A request that
+falls during the drain abandons the entry. The sequencer then lowers
+``quiesce`` and releases the pipes at once, without the exit's waits and
+sweep, because the memories were never handed to the test. The records are
+kept, and done and the fail flags stay 0. The sequencer takes a request only
+while no entry, test or exit is in progress, so a request that rises again
+during an exit is taken, and done and the fail flags are cleared, once the
+exit is complete.
 
 ``rst_n`` is the one exception. Asserted during a test, it clears ``bist_en``
 and ``bist_start`` in the same cycle, and the slices see ``bist_en`` fall a
@@ -912,6 +922,13 @@ MODE away from MBIST or writing run = 0 ends the test.
 MBIST_STATUS bit 0 is done, synchronized into ``tck``. Bit ``1 + 8s + m`` is the
 fail flag of memory ``m`` of slice ``s``. The status is captured at Capture-DR.
 The fail flags are valid only in a capture whose done bit is 1.
+
+When the request rises with no exit in progress, the sequencer takes it and
+clears done and the fail flags within 3 ``clk`` cycles, and the cleared done
+reaches MBIST_STATUS two rising edges of ``tck`` later. Selecting MBIST_STATUS
+after loading MODE or run takes an instruction scan of at least 10 ``tck``
+cycles, so the first capture after the request rises reads done 0, never the
+done of the previous test.
 
 A test is run by loading MODE = 1 and run = 1, reading MBIST_STATUS until done
 is 1 (at least 2,560 ``clk`` cycles plus the entry's drain), reading the fail
@@ -1024,11 +1041,11 @@ Effects of one reset alone:
   so ``pipe_ready`` never rises, and raises ``bist_en`` only after every
   slice's sweep has ended and its ``idle`` is settled high. The whole test then
   runs again.
-* ``trst_n`` alone makes the MBIST request fall. The ``clk`` domain treats that
-  as an exit and aborts a running test, and the fail flags of an aborted run
-  keep done at 0. If MODE was scan, ``test_mode`` falls and the core returns to
-  ``clk``, and ``rst_n`` is then needed before functional use. Traffic in
-  functional mode is not affected.
+* ``trst_n`` alone makes the MBIST request fall. A test that has started takes
+  the exit, and done stays 0 for a test cut short, since the entry cleared it.
+  An entry still in its drain is abandoned. If MODE was scan, ``test_mode``
+  falls and the core returns to ``clk``, and ``rst_n`` is then needed before
+  functional use. Traffic in functional mode is not affected.
 
 Minimum lengths. The lengths below count the clock edges each reset must cover
 while asserted, with margin.

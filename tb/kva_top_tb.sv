@@ -1944,6 +1944,10 @@ module kva_top_tb;
     mbist_run("behind a result stall");
     wait_cycles(400);
 
+    // a new entry clears done and the fail flags ahead of its drain, and run = 0 in the drain
+    // abandons it
+    mbist_clear_at_entry();
+
     // trst_n while the engines run: an abort, done stays 0, traffic goes on
     set_mode(MODE_MBIST);
     set_run(1'b1);
@@ -1995,6 +1999,84 @@ module kva_top_tb;
     mbist_entry_under_load();
     mbist_entry_single_rounds();
     check_counters();
+  endtask
+
+  // Done and the fail flags of the last test are cleared as soon as the sequencer takes a new
+  // request, ahead of the drain, so the first MBIST_STATUS capture after run = 1 reads done 0. Pipe
+  // 2's results are held and its updates flood one slice, so at the capture more of its results are
+  // owed than the result path beyond the slice's pipeline holds: the slice is not idle and the
+  // drain cannot have ended. run = 0 then abandons the entry before bist_en rises, so the pipes
+  // reopen without a clearing sweep, the records are kept and done stays 0.
+  task automatic mbist_clear_at_entry();
+    request_c updates [$];
+    bit done;
+    bit [63:0] fails;
+    longint owed_at_capture;
+    longint owed_at_update;
+    stop_traffic();
+    ready_policy = 0;
+    read_status(done, fails);
+    if (!done || fails != expected_fails) begin
+      fail($sformatf("before a new entry: MBIST done %0d fail flags %h, expected the last test's %h", done, fails,
+                     expected_fails));
+    end
+
+    // pipe 2 floods slice 5 with its results held
+    ready_hold[2] = 1'b1;
+    for (int i = 0; i < 2 * RESULT_PATH; i++) begin
+      updates.push_back(make_request(2, REF_OP_UPDATE, key_in_slice(8'h44, 5, registers.select_seed), 8'h44,
+                                     random_lanes()));
+      waiting[2].push_back(updates[i]);
+    end
+    wait_cycles(200);
+
+    // entry and the first capture after it
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    owed_at_capture = 0;
+    fork
+      read_status(done, fails);
+      begin
+        @(tap.data_captured);
+        owed_at_capture = pipe_accepts[2] - pipe_results[2];
+      end
+    join
+    if (owed_at_capture <= RESULT_PATH) begin
+      fail($sformatf("entry: only %0d results of pipe 2 owed at the capture, so the drain may have ended",
+                     owed_at_capture));
+    end
+    if (done || fails != 0) begin
+      fail($sformatf("entry: MBIST_STATUS done %0d fail flags %h in the drain, %0d results owed; the entry clears both",
+                     done, fails, owed_at_capture));
+    end
+
+    // run = 0 in the drain
+    owed_at_update = 0;
+    fork
+      set_run(1'b0);
+      begin
+        @(tap.updated);
+        owed_at_update = pipe_accepts[2] - pipe_results[2];
+      end
+    join
+    if (owed_at_update <= RESULT_PATH) begin
+      fail($sformatf("entry: only %0d results of pipe 2 owed when run = 0 was updated, so the drain may have ended",
+                     owed_at_update));
+    end
+    $display("entry abandoned in its drain: %0d and %0d results of pipe 2 owed at the capture and at run = 0",
+             owed_at_capture, owed_at_update);
+    wait_cycles(100);
+    ready_hold[2] = 1'b0;
+    wait_quiet();
+    wait_pipes_ready(4000);
+    read_status(done, fails);
+    if (done || fails != 0) begin
+      fail($sformatf("after an entry abandoned in its drain: MBIST_STATUS done %0d fail flags %h", done, fails));
+    end
+
+    // the flood's records and those before it are still held
+    check_counters();
+    set_mode(MODE_FUNCTIONAL);
   endtask
 
   // A stall of one result stream long enough to hold an MBIST entry
