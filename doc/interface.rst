@@ -866,7 +866,7 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. It is clocked by
-``tck``, cleared only by ``trst_n`` and not on a scan chain, so it holds the
+``tck``, is not cleared by ``rst_n`` and is not on a scan chain, so it holds the
 test mode while the chains shift. The block has no pads, and the chip keeps its
 own boundary scan. ``tdo`` is low outside Shift-IR and Shift-DR. Every register
 shifts least significant bit first.
@@ -929,6 +929,21 @@ reaches MBIST_STATUS two rising edges of ``tck`` later. Selecting MBIST_STATUS
 after loading MODE or run takes an instruction scan of at least 10 ``tck``
 cycles, so the first capture after the request rises reads done 0, never the
 done of the previous test.
+
+Test-Logic-Reset selects IDCODE and returns MODE and run to 0, as IEEE 1149.1
+requires of that state. ``trst_n`` sets them at once. Five rising edges of
+``tck`` with ``tms`` high reach the state from any other, and the values are
+set at the first rising edge of ``tck`` in it. A test mode in progress then
+ends as if MODE had been loaded with 0:
+
+* MBIST: the request falls. A test that has started takes the exit, and one
+  cut short leaves done at 0, while a finished one keeps done and its fail
+  flags for reading. An entry still in its drain is abandoned (see MBIST).
+* Scan: ``test_mode`` falls and the core returns to ``clk``. As for any exit
+  from scan mode, ``scan_clk`` must be stopped low and ``scan_en`` be low
+  before the ``tms`` sequence starts, because the clock multiplexer switches
+  with ``test_mode``, and ``rst_n`` must be asserted before functional use
+  (see Modes).
 
 A test is run by loading MODE = 1 and run = 1, reading MBIST_STATUS until done
 is 1 (at least 2,560 ``clk`` cycles plus the entry's drain), reading the fail
@@ -1041,11 +1056,12 @@ Effects of one reset alone:
   so ``pipe_ready`` never rises, and raises ``bist_en`` only after every
   slice's sweep has ended and its ``idle`` is settled high. The whole test then
   runs again.
-* ``trst_n`` alone makes the MBIST request fall. A test that has started takes
-  the exit, and done stays 0 for a test cut short, since the entry cleared it.
-  An entry still in its drain is abandoned. If MODE was scan, ``test_mode``
-  falls and the core returns to ``clk``, and ``rst_n`` is then needed before
-  functional use. Traffic in functional mode is not affected.
+* ``trst_n`` alone makes the MBIST request fall, as Test-Logic-Reset through
+  ``tms`` does (see TAP). A test that has started takes the exit, and done
+  stays 0 for a test cut short, since the entry cleared it. An entry still in
+  its drain is abandoned. If MODE was scan, ``test_mode`` falls and the core
+  returns to ``clk``, and ``rst_n`` is then needed before functional use.
+  Traffic in functional mode is not affected.
 
 Minimum lengths. The lengths below count the clock edges each reset must cover
 while asserted, with margin.

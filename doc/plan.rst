@@ -342,7 +342,8 @@ Test
 * The TAP is not on a chain and stays on ``tck``. Its MODE register drives
   ``test_mode``, so a scanned MODE bit would take chain data on the first shift
   edge and switch the clocks back in mid-shift. The TAP is tested through its
-  own IDCODE and BYPASS access and is cleared only by ``trst_n``.
+  own IDCODE and BYPASS access. ``rst_n`` leaves it alone, and ``trst_n`` or
+  Test-Logic-Reset through ``tms`` returns it to IDCODE and functional mode.
 * Synchronizer flops with an asynchronous reset get a scan multiplexer, and
   ``test_mode`` holds the reset inactive.
 * The first stage of the memory test request's synchronizer stays off the

@@ -2149,6 +2149,77 @@ module kva_top_tb;
     wait_cycles(1500);
     stop_traffic();
     check_counters();
+
+    // Test-Logic-Reset through tms in a memory test and in scan mode
+    tms_reset_in_modes();
+  endtask
+
+  // Test-Logic-Reset reached through tms selects IDCODE and returns MODE and run to 0, as trst_n
+  // does. A running memory test is cut short and takes its exit, with done left 0. Scan mode ends,
+  // so rst_n acts again and the core runs on clk.
+  task automatic tms_reset_in_modes();
+    bit done;
+    bit [63:0] fails;
+
+    // memory test running, BYPASS selected
+    setup_mix_jobs();
+    start_mix(16);
+    wait_cycles(300);
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    wait_mbist_entry();
+    tap_ir(IR_BYPASS);
+    mbist_hold = 1'b0;
+    tap.reset_by_tms();
+    tap_mode_loaded = MODE_FUNCTIONAL;
+    tap_run_loaded = 1'b0;
+    read_idcode("after Test-Logic-Reset by tms in a memory test");
+    wait_pipes_ready(4000);
+    read_status(done, fails);
+    if (done || fails != 0) begin
+      fail($sformatf("MBIST_STATUS done %0d fail flags %h after a test cut short by Test-Logic-Reset", done, fails));
+    end
+    set_mode(MODE_FUNCTIONAL);
+    set_run(1'b0);
+    stop_traffic();
+    check_counters();
+
+    // scan mode in shift, left through tms with scan_clk stopped low and scan_en low
+    set_mode(MODE_SCAN);
+    scan_mode = 1'b1;
+    manual_ports = 1'b1;
+    scan_en = 1'b1;
+    scan_clk_run = 1'b1;
+    wait_cycles(100);
+    stop_scan();
+    tap.reset_by_tms();
+    tap_mode_loaded = MODE_FUNCTIONAL;
+    tap_run_loaded = 1'b0;
+    scan_mode = 1'b0;
+
+    // rst_n acts again, on pipe_ready and res_valid at once; the ports hold chain data until then
+    fork
+      core_reset();
+      begin
+        wait (rst_n === 1'b0);
+        @(posedge clk);
+        if (pipe_ready !== 4'h0 || res_valid !== 4'h0) begin
+          fail($sformatf("rst_n after Test-Logic-Reset by tms in scan mode: pipe_ready %b res_valid %b", pipe_ready,
+                         res_valid));
+        end
+      end
+    join
+    for (int p = 0; p < PIPES; p++) begin
+      current[p] = null;
+    end
+    manual_ports = 1'b0;
+    wait_pipes_ready(4000);
+    set_mode(MODE_FUNCTIONAL);
+    setup_jobs();
+    start_mix(16);
+    wait_cycles(500);
+    stop_traffic();
+    check_counters();
   endtask
 
   // A shift that stops in Pause and goes on through Exit2 must give the same bits as one without a
