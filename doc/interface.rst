@@ -1010,7 +1010,7 @@ Each reset acts on its own domain. Neither one needs the other.
    * - ``trst_n``
      - the TAP: state Test-Logic-Reset, instruction IDCODE, MODE functional, run 0
      - the whole ``clk`` domain
-     - 2 ``tck`` cycles
+     - 2 ``tck`` cycles (80 ns), with ``tck`` running or stopped
 
 ``rst_n`` at the top is asserted asynchronously and released through a
 two-flop synchronizer. Every unit of the top takes the synchronized reset
@@ -1093,10 +1093,18 @@ later register stage on the reset path. The handshakes between the levels need
 no extra edges because both sides hold valid and ready low from their first
 reset edge.
 
-``trst_n`` clears every TAP register at once. The done bit's synchronizer in
-``tck`` needs 2 edges to flush what it held, which sets 2 ``tck`` cycles. The
-``clk`` side's synchronizer of the MBIST request settles within 2 ``clk``
-cycles, far inside that time.
+``trst_n`` reaches every TAP register, the done bit's synchronizer and
+``tdo`` included, through its asynchronous clear. The TAP is cleared as soon as
+the pin falls, and no ``tck`` edge is needed while it is low, so ``tck`` may be
+stopped. The MBIST request falls with it and stays low after the release,
+since run is then 0, so the ``clk`` side needs no time inside the pulse
+either. The length only has to bring the clear to every TAP register, and the
+constraints bound that path to 10 ns from the pin. We specify 2 ``tck``
+cycles (80 ns), eight times that bound. The release is not timed against
+``tck``, and needs no timing. In Test-Logic-Reset every TAP register's next
+value is its reset value, but for the state, which a rising edge at the
+release can only move on to Run-Test/Idle with ``tms`` low, and the done
+synchronizer, which samples a level in any case.
 
 Latency and throughput
 ----------------------

@@ -2473,6 +2473,70 @@ module kva_top_tb;
     mbist_run("after the trst_n sweep");
     one_update_round();
     check_counters();
+
+    // trst_n with tck stopped
+    trst_with_tck_stopped();
+    one_update_round();
+  endtask
+
+  // trst_n reaches every TAP register through its asynchronous clear, so no tck edge is needed while
+  // it is low. tck stops low in Shift-DR of IDCODE with a memory test running, and trst_n is held
+  // for its minimum length. tdo must fall at once, and the request's fall must end the test so that
+  // the pipes reopen before tck runs again. The TAP then reads IDCODE, MODE 0, run 0 and done 0.
+  task automatic trst_with_tck_stopped();
+    bit [127:0] out;
+    bit done;
+    bit [63:0] fails;
+    int edges;
+    longint release_cycle;
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    wait_mbist_entry();
+    tap_ir(IR_IDCODE);
+    fork
+      tap_dr(32, 0, out);
+      begin
+        @(tap.data_captured);
+        @(negedge tck);
+        #(TCK_NS / 4.0);
+        if (tdo !== 1'b1) begin
+          fail($sformatf("tdo %b in Shift-DR of IDCODE, expected its bit 0", tdo));
+        end
+        tap.tck_stopped = 1'b1;
+        #(TCK_NS);
+        edges = tap.rising_edges;
+        tap.abort_scan = 1'b1;
+        trst_n = 1'b0;
+        tap.tms = 1'b0;
+        tap.tdi = 1'b0;
+        tap_mode_loaded = MODE_FUNCTIONAL;
+        tap_run_loaded = 1'b0;
+        mbist_hold = 1'b0;
+        #(TCK_NS / 8.0);
+        if (tdo !== 1'b0) begin
+          fail($sformatf("tdo %b with trst_n low and tck stopped", tdo));
+        end
+        #(2.0 * TCK_NS - TCK_NS / 8.0);
+        trst_n = 1'b1;
+        release_cycle = cycle;
+        wait_pipes_ready(4000);
+        if (tap.rising_edges != edges) begin
+          fail($sformatf("tck rose %0d times while stopped", tap.rising_edges - edges));
+        end
+        $display("trst_n with tck stopped: pipes open %0d cycles after the release, no tck edge",
+                 cycle - release_cycle);
+        tap.tck_stopped = 1'b0;
+      end
+    join
+    tap_reset_done();
+    read_idcode("after trst_n with tck stopped");
+    read_status(done, fails);
+    if (done || fails != 0) begin
+      fail($sformatf("MBIST_STATUS done %0d fail flags %h after a test cut short by trst_n with tck stopped", done,
+                     fails));
+    end
+    set_mode(MODE_FUNCTIONAL);
+    set_run(1'b0);
   endtask
 
   // A key of fan-in 3 sent whole, and a configuration read

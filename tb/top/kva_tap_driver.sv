@@ -10,6 +10,8 @@ module kva_tap_driver (
   localparam realtime PERIOD_NS = 40.0;
 
   bit abort_scan;
+  bit tck_stopped;        // tck held low from its next edge on
+  int rising_edges;
   int tdo_faults;
   realtime update_time;   // rising edge of tck that enters Update-DR
   event updated;
@@ -21,12 +23,16 @@ module kva_tap_driver (
     tms = 1'b1;
     tdi = 1'b0;
     abort_scan = 1'b0;
+    tck_stopped = 1'b0;
+    rising_edges = 0;
     tdo_faults = 0;
     update_time = 0;
     capture_time = 0;
   end
 
-  always #(PERIOD_NS / 2.0) tck = ~tck;
+  always #(PERIOD_NS / 2.0) tck = tck_stopped ? 1'b0 : ~tck;
+
+  always @(posedge tck) rising_edges++;
 
   // ONE TCK CYCLE
   // TMS and TDI change on the falling edge and TDO is sampled on the rising edge, where the TAP
