@@ -337,8 +337,16 @@ Test
   no hop over 40 um. Flops are swapped to scan flops after the floorplan and
   stitched by location after global placement. A lockup latch ends every chain
   at the slice boundary and sits wherever consecutive cells hang on different
-  clock-tree branches. At about 8,850 flops a slice a chain holds about 553
-  flops, which shifts in 5.5 us at 100 MHz.
+  clock-tree branches. In the landing build ci-build-6 the slice's 16 chains
+  hold 10,499 flops, 656 or 657 a chain, and the top's 8 chains hold 2,915 or
+  2,916 each. All chains shift at once, so a load takes 2,916 cycles, 29.2 us
+  at 100 MHz. We had planned about 553 a slice chain from the first estimate
+  of about 8,850 flops a slice (Cell budget), which counted only the result
+  FIFO, the pipeline stages, the write queue, the stash and the kick queue.
+  It left out about 1,700 flops: the commit and accumulate histories that
+  forwarding needs (779), the input queue (391), the counters and
+  configuration registers (240), the SRAM bypass registers (192) and the
+  memory test engine and slice control (96).
 * The TAP is not on a chain and stays on ``tck``. Its MODE register drives
   ``test_mode``, so a scanned MODE bit would take chain data on the first shift
   edge and switch the clocks back in mid-shift. The TAP is tested through its
