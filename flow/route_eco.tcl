@@ -12,6 +12,14 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report_stage.tcl
 read_db $build/9_mended.odb
 set ::clock_tree_built 1
+
+# The ECO times the ports tighter than their budgets where the level sets margins for it
+# (constraints, FLOW MARGINS).
+foreach kind {SETUP HOLD} {
+  if {[info exists ::env(FLOW_ECO_PORT_${kind}_MARGIN)]} {
+    set ::env(FLOW_PORT_${kind}_MARGIN) $::env(FLOW_ECO_PORT_${kind}_MARGIN)
+  }
+}
 read_modes
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
