@@ -383,3 +383,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 7,012
      - slice-signoff-5
+   * - top-close-2 a
+     - ec9fadb
+     - top
+     - routed, ECO, finish, flat timing
+     - -35.0
+     - -2,835.9
+     - +17.5 (SS), -6.9 (FF)
+     - 75
+     - 0
+     - 18,678
+     - top-close-2
+   * - top-close-2 b
+     - 7044702 (ECO on the mended layout of ci-build-6)
+     - top
+     - routed, ECO, finish, flat timing
+     - +5.4
+     - 0
+     - +16.3 (SS), +5.2 (FF)
+     - 263
+     - 0
+     - 18,604
+     - top-close-2
