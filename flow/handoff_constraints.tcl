@@ -80,6 +80,11 @@ proc dropped {command} {
     lappend ::dropped_names $name
     return 1
   }
+  # The layout flow's own port margins go with the port budgets that use them.
+  if {[regexp {^\s*set\s+(\S+)\s+.*::env\(FLOW_} $text -> name]} {
+    lappend ::dropped_names $name
+    return 1
+  }
   return 0
 }
 
