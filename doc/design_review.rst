@@ -48,7 +48,7 @@ plusargs (slice bench ``+test=onebank``, top bench ``+test=mbist``).
    * - R7
      - A scanned mode register in the chains takes chain data on the first shift edge and switches the clocks back in mid-shift
      - medium
-     - The TAP's MODE instruction selects the test mode. The TAP is not scanned, stays on ``tck`` and is cleared only by ``trst_n``
+     - The TAP's MODE instruction selects the test mode. The TAP is not scanned, stays on ``tck`` and is cleared by ``trst_n`` or Test-Logic-Reset, never by ``rst_n``
      - top bench ``+test=tap`` for MODE. The scan shift simulation of every chain and shift-mode timing are not built yet
    * - R8
      - Scaling an earlier measurement gave far more drop than the top's share
