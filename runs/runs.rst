@@ -405,3 +405,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 18,604
      - top-close-2
+   * - top-signoff-5
+     - 7044702 (top of top-close-2 b)
+     - top
+     - sign-off, stopped at 2 h 54 min: 20 checks pass, electrical and ir fail, 7 did not report
+     - +5.4 (flow)
+     - 0
+     - +5.2 (flow, FF)
+     - 263
+     - 0 (drc passes)
+     - 18,604
+     - top-signoff-5

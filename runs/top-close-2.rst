@@ -102,3 +102,25 @@ Run b was built by hand from ci-build-6's databases up to the mended layout, wit
 the ECO run from the flow's script and the finish stage by make. The landing
 check rebuilds it from a clean checkout; until then its figures stand for this
 tree alone.
+
+Run b's netlists and hand-off
+-----------------------------
+
+On the run b tree we ran the project's checks that read the final databases:
+
+- ``make equiv-kva_top``: both steps EQUIVALENT (32 s), the RTL against the
+  synthesized netlist and that against the routed one.
+- ``make ir-kva_top``: the top's own drop 1.650% of the supply at the workload
+  power against its share of 1.9% (1.702% on run f), 550.8 mW on the workload.
+- ``make scan-sim-routed``: 136 chains and 107,316 flops shifted and captured
+  on the routed netlists of both levels; the broken chain and the flop fed by an
+  SRAM output failed as they must.
+- ``make tap-sim-routed``: TAP PASS through every instruction, MODE value and
+  test mode entry and exit; the wrong instruction code failed with 19 errors.
+- ``make bist-sim``: March C- on all 64 SRAMs through the TAP, done 2,563 cycles
+  after the start in every slice with no fail flag; the stuck bit gave exactly
+  its flag.
+- ``make check-targets``: every check passed but the listed scan hop.
+- ``make handoff HANDOFF_RUN=top-close-2-b``: 13 files for the slice and 14 for
+  the top with their manifests (commit 7bc95de, clean); the hand-off constraints
+  leave out the flow's port margins.
