@@ -10,9 +10,12 @@ registers, ordering and latency are given in the interface specification
 (Top ports, Requests, Results, Configuration, Ordering, and Latency and
 throughput). These notes give what the integrator needs beyond it.
 
-The hand-off described here is that of the landing build ci-build-6, a clean
-build of commit cf978f9. The slice is signed off and the block as a whole is
-not. What is still open comes with the hand-off and is listed at the end.
+The hand-off described here is that of the top-close-2 run b tree, commit
+7bc95de: its slice and its top up to the mended route are those of the landing
+build ci-build-6 (a clean build of cf978f9), and the top's ECO and finish were
+run there by the flow's scripts. The sign-off command passes the slice, and the
+block as a whole is not signed off. What is still open comes with the hand-off
+and is listed at the end.
 
 Pins
 ----
@@ -73,9 +76,9 @@ and balances against the insertion delay that the Liberty views carry.
      - TT
      - FF
    * - ``kva_top``, ``clk``
-     - 579.6 to 719.7 ps
-     - 428.2 to 527.1 ps
-     - 333.9 to 417.1 ps
+     - 579.9 to 719.7 ps
+     - 428.3 to 527.1 ps
+     - 333.8 to 417.1 ps
    * - ``kva_top``, ``tck``
      - 66.8 to 72.4 ps
      - 49.8 to 54.1 ps
@@ -86,14 +89,15 @@ and balances against the insertion delay that the Liberty views carry.
      - 131.5 to 169.9 ps
 
 These are the views' shortest and longest clock tree paths for a rising edge
-at 20 ps input transition (ci-build-6). The views are written with the func
+at 20 ps input transition (top-close-2 b for the top, ci-build-6 for the
+slice). The views are written with the func
 mode's constraints, derates included. That mode holds ``scan_clk`` at 0, so
 the views carry no arc for it. ``scan_clk`` reaches the multiplexer from the
 west pin and then takes the same tree as ``clk``.
 
 Skew is held to 60 ps inside a slice and 120 ps across the levels, measured
-flat from the ``clk`` pin. We measured 42.1 ps in the slice (slice-signoff-4)
-and 109.8 ps at SS and 61.2 ps at FF across the levels (top-close-1 run f).
+flat from the ``clk`` pin. We measured 42.1 ps in the slice (slice-signoff-5)
+and 109.7 ps at SS and 61.3 ps at FF across the levels (top-close-2 b).
 The port budgets count from the mean clock arrival at the block's registers.
 
 Only levels cross between ``tck`` and ``clk``. The memory test request goes to
@@ -439,8 +443,8 @@ stated power (3.5 mW or 6 mW), so they are estimates.
      - run
    * - ``kva_top`` grid, from the bumps to the slices' pins
      - 1.9%
-     - 1.702%
-     - top-close-1 run f
+     - 1.650%
+     - top-close-2 b
    * - ``kva_slice``, inside each slice
      - 0.5%
      - 0.382%
@@ -498,21 +502,21 @@ or script it came from, with the time the flow wrote a copied file. It is
 written only when all files are there and hold something. A missing or empty
 file is named, and ``make handoff`` then fails.
 
-The hand-off of these notes was made by ``make handoff HANDOFF_RUN=ci-build-6``
-in the ci-build-6 tree on 2026-12-25. It found the flow's databases up to date
-and wrote the top's LEF and its three Liberty views, which the landing check
-does not build. It wrote 13 files for the slice and 14 for the top, each folder
-with its manifest, and both manifests record commit cf978f9 as clean. The
-constraints of each mode read on the routed netlists without a message, and
-the chain lists hold 16 chains for the slice and 136 for the top. Earlier, on
-a copy of ci-build-4, we had seen the target fail on the missing file alone
-with the top's SPEF taken away, and so with the slice's typical Liberty
-emptied.
+The hand-off of these notes was made by ``make handoff HANDOFF_RUN=top-close-2-b``
+in the top-close-2 run b tree on 2026-12-25. It wrote the top's LEF and its
+three Liberty views, which the landing check does not build, and 13 files for
+the slice and 14 for the top, each folder with its manifest. Both manifests
+record commit 7bc95de as clean. The constraints of each mode read on the routed
+netlists without a message, and the chain lists hold 16 chains for the slice
+and 136 for the top. The same target had made complete folders from ci-build-6
+(cf978f9). Earlier, on a copy of ci-build-4, we had seen the target fail on the
+missing file alone with the top's SPEF taken away, and so with the slice's
+typical Liberty emptied.
 
 Open items
 ----------
 
-The slice is signed off (slice-signoff-4), and the block as a whole is not.
+The slice is signed off (slice-signoff-5), and the block as a whole is not.
 The top's hand-off is therefore its best routed database, not a signed-off
 one. These items come with it, each with its figure under its key in the
 sign-off's open items.
@@ -524,21 +528,22 @@ sign-off's open items.
      - figure
      - limit
    * - the top's sign-off
-     - no verdict, since two runs were stopped for memory. Lock, size, structure, design, equivalence, rtl and placement passed on run f's layout (top-signoff-4). LVS, crossings, grid, bench, coverage and mutants passed on run c's (top-signoff-3), and its gate simulation passes 24 of 24 since the bench's scan exit was fixed. The other checks, among them DRC, routing, slack, clocks, power and IR, have not reported on the top
+     - top-signoff-5 on the hand-off's layout reached 22 checks before it was stopped: 20 passed (among them lvs, drc, crossings, gate simulation, slack, power and equivalence), electrical and ir failed, and clocks, sdc, constrained, exceptions, levels, goals and record did not report
      - SIGNOFF PASS
+   * - slew at one pin (``kva_top:electrical``)
+     - 342 ps at SS at ``rebuffer66293/A``, the end of a 152 um wire, in every mode, and one more electrical item not named by the stopped run. The flow's extraction reads that pin at 199 ps
+     - 320 ps
+   * - IR drop as the sign-off reads it (``kva_top:ir``)
+     - 4.63% on VDD and 4.56% on VSS at the nodes that carry the slices' current, at TT with each slice at its own run's 86.9 mW. The project's own analysis reads 1.650% for the top's own drop on the same layout
+     - 1.9% (the top's share)
    * - scan hop at the top (``kva_top_chain_hops``, ``kva_top_routed_chain_hops``)
-     - 145.3 um on ``scan_in[129]`` (ci-build-6), where the one chain that leaves the south margin's port queues crosses a south slice
+     - 145.3 um on ``scan_in[129]``, where the one chain that leaves the south margin's port queues crosses a south slice
      - 40 um
-   * - flat timing across both levels (``kva_top_flat_slack``)
-     - setup -18.8 ps at SS from the pipe and ``res_ready`` inputs, hold -9.3 ps at FF to the result outputs, in func, mbist and tap (top-close-1 run f). The ports are timed there against the mean arrival of all registers and SRAM clock pins (666.5 ps), which the slices place 15 ps later than the top's own (651.9 ps), against which the top meets both
-     - 0 ps
-   * - equivalence of the routed top (``kva_top_equiv``)
-     - no answer from the project's equivalence check, while the synthesized netlist of the same RTL is proved. The sign-off's equivalence (6 of 6) and rtl (7 of 7) checks pass on the routed netlist (top-signoff-4)
-     - proved
 
-The top's routing, routed timing, hold buffer share, crossings and its own IR
-drop are closed. These figures of the hand-off build (ci-build-6, but where
-the row names another run) stand against their limits:
+The top's routing, routed timing, flat timing across the levels, equivalence,
+hold buffer share and crossings are closed. These figures of the hand-off's
+layout (ci-build-6 for the slice, top-close-2 b for the top, but where the row
+names another run) stand against their limits:
 
 .. list-table::
    :header-rows: 1
@@ -554,23 +559,27 @@ the row names another run) stand against their limits:
    * - routed setup, every mode, SS
      - 0 ps or more
      - +36.2 ps
-     - +9.7 ps
+     - +5.4 ps
    * - routed hold, every mode, SS and FF
      - 0 ps or more
      - +40.5 ps and +11.7 ps
-     - +19.0 ps and +5.0 ps (shift at FF, +5.2 ps in the other modes)
+     - +16.3 ps and +5.2 ps
+   * - flat timing across both levels, setup and hold
+     - 0 ps or more
+     -
+     - +5.4 ps and +5.2 ps
    * - hold buffers
      - under 7% of cell area
      - 2.60%
-     - 4.60%
+     - 5.20%
    * - SLVT cells
      - at most 28%
      - 13.8%
-     - 18.6%
-   * - IR drop of the level alone, at the workload power
+     - 18.5%
+   * - IR drop of the level alone, at the workload power, by the project's own analysis
      - 0.5% and 1.9%
-     - 0.382% (slice-signoff-4)
-     - 1.702% (top-close-1 run f)
+     - 0.382% (slice-signoff-5)
+     - 1.650%
    * - scan and memory test simulations of the routed netlists
      - pass
      - pass
