@@ -605,7 +605,7 @@ slot, bank, queue or resource.
    * - configuration answer and update results of one pipe
      - Any order
    * - traffic and MBIST entry
-     - ``pipe_ready`` falls. Every accepted request is answered before the memories are handed to the test. Nothing is accepted until the exit is complete. Records held at entry are lost without a result, RECORDS reads 0 afterwards, and seeds, kick limit, job table and counters are kept
+     - ``pipe_ready`` falls. Every accepted request is carried out, and its result made, before the memories are handed to the test. A result that ``res_ready`` holds back waits in the top and comes out unchanged, during the test or after it (see MBIST). Nothing is accepted until the exit is complete. Records held at entry are lost without a result, RECORDS reads 0 afterwards, and seeds, kick limit, job table and counters are kept
    * - result backpressure
      - No result is dropped or reordered. A slice whose next result waits for a pipe with ``res_ready`` low stops, once its result FIFO is full, and then holds back its requests from every pipe. The throughput figures assume ``res_ready`` high
    * - stash records that cannot move, at MBIST entry or a seed write
@@ -824,10 +824,9 @@ the slice ports.
    ``quiesce`` to every slice, and wait until every stage between the pipe
    pins and the slices is empty (the south input register and its skid
    entry, the arrival register and its skid entry, the ingress entries, the
-   grants on their way and the port strip queues), the top result queue and
-   the configuration unit are idle, and every slice's ``idle`` is settled
-   high. This wait is the drain. Raise ``bist_en``. ``bist_start`` rises 9
-   cycles later.
+   grants on their way and the port strip queues), the configuration unit is
+   idle, and every slice's ``idle`` is settled high. This wait is the drain.
+   Raise ``bist_en``. ``bist_start`` rises 9 cycles later.
 #. Done: when every slice's ``bist_done`` is high, the sequencer raises done
    and holds the 64 fail flags. Both stay until the next entry or ``rst_n``.
 #. Exit, when the request falls after ``bist_en`` has risen, whether done or
@@ -840,6 +839,20 @@ the slice ports.
 low for at least the 8 cycles before and after the change. The sweep starts
 only after those cycles so that the memory multiplexers have settled under
 their multicycle timing.
+
+The drain does not wait for the result streams. A slice is idle only with its
+result FIFO empty, so when ``bist_en`` rises every request accepted before the
+hold has been carried out, and its result has left the slice, the ingress or
+the configuration unit. Results that ``res_ready`` holds back wait in the top,
+up to 3 in each slice's capture queue and 4 in each pipe's output queue (its
+send register included). The drain therefore waits only while a slice holds
+a result for which these queues have no room. The results held at the rise of
+``bist_en`` stay through the test, the exit and its sweep. Each comes out
+unchanged, in the order that Ordering gives, as soon as the result streams let
+it, whether during the test or after the exit. A capture queue passes its
+results in order, so a held result can wait behind one for another pipe. From
+the rise of ``bist_en`` to the end of the exit a result stream offers no other
+result.
 
 Done and the fail flags read 0 from the start of the drain. A request that
 falls during the drain abandons the entry. The sequencer then lowers
