@@ -19,6 +19,7 @@ module kva_top_tb;
   localparam int OFFERED = 32;              // updates a pipe offers in an arbitration round
   localparam int EXIT_CYCLES = 8 + 8 + SWEEP_CYCLES;        // least cycles from run = 0 to open pipes
   localparam int MBIST_EARLIEST = SWEEP_CYCLES + 8 + 2560;  // least cycles from rst_n release to done
+  localparam int RUN_LEAST = 9 + 2560;                       // least cycles from bist_en to done
   localparam int RESULT_PATH = 4 + 3 + 15;  // output queue, capture queue and result FIFO less its kept entry
   localparam int SLICE_INPUT = 2;           // slice input queue
   localparam int STRIP_ENTRIES = 3;         // port strip queue
@@ -359,6 +360,16 @@ module kva_top_tb;
     outstanding++;
   endfunction
 
+  // Pipes that still owe a result
+  function automatic bit [PIPES-1:0] owing();
+    bit [PIPES-1:0] pipes;
+    pipes = '0;
+    foreach (pending[match]) begin
+      pipes[match[57:56]] = 1'b1;
+    end
+    return pipes;
+  endfunction
+
   // RESULT CHECKS
   function automatic void take_result(int pipe, bit [2:0] status, bit [6:0] count, bit [47:0] key,
                                       bit [7:0] job, bit [127:0] lanes);
@@ -549,9 +560,9 @@ module kva_top_tb;
         fail($sformatf("pipe_ready %b only %0d cycles after rst_n ends, inside the sweep", pipe_ready,
                        cycle - core_release_cycle));
       end
-      if (mbist_hold && (pipe_ready !== 4'b0 || res_valid !== 4'b0)) begin
-        fail($sformatf("MBIST: pipe_ready %b res_valid %b between the entry and the end of the exit",
-                       pipe_ready, res_valid));
+      if (mbist_hold && (pipe_ready !== 4'b0 || (res_valid & ~owing()) !== 4'b0)) begin
+        fail($sformatf("MBIST: pipe_ready %b res_valid %b between the entry and the end of the exit, results owed on %b",
+                       pipe_ready, res_valid, owing()));
       end
     end
 
@@ -1999,6 +2010,9 @@ module kva_top_tb;
     mbist_entry_under_load();
     mbist_entry_single_rounds();
     check_counters();
+
+    // results held in the top's queues through a test
+    mbist_results_held();
   endtask
 
   // Done and the fail flags of the last test are cleared as soon as the sequencer takes a new
@@ -2077,6 +2091,162 @@ module kva_top_tb;
     // the flood's records and those before it are still held
     check_counters();
     set_mode(MODE_FUNCTIONAL);
+  endtask
+
+  // Updates of one new key of job 0x11 on one pipe, checked by mbist_results_held itself
+  task automatic send_held(int pipe, int slice, int count, ref request_c updates [$]);
+    bit [47:0] key;
+    request_c update;
+    key = key_in_slice(8'h11, slice, registers.select_seed);
+    for (int i = 0; i < count; i++) begin
+      update = make_request(pipe, REF_OP_UPDATE, key, 8'h11, random_lanes());
+      update.apart = 1;
+      update.resend = 0;
+      updates.push_back(update);
+      waiting[pipe].push_back(update);
+    end
+    board.updates[slice] += count;
+  endtask
+
+  // Results of one new record from one pipe: ACCUMULATED with counts 1, 2, ... and the running sums
+  function automatic void check_held(request_c updates [$], string what);
+    lanes_t sums;
+    sums = '0;
+    foreach (updates[i]) begin
+      sums = (i == 0) ? updates[i].lanes : add_lanes(sums, updates[i].lanes);
+      if (!updates[i].done) begin
+        fail($sformatf("%s: update %0d of key %h has no result", what, i, updates[i].key));
+      end else if (updates[i].result_status != REF_ACCUMULATED || updates[i].result_count != 7'(i + 1)
+                   || updates[i].result_lanes !== sums) begin
+        fail($sformatf("%s: update %0d of key %h answered %s count %0d lanes %h, expected ACCUMULATED count %0d lanes %h",
+                       what, i, updates[i].key, status_name(updates[i].result_status), updates[i].result_count,
+                       updates[i].result_lanes, i + 1, sums));
+      end
+    end
+  endfunction
+
+  // Results held in the top's queues through a memory test. Pipe 2 owes 7 results from slices 5
+  // and 2, and pipe 1 owes 5 from slice 6, all with res_ready low. The top's output queues (4 a
+  // pipe) and capture queues (3 a slice) take them all, so every slice goes idle and the drain
+  // ends with them still owed. done then reads 1 less than a whole run after pipe 2's release,
+  // so the test had started before it. Pipe 2 is released during the test and pipe 1 after the
+  // exit, when a new update of its key is queued behind the held results. Every held result comes
+  // out unchanged and in request order, and the new update starts a new record.
+  task automatic mbist_results_held();
+    request_c early [$];
+    request_c late [$];
+    request_c after;
+    bit [127:0] out;
+    bit done;
+    longint update_cycle;
+    longint hold_cycle;
+    longint release_cycle;
+    longint out_cycle;
+    longint done_cycle;
+    longint exit_cycle;
+    int waited;
+    stop_traffic();
+    ready_policy = 0;
+    if (registers.fanin_of(8'h11) <= 5) begin
+      fail("results held through MBIST: job 0x11 needs a fan-in above 5");
+    end
+
+    // results owed on pipes 2 and 1
+    ready_hold[1] = 1'b1;
+    ready_hold[2] = 1'b1;
+    send_held(2, 5, 4, early);
+    send_held(2, 2, 3, early);
+    send_held(1, 6, 5, late);
+    wait_cycles(150);
+    if (sending() || outstanding != 12 || res_valid[2:1] !== 2'b11) begin
+      fail($sformatf("results held through MBIST: %0d results owed and res_valid %b before the entry, expected 12 and 2 pipes offering",
+                     outstanding, res_valid));
+    end
+
+    // entry with the results owed
+    set_mode(MODE_MBIST);
+    tap_ir(IR_MBIST_CTRL);
+    update_cycle = -1;
+    fork
+      write_run(1'b1);
+      begin
+        @(tap.updated);
+        @(negedge tck);
+        update_cycle = cycle;
+      end
+    join
+    while (pipe_ready !== 4'h0 && cycle < update_cycle + 200) begin
+      @(posedge clk);
+    end
+    hold_cycle = cycle;
+    mbist_hold = 1'b1;
+
+    // pipe 2 released during the test
+    while (cycle < update_cycle + 1000) begin
+      @(posedge clk);
+    end
+    if (outstanding != 12) begin
+      fail($sformatf("results held through MBIST: %0d results owed before the release, expected 12", outstanding));
+    end
+    ready_hold[2] = 1'b0;
+    release_cycle = cycle;
+    waited = 0;
+    while (early[early.size() - 1].done == 0 && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    out_cycle = cycle;
+    check_held(early[0:3], "pipe 2 released during the test");
+    check_held(early[4:6], "pipe 2 released during the test");
+
+    // done captured less than a whole run after the release
+    tap_ir(IR_MBIST_STATUS);
+    done = 1'b0;
+    done_cycle = -1;
+    while (!done && cycle < update_cycle + 6000) begin
+      fork
+        tap_dr(1, 0, out);
+        begin
+          @(tap.data_captured);
+          done_cycle = cycle;
+        end
+      join
+      done = out[0];
+    end
+    if (!done) begin
+      fail("results held through MBIST: done not read 1");
+    end else if (done_cycle - RUN_LEAST >= release_cycle) begin
+      fail($sformatf("results held through MBIST: done captured %0d cycles after pipe 2's release, so bist_en may have waited for its results",
+                     done_cycle - release_cycle));
+    end
+    if (res_valid[1] !== 1'b1) begin
+      fail("results held through MBIST: pipe 1 offers no result with 5 owed");
+    end
+    $display("results held through MBIST: counted from the update of run = 1, the pipes were held after %0d cycles, pipe 2 was released after %0d with 12 results owed and its 7 were out %0d cycles later, done was captured after %0d, so bist_en rose within %0d",
+             hold_cycle - update_cycle, release_cycle - update_cycle, out_cycle - release_cycle,
+             done_cycle - update_cycle, done_cycle - RUN_LEAST - update_cycle);
+
+    // exit with pipe 1 still held, then a new update of its key behind the held results
+    lose_records();
+    mbist_exit_held(exit_cycle);
+    wait_pipes_ready(4000);
+    after = make_request(1, REF_OP_UPDATE, late[0].key, 8'h11, random_lanes());
+    after.resend = 0;
+    waiting[1].push_back(after);
+    wait_cycles(60);
+    if (!after.accepted || after.done || late[0].done) begin
+      fail($sformatf("results held through MBIST: after the exit the new update is accepted %0d and answered %0d, the first held result out %0d",
+                     after.accepted, after.done, late[0].done));
+    end
+    ready_hold[1] = 1'b0;
+    wait_quiet(200);
+    check_held(late, "pipe 1 released after the exit");
+    if (after.result_status != REF_ACCUMULATED || after.result_count != 1 || after.result_lanes !== after.lanes) begin
+      fail($sformatf("results held through MBIST: the update after the exit answered %s count %0d, expected a new record",
+                     status_name(after.result_status), after.result_count));
+    end
+    set_mode(MODE_FUNCTIONAL);
+    check_counters();
   endtask
 
   // A stall of one result stream long enough to hold an MBIST entry
