@@ -238,8 +238,10 @@ netlists in ci-build-6 (``make bist-sim``, with no traffic):
    The request is the level (MODE = 1 and run = 1), which crosses to ``clk``
    through a two-flop synchronizer.
 #. Entry. The sequencer clears done and the fail flags, holds the pipes
-   (``pipe_ready`` low), answers the requests it has accepted and waits until
-   all slices have been idle for 8 cycles in a row. It then hands the SRAMs to
+   (``pipe_ready`` low), carries out the requests it has accepted and waits
+   until all slices have been idle for 8 cycles in a row. Results that the
+   result streams have not yet taken wait in the top through the test and come
+   out unchanged and in order (interface specification, MBIST). It then hands the SRAMs to
    the engines (``bist_en``), which start 9 cycles later. Counted in ``clk``
    cycles from the rising edge of ``tck`` that enters Update-DR, the pipes
    were held after 51 cycles, 47 of which are the ``tck`` period before run

@@ -416,3 +416,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0 (drc passes)
      - 18,604
      - top-signoff-5
+   * - slice-release-1
+     - 4f12b17 (slice of ci-build-6)
+     - slice
+     - sign-off with the release bars, SIGNOFF PASS
+     - +40.3
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 7,012
+     - release-1
