@@ -427,3 +427,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 7,012
      - release-1
+   * - ci-build-7
+     - db42d27
+     - both
+     - landing check, passed in 48 minutes
+     - +5.4 (top), +36.2 (slice)
+     - 0
+     - +5.2 (top, FF)
+     - 263
+     - 0
+     - 18,604
+     - ci-build-7

@@ -10,7 +10,7 @@ BIST and an IEEE 1149.1 TAP.
 
 ![routed top](runs/img/kva_top_routed.png)
 
-The routed top (top-close-1, run f, the tree of d820955): two rows of four slices along a 66 um
+The routed top (top-close-2, run b, the tree of 7044702): two rows of four slices along a 66 um
 spine, the pipe and result buses crossing the south slices on M7 from their pins, which spread
 from the middle of the west south slice to the middle of the east one, and the centre box of
 arbiters and capture queues at the middle of the spine. Other pictures are in runs/img/.
@@ -18,20 +18,35 @@ arbiters and capture queues at the middle of the spine. Other pictures are in ru
 ## Status
 
 The design is **not signed off**. The slice is: its whole sign-off run beside the locked limits
-ended `SIGNOFF PASS` (slice-signoff-4), and its layout is unchanged since. The top was
-re-pipelined after RTL freeze, because the first routed top missed setup by 282 ps on round trips
-across the spine (doc/plan.rst, Crossings of the top; reviewed before the RTL,
-doc/design_review.rst, T1 to T5). It now routes with no router violation and, in top-close-1
-run f, meets setup and hold in every mode at SS and FF after a scripted ECO stage on the
-extracted layout (runs/top-close-1.rst). Its whole sign-off has not reached a verdict: two runs
-were stopped for memory (runs/top-signoff-3.rst), and every check that reported on run f's
-layout passed. Figures marked ci-build-6 come from the landing check on a clean checkout of
-commit cf978f9 (runs/ci-build-6.rst); it passed in 32 minutes, and its top came out the same as run f, figure for figure. The later commits change only documents, run records and the open-items list (the row that held the top's routed timing open until a landing build reproduced it is gone). Other runs are named in runs/runs.rst.
+ended `SIGNOFF PASS` (slice-signoff-5, on the slice of ci-build-6). The top's whole run on the
+layout of top-close-2 run b reached 22 of its checks before it was stopped for the landing
+check's memory (top-signoff-5): 20 passed, among them lvs, drc, crossings, gate simulation and
+slack in every mode and corner, and two failed. Electrical misses the slew limit at one pin by
+22 ps, at the end of a 152 um wire that the flow's extraction reads well inside it, and ir reads
+4.63% at the nodes that carry the slices' current against the top's 1.9% share, where the
+project's own analysis of the same layout reads 1.650%. Both are listed with their figures, as
+is the top's scan hop of 145.3 um against 40 um, the one target check of the project's own that
+fails.
+
+The top was re-pipelined after RTL freeze, because the first routed top missed setup by 282 ps
+on round trips across the spine (doc/plan.rst, Crossings of the top; reviewed before the RTL,
+doc/design_review.rst, T1 to T5). It routes with no router violation and meets setup and hold in
+every mode at SS and FF after a scripted ECO stage on the extracted layout (runs/top-close-1.rst).
+That ECO also times the top's ports with the margin that flat timing across both levels needs,
+so flat timing now passes too (runs/top-close-2.rst).
+
+Figures marked ci-build-6 come from the landing check on a clean checkout of commit cf978f9
+(runs/ci-build-6.rst). Those marked top-close-2 b come from the top of 7044702, whose stages up
+to the mended route are ci-build-6's and whose ECO and finish were run by the flow's scripts
+(runs/top-close-2.rst). The landing check of db42d27 (ci-build-7) rebuilt both levels from a
+clean checkout and passed in 48 minutes, and its top came out bit for bit as run b. The later
+commits change the top bench (checked apart by its function sign-off) and documents. Other
+runs are named in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-4 |
-| top sign-off | SIGNOFF PASS | no verdict: lock, size, structure, design, equiv, rtl and placement pass on run f; lvs, crossings, grid and the gate simulation (with the bench's scan exit fix) pass on run c | top-signoff-3, top-signoff-4 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-5 |
+| top sign-off | SIGNOFF PASS | stopped after 22 checks: 20 pass, electrical (slew 342 ps against 320 ps at one pin) and ir (4.63% against 1.9%) fail, 7 did not report | top-signoff-5 |
 | slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build-6, slice bench `+test=workload` |
 | hot-slice throughput at the top | at least 850 a kcycle | 907 | ci-build-6, top bench `+test=hot_slice` |
 | pipe-to-result latency without contention | at most 16 cycles | 16 | ci-build-6, top bench `+test=latency` |
@@ -39,39 +54,55 @@ commit cf978f9 (runs/ci-build-6.rst); it passed in 32 minutes, and its top came 
 | mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 28 and 18 | ci-build-6 |
 | top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 65,961 | ci-build-6 |
 | top setup slack at placement, SS | no worse than -43 ps | +38.1 ps | ci-build-6 |
-| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.7 ps, hold +11.7 ps, 0 router violations | ci-build-6 |
-| top routing | no router violation | 0 | ci-build-6 |
-| top routed setup and hold, every mode, SS and FF | at least 0 | setup +9.7 ps, hold +19.0 ps at SS and +5.2 ps at FF | ci-build-6 |
-| flat timing across both levels | at least 0 | setup -18.8 ps at SS and hold -9.3 ps at FF at the top's ports, against the mean arrival of all registers (open) | top-close-1 run f |
-| slice clock skew | at most 60 ps | 42.1 ps | slice-signoff-4 |
-| clock skew across levels, flat | at most 120 ps | 109.8 ps (SS), 61.2 ps (FF) | top-close-1 run f |
-| hold buffers | under 7% of cell area | slice 2.60%, top 4.60% | ci-build-6 |
-| SLVT share | at most 28% of cells | slice 13.8%, top 18.6% | ci-build-6 |
+| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | ci-build-6 |
+| top routing | no router violation | 0 | top-close-2 b |
+| top routed setup and hold, every mode, SS and FF | at least 0 | setup +5.4 ps, hold +16.3 ps at SS and +5.2 ps at FF | top-close-2 b |
+| flat timing across both levels, every mode, SS and FF | at least 0 | setup +5.4 ps, hold +5.2 ps | top-close-2 b |
+| equivalence of each routed netlist with the RTL | proved | slice proved; top proved through its synthesized netlist (two steps, 32 s) | ci-build-6, top-close-2 b |
+| slice clock skew | at most 60 ps | 42.1 ps | slice-signoff-5 |
+| clock skew across levels, flat | at most 120 ps | 109.7 ps (SS), 61.3 ps (FF) | top-close-2 b |
+| hold buffers | under 7% of cell area | slice 2.60%, top 5.20% | ci-build-6, top-close-2 b |
+| SLVT share | at most 28% of cells | slice 13.8%, top 18.5% | ci-build-6, top-close-2 b |
 | scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-6 |
-| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, every scan flop on a chain, longest hop 145.3 um (open) | ci-build-6 |
-| top channels and margins | channels at most 12 um | channels 11.61 um, margins 11.88 um, south margin 23.76 um (the plan's 24 um) | top-close-1 run f |
-| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%, top 1.702% | slice-signoff-4, top-close-1 run f |
-| slice power on the workload | none set | 86.9 mW | slice-signoff-4 |
+| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, every scan flop on a chain, longest hop 145.3 um (open) | top-close-2 b |
+| top channels and margins | channels at most 12 um | channels 11.61 um, margins 11.88 um, south margin 23.76 um (the plan's 24 um) | top-close-2 b |
+| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%, top 1.650% | slice-signoff-5, top-close-2 b |
+| slice power on the workload | none set | 86.9 mW | slice-signoff-5 |
 
-Closed: the slice's sign-off; the slice bench, coverage and mutant bars; the top bench's runs
-with the review cases C1 to C9 and T1 to T5, with coverage and the mutant bars
-(runs/topbench-1.rst, runs/mutants-top-3.rst); the top's routing, routed timing in every mode
-and its own IR drop (runs/top-close-1.rst); the four-state reset check (`make xcheck`); the scan
-shift and capture simulation on the placed and routed netlists (`make scan-sim`,
-`make scan-sim-routed`, each with a broken chain and a flop fed by an SRAM output that must
-fail); the TAP simulation of the routed top through every instruction and test mode
-(`make tap-sim-routed`, with a wrong instruction code that must fail); the memory test
-simulation on the routed netlists of both levels (`make bist-sim`, a stuck bit named); the
-slice's equivalence; the early sign-off on both placed layouts; the floorplan and target
-checks; the hand-off target (`make handoff`, integration notes in doc/integration.rst).
+Closed: the slice's sign-off; 20 of the top's sign-off checks; the slice bench, coverage and
+mutant bars; the top bench's runs with the review cases C1 to C9 and T1 to T5, with coverage and
+the mutant bars (runs/topbench-1.rst, runs/mutants-top-3.rst); the top's routing, routed timing
+in every mode and its own IR drop (runs/top-close-1.rst, runs/top-close-2.rst); flat timing
+across both levels (`make flat-timing`); equivalence of both routed netlists (`make
+equiv-kva_slice`, `make equiv-kva_top`, the top's in two steps through its synthesized
+netlist); the four-state reset check (`make xcheck`); the scan shift and capture simulation on
+the placed and routed netlists (`make scan-sim`, `make scan-sim-routed`, each with a broken
+chain and a flop fed by an SRAM output that must fail); the TAP simulation of the routed top
+through every instruction and test mode (`make tap-sim-routed`, with a wrong instruction code
+that must fail); the memory test simulation on the routed netlists of both levels (`make
+bist-sim`, a stuck bit named); the early sign-off on both placed layouts; the floorplan and
+target checks but the top's scan hop; the hand-off target (`make handoff`, integration notes in
+doc/integration.rst).
 
 Open, each with its figure in `signoff/pending`: the top's scan hop (the south margin holds 1.6
-chains of port-queue flops, so one chain crosses a south slice, runs/top-scan-3.rst); flat
-timing at the top's ports against the mean arrival of both levels' registers; the project's
-equivalence check of the routed top, which gets no answer once the repairs have rebuilt logic
-(the sign-off's own equiv and rtl checks pass on it); the top's whole sign-off; release 1.0,
-which waits for it. The hand-off's SPEF is one file a level, since the kit has one set of
-extraction rules.
+chains of port-queue flops that stand at their pins, so one chain crosses a south slice,
+runs/top-scan-3.rst, three stitchings); the top's slew at one pin and one more electrical item;
+the top's IR drop as the sign-off reads it; the top's sign-off checks that did not report
+(clocks, sdc, constrained, exceptions, levels, goals and record). The hand-off's SPEF is one file
+a level, since the kit has one set of extraction rules. One weakness was found by reading the
+RTL and is not yet tested: a SELECT_SEED write waits for the slices and the ingress but not for
+the top's result queues, so after a COMPLETE answer or a memory test exit a result held there might be overtaken by
+a new update of its key that the new seed maps to another slice.
+
+## Release
+
+Release 1.0 is not made, because the block is not signed off. Its best routed database is the
+top of top-close-2 run b with the slice of ci-build-6, which the landing check ci-build-7
+rebuilt from a clean checkout of db42d27. The release bars ran on the slice (`signoff run
+signoff/kva_slice.toml --release`, release-1): from a checkout of 4f12b17 beside the locked
+limits, on 2026-12-25 at 13:03 UTC, 22 minutes, `SIGNOFF PASS` with 29 checks. They did not run
+on the top, whose whole run takes longer than three hours here and cannot pass while its
+electrical and IR items and its scan hop are open (runs/release-1.rst).
 
 ## RTL freeze
 
@@ -99,7 +130,8 @@ gate (an unrouted net, a router violation, a layout that extraction refuses or n
 routed slack), the equivalence checks of both levels' routed netlists, the memory
 test simulation on the routed netlists and the project's own target checks. A miss fails it
 unless `signoff/pending` lists it. The function checks run beside the flow, and each level's
-early sign-off as soon as it is placed. On this machine it took 32 minutes (ci-build-6).
+early sign-off as soon as it is placed. On this machine it took 32 minutes (ci-build-6) and 48
+minutes beside another run (ci-build-7).
 
 `make signoff` builds both levels, runs the sign-off command on the slice and then on the top,
 and then the project's own checks with flat timing. Other targets: `make synth-kva_slice`,
