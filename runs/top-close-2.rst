@@ -103,6 +103,8 @@ the ECO run from the flow's script and the finish stage by make. The landing
 check rebuilds it from a clean checkout; until then its figures stand for this
 tree alone.
 
+Excerpt: ``runs/excerpts/top-close-2.txt``.
+
 Run b's netlists and hand-off
 -----------------------------
 
