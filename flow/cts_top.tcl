@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../tools/pnr_hooks.tcl
 source [file dirname [info script]]/report_stage.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/6_dplace.odb
@@ -26,7 +27,7 @@ set start [clock seconds]
 # launching register's clock late and its capturing one's early, so the tree may spend up to
 # 60 ps of skew where the data paths gain by it.
 set_wire_rc -clock -layer M6
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -balance_levels -useful_skew 60 \
+build_clock_tree 60 -root_buf BUFx16f_ASAP7_75t_R -balance_levels \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 detailed_placement
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../tools/pnr_hooks.tcl
 source [file dirname [info script]]/report_stage.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/9_eco.odb
@@ -119,7 +120,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   set file [open $report a]
   puts $file "extraction refused: $message"
   close $file
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  extract_with_faults $platform/rcx_patterns.rules
   write_spef $build/reports/final.spef
   read_spef $build/reports/final.spef
   stage_report $report "final, extracted with the layout's faults kept" [hold_buffers $build/reports/hold_buffers.txt]

@@ -12,7 +12,7 @@ FLOW_SETTINGS_kva_top := FLOW_ROUTING_LAYERS=M2-M7 FLOW_PLACE_DENSITY=0.40 \
   FLOW_CHAINS=8 FLOW_CHAIN_FIRST=128 FLOW_LOCKUP_AT_END=0 \
   FLOW_CLOCK_LAYERS=M6-M7 FLOW_LAYER_ADJUSTMENT=0.1 FLOW_MODES=func,mbist,tap,shift FLOW_ROUTER_ROUNDS=12 \
   FLOW_GROUTE_HOLD=0 FLOW_ROUTER_SPREAD=1 FLOW_ROUTER_PASSES=4 FLOW_ECO_ROUNDS=8 \
-  FLOW_ECO_PORT_SETUP_MARGIN=45 FLOW_ECO_PORT_HOLD_MARGIN=30 \
+  FLOW_ECO_PORT_SETUP_MARGIN=45 FLOW_ECO_PORT_HOLD_MARGIN=30 FLOW_ECO_SLEW_LIMIT=186 \
   SLICE_LEF=$(BUILD)/kva_slice/views/kva_slice.lef SLICE_LIB=$(BUILD)/kva_slice/views/kva_slice_slow.lib
 
 FLOW_SDC_kva_slice := constraints/kva_slice_func.sdc
@@ -101,7 +101,7 @@ place: place-kva_slice place-kva_top
 # takes the cells' layouts from the kit and the SRAMs' shapes from their LEF.
 FLOW_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-FLOW_ROUTE_SCRIPTS := flow/corners.tcl flow/report_stage.tcl $(FLOW_KIT)
+FLOW_ROUTE_SCRIPTS := flow/corners.tcl flow/report_stage.tcl $(FLOW_KIT) $(PNR_HOOKS)
 
 # The top's GDS draws each slice from the slice's own GDS.
 FLOW_BLOCK_LEFS_kva_top := $(BUILD)/kva_slice/views/kva_slice.lef
@@ -117,7 +117,7 @@ $(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_cts.odb $(call stamps,$(1),flow/rout
 $(BUILD)/$(1)/9_droute.odb: $(BUILD)/$(1)/8_groute.odb $(call stamps,$(1),flow/route_detail.tcl $(FLOW_ROUTE_SCRIPTS))
 	$$(call flow_run,$(1),route_detail)
 
-$(BUILD)/$(1)/9_mended.odb: $(BUILD)/$(1)/9_droute.odb $(call stamps,$(1),flow/route_mend.tcl $(FLOW_KIT))
+$(BUILD)/$(1)/9_mended.odb: $(BUILD)/$(1)/9_droute.odb $(call stamps,$(1),flow/route_mend.tcl $(FLOW_KIT) $(PNR_HOOKS))
 	$$(call flow_run,$(1),route_mend)
 
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_mended.odb $(call stamps,$(1),flow/route_eco.tcl $(FLOW_ROUTE_SCRIPTS))

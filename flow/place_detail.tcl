@@ -31,37 +31,38 @@ if {$top} {
 }
 
 # PORT BUFFERS
-# Every slice port but the clock meets one buffer at its pin, so that the top drives and loads
-# a known cell at each. The port buffering leaves out the inputs held by case analysis in the
+# Every port but the clocks meets one buffer at its pin, so that the level drives and loads a
+# known cell at each. The port buffering leaves out the inputs held by case analysis in the
 # functional mode, which switch in the others, so those get theirs by hand. Repair would take
 # buffers on timed paths out again, so these are kept as they are.
-if {!$top} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
-  foreach inst [$block getInsts] {
-    set existing([$inst getName]) 1
-  }
-  buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-    if {[llength $loads] > 1 || ([llength $loads] == 1 && ![string match BUF* [lindex $loads 0]])} {
-      set pin [$bterm getBBox]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name [$bterm getName]_buffer \
-        -location [list [expr {[$pin xCenter] / double($dbu)}] [expr {[[$block getCoreArea] yMin] / double($dbu)}]]
-    }
-  }
-  set port_buffers [lmap inst [$block getInsts] {expr {[info exists existing([$inst getName])] ? [continue] : [$inst getName]}}]
-  set_dont_touch [get_cells $port_buffers]
-  puts "[llength $port_buffers] port buffers"
 }
+foreach inst [$block getInsts] {
+  set existing([$inst getName]) 1
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] > 1 || ([llength $loads] == 1 && ![string match BUF* [lindex $loads 0]])} {
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name [$bterm getName]_buffer \
+      -location [list $x $y]
+  }
+}
+set port_buffers [lmap inst [$block getInsts] {expr {[info exists existing([$inst getName])] ? [continue] : [$inst getName]}}]
+set_dont_touch [get_cells $port_buffers]
+puts "[llength $port_buffers] port buffers"
 
 estimate_parasitics -placement
 repair_design

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../tools/pnr_hooks.tcl
 source [file dirname [info script]]/report_stage.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/8_groute.odb
@@ -47,9 +48,9 @@ close $file
 # from scratch, so that the count below is the layout's and not the router's last round.
 if {$violations > 0} {
   set mended [clock seconds]
-  finish_route
+  mend_route_markers
   file delete $build/reports/droute_drc.rpt
-  detailed_route -check_only -output_drc $build/reports/droute_drc.rpt -verbose 0
+  check_routing $build/reports/droute_drc.rpt
   set violations [count_violations $build/reports/droute_drc.rpt]
   set file [open $report a]
   puts $file "router violations after mending, [expr {[clock seconds] - $mended}] s: $violations"

@@ -10,6 +10,7 @@ if {![info exists ::env(FLOW_ECO_ROUNDS)] || $::env(FLOW_ECO_ROUNDS) == 0} {
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report_stage.tcl
+source [file dirname [info script]]/../tools/pnr_hooks.tcl
 read_db $build/9_mended.odb
 set ::clock_tree_built 1
 
@@ -22,6 +23,17 @@ foreach kind {SETUP HOLD} {
 }
 read_modes
 set_propagated_clock [all_clocks]
+
+# The sign-off timer reads up to 1.72 times the router's slew at the far end of a long resistive
+# wire (342 against 199 ps on a 152 um net of the top of top-close-2 b, the same SPEF read by
+# both), so the ECO holds slews to FLOW_ECO_SLEW_LIMIT (ps) where the level sets it, 320 / 1.72.
+if {[info exists ::env(FLOW_ECO_SLEW_LIMIT)]} {
+  foreach mode $modes {
+    set_mode $mode
+    set_max_transition $::env(FLOW_ECO_SLEW_LIMIT) [current_design]
+  }
+  set_mode [lindex $modes 0]
+}
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
@@ -76,14 +88,12 @@ if {100.0 * $slvt / $cells > 25.0} {
 # three rounds took setup from -50.0 to -30.5 ps, about 10 ps a round.
 lassign [split $::env(FLOW_ROUTING_LAYERS) -] bottom top
 set before [instance_names]
-repair_routed_timing -rounds $::env(FLOW_ECO_ROUNDS) -setup_margin 5 -hold_margin 5 -all_gains \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+repair_routed_layout $::env(FLOW_ECO_ROUNDS) 5 5 $rules $bottom $top
 set hold_cells [hold_buffers $build/reports/hold_buffers.txt [added_since $before]]
 
 # The layout is checked again from scratch after the ECO's routing.
 file delete $build/reports/droute_drc.rpt
-detailed_route -check_only -output_drc $build/reports/droute_drc.rpt -verbose 0
+check_routing $build/reports/droute_drc.rpt
 set violations [count_violations $build/reports/droute_drc.rpt]
 
 extract_for_timing $rules $build/reports/eco.spef

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/lef.tcl
+source [file dirname [info script]]/../tools/pnr_hooks.tcl
 set_thread_count $::env(FLOW_THREADS)
 set build $::env(FLOW_BUILD)
 read_db $build/9_droute.odb
@@ -41,9 +42,9 @@ if {[info exists ::env(FLOW_ROUTER_PASSES)]} {
 # MENDING
 if {$violations > 0} {
   set mended [clock seconds]
-  finish_route
+  mend_route_markers
   file delete $build/reports/droute_drc.rpt
-  detailed_route -check_only -output_drc $build/reports/droute_drc.rpt -verbose 0
+  check_routing $build/reports/droute_drc.rpt
   set violations [count_violations $build/reports/droute_drc.rpt]
   set file [open $report a]
   puts $file "router violations after mending, [expr {[clock seconds] - $mended}] s: $violations"

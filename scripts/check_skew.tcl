@@ -1,4 +1,5 @@
 source [file dirname [info script]]/check_common.tcl
+source [file dirname [info script]]/../tools/pnr_hooks.tcl
 set platform $::env(PLATFORM_DIR)
 
 # LIBERTY
@@ -42,7 +43,7 @@ foreach sdc [lsort [glob $constraints/${level}_*.sdc]] {
 }
 
 # PARASITICS OF THE ROUTED LAYOUT
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_skew $platform/rcx_patterns.rules
 
 # ARRIVALS
 # Every register and SRAM clock pin is a sink of the tree. Each sink's arrival is the late one
