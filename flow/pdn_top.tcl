@@ -18,12 +18,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps cross everything and reach down to the slices' M6 straps. M8 and M9 carry no signals,
 # so their straps are wide: M9 4 um on a 10 um pitch (40% of the layer a rail), M8 at its
 # largest width of 2 um on 6 um (33% a rail, which the 1 um spacing of wide M8 allows).
+# The sign-off drop analysis draws each slice's current at the middle of each of its M6 supply
+# pins. With that point 5.4 um from the nearest M7 strap, the current crossed that much of the
+# 0.288 um pin (7 ohm) and the drop there read 32 mV against about 3 mV in the top's own cells.
+# The M7 pitch is therefore a nineteenth of the slices' pitch of 201.744 um, and the offset puts
+# a VSS and a VDD strap 0.512 um either side of every slice's middle.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.618 -offset 9.577
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
