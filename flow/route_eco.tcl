@@ -74,7 +74,7 @@ stage_report $report "routed, before the ECO" [hold_buffers $build/reports/hold_
 
 # SLVT may make up at most 28% of the cells, by the specification. Where the layout comes within
 # 1.5 points of that, the ECO picks no SLVT cell. The ECO's rounds moved the share by less than
-# 1.0 point on the top (from 25.2% to 25.3% on 370876f, from 19.5% to 18.5% on 59d07d2).
+# 1.0 point on the top (from 25.2% to 25.3% on 370876f, from 19.5% to 18.5% in top-close-2 b).
 lassign [cell_census] cells slvt
 if {100.0 * $slvt / $cells > 26.5} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
