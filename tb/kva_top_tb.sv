@@ -1340,6 +1340,10 @@ module kva_top_tb;
     finish_records();
     select_seed_stalled_rounds();
 
+    // a SELECT_SEED write with a finished key's results held in the top
+    finish_records();
+    select_seed_held_results();
+
     // kick limit 0, the stash and its drain
     finish_records();
     test_stash();
@@ -2013,6 +2017,9 @@ module kva_top_tb;
 
     // results held in the top's queues through a test
     mbist_results_held();
+
+    // results held through a test and a SELECT_SEED write after it
+    mbist_select_seed_held();
   endtask
 
   // Done and the fail flags of the last test are cleared as soon as the sequencer takes a new
@@ -3803,6 +3810,298 @@ module kva_top_tb;
     $display("FIGURE stall_others_idle_results_per_kcycle %0d", idle_rate);
     $display("FIGURE stall_others_sending_results_per_kcycle %0d", sending_rate);
     check_counters();
+  endtask
+
+  // HELD RESULTS AND SELECT_SEED
+
+  // Updates of one key on one pipe, checked by their test itself
+  task automatic send_updates(int pipe, bit [47:0] key, bit [7:0] job, int count, ref request_c updates [$]);
+    request_c update;
+    for (int i = 0; i < count; i++) begin
+      update = make_request(pipe, REF_OP_UPDATE, key, job, random_lanes());
+      update.apart = 1;
+      update.resend = 0;
+      updates.push_back(update);
+      waiting[pipe].push_back(update);
+    end
+  endtask
+
+  // Results of one key from one pipe in request order. Each record completes at the fan-in, and the
+  // record is lost ahead of update lost_at (-1 for none). A result out of place is named by the
+  // update whose result it is.
+  function automatic void check_key_order(request_c updates [$], int fanin, int lost_at, string what);
+    bit [2:0] want_status [$];
+    int want_count [$];
+    lanes_t want_lanes [$];
+    bit live;
+    int count;
+    lanes_t sums;
+    bit wrong;
+    string expected_order;
+    string seen_order;
+    live = 0;
+    count = 0;
+    sums = '0;
+    foreach (updates[i]) begin
+      if (i == lost_at) begin
+        live = 0;
+      end
+      sums = live ? add_lanes(sums, updates[i].lanes) : updates[i].lanes;
+      count = live ? count + 1 : 1;
+      live = count < fanin;
+      want_status.push_back(live ? REF_ACCUMULATED : REF_COMPLETE);
+      want_count.push_back(count);
+      want_lanes.push_back(sums);
+    end
+
+    wrong = 0;
+    expected_order = "";
+    seen_order = "";
+    foreach (updates[i]) begin
+      int owner;
+      owner = -1;
+      for (int j = 0; j < updates.size() && owner < 0 && updates[i].done; j++) begin
+        int k;
+        k = (i + j) % updates.size();
+        if (updates[i].result_status == want_status[k] && updates[i].result_count == 7'(want_count[k])
+            && updates[i].result_lanes == want_lanes[k]) begin
+          owner = k;
+        end
+      end
+      expected_order = {expected_order, $sformatf(" %0d", i + 1)};
+      seen_order = {seen_order, owner < 0 ? " ?" : $sformatf(" %0d", owner + 1)};
+      if (!updates[i].done) begin
+        wrong = 1;
+        fail($sformatf("%s: update %0d of key %h on pipe %0d has no result", what, i + 1, updates[i].key,
+                       updates[i].pipe));
+      end else if (owner != i) begin
+        wrong = 1;
+        fail($sformatf("%s: result %0d of key %h on pipe %0d, at cycle %0d, is %s count %0d lanes %h, expected %s count %0d lanes %h",
+                       what, i + 1, updates[i].key, updates[i].pipe, updates[i].result_cycle,
+                       status_name(updates[i].result_status), updates[i].result_count, updates[i].result_lanes,
+                       status_name(want_status[i]), want_count[i], want_lanes[i]));
+      end
+    end
+    if (wrong) begin
+      fail($sformatf("%s: results came as those of updates%s, expected%s", what, seen_order, expected_order));
+    end
+  endfunction
+
+  function automatic string result_cycles(request_c updates [$]);
+    string text;
+    text = "";
+    foreach (updates[i]) begin
+      text = {text, $sformatf(" %0d", updates[i].result_cycle)};
+    end
+    return text;
+  endfunction
+
+  function automatic string before_or_after(bit early);
+    if (early) begin
+      return "before";
+    end
+    return "after";
+  endfunction
+
+  // A SELECT_SEED write while results of a finished key still wait in the top. Pipe 2's results are
+  // held and it sends two whole records of a fan-in 3 key. Four results fill its output queue and two
+  // wait in the capture queue of the key's slice, so every slice is empty and idle. Pipe 1 then writes
+  // a seed that moves the key to another slice, and pipe 2 sends a seventh update, which starts a new
+  // record there. Once pipe 2 is released the key's results must come out in request order, and two
+  // more updates complete the new record.
+  task automatic select_seed_held_results();
+    bit [47:0] key;
+    bit [31:0] new_seed;
+    int old_slice;
+    int new_slice;
+    int used_slice;
+    int waited;
+    bit answered_held;
+    bit accepted_held;
+    longint release_cycle;
+    longint completes_before;
+    request_c updates [$];
+    request_c write;
+    string round;
+    stop_traffic();
+    ready_policy = 0;
+    completes_before = complete_results;
+    if (registers.fanin_of(8'h44) != 3) begin
+      fail("SELECT_SEED with results held: job 0x44 needs fan-in 3");
+    end
+    do begin
+      new_seed = $urandom();
+      key = fresh_key(8'h44, -1);
+      old_slice = select_slice(key, 8'h44, registers.select_seed);
+      new_slice = select_slice(key, 8'h44, new_seed);
+    end while (old_slice == new_slice);
+    round = $sformatf("SELECT_SEED write moving key %h from slice %0d to %0d with pipe 2 held", key, old_slice,
+                      new_slice);
+
+    // two records of the key, their results held
+    ready_hold[2] = 1'b1;
+    send_updates(2, key, 8'h44, 6, updates);
+    wait_cycles(100);
+    if (sending() || outstanding != 6 || res_valid[2] !== 1'b1) begin
+      fail($sformatf("%s: %0d results owed and res_valid %b before the write, expected 6 and pipe 2 offering",
+                     round, outstanding, res_valid));
+    end
+
+    // the write, then a new update of the key on the held pipe
+    write = make_config(1, 1, 8, REF_REG_SELECT_SEED, new_seed);
+    waiting[1].push_back(write);
+    waited = 0;
+    while (!write.done && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    send_updates(2, key, 8'h44, 1, updates);
+    wait_cycles(60);
+    answered_held = write.done;
+    accepted_held = updates[6].accepted;
+    ready_hold[2] = 1'b0;
+    release_cycle = cycle;
+    wait_done(write);
+    wait_quiet();
+
+    // every slice was empty, so the write is applied
+    if (write.result_status != REF_CONFIG_DONE || write.result_lanes[31:0] != new_seed) begin
+      fail($sformatf("%s: answered %s %h, expected CONFIG_DONE %h with every slice empty", round,
+                     status_name(write.result_status), write.result_lanes[31:0], new_seed));
+    end else begin
+      registers.select_seed = new_seed;
+    end
+    used_slice = write.result_status == REF_CONFIG_DONE ? new_slice : old_slice;
+
+    // the new record completed with pipe 2 ready
+    send_updates(2, key, 8'h44, 2, updates);
+    wait_quiet();
+    check_key_order(updates, 3, -1, round);
+    $display("%s: write %s %s the release, seventh update accepted %s it, released at cycle %0d, results at cycles%s",
+             round, status_name(write.result_status), before_or_after(answered_held), before_or_after(accepted_held),
+             release_cycle, result_cycles(updates));
+
+    board.updates[old_slice] += 6;
+    board.completes[old_slice] += 2;
+    board.updates[used_slice] += 3;
+    board.completes[used_slice] += 1;
+    plans_started += complete_results - completes_before;
+    for (int t = 0; t < SLICES; t++) begin
+      config_model(t % PIPES, 0, t, REF_REG_RECORDS, 0);
+    end
+    config_model(0, 0, old_slice, REF_REG_UPDATES, 0);
+    config_model(1, 0, new_slice, REF_REG_UPDATES, 0);
+    config_model(3, 0, 8, REF_REG_SELECT_SEED, 0);
+  endtask
+
+  // The same across a memory test. Pipe 2's results are held while it sends five updates of a fan-in
+  // 8 key, four of them into its output queue and one into the capture queue of the key's slice. A
+  // test is started and cut short, and its exit sweeps the record away. Pipe 1 then writes a seed
+  // that moves the key, and pipe 2 sends a new update of the key, which starts a new record in the
+  // other slice. Once released, pipe 2 must return the five held results first, then the new
+  // record's as it completes.
+  task automatic mbist_select_seed_held();
+    bit [47:0] key;
+    bit [31:0] new_seed;
+    int old_slice;
+    int new_slice;
+    int used_slice;
+    int waited;
+    bit answered_held;
+    bit accepted_held;
+    longint exit_cycle;
+    longint release_cycle;
+    longint completes_before;
+    request_c updates [$];
+    request_c write;
+    string round;
+    stop_traffic();
+    ready_policy = 0;
+    completes_before = complete_results;
+    if (registers.fanin_of(8'h11) != 8) begin
+      fail("SELECT_SEED after a memory test with results held: job 0x11 needs fan-in 8");
+    end
+
+    // a key that the new seed moves, clear of the faulty word in both slices
+    do begin
+      new_seed = $urandom();
+      key = fresh_key(8'h11, -1);
+      old_slice = select_slice(key, 8'h11, registers.select_seed);
+      new_slice = select_slice(key, 8'h11, new_seed);
+    end while (old_slice == new_slice
+               || (fault.slot >= 0 && (way0_slot(key, 8'h11, registers.seed0[new_slice]) == fault.slot
+                                       || way1_slot(key, 8'h11, registers.seed1[new_slice]) == fault.slot)));
+    round = $sformatf("memory test, then a SELECT_SEED write moving key %h from slice %0d to %0d with pipe 2 held",
+                      key, old_slice, new_slice);
+
+    // five results held
+    ready_hold[2] = 1'b1;
+    send_updates(2, key, 8'h11, 5, updates);
+    wait_cycles(100);
+    if (sending() || outstanding != 5 || res_valid[2] !== 1'b1) begin
+      fail($sformatf("%s: %0d results owed and res_valid %b before the entry, expected 5 and pipe 2 offering",
+                     round, outstanding, res_valid));
+    end
+
+    // A test cut short with the results owed. The drain waits for no result stream, so the exit
+    // 1,000 cycles after the hold finds bist_en high and takes the clearing sweep.
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    waited = 0;
+    while (pipe_ready !== 4'h0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    mbist_hold = 1'b1;
+    wait_cycles(1000);
+    lose_records();
+    mbist_exit_held(exit_cycle, 1);
+    wait_pipes_ready(4000);
+    set_mode(MODE_FUNCTIONAL);
+    if (outstanding != 5) begin
+      fail($sformatf("%s: %0d results owed after the exit, expected 5", round, outstanding));
+    end
+
+    // the write, then a new update of the key on the held pipe
+    write = make_config(1, 1, 8, REF_REG_SELECT_SEED, new_seed);
+    waiting[1].push_back(write);
+    waited = 0;
+    while (!write.done && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    send_updates(2, key, 8'h11, 1, updates);
+    wait_cycles(60);
+    answered_held = write.done;
+    accepted_held = updates[5].accepted;
+    ready_hold[2] = 1'b0;
+    release_cycle = cycle;
+    wait_done(write);
+    wait_quiet();
+    if (write.result_status != REF_CONFIG_DONE || write.result_lanes[31:0] != new_seed) begin
+      fail($sformatf("%s: answered %s %h, expected CONFIG_DONE %h with every slice swept", round,
+                     status_name(write.result_status), write.result_lanes[31:0], new_seed));
+    end else begin
+      registers.select_seed = new_seed;
+    end
+    used_slice = write.result_status == REF_CONFIG_DONE ? new_slice : old_slice;
+
+    // the new record completed with pipe 2 ready
+    send_updates(2, key, 8'h11, 7, updates);
+    wait_quiet();
+    check_key_order(updates, 8, 5, round);
+    $display("%s: write %s %s the release, sixth update accepted %s it, released at cycle %0d, results at cycles%s",
+             round, status_name(write.result_status), before_or_after(answered_held), before_or_after(accepted_held),
+             release_cycle, result_cycles(updates));
+
+    board.updates[old_slice] += 5;
+    board.updates[used_slice] += 8;
+    board.completes[used_slice] += 1;
+    plans_started += complete_results - completes_before;
+    config_model(0, 0, old_slice, REF_REG_RECORDS, 0);
+    config_model(1, 0, new_slice, REF_REG_RECORDS, 0);
+    config_model(0, 0, old_slice, REF_REG_UPDATES, 0);
+    config_model(1, 0, new_slice, REF_REG_UPDATES, 0);
   endtask
 
   // END OF RUN
