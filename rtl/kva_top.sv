@@ -125,6 +125,7 @@ module kva_top
   logic [VALUE_BITS-1:0]         slice_res_lanes [SLICES];
   logic [1:0]                    slice_res_pipe [SLICES];
   logic [SLICES-1:0]             capture_valid;
+  logic [SLICES-1:0]             capture_empty;
   logic [SLICES-1:0]             capture_ready;
   logic [CAPTURE_BITS-1:0]       capture [SLICES];
   logic [1:0]                    capture_pipe [SLICES];
@@ -144,6 +145,7 @@ module kva_top
   logic [PIPES-1:0]              output_reset_q;
   logic [PIPES-1:0]              output_pop;
   logic [PIPES-1:0]              result_send_valid;
+  logic                          results_empty_q;        // no result in a capture, send or output stage
   logic [STATUS_BITS+COUNT_BITS+KEY_BITS+JOB_BITS+VALUE_BITS-1:0] result_send [PIPES];
 
   // configuration unit
@@ -478,6 +480,7 @@ module kva_top
     .slice_idle(slice_idle_q),
     .slice_empty(slice_empty_q),
     .ingress_settled(ingress_settled),
+    .results_empty(results_empty_q),
     .front_busy(pipe_ready_q | south_valid_q | arrival_valid_q),
     .update_pending(update_pending),
     .pipe_hold(config_pipe_hold),
@@ -614,7 +617,7 @@ module kva_top
       .out_data(capture[s]),
       .out_tag(capture_tag[s]),
       .pop_q(capture_pop[s]),
-      .empty()
+      .empty(capture_empty[s])
     );
 
     assign {capture_status[STATUS_BITS*s +: STATUS_BITS],
@@ -631,6 +634,13 @@ module kva_top
       end
     end
 
+  end
+
+  // RESULTS HELD IN THE TOP
+  // Registered at the centre, since the output queues stand beside the pins. A result moves from
+  // one of these stages to the next from register to register, so one in flight always shows.
+  always_ff @(posedge core_clk) begin
+    results_empty_q <= (&capture_empty) && !(|result_send_valid) && !(|res_valid);
   end
 
   // The top's own chains are stitched after placement.

@@ -36,6 +36,7 @@ module kva_top_config
   input  logic [SLICES-1:0]             slice_idle,
   input  logic [SLICES-1:0]             slice_empty,
   input  logic [PIPES-1:0]              ingress_settled,
+  input  logic                          results_empty,  // no result held in the top, one cycle late
   input  logic [PIPES-1:0]              front_busy,     // a pipe's input or arrival stage may hold a request
   input  logic [SLICES-1:0]             update_pending, // an ingress entry holds an update for the slice
   output logic                          pipe_hold,      // accept no request on any pipe
@@ -169,11 +170,14 @@ module kva_top_config
   assign pipe_hold = state_q == STATE_GATHER;
 
   // DRAIN BEFORE A SEED WRITE
+  // A SELECT_SEED write also waits until the top holds no result. Otherwise a result that
+  // res_ready holds back could be overtaken by the first result of a later update of its key,
+  // which the new seed sends to another slice.
   always_comb begin
     if (drain_timer_q != DRAIN_CYCLES) begin
       drain_done = 1'b0;
     end else if (seed_top) begin
-      drain_done = (&slice_settled) && (&slice_idle) && (&ingress_settled);
+      drain_done = (&slice_settled) && (&slice_idle) && (&ingress_settled) && results_empty;
     end else begin
       drain_done = slice_settled[slice] && slice_idle[slice];
     end
