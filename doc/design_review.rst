@@ -219,3 +219,23 @@ those below.
      - low
      - The plan now names the arrival register and its skid entry, as the RTL has them
      - top bench ``+test=hot_slice``: each pipe alone offers an update of one slice in every cycle and must take one in each of 500 cycles (1,000 a kcycle measured), and four pipes on one slice must give at least 850 applied updates a kcycle (907 measured)
+
+Found after the reviews
+-----------------------
+
+This fault was found by reading the RTL of the re-pipelined top, and the top
+bench then showed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - A key's results, its COMPLETE among them, wait in the top's capture and output queues behind ``res_ready`` low while every slice is empty and idle. A SELECT_SEED write is then applied, and the next update of the key starts a new record in the slice that the new seed picks. On release its result leaves ahead of the held ones, against the order of results of one record on one pipe
+     - high
+     - A SELECT_SEED write is also decided only once no result is held in a capture queue, a send register or an output queue, read from one flag registered at the centre. The interface specification and the plan now say so
+     - top bench ``+test=config`` and the ``mbist`` run: five or six results of one key held on pipe 2 (after a memory test cut short in the ``mbist`` run), a SELECT_SEED write that moves the key, and a new update of it; the results must come back in request order with their counts and sums. Both failed on the old drain (updates 1 2 3 4 7 5 6 in the config run)

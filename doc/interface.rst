@@ -550,7 +550,9 @@ A SELECT_SEED write is decided only once no request hashed with the old seed
 is left. The top stops moving requests from the arrival registers into the
 ingress entries, where they are hashed, on every pipe. It sends the requests
 already in the ingress entries to their slices and then waits for every
-slice as in step 2. The seed is applied with the answer CONFIG_DONE only if
+slice as in step 2, and until the top holds no result that ``res_ready`` has
+held back, so a key's results leave before the first result of a later update
+of it in another slice. The seed is applied with the answer CONFIG_DONE only if
 every slice reports ``empty``, else the answer is REJECTED and the seed is
 kept. Decoding resumes once the write is decided, with the seed then held, and
 the writing pipe's next request waits until the answer has been sent.
@@ -593,7 +595,7 @@ slot, bank, queue or resource.
    * - update and a slice seed write
      - Updates accepted before the write are finished first. Updates after the answer use the new seed. With records held the write is REJECTED and nothing changes
    * - update and a SELECT_SEED write
-     - A request decoded before the write is finished first, so a record that it leaves makes the write REJECTED. Requests decoded after the write use the seed then held, so the updates of a key always meet in one slice
+     - A request decoded before the write is finished first, so a record that it leaves makes the write REJECTED. The write also waits until every result held in the top has been taken. Requests decoded after the write use the seed then held, so the updates of a key always meet in one slice and its results return in order
    * - update and a KICK_LIMIT write
      - A miss decided after the write is applied uses the new limit, and so does the chain it starts. Running chains keep the limit they started with
    * - update and a JOB write

@@ -149,7 +149,11 @@ Draining and reset follow from the centre's copies.
 * A SELECT_SEED write stops decoding on all four pipes. It is decided only when
   every ingress entry is a configuration request or empty, every slice is
   settled and every landed ``idle`` is high, so every request hashed with the
-  old seed has reached its slice before the seed changes.
+  old seed has reached its slice before the seed changes. It also waits until
+  no result is held in a capture queue, a send register or an output queue
+  (one flag registered at the centre), so that the held results of a key leave
+  before the first result of its next update, which the new seed may send to
+  another slice.
 * Each pipe's ingress hashes with a copy of the select seed of its own, which
   follows the configuration unit's register one cycle behind. One register read
   by the adders of all four pipes lost about 100 ps to its fan-out at placement.
