@@ -438,3 +438,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 18,604
      - ci-build-7
+   * - top-close-3 a
+     - 370876f (whole top from the power grid)
+     - top
+     - routed, ECO with the SLVT guard at 25%, finish
+     - -40.5
+     - -2,339.8
+     - +5.6 (SS), +5.2 (FF)
+     - 297
+     - 0
+     - 18,676
+     - top-close-3
+   * - top-close-3 b
+     - 731e276 (ECO and finish on run a's mended layout)
+     - top
+     - routed, ECO with the guard at 26.5%, finish, flat timing
+     - +4.0
+     - 0
+     - +5.2 (SS), +5.2 (FF)
+     - 297
+     - 0
+     - 18,690
+     - top-close-3
