@@ -42,9 +42,9 @@ tap-sim-routed: $(filter-out $(SCAN_CELLS),$(TAP_FILES)) $(SCAN_ROUTED_CHAINS_kv
 	  grep -E '^(ERROR|FATAL)' $(TAP_DIR)/routed.log | head -n 12; \
 	  echo "  full log: $(TAP_DIR)/routed.log"; \
 	fi; \
-	awk -v cell='\u_tap.instruction[2]$$' 'index($$0, cell) {found = 1} found && sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)") {found = 0; tied++} {print} \
+	awk -v cell='\u_tap.instruction[2]$$' 'index($$0, cell) && $$1 ~ /^DFF/ {found = 1} found && sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)") {found = 0; tied++} {print} \
 	  END {exit tied != 1}' $(SCAN_ROUTED_kva_top) > $(TAP_DIR)/wrong_code/kva_top.v \
-	  || { echo "kva_top wrong code: no data input of u_tap.instruction[2] in $(SCAN_ROUTED_kva_top)"; exit 1; }; \
+	  || { echo "kva_top wrong code: not exactly one data input of the flop u_tap.instruction[2] in $(SCAN_ROUTED_kva_top)"; exit 1; }; \
 	$(call tap_run,wrong_code,$(TAP_WRONG_FILES)); \
 	if [ $$verdict = FAIL ] && grep -q -F 'instruction 0x4 (MBIST_STATUS) selects a register of 1 bits' $(TAP_DIR)/wrong_code.log; then \
 	  echo "  instruction register bit 2 held at 0: code 0x4 selects a 1-bit register, and the run fails, as it must"; \
