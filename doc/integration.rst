@@ -10,12 +10,12 @@ registers, ordering and latency are given in the interface specification
 (Top ports, Requests, Results, Configuration, Ordering, and Latency and
 throughput). These notes give what the integrator needs beyond it.
 
-The hand-off described here is that of the top-close-2 run b tree, commit
-7bc95de: its slice and its top up to the mended route are those of the landing
-build ci-build-6 (a clean build of cf978f9), and the top's ECO and finish were
-run there by the flow's scripts. The sign-off command passes the slice, and the
-block as a whole is not signed off. What is still open comes with the hand-off
-and is listed at the end.
+The hand-off described here is that of the landing build ci-build-8, a clean
+build of fda58a6 whose checks were repeated on f4f6275. Its top carries the
+SELECT_SEED fix of the design review's row V1 and misses setup by 63.9 ps at
+SS. The sign-off command passes the slice, and the block as a whole is not
+signed off. What is still open comes with the hand-off and is listed at the
+end.
 
 Pins
 ----
@@ -97,7 +97,7 @@ west pin and then takes the same tree as ``clk``.
 
 Skew is held to 60 ps inside a slice and 120 ps across the levels, measured
 flat from the ``clk`` pin. We measured 42.1 ps in the slice (slice-signoff-5)
-and 109.7 ps at SS and 61.3 ps at FF across the levels (top-close-2 b).
+and 91.6 ps at SS and 69.9 ps at FF across the levels (top-close-3 b).
 The port budgets count from the mean clock arrival at the block's registers.
 
 Only levels cross between ``tck`` and ``clk``. The memory test request goes to
@@ -445,8 +445,8 @@ stated power (3.5 mW or 6 mW), so they are estimates.
      - run
    * - ``kva_top`` grid, from the bumps to the slices' pins
      - 1.9%
-     - 1.650%
-     - top-close-2 b
+     - 1.720% by our own analysis, 2.60% by the sign-off (open)
+     - top-close-3 b, top-signoff-6
    * - ``kva_slice``, inside each slice
      - 0.5%
      - 0.382%
@@ -504,24 +504,23 @@ or script it came from, with the time the flow wrote a copied file. It is
 written only when all files are there and hold something. A missing or empty
 file is named, and ``make handoff`` then fails.
 
-The hand-off of these notes was made by ``make handoff HANDOFF_RUN=top-close-2-b``
-in the top-close-2 run b tree on 2026-12-25. It wrote the top's LEF and its
-three Liberty views, which the landing check does not build, and 13 files for
-the slice and 14 for the top, each folder with its manifest. Both manifests
-record commit 7bc95de as clean. The constraints of each mode read on the routed
+The hand-off of these notes was made by ``make handoff HANDOFF_RUN=ci-build-8``
+in the ci-build-8 tree on 2026-12-25. It wrote the top's LEF and its three
+Liberty views, which the landing check does not build, and 13 files for the
+slice and 14 for the top, each folder with its manifest. Both manifests record
+commit f4f6275 as clean. The constraints of each mode read on the routed
 netlists without a message, and the chain lists hold 16 chains for the slice
-and 136 for the top. The same target had made complete folders from ci-build-6
-(cf978f9). Earlier, on a copy of ci-build-4, we had seen the target fail on the
-missing file alone with the top's SPEF taken away, and so with the slice's
-typical Liberty emptied.
+and 136 for the top. Earlier, on a copy of ci-build-4, we had seen the target
+fail on the missing file alone with the top's SPEF taken away, and so with the
+slice's typical Liberty emptied.
 
 Open items
 ----------
 
 The slice is signed off (slice-signoff-5), and the block as a whole is not.
-The top's hand-off is therefore its best routed database, not a signed-off
-one. These items come with it, each with its figure under its key in the
-sign-off's open items.
+The top's hand-off is therefore its best routed database with correct function,
+not a signed-off one. These items come with it, each with its figure under its
+key in the sign-off's open items.
 
 .. list-table::
    :header-rows: 1
@@ -529,22 +528,24 @@ sign-off's open items.
    * - item
      - figure
      - limit
+   * - the top's routed setup (``kva_top_routed``)
+     - -63.9 ps at SS in func, mbist and tap over 683 ends, mostly in the request ports' strip queues, the result ports' send registers and the ingress. The same flow on the RTL before the SELECT_SEED fix met setup by 4.0 ps (top-close-3 b)
+     - 0 ps
    * - the top's sign-off
-     - top-signoff-5 on the hand-off's layout reached 22 checks before it was stopped: 20 passed (among them lvs, drc, crossings, gate simulation, slack, power and equivalence), electrical and ir failed, and clocks, sdc, constrained, exceptions, levels, goals and record did not report
+     - top-signoff-6, on the top of top-close-3 b (the RTL before the fix), reached 23 checks before the out-of-memory killer stopped it: 21 passed (among them lvs, drc, crossings, gate simulation, power, mutants and slack), electrical and ir stayed open, and clocks, sdc, constrained, exceptions, levels, goals and record did not report
      - SIGNOFF PASS
-   * - slew at one pin (``kva_top:electrical``)
-     - 342 ps at SS at ``rebuffer66293/A``, the end of a 152 um wire, in every mode, and one more electrical item not named by the stopped run. The flow's extraction reads that pin at 199 ps
+   * - slew at three pins (``kva_top:electrical``)
+     - 323 to 331 ps at SS on top-close-3 b, at the far ends of three 150 um nets down the centre channel, which the router's timer reads at 204 to 218 ps
      - 320 ps
    * - IR drop as the sign-off reads it (``kva_top:ir``)
-     - 4.63% on VDD and 4.56% on VSS at the nodes that carry the slices' current, at TT with each slice at its own run's 86.9 mW. The project's own analysis reads 1.650% for the top's own drop on the same layout
+     - 2.60% on VDD and 2.59% on VSS at the nodes that carry the slices' current, at TT with each slice at its own run's 86.9 mW (top-signoff-6). The project's own analysis reads 1.720% for the top's own drop on the same layout
      - 1.9% (the top's share)
    * - scan hop at the top (``kva_top_chain_hops``, ``kva_top_routed_chain_hops``)
-     - 145.3 um on ``scan_in[129]``, where the one chain that leaves the south margin's port queues crosses a south slice
+     - 145.5 um, where the one chain that leaves the south margin's port queues crosses a south slice
      - 40 um
 
-The top's routing, routed timing, flat timing across the levels, equivalence,
-hold buffer share and crossings are closed. These figures of the hand-off's
-layout (ci-build-6 for the slice, top-close-2 b for the top, but where the row
+The top's routing, hold, equivalence, hold buffer share and crossings are
+closed. These figures of the hand-off's layout (ci-build-8, but where the row
 names another run) stand against their limits:
 
 .. list-table::
@@ -561,27 +562,27 @@ names another run) stand against their limits:
    * - routed setup, every mode, SS
      - 0 ps or more
      - +36.2 ps
-     - +5.4 ps
+     - -63.9 ps (open)
    * - routed hold, every mode, SS and FF
      - 0 ps or more
      - +40.5 ps and +11.7 ps
-     - +16.3 ps and +5.2 ps
-   * - flat timing across both levels, setup and hold
+     - +14.9 ps and +2.4 ps
+   * - flat timing across both levels, setup and hold (top-close-3 b)
      - 0 ps or more
      -
-     - +5.4 ps and +5.2 ps
+     - +4.0 ps and +0.6 ps
    * - hold buffers
      - under 7% of cell area
      - 2.60%
-     - 5.20%
+     - 3.23%
    * - SLVT cells
      - at most 28%
      - 13.8%
-     - 18.5%
+     - 24.0%
    * - IR drop of the level alone, at the workload power, by the project's own analysis
      - 0.5% and 1.9%
      - 0.382% (slice-signoff-5)
-     - 1.650%
+     - 1.720% (top-close-3 b)
    * - scan and memory test simulations of the routed netlists
      - pass
      - pass

@@ -460,3 +460,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 18,690
      - top-close-3
+   * - top-signoff-6
+     - 731e276 (top of top-close-3 b)
+     - top
+     - sign-off, -j 4, stopped by the out-of-memory killer at 2 h 29 min beside the landing check: 21 checks pass, electrical and ir open (listed), 7 did not report
+     - +4.0 (flow)
+     - 0
+     - +5.2 (flow)
+     - 297
+     - 0 (drc passes)
+     - 18,690
+     - top-signoff-6

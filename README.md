@@ -10,99 +10,91 @@ BIST and an IEEE 1149.1 TAP.
 
 ![routed top](runs/img/kva_top_routed.png)
 
-The routed top (top-close-2, run b, the tree of 7044702): two rows of four slices along a 66 um
-spine, the pipe and result buses crossing the south slices on M7 from their pins, which spread
-from the middle of the west south slice to the middle of the east one, and the centre box of
-arbiters and capture queues at the middle of the spine. Other pictures are in runs/img/.
+The routed top of the landing build ci-build-8 (commit fda58a6): two rows of four slices along a
+66 um spine, the pipe and result buses crossing the south slices on M7 from their pins, which
+spread from the middle of the west south slice to the middle of the east one, and the centre box
+of arbiters and capture queues at the middle of the spine. Other pictures are in runs/img/.
 
 ## Status
 
 The design is **not signed off**. The slice is: its whole sign-off run beside the locked limits
-ended `SIGNOFF PASS` (slice-signoff-5, on the slice of ci-build-6). The top's whole run on the
-layout of top-close-2 run b reached 22 of its checks before it was stopped for the landing
-check's memory (top-signoff-5): 20 passed, among them lvs, drc, crossings, gate simulation and
-slack in every mode and corner, and two failed. Electrical misses the slew limit at one pin by
-22 ps, at the end of a 152 um wire that the flow's extraction reads well inside it, and ir reads
-4.63% at the nodes that carry the slices' current against the top's 1.9% share, where the
-project's own analysis of the same layout reads 1.650%. Both are listed with their figures, as
-is the top's scan hop of 145.3 um against 40 um, the one target check of the project's own that
-fails.
+ended `SIGNOFF PASS` (slice-signoff-5, on the slice of ci-build-6, which every later build
+reproduces).
 
-The top was re-pipelined after RTL freeze, because the first routed top missed setup by 282 ps
-on round trips across the spine (doc/plan.rst, Crossings of the top; reviewed before the RTL,
-doc/design_review.rst, T1 to T5). It routes with no router violation and meets setup and hold in
-every mode at SS and FF after a scripted ECO stage on the extracted layout (runs/top-close-1.rst).
-That ECO also times the top's ports with the margin that flat timing across both levels needs,
-so flat timing now passes too (runs/top-close-2.rst).
+The top's sixth whole run (top-signoff-6) judged the top of top-close-3 b (commit 731e276),
+which gave every port a buffer, held the ECO's slews lower and set the M7 straps beside each
+slice's middle. It reached slack after 2 hours 25 minutes with four cores. 21 checks passed,
+among them lvs, drc, crossings, gate simulation, power, mutants and slack in every mode and
+corner, and two stayed open as listed: ir reads 2.60% against the top's 1.9% share (4.63% on
+the run before), and electrical misses the 320 ps slew limit at three pins by 3 to 11 ps, at
+the far ends of 150 um nets down the centre channel. The run was then stopped by the kernel's
+out-of-memory killer beside the landing check, before clocks, sdc, constrained, exceptions,
+levels, goals and record reported.
 
-Figures marked ci-build-6 come from the landing check on a clean checkout of commit cf978f9
-(runs/ci-build-6.rst). Those marked top-close-2 b come from the top of 7044702, whose stages up
-to the mended route are ci-build-6's and whose ECO and finish were run by the flow's scripts
-(runs/top-close-2.rst). The landing check of db42d27 (ci-build-7) rebuilt both levels from a
-clean checkout and passed in 48 minutes, and its top came out bit for bit as run b. The later
-commits change the top bench (checked apart by its function sign-off) and documents. Other
-runs are named in runs/runs.rst.
+After that run, a top bench case showed an ordering fault in the RTL (doc/design_review.rst,
+V1): a SELECT_SEED write could be applied while a key's results were still held in the top's
+queues, and the key's next result then overtook them. The RTL now holds the write until the
+top holds no result (cdaaa72), and all twelve top bench runs pass. The landing build of that
+RTL (ci-build-8) routes with no router violation and meets hold, but misses setup by 63.9 ps
+at SS after the ECO, which is listed (`kva_top_routed`). The top of top-close-3 b met setup
+and hold and passes flat timing across both levels, but carries the ordering fault, so the
+head's top is the one handed over and its timing is open.
+
+Figures marked ci-build-8 come from the landing check on a clean checkout of fda58a6, with the
+checks repeated on f4f6275 after the TAP check's fault copy was mended (runs/ci-build-8.rst).
+Those marked top-close-3 b come from the tree of 731e276 (runs/top-close-3.rst). Other runs are
+named in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-5 |
-| top sign-off | SIGNOFF PASS | stopped after 22 checks: 20 pass, electrical (slew 342 ps against 320 ps at one pin) and ir (4.63% against 1.9%) fail, 7 did not report | top-signoff-5 |
-| slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build-6, slice bench `+test=workload` |
-| hot-slice throughput at the top | at least 850 a kcycle | 907 | ci-build-6, top bench `+test=hot_slice` |
-| pipe-to-result latency without contention | at most 16 cycles | 16 | ci-build-6, top bench `+test=latency` |
-| line and branch coverage | at least 90% | slice 100% and 100%, top 99.48% and 99.65% | ci-build-6 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 28 and 18 | ci-build-6 |
-| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 65,961 | ci-build-6 |
-| top setup slack at placement, SS | no worse than -43 ps | +38.1 ps | ci-build-6 |
-| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | ci-build-6 |
-| top routing | no router violation | 0 | top-close-2 b |
-| top routed setup and hold, every mode, SS and FF | at least 0 | setup +5.4 ps, hold +16.3 ps at SS and +5.2 ps at FF | top-close-2 b |
-| flat timing across both levels, every mode, SS and FF | at least 0 | setup +5.4 ps, hold +5.2 ps | top-close-2 b |
-| equivalence of each routed netlist with the RTL | proved | slice proved; top proved through its synthesized netlist (two steps, 32 s) | ci-build-6, top-close-2 b |
-| slice clock skew | at most 60 ps | 42.1 ps | slice-signoff-5 |
-| clock skew across levels, flat | at most 120 ps | 109.7 ps (SS), 61.3 ps (FF) | top-close-2 b |
-| hold buffers | under 7% of cell area | slice 2.60%, top 5.20% | ci-build-6, top-close-2 b |
-| SLVT share | at most 28% of cells | slice 13.8%, top 18.5% | ci-build-6, top-close-2 b |
-| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-6 |
-| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, every scan flop on a chain, longest hop 145.3 um (open) | top-close-2 b |
-| top channels and margins | channels at most 12 um | channels 11.61 um, margins 11.88 um, south margin 23.76 um (the plan's 24 um) | top-close-2 b |
-| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%, top 1.650% | slice-signoff-5, top-close-2 b |
+| top sign-off | SIGNOFF PASS | stopped after 23 checks: 21 pass, ir (2.60% against 1.9%) and electrical (three pins at 323 to 331 ps against 320 ps) open, 7 did not report | top-signoff-6 (731e276) |
+| slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build-8, slice bench `+test=workload` |
+| hot-slice throughput at the top | at least 850 a kcycle | 907 | ci-build-8, top bench `+test=hot_slice` |
+| pipe-to-result latency without contention | at most 16 cycles | 16 | ci-build-8, top bench `+test=latency` |
+| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 65,775 | ci-build-8 |
+| top setup slack at placement, SS | no worse than -43 ps | +49.6 ps | ci-build-8 |
+| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | ci-build-8 |
+| top routing | no router violation | 0 | ci-build-8 |
+| top routed setup and hold, every mode, SS and FF | at least 0 | setup -63.9 ps (open); hold +14.9 ps at SS and +2.4 ps at FF. Before the SELECT_SEED fix: setup +4.0 ps, hold +5.2 ps | ci-build-8; top-close-3 b |
+| flat timing across both levels, every mode, SS and FF | at least 0 | setup +4.0 ps, hold +0.6 ps (shift at FF) | top-close-3 b |
+| clock skew across levels, flat | at most 120 ps | 91.6 ps (SS), 69.9 ps (FF) | top-close-3 b |
+| slice clock skew | at most 60 ps | 52.8 ps | ci-build-8 |
+| hold buffers | under 7% of cell area | slice 2.60%, top 3.23% | ci-build-8 |
+| SLVT share | at most 28% of cells | slice 13.8%, top 24.0% | ci-build-8 |
+| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-8 |
+| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, longest hop 145.5 um (open) | ci-build-8 |
+| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 1.720% by our own analysis, 2.60% by the sign-off (open) | slice-signoff-5, top-close-3 b, top-signoff-6 |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-5 |
 
-Closed: the slice's sign-off; 20 of the top's sign-off checks; the slice bench, coverage and
-mutant bars; the top bench's runs with the review cases C1 to C9 and T1 to T5, with coverage and
-the mutant bars (runs/topbench-1.rst, runs/mutants-top-3.rst); the top's routing, routed timing
-in every mode and its own IR drop (runs/top-close-1.rst, runs/top-close-2.rst); flat timing
-across both levels (`make flat-timing`); equivalence of both routed netlists (`make
-equiv-kva_slice`, `make equiv-kva_top`, the top's in two steps through its synthesized
-netlist); the four-state reset check (`make xcheck`); the scan shift and capture simulation on
-the placed and routed netlists (`make scan-sim`, `make scan-sim-routed`, each with a broken
-chain and a flop fed by an SRAM output that must fail); the TAP simulation of the routed top
-through every instruction and test mode (`make tap-sim-routed`, with a wrong instruction code
-that must fail); the memory test simulation on the routed netlists of both levels (`make
-bist-sim`, a stuck bit named); the early sign-off on both placed layouts; the floorplan and
-target checks but the top's scan hop; the hand-off target (`make handoff`, integration notes in
-doc/integration.rst).
+Closed: the slice's sign-off; 21 of the top's sign-off checks on top-close-3 b; the slice and
+top bench, coverage and mutant bars, with the review cases C1 to C9, T1 to T5 and V1
+(runs/topbench-1.rst, runs/mutants-top-3.rst); the top's routing; equivalence of both routed
+netlists (`make equiv-kva_slice`, `make equiv-kva_top`, the top's in two steps through its
+synthesized netlist); the four-state reset check (`make xcheck`); the scan shift and capture
+simulation on the placed and routed netlists (`make scan-sim`, `make scan-sim-routed`, each
+with a broken chain and a flop fed by an SRAM output that must fail); the TAP simulation of the
+routed top through every instruction and test mode (`make tap-sim-routed`, with a wrong
+instruction code that must fail); the memory test simulation on the routed netlists of both
+levels (`make bist-sim`, a stuck bit named); the early sign-off on both placed layouts; the
+floorplan and target checks but the top's scan hop; the hand-off target (`make handoff`,
+integration notes in doc/integration.rst).
 
-Open, each with its figure in `signoff/pending`: the top's scan hop (the south margin holds 1.6
-chains of port-queue flops that stand at their pins, so one chain crosses a south slice,
-runs/top-scan-3.rst, three stitchings); the top's slew at one pin and one more electrical item;
-the top's IR drop as the sign-off reads it; the top's sign-off checks that did not report
-(clocks, sdc, constrained, exceptions, levels, goals and record). The hand-off's SPEF is one file
-a level, since the kit has one set of extraction rules. One weakness was found by reading the
-RTL and is not yet tested: a SELECT_SEED write waits for the slices and the ingress but not for
-the top's result queues, so after a COMPLETE answer or a memory test exit a result held there might be overtaken by
-a new update of its key that the new seed maps to another slice.
+Open, each with its figure in `signoff/pending`: the routed top's setup after the SELECT_SEED
+fix (-63.9 ps, ci-build-8); the top's IR drop as the sign-off reads it (2.60%); three slew pins
+at the top; the top's scan hop (the south margin holds 1.6 chains of port-queue flops that stand
+at their pins, so one chain crosses a south slice, runs/top-scan-3.rst, three stitchings); the
+top's sign-off checks that have not yet reported in any run (clocks, sdc, constrained,
+exceptions, levels, goals and record). The hand-off's SPEF is one file a level, since the kit
+has one set of extraction rules.
 
 ## Release
 
-Release 1.0 is not made, because the block is not signed off. Its best routed database is the
-top of top-close-2 run b with the slice of ci-build-6, which the landing check ci-build-7
-rebuilt from a clean checkout of db42d27. The release bars ran on the slice (`signoff run
-signoff/kva_slice.toml --release`, release-1): from a checkout of 4f12b17 beside the locked
-limits, on 2026-12-25 at 13:03 UTC, 22 minutes, `SIGNOFF PASS` with 29 checks. They did not run
-on the top, whose whole run takes longer than three hours here and cannot pass while its
-electrical and IR items and its scan hop are open (runs/release-1.rst).
+Release 1.0 is not made, because the block is not signed off. The release bars ran on the slice
+(`signoff run signoff/kva_slice.toml --release`, release-1): from a checkout of 4f12b17 beside
+the locked limits, on 2026-12-25 at 13:03 UTC, 22 minutes, `SIGNOFF PASS` with 29 checks. They
+did not run on the top, which has open items and whose whole run does not fit beside the
+landing check in this machine's memory (runs/release-1.rst, runs/top-signoff-6.rst).
 
 ## RTL freeze
 
@@ -130,8 +122,8 @@ gate (an unrouted net, a router violation, a layout that extraction refuses or n
 routed slack), the equivalence checks of both levels' routed netlists, the memory
 test simulation on the routed netlists and the project's own target checks. A miss fails it
 unless `signoff/pending` lists it. The function checks run beside the flow, and each level's
-early sign-off as soon as it is placed. On this machine it took 32 minutes (ci-build-6) and 48
-minutes beside another run (ci-build-7).
+early sign-off as soon as it is placed. On this machine it took 32 minutes (ci-build-6), 48
+minutes beside another run (ci-build-7), and 31 minutes to the TAP check in ci-build-8.
 
 `make signoff` builds both levels, runs the sign-off command on the slice and then on the top,
 and then the project's own checks with flat timing. Other targets: `make synth-kva_slice`,
