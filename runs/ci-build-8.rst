@@ -10,8 +10,9 @@ tied two data inputs instead of one and refused to run. The copy now ties the
 flop's input alone (40f5054), and on it the wrong code fails the run as it must.
 The routed gate then found the top's setup miss below, which is now listed
 (f4f6275). ``make ci`` was run again in the same folder on f4f6275: no flow stage
-ran again, since no input of one had changed, and every check passed. Selected
-lines are in excerpts/ci-build-8.txt.
+ran again, since no input of one had changed, and every check passed in 29
+minutes, most of it the top's bench build and mutants. Selected lines are in
+excerpts/ci-build-8.txt.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ lines are in excerpts/ci-build-8.txt.
      - top
    * - function: design, bench, coverage, mutants
      - pass, mutants 27 of 30 and 19 of 20
-     - pass, 16 of 16 bench items
+     - pass, 16 of 16 bench items, coverage 99.48% and 99.64%, mutants 27 of 30 and 18 of 20
    * - placed setup WNS, SS
      - +46.9 ps
      - +49.6 ps

@@ -471,3 +471,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0 (drc passes)
      - 18,690
      - top-signoff-6
+   * - ci-build-8
+     - fda58a6, checks again on f4f6275
+     - both
+     - landing check: stopped in the TAP check after 31 minutes, passed on f4f6275 in 29 minutes with no flow stage rerun
+     - -63.9 (top, listed), +11.7 (slice)
+     - -14,227.6 (top)
+     - +2.4 (top, FF)
+     - n/a
+     - 0
+     - 18,738
+     - ci-build-8

@@ -52,6 +52,8 @@ named in runs/runs.rst.
 | slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build-8, slice bench `+test=workload` |
 | hot-slice throughput at the top | at least 850 a kcycle | 907 | ci-build-8, top bench `+test=hot_slice` |
 | pipe-to-result latency without contention | at most 16 cycles | 16 | ci-build-8, top bench `+test=latency` |
+| line and branch coverage | at least 90% | slice 100% and 100%, top 99.48% and 99.64% | ci-build-8 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 27 and 18 | ci-build-8 |
 | top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 65,775 | ci-build-8 |
 | top setup slack at placement, SS | no worse than -43 ps | +49.6 ps | ci-build-8 |
 | slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | ci-build-8 |
@@ -84,8 +86,9 @@ Open, each with its figure in `signoff/pending`: the routed top's setup after th
 fix (-63.9 ps, ci-build-8); the top's IR drop as the sign-off reads it (2.60%); three slew pins
 at the top; the top's scan hop (the south margin holds 1.6 chains of port-queue flops that stand
 at their pins, so one chain crosses a south slice, runs/top-scan-3.rst, three stitchings); the
-top's sign-off checks that have not yet reported in any run (clocks, sdc, constrained,
-exceptions, levels, goals and record). The hand-off's SPEF is one file a level, since the kit
+top's sign-off checks that no whole run has reached (clocks, sdc, constrained, exceptions,
+levels, goals and record; sdc, constrained and exceptions pass in the early run on the placed
+top of ci-build-8). The hand-off's SPEF is one file a level, since the kit
 has one set of extraction rules.
 
 ## Release
