@@ -478,7 +478,7 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - -63.9 (top, listed), +11.7 (slice)
      - -14,227.6 (top)
      - +2.4 (top, FF)
-     - n/a
+     - 83
      - 0
      - 18,738
      - ci-build-8
