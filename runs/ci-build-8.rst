@@ -59,7 +59,7 @@ A second ECO from the same mended layout with 16 rounds in place of 8 stayed at
 first item of the next run.
 
 The worst path starts at ``g_slice[3].u_capture.count[0]`` at (423, 208) and
-ends at ``g_result[3].u_port.send_data[169]`` at (523, 172), through ten repeaters
+ends at ``g_result[3].u_port.send_data[169]`` at (523, 172), through thirteen buffers
 and two AND-OR cells, with its launching clock 103 ps later than its capturing
 one (42.5 ps of it given back as common path). On top-close-3 b the same two
 registers stood 80 um apart, at (408, 208) and (489, 192), and the path met
