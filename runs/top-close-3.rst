@@ -99,3 +99,5 @@ was kept.
 The run is the top of 731e276, built by the flow's scripts from the power grid
 on, on the slice of ci-build-6. From the mended route, the ECO and finish took
 15 minutes.
+
+Excerpt: ``runs/excerpts/top-close-3.txt``.
