@@ -29,3 +29,16 @@ proc repair_routed_layout {rounds setup_margin hold_margin rules bottom top} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
+
+# How much cell area one percent of the clock period is worth to the repairs (1.2 unless set),
+# and whether a setup repair that leaves a miss goes on to close the ends within reach. The
+# database keeps both for the later steps.
+proc set_repair_prices {area_per_period} {
+  set_opt_config -area_per_period $area_per_period -close_reachable 1
+}
+
+# The repairs also buffer nets over and into hardened blocks against crosstalk, for which no
+# limit of the design asks. The database keeps the setting for the later steps.
+proc skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
