@@ -34,6 +34,9 @@ if {[info exists ::env(FLOW_ECO_SLEW_LIMIT)]} {
   }
   set_mode [lindex $modes 0]
 }
+if {[info exists ::env(FLOW_AREA_PER_PERIOD)]} {
+  set_repair_prices $::env(FLOW_AREA_PER_PERIOD)
+}
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report_stage.tcl
+source [file dirname [info script]]/../tools/pnr_hooks.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
@@ -42,6 +43,27 @@ stage_report $report "global route, before repair" [hold_buffers $build/reports/
 # met after the tree to -169 ps at global route, so that top has the repair again.
 set hold_cells [hold_buffers $build/reports/hold_buffers.txt]
 if {![info exists ::env(FLOW_GROUTE_REPAIR)] || $::env(FLOW_GROUTE_REPAIR)} {
+  # Buffering against crosstalk is left out where the level says so (FLOW_NOISE_REPAIR=0). On
+  # the top of ci-build-8 it put 20,570 nets over and among the slices under edges of about
+  # 71 ps, so the long crossings of the spine took a small buffer every 20 to 30 um and 1.1 to
+  # 1.4 ns a millimetre, against 0.34 for repeaters on M6, and setup stayed 89 ps short.
+  if {[info exists ::env(FLOW_NOISE_REPAIR)] && !$::env(FLOW_NOISE_REPAIR)} {
+    skip_noise_repair
+  }
+  if {[info exists ::env(FLOW_AREA_PER_PERIOD)]} {
+    set_repair_prices $::env(FLOW_AREA_PER_PERIOD)
+  }
+
+  # The sign-off reads up to 1.72 times the router's slew at the far end of a long wire, so the
+  # level may aim slews lower here (FLOW_SLEW_AIM, ps), as the ECO does.
+  if {[info exists ::env(FLOW_SLEW_AIM)]} {
+    foreach mode $modes {
+      set_mode $mode
+      set_max_transition $::env(FLOW_SLEW_AIM) [current_design]
+    }
+    set_mode [lindex $modes 0]
+  }
+
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5
