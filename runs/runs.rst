@@ -482,3 +482,36 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 18,738
      - ci-build-8
+   * - top-close-4 a
+     - c3e65a1's settings without FLOW_NOISE_REPAIR (from the global route on, on ci-build-8's tree)
+     - top
+     - global route repaired; stopped in detailed routing by the out-of-memory killer
+     - -106.2
+     - -8,327.6
+     - -27.7 (SS), -25.6 (FF), before the ECO
+     - 83
+     - n/a
+     - 18,935
+     - top-close-4
+   * - top-close-4 b
+     - c3e65a1 (from the global route on, on ci-build-8's tree)
+     - top
+     - routed, ECO, finish
+     - +5.7
+     - 0
+     - +16.9 (SS), +2.9 (FF)
+     - 83
+     - 0
+     - 17,510
+     - top-close-4
+   * - ci-build-9
+     - c3e65a1
+     - both
+     - landing check: passed in 29.5 minutes, run again in the same folder after the out-of-memory killer stopped the first pass in the top's tree step
+     - +5.7 (top), +11.7 (slice)
+     - 0
+     - +2.9 (top, FF)
+     - 83
+     - 0
+     - 17,510
+     - ci-build-9
