@@ -86,8 +86,9 @@ foreach inst [get_cells *] {
 set workload [expr {$cell_power + $macro_power}]
 
 # BUMPS
-# The chip's bumps stand on a 50 um array from (30, 40), VDD and VSS in a checkerboard with VDD
-# first. Each bump feeds its rail's M9 straps whose middle lies under its 16 um pad, at every
+# The chip's bumps stand on a 50 um array from (9.35, 40), VDD and VSS in a checkerboard with VDD
+# first, so that a column of bumps passes within 2.6 um of every slice's middle. Each bump feeds
+# its rail's M9 straps whose middle lies under its 16 um pad, at every
 # crossing with an M8 strap of the rail there. Each crossing is a source of its own, written
 # small enough to hold that node alone, since a larger square takes in more of the grid than
 # the pad reaches.
@@ -117,7 +118,7 @@ set points [dict create VDD 0 VSS 0]
 set empty 0
 set files [dict create VDD [open $reports/ir_VDD.loc w] VSS [open $reports/ir_VSS.loc w]]
 set column 0
-for {set x 30.0} {$x + $pad / 2 <= [$die xMax] / double($dbu)} {set x [expr {$x + $pitch}]} {
+for {set x 9.35} {$x + $pad / 2 <= [$die xMax] / double($dbu)} {set x [expr {$x + $pitch}]} {
   set row 0
   for {set y 40.0} {$y + $pad / 2 <= [$die yMax] / double($dbu)} {set y [expr {$y + $pitch}]} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]

@@ -3,7 +3,8 @@
 
 Usage: scripts/power_sources.py WIDTH_UM HEIGHT_UM [signoff/kva_top.toml]
 
-The bumps stand on a 50 um checkerboard from (30, 40), VDD first. Each bump feeds the M9 straps
+The bumps stand on a 50 um checkerboard from (9.35, 40), VDD first, so that a column of bumps
+stands within 2.6 um of every slice's middle. Each bump feeds the M9 straps
 of its rail whose middle lies under its 16 um pad, at the bump's row and 6 um above and below,
 where the M8 straps cross them. The flow's IR stage (flow/ir_top.tcl) places the same points.
 """
@@ -14,20 +15,23 @@ PITCH = 50.0
 PAD = 16.0
 STRAP_PITCH = 10.0
 STRAP_OFFSET = {"VDD": 7.08, "VSS": 2.08}
+STRAP_WIDTH = 4.0
+CORE_MARGIN = 1.08
+ORIGIN = (9.35, 40.0)
 ROWS = (-6.0, 0.0, 6.0)
 
 
 def points(width, height):
     found = {"VDD": [], "VSS": []}
     column = 0
-    x = 30.0
+    x = ORIGIN[0]
     while x + PAD / 2 <= width:
         row = 0
-        y = 40.0
+        y = ORIGIN[1]
         while y + PAD / 2 <= height:
             net = "VSS" if (column + row) % 2 else "VDD"
             middle = STRAP_OFFSET[net]
-            while middle < width:
+            while middle + STRAP_WIDTH / 2 <= width - CORE_MARGIN:
                 if abs(middle - x) <= PAD / 2:
                     for step in ROWS:
                         found[net].append((middle, y + step))
