@@ -428,8 +428,11 @@ Power and IR drop
 -----------------
 
 VDD and VSS come from bumps on a 50 um array, in a checkerboard, about 96
-bumps with 48 a rail. Each bump lands on the block's M9 straps under its
-16 um pad. M8 and M9 carry no signals.
+bumps with 48 a rail. The array starts at (9.35, 40) um from the block's
+lower left corner with a VDD bump, so that a column of bumps passes within
+2.6 um of every slice's middle, and the chip's bump map must keep that origin.
+Each bump lands on the block's M9 straps under its 16 um pad. M8 and M9 carry
+no signals.
 
 Static drop may reach 3% per rail at 1.25 times the sustained-workload power,
 which is 2.4% at the workload power. The block shares it out between its

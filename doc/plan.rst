@@ -517,6 +517,11 @@ Power grid and IR drop
   70.7 um apart. Each bump is a set of source points on the M9 straps under its
   16 um pad. M8 and M9 carry no signals, so each rail takes about 40% of each
   layer.
+* The array starts at (9.35, 40) um, so that a column of bumps stands within
+  2.6 um of the middle of every slice (the slices' pitch of 201.744 um is close
+  to four bump pitches). The sign-off draws each slice's current at the middle
+  of its supply pins, and with the array from (30, 40) VDD read 2.60% at the slices
+  against 2.02% with this origin, on the same grid (top-close-3 b).
 * The array gives about 16 x 6 = 96 bumps, 48 a rail. At 0.8 W and 0.63 V that
   is 1.27 A, about 26 mA a bump.
 
