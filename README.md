@@ -10,7 +10,7 @@ BIST and an IEEE 1149.1 TAP.
 
 ![routed top](runs/img/kva_top_routed.png)
 
-The routed top of the landing build ci-build-8 (commit fda58a6): two rows of four slices along a
+The routed top of the landing build ci-build-9 (commit c3e65a1): two rows of four slices along a
 66 um spine, the pipe and result buses crossing the south slices on M7 from their pins, which
 spread from the middle of the west south slice to the middle of the east one, and the centre box
 of arbiters and capture queues at the middle of the spine. Other pictures are in runs/img/.
@@ -21,74 +21,76 @@ The design is **not signed off**. The slice is: its whole sign-off run beside th
 ended `SIGNOFF PASS` (slice-signoff-5, on the slice of ci-build-6, which every later build
 reproduces).
 
-The top's sixth whole run (top-signoff-6) judged the top of top-close-3 b (commit 731e276),
-which gave every port a buffer, held the ECO's slews lower and set the M7 straps beside each
-slice's middle. It reached slack after 2 hours 25 minutes with four cores. 21 checks passed,
-among them lvs, drc, crossings, gate simulation, power, mutants and slack in every mode and
-corner, and two stayed open as listed: ir reads 2.60% against the top's 1.9% share (4.63% on
-the run before), and electrical misses the 320 ps slew limit at three pins by 3 to 11 ps, at
-the far ends of 150 um nets down the centre channel. The run was then stopped by the kernel's
-out-of-memory killer beside the landing check, before clocks, sdc, constrained, exceptions,
-levels, goals and record reported.
+The top now routes clean and meets setup and hold in every mode and corner, in the flow, in the
+sign-off and in flat timing across both levels. Its earlier setup miss came from the router's
+own buffering against crosstalk on nets over and among the slices, which put a small buffer
+every 20 to 30 um on the spine's long crossings (runs/top-close-4.rst). The flow now leaves that
+buffering out at the top (c3e65a1), and the landing build ci-build-9 came out at +5.7 ps setup
+at SS and +2.9 ps hold at FF, with 19,400 fewer cells.
 
-After that run, a top bench case showed an ordering fault in the RTL (doc/design_review.rst,
-V1): a SELECT_SEED write could be applied while a key's results were still held in the top's
-queues, and the key's next result then overtook them. The RTL now holds the write until the
-top holds no result (cdaaa72), and all twelve top bench runs pass. The landing build of that
-RTL (ci-build-8) routes with no router violation and meets hold, but misses setup by 63.9 ps
-at SS after the ECO, which is listed (`kva_top_routed`). The top of top-close-3 b met setup
-and hold and passes flat timing across both levels, but carries the ordering fault, so the
-head's top is the one handed over and its timing is open.
+The top's seventh whole run (top-signoff-7, on ci-build-9's layout, from a checkout of aca50ed)
+passed 22 checks, slack (84 of 84), lvs, drc, crossings, gate simulation and equivalence among
+them. Two stay open, as listed: electrical, with 191 pins over the 320 ps slew limit at SS (most
+of them scan-enable pins, which the crosstalk buffering used to sharpen), and ir. For ir we
+moved the bump array so that a column of bumps stands over every slice's middle (aca50ed). The
+run counted the slices at 0 W, since its build folder held no run of the slice, so its drop
+figure does not stand; the sign-off's analysis run apart with the slices at their power reads
+2.03% against the top's 1.9% share (runs/ir-2.rst). When this was written the run had not yet
+reported clocks, sdc, constrained, exceptions, levels, goals and record
+(runs/top-signoff-7.rst).
 
-Figures marked ci-build-8 come from the landing check on a clean checkout of fda58a6, with the
-checks repeated on f4f6275 after the TAP check's fault copy was mended (runs/ci-build-8.rst).
-Those marked top-close-3 b come from the tree of 731e276 (runs/top-close-3.rst). Other runs are
-named in runs/runs.rst.
+Figures marked ci-build-9 come from the landing check on a clean checkout of c3e65a1
+(runs/ci-build-9.rst), and flat timing from the same build folder. Those marked
+top-signoff-7 come from the sign-off on that build with the configuration of aca50ed. Other
+runs are named in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-5 |
-| top sign-off | SIGNOFF PASS | stopped after 23 checks: 21 pass, ir (2.60% against 1.9%) and electrical (three pins at 323 to 331 ps against 320 ps) open, 7 did not report | top-signoff-6 (731e276) |
+| top sign-off | SIGNOFF PASS | 22 checks pass; electrical (191 pins at SS over 320 ps) and ir open; 7 checks not yet reported | top-signoff-7 |
 | slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build-8, slice bench `+test=workload` |
 | hot-slice throughput at the top | at least 850 a kcycle | 907 | ci-build-8, top bench `+test=hot_slice` |
 | pipe-to-result latency without contention | at most 16 cycles | 16 | ci-build-8, top bench `+test=latency` |
-| line and branch coverage | at least 90% | slice 100% and 100%, top 99.48% and 99.64% | ci-build-8 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 27 and 18 | ci-build-8 |
-| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 65,775 | ci-build-8 |
-| top setup slack at placement, SS | no worse than -43 ps | +49.6 ps | ci-build-8 |
-| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | ci-build-8 |
-| top routing | no router violation | 0 | ci-build-8 |
-| top routed setup and hold, every mode, SS and FF | at least 0 | setup -63.9 ps (open); hold +14.9 ps at SS and +2.4 ps at FF. Before the SELECT_SEED fix: setup +4.0 ps, hold +5.2 ps | ci-build-8; top-close-3 b |
-| flat timing across both levels, every mode, SS and FF | at least 0 | setup +4.0 ps, hold +0.6 ps (shift at FF) | top-close-3 b |
-| clock skew across levels, flat | at most 120 ps | 91.6 ps (SS), 69.9 ps (FF) | top-close-3 b |
-| slice clock skew | at most 60 ps | 52.8 ps | ci-build-8 |
-| hold buffers | under 7% of cell area | slice 2.60%, top 3.23% | ci-build-8 |
-| SLVT share | at most 28% of cells | slice 13.8%, top 24.0% | ci-build-8 |
-| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-8 |
-| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, longest hop 145.5 um (open) | ci-build-8 |
-| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 1.720% by our own analysis, 2.60% by the sign-off (open) | slice-signoff-5, top-close-3 b, top-signoff-6 |
+| line and branch coverage | at least 90% | slice 100% and 100%, top 99.48% and 99.64% | ci-build-9 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 27 and 18 | ci-build-9 |
+| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 65,775 | ci-build-9 |
+| top setup slack at placement, SS | no worse than -43 ps | +49.6 ps | ci-build-9 |
+| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | ci-build-9 |
+| top routing | no router violation | 0 | ci-build-9 |
+| top routed setup and hold, every mode, SS and FF | at least 0 | setup +5.7 ps, hold +16.9 ps at SS and +2.9 ps at FF | ci-build-9 |
+| flat timing across both levels, every mode, SS and FF | at least 0 | setup +5.7 ps, hold +5.1 ps at FF | ci-build-9 |
+| clock skew across levels, flat | at most 120 ps | 89.0 ps (SS), 63.4 ps (FF) | ci-build-9 |
+| slice clock skew | at most 60 ps | 52.8 ps | ci-build-9 |
+| hold buffers | under 7% of cell area | slice 2.60%, top 3.51% | ci-build-9 |
+| SLVT share | at most 28% of cells | slice 13.8%, top 18.3% | ci-build-9 |
+| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-9 |
+| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, longest hop 145.5 um (open) | ci-build-9 |
+| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 2.03% on VDD by the sign-off's analysis run apart (open) | slice-signoff-5, runs/ir-2.rst |
+| slew at every pin | at most 320 ps | 366 ps, 191 pins over at SS (open) | top-signoff-7 |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-5 |
 
-Closed: the slice's sign-off; 21 of the top's sign-off checks on top-close-3 b; the slice and
-top bench, coverage and mutant bars, with the review cases C1 to C9, T1 to T5 and V1
-(runs/topbench-1.rst, runs/mutants-top-3.rst); the top's routing; equivalence of both routed
-netlists (`make equiv-kva_slice`, `make equiv-kva_top`, the top's in two steps through its
-synthesized netlist); the four-state reset check (`make xcheck`); the scan shift and capture
-simulation on the placed and routed netlists (`make scan-sim`, `make scan-sim-routed`, each
-with a broken chain and a flop fed by an SRAM output that must fail); the TAP simulation of the
-routed top through every instruction and test mode (`make tap-sim-routed`, with a wrong
+Closed: the slice's sign-off; 22 of the top's sign-off checks on ci-build-9 (top-signoff-7,
+with power counted without the slices); the top's routed setup and hold and flat timing across
+both levels; the slice and top bench, coverage and mutant bars, with the review cases C1 to C9,
+T1 to T5 and V1 (runs/topbench-1.rst, runs/mutants-top-3.rst); the top's routing; equivalence
+of both routed netlists (`make equiv-kva_slice`, `make equiv-kva_top`, the top's in two steps
+through its synthesized netlist); the four-state reset check (`make xcheck`); the scan shift and
+capture simulation on the placed and routed netlists (`make scan-sim`, `make scan-sim-routed`,
+each with a broken chain and a flop fed by an SRAM output that must fail); the TAP simulation of
+the routed top through every instruction and test mode (`make tap-sim-routed`, with a wrong
 instruction code that must fail); the memory test simulation on the routed netlists of both
 levels (`make bist-sim`, a stuck bit named); the early sign-off on both placed layouts; the
 floorplan and target checks but the top's scan hop; the hand-off target (`make handoff`,
 integration notes in doc/integration.rst).
 
-Open, each with its figure in `signoff/pending`: the routed top's setup after the SELECT_SEED
-fix (-63.9 ps, ci-build-8); the top's IR drop as the sign-off reads it (2.60%); three slew pins
-at the top; the top's scan hop (the south margin holds 1.6 chains of port-queue flops that stand
-at their pins, so one chain crosses a south slice, runs/top-scan-3.rst, three stitchings); the
-top's sign-off checks that no whole run has reached (clocks, sdc, constrained, exceptions,
-levels, goals and record; sdc, constrained and exceptions pass in the early run on the placed
-top of ci-build-8). The hand-off's SPEF is one file a level, since the kit
+Open, each with its figure in `signoff/pending`: the top's slews (191 pins at SS, most of them
+scan-enable pins that the router reads up to 2.3 times lower than the sign-off); the top's IR
+drop (2.03% against 1.9%); the top's scan hop (the south margin holds 1.6 chains of port-queue
+flops that stand at their pins, so one chain crosses a south slice, runs/top-scan-3.rst, three
+stitchings); the top's sign-off checks that no whole run has reported yet (clocks, sdc,
+constrained, exceptions, levels, goals and record; sdc, constrained and exceptions pass in the
+early run on the placed top of ci-build-9). The hand-off has not been rebuilt on ci-build-9,
+and still holds ci-build-8's databases. The hand-off's SPEF is one file a level, since the kit
 has one set of extraction rules.
 
 ## Release
@@ -126,7 +128,8 @@ routed slack), the equivalence checks of both levels' routed netlists, the memor
 test simulation on the routed netlists and the project's own target checks. A miss fails it
 unless `signoff/pending` lists it. The function checks run beside the flow, and each level's
 early sign-off as soon as it is placed. On this machine it took 32 minutes (ci-build-6), 48
-minutes beside another run (ci-build-7), and 31 minutes to the TAP check in ci-build-8.
+minutes beside another run (ci-build-7), 31 minutes to the TAP check in ci-build-8, and 29.5
+minutes in ci-build-9.
 
 `make signoff` builds both levels, runs the sign-off command on the slice and then on the top,
 and then the project's own checks with flat timing. Other targets: `make synth-kva_slice`,
