@@ -448,8 +448,9 @@ stated power (3.5 mW or 6 mW), so they are estimates.
      - run
    * - ``kva_top`` grid, from the bumps to the slices' pins
      - 1.9%
-     - 1.720% by our own analysis, 2.60% by the sign-off (open)
-     - top-close-3 b, top-signoff-6
+     - 2.03% on VDD by the sign-off's analysis run apart on ci-build-9, with the bump array
+       from (9.35, 40) (open)
+     - ci-build-9, ir-2
    * - ``kva_slice``, inside each slice
      - 0.5%
      - 0.382%

@@ -515,3 +515,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 17,510
      - ci-build-9
+   * - ir-2
+     - aca50ed (analysis copies on top-close-3 b's and ci-build-9's layouts)
+     - top
+     - drop analysis of grid and bump variants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ir-2
+   * - top-signoff-7
+     - aca50ed (top of ci-build-9, c3e65a1)
+     - top
+     - sign-off, -j 4: 22 checks pass, electrical open, ir's figure without the slices' power; 7 checks had not reported when recorded
+     - +5.7 (flow)
+     - 0
+     - +2.9 (flow)
+     - 83
+     - 0 (drc passes)
+     - 17,510
+     - top-signoff-7
