@@ -10,11 +10,10 @@ registers, ordering and latency are given in the interface specification
 (Top ports, Requests, Results, Configuration, Ordering, and Latency and
 throughput). These notes give what the integrator needs beyond it.
 
-The hand-off described here is that of the landing build ci-build-8, a clean
-build of fda58a6 whose checks were repeated on f4f6275. Its top carries the
-SELECT_SEED fix of the design review's row V1 and misses setup by 63.9 ps at
-SS. The sign-off command passes the slice, and the block as a whole is not
-signed off. What is still open comes with the hand-off and is listed at the
+The hand-off described here is that of the landing build ci-build-9, a clean
+build of c3e65a1. Its top carries the SELECT_SEED fix of the design review's
+row V1, routes clean and meets setup and hold in every mode and corner. The
+sign-off command passes the slice, and the block as a whole is not signed off. What is still open comes with the hand-off and is listed at the
 end.
 
 Pins
@@ -508,11 +507,11 @@ or script it came from, with the time the flow wrote a copied file. It is
 written only when all files are there and hold something. A missing or empty
 file is named, and ``make handoff`` then fails.
 
-The hand-off of these notes was made by ``make handoff HANDOFF_RUN=ci-build-8``
-in the ci-build-8 tree on 2026-12-25. It wrote the top's LEF and its three
+The hand-off of these notes was made by ``make handoff HANDOFF_RUN=ci-build-9``
+in the ci-build-9 tree on 2026-12-26. It wrote the top's LEF and its three
 Liberty views, which the landing check does not build, and 13 files for the
 slice and 14 for the top, each folder with its manifest. Both manifests record
-commit f4f6275 as clean. The constraints of each mode read on the routed
+commit c3e65a1 as clean. The constraints of each mode read on the routed
 netlists without a message, and the chain lists hold 16 chains for the slice
 and 136 for the top. Earlier, on a copy of ci-build-4, we had seen the target
 fail on the missing file alone with the top's SPEF taken away, and so with the
@@ -532,25 +531,22 @@ key in the sign-off's open items.
    * - item
      - figure
      - limit
-   * - the top's routed setup (``kva_top_routed``)
-     - -63.9 ps at SS in func, mbist and tap over 683 ends, mostly in the request ports' strip queues, the result ports' send registers and the ingress. The same flow on the RTL before the SELECT_SEED fix met setup by 4.0 ps (top-close-3 b)
-     - 0 ps
    * - the top's sign-off
-     - top-signoff-6, on the top of top-close-3 b (the RTL before the fix), reached 23 checks before the out-of-memory killer stopped it: 21 passed (among them lvs, drc, crossings, gate simulation, power, mutants and slack), electrical and ir stayed open, and clocks, sdc, constrained, exceptions, levels, goals and record did not report
+     - top-signoff-7, on this hand-off's layout: 22 checks passed (among them slack, lvs, drc, crossings, gate simulation, equivalence and mutants), electrical open, and ir counted without the slices' power; clocks, sdc, constrained, exceptions, levels, goals and record had not reported when these notes were written
      - SIGNOFF PASS
-   * - slew at three pins (``kva_top:electrical``)
-     - 323 to 331 ps at SS on top-close-3 b, at the far ends of three 150 um nets down the centre channel, which the router's timer reads at 204 to 218 ps
+   * - slew (``kva_top:electrical``)
+     - 191 pins over the limit at SS, up to 366 ps, 167 of them scan-enable pins of scan flops on nets along the spine, which the router's timer reads up to 2.3 times lower
      - 320 ps
    * - IR drop as the sign-off reads it (``kva_top:ir``)
-     - 2.60% on VDD and 2.59% on VSS at the nodes that carry the slices' current, at TT with each slice at its own run's 86.9 mW (top-signoff-6). The project's own analysis reads 1.720% for the top's own drop on the same layout
+     - 2.03% on VDD at g_slice[6], by the sign-off's analysis run apart on this layout with the bump array from (9.35, 40) and each slice at its own run's 86.9 mW (runs/ir-2.rst)
      - 1.9% (the top's share)
    * - scan hop at the top (``kva_top_chain_hops``, ``kva_top_routed_chain_hops``)
      - 145.5 um, where the one chain that leaves the south margin's port queues crosses a south slice
      - 40 um
 
-The top's routing, hold, equivalence, hold buffer share and crossings are
-closed. These figures of the hand-off's layout (ci-build-8, but where the row
-names another run) stand against their limits:
+The top's routing, setup, hold, flat timing, equivalence, hold buffer share
+and crossings are closed. These figures of the hand-off's layout (ci-build-9,
+but where the row names another run) stand against their limits:
 
 .. list-table::
    :header-rows: 1
@@ -566,27 +562,27 @@ names another run) stand against their limits:
    * - routed setup, every mode, SS
      - 0 ps or more
      - +36.2 ps
-     - -63.9 ps (open)
+     - +5.7 ps
    * - routed hold, every mode, SS and FF
      - 0 ps or more
      - +40.5 ps and +11.7 ps
-     - +14.9 ps and +2.4 ps
-   * - flat timing across both levels, setup and hold (top-close-3 b)
+     - +16.9 ps and +2.9 ps
+   * - flat timing across both levels, setup and hold
      - 0 ps or more
      -
-     - +4.0 ps and +0.6 ps
+     - +5.7 ps and +5.1 ps
    * - hold buffers
      - under 7% of cell area
      - 2.60%
-     - 3.23%
+     - 3.51%
    * - SLVT cells
      - at most 28%
      - 13.8%
-     - 24.0%
-   * - IR drop of the level alone, at the workload power, by the project's own analysis
+     - 18.3%
+   * - IR drop of the level alone, at the workload power
      - 0.5% and 1.9%
      - 0.382% (slice-signoff-5)
-     - 1.720% (top-close-3 b)
+     - 2.03% on VDD (open, ir-2)
    * - scan and memory test simulations of the routed netlists
      - pass
      - pass

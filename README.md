@@ -89,9 +89,9 @@ drop (2.03% against 1.9%); the top's scan hop (the south margin holds 1.6 chains
 flops that stand at their pins, so one chain crosses a south slice, runs/top-scan-3.rst, three
 stitchings); the top's sign-off checks that no whole run has reported yet (clocks, sdc,
 constrained, exceptions, levels, goals and record; sdc, constrained and exceptions pass in the
-early run on the placed top of ci-build-9). The hand-off has not been rebuilt on ci-build-9,
-and still holds ci-build-8's databases. The hand-off's SPEF is one file a level, since the kit
-has one set of extraction rules.
+early run on the placed top of ci-build-9). The hand-off was rebuilt on ci-build-9 (`make
+handoff HANDOFF_RUN=ci-build-9`). Its SPEF is one file a level, since the kit has one set of
+extraction rules.
 
 ## Release
 
