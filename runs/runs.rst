@@ -537,3 +537,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0 (drc passes)
      - 17,510
      - top-signoff-7
+   * - slice-signoff-6
+     - aca50ed (slice of ci-build-9, c3e65a1)
+     - slice
+     - sign-off, -j 2: SIGNOFF PASS, 29 checks
+     - +40.3
+     - 0
+     - +11.0
+     - n/a
+     - 0 (drc passes)
+     - 7,012
+     - slice-signoff-6

@@ -18,8 +18,8 @@ of arbiters and capture queues at the middle of the spine. Other pictures are in
 ## Status
 
 The design is **not signed off**. The slice is: its whole sign-off run beside the locked limits
-ended `SIGNOFF PASS` (slice-signoff-5, on the slice of ci-build-6, which every later build
-reproduces).
+ended `SIGNOFF PASS` on the slice of ci-build-6 (slice-signoff-5) and again on that of
+ci-build-9 (slice-signoff-6).
 
 The top now routes clean and meets setup and hold in every mode and corner, in the flow, in the
 sign-off and in flat timing across both levels. Its earlier setup miss came from the router's
@@ -46,7 +46,7 @@ runs are named in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-5 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-6 (ci-build-9) |
 | top sign-off | SIGNOFF PASS | 22 checks pass; electrical (191 pins at SS over 320 ps) and ir open; 7 checks not yet reported | top-signoff-7 |
 | slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build-8, slice bench `+test=workload` |
 | hot-slice throughput at the top | at least 850 a kcycle | 907 | ci-build-8, top bench `+test=hot_slice` |
