@@ -25,12 +25,9 @@ The same report gives 0.34 ns a millimetre for repeaters on M6 and 92 um between
 them. The request crossings from the centre's send registers to the far port
 strips ran about 1.4 ns a millimetre, with a BUFx2 or BUFx3 every 20 to 30 um,
 on nets that the router had put on M6 and M7. Those buffers came from the
-repair of design rules on global routes, which reported:
-
-.. code-block:: text
-
-   [INFO RSZ-9972] Found 20570 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 30583 buffers in 25861 nets.
+repair of design rules on global routes, which reported 20,570 nets over and
+among the slices as needing sharper edges and inserted 30,583 buffers in
+25,861 nets (the log lines are kept with the tools' excerpts).
 
 The router sharpens the edges of nets over and among hardened blocks against
 crosstalk. No limit of the specification or check of the sign-off asks for
@@ -40,7 +37,7 @@ Runs
 ----
 
 - Run a: the repairs' price of area against period raised from 1.2 to 20, as
-  the router's message suggested (``RSZ-9933``), with the slew aim of 186 ps
+  the router's own message on that repair suggested, with the slew aim of 186 ps
   also at global routing. After the repair on global routes the top read
   -106.2 ps, TNS -8,328 ps over 282 ends, with 30.7% of its cells SLVT
   (ci-build-8: -122.9 ps, -29,074 ps over 891 ends, 24.1%). The price bought
@@ -85,7 +82,8 @@ Runs
 Not checked here
 ----------------
 
-Run b was not taken through the sign-off. Its slews at the far ends of the
+Run b's repair on global routes reported that its slew aim of 186 ps was still
+not met at 237 drivers. Run b was not taken through the sign-off. Its slews at the far ends of the
 spine's nets, which the sign-off read up to 331 ps against 320 on top-close-3 b,
 and the drop, are judged on the landing build that follows. Nothing in the
 layout now guards the spine's nets against crosstalk, since no check of the
