@@ -13,7 +13,7 @@ The run had a fault of our own making. Its build folder held no whole run of
 the slice (the landing check does not run one), so the sign-off counted each
 slice at 0 W, in place of its own run's power. The slice's whole run
 (slice-signoff-6) was then made in the same folder and ended ``SIGNOFF PASS``,
-too late for this run. Power and ir of this run do not stand, and the ir
+too late for this run (excerpts/slice-signoff-6.txt). Power and ir of this run do not stand, and the ir
 check's verdict comes from that.
 
 Passed (22, checks as they reported): lock, size, structure, design, equiv (6

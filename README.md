@@ -41,7 +41,8 @@ reported clocks, sdc, constrained, exceptions, levels, goals and record
 
 Figures marked ci-build-9 come from the landing check on a clean checkout of c3e65a1
 (runs/ci-build-9.rst), and flat timing from the same build folder. Those marked
-top-signoff-7 come from the sign-off on that build with the configuration of aca50ed. Other
+top-signoff-7 and slice-signoff-6 come from the sign-off on that build with the configuration
+of aca50ed. Other
 runs are named in runs/runs.rst.
 
 | target | limit | measured | run |
