@@ -7,7 +7,7 @@ module kva_tap
   input  logic                      tms,
   input  logic                      tdi,
   output logic                      tdo,
-  output logic [1:0]                mode,
+  output logic                      scan_mode,       // clock and reset select, tck domain
   output logic                      mbist_request,   // level, tck domain
   input  logic                      mbist_done,      // clk domain
   input  logic [SLICES*2*BANKS-1:0] mbist_fail       // clk domain, stable while done is high
@@ -40,10 +40,14 @@ module kva_tap
   logic [3:0]               instruction;
   logic [3:0]               instruction_shift;
   logic [REGISTER_BITS-1:0] data_shift;
+  logic [1:0]               mode;
   logic                     run;
   logic [1:0]               mode_next;
   logic                     run_next;
   logic                     done_sync;
+  logic [2:0]               done_seen;       // done_sync over the last three tck edges
+  logic                     status_done;
+  logic [FAIL_BITS-1:0]     fail_copy;
 
   // CONTROLLER
   always_comb begin
@@ -101,10 +105,30 @@ module kva_tap
     .q     (done_sync)
   );
 
+  // FAIL FLAG COPY
+  // The flags are copied at the first tck edge that sees the synchronized done, and the status
+  // shows done only once done has been seen at three more edges. The sequencer's reset clears
+  // done and the flags at one clk edge, and the flags would reach a capture two tck edges ahead
+  // of done. A clear up to the edge after the copy makes done fall in the synchronizer before
+  // the status shows it, so a status that shows done holds the flags of that test. Done cannot
+  // fall and rise again within these edges, since a memory test lasts thousands of clk cycles.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_seen <= '0;
+      fail_copy <= '0;
+    end else begin
+      done_seen <= {done_seen[1:0], done_sync};
+      if (done_sync && !done_seen[0]) begin
+        fail_copy <= mbist_fail;
+      end
+    end
+  end
+
+  assign status_done = done_sync && (&done_seen);
+
   // DATA REGISTERS
   // One shift register serves every data register, LSB first, with tdi entering at the
-  // selected register's top bit. Fail flags are captured only with done seen, because
-  // they cross from the core clock and are stable only then.
+  // selected register's top bit.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       data_shift <= '0;
@@ -113,7 +137,7 @@ module kva_tap
         IR_IDCODE:       data_shift <= REGISTER_BITS'(IDCODE);
         IR_MODE:         data_shift <= REGISTER_BITS'(mode);
         IR_MBIST_CTRL:   data_shift <= REGISTER_BITS'(run);
-        IR_MBIST_STATUS: data_shift <= {done_sync ? mbist_fail : FAIL_BITS'(0), done_sync};
+        IR_MBIST_STATUS: data_shift <= {status_done ? fail_copy : FAIL_BITS'(0), status_done};
         default:         data_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -141,16 +165,20 @@ module kva_tap
     end
   end
 
-  // One register drives the request across to the core clock, so mode and run never
-  // reach it a cycle apart.
+  // Every decode of MODE that leaves the port comes from a register of its own. The scan select
+  // drives the core's clock multiplexer, where a decode of two flops that change at one edge
+  // could pulse and clock the core out of turn. The request crosses to the core clock, so mode
+  // and run never reach it a cycle apart.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mode <= MODE_FUNCTIONAL;
       run <= 1'b0;
+      scan_mode <= 1'b0;
       mbist_request <= 1'b0;
     end else begin
       mode <= mode_next;
       run <= run_next;
+      scan_mode <= mode_next == MODE_SCAN;
       mbist_request <= (mode_next == MODE_MBIST) && run_next;
     end
   end

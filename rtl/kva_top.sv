@@ -49,7 +49,7 @@ module kva_top
   logic                          startup_reset_q;
   logic [3:0]                    startup_q;
   logic                          open_q;
-  logic [1:0]                    tap_mode;
+  logic                          tap_scan_mode;
   logic                          test_mode;
   logic                          mbist_request;
   logic                          mbist_done;
@@ -246,14 +246,14 @@ module kva_top
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
-    .mode(tap_mode),
+    .scan_mode(tap_scan_mode),
     .mbist_request(mbist_request),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail)
   );
 
   kva_test_buf u_test_mode_buf (
-    .signal_in(tap_mode == MODE_SCAN),
+    .signal_in(tap_scan_mode),
     .signal_out(test_mode)
   );
 

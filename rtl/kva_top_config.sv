@@ -158,10 +158,13 @@ module kva_top_config
   // update for the slice, which then leaves no earlier update short of the slice's queue. The
   // writing pipe's own stages hold only later requests. The stage flags are registered copies one
   // cycle late, and each stage's flag overlaps the next one's.
+  // A pipe whose ingress head is a configuration packet is left out. Its later requests wait
+  // behind that packet, which this unit takes only after the write, so they follow the write
+  // and waiting for them would hang every pipe.
   always_comb begin
     gathered = !update_pending[slice];
     for (int p = 0; p < PIPES; p++) begin
-      if (pipe_q != 2'(p) && front_busy[p]) begin
+      if (pipe_q != 2'(p) && !request[p] && front_busy[p]) begin
         gathered = 1'b0;
       end
     end
