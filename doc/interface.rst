@@ -254,9 +254,9 @@ Aggregation
 -----------
 
 A record is identified by its key and job tag together. Its fan-in (1 to 127)
-comes from the job table entry that the update matched when it entered the
-top. Each slice holds up to 1,024 records in its table, eight in its stash and
-four in its kick queue.
+comes from the job table entry that stands when the top decodes the update
+(see Ordering). Each slice holds up to 1,024 records in its table, eight in
+its stash and four in its kick queue.
 
 * Hit: each lane is added with saturation to the INT32 range
   [-2\ :sup:`31`, 2\ :sup:`31`-1] and the count rises by one. When the new
@@ -401,6 +401,13 @@ answer is CONFIG_DONE, or REJECTED with lanes 0 for an unknown target, a read
 of an unknown offset, a write to a read-only or unknown offset, or a write
 that breaks the rule in the register table. Counters count up from 0 after
 ``rst_n`` and wrap.
+
+A slice answers every request for its own registers, so the REJECTED of an
+unknown or read-only slice offset and of a refused seed write comes from the
+slice, and REJECTS does not count it. The top makes and counts every other
+REJECTED: an unknown target, a request that a top register's rules refuse,
+opcode 3, an update without a job table entry and a refused SELECT_SEED
+write.
 
 Slice registers (target 0 to 7):
 
@@ -599,11 +606,11 @@ slot, bank, queue or resource.
    * - update and a KICK_LIMIT write
      - A miss decided after the write is applied uses the new limit, and so does the chain it starts. Running chains keep the limit they started with
    * - update and a JOB write
-     - An update uses the entry as it stood when it entered the top. An update sent on a pipe after that pipe's write was answered sees the write. A record whose count already reaches a lowered fan-in completes on its next update
+     - An update takes the job table entry that stands when the top decodes it, after every earlier request of its pipe. It sees every JOB write answered before it was accepted, and a write on another pipe answered later may or may not apply to it. A record whose count already reaches a lowered fan-in completes on its next update
    * - counter read and updates
      - The value lies between the number of counted results delivered before the read was accepted and the number of updates accepted before the read's answer
    * - configuration requests from several pipes
-     - Executed one at a time in the order the top accepts them, which is free between pipes and in request order on one pipe. A configuration request waits at its pipe's ingress for the one before it, and the pipe's later requests wait behind it
+     - Executed one at a time, in request order on one pipe and in any order between pipes, whatever the order of their transfers. A configuration request waits at its pipe's ingress for the one before it, and the pipe's later requests wait behind it
    * - configuration answer and update results of one pipe
      - Any order
    * - traffic and MBIST entry
