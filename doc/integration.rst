@@ -107,9 +107,16 @@ two clocks.
 Resets
 ------
 
-Each reset acts on its domain alone and needs the other neither before nor
-after. What each does at the ports, and what a reset in mid-traffic drops, is
-given in the interface specification, Resets.
+Each reset acts on its domain alone, and after power-up it needs the other
+neither before nor after. What each does at the ports, and what a reset in
+mid-traffic drops, is given in the interface specification, Resets.
+
+At power-up, ``trst_n`` must be asserted no later than 16 ``clk`` cycles
+before ``rst_n`` is released. The TAP has no power-on reset, and MODE, run and
+the memory test request can come up at any value. Only ``trst_n`` or
+Test-Logic-Reset clears them, and with ``tck`` idle only ``trst_n`` can. MODE 2
+would clock the core from ``scan_clk`` and hold its reset inactive, and a
+request at 1 would start a memory test that holds the pipes.
 
 .. list-table::
    :header-rows: 1

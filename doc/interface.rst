@@ -281,7 +281,8 @@ Table rules
 -----------
 
 These rules decide where a record is kept. They are needed for a model that
-predicts OVERFLOW exactly. A testbench that does not model them accepts an
+predicts OVERFLOW exactly, except that the choice among stash records depends
+on timing (see the last rule). A testbench that does not model them accepts an
 OVERFLOW for any miss with fan-in above 1 and checks that the table did not
 change.
 
@@ -292,9 +293,9 @@ change.
 * A miss with both candidates full and a kick limit of 1 or more starts a kick
   chain if a kick queue entry is free and a stash entry can be reserved. The
   new record takes the candidate of the way given by a per-slice toggle, which
-  flips at every chain start and is 0 after reset. The resident is evicted to
-  the kick queue and becomes the chain's homeless record. This is the chain's
-  first eviction.
+  flips at every chain start and is 0 after reset and after every clearing
+  sweep. The resident is evicted to the kick queue and becomes the chain's
+  homeless record. This is the chain's first eviction.
 * With kick limit 0 a miss with both candidates full evicts nothing. The new
   record goes straight into a free stash entry, which counts as a spill. No
   kick queue entry is needed, no chain starts and the toggle does not flip.
@@ -315,8 +316,9 @@ change.
   homeless record that completes is dropped when its chain next acts, which
   also frees the chain's kick queue entry and stash reservation.
 * In a cycle with no request or chain step waiting, and ``quiesce`` low, the
-  slice tries to move its oldest stash record back to a free candidate, way 0
-  first. Only one such move is in flight at a time.
+  slice tries to move its stash records back to a free candidate, way 0 first.
+  It tries them oldest first, and a record that cannot move becomes the
+  youngest. Only one such move is in flight at a time.
 
 Hash function
 -------------
@@ -1012,7 +1014,9 @@ outside scan mode.
 Resets
 ------
 
-Each reset acts on its own domain. Neither one needs the other.
+Each reset acts on its own domain. At power-up, ``trst_n`` must be asserted no
+later than 16 ``clk`` cycles before ``rst_n`` is released. After power-up
+neither reset needs the other.
 
 .. list-table::
    :header-rows: 1
@@ -1133,9 +1137,11 @@ Latency and throughput
 
 Latency is counted from the cycle in which ``pipe_valid`` and ``pipe_ready``
 are both high to the first cycle in which its ``res_valid`` is high. Without
-contention it is at most 16 cycles, and in this design exactly 16. An update that meets
-a stall (a kick chain step, a full write queue, a full result FIFO, the
-crossbar or result arbitration) takes longer.
+contention the latency of an update is at most 16 cycles, and in this design
+exactly 16 for an update that reaches its slice. The latency of configuration
+requests and of opcode 3 is free. An update that meets a stall (a kick chain
+step, a full write queue, a full result FIFO, the crossbar or result
+arbitration) takes longer.
 
 A slice takes one request a cycle and sustains at least 0.85 applied updates a
 cycle (ACCUMULATED or COMPLETE results) with one update offered every cycle,

@@ -559,8 +559,8 @@ needs it (at most 28% of cells). Hold buffers stay under 7% of cell area.
 Latency
 -------
 
-The uncontended latency is 16 cycles, eight at the top and eight in the slice.
-Cycle 1 is the one in which the pipe's handshake completes.
+An update's uncontended latency is 16 cycles, eight at the top and eight in
+the slice. Cycle 1 is the one in which the pipe's handshake completes.
 
 .. list-table::
    :header-rows: 1
