@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and keeping only faults that a case could
-show. A second review found three more cases (S1 to S3). Every fix below is in
+show. A second review found five more cases (S1 to S5). Every fix below is in
 the plan or the interface specification. Bench runs are named by their
 plusargs (slice bench ``+test=onebank``, top bench ``+test=mbist``).
 
@@ -105,6 +105,16 @@ plusargs (slice bench ``+test=onebank``, top bench ``+test=mbist``).
      - medium
      - A miss with fan-in 1 answers COMPLETE with count 1 and changes nothing, even with both candidates full
      - pipeline model (fan-in 1 never stored). Slice bench ``+test=repeat`` and ``+test=kicks`` (fan-in 1 with both candidates full)
+   * - S4
+     - Scan mode left by ``trst_n`` alone returns the core to ``clk`` in whatever state the chains left, so traffic without a following ``rst_n`` starts from an undefined state
+     - low
+     - None needed. The interface specification, Resets and TAP, requires ``rst_n`` before functional use after every exit from scan mode
+     - top bench ``+test=reset_both``: scan mode with ``scan_clk`` running, left by ``trst_n`` with ``rst_n`` asserted at the same instant, then the counters and the next round's traffic checked. No run leaves scan mode by ``trst_n`` alone
+   * - S5
+     - An update sent right behind its own pipe's JOB write is accepted before the write is carried out, yet sees the write, because the ingress decodes nothing behind a configuration request until it is done. Taking the job table entry at the pipe transfer would give it the old entry
+     - medium
+     - The interface specification, Aggregation and Ordering, takes the entry that stands when the top decodes the update, after every earlier request of its pipe
+     - No test covers it. The interface specification, Ordering, states the rule
 
 Review of the changes
 ---------------------
