@@ -158,6 +158,30 @@ switch $fault {
     close $channel
     lappend expect "FAIL band_wires:" [$net getName] "FAIL band_abstract:"
   }
+  select {
+    # The clock multiplexer's select becomes a decode of two TAP flops again: an AND of the scan
+    # select's own net with the memory test request.
+    set buffer [$block findInst u_test_mode_buf.u_buf]
+    set request NULL
+    foreach inst [$block getInsts] {
+      if {[string match u_tap.mbist_request* [$inst getName]]} {
+        set request $inst
+      }
+    }
+    if {$buffer eq "NULL" || $request eq "NULL"} {
+      error "no select buffer or request flop"
+    }
+    set select [[$buffer findITerm A] getNet]
+    set decode [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] fault_decode]
+    set decoded [odb::dbNet_create $block fault_decode]
+    [$decode findITerm A] connect $select
+    [$decode findITerm B] connect [[$request findITerm QN] getNet]
+    [$decode findITerm Y] connect $decoded
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $decoded
+    puts "u_test_mode_buf.u_buf A fed by [$decode getName] from [$select getName] and [$request getName]"
+    lappend expect "FAIL select_source:" "depends on 2 TAP registers"
+  }
   default {
     error "unknown fault $fault"
   }

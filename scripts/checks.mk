@@ -57,10 +57,15 @@ check-skew-kva_slice:
 check-band-kva_slice:
 	@$(call check_run,band,kva_slice,$(CHECK_FINAL_kva_slice),$(CHECK_ABSTRACT),CHECK_ABSTRACT=$(CHECK_ABSTRACT),$(CHECK_OUT)/$@.log)
 
+# The clock multiplexer's select and the memory test request are targets of the top alone.
+.PHONY: check-select-kva_top
+check-select-kva_top:
+	@$(call check_run,select,kva_top,$(CHECK_PLACED_kva_top),,,$(CHECK_OUT)/$@.log)
+
 # ALL TARGETS
 # Every check runs, whatever an earlier one found.
 CHECK_TARGETS := $(foreach check,slvt hold skew chains outline pins band,check-$(check)-kva_slice) \
-  $(foreach check,slvt hold chains outline pins,check-$(check)-kva_top)
+  $(foreach check,slvt hold chains outline pins select,check-$(check)-kva_top)
 
 .PHONY: check-targets
 check-targets:
@@ -106,8 +111,9 @@ $(eval $(call check_fault,outline_slice,outline,kva_slice,$(CHECK_FINAL_kva_slic
 $(eval $(call check_fault,outline_top,outline,kva_top,$(BUILD)/kva_top/6_dplace.odb))
 $(eval $(call check_fault,pins,pins,kva_top,$(BUILD)/kva_top/6_dplace.odb))
 $(eval $(call check_fault,band,band,kva_slice,$(CHECK_FINAL_kva_slice)))
+$(eval $(call check_fault,select,select,kva_top,$(BUILD)/kva_top/6_dplace.odb))
 
-SELFTEST_FAULTS := slvt hold skew chains chains_multiplexer outline_slice outline_top pins band
+SELFTEST_FAULTS := slvt hold skew chains chains_multiplexer outline_slice outline_top pins band select
 
 .PHONY: check-targets-selftest
 check-targets-selftest:
