@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and keeping only faults that a case could
-show. A second review found five more cases (S1 to S5). Every fix below is in
+show. A second review found six more cases (S1 to S6). Every fix below is in
 the plan or the interface specification. Bench runs are named by their
 plusargs (slice bench ``+test=onebank``, top bench ``+test=mbist``).
 
@@ -106,11 +106,16 @@ plusargs (slice bench ``+test=onebank``, top bench ``+test=mbist``).
      - A miss with fan-in 1 answers COMPLETE with count 1 and changes nothing, even with both candidates full
      - pipeline model (fan-in 1 never stored). Slice bench ``+test=repeat`` and ``+test=kicks`` (fan-in 1 with both candidates full)
    * - S4
+     - A memory test ends with one memory failing, MBIST_STATUS is selected and ``rst_n`` falls alone just before Capture-DR. The sequencer's reset clears done and the fail flags at one ``clk`` edge, the flags reach the capture directly and done two ``tck`` edges later, so a capture reads done 1 with the flags cleared and a defective part passes
+     - high
+     - The TAP copies the fail flags at the first ``tck`` edge that sees the synchronized done and shows done only three edges later, so a clear up to the edge after the copy never reaches a capture that shows done. The interface specification, TAP, and the plan say so
+     - top bench ``+test=status_reset``: a test with one memory failing, then ``rst_n`` falling at steps across several ``tck`` periods before Capture-DR, and every capture that shows done must hold that memory's flag alone. It failed on the RTL before the copy
+   * - S5
      - Scan mode left by ``trst_n`` alone returns the core to ``clk`` in whatever state the chains left, so traffic without a following ``rst_n`` starts from an undefined state
      - low
      - None needed. The interface specification, Resets and TAP, requires ``rst_n`` before functional use after every exit from scan mode
      - top bench ``+test=reset_both``: scan mode with ``scan_clk`` running, left by ``trst_n`` with ``rst_n`` asserted at the same instant, then the counters and the next round's traffic checked. No run leaves scan mode by ``trst_n`` alone
-   * - S5
+   * - S6
      - An update sent right behind its own pipe's JOB write is accepted before the write is carried out, yet sees the write, because the ingress decodes nothing behind a configuration request until it is done. Taking the job table entry at the pipe transfer would give it the old entry
      - medium
      - The interface specification, Aggregation and Ordering, takes the entry that stands when the top decodes the update, after every earlier request of its pipe
@@ -233,8 +238,8 @@ those below.
 Found after the reviews
 -----------------------
 
-This fault was found by reading the RTL of the re-pipelined top, and the top
-bench then showed it.
+These faults were found after the reviews, in the RTL of the re-pipelined top,
+and each was then shown by a simulation or a check that failed.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +254,13 @@ bench then showed it.
      - high
      - A SELECT_SEED write is also decided only once no result is held in a capture queue, a send register or an output queue, read from one flag registered at the centre. The interface specification and the plan now say so
      - top bench ``+test=config`` and the ``mbist`` run: five or six results of one key held on pipe 2 (after a memory test cut short in the ``mbist`` run), a SELECT_SEED write that moves the key, and a new update of it; the results must come back in request order with their counts and sums. Both failed on the old drain (updates 1 2 3 4 7 5 6 in the config run)
+   * - V2
+     - A slice seed write waits for every other pipe's input and arrival stages to empty, while another pipe's configuration request waits at its ingress head for the configuration unit and that pipe's next request waits behind it in the arrival stage. Every pipe then stays held, and only ``rst_n`` recovers
+     - high
+     - The write no longer waits for a pipe whose ingress head is a configuration request. That pipe's later requests follow the write, and the interface specification, Seed writes and Ordering, says so
+     - top bench ``+test=seed_gather``: a SEED0 or SEED1 write to an empty slice or one with a record, with a configuration request 0 to 3 cycles later on another pipe and a further request behind it, each of the three answered once. It hung on the RTL before the fix
+   * - V3
+     - The clock multiplexer's select was a decode of the TAP's two MODE flops. A load from MODE 0 to 3, or Test-Logic-Reset from MODE 3, changes both bits at one ``tck`` edge, the decode can pulse, and the core takes an extra clock edge with traffic running
+     - high
+     - The select comes from a TAP register of its own, loaded with MODE = 2 and cleared by ``trst_n``, as the memory test request already did. The integration notes, Test modes, say so
+     - ``make check-select-kva_top`` on the placed and routed top: the select buffer and the request synchronizer's first stage must each depend on one TAP register alone. It failed on the netlist of the RTL before the fix and fails on a copy with the decode planted (``make selftest-select``)

@@ -61,10 +61,12 @@ Clocks
      - the chip's test controller, asynchronous to ``clk``. It clocks the TAP alone, on a small separate tree
 
 The clock multiplexer (``u_clock_mux``, an AND-OR cell) is the root of the
-core tree and stands at the middle of the spine. Its select is the TAP's
-MODE = 2, through the named buffer ``u_test_mode_buf``. The cell has no glitch
-guard, so MODE is changed to or from scan only with ``scan_clk`` low and no
-traffic in the block. The chip delivers ``clk`` and ``scan_clk`` to the pins
+core tree and stands at the middle of the spine. Its select is a TAP
+register of its own, loaded with MODE = 2 and cleared by ``trst_n`` or
+Test-Logic-Reset, through the named buffer ``u_test_mode_buf``. A load of
+MODE with 0, 1 or 3 leaves the select low, so a TAP access that leaves MODE at
+0 or 3 can be made with traffic running. The cell has no glitch guard, so MODE is changed to or from
+scan only with ``scan_clk`` low and no traffic in the block. The chip delivers ``clk`` and ``scan_clk`` to the pins
 and balances against the insertion delay that the Liberty views carry.
 
 .. list-table::
@@ -101,7 +103,7 @@ The port budgets count from the mean clock arrival at the block's registers.
 
 Only levels cross between ``tck`` and ``clk``. The memory test request goes to
 ``clk`` and done comes back, each through a two-flop synchronizer, and the 64
-fail flags are read only with done. The chip needs no relation between the
+fail flags are copied into ``tck`` when done arrives and read only with done. The chip needs no relation between the
 two clocks.
 
 Resets

@@ -544,9 +544,11 @@ writes a slice seed as follows.
 
 #. Stop accepting requests on every pipe (``pipe_ready`` low) until no request
    accepted before the write on another pipe is still ahead of the ingress,
-   and no ingress entry holds an update for the target slice. Every update
-   accepted before the write is then in the slice's port strip, on its way
-   there or in the slice. Accept requests again.
+   and no ingress entry holds an update for the target slice. A pipe whose
+   ingress head is a configuration request is not waited for, because its
+   later requests wait behind that request, which is carried out after the
+   write. Every other update accepted before the write is then in the slice's
+   port strip, on its way there or in the slice. Accept requests again.
 #. Stop granting new requests to the target slice and raise its ``quiesce``.
 #. Wait until the slice's port strip queue is empty, nothing granted to it is
    on its way, and its ``idle`` output has been high for the cycle that follows
@@ -602,7 +604,7 @@ slot, bank, queue or resource.
    * - two operations on one bank and index
      - The later one sees the earlier one's write, whether that write is still queued or already in the SRAM
    * - update and a slice seed write
-     - Updates accepted before the write are finished first. Updates after the answer use the new seed. With records held the write is REJECTED and nothing changes
+     - Updates accepted before the write are finished first, except those that wait on another pipe behind that pipe's configuration request, which follow the write. Updates after the answer use the new seed. With records held the write is REJECTED and nothing changes
    * - update and a SELECT_SEED write
      - A request decoded before the write is finished first, so a record that it leaves makes the write REJECTED. The write also waits until every result held in the top has been taken. Requests decoded after the write use the seed then held, so the updates of a key always meet in one slice and its results return in order
    * - update and a KICK_LIMIT write
@@ -945,7 +947,10 @@ MODE away from MBIST or writing run = 0 ends the test.
 
 MBIST_STATUS bit 0 is done, synchronized into ``tck``. Bit ``1 + 8s + m`` is the
 fail flag of memory ``m`` of slice ``s``. The status is captured at Capture-DR.
-The fail flags are valid only in a capture whose done bit is 1.
+The fail flags are valid only in a capture whose done bit is 1. The TAP copies
+the flags at the first rising edge of ``tck`` that sees done, and bit 0 reads 1
+from the fourth such edge on, so a capture that shows done holds the flags of
+that test even if ``rst_n`` clears them in the ``clk`` domain meanwhile.
 
 When the request rises with no exit in progress, the sequencer takes it and
 clears done and the fail flags within 3 ``clk`` cycles, and the cleared done

@@ -299,8 +299,10 @@ in a slice and 120 ps across levels, measured flat.
 
 Only levels cross between ``tck`` and ``clk``, through two-flop synchronizers:
 the MBIST request from the TAP, and done back. The 64 fail flags are held stable
-while done is high and are read only with done. So a reset of either side alone
-needs no handshake recovery. Each reset's effect and minimum length are in the
+while done is high. The TAP copies them at the first ``tck`` edge that sees
+done and shows done three edges later, so a reset that clears done and the
+flags together in ``clk`` never reaches a capture that shows done. So a reset
+of either side alone needs no handshake recovery. Each reset's effect and minimum length are in the
 interface specification, Resets.
 
 .. list-table::
@@ -351,9 +353,11 @@ Test
   forwarding needs (779), the input queue (391), the counters and
   configuration registers (240), the SRAM bypass registers (192) and the
   memory test engine and slice control (96).
-* The TAP is not on a chain and stays on ``tck``. Its MODE register drives
-  ``test_mode``, so a scanned MODE bit would take chain data on the first shift
-  edge and switch the clocks back in mid-shift. The TAP is tested through its
+* The TAP is not on a chain and stays on ``tck``. A register of its own,
+  loaded with MODE = 2, drives ``test_mode``, so that the clock multiplexer's
+  select never comes from a decode of two flops, which can pulse while both
+  change. A scanned copy would take chain data on the first shift edge and
+  switch the clocks back in mid-shift. The TAP is tested through its
   own IDCODE and BYPASS access. ``rst_n`` leaves it alone, and ``trst_n`` or
   Test-Logic-Reset through ``tms`` returns it to IDCODE and functional mode.
 * Synchronizer flops with an asynchronous reset get a scan multiplexer, and
