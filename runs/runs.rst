@@ -548,3 +548,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0 (drc passes)
      - 7,012
      - slice-signoff-6
+   * - top-fix-1
+     - 86b2bfd
+     - both
+     - routed and finished, with the landing check's own checks: the top laid out again after the seed write, scan select and fail flag mends
+     - +7.3 (top), +11.7 (slice)
+     - 0
+     - -0.53 (top, shift at FF, listed), +5.1 (top, other modes)
+     - 77
+     - 0
+     - 17,734
+     - top-fix-1
+   * - slice-signoff-7
+     - 86b2bfd (slice of top-fix-1)
+     - slice
+     - sign-off, -j 4: SIGNOFF PASS, 29 checks
+     - +40.3
+     - 0
+     - +11.0
+     - n/a
+     - 0 (drc passes)
+     - 7,012
+     - slice-signoff-7
