@@ -108,6 +108,30 @@ copy of this placed top with the decode planted (``make selftest-select``):
    FAIL select_source: u_test_mode_buf.u_buf/A depends on 2 TAP registers (u_tap.mode\[0\]$_DFF_PN0_, u_tap.mode\[1\]$_DFF_PN0_) and 0 others ()
    FAIL select_source: u_test_mode_buf.u_buf/A depends on 2 TAP registers (u_tap.mbist_request$_DFF_PN0_, u_tap.scan_mode$_DFF_PN0_) and 0 others ()
 
+Flat timing across both levels
+------------------------------
+
+``make flat-timing`` in the same folder (both routed netlists with their own
+extractions, one session a mode and corner) failed on hold in shift mode at FF:
+
+.. code-block:: text
+
+   slack fast shift: setup WNS 697.7 ps, TNS 0.0 ps, failing 0; hold WNS -8.2 ps, TNS -447.9 ps, failing 297
+   slack fast func: setup WNS 222.7 ps, TNS 0.0 ps, failing 0; hold WNS 2.6 ps, TNS 0.0 ps, failing 0
+   slack slow func: setup WNS 7.3 ps, TNS 0.0 ps, failing 0; hold WNS 9.8 ps, TNS 0.0 ps, failing 0
+   skew across levels slow clk: 102.8 ps (limit 120) over 107382 flops and SRAM clock pins
+   skew across levels fast clk: 88.1 ps (limit 120) over 107382 flops and SRAM clock pins
+
+The ten worst endpoints are the pipes' south input registers, led by the one
+above. In shift mode the pipe inputs are timed from the mean ``scan_clk``
+arrival, which over both levels' registers stands at 440.6 ps at FF, 7.7 ps
+ahead of the 448.3 ps that the top's registers alone give, so each input's
+hold reads 7.7 ps worse than in the top's own timing. The flow's port margins
+tighten the inputs' setup and the outputs' hold, not the inputs' hold, and the
+layout of ci-build-9 had held +5.1 ps here. The miss is listed under
+``kva_top_flat_slack``; a hold margin of about 10 ps on the pipe inputs in
+shift mode for the ECO would cover it, and was not tried.
+
 Not run here: the function checks of the landing check (bench, coverage and
 mutants through the sign-off), which the whole sign-off run of this layout
 covers (top-signoff-8), and the early sign-off of the placed layouts.
