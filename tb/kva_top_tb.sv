@@ -24,6 +24,7 @@ module kva_top_tb;
   localparam int SLICE_INPUT = 2;           // slice input queue
   localparam int STRIP_ENTRIES = 3;         // port strip queue
   localparam int HOT_SLICE_LEAST = 850;     // applied updates a kcycle at one slice
+  localparam int GATHER_LIMIT = 3000;       // cycles for the three answers of a seed gather round
 
   // GENERATORS
   localparam int GEN_NONE = 0;
@@ -1344,6 +1345,10 @@ module kva_top_tb;
     finish_records();
     select_seed_held_results();
 
+    // slice seed writes beside another pipe's configuration request (review case V2)
+    finish_records();
+    test_seed_gather();
+
     // kick limit 0, the stash and its drain
     finish_records();
     test_stash();
@@ -2020,6 +2025,10 @@ module kva_top_tb;
 
     // results held through a test and a SELECT_SEED write after it
     mbist_select_seed_held();
+
+    // MBIST_STATUS captured while rst_n clears done (review case S4)
+    stop_traffic();
+    test_status_reset();
   endtask
 
   // Done and the fail flags of the last test are cleared as soon as the sequencer takes a new
@@ -4104,6 +4113,403 @@ module kva_top_tb;
     config_model(1, 0, new_slice, REF_REG_UPDATES, 0);
   endtask
 
+  // SEED WRITE GATHER
+  // A slice seed write on one pipe, a configuration request on another pipe offset cycles later and
+  // a further request gap cycles behind it. The further request waits behind the configuration
+  // request, which waits for the write in the configuration unit, so the write must not wait for
+  // it. Each of the three is answered exactly once. An update waiting there follows the write, so it
+  // is not required to precede it.
+  task automatic test_seed_gather();
+    int offsets [$];
+    int writers [8];
+    int others [8];
+    int reached [4];
+    int rounds;
+    int hangs;
+    bit hung;
+    bit hit;
+    int pair;
+    int follow_kind;
+    bit held;
+    offsets = '{0, 1, 2, 3, 4, 5, 7};
+    writers = '{0, 1, 2, 3, 0, 2, 1, 3};
+    others = '{2, 3, 0, 1, 1, 3, 0, 2};
+    reached = '{0, 0, 0, 0};
+    rounds = 0;
+    hangs = 0;
+
+    // the further request two cycles behind
+    foreach (offsets[i]) begin
+      for (int v = 0; v < 8; v++) begin
+        held = v % 2;
+        pair = (v + offsets[i]) % 8;
+        follow_kind = (v / 2 + offsets[i]) % 4;
+        if (follow_kind == 1 && !held) begin
+          follow_kind = 0;
+        end
+        seed_gather_round(writers[pair], others[pair], (3 + 3 * rounds) % SLICES,
+                          (v / 2) % 2 ? REF_REG_SEED1 : REF_REG_SEED0, held, offsets[i], 2, (v + offsets[i]) % 5,
+                          follow_kind, hung, hit);
+        rounds++;
+        hangs += hung;
+        if (hit && offsets[i] < 4) begin
+          reached[offsets[i]]++;
+        end
+      end
+    end
+
+    // one and three cycles behind
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int gap = 1; gap <= 3; gap += 2) begin
+        held = gap == 3;
+        pair = (offset + gap) % 8;
+        seed_gather_round(writers[pair], others[pair], (3 + 3 * rounds) % SLICES,
+                          offset % 2 ? REF_REG_SEED1 : REF_REG_SEED0, held, offset, gap, (offset + gap) % 5,
+                          held ? 1 : 2, hung, hit);
+        rounds++;
+        hangs += hung;
+      end
+    end
+
+    $display("seed gather: %0d rounds, %0d hung until rst_n", rounds, hangs);
+    for (int offset = 0; offset < 4; offset++) begin
+      if (reached[offset] == 0) begin
+        fail($sformatf("seed gather: no round had its configuration request taken %0d cycles after the write and the next request two cycles behind it",
+                       offset));
+      end
+    end
+    check_counters();
+  endtask
+
+  task automatic seed_gather_round(int writer, int other, int s, bit [7:0] seed_register, bit held, int offset,
+                                   int gap, int access_kind, int follow_kind, output bit hung, output bit reached);
+    int u;
+    int t;
+    int entry;
+    int waited;
+    bit [47:0] key;
+    bit [31:0] old_seed;
+    bit [2:0] write_status;
+    bit [31:0] write_data;
+    bit [2:0] access_status;
+    bit [31:0] access_data;
+    bit [2:0] follow_status;
+    bit [31:0] follow_data;
+    bit answered;
+    string seed_name;
+    string state;
+    string access_name;
+    string follow_name;
+    string missing;
+    string round;
+    request_c write;
+    request_c access;
+    request_c follow;
+    u = (s + 2) % SLICES;
+    t = (s + 4) % SLICES;
+    entry = (s + offset) % JOBS;
+    seed_name = "SEED0";
+    if (seed_register == REF_REG_SEED1) begin
+      seed_name = "SEED1";
+    end
+    state = "";
+    if (held) begin
+      state = " with a record held";
+    end
+    hung = 0;
+    wait_quiet();
+
+    // a record in the slice
+    if (held) begin
+      key = key_in_slice(8'h44, s, registers.select_seed);
+      waiting[writer].push_back(make_request(writer, REF_OP_UPDATE, key, 8'h44, random_lanes()));
+      wait_quiet();
+    end
+
+    // the three requests, with their answers in the order that the configuration unit takes them
+    old_seed = seed_register == REF_REG_SEED0 ? registers.seed0[s] : registers.seed1[s];
+    write = make_config(writer, 1, s, seed_register, $urandom());
+    expect_answer(write, write_status, write_data);
+    case (access_kind)
+      0: begin
+        access = make_config(other, 0, u, REF_REG_UPDATES, 0);
+        access_name = $sformatf("UPDATES read of slice %0d", u);
+      end
+      1: begin
+        access = make_config(other, 0, 8, REF_REG_BLOCK_ID, 0);
+        access_name = "BLOCK_ID read";
+      end
+      2: begin
+        access = make_config(other, 1, u, REF_REG_KICK_LIMIT, 32'($urandom_range(31, 1)));
+        access_name = $sformatf("KICK_LIMIT write of slice %0d", u);
+      end
+      3: begin
+        access = make_config(other, 0, 8, REF_REG_JOB_BASE + 8'(entry), 0);
+        access_name = $sformatf("JOB[%0d] read", entry);
+      end
+      default: begin
+        access = make_config(other, 0, s, seed_register, 0);
+        access_name = $sformatf("%s read of slice %0d", seed_name, s);
+      end
+    endcase
+    expect_answer(access, access_status, access_data);
+    case (follow_kind)
+      0: begin
+        follow = make_request(other, REF_OP_UPDATE, key_in_slice(8'h44, t, registers.select_seed), 8'h44,
+                              random_lanes());
+        follow_name = $sformatf("update of a new key of slice %0d", t);
+      end
+      1: begin
+        follow = make_request(other, REF_OP_UPDATE, key, 8'h44, random_lanes());
+        follow_name = "update of that record";
+      end
+      2: begin
+        follow = make_config(other, 0, s, seed_register, 0);
+        follow_name = $sformatf("%s read of slice %0d", seed_name, s);
+      end
+      default: begin
+        follow = make_config(other, 0, s, REF_REG_RECORDS, 0);
+        follow_name = $sformatf("RECORDS read of slice %0d", s);
+      end
+    endcase
+    if (follow.op != REF_OP_UPDATE) begin
+      expect_answer(follow, follow_status, follow_data);
+    end
+    round = $sformatf("%s write of slice %0d on pipe %0d%s, %s on pipe %0d %0d cycles later, %s %0d cycles behind it",
+                      seed_name, s, writer, state, access_name, other, offset, follow_name, gap);
+
+    // transfers offset and gap cycles apart, each driven from the falling edge before
+    for (int step = 0; step <= offset + gap; step++) begin
+      @(negedge clk);
+      if (step == 0) begin
+        waiting[writer].push_back(write);
+      end
+      if (step == offset) begin
+        waiting[other].push_back(access);
+      end
+      if (step == offset + gap) begin
+        waiting[other].push_back(follow);
+      end
+    end
+
+    // the three answers, or rst_n after a time-out
+    waited = 0;
+    while (!(write.done && access.done && follow.done) && waited < GATHER_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    reached = access.accepted && follow.accepted && access.accept_cycle - write.accept_cycle == offset
+              && follow.accept_cycle - access.accept_cycle == gap;
+    if (!(write.done && access.done && follow.done)) begin
+      missing = "";
+      if (!write.done) begin
+        missing = ", the write";
+      end
+      if (!access.done) begin
+        missing = {missing, ", the ", access_name};
+      end
+      if (!follow.done) begin
+        missing = {missing, ", the ", follow_name};
+      end
+      missing = missing.substr(2, missing.len() - 1);
+      fail($sformatf("seed gather, %s: after %0d cycles no answer to %s, pipe_ready %b", round, GATHER_LIMIT, missing,
+                     pipe_ready));
+      hung = 1;
+      gather_reset();
+      return;
+    end
+    wait_quiet();
+
+    // the write answers as the slice stood, and the reads as the unit took them
+    if (write.result_status != write_status
+        || (write_status == REF_CONFIG_DONE && write.result_lanes[31:0] != write_data)) begin
+      fail($sformatf("seed gather, %s: write answered %s %h, expected %s %h", round, status_name(write.result_status),
+                     write.result_lanes[31:0], status_name(write_status), write_data));
+    end
+    answered = access.result_status == access_status
+               && (access_status != REF_CONFIG_DONE || access.result_lanes[31:0] == access_data);
+
+    // taken in one cycle, the write and a read of its register may go in either order
+    if (access_kind == 4 && access.accept_cycle == write.accept_cycle && access.result_status == REF_CONFIG_DONE
+        && access.result_lanes[31:0] == old_seed) begin
+      answered = 1;
+    end
+    if (!answered) begin
+      fail($sformatf("seed gather, %s: the %s answered %s %h, expected %s %h", round, access_name,
+                     status_name(access.result_status), access.result_lanes[31:0], status_name(access_status),
+                     access_data));
+    end
+    if (follow.op != REF_OP_UPDATE && (follow.result_status != follow_status
+        || (follow_status == REF_CONFIG_DONE && follow.result_lanes[31:0] != follow_data))) begin
+      fail($sformatf("seed gather, %s: the %s behind it answered %s %h, expected %s %h", round, follow_name,
+                     status_name(follow.result_status), follow.result_lanes[31:0], status_name(follow_status),
+                     follow_data));
+    end
+    $display("seed gather, %s: write %s, taken %0d and %0d cycles apart, answered after %0d, %0d and %0d cycles",
+             round, status_name(write.result_status), access.accept_cycle - write.accept_cycle,
+             follow.accept_cycle - access.accept_cycle, write.result_cycle - write.accept_cycle,
+             access.result_cycle - access.accept_cycle, follow.result_cycle - follow.accept_cycle);
+    finish_records();
+  endtask
+
+  // Expected answer of a configuration request, applied to the model
+  function automatic void expect_answer(request_c request, output bit [2:0] status, output bit [31:0] data);
+    bit known;
+    if (request.key[11:8] < 4'(SLICES)) begin
+      registers.slice_answer(int'(request.key[10:8]), request.op == REF_OP_CONFIG_WRITE, request.key[7:0],
+                             request.lanes[31:0], board, status, data, known);
+    end else begin
+      registers.top_answer(request.op == REF_OP_CONFIG_WRITE, request.key[7:0], request.lanes[31:0],
+                           every_slice_empty(), status, data, known);
+    end
+  endfunction
+
+  // Only rst_n ends a hang. The requests still offered are withdrawn once it has cleared pipe_ready.
+  task automatic gather_reset();
+    fork
+      core_reset();
+      begin
+        wait (rst_n === 1'b0);
+        for (int p = 0; p < PIPES; p++) begin
+          current[p] = null;
+          waiting[p].delete();
+        end
+      end
+    join
+    wait_pipes_ready(4000);
+    setup_jobs();
+  endtask
+
+  // MBIST_STATUS AND RST_N
+  // A memory test ends with the memory of +ram_fault failing in every slice, and MODE = 1 and run = 1
+  // stay loaded, so the test runs again after every rst_n. With MBIST_STATUS selected, rst_n falls
+  // alone just after the tck edge at which the status is captured, at it, and on both sides of each
+  // of the two edges before it, where the cleared done passes the synchronizer. A capture may show
+  // done 0, but one that shows done 1 must hold exactly the flags of the failing memory.
+  task automatic test_status_reset();
+    bit done;
+    bit [63:0] fails;
+    bit [127:0] out;
+    longint start;
+    longint exit_cycle;
+    int shown;
+    int shown_before;
+    realtime leads [$];
+    realtime cleared_ns;
+    if (fault_memory < 0) begin
+      fail("status after rst_n: no memory fails without +ram_fault");
+      return;
+    end
+
+    // a whole test, with the request left loaded
+    set_mode(MODE_MBIST);
+    set_run(1'b1);
+    wait_mbist_entry();
+    status_when_done(6000, done, fails);
+    if (!done || fails != expected_fails) begin
+      fail($sformatf("status after rst_n: the first test gave done %0d fail flags %h, expected %h", done, fails,
+                     expected_fails));
+    end
+
+    // rst_n before the capture
+    // rst_n clears done within three clk cycles, and the cleared done reaches a capture two tck edges
+    // later, so a capture that follows the fall by more than both must show done 0.
+    cleared_ns = 2.0 * TCK_NS + 3.0 * period_ns;
+    leads = '{-3.0, 0.0, 2.0, 20.0, 40.0, 42.0, 60.0, 80.0, 82.0, 84.0, 100.0, 124.0};
+    shown = 0;
+    shown_before = 0;
+    foreach (leads[i]) begin
+      realtime lead_ns;
+      lead_ns = leads[i];
+      status_capture_reset(lead_ns, done, fails);
+      if (done && fails != expected_fails) begin
+        fail($sformatf("status after rst_n: rst_n fell %s Capture-DR and the capture shows done 1 with fail flags %h, expected %h",
+                       reset_time(lead_ns), fails, expected_fails));
+      end
+      if (!done && fails != 0) begin
+        fail($sformatf("status after rst_n: rst_n fell %s Capture-DR and the capture shows done 0 with fail flags %h",
+                       reset_time(lead_ns), fails));
+      end
+      if (lead_ns < 0 && !done) begin
+        fail($sformatf("status after rst_n: rst_n fell %s Capture-DR and the capture shows done 0",
+                       reset_time(lead_ns)));
+      end
+      if (lead_ns > cleared_ns && done) begin
+        fail($sformatf("status after rst_n: rst_n fell %s Capture-DR and the capture still shows done 1",
+                       reset_time(lead_ns)));
+      end
+      if (done) begin
+        shown++;
+        if (lead_ns > 0) begin
+          shown_before++;
+        end
+      end
+
+      // the test runs again
+      start = cycle;
+      done = 1'b0;
+      while (!done && cycle - start < 6000) begin
+        tap_dr(1, 0, out);
+        done = out[0];
+      end
+      if (!done) begin
+        fail($sformatf("status after rst_n: done not read 1 within 6000 cycles of rst_n falling %s Capture-DR",
+                       reset_time(lead_ns)));
+      end
+    end
+    $display("status after rst_n: %0d captures, done 1 in %0d of them, %0d with rst_n before Capture-DR",
+             leads.size(), shown, shown_before);
+    if (shown_before == 0) begin
+      fail("status after rst_n: no capture showed done 1 with rst_n falling before it");
+    end
+
+    // the last test's status, then the exit
+    tap_dr(65, 0, out);
+    if (out[0] != 1'b1 || out[64:1] != expected_fails) begin
+      fail($sformatf("status after rst_n: the last test gave done %0d fail flags %h, expected %h", out[0], out[64:1],
+                     expected_fails));
+    end
+    mbist_exit_held(exit_cycle);
+    wait_pipes_ready(4000);
+    set_mode(MODE_FUNCTIONAL);
+
+    // rst_n emptied the job table
+    setup_jobs();
+    one_update_round();
+    check_counters();
+  endtask
+
+  // One MBIST_STATUS scan with rst_n falling lead_ns before its Capture-DR edge. The scan starts at
+  // a rising edge of tck and captures at its third, so the edge is known ahead.
+  task automatic status_capture_reset(realtime lead_ns, output bit done, output bit [63:0] fails);
+    bit [127:0] out;
+    realtime capture_ns;
+    @(posedge tck);
+    capture_ns = $realtime + 4.0 * TCK_NS;
+    fork
+      begin
+        @(posedge tck);
+        tap_dr(65, 0, out);
+      end
+      begin
+        #(capture_ns - lead_ns - $realtime);
+        core_reset_now();
+      end
+    join
+    if (tap.capture_time < capture_ns - 0.001 || tap.capture_time > capture_ns + 0.001) begin
+      fail($sformatf("status after rst_n: captured at %0t, expected %0t", tap.capture_time, capture_ns));
+    end
+    done = out[0];
+    fails = out[64:1];
+  endtask
+
+  function automatic string reset_time(realtime lead_ns);
+    if (lead_ns < 0) begin
+      return $sformatf("%0.1f ns after", -lead_ns);
+    end
+    return $sformatf("%0.1f ns before", lead_ns);
+  endfunction
+
   // END OF RUN
   task automatic finish_run();
     generator = GEN_NONE;
@@ -4215,6 +4621,8 @@ module kva_top_tb;
       "reset_core": test_reset_core();
       "reset_tap": test_reset_tap();
       "reset_both": test_reset_both();
+      "seed_gather": test_seed_gather();
+      "status_reset": test_status_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
