@@ -109,7 +109,7 @@ plusargs (slice bench ``+test=onebank``, top bench ``+test=mbist``).
      - A memory test ends with one memory failing, MBIST_STATUS is selected and ``rst_n`` falls alone just before Capture-DR. The sequencer's reset clears done and the fail flags at one ``clk`` edge, the flags reach the capture directly and done two ``tck`` edges later, so a capture reads done 1 with the flags cleared and a defective part passes
      - high
      - The TAP copies the fail flags at the first ``tck`` edge that sees the synchronized done and shows done only three edges later, so a clear up to the edge after the copy never reaches a capture that shows done. The interface specification, TAP, and the plan say so
-     - top bench ``+test=status_reset``: a test with one memory failing, then ``rst_n`` falling at steps across several ``tck`` periods before Capture-DR, and every capture that shows done must hold that memory's flag alone. It failed on the RTL before the copy
+     - top bench ``+test=mbist``, at its end (alone as ``+test=status_reset``): a test with memory 3 of every slice failing, then ``rst_n`` falling alone at 12 times from just after Capture-DR to 124 ns before it, on both sides of each of the two ``tck`` edges before it, and every capture that shows done must hold exactly those flags. It failed at 6 of the 12 on the RTL before the copy
    * - S5
      - Scan mode left by ``trst_n`` alone returns the core to ``clk`` in whatever state the chains left, so traffic without a following ``rst_n`` starts from an undefined state
      - low
@@ -258,7 +258,7 @@ and each was then shown by a simulation or a check that failed.
      - A slice seed write waits for every other pipe's input and arrival stages to empty, while another pipe's configuration request waits at its ingress head for the configuration unit and that pipe's next request waits behind it in the arrival stage. Every pipe then stays held, and only ``rst_n`` recovers
      - high
      - The write no longer waits for a pipe whose ingress head is a configuration request. That pipe's later requests follow the write, and the interface specification, Seed writes and Ordering, says so
-     - top bench ``+test=seed_gather``: a SEED0 or SEED1 write to an empty slice or one with a record, with a configuration request 0 to 3 cycles later on another pipe and a further request behind it, each of the three answered once. It hung on the RTL before the fix
+     - top bench ``+test=config``, at the end of its seed write cases (alone as ``+test=seed_gather``): 64 rounds of a SEED0 or SEED1 write to an empty slice or one with a record, with a configuration request 0 to 5 or 7 cycles later on another pipe and a further request 1 to 3 cycles behind it, over eight pairs of pipes, each of the three answered once with its status and data. 35 rounds hung on the RTL before the fix, all at offsets 0 to 3
    * - V3
      - The clock multiplexer's select was a decode of the TAP's two MODE flops. A load from MODE 0 to 3, or Test-Logic-Reset from MODE 3, changes both bits at one ``tck`` edge, the decode can pulse, and the core takes an extra clock edge with traffic running
      - high
