@@ -10,11 +10,12 @@ registers, ordering and latency are given in the interface specification
 (Top ports, Requests, Results, Configuration, Ordering, and Latency and
 throughput). These notes give what the integrator needs beyond it.
 
-The hand-off described here is that of the landing build ci-build-9, a clean
-build of c3e65a1. Its top carries the SELECT_SEED fix of the design review's
-row V1, routes clean and meets setup and hold in every mode and corner. The
-sign-off command passes the slice, and the block as a whole is not signed off. What is still open comes with the hand-off and is listed at the
-end.
+The hand-off described here is that of top-fix-1, a build of 86b2bfd, whose
+top carries the mends of the design review's rows S4, V2 and V3. It routes
+clean and meets setup and hold in every mode and corner but one hold check in
+shift mode at FF, which misses by 0.53 ps. The sign-off command passes the
+slice, and the block as a whole is not signed off. What is still open comes
+with the hand-off and is listed at the end.
 
 Pins
 ----
@@ -456,9 +457,9 @@ stated power (3.5 mW or 6 mW), so they are estimates.
      - run
    * - ``kva_top`` grid, from the bumps to the slices' pins
      - 1.9%
-     - 2.03% on VDD by the sign-off's analysis run apart on ci-build-9, with the bump array
-       from (9.35, 40) (open)
-     - ci-build-9, ir-2
+     - 2.03% on VDD with the bump array from (9.35, 40) (open), as the sign-off's
+       analysis run apart had read it on ci-build-9 (ir-2)
+     - top-signoff-8
    * - ``kva_slice``, inside each slice
      - 0.5%
      - 0.382%
@@ -516,11 +517,12 @@ or script it came from, with the time the flow wrote a copied file. It is
 written only when all files are there and hold something. A missing or empty
 file is named, and ``make handoff`` then fails.
 
-The hand-off of these notes was made by ``make handoff HANDOFF_RUN=ci-build-9``
-in the ci-build-9 tree on 2026-12-26. It wrote the top's LEF and its three
-Liberty views, which the landing check does not build, and 13 files for the
-slice and 14 for the top, each folder with its manifest. Both manifests record
-commit c3e65a1 as clean. The constraints of each mode read on the routed
+The hand-off of these notes was made by ``make handoff HANDOFF_RUN=top-fix-1``
+in the top-fix-1 build folder on 2026-12-26, after the flow had written the
+top's LEF and its three Liberty views, which the landing check does not build.
+It wrote 13 files for the slice and 14 for the top, each folder with its
+manifest. Both manifests record commit fda2950 as clean, whose flow inputs are
+those of 86b2bfd. The constraints of each mode read on the routed
 netlists without a message, and the chain lists hold 16 chains for the slice
 and 136 for the top. Earlier, on a copy of ci-build-4, we had seen the target
 fail on the missing file alone with the top's SPEF taken away, and so with the
@@ -529,7 +531,7 @@ slice's typical Liberty emptied.
 Open items
 ----------
 
-The slice is signed off (slice-signoff-5), and the block as a whole is not.
+The slice is signed off (slice-signoff-7), and the block as a whole is not.
 The top's hand-off is therefore its best routed database with correct function,
 not a signed-off one. These items come with it, each with its figure under its
 key in the sign-off's open items.
@@ -541,21 +543,21 @@ key in the sign-off's open items.
      - figure
      - limit
    * - the top's sign-off
-     - top-signoff-7, on this hand-off's layout: 22 checks passed (among them slack, lvs, drc, crossings, gate simulation, equivalence and mutants), electrical open, and ir counted without the slices' power; clocks, sdc, constrained, exceptions, levels, goals and record had not reported when these notes were written
+     - top-signoff-8, on this hand-off's layout: 19 checks passed (among them electrical, lvs, drc, crossings, gate simulation, equivalence and mutants), slack failed on the hold below, and ir on VSS, clocks, sdc, constrained, exceptions, levels, goals and record had not reported when these notes were written
      - SIGNOFF PASS
-   * - slew (``kva_top:electrical``)
-     - 191 pins over the limit at SS, up to 366 ps, 167 of them scan-enable pins of scan flops on nets along the spine, which the router's timer reads up to 2.3 times lower
-     - 320 ps
+   * - hold at the pipe input registers (``kva_top:slack``, ``kva_top_routed``, ``kva_top_flat_slack``)
+     - in the sign-off -11.6 ps in shift at FF (384 registers) and -2.7 ps in the other modes at FF (2), in the flow -0.53 ps at one in shift at FF, in flat timing -8.2 ps in shift at FF (297)
+     - 0 ps
    * - IR drop as the sign-off reads it (``kva_top:ir``)
-     - 2.03% on VDD at g_slice[6], by the sign-off's analysis run apart on this layout with the bump array from (9.35, 40) and each slice at its own run's 86.9 mW (runs/ir-2.rst)
+     - 2.03% on VDD in top-signoff-8, with the bump array from (9.35, 40) and each slice at its own run's 86.86 mW. VSS not reported
      - 1.9% (the top's share)
    * - scan hop at the top (``kva_top_chain_hops``, ``kva_top_routed_chain_hops``)
-     - 145.5 um, where the one chain that leaves the south margin's port queues crosses a south slice
+     - 145.2 um, where the one chain that leaves the south margin's port queues crosses a south slice
      - 40 um
 
-The top's routing, setup, hold, flat timing, equivalence, hold buffer share
-and crossings are closed. These figures of the hand-off's layout (ci-build-9,
-but where the row names another run) stand against their limits:
+The top's routing, setup, slews, equivalence, hold buffer share and crossings
+are closed. These figures of the hand-off's layout (top-fix-1, but where the
+row names another run) stand against their limits:
 
 .. list-table::
    :header-rows: 1
@@ -571,27 +573,31 @@ but where the row names another run) stand against their limits:
    * - routed setup, every mode, SS
      - 0 ps or more
      - +36.2 ps
-     - +5.7 ps
+     - +7.3 ps
    * - routed hold, every mode, SS and FF
      - 0 ps or more
      - +40.5 ps and +11.7 ps
-     - +16.9 ps and +2.9 ps
+     - +9.8 ps and +5.1 ps, but -0.53 ps in shift at FF (open)
    * - flat timing across both levels, setup and hold
      - 0 ps or more
      -
-     - +5.7 ps and +5.1 ps
+     - +7.3 ps and +2.6 ps, but -8.2 ps in shift at FF (open)
    * - hold buffers
      - under 7% of cell area
      - 2.60%
-     - 3.51%
+     - 4.73%
    * - SLVT cells
      - at most 28%
      - 13.8%
-     - 18.3%
+     - 22.0%
+   * - slew at every pin, every mode and corner
+     - 320 ps
+     - pass (slice-signoff-7)
+     - pass, worst 317.4 ps at SS (top-signoff-8)
    * - IR drop of the level alone, at the workload power
      - 0.5% and 1.9%
      - 0.382% (slice-signoff-5)
-     - 2.03% on VDD (open, ir-2)
+     - 2.03% on VDD (open, top-signoff-8)
    * - scan and memory test simulations of the routed netlists
      - pass
      - pass

@@ -570,3 +570,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0 (drc passes)
      - 7,012
      - slice-signoff-7
+   * - top-signoff-8
+     - fda2950 (top of top-fix-1, 86b2bfd)
+     - top
+     - sign-off, -j 4: 19 checks pass, electrical asks for its open item to go, slack fails on hold at the pipe inputs; ir on VSS and the audits had not reported when recorded
+     - +7.3 (flow), setup passes in the sign-off
+     - 0
+     - -11.6 (sign-off, shift at FF)
+     - 77
+     - 0 (drc passes)
+     - 17,734
+     - top-signoff-8
+   * - top-function-1
+     - 7d0b17c
+     - top
+     - function checks with the bench's new cases: lock, design, bench, coverage and mutants pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top-function-1

@@ -18,81 +18,80 @@ of arbiters and capture queues at the middle of the spine. Other pictures are in
 ## Status
 
 The design is **not signed off**. The slice is: its whole sign-off run beside the locked limits
-ended `SIGNOFF PASS` on the slice of ci-build-6 (slice-signoff-5) and again on that of
-ci-build-9 (slice-signoff-6).
+ended `SIGNOFF PASS` on the slice of ci-build-6 (slice-signoff-5), of ci-build-9
+(slice-signoff-6) and of top-fix-1 (slice-signoff-7).
 
-The top now routes clean and meets setup and hold in every mode and corner, in the flow, in the
-sign-off and in flat timing across both levels. Its earlier setup miss came from the router's
-own buffering against crosstalk on nets over and among the slices, which put a small buffer
-every 20 to 30 um on the spine's long crossings (runs/top-close-4.rst). The flow now leaves that
-buffering out at the top (c3e65a1), and the landing build ci-build-9 came out at +5.7 ps setup
-at SS and +2.9 ps hold at FF, with 19,400 fewer cells.
+Three faults of the top's RTL were mended in 86b2bfd (design review, rows S4, V2 and V3): a
+slice seed write beside another pipe's configuration request hung every pipe, the clock
+multiplexer's select was a decode of two TAP flops, and an MBIST_STATUS capture could show done
+with fail flags that `rst_n` had just cleared. The top bench's config and mbist runs now cover
+the first and the last, and both failed on the RTL before the mend; `check-select-kva_top`
+covers the second and failed on the netlist before it. The top was laid out again on that RTL
+(top-fix-1), and both levels' sign-off ran again on it (slice-signoff-7, top-signoff-8). The
+top's run had not finished when this was written.
 
-The top's seventh whole run (top-signoff-7, on ci-build-9's layout, from a checkout of aca50ed)
-passed 22 checks, slack (84 of 84), lvs, drc, crossings, gate simulation and equivalence among
-them. Two stay open, as listed: electrical, with 191 pins over the 320 ps slew limit at SS (most
-of them scan-enable pins, which the crosstalk buffering used to sharpen), and ir. For ir we
-moved the bump array so that a column of bumps stands over every slice's middle (aca50ed). The
-run counted the slices at 0 W, since its build folder held no run of the slice, so its drop
-figure does not stand; the sign-off's analysis run apart with the slices at their power reads
-2.03% against the top's 1.9% share (runs/ir-2.rst). When this was written the run had not yet
-reported clocks, sdc, constrained, exceptions, levels, goals and record
-(runs/top-signoff-7.rst).
+The new top routes clean with setup +7.3 ps at SS, and its slews now all meet 320 ps, so the
+slew item is closed. Hold is short at the pipe input registers: by 0.53 ps at one in shift mode
+at FF in the flow, by up to 11.6 ps at 384 in shift and 2.7 ps at two in the other modes at FF
+in the sign-off, and by up to 8.2 ps in shift in flat timing across both levels. The ECO times
+those inputs' hold at the budget where the sign-off reads them up to 11 ps worse, and the next
+layout needs a hold margin on them.
 
-Figures marked ci-build-9 come from the landing check on a clean checkout of c3e65a1
-(runs/ci-build-9.rst), and flat timing from the same build folder. Those marked
-top-signoff-7 and slice-signoff-6 come from the sign-off on that build with the configuration
-of aca50ed. Other
-runs are named in runs/runs.rst.
+Figures marked top-fix-1 come from the build of 86b2bfd in one build folder, with the landing
+check's own checks and flat timing run there (runs/top-fix-1.rst). Those marked slice-signoff-7 and
+top-signoff-8 come from the sign-off on that build, run from the project's checkout at 86b2bfd
+and at fda2950, whose design, bench and sign-off configuration are those of 86b2bfd with the
+crossing entries of ae8139e. Those marked top-function-1 come from the function checks
+of the top (lock, design, bench, coverage and mutants) on a checkout of 7d0b17c, whose bench has
+the two new cases. Other runs are named in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-6 (ci-build-9) |
-| top sign-off | SIGNOFF PASS | 22 checks pass; electrical (191 pins at SS over 320 ps) and ir open; 7 checks not yet reported | top-signoff-7 |
-| slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | ci-build-8, slice bench `+test=workload` |
-| hot-slice throughput at the top | at least 850 a kcycle | 907 | ci-build-8, top bench `+test=hot_slice` |
-| pipe-to-result latency without contention | at most 16 cycles | 16 | ci-build-8, top bench `+test=latency` |
-| line and branch coverage | at least 90% | slice 100% and 100%, top 99.48% and 99.64% | ci-build-9 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 27 and 18 | ci-build-9 |
-| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 65,775 | ci-build-9 |
-| top setup slack at placement, SS | no worse than -43 ps | +49.6 ps | ci-build-9 |
-| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | ci-build-9 |
-| top routing | no router violation | 0 | ci-build-9 |
-| top routed setup and hold, every mode, SS and FF | at least 0 | setup +5.7 ps, hold +16.9 ps at SS and +2.9 ps at FF | ci-build-9 |
-| flat timing across both levels, every mode, SS and FF | at least 0 | setup +5.7 ps, hold +5.1 ps at FF | ci-build-9 |
-| clock skew across levels, flat | at most 120 ps | 89.0 ps (SS), 63.4 ps (FF) | ci-build-9 |
-| slice clock skew | at most 60 ps | 52.8 ps | ci-build-9 |
-| hold buffers | under 7% of cell area | slice 2.60%, top 3.51% | ci-build-9 |
-| SLVT share | at most 28% of cells | slice 13.8%, top 18.3% | ci-build-9 |
-| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | ci-build-9 |
-| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, longest hop 145.5 um (open) | ci-build-9 |
-| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 2.03% on VDD by the sign-off's analysis run apart (open) | slice-signoff-5, runs/ir-2.rst |
-| slew at every pin | at most 320 ps | 366 ps, 191 pins over at SS (open) | top-signoff-7 |
-| slice power on the workload | none set | 86.9 mW | slice-signoff-5 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-7 (top-fix-1) |
+| top sign-off | SIGNOFF PASS | 19 checks pass, electrical and drc among them; slack fails on hold at the pipe inputs (now listed); ir, clocks, sdc, constrained, exceptions, levels, goals and record not reported | top-signoff-8 |
+| slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | slice-signoff-7, slice bench `+test=workload` |
+| hot-slice throughput at the top | at least 850 a kcycle | 907 | top-signoff-8, top bench `+test=hot_slice` |
+| pipe-to-result latency without contention | at most 16 cycles | 16 | top-signoff-8, top bench `+test=latency` |
+| line and branch coverage | at least 90% | slice 100% and 100%, top 99.48% and 99.65% | ci-build-9, top-function-1 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 27 and 18 | ci-build-9, top-function-1 |
+| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 66,334 | top-fix-1 |
+| top setup slack at placement, SS | no worse than -43 ps | +53.1 ps | top-fix-1 |
+| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | top-fix-1 |
+| top routing | no router violation | 0 | top-fix-1 |
+| top routed setup and hold, every mode, SS and FF | at least 0 | setup +7.3 ps, hold +9.8 ps at SS and +5.1 ps at FF; shift hold at FF -0.53 ps at one input register (open) | top-fix-1 |
+| top setup and hold in the sign-off, every mode, SS, TT and FF | at least 0 | 79 of 84 items; hold at FF -11.6 ps in shift (384 input registers) and -2.7 ps in func, mbist and tap (2), at TT -1.9 ps in shift (open) | top-signoff-8 |
+| flat timing across both levels, every mode, SS and FF | at least 0 | setup +7.3 ps, hold +2.6 ps at FF but shift, -8.2 ps in shift at FF at 297 input registers (open) | top-fix-1 |
+| clock skew across levels, flat | at most 120 ps | 102.8 ps (SS), 88.1 ps (FF) | top-fix-1 |
+| slice clock skew | at most 60 ps | 52.8 ps | top-fix-1 |
+| hold buffers | under 7% of cell area | slice 2.60%, top 4.73% | top-fix-1 |
+| SLVT share | at most 28% of cells | slice 13.8%, top 22.0% | top-fix-1 |
+| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | top-fix-1 |
+| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, longest hop 145.2 um (open) | top-fix-1 |
+| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 2.03% on VDD (open), VSS not reported | slice-signoff-5, top-signoff-8 |
+| slew at every pin | at most 320 ps | every pin meets it, worst 317.4 ps at SS | top-signoff-8 |
+| slice power on the workload | none set | 86.9 mW | slice-signoff-7 |
 
-Closed: the slice's sign-off; 22 of the top's sign-off checks on ci-build-9 (top-signoff-7,
-with power counted without the slices); the top's routed setup and hold and flat timing across
-both levels; the slice and top bench, coverage and mutant bars, with the review cases C1 to C9,
-T1 to T5 and V1 (runs/topbench-1.rst, runs/mutants-top-3.rst); the top's routing; equivalence
-of both routed netlists (`make equiv-kva_slice`, `make equiv-kva_top`, the top's in two steps
+Closed: the slice's sign-off; 19 of the top's sign-off checks (top-signoff-8),
+electrical among them; the top's routing and setup in the flow, the sign-off and flat timing;
+the slice and top bench, coverage and mutant bars, with the review cases C1 to C9, T1 to T5, S4
+and V1 to V3 (runs/topbench-1.rst, runs/mutants-top-3.rst, runs/top-fix-1.rst); equivalence of
+both routed netlists (`make equiv-kva_slice`, `make equiv-kva_top`, the top's in two steps
 through its synthesized netlist); the four-state reset check (`make xcheck`); the scan shift and
 capture simulation on the placed and routed netlists (`make scan-sim`, `make scan-sim-routed`,
 each with a broken chain and a flop fed by an SRAM output that must fail); the TAP simulation of
 the routed top through every instruction and test mode (`make tap-sim-routed`, with a wrong
 instruction code that must fail); the memory test simulation on the routed netlists of both
-levels (`make bist-sim`, a stuck bit named); the early sign-off on both placed layouts; the
-floorplan and target checks but the top's scan hop; the hand-off target (`make handoff`,
-integration notes in doc/integration.rst).
+levels (`make bist-sim`, a stuck bit named); the floorplan and target checks but the top's scan
+hop; the hand-off target (`make handoff`, integration notes in doc/integration.rst).
 
-Open, each with its figure in `signoff/pending`: the top's slews (191 pins at SS, most of them
-scan-enable pins that the router reads up to 2.3 times lower than the sign-off); the top's IR
-drop (2.03% against 1.9%); the top's scan hop (the south margin holds 1.6 chains of port-queue
-flops that stand at their pins, so one chain crosses a south slice, runs/top-scan-3.rst, three
-stitchings); the top's sign-off checks that no whole run has reported yet (clocks, sdc,
-constrained, exceptions, levels, goals and record; sdc, constrained and exceptions pass in the
-early run on the placed top of ci-build-9). The hand-off was rebuilt on ci-build-9 (`make
-handoff HANDOFF_RUN=ci-build-9`). Its SPEF is one file a level, since the kit has one set of
-extraction rules.
+Open, each with its figure in `signoff/pending`: the top's hold at the pipe input registers in
+the flow (`kva_top_routed`), the sign-off (`kva_top:slack`) and flat timing
+(`kva_top_flat_slack`); the top's IR drop (`kva_top:ir`); the top's scan hop (the south margin
+holds 1.6 chains of port-queue flops that stand at their pins, so one chain crosses a south
+slice, runs/top-scan-3.rst, three stitchings); the top's sign-off checks that no whole run has reported on this layout (ir on VSS, clocks, sdc, constrained, exceptions, levels, goals and record). The hand-off was rebuilt on
+top-fix-1 (`make handoff HANDOFF_RUN=top-fix-1`). Its SPEF is one file a level, since the kit has
+one set of extraction rules. The early sign-off on the placed layouts of top-fix-1 was not run
+by hand; the landing check runs it.
 
 ## Release
 
@@ -106,7 +105,8 @@ landing check in this machine's memory (runs/release-1.rst, runs/top-signoff-6.r
 
 The RTL froze at commit 80e4fea (24 December), with LANES = 4. The top was re-pipelined after
 freeze (b2361d8 and b3f29ee), with the first routed top's timing reports and the design review
-as its reason; the slice is unchanged. The slice outline that the
+as its reason, and its configuration unit and TAP changed again in 86b2bfd for three faults,
+each with a failing test or check as its reason; the slice is unchanged. The slice outline that the
 flow derives from it for 63% routed utilization at 1.4:1 is 190.134 x 135.810 um, 25,822
 um2. From here an RTL change needs a reason from a report, a review or a failing test, and the
 landing check runs coverage at both levels.
@@ -159,10 +159,12 @@ memory test simulation).
 | `check-outline-LEVEL` | slice utilization and aspect; the top's channels and margins at most 12 um, its south margin at most 24 um |
 | `check-pins-LEVEL` | every pin on its edge |
 | `check-band-kva_slice` | no slice signal on M6 in the ceded band, and the abstract leaves the band open |
+| `check-select-kva_top` | the clock multiplexer's select and the memory test request each depend on one TAP register alone |
 | `flat-timing` | both levels' final netlists and parasitics linked flat, every mode at SS and FF, and skew across the levels at most 120 ps |
 
-The TAP is not on the scan chains. Its MODE register drives `test_mode`, so a scanned MODE bit
-would take chain data on the first shift edge and switch the clocks back in mid-shift. It stays
+The TAP is not on the scan chains. A register of its own, loaded with MODE = 2, drives
+`test_mode`, so a scanned copy would take chain data on the first shift edge and switch the
+clocks back in mid-shift. It stays
 on `tck` and is tested through its own access: `make tap-sim-routed` takes the routed top
 through every instruction code, the length of every register, each MODE value and the entry and
 exit of the memory test and of scan mode, with the reset that must follow scan
