@@ -132,6 +132,9 @@ layout of ci-build-9 had held +5.1 ps here. The miss is listed under
 ``kva_top_flat_slack``; a hold margin of about 10 ps on the pipe inputs in
 shift mode for the ECO would cover it, and was not tried.
 
-Not run here: the function checks of the landing check (bench, coverage and
-mutants through the sign-off), which the whole sign-off run of this layout
-covers (top-signoff-8), and the early sign-off of the placed layouts.
+The top's early sign-off on this placed layout (``signoff run signoff/kva_top.toml
+--early build/kva_top/placed.def``, as the landing check runs it) passed lock,
+placement, exceptions, constrained (33 of 33) and sdc (39 of 39). The function
+checks of the landing check (bench, coverage and mutants through the sign-off)
+are in top-function-1 and top-signoff-8. The slice's early sign-off was not run
+here, since the slice did not change.

@@ -90,8 +90,8 @@ the flow (`kva_top_routed`), the sign-off (`kva_top:slack`) and flat timing
 holds 1.6 chains of port-queue flops that stand at their pins, so one chain crosses a south
 slice, runs/top-scan-3.rst, three stitchings); the top's sign-off checks that no whole run has reported on this layout (ir on VSS, clocks, sdc, constrained, exceptions, levels, goals and record). The hand-off was rebuilt on
 top-fix-1 (`make handoff HANDOFF_RUN=top-fix-1`). Its SPEF is one file a level, since the kit has
-one set of extraction rules. The early sign-off on the placed layouts of top-fix-1 was not run
-by hand; the landing check runs it.
+one set of extraction rules. The top's early sign-off on the placed layout of top-fix-1 passed
+(lock, placement, exceptions, constrained and sdc); the slice's, unchanged, was not run again.
 
 ## Release
 
