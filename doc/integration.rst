@@ -457,8 +457,7 @@ stated power (3.5 mW or 6 mW), so they are estimates.
      - run
    * - ``kva_top`` grid, from the bumps to the slices' pins
      - 1.9%
-     - 2.03% on VDD with the bump array from (9.35, 40) (open), as the sign-off's
-       analysis run apart had read it on ci-build-9 (ir-2)
+     - 2.03% on VDD and 2.15% on VSS with the bump array from (9.35, 40) (open)
      - top-signoff-8
    * - ``kva_slice``, inside each slice
      - 0.5%
@@ -543,13 +542,13 @@ key in the sign-off's open items.
      - figure
      - limit
    * - the top's sign-off
-     - top-signoff-8, on this hand-off's layout: 19 checks passed (among them electrical, lvs, drc, crossings, gate simulation, equivalence and mutants), slack failed on the hold below, and ir on VSS, clocks, sdc, constrained, exceptions, levels, goals and record had not reported when these notes were written
+     - top-signoff-8, on this hand-off's layout: 19 checks passed (among them electrical, lvs, drc, crossings, gate simulation, equivalence and mutants), slack failed on the hold below, ir is open, and clocks, sdc, constrained, exceptions, levels, goals and record had not reported when these notes were written
      - SIGNOFF PASS
    * - hold at the pipe input registers (``kva_top:slack``, ``kva_top_routed``, ``kva_top_flat_slack``)
      - in the sign-off -11.6 ps in shift at FF (384 registers) and -2.7 ps in the other modes at FF (2), in the flow -0.53 ps at one in shift at FF, in flat timing -8.2 ps in shift at FF (297)
      - 0 ps
    * - IR drop as the sign-off reads it (``kva_top:ir``)
-     - 2.03% on VDD in top-signoff-8, with the bump array from (9.35, 40) and each slice at its own run's 86.86 mW. VSS not reported
+     - 2.03% on VDD and 2.15% on VSS in top-signoff-8, with the bump array from (9.35, 40) and each slice at its own run's 86.86 mW
      - 1.9% (the top's share)
    * - scan hop at the top (``kva_top_chain_hops``, ``kva_top_routed_chain_hops``)
      - 145.2 um, where the one chain that leaves the south margin's port queues crosses a south slice
@@ -597,7 +596,7 @@ row names another run) stand against their limits:
    * - IR drop of the level alone, at the workload power
      - 0.5% and 1.9%
      - 0.382% (slice-signoff-5)
-     - 2.03% on VDD (open, top-signoff-8)
+     - 2.03% on VDD and 2.15% on VSS (open, top-signoff-8)
    * - scan and memory test simulations of the routed netlists
      - pass
      - pass

@@ -573,7 +573,7 @@ standard-cell area without the SRAMs unless the row says otherwise.
    * - top-signoff-8
      - fda2950 (top of top-fix-1, 86b2bfd)
      - top
-     - sign-off, -j 4: 19 checks pass, electrical asks for its open item to go, slack fails on hold at the pipe inputs; ir on VSS and the audits had not reported when recorded
+     - sign-off, -j 4: 19 checks pass, electrical asks for its open item to go, slack fails on hold at the pipe inputs; ir open (2.03% VDD, 2.15% VSS); the audits had not reported when recorded
      - +7.3 (flow), setup passes in the sign-off
      - 0
      - -11.6 (sign-off, shift at FF)

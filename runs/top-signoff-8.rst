@@ -13,14 +13,14 @@ and documents, and the bench's new cases (6da0f3e) landed after the bench,
 coverage, mutants and gate simulation checks had run. Selected lines are in
 excerpts/top-signoff-8.txt.
 
-By 14:42 UTC, 3.5 hours in, these had reported. Passed (19): lock, size,
+By 15:12 UTC, 4 hours in, these had reported. Passed (19): lock, size,
 structure, design, equiv (6 of 6), rtl (7 of 7), bench (16 of 16), coverage,
 placement, gatesim (24 of 24), crossings (12 of 12, with the narrowed ``trst_n``
 entry and the fail flags' qualified entry ending at the TAP's copy), power
 (each slice at its own run's 86.86 mW), lvs, mutants, parasitics, corners (17
 of 17), grid, macros and drc (3 of 3). Antenna, frozen and rebuilt were not
 applicable. Failed (2): electrical, on an open item that has gone, and slack,
-on hold at the pipe inputs that no open item listed yet.
+on hold at the pipe inputs that no open item listed yet. Open (1): ir.
 
 .. code-block:: text
 
@@ -65,17 +65,26 @@ hold margin of about 15 ps on the pipe and result inputs in the ECO.
 Drop
 ----
 
-The drop analysis of VDD read 2.03% (14.2 mV, 0.794 W in all), the same
-figure as the copy of the sign-off's analysis on ci-build-9's layout with the
-slices at their power (runs/ir-2.rst). VSS had not been analysed when this
-was written, so the ir check has no verdict. The row ``kva_top:ir`` now quotes
-this run's figure.
+The ir check is open under its row, with the slices at their power for the
+first time in a whole run:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 14266 s
+         fail drop/VDD: 2.0331 % (at most 1.9), 14.2 mV at g_slice[6].u_slice (510.219, 83.535)
+         fail drop/VSS: 2.1453 % (at most 1.9), 15 mV at g_slice[0].u_slice (106.731, 301.37)
+
+VDD reads as the copy of the sign-off's analysis had read it on ci-build-9's
+layout (runs/ir-2.rst). VSS, which that study had not finished, is 0.1 point
+worse, at the west north slice. The check quoted the row's text as it stood
+when the run started; the row ``kva_top:ir`` now gives both figures of this
+run.
 
 Not reported
 ------------
 
-ir (VSS), clocks, sdc, constrained, exceptions, levels, goals and record had
-not reported at 14:42 UTC. The run was in its audit of func at SS, and each
+Clocks, sdc, constrained, exceptions, levels, goals and record had not
+reported at 15:12 UTC. The run was in its timing audits, and each
 mode's audit had taken about 25 to 30 minutes in top-signoff-7. The run ends
 with the work that this record closes, so these checks have no verdict from
 it. The landing check's early sign-off runs sdc, constrained and

@@ -48,7 +48,7 @@ the two new cases. Other runs are named in runs/runs.rst.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-7 (top-fix-1) |
-| top sign-off | SIGNOFF PASS | 19 checks pass, electrical and drc among them; slack fails on hold at the pipe inputs (now listed); ir, clocks, sdc, constrained, exceptions, levels, goals and record not reported | top-signoff-8 |
+| top sign-off | SIGNOFF PASS | 19 checks pass, electrical and drc among them; slack fails on hold at the pipe inputs (now listed); ir open; clocks, sdc, constrained, exceptions, levels, goals and record not reported | top-signoff-8 |
 | slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | slice-signoff-7, slice bench `+test=workload` |
 | hot-slice throughput at the top | at least 850 a kcycle | 907 | top-signoff-8, top bench `+test=hot_slice` |
 | pipe-to-result latency without contention | at most 16 cycles | 16 | top-signoff-8, top bench `+test=latency` |
@@ -67,7 +67,7 @@ the two new cases. Other runs are named in runs/runs.rst.
 | SLVT share | at most 28% of cells | slice 13.8%, top 22.0% | top-fix-1 |
 | scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | top-fix-1 |
 | scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, longest hop 145.2 um (open) | top-fix-1 |
-| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 2.03% on VDD (open), VSS not reported | slice-signoff-5, top-signoff-8 |
+| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 2.03% on VDD and 2.15% on VSS (open) | slice-signoff-5, top-signoff-8 |
 | slew at every pin | at most 320 ps | every pin meets it, worst 317.4 ps at SS | top-signoff-8 |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-7 |
 
@@ -86,9 +86,9 @@ hop; the hand-off target (`make handoff`, integration notes in doc/integration.r
 
 Open, each with its figure in `signoff/pending`: the top's hold at the pipe input registers in
 the flow (`kva_top_routed`), the sign-off (`kva_top:slack`) and flat timing
-(`kva_top_flat_slack`); the top's IR drop (`kva_top:ir`); the top's scan hop (the south margin
+(`kva_top_flat_slack`); the top's IR drop (`kva_top:ir`, 2.03% on VDD and 2.15% on VSS); the top's scan hop (the south margin
 holds 1.6 chains of port-queue flops that stand at their pins, so one chain crosses a south
-slice, runs/top-scan-3.rst, three stitchings); the top's sign-off checks that no whole run has reported on this layout (ir on VSS, clocks, sdc, constrained, exceptions, levels, goals and record). The hand-off was rebuilt on
+slice, runs/top-scan-3.rst, three stitchings); the top's sign-off checks that no whole run has reported on this layout (clocks, sdc, constrained, exceptions, levels, goals and record). The hand-off was rebuilt on
 top-fix-1 (`make handoff HANDOFF_RUN=top-fix-1`). Its SPEF is one file a level, since the kit has
 one set of extraction rules. The top's early sign-off on the placed layout of top-fix-1 passed
 (lock, placement, exceptions, constrained and sdc); the slice's, unchanged, was not run again.
