@@ -14,12 +14,18 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # FLOW MARGINS
-# Flat timing counts the ports from the mean clock arrival of both levels' registers, which the
-# slices' registers move later than the top's own (about 38 ps at SS late on the routed top of
-# d820955). The layout flow therefore times the pipe and result inputs' setup and the outputs'
-# hold tighter by FLOW_PORT_SETUP_MARGIN and FLOW_PORT_HOLD_MARGIN (ps). Without them, as
-# sign-off and flat timing read this file, the budgets are the specification's.
+# The layout flow times the ports from the mean clock arrival of the top's registers with both
+# corners loaded, while flat timing counts them from that of both levels' registers and the
+# sign-off from that of one corner at a time, with delays of its own. On the routed top of
+# 86b2bfd they read the pipe and result inputs' hold at FF up to 18 ps worse than the layout
+# flow (7.7 ps from the reference in flat timing and up to 10.2 ps more in the sign-off) and
+# their setup at SS at least 7 ps better (flat) and 13 ps better (sign-off). The layout flow
+# can therefore tighten the pipe and result inputs' setup by FLOW_PORT_SETUP_MARGIN and their
+# hold in every mode by FLOW_PORT_INPUT_HOLD_MARGIN, and the outputs' hold by
+# FLOW_PORT_HOLD_MARGIN (ps). Without them, as sign-off and flat timing read this file, the
+# budgets are the specification's.
 set port_setup_margin [expr {[info exists ::env(FLOW_PORT_SETUP_MARGIN)] ? $::env(FLOW_PORT_SETUP_MARGIN) : 0}]
+set port_input_hold_margin [expr {[info exists ::env(FLOW_PORT_INPUT_HOLD_MARGIN)] ? $::env(FLOW_PORT_INPUT_HOLD_MARGIN) : 0}]
 set port_hold_margin [expr {[info exists ::env(FLOW_PORT_HOLD_MARGIN)] ? $::env(FLOW_PORT_HOLD_MARGIN) : 0}]
 
 # PORT GROUPS

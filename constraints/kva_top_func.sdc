@@ -18,7 +18,7 @@ source [file join [file dirname [info script]] kva_top_common.sdc]
 # CLK PORTS
 set clk_ports [at_mean_arrival clk]
 set_input_delay {*}$clk_ports -max [expr {380 + $port_setup_margin}] [concat $pipe_inputs $result_inputs]
-set_input_delay {*}$clk_ports -min 0 [concat $pipe_inputs $result_inputs]
+set_input_delay {*}$clk_ports -min [expr {-$port_input_hold_margin}] [concat $pipe_inputs $result_inputs]
 set_output_delay {*}$clk_ports -max 425 [concat $pipe_outputs $result_outputs]
 set_output_delay {*}$clk_ports -min [expr {-$port_hold_margin}] [concat $pipe_outputs $result_outputs]
 

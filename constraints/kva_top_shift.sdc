@@ -25,7 +25,7 @@ set_output_delay {*}$scan_clk_ports -min 0 $scan_outputs
 set functional_inputs [concat $pipe_inputs $result_inputs]
 set functional_outputs [concat $pipe_outputs $result_outputs]
 set_input_delay {*}$scan_clk_ports -max 380 $functional_inputs
-set_input_delay {*}$scan_clk_ports -min 0 $functional_inputs
+set_input_delay {*}$scan_clk_ports -min [expr {-$port_input_hold_margin}] $functional_inputs
 set_output_delay {*}$scan_clk_ports -max 425 $functional_outputs
 set_output_delay {*}$scan_clk_ports -min 0 $functional_outputs
 

@@ -23,7 +23,7 @@ set_multicycle_path 7 -hold -through [get_pins u_bist_en_buf.u_buf/Y]
 # CLK PORTS
 set clk_ports [at_mean_arrival clk]
 set_input_delay {*}$clk_ports -max [expr {380 + $port_setup_margin}] [concat $pipe_inputs $result_inputs]
-set_input_delay {*}$clk_ports -min 0 [concat $pipe_inputs $result_inputs]
+set_input_delay {*}$clk_ports -min [expr {-$port_input_hold_margin}] [concat $pipe_inputs $result_inputs]
 set_output_delay {*}$clk_ports -max 425 [concat $pipe_outputs $result_outputs]
 set_output_delay {*}$clk_ports -min [expr {-$port_hold_margin}] [concat $pipe_outputs $result_outputs]
 

@@ -6,7 +6,7 @@ read_db $build/9_eco.odb
 set ::clock_tree_built 1
 
 # The final report times the specification's port budgets, without the flow's margins.
-unset -nocomplain ::env(FLOW_PORT_SETUP_MARGIN) ::env(FLOW_PORT_HOLD_MARGIN)
+unset -nocomplain ::env(FLOW_PORT_SETUP_MARGIN) ::env(FLOW_PORT_INPUT_HOLD_MARGIN) ::env(FLOW_PORT_HOLD_MARGIN)
 read_modes
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

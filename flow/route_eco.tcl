@@ -15,8 +15,10 @@ read_db $build/9_mended.odb
 set ::clock_tree_built 1
 
 # The ECO times the ports tighter than their budgets where the level sets margins for it
-# (constraints, FLOW MARGINS).
-foreach kind {SETUP HOLD} {
+# (constraints, FLOW MARGINS). The top sets none on the inputs' setup, which flat timing and
+# sign-off read better than the flow, and 18 ps on the inputs' hold, which they read up to
+# 18 ps worse.
+foreach kind {SETUP INPUT_HOLD HOLD} {
   if {[info exists ::env(FLOW_ECO_PORT_${kind}_MARGIN)]} {
     set ::env(FLOW_PORT_${kind}_MARGIN) $::env(FLOW_ECO_PORT_${kind}_MARGIN)
   }
