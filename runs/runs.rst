@@ -592,3 +592,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - n/a
      - n/a
      - top-function-1
+   * - top-fix-2
+     - 80ff8db
+     - top
+     - routed and finished, with the landing check's own checks and flat timing: the ECO with an 18 ps hold margin on the pipe and result inputs and none on their setup
+     - +1.8
+     - 0
+     - +5.2 (FF), +9.9 (SS)
+     - 77
+     - 0
+     - 17,817
+     - top-fix-2

@@ -10,88 +10,78 @@ BIST and an IEEE 1149.1 TAP.
 
 ![routed top](runs/img/kva_top_routed.png)
 
-The routed top of the landing build ci-build-9 (commit c3e65a1): two rows of four slices along a
-66 um spine, the pipe and result buses crossing the south slices on M7 from their pins, which
-spread from the middle of the west south slice to the middle of the east one, and the centre box
-of arbiters and capture queues at the middle of the spine. Other pictures are in runs/img/.
+The routed top of top-fix-2 (commit 80ff8db): two rows of four slices along a 66 um spine, the
+pipe and result buses crossing the south slices on M7 from their pins, which spread from the
+middle of the west south slice to the middle of the east one, and the centre box of arbiters
+and capture queues at the middle of the spine. Other pictures are in runs/img/.
 
 ## Status
 
 The design is **not signed off**. The slice is: its whole sign-off run beside the locked limits
-ended `SIGNOFF PASS` on the slice of ci-build-6 (slice-signoff-5), of ci-build-9
-(slice-signoff-6) and of top-fix-1 (slice-signoff-7).
+ended `SIGNOFF PASS` (slice-signoff-7), and top-fix-2 holds that slice unchanged. The top is
+not: its whole sign-off run on top-fix-2 (top-signoff-9) had reported lock, size, design,
+structure and equiv, each passing, when this was written. On top-fix-1, whose layout differs
+from top-fix-2's only by the routing ECO, 19 checks passed, slack failed on hold at the pipe
+inputs, which top-fix-2 mends in the flow and in flat timing, and ir was open
+(top-signoff-8).
 
-Three faults of the top's RTL were mended in 86b2bfd (design review, rows S4, V2 and V3): a
-slice seed write beside another pipe's configuration request hung every pipe, the clock
-multiplexer's select was a decode of two TAP flops, and an MBIST_STATUS capture could show done
-with fail flags that `rst_n` had just cleared. The top bench's config and mbist runs now cover
-the first and the last, and both failed on the RTL before the mend; `check-select-kva_top`
-covers the second and failed on the netlist before it. The top was laid out again on that RTL
-(top-fix-1), and both levels' sign-off ran again on it (slice-signoff-7, top-signoff-8). The
-top's run had not finished when this was written.
+Open, each with its figure in `signoff/pending`: the top's hold at the pipe input registers in
+the sign-off until a run on top-fix-2 reports it (`kva_top:slack`); the top's IR drop
+(`kva_top:ir`, 2.03% on VDD and 2.15% on VSS against 1.9%); the top's scan hop of 145.2 um
+against 40 um (`kva_top_chain_hops`, `kva_top_routed_chain_hops`); and the top's sign-off
+checks that no whole run has reported (clocks, sdc, constrained, exceptions, levels, goals and
+record).
 
-The new top routes clean with setup +7.3 ps at SS, and its slews now all meet 320 ps, so the
-slew item is closed. Hold is short at the pipe input registers: by 0.53 ps at one in shift mode
-at FF in the flow, by up to 11.6 ps at 384 in shift and 2.7 ps at two in the other modes at FF
-in the sign-off, and by up to 8.2 ps in shift in flat timing across both levels. The ECO times
-those inputs' hold at the budget where the sign-off reads them up to 11 ps worse, and the next
-layout needs a hold margin on them.
-
-Figures marked top-fix-1 come from the build of 86b2bfd in one build folder, with the landing
-check's own checks and flat timing run there (runs/top-fix-1.rst). Those marked slice-signoff-7 and
-top-signoff-8 come from the sign-off on that build, run from the project's checkout at 86b2bfd
-and at fda2950, whose design, bench and sign-off configuration are those of 86b2bfd with the
-crossing entries of ae8139e. Those marked top-function-1 come from the function checks
-of the top (lock, design, bench, coverage and mutants) on a checkout of 7d0b17c, whose bench has
-the two new cases. Other runs are named in runs/runs.rst.
+Figures marked top-fix-2 come from the build of 80ff8db in one build folder, with the landing
+check's own checks and flat timing run there (runs/top-fix-2.rst); its slice and its top up to
+the routing ECO are those of top-fix-1 (86b2bfd), bit for bit. Those marked slice-signoff-7 and
+top-signoff-8 come from the sign-off on top-fix-1, run from the project's checkout at 86b2bfd
+and at fda2950. Those marked top-function-1 come from the function checks of the top (lock,
+design, bench, coverage and mutants) on a checkout of 7d0b17c, whose RTL and bench are those of
+80ff8db. Other runs are named in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-7 (top-fix-1) |
-| top sign-off | SIGNOFF PASS | 19 checks pass, electrical and drc among them; slack fails on hold at the pipe inputs (now listed); ir open; clocks, sdc, constrained, exceptions, levels, goals and record not reported | top-signoff-8 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-7 (the slice of top-fix-1 and top-fix-2) |
+| top sign-off | SIGNOFF PASS | on top-fix-2: lock, size, design, structure and equiv pass, the other checks not yet reported; on top-fix-1: 19 checks pass, slack fails on hold at the pipe inputs, ir open | top-signoff-9, top-signoff-8 |
 | slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | slice-signoff-7, slice bench `+test=workload` |
 | hot-slice throughput at the top | at least 850 a kcycle | 907 | top-signoff-8, top bench `+test=hot_slice` |
 | pipe-to-result latency without contention | at most 16 cycles | 16 | top-signoff-8, top bench `+test=latency` |
 | line and branch coverage | at least 90% | slice 100% and 100%, top 99.48% and 99.65% | ci-build-9, top-function-1 |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 27 and 18 | ci-build-9, top-function-1 |
-| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 66,334 | top-fix-1 |
-| top setup slack at placement, SS | no worse than -43 ps | +53.1 ps | top-fix-1 |
-| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | top-fix-1 |
-| top routing | no router violation | 0 | top-fix-1 |
-| top routed setup and hold, every mode, SS and FF | at least 0 | setup +7.3 ps, hold +9.8 ps at SS and +5.1 ps at FF; shift hold at FF -0.53 ps at one input register (open) | top-fix-1 |
-| top setup and hold in the sign-off, every mode, SS, TT and FF | at least 0 | 79 of 84 items; hold at FF -11.6 ps in shift (384 input registers) and -2.7 ps in func, mbist and tap (2), at TT -1.9 ps in shift (open) | top-signoff-8 |
-| flat timing across both levels, every mode, SS and FF | at least 0 | setup +7.3 ps, hold +2.6 ps at FF but shift, -8.2 ps in shift at FF at 297 input registers (open) | top-fix-1 |
-| clock skew across levels, flat | at most 120 ps | 102.8 ps (SS), 88.1 ps (FF) | top-fix-1 |
-| slice clock skew | at most 60 ps | 52.8 ps | top-fix-1 |
-| hold buffers | under 7% of cell area | slice 2.60%, top 4.73% | top-fix-1 |
-| SLVT share | at most 28% of cells | slice 13.8%, top 22.0% | top-fix-1 |
-| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | top-fix-1 |
-| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, longest hop 145.2 um (open) | top-fix-1 |
-| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 2.03% on VDD and 2.15% on VSS (open) | slice-signoff-5, top-signoff-8 |
-| slew at every pin | at most 320 ps | every pin meets it, worst 317.4 ps at SS | top-signoff-8 |
+| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 66,334 | top-fix-2 |
+| top setup slack at placement, SS | no worse than -43 ps | +53.1 ps | top-fix-2 |
+| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | top-fix-2 |
+| top routing | no router violation | 0 | top-fix-2 |
+| top routed setup and hold, every mode, SS and FF | at least 0 | setup +1.8 ps, hold +9.9 ps at SS and +5.2 ps at FF | top-fix-2 |
+| top setup and hold in the sign-off, every mode, SS, TT and FF | at least 0 | not yet reported on top-fix-2; on top-fix-1 79 of 84 items, hold at FF -11.6 ps in shift (384 input registers) and -2.7 ps in func, mbist and tap (2), at TT -1.9 ps in shift (open) | top-signoff-9, top-signoff-8 |
+| flat timing across both levels, every mode, SS and FF | at least 0 | setup +9.5 ps, hold +9.9 ps at SS and +5.2 ps at FF | top-fix-2 |
+| clock skew across levels, flat | at most 120 ps | 102.8 ps (SS), 88.1 ps (FF) | top-fix-2 |
+| slice clock skew | at most 60 ps | 52.8 ps | top-fix-2 |
+| hold buffers | under 7% of cell area | slice 2.60%, top 5.17% | top-fix-2 |
+| SLVT share | at most 28% of cells | slice 13.8%, top 21.1% | top-fix-2 |
+| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | top-fix-2 |
+| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, longest hop 145.2 um (open) | top-fix-2 |
+| static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 2.03% on VDD and 2.15% on VSS on top-fix-1 (open) | slice-signoff-5, top-signoff-8 |
+| slew at every pin | at most 320 ps | every pin of top-fix-1 meets it, worst 317.4 ps at SS; not yet reported on top-fix-2 | top-signoff-8 |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-7 |
 
-Closed: the slice's sign-off; 19 of the top's sign-off checks (top-signoff-8),
-electrical among them; the top's routing and setup in the flow, the sign-off and flat timing;
-the slice and top bench, coverage and mutant bars, with the review cases C1 to C9, T1 to T5, S4
-and V1 to V3 (runs/topbench-1.rst, runs/mutants-top-3.rst, runs/top-fix-1.rst); equivalence of
-both routed netlists (`make equiv-kva_slice`, `make equiv-kva_top`, the top's in two steps
-through its synthesized netlist); the four-state reset check (`make xcheck`); the scan shift and
-capture simulation on the placed and routed netlists (`make scan-sim`, `make scan-sim-routed`,
-each with a broken chain and a flop fed by an SRAM output that must fail); the TAP simulation of
-the routed top through every instruction and test mode (`make tap-sim-routed`, with a wrong
-instruction code that must fail); the memory test simulation on the routed netlists of both
-levels (`make bist-sim`, a stuck bit named); the floorplan and target checks but the top's scan
-hop; the hand-off target (`make handoff`, integration notes in doc/integration.rst).
-
-Open, each with its figure in `signoff/pending`: the top's hold at the pipe input registers in
-the flow (`kva_top_routed`), the sign-off (`kva_top:slack`) and flat timing
-(`kva_top_flat_slack`); the top's IR drop (`kva_top:ir`, 2.03% on VDD and 2.15% on VSS); the top's scan hop (the south margin
-holds 1.6 chains of port-queue flops that stand at their pins, so one chain crosses a south
-slice, runs/top-scan-3.rst, three stitchings); the top's sign-off checks that no whole run has reported on this layout (clocks, sdc, constrained, exceptions, levels, goals and record). The hand-off was rebuilt on
-top-fix-1 (`make handoff HANDOFF_RUN=top-fix-1`). Its SPEF is one file a level, since the kit has
-one set of extraction rules. The top's early sign-off on the placed layout of top-fix-1 passed
-(lock, placement, exceptions, constrained and sdc); the slice's, unchanged, was not run again.
+Closed: the slice's sign-off; the top's routing, setup and hold in the flow and in flat timing
+(top-fix-2); the slice and top bench, coverage and mutant bars, with the review cases C1 to C9,
+T1 to T5, S4 and V1 to V3 (runs/topbench-1.rst, runs/mutants-top-3.rst, runs/top-fix-1.rst);
+equivalence of both routed netlists (`make equiv-kva_slice`, `make equiv-kva_top`, the top's in
+two steps through its synthesized netlist); the four-state reset check (`make xcheck`); the scan
+shift and capture simulation on the placed and routed netlists (`make scan-sim`,
+`make scan-sim-routed`, each with a broken chain and a flop fed by an SRAM output that must
+fail); the TAP simulation of the routed top through every instruction and test mode
+(`make tap-sim-routed`, with a wrong instruction code that must fail); the memory test
+simulation on the routed netlists of both levels (`make bist-sim`, a stuck bit named); the
+floorplan and target checks but the top's scan hop; the hand-off target (`make handoff`,
+integration notes in doc/integration.rst), rebuilt on top-fix-2
+(`make handoff HANDOFF_RUN=top-fix-2`), whose SPEF is one file a level, since the kit has one set
+of extraction rules. The top's early sign-off on its placed layout, which top-fix-2 shares with
+top-fix-1, passed (lock, placement, exceptions, constrained and sdc); the slice's, unchanged,
+was not run again.
 
 ## Release
 
