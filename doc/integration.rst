@@ -10,12 +10,12 @@ registers, ordering and latency are given in the interface specification
 (Top ports, Requests, Results, Configuration, Ordering, and Latency and
 throughput). These notes give what the integrator needs beyond it.
 
-The hand-off described here is that of top-fix-1, a build of 86b2bfd, whose
+The hand-off described here is that of top-fix-2, a build of 80ff8db, whose
 top carries the mends of the design review's rows S4, V2 and V3. It routes
-clean and meets setup and hold in every mode and corner but one hold check in
-shift mode at FF, which misses by 0.53 ps. The sign-off command passes the
-slice, and the block as a whole is not signed off. What is still open comes
-with the hand-off and is listed at the end.
+clean and meets setup and hold in every mode and corner in the layout flow and
+in flat timing across both levels. The sign-off command passes the slice, and
+the block as a whole is not signed off. What is still open comes with the
+hand-off and is listed at the end.
 
 Pins
 ----
@@ -457,7 +457,7 @@ stated power (3.5 mW or 6 mW), so they are estimates.
      - run
    * - ``kva_top`` grid, from the bumps to the slices' pins
      - 1.9%
-     - 2.03% on VDD and 2.15% on VSS with the bump array from (9.35, 40) (open)
+     - 2.03% on VDD and 2.15% on VSS on top-fix-1, with the bump array from (9.35, 40) (open)
      - top-signoff-8
    * - ``kva_slice``, inside each slice
      - 0.5%
@@ -516,12 +516,12 @@ or script it came from, with the time the flow wrote a copied file. It is
 written only when all files are there and hold something. A missing or empty
 file is named, and ``make handoff`` then fails.
 
-The hand-off of these notes was made by ``make handoff HANDOFF_RUN=top-fix-1``
-in the top-fix-1 build folder on 2026-12-26, after the flow had written the
+The hand-off of these notes was made by ``make handoff HANDOFF_RUN=top-fix-2``
+in the top-fix-2 build folder on 2026-12-26, after the flow had written the
 top's LEF and its three Liberty views, which the landing check does not build.
 It wrote 13 files for the slice and 14 for the top, each folder with its
-manifest. Both manifests record commit fda2950 as clean, whose flow inputs are
-those of 86b2bfd. The constraints of each mode read on the routed
+manifest. Both manifests record commit 4e8f8fe as clean, whose flow inputs are
+those of 80ff8db. The constraints of each mode read on the routed
 netlists without a message, and the chain lists hold 16 chains for the slice
 and 136 for the top. Earlier, on a copy of ci-build-4, we had seen the target
 fail on the missing file alone with the top's SPEF taken away, and so with the
@@ -542,10 +542,10 @@ key in the sign-off's open items.
      - figure
      - limit
    * - the top's sign-off
-     - top-signoff-8, on this hand-off's layout: 19 checks passed (among them electrical, lvs, drc, crossings, gate simulation, equivalence and mutants), slack failed on the hold below, ir is open, and clocks, sdc, constrained, exceptions, levels, goals and record had not reported when these notes were written
+     - top-signoff-9, on this hand-off's layout, had reported lock, size, design, structure and equiv, each passing, when these notes were written. On top-fix-1, whose layout differs from this one only by the routing ECO, 19 checks passed (top-signoff-8)
      - SIGNOFF PASS
-   * - hold at the pipe input registers (``kva_top:slack``, ``kva_top_routed``, ``kva_top_flat_slack``)
-     - in the sign-off -11.6 ps in shift at FF (384 registers) and -2.7 ps in the other modes at FF (2), in the flow -0.53 ps at one in shift at FF, in flat timing -8.2 ps in shift at FF (297)
+   * - hold at the pipe input registers in the sign-off (``kva_top:slack``)
+     - -11.6 ps in shift at FF (384 registers) and -2.7 ps in the other modes at FF (2) on top-fix-1 (top-signoff-8). The layout flow now keeps 18 ps more hold at these inputs, and this layout meets hold there in the flow and in flat timing; the sign-off has not yet reported on it
      - 0 ps
    * - IR drop as the sign-off reads it (``kva_top:ir``)
      - 2.03% on VDD and 2.15% on VSS in top-signoff-8, with the bump array from (9.35, 40) and each slice at its own run's 86.86 mW
@@ -554,9 +554,10 @@ key in the sign-off's open items.
      - 145.2 um, where the one chain that leaves the south margin's port queues crosses a south slice
      - 40 um
 
-The top's routing, setup, slews, equivalence, hold buffer share and crossings
-are closed. These figures of the hand-off's layout (top-fix-1, but where the
-row names another run) stand against their limits:
+The top's routing, setup and hold in the flow and in flat timing, equivalence,
+hold buffer share and crossings are closed. These figures of the hand-off's
+layout (top-fix-2, but where the row names another run) stand against their
+limits:
 
 .. list-table::
    :header-rows: 1
@@ -572,31 +573,31 @@ row names another run) stand against their limits:
    * - routed setup, every mode, SS
      - 0 ps or more
      - +36.2 ps
-     - +7.3 ps
+     - +1.8 ps
    * - routed hold, every mode, SS and FF
      - 0 ps or more
      - +40.5 ps and +11.7 ps
-     - +9.8 ps and +5.1 ps, but -0.53 ps in shift at FF (open)
+     - +9.9 ps and +5.2 ps
    * - flat timing across both levels, setup and hold
      - 0 ps or more
      -
-     - +7.3 ps and +2.6 ps, but -8.2 ps in shift at FF (open)
+     - +9.5 ps, and +9.9 ps at SS and +5.2 ps at FF
    * - hold buffers
      - under 7% of cell area
      - 2.60%
-     - 4.73%
+     - 5.17%
    * - SLVT cells
      - at most 28%
      - 13.8%
-     - 22.0%
+     - 21.1%
    * - slew at every pin, every mode and corner
      - 320 ps
      - pass (slice-signoff-7)
-     - pass, worst 317.4 ps at SS (top-signoff-8)
+     - pass on top-fix-1, worst 317.4 ps at SS (top-signoff-8); not yet reported on this layout
    * - IR drop of the level alone, at the workload power
      - 0.5% and 1.9%
      - 0.382% (slice-signoff-5)
-     - 2.03% on VDD and 2.15% on VSS (open, top-signoff-8)
+     - 2.03% on VDD and 2.15% on VSS on top-fix-1 (open, top-signoff-8)
    * - scan and memory test simulations of the routed netlists
      - pass
      - pass
