@@ -58,7 +58,8 @@ flat timing, the views and the sign-off read the specification's budgets.
 
 Three settings were tried first as ECO runs on the mended routed layout of
 top-fix-1 (the committed ECO script with the margins in its environment, each
-in a folder of its own); the third was taken:
+in a folder of its own, the first at 8 threads and the others at 7); the third
+was taken, and the flow's own run of it at 8 threads gave the same figures:
 
 .. list-table::
    :header-rows: 1
