@@ -16,8 +16,8 @@ set ::clock_tree_built 1
 
 # The ECO times the ports tighter than their budgets where the level sets margins for it
 # (constraints, FLOW MARGINS). The top sets none on the inputs' setup, which flat timing and
-# sign-off read better than the flow, and 18 ps on the inputs' hold, which they read up to
-# 18 ps worse.
+# sign-off read better than the flow, and 13 ps on the inputs' hold, which they read up to 18 ps
+# worse, so that with the hold aim below the inputs are aimed 23 ps past their limit.
 foreach kind {SETUP INPUT_HOLD HOLD} {
   if {[info exists ::env(FLOW_ECO_PORT_${kind}_MARGIN)]} {
     set ::env(FLOW_PORT_${kind}_MARGIN) $::env(FLOW_ECO_PORT_${kind}_MARGIN)
@@ -88,13 +88,15 @@ if {100.0 * $slvt / $cells > 26.5} {
   close $file
 }
 
-# Hold is aimed 5 ps past its limit at both corners, since the flat timing across the levels
-# reads hold inside a slice a few ps worse than the slice alone. Every round that gains is kept,
-# and a narrow miss at the end may move the clocks of late registers. On the top of 59d07d2
-# three rounds took setup from -50.0 to -30.5 ps, about 10 ps a round.
+# Setup is aimed 5 ps past its limit, and hold FLOW_ECO_HOLD_AIM ps (5 unless the level sets it)
+# at both corners, since flat timing and the sign-off read hold a few ps worse than this timing:
+# on the top of top-fix-2 the sign-off read hold inside the top up to 8.2 ps worse at FF. Every
+# round that gains is kept, and a narrow miss at the end may move the clocks of late registers.
+# On the top of 59d07d2 three rounds took setup from -50.0 to -30.5 ps, about 10 ps a round.
+set hold_aim [expr {[info exists ::env(FLOW_ECO_HOLD_AIM)] ? $::env(FLOW_ECO_HOLD_AIM) : 5}]
 lassign [split $::env(FLOW_ROUTING_LAYERS) -] bottom top
 set before [instance_names]
-repair_routed_layout $::env(FLOW_ECO_ROUNDS) 5 5 $rules $bottom $top
+repair_routed_layout $::env(FLOW_ECO_ROUNDS) 5 $hold_aim $rules $bottom $top
 set hold_cells [hold_buffers $build/reports/hold_buffers.txt [added_since $before]]
 
 # The layout is checked again from scratch after the ECO's routing.
