@@ -603,3 +603,25 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 17,817
      - top-fix-2
+   * - top-signoff-9
+     - 4e8f8fe (top of top-fix-2, 80ff8db)
+     - top
+     - sign-off, -j 4, stopped after slack: 21 checks pass, electrical 25 of 25 among them; slack open, every input passes and one scan hop misses hold at FF; drc, power, ir and the audits not reported
+     - +16.2 (sign-off)
+     - 0
+     - -0.94 (sign-off, FF, one scan hop)
+     - 77
+     - not reported
+     - 17,817
+     - top-signoff-9
+   * - top-fix-3
+     - 8a8f4b5
+     - top
+     - routed and finished, with the landing check's own checks and flat timing: the ECO's hold aim at 10 ps, the inputs' hold margin at 13 ps
+     - +2.7
+     - 0
+     - +9.9 (FF), +14.7 (SS)
+     - 77
+     - 0
+     - 17,880
+     - top-fix-3
