@@ -10,11 +10,11 @@ registers, ordering and latency are given in the interface specification
 (Top ports, Requests, Results, Configuration, Ordering, and Latency and
 throughput). These notes give what the integrator needs beyond it.
 
-The hand-off described here is that of top-fix-2, a build of 80ff8db, whose
+The hand-off described here is that of top-fix-3, a build of 8a8f4b5, whose
 top carries the mends of the design review's rows S4, V2 and V3. It routes
-clean and meets setup and hold in every mode and corner in the layout flow and
-in flat timing across both levels. The sign-off command passes the slice, and
-the block as a whole is not signed off. What is still open comes with the
+clean and meets setup and hold in every mode and corner in the layout flow, in
+flat timing across both levels and in the sign-off's slack check. The sign-off
+command passes the slice, and the block as a whole is not signed off. What is still open comes with the
 hand-off and is listed at the end.
 
 Pins
@@ -516,12 +516,12 @@ or script it came from, with the time the flow wrote a copied file. It is
 written only when all files are there and hold something. A missing or empty
 file is named, and ``make handoff`` then fails.
 
-The hand-off of these notes was made by ``make handoff HANDOFF_RUN=top-fix-2``
-in the top-fix-2 build folder on 2026-12-26, after the flow had written the
+The hand-off of these notes was made by ``make handoff HANDOFF_RUN=top-fix-3``
+in the top-fix-3 build folder on 2026-12-26, after the flow had written the
 top's LEF and its three Liberty views, which the landing check does not build.
 It wrote 13 files for the slice and 14 for the top, each folder with its
-manifest. Both manifests record commit 4e8f8fe as clean, whose flow inputs are
-those of 80ff8db. The constraints of each mode read on the routed
+manifest. Both manifests record commit 789bf40 as clean, whose flow inputs are
+those of 8a8f4b5. The constraints of each mode read on the routed
 netlists without a message, and the chain lists hold 16 chains for the slice
 and 136 for the top. Earlier, on a copy of ci-build-4, we had seen the target
 fail on the missing file alone with the top's SPEF taken away, and so with the
@@ -542,21 +542,18 @@ key in the sign-off's open items.
      - figure
      - limit
    * - the top's sign-off
-     - top-signoff-9, on this hand-off's layout, had reported lock, size, design, structure and equiv, each passing, when these notes were written. On top-fix-1, whose layout differs from this one only by the routing ECO, 19 checks passed (top-signoff-8)
+     - on this hand-off's layout slack and electrical pass (top-signoff-10, the two checks alone). The other checks ran on layouts that differ from it only in the routing ECO: 21 passed on top-fix-2 (top-signoff-9), drc and power on top-fix-1 (top-signoff-8), and clocks, sdc, constrained, exceptions, levels, goals and record have not reported on any whole run
      - SIGNOFF PASS
-   * - hold at the pipe input registers in the sign-off (``kva_top:slack``)
-     - -11.6 ps in shift at FF (384 registers) and -2.7 ps in the other modes at FF (2) on top-fix-1 (top-signoff-8). The layout flow now keeps 18 ps more hold at these inputs, and this layout meets hold there in the flow and in flat timing; the sign-off has not yet reported on it
-     - 0 ps
    * - IR drop as the sign-off reads it (``kva_top:ir``)
-     - 2.03% on VDD and 2.15% on VSS in top-signoff-8, with the bump array from (9.35, 40) and each slice at its own run's 86.86 mW
+     - 2.03% on VDD and 2.15% on VSS on top-fix-1 (top-signoff-8), with the bump array from (9.35, 40) and each slice at its own run's 86.86 mW
      - 1.9% (the top's share)
    * - scan hop at the top (``kva_top_chain_hops``, ``kva_top_routed_chain_hops``)
      - 145.2 um, where the one chain that leaves the south margin's port queues crosses a south slice
      - 40 um
 
-The top's routing, setup and hold in the flow and in flat timing, equivalence,
-hold buffer share and crossings are closed. These figures of the hand-off's
-layout (top-fix-2, but where the row names another run) stand against their
+The top's routing, setup and hold in the flow, in flat timing and in the
+sign-off, its slews, equivalence, hold buffer share and crossings are closed. These figures of the hand-off's
+layout (top-fix-3, but where the row names another run) stand against their
 limits:
 
 .. list-table::
@@ -573,27 +570,31 @@ limits:
    * - routed setup, every mode, SS
      - 0 ps or more
      - +36.2 ps
-     - +1.8 ps
+     - +2.7 ps
    * - routed hold, every mode, SS and FF
      - 0 ps or more
      - +40.5 ps and +11.7 ps
-     - +9.9 ps and +5.2 ps
+     - +14.7 ps and +9.9 ps
    * - flat timing across both levels, setup and hold
      - 0 ps or more
      -
-     - +9.5 ps, and +9.9 ps at SS and +5.2 ps at FF
+     - +5.8 ps, and +14.7 ps at SS and +9.9 ps at FF
+   * - sign-off setup and hold, every mode, SS, TT and FF
+     - 0 ps or more
+     - +40.3 ps and +11.0 ps (slice-signoff-7)
+     - +17.0 ps and +4.8 ps (top-signoff-10)
    * - hold buffers
      - under 7% of cell area
      - 2.60%
-     - 5.17%
+     - 5.50%
    * - SLVT cells
      - at most 28%
      - 13.8%
-     - 21.1%
+     - 21.0%
    * - slew at every pin, every mode and corner
      - 320 ps
      - pass (slice-signoff-7)
-     - pass on top-fix-1, worst 317.4 ps at SS (top-signoff-8); not yet reported on this layout
+     - pass, worst 317.1 ps at SS (top-signoff-10)
    * - IR drop of the level alone, at the workload power
      - 0.5% and 1.9%
      - 0.382% (slice-signoff-5)

@@ -625,3 +625,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - 0
      - 17,880
      - top-fix-3
+   * - top-signoff-10
+     - 271bcf9 (top of top-fix-3, 8a8f4b5)
+     - top
+     - sign-off of slack and electrical alone, -j 4: both pass (84 of 84 and 25 of 25)
+     - +17.0 (sign-off)
+     - 0
+     - +4.8 (sign-off, FF)
+     - 77
+     - not run
+     - 17,880
+     - top-signoff-10

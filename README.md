@@ -10,7 +10,7 @@ BIST and an IEEE 1149.1 TAP.
 
 ![routed top](runs/img/kva_top_routed.png)
 
-The routed top of top-fix-2 (commit 80ff8db): two rows of four slices along a 66 um spine, the
+The routed top of top-fix-3 (commit 8a8f4b5): two rows of four slices along a 66 um spine, the
 pipe and result buses crossing the south slices on M7 from their pins, which spread from the
 middle of the west south slice to the middle of the east one, and the centre box of arbiters
 and capture queues at the middle of the spine. Other pictures are in runs/img/.
@@ -18,56 +18,57 @@ and capture queues at the middle of the spine. Other pictures are in runs/img/.
 ## Status
 
 The design is **not signed off**. The slice is: its whole sign-off run beside the locked limits
-ended `SIGNOFF PASS` (slice-signoff-7), and top-fix-2 holds that slice unchanged. The top is
-not: its whole sign-off run on top-fix-2 (top-signoff-9) had reported lock, size, design,
-structure and equiv, each passing, when this was written. On top-fix-1, whose layout differs
-from top-fix-2's only by the routing ECO, 19 checks passed, slack failed on hold at the pipe
-inputs, which top-fix-2 mends in the flow and in flat timing, and ir was open
-(top-signoff-8).
+ended `SIGNOFF PASS` (slice-signoff-7), and top-fix-3 holds that slice unchanged. The top is
+not. On top-fix-3 the sign-off's slack check passes in every mode at SS, TT and FF, with
+electrical (top-signoff-10, the two checks alone). Its other checks last ran on earlier
+layouts that differ from top-fix-3's only in the routing ECO: on top-fix-2, 21 checks passed,
+among them lvs, gatesim, crossings, parasitics, corners and mutants (top-signoff-9); on
+top-fix-1, drc and power passed too (top-signoff-8).
 
-Open, each with its figure in `signoff/pending`: the top's hold at the pipe input registers in
-the sign-off until a run on top-fix-2 reports it (`kva_top:slack`); the top's IR drop
-(`kva_top:ir`, 2.03% on VDD and 2.15% on VSS against 1.9%); the top's scan hop of 145.2 um
-against 40 um (`kva_top_chain_hops`, `kva_top_routed_chain_hops`); and the top's sign-off
-checks that no whole run has reported (clocks, sdc, constrained, exceptions, levels, goals and
-record).
+Open, each with its figure in `signoff/pending` where it has one: the top's IR drop
+(`kva_top:ir`, 2.03% on VDD and 2.15% on VSS against 1.9% on top-fix-1); the top's scan hop
+of 145.2 um against 40 um (`kva_top_chain_hops`, `kva_top_routed_chain_hops`); the top's
+sign-off checks that no whole run has reported (clocks, sdc, constrained, exceptions, levels,
+goals and record); and a whole sign-off run of top-fix-3.
 
-Figures marked top-fix-2 come from the build of 80ff8db in one build folder, with the landing
-check's own checks and flat timing run there (runs/top-fix-2.rst); its slice and its top up to
-the routing ECO are those of top-fix-1 (86b2bfd), bit for bit. Those marked slice-signoff-7 and
-top-signoff-8 come from the sign-off on top-fix-1, run from the project's checkout at 86b2bfd
-and at fda2950. Those marked top-function-1 come from the function checks of the top (lock,
-design, bench, coverage and mutants) on a checkout of 7d0b17c, whose RTL and bench are those of
-80ff8db. Other runs are named in runs/runs.rst.
+Figures marked top-fix-3 come from the build of 8a8f4b5 in one build folder, with the landing
+check's own checks and flat timing run there (runs/top-fix-3.rst); its slice and its top up to
+the routing ECO are those of top-fix-1 (86b2bfd), bit for bit. Those marked top-signoff-10 come
+from the sign-off's slack and electrical checks on that build, from a checkout of 271bcf9.
+Those marked top-signoff-9 come from the whole sign-off run on top-fix-2 (80ff8db), from a
+checkout of 4e8f8fe, stopped once slack had reported, and those marked slice-signoff-7 and
+top-signoff-8 from the sign-off on top-fix-1, run from checkouts of 86b2bfd and fda2950. Those
+marked top-function-1 come from the function checks of the top on a checkout of 7d0b17c, whose
+RTL and bench are those of 8a8f4b5. Other runs are named in runs/runs.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-7 (the slice of top-fix-1 and top-fix-2) |
-| top sign-off | SIGNOFF PASS | on top-fix-2: lock, size, design, structure and equiv pass, the other checks not yet reported; on top-fix-1: 19 checks pass, slack fails on hold at the pipe inputs, ir open | top-signoff-9, top-signoff-8 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-7 (the slice of top-fix-1 to top-fix-3) |
+| top sign-off | SIGNOFF PASS | not passed: on top-fix-3 slack and electrical pass; on top-fix-2 21 checks pass and slack is open on one hold miss; on top-fix-1 drc and power pass and ir is open; seven checks never reported | top-signoff-10, top-signoff-9, top-signoff-8 |
 | slice throughput, one update offered a cycle, fan-in 8, 45% occupancy | at least 850 a kcycle | 884 | slice-signoff-7, slice bench `+test=workload` |
 | hot-slice throughput at the top | at least 850 a kcycle | 907 | top-signoff-8, top bench `+test=hot_slice` |
 | pipe-to-result latency without contention | at most 16 cycles | 16 | top-signoff-8, top bench `+test=latency` |
 | line and branch coverage | at least 90% | slice 100% and 100%, top 99.48% and 99.65% | ci-build-9, top-function-1 |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 27 and 19, top 27 and 18 | ci-build-9, top-function-1 |
-| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 66,334 | top-fix-2 |
-| top setup slack at placement, SS | no worse than -43 ps | +53.1 ps | top-fix-2 |
-| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | top-fix-2 |
-| top routing | no router violation | 0 | top-fix-2 |
-| top routed setup and hold, every mode, SS and FF | at least 0 | setup +1.8 ps, hold +9.9 ps at SS and +5.2 ps at FF | top-fix-2 |
-| top setup and hold in the sign-off, every mode, SS, TT and FF | at least 0 | not yet reported on top-fix-2; on top-fix-1 79 of 84 items, hold at FF -11.6 ps in shift (384 input registers) and -2.7 ps in func, mbist and tap (2), at TT -1.9 ps in shift (open) | top-signoff-9, top-signoff-8 |
-| flat timing across both levels, every mode, SS and FF | at least 0 | setup +9.5 ps, hold +9.9 ps at SS and +5.2 ps at FF | top-fix-2 |
-| clock skew across levels, flat | at most 120 ps | 102.8 ps (SS), 88.1 ps (FF) | top-fix-2 |
-| slice clock skew | at most 60 ps | 52.8 ps | top-fix-2 |
-| hold buffers | under 7% of cell area | slice 2.60%, top 5.17% | top-fix-2 |
-| SLVT share | at most 28% of cells | slice 13.8%, top 21.1% | top-fix-2 |
-| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | top-fix-2 |
-| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, longest hop 145.2 um (open) | top-fix-2 |
+| top cells at synthesis, slices apart | planned 56,000, at most 1.5 times | 66,334 | top-fix-3 |
+| top setup slack at placement, SS | no worse than -43 ps | +53.1 ps | top-fix-3 |
+| slice routed setup and hold, every mode, SS and FF | at least 0 | setup +36.2 ps (mbist), hold +11.7 ps, 0 router violations | top-fix-3 |
+| top routing | no router violation | 0 | top-fix-3 |
+| top routed setup and hold, every mode, SS and FF | at least 0 | setup +2.7 ps, hold +14.7 ps at SS and +9.9 ps at FF | top-fix-3 |
+| top setup and hold in the sign-off, every mode, SS, TT and FF | at least 0 | 84 of 84 items: setup +17.0 ps, hold +4.8 ps at FF, +11.8 ps at TT and +13.6 ps at SS; the pipe and result inputs at least +5.6 ps at FF | top-signoff-10 |
+| flat timing across both levels, every mode, SS and FF | at least 0 | setup +5.8 ps, hold +14.7 ps at SS and +9.9 ps at FF | top-fix-3 |
+| clock skew across levels, flat | at most 120 ps | 102.8 ps (SS), 88.1 ps (FF) | top-fix-3 |
+| slice clock skew | at most 60 ps | 52.8 ps | top-fix-3 |
+| hold buffers | under 7% of cell area | slice 2.60%, top 5.50% | top-fix-3 |
+| SLVT share | at most 28% of cells | slice 13.8%, top 21.0% | top-fix-3 |
+| scan chains, slice | 16, within one flop, hops at most 40 um | 656 to 657 flops, longest hop 26.9 um | top-fix-3 |
+| scan chains, top | 8, within one flop, hops at most 40 um | 2,915 to 2,916 flops, longest hop 145.2 um (open) | top-fix-3 |
 | static IR drop at workload | slice 0.5%, top's share 1.9% | slice 0.382%; top 2.03% on VDD and 2.15% on VSS on top-fix-1 (open) | slice-signoff-5, top-signoff-8 |
-| slew at every pin | at most 320 ps | every pin of top-fix-1 meets it, worst 317.4 ps at SS; not yet reported on top-fix-2 | top-signoff-8 |
+| slew at every pin | at most 320 ps | every pin meets it, worst 317.1 ps at SS | top-signoff-10 |
 | slice power on the workload | none set | 86.9 mW | slice-signoff-7 |
 
-Closed: the slice's sign-off; the top's routing, setup and hold in the flow and in flat timing
-(top-fix-2); the slice and top bench, coverage and mutant bars, with the review cases C1 to C9,
+Closed: the slice's sign-off; the top's routing, setup and hold in the flow, in flat timing
+and in the sign-off (top-fix-3, top-signoff-10); slews at every pin (top-signoff-10); the slice and top bench, coverage and mutant bars, with the review cases C1 to C9,
 T1 to T5, S4 and V1 to V3 (runs/topbench-1.rst, runs/mutants-top-3.rst, runs/top-fix-1.rst);
 equivalence of both routed netlists (`make equiv-kva_slice`, `make equiv-kva_top`, the top's in
 two steps through its synthesized netlist); the four-state reset check (`make xcheck`); the scan
@@ -77,9 +78,9 @@ fail); the TAP simulation of the routed top through every instruction and test m
 (`make tap-sim-routed`, with a wrong instruction code that must fail); the memory test
 simulation on the routed netlists of both levels (`make bist-sim`, a stuck bit named); the
 floorplan and target checks but the top's scan hop; the hand-off target (`make handoff`,
-integration notes in doc/integration.rst), rebuilt on top-fix-2
-(`make handoff HANDOFF_RUN=top-fix-2`), whose SPEF is one file a level, since the kit has one set
-of extraction rules. The top's early sign-off on its placed layout, which top-fix-2 shares with
+integration notes in doc/integration.rst), rebuilt on top-fix-3
+(`make handoff HANDOFF_RUN=top-fix-3`), whose SPEF is one file a level, since the kit has one set
+of extraction rules. The top's early sign-off on its placed layout, which top-fix-3 shares with
 top-fix-1, passed (lock, placement, exceptions, constrained and sdc); the slice's, unchanged,
 was not run again.
 
