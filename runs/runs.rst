@@ -636,3 +636,14 @@ standard-cell area without the SRAMs unless the row says otherwise.
      - not run
      - 17,880
      - top-signoff-10
+   * - ci-build-10
+     - 22464e9
+     - both
+     - landing check on a clean clone: passes, about 45 minutes; the top as top-fix-3
+     - +2.7 (top), +11.7 (slice)
+     - 0
+     - not judged here
+     - 77
+     - 0
+     - 17,880
+     - ci-build-10

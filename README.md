@@ -120,8 +120,8 @@ routed slack), the equivalence checks of both levels' routed netlists, the memor
 test simulation on the routed netlists and the project's own target checks. A miss fails it
 unless `signoff/pending` lists it. The function checks run beside the flow, and each level's
 early sign-off as soon as it is placed. On this machine it took 32 minutes (ci-build-6), 48
-minutes beside another run (ci-build-7), 31 minutes to the TAP check in ci-build-8, and 29.5
-minutes in ci-build-9.
+minutes beside another run (ci-build-7), 31 minutes to the TAP check in ci-build-8, 29.5
+minutes in ci-build-9, and about 45 minutes in ci-build-10 (22464e9).
 
 `make signoff` builds both levels, runs the sign-off command on the slice and then on the top,
 and then the project's own checks with flat timing. Other targets: `make synth-kva_slice`,
